@@ -1,0 +1,289 @@
+======================
+Bontebok-D2D interface
+======================
+
+The adapter has a PHY port on the south edge, two core ports on the north edge, and the register
+port and scan on the east edge. Every port on ``lclk`` is sampled and driven at the rising edge of
+``lclk``. Cycle n runs from edge n to edge n+1, a registered output holds in cycle n the value
+loaded at edge n, and an input driven in cycle n is sampled at edge n+1. The function behind the
+ports, the link protocol included, is specified in the Bontebok-D2D specification.
+
+``CHANNELS`` is the number of channels (16, range 8 to 16) and must match at both ends of a link.
+``ROWS`` is 512 / ``CHANNELS`` rounded down, the queue rows per channel.
+
+Ports
+=====
+
+.. csv-table::
+   :header: "Port", "Dir", "Width", "Clock", "Meaning", "Boundary register"
+   :widths: 17, 5, 6, 8, 46, 18
+
+   "``phy_tx_flit``", "out", "320", "lclk", "flit to the PHY", "output register"
+   "``phy_rx_flit``", "in", "320", "lclk", "flit from the PHY", "input register"
+   "``core_tx_valid``", "in", "1", "lclk", "a segment is offered", "input register"
+   "``core_tx_ready``", "out", "1", "lclk", "the adapter takes an offered segment", "output register"
+   "``core_tx_data``", "in", "256", "lclk", "segment bytes, byte k at bits 8k+7:8k", "input register"
+   "``core_tx_channel``", "in", "4", "lclk", "channel of the segment", "input register"
+   "``core_tx_start``", "in", "1", "lclk", "first segment of a packet", "input register"
+   "``core_tx_end``", "in", "1", "lclk", "last segment of a packet", "input register"
+   "``core_tx_bytes``", "in", "5", "lclk", "byte code of an end segment", "input register"
+   "``core_tx_xon``", "out", "16", "lclk", "per channel, far calendar shows XON and the credit is at least 6", "output register"
+   "``core_rx_valid``", "out", "1", "lclk", "a segment is delivered in this cycle (strobe)", "output register"
+   "``core_rx_ready``", "in", "16", "lclk", "per channel, the core can take segments of that channel", "input register"
+   "``core_rx_data``", "out", "256", "lclk", "segment bytes, as on the transmit side", "output register"
+   "``core_rx_channel``", "out", "4", "lclk", "channel of the segment", "output register"
+   "``core_rx_start``", "out", "1", "lclk", "first segment of a packet", "output register"
+   "``core_rx_end``", "out", "1", "lclk", "last segment of a packet", "output register"
+   "``core_rx_bytes``", "out", "5", "lclk", "byte code of the segment", "output register"
+   "``reg_req``", "in", "1", "rclk", "register request, four-phase level", "input register"
+   "``reg_write``", "in", "1", "rclk", "1 for a write, 0 for a read", "input register"
+   "``reg_addr``", "in", "8", "rclk", "byte address", "input register"
+   "``reg_wdata``", "in", "32", "rclk", "write data", "input register"
+   "``reg_ack``", "out", "1", "rclk", "register acknowledge", "output register"
+   "``reg_rdata``", "out", "32", "rclk", "read data, valid while ``reg_ack`` is high after a read", "output register"
+   "``lclk``", "in", "1", "", "link clock, 0.8888 ns", "none"
+   "``rclk``", "in", "1", "", "register clock, 4.0 ns, asynchronous to ``lclk``", "none"
+   "``lrst_n``", "in", "1", "async", "link-domain reset, active low", "``sync_2ff``"
+   "``rrst_n``", "in", "1", "async", "register-domain reset, active low", "``sync_2ff``"
+   "``scan_en``", "in", "1", "", "scan shift enable and clock-gate test enable", "none (buffer tree)"
+   "``scan_mode``", "in", "1", "", "test mode, 1 during scan test and 0 in function", "none (buffer tree)"
+   "``scan_in``", "in", "16", "shift", "chain inputs, 0 to 14 on ``lclk``, 15 on ``rclk``", "first flop of the chain"
+   "``scan_out``", "out", "16", "shift", "chain outputs, tied 0 in the RTL", "last flop of the chain"
+
+Every input on ``lclk`` or ``rclk`` goes straight into a register and every output comes straight
+from one, so neither core interface has a combinational path across the routing channel.
+
+Flit format
+===========
+
+Flit bits 255:0 are the data field and bits 319:256 the sideband, sideband bit k being flit bit
+256+k. Slot s (0 to 3) is flit bits 64s+63:64s. PHY lane j (0 to 19) carries flit bits 16j+15:16j,
+so lanes 0 to 15 carry the data field and lanes 16 to 19 the sideband.
+
+.. csv-table:: Sideband
+   :header: "Bits", "Field"
+   :widths: 12, 88
+
+   "31:0", "CRC-32"
+   "39:32", "sequence number, 0 in an idle flit"
+   "43:40", "word valid, bit 40+s for slot s"
+   "47:44", "control, bit 44+s for slot s, meaningful only where the slot is valid"
+   "48", "acknowledgment valid"
+   "49", "NAK, meaningful only with bit 48 set"
+   "57:50", "acknowledged or NAKed sequence number"
+   "59:58", "calendar group g"
+   "63:60", "XON for channels 4g to 4g+3, bit 60+i for channel 4g+i, 1 for XON"
+
+An empty slot carries zeros, and its control bit is 0. A flit with no valid word is an idle flit.
+Bits 63:48 are link fields, regenerated on every transmitted flit, replays included. A received
+flit with bit 49 set and bit 48 clear has its acknowledgment field ignored and counts a protocol
+error.
+
+The CRC uses the IEEE 802.3 polynomial 0x04C11DB7, neither reflected nor inverted, with initial
+value 0xFFFFFFFF (the CRC-32/MPEG-2 parameters, check value 0x0376E6E7). It covers the 288-bit
+message M = {sideband[63:32], data[255:0]}, fed from M[287] down to M[0], and CRC bit 31 is
+sideband bit 31. A received flit whose CRC does not match is bad and nothing in it is used.
+
+While the link domain is in reset, ``phy_tx_flit`` is a valid idle flit with every field zero
+except the CRC, which is 0x54B292A9.
+
+Control words
+=============
+
+A word whose control bit is set is a control word, with its type in bits 63:60. Reserved bits are
+sent as 0 and ignored on receipt.
+
+.. csv-table::
+   :header: "Type", "Word", "Fields"
+   :widths: 8, 14, 78
+
+   "0x1", "BOUNDARY", "59 close (an open burst ends here), 58 close_end (its packet ended), 57:53 close_bytes (byte code of the closed burst's last segment, only with close_end, else 0), 52 open (a burst opens, 0 means the link goes idle), 51 open_start (its first segment starts a packet), 50:47 open_channel"
+   "0x2", "CREDIT", "47:0 rows returned, 3 bits per channel, channel c at bits 3c+2:3c, 59:48 zero"
+   "0x3", "LINK START", "7:0 session number. The word stands only in slot 0 of a flit with sequence number 0 and no other valid word."
+
+The receiver counts a protocol error and ignores the word for any other type, a BOUNDARY with
+close and open both 0, a BOUNDARY with close set when no burst is open, a data word when no burst
+is open, and a LINK START anywhere else. A flit that carries two data words for one queue lane
+breaks the slot rule. It is still accepted in sequence and acknowledged, but all its words are
+ignored and one protocol error is counted.
+
+Byte code
+=========
+
+``core_tx_bytes``, ``core_rx_bytes``, ``close_bytes`` and the queue descriptors use one 5-bit code.
+Codes 1 to 31 mean that many bytes, and code 0 means 32 bytes. A segment of code b carries
+ceil(b/8) data words, so codes 1 to 8 carry one word, 9 to 16 two, 17 to 24 three, and 25 to 31
+and 0 four. Only an end segment can be shorter than 32 bytes. Every other segment carries 32 bytes
+whatever its byte code says, and is delivered with code 0.
+
+Core transmit port
+==================
+
+A segment is taken at a rising edge at which ``core_tx_valid`` and ``core_tx_ready`` are both
+high. Word w of a segment is ``core_tx_data[64w+63:64w]`` and becomes queue lane w. The core marks
+the first segment of a packet with start and the last with end, both for a one-segment packet. All
+segments of a packet use one channel, and the core may interleave packets of different channels
+at segment boundaries. The adapter carries start and end as given and does not check them. The
+core can change or withdraw an offer while ``core_tx_ready`` is low.
+
+``core_tx_ready`` is low while the link domain is in reset, until the transmitter has sent its
+LINK START, and while the packer is held. The packer is held by a segment whose channel has no
+credit, by a replay, and by a full window of 128 flits. The core should offer a segment for
+channel c only while ``core_tx_xon[c]`` is high, and must stop offering channel c within two
+cycles after the bit falls. A segment offered without a credit is still taken, and it then holds
+every channel until a credit for its channel returns. A segment for a channel at or above
+``CHANNELS`` is taken, dropped and counted as a protocol error. ``core_tx_xon`` is 0 for those
+channels, in reset, and after a restart until the far calendar shows XON.
+
+Core receive port
+=================
+
+``core_rx_valid`` is high for one cycle per delivered segment, with ``core_rx_data``,
+``core_rx_channel``, ``core_rx_start``, ``core_rx_end`` and ``core_rx_bytes``. The core cannot stall
+a delivery and must take every segment that is presented. Bytes at and above the byte code in
+``core_rx_data`` are undefined. Segments of one channel are delivered in the order in which the far
+core sent them, and start and end are delivered as the far core gave them. Rows that a link reset
+or restart removed from a queue are not delivered, so the core can see a packet without its end.
+
+Segments of channel c are presented only while its ready bit allows. If ``core_rx_ready[c]`` is
+driven low in cycle n, segments of channel c can still be presented in cycles n+1 and n+2, and
+none is presented from cycle n+3 on until the bit is driven high again. Among channels with a
+complete segment and their ready bit set, one segment per cycle is presented in round-robin order.
+
+Latency
+=======
+
+The following limits hold while no replay runs and the window is not full. The testbench checks
+them. The replay loop, from a NAK at ``phy_rx_flit`` to the first replayed flit at
+``phy_tx_flit``, is given in the Bontebok-D2D specification, section Pipeline and replay loop.
+
+.. csv-table::
+   :header: "From", "To", "At most"
+   :widths: 44, 36, 20
+
+   "``lrst_n`` rising", "LINK START at ``phy_tx_flit``", "32 cycles"
+   "restarting LINK START at ``phy_rx_flit``", "own LINK START at ``phy_tx_flit``", "32 cycles"
+   "last segment before a pause taken from the core", "closing BOUNDARY at ``phy_tx_flit``", "8 cycles"
+   "flit at ``phy_rx_flit`` that completes a row", "segment on ``core_rx_valid``", "10 cycles, plus one per segment of another channel served first"
+   "first unacknowledged flit at ``phy_rx_flit``", "acknowledgment at ``phy_tx_flit``", "``ACK_TIME`` + 10 cycles"
+   "bad, early or duplicate flit at ``phy_rx_flit``", "the NAK or acknowledgment it causes at ``phy_tx_flit``", "10 cycles"
+
+Register port
+=============
+
+The host drives ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``, and keeps
+them until ``reg_ack`` rises. It then lowers ``reg_req`` and can start the next access after
+``reg_ack`` falls. ``reg_ack`` stays high until ``reg_req`` falls. ``reg_rdata`` is valid while
+``reg_ack`` is high after a read. An access takes a few ``rclk`` cycles, for two synchronizers in
+each direction, and waits while the link domain is in reset.
+
+Addresses are byte addresses of 32-bit registers. An unmapped address, including one with bits 1:0
+not zero, reads 0 and ignores writes. Unused bits read 0, and a write stores only the listed bits.
+A field reads back as written, and where the table says so, a value acts as another.
+
+.. csv-table:: Register map
+   :header: "Address", "Name", "Access", "Reset", "Bits"
+   :widths: 10, 20, 8, 18, 44
+
+   "0x00", "ID", "RO", "0xD2DA0100 + ``CHANNELS``", "31:0"
+   "0x04", "XOFF_THRESH", "RW", "3 x ``ROWS`` / 4", "5:0"
+   "0x08", "XON_THRESH", "RW", "``ROWS`` / 2", "5:0"
+   "0x0C", "BURST_LIMIT", "RW", "8", "3:0, 0 acts as 1, 9 to 15 act as 8"
+   "0x10", "ACK_BATCH", "RW", "16", "6:0, 0 acts as 1"
+   "0x14", "ACK_TIME", "RW", "8", "7:0, 0 acts as 1"
+   "0x18", "CREDIT_BATCH", "RW", "4", "2:0, 0 acts as 1"
+   "0x1C", "CREDIT_TIME", "RW", "16", "7:0, 0 acts as 1"
+   "0x20", "NAK_TIME", "RW", "96", "9:0, 0 acts as 1"
+   "0x24", "REPLAY_TIME", "RW", "256", "11:0, 0 acts as 1"
+   "0x28", "STATUS", "RO", "live", "0 receiver in RUN, 1 own LINK START acknowledged, 15:8 local session, 23:16 far session"
+   "0x40", "CRC_ERRORS", "RC", "0", "15:0"
+   "0x44", "SEQ_ERRORS", "RC", "0", "15:0"
+   "0x48", "NAKS_SENT", "RC", "0", "15:0"
+   "0x4C", "NAKS_RECEIVED", "RC", "0", "15:0"
+   "0x50", "REPLAYS", "RC", "0", "15:0"
+   "0x54", "PROTOCOL_ERRORS", "RC", "0", "15:0"
+   "0x58", "LINK_RESTARTS", "RC", "0", "15:0"
+
+Division in the reset values rounds down (24 and 16 at 16 channels, 48 and 32 at 8). The counters
+are 16 bits, saturate at 0xFFFF, and clear on any write whatever its data. The registers and
+counters return to their reset values on a link-domain reset and keep them through a restart. The
+session fields of STATUS are cleared by the register-domain reset.
+
+.. csv-table:: Counter events, each adding one
+   :header: "Counter", "Event"
+   :widths: 20, 80
+
+   "CRC_ERRORS", "a bad flit while the receiver is in RUN"
+   "SEQ_ERRORS", "a good flit in RUN with words whose sequence number is 1 to 127 ahead of the expected one"
+   "NAKS_SENT", "a transmitted flit with the NAK bit set, retries included"
+   "NAKS_RECEIVED", "a good flit in RUN with the NAK bit set, inside the window or not"
+   "REPLAYS", "a replay start, by NAK or by the replay timer, a restarted replay included"
+   "PROTOCOL_ERRORS", "(1) a segment taken for a channel at or above ``CHANNELS``, (2) a received acknowledgment or NAK outside the window, or a NAK bit without acknowledgment valid, (3) a flit accepted in sequence in which a word breaks a rule of the section Control words, is for a channel at or above ``CHANNELS`` or finds its queue without a free row"
+   "LINK_RESTARTS", "a restart caused by a LINK START with a new session"
+
+``PROTOCOL_ERRORS`` can take three events in one cycle, one from each numbered group, and adds them
+all. A flit adds at most one event of group 3 however many of its words are at fault.
+
+Reset behaviour
+===============
+
+.. csv-table::
+   :header: "Ports", "While ``lrst_n`` is in effect", "While ``rrst_n`` is in effect", "After release"
+   :widths: 16, 30, 24, 30
+
+   "``phy_tx_flit``", "the reset idle flit", "unaffected", "idle flits, then the LINK START within 32 cycles"
+   "``phy_rx_flit``", "ignored", "unaffected", "only a LINK START is taken until the receiver is in RUN"
+   "``core_tx_*``", "``core_tx_ready`` and ``core_tx_xon`` low, nothing taken", "unaffected", "offers can be made in the first cycle and are taken once ``core_tx_ready`` rises after the LINK START"
+   "``core_rx_*``", "``core_rx_valid`` low, ``core_rx_ready`` ignored", "unaffected", "queues empty until data arrive"
+   "``reg_*``", "requests wait with ``reg_ack`` low", "``reg_ack`` low, requests ignored", "a request raised in the first cycle is served once both sides are out of reset"
+
+``core_tx_ready`` falls no later than the fourth rising edge after ``lrst_n`` falls and is low in
+every cycle in which the packer is held in reset. Segments taken before it falls are lost with the
+rest of the link's contents. ``lrst_n`` must be low for at least 16 ``lclk`` cycles and ``rrst_n``
+for at least 4 ``rclk`` cycles, with both clocks running.
+
+Requests that meet
+==================
+
+.. csv-table::
+   :header: "Case", "Outcome"
+   :widths: 32, 68
+
+   "a send and an acknowledgment in one cycle", "Both take effect, and the outstanding count is ``next_seq - oldest_unacked`` after both."
+   "a send and a credit return for one channel in one cycle", "Both take effect, and the credit changes by the returned rows minus one."
+   "rows freed in the cycle a CREDIT word is built", "They stay pending for the next word."
+   "a write and a read of one queue row", "This cannot occur. A row is read only when complete, and written again only after it was read and its credit was used by the far end."
+   "a counter event and a clearing write in one cycle", "The write wins and the event is lost."
+   "several protocol errors in one cycle", "All are counted, up to three."
+   "a NAK during a replay", "The flits before the NAKed number are freed and the replay restarts from that number."
+   "a replay-timer expiry during a replay", "The replay restarts from ``oldest_unacked``."
+   "a NAK and a timer expiry in one cycle", "The NAK is taken and the timer restarts."
+   "an acknowledgment and a NAK due in one cycle at the sender", "The NAK is sent. It also acknowledges the flits before its number."
+   "acknowledgment valid and NAK set in one received flit", "This is a NAK of n. The flits before n are freed and a replay from n starts."
+   "a duplicate acknowledgment and a batch acknowledgment due together", "One acknowledgment of ``expected - 1`` is sent."
+   "a CREDIT word between two data words of a segment", "It completes no row and ends no burst, and the segment continues in the next lane."
+   "``core_rx_ready[c]`` falls with segments of c in flight", "Segments presented in the next two cycles must be taken (see Core receive port)."
+   "two calendar groups change in one cycle", "The lower group is sent first and the other in a later flit."
+   "a restart and a core transfer", "Segments taken before ``core_tx_ready`` falls are lost. Transfers resume after the new LINK START."
+
+.. csv-table:: A register access and a link-domain reset alone
+   :header: "Phase of the access", "Outcome"
+   :widths: 36, 64
+
+   "request not yet served by the link side", "It is served once after the reset, against the reset values."
+   "served, acknowledge not yet seen by the register side", "It is served again after the reset. A write ends in the register and a read returns the value after the reset."
+   "acknowledge seen by the register side, ``reg_req`` still high", "``reg_ack`` stays high until ``reg_req`` falls and read data are kept. A write is undone by the reset."
+   "``reg_req`` low, waiting for the link side's acknowledge to fall", "The reset lowers it and the next access proceeds."
+
+The boundary between the second and third phases depends on the synchronizers, so near it either
+outcome can occur. In every phase the host sees one ``reg_ack`` per access, ``reg_ack`` never falls
+before ``reg_req``, and a read returns the data of one service.
+
+.. csv-table:: A register access and a register-domain reset alone
+   :header: "Phase of the access", "Outcome"
+   :widths: 36, 64
+
+   "request not yet forwarded", "The request is dropped."
+   "forwarded or served, ``reg_ack`` not yet high", "The forwarded request is cleared. A write takes effect if the link side sampled it, and otherwise not."
+   "``reg_ack`` high", "``reg_ack`` falls with the reset. A write has taken effect."
+   "after the reset", "The next request is forwarded once the link side's acknowledge is low."
