@@ -1,0 +1,36 @@
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+OPENROAD ?= openroad
+EQCHECK ?= eqcheck
+
+SYNTHESIZE = $(GATESYN) tools/synth.tcl
+REFERENCE = $(GATESYN) ref --top $(BLOCK)
+WITHOUT_SCAN_OUT = --remove-port scan_out
+LAYOUT = $(LAYPNR) -exit
+PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit
+EQUIVALENCE = $(EQCHECK) --config
+
+# equivalence job
+# The checker refuses paths through a link and inputs in its own folder, so it runs in the real build folder
+# with its inputs one level below. Two clocks need control_rule off, which leaves glitches and crossings to
+# the sign-off's own checks.
+define equivalence_job
+input_paths:
+  - ['in/reference.v', 'in/reference.v.boxes']
+  - ['in/netlist.v', 'in/reference.v.boxes']
+verilog_design1_top: '$(BLOCK)'
+verilog_design2_top: '$(BLOCK)'
+liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIVALENCE_LIBS)))]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: [lclk, rclk]
+control_rule: off
+constants: {scan_en: 0, scan_mode: 0}
+hints: ['in/stages']
+budget_wall_s: 1800
+threads: $(THREADS)
+report_json: report.json
+log_file: eqcheck.log
+endef
+export equivalence_job
