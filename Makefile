@@ -1,0 +1,137 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+BLOCK := d2d_adapter
+BUILD ?= build/flow
+THREADS ?= 6
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+MACROS := fakeram7_128x64 fakeregfile_128x64
+SYNTH_UNITS ?= tx_packer tx_link rx_link rx_queues fc_calendar reg_port
+SYNTH_SDC ?= constraints/func.sdc
+RTL ?= $(filter-out rtl/macros/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+export BLOCK THREADS PLATFORM_DIR MACROS SYNTH_UNITS SYNTH_SDC
+export FLOW_BUILD := $(BUILD)
+
+comma := ,
+space := $(subst ,, )
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan pdn place picture flowcheck flowcheck-bad equivalence equivalence-placed early FORCE
+all: place
+
+# stamps
+# A stage runs again when the content of its inputs or settings changes, not their dates. Its stamp holds their
+# hashes and is rewritten only when they differ, so an unchanged stamp keeps its date.
+define stamp
+	@mkdir -p $(BUILD)/stamps
+	@{ sha256sum $(sort $(1)); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# synthesis
+$(BUILD)/stamps/synth: FORCE
+	$(call stamp,$(RTL) tools/synth.tcl $(SYNTH_SDC),$(BLOCK) $(SYNTH_UNITS) $(MACROS))
+
+$(BUILD)/synth/netlist.v: $(BUILD)/stamps/synth
+	@mkdir -p $(BUILD)/synth $(BUILD)/logs
+	rm -rf $(BUILD)/synth/stages
+	$(SYNTHESIZE) $@ $(BUILD)/synth/stages $(BUILD)/synth/cells_by_unit.txt $(RTL) 2>&1 | tee $(BUILD)/logs/1_synth.log
+	cat $(BUILD)/synth/cells_by_unit.txt
+
+synth: $(BUILD)/synth/netlist.v
+
+# layout stages
+STAGE_COMMON := flow/$(BLOCK)/setup.tcl flow/stages/load.tcl flow/stages/read_constraints.tcl constraints/func.sdc
+
+define layout_stage
+$(BUILD)/stamps/$(1): $(3) FORCE
+	$$(call stamp,$(2) $(3) $(STAGE_COMMON))
+
+$(BUILD)/$(1).odb: $(BUILD)/stamps/$(1)
+	@mkdir -p $(BUILD)/logs
+	NETLIST=$(BUILD)/synth/netlist.v $(LAYOUT) $(2) 2>&1 | tee $(BUILD)/logs/$(1).log
+endef
+
+$(eval $(call layout_stage,2_floorplan,flow/stages/floorplan.tcl,$(BUILD)/synth/netlist.v flow/$(BLOCK)/floorplan.tcl))
+$(eval $(call layout_stage,3_pdn,flow/stages/pdn.tcl,$(BUILD)/2_floorplan.odb))
+$(eval $(call layout_stage,4_scan_swap,flow/stages/scan_swap.tcl,$(BUILD)/3_pdn.odb))
+$(eval $(call layout_stage,5_global_place,flow/stages/global_place.tcl,$(BUILD)/4_scan_swap.odb))
+$(eval $(call layout_stage,6_scan_stitch,flow/stages/scan_stitch.tcl,$(BUILD)/5_global_place.odb))
+$(eval $(call layout_stage,7_detail_place,flow/stages/detail_place.tcl,$(BUILD)/6_scan_stitch.odb))
+
+floorplan: $(BUILD)/2_floorplan.odb
+pdn: $(BUILD)/3_pdn.odb
+place: $(BUILD)/7_detail_place.odb
+
+# picture
+picture: runs/$(BLOCK)_placed.png
+
+$(BUILD)/stamps/picture: $(BUILD)/7_detail_place.odb FORCE
+	$(call stamp,$(BUILD)/7_detail_place.def flow/stages/picture.tcl flow/$(BLOCK)/setup.tcl)
+
+runs/$(BLOCK)_placed.png: $(BUILD)/stamps/picture
+	PICTURE_DEF=$(BUILD)/7_detail_place.def PICTURE_PNG=$@ $(PICTURE) flow/stages/picture.tcl 2>&1 | tee $(BUILD)/logs/picture.log
+	test -s $@
+
+# flow checks
+# Unconstrained endpoints and constraints that match nothing in each mode, illegal macros, loose supplies, and
+# the floorplan and scan targets.
+flowcheck: $(BUILD)/7_detail_place.odb
+	@mkdir -p $(BUILD)/logs
+	CHECK_STAGE=7_detail_place CHECK_SDC=constraints/func.sdc $(LAYOUT) flow/stages/checks.tcl 2>&1 | tee $(BUILD)/logs/checks_func.log
+	CHECK_STAGE=7_detail_place CHECK_SDC=constraints/shift.sdc $(LAYOUT) flow/stages/checks.tcl 2>&1 | tee $(BUILD)/logs/checks_shift.log
+	CHECK_STAGE=7_detail_place $(LAYOUT) flow/stages/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log
+
+# The checks must fail on a spoiled copy of the placed design, on wrong settings and on broken constraints,
+# each with its own message.
+BAD := $(BUILD)/bad
+flowcheck-bad: $(BUILD)/7_detail_place.odb
+	@mkdir -p $(BAD)/logs
+	CHECK_STAGE=7_detail_place $(LAYOUT) tests/cases/spoil_layout.tcl 2>&1 | tee $(BAD)/logs/spoil.log
+	! FLOW_BUILD=$(BAD) CHECK_STAGE=7_detail_place CHECK_SETTINGS=tests/cases/wrong_settings.tcl \
+	    $(LAYOUT) flow/stages/check_floorplan.tcl > $(BAD)/logs/check_floorplan.log 2>&1
+	! FLOW_BUILD=$(BAD) CHECK_STAGE=7_detail_place CHECK_SDC=constraints/func.sdc \
+	    $(LAYOUT) flow/stages/checks.tcl > $(BAD)/logs/checks_layout.log 2>&1
+	! CHECK_STAGE=7_detail_place CHECK_SDC=tests/cases/unmatched.sdc \
+	    $(LAYOUT) flow/stages/checks.tcl > $(BAD)/logs/checks_unmatched.log 2>&1
+	! CHECK_STAGE=7_detail_place CHECK_SDC=tests/cases/untimed.sdc \
+	    $(LAYOUT) flow/stages/checks.tcl > $(BAD)/logs/checks_untimed.log 2>&1
+	grep -q '^FAIL utilization' $(BAD)/logs/check_floorplan.log
+	grep -q '^FAIL phy_tx_flit\[48\] is on the north edge' $(BAD)/logs/check_floorplan.log
+	grep -q '^FAIL replay macro .*g_bank\[2\].* does not face a free channel' $(BAD)/logs/check_floorplan.log
+	grep -q '^FAIL scan chain [0-9]* does not end' $(BAD)/logs/check_floorplan.log
+	grep -q '^FAIL signal routing ends at M9' $(BAD)/logs/check_floorplan.log
+	grep -q '^FAIL the settings ask for 15 chains' $(BAD)/logs/check_floorplan.log
+	grep -q '^FAIL macros .* overlap' $(BAD)/logs/checks_layout.log
+	grep -q '^FAIL supply pin .* is not on a POWER net' $(BAD)/logs/checks_layout.log
+	grep -q '^FAIL constraints: .*matches nothing' $(BAD)/logs/checks_unmatched.log
+	grep -q '^FAIL constraints leave endpoints' $(BAD)/logs/checks_untimed.log
+	@echo "flow checks failed on every spoiled input as expected"
+
+# equivalence with the RTL
+# The synthesized netlist is proved as it is. The placed netlist carries the scan chains, so its scan outputs
+# are left out of both sides and scan_en and scan_mode are held low.
+EQUIVALENCE_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))) $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+define equivalence
+	rm -rf $(BUILD)/$(1)
+	mkdir -p $(BUILD)/$(1)/in
+	$(3)
+	cp -r $(BUILD)/synth/stages $(BUILD)/$(1)/in/stages
+	$(REFERENCE) $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) $(4) -o $(BUILD)/$(1)/in/reference.v $(RTL) 2>&1 | tee $(BUILD)/$(1)/reference.log
+	echo "$$equivalence_job" > $(BUILD)/$(1)/job.yaml
+	cd $(realpath $(BUILD))/$(1) && $(EQUIVALENCE) job.yaml 2>&1 | tee run.log
+endef
+
+equivalence: $(BUILD)/synth/netlist.v
+	$(call equivalence,equivalence,$<,cp $< $(BUILD)/equivalence/in/netlist.v,)
+
+equivalence-placed: $(BUILD)/7_detail_place.odb
+	$(call equivalence,equivalence_placed,$(BUILD)/7_detail_place.v,tclsh tools/remove_output.tcl scan_out $(BUILD)/7_detail_place.v $(BUILD)/equivalence_placed/in/netlist.v,$(WITHOUT_SCAN_OUT))
+
+# early sign-off on the placed design
+early: $(BUILD)/7_detail_place.odb
+	signoff run signoff/$(BLOCK).toml --early $(BUILD)/7_detail_place.def

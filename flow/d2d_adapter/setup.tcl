@@ -1,0 +1,57 @@
+set design d2d_adapter
+set platform $::env(PLATFORM_DIR)
+set build $::env(FLOW_BUILD)
+
+# libraries
+set cell_lefs [list \
+    $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_masters {fakeram7_128x64 fakeregfile_128x64}
+set slow_libs {}
+foreach vt {RVT LVT SLVT} {
+    lappend slow_libs \
+        $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+        $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+        $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+        $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+        $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+foreach macro $macro_masters {
+    lappend slow_libs $platform/lib/NLDM/$macro.lib
+}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL SDFL* DFFHQx4* DFFLQ* DFFASRHQN* DFFHQNx3* DHL* DLL* ICG*}
+set func_sdc constraints/func.sdc
+
+# floorplan
+# The outline is 2:1 with the long edges south and north. The synthesized 12,300 um2 (macros 6,300) grows by
+# scan, taps and repair to about 13,900 um2, which fills this core to 52%. It is fixed at RTL freeze.
+set core_width 232.0
+set core_height 116.0
+set core_margin_x 4.32
+set core_margin_y 2.16
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set macro_halo 1.0
+set utilization_range {48 58}
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+
+# replay macros, one per four phy lanes
+set replay_pattern {g_bank\[(\d)\]\.u_sram\.u_macro$}
+set replay_band_bottom 22.0
+
+# receive queue macros, four lanes of four banks
+set queue_pattern {lane\[(\d)\]\.bank\[(\d)\]\.store\.macro$}
+set queue_band_bottom 47.0
+set queue_back_gap 1.0
+
+# placement
+set place_density 0.62
+
+# scan
+set scan_chains_link 15
+set scan_chains_register 1
