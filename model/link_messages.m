@@ -1,0 +1,687 @@
+const
+  SEQ_MOD: 4;
+  WINDOW: 2;
+  DEPTH: 1;
+  ROWS: 2;
+  TAGS: 4;
+  RESETS: 1;
+  FAULTS: 1;
+
+  -- data flows from side 0 only, so side 1 sends credit returns and acknowledgments
+  DATA_SIDES: 1;
+
+  -- every end leaves reset once more than it is reset
+  SESSION_LIMIT: 1 + RESETS;
+
+  -- transmit restarts of one end since its own reset, more is reported as a restart loop
+  STREAM_LIMIT: 1 + RESETS;
+
+  -- false is the link start rule as written, true restarts the transmitter on a far receiver in
+  -- START only once its own link start was acknowledged
+  OPEN_ECHO_RESTART: true;
+
+  -- make model-bug sets this: 1 lets a NAK free the flit it names, 2 binds the receiver to a
+  -- stream made for another session
+  PLANTED_BUG: 0;
+
+type
+  side_t: 0..1;
+  seq_t: 0..SEQ_MOD-1;
+  outstanding_t: 0..WINDOW;
+  session_t: 0..SESSION_LIMIT;
+  stream_t: 0..STREAM_LIMIT;
+  tag_t: 0..TAGS-1;
+  rows_t: 0..ROWS;
+  depth_t: 0..DEPTH;
+  slot_t: 0..DEPTH-1;
+
+  word_kind_t: enum { LINK_START, DATA, CREDIT };
+
+  -- names a transmit stream: LS(session, echo, number)
+  stream_id_t: record
+    session: session_t;
+    echo: session_t;
+    number: stream_t;
+  end;
+
+  -- the stream of a data word and the stream a credit word returns rows of are kept for
+  -- checking only, as is the tag of a data word
+  word_t: record
+    kind: word_kind_t;
+    stream: stream_id_t;
+    tag: tag_t;
+    rows: rows_t;
+  end;
+
+  field_t: enum { NO_FIELD, ACK, NAK };
+
+  -- field_stream (checking only) is the stream the sending receiver was bound to
+  flit_t: record
+    sequenced: boolean;
+    seq: seq_t;
+    word: word_t;
+    field: field_t;
+    field_seq: seq_t;
+    field_stream: stream_id_t;
+  end;
+
+  tx_state_t: enum { TX_RESET, TX_START, TX_RUN };
+  rx_state_t: enum { RX_RESET, RX_START, RX_RUN };
+
+  end_t: record
+    session: session_t;
+
+    tx: tx_state_t;
+    tx_echo: session_t;
+    stream: stream_t;
+    open: boolean;
+    next_seq: seq_t;
+    oldest: seq_t;
+    store: array [seq_t] of word_t;
+    replaying: boolean;
+    replay_seq: seq_t;
+    credit: rows_t;
+    next_tag: tag_t;
+
+    rx: rx_state_t;
+    bound: stream_id_t;
+    expected: seq_t;
+    nak_pending: boolean;
+    nak_due: boolean;
+    ack_due: boolean;
+    queue: rows_t;
+    returns: rows_t;
+  end;
+
+  -- what the receiver at one side has accepted, kept across its resets
+  history_t: record
+    stream: stream_id_t;
+    tag: tag_t;
+    dropped: boolean;
+  end;
+
+  lane_t: record
+    count: depth_t;
+    flits: array [slot_t] of flit_t;
+  end;
+
+var
+  ends: array [side_t] of end_t;
+  lanes: array [side_t] of lane_t;
+  accepted: array [side_t] of history_t;
+  resets: 0..RESETS;
+  faults: 0..FAULTS;
+
+function other(s: side_t): side_t;
+begin
+  return 1 - s;
+end;
+
+function outstanding(s: side_t): outstanding_t;
+begin
+  return (ends[s].next_seq + SEQ_MOD - ends[s].oldest) % SEQ_MOD;
+end;
+
+function distance(a: seq_t; b: seq_t): seq_t;
+begin
+  return (a + SEQ_MOD - b) % SEQ_MOD;
+end;
+
+function quiet(): boolean;
+begin
+  return lanes[0].count = 0 & lanes[1].count = 0;
+end;
+
+function lane_full(s: side_t): boolean;
+begin
+  return lanes[s].count = DEPTH;
+end;
+
+function same_stream(a: stream_id_t; b: stream_id_t): boolean;
+begin
+  return a.session = b.session & a.echo = b.echo & a.number = b.number;
+end;
+
+function current_stream(s: side_t): stream_id_t;
+var
+  id: stream_id_t;
+begin
+  id.session := ends[s].session;
+  id.echo := ends[s].tx_echo;
+  id.number := ends[s].stream;
+  return id;
+end;
+
+-- streams of one sender are ordered by session, then by stream number
+function older(a: stream_id_t; b: stream_id_t): boolean;
+begin
+  return a.session < b.session | (a.session = b.session & a.number < b.number);
+end;
+
+-- lane helpers
+
+procedure push(s: side_t; f: flit_t);
+begin
+  assert lanes[s].count < DEPTH "push into a full lane";
+  lanes[s].flits[lanes[s].count] := f;
+  lanes[s].count := lanes[s].count + 1;
+end;
+
+procedure pop(s: side_t);
+begin
+  for i: slot_t do
+    if i < DEPTH - 1 then
+      lanes[s].flits[i] := lanes[s].flits[i + 1];
+    end;
+  end;
+  undefine lanes[s].flits[DEPTH - 1];
+  lanes[s].count := lanes[s].count - 1;
+end;
+
+-- link fields of an outgoing flit
+
+procedure add_field(s: side_t; var f: flit_t; with_ack: boolean);
+begin
+  undefine f.field_seq;
+  undefine f.field_stream;
+  f.field := NO_FIELD;
+  if ends[s].rx = RX_RUN then
+    if ends[s].nak_due then
+      f.field := NAK;
+      f.field_seq := ends[s].expected;
+      f.field_stream := ends[s].bound;
+      ends[s].nak_due := false;
+      ends[s].ack_due := false;
+    elsif ends[s].ack_due & with_ack then
+      f.field := ACK;
+      f.field_seq := (ends[s].expected + SEQ_MOD - 1) % SEQ_MOD;
+      f.field_stream := ends[s].bound;
+      ends[s].ack_due := false;
+    end;
+  end;
+end;
+
+-- clearing either side of an end
+
+procedure clear_transmitter(s: side_t);
+begin
+  ends[s].open := false;
+  ends[s].next_seq := 0;
+  ends[s].oldest := 0;
+  undefine ends[s].store;
+  ends[s].replaying := false;
+  undefine ends[s].replay_seq;
+  ends[s].credit := ROWS;
+  ends[s].next_tag := 0;
+end;
+
+procedure clear_receiver(s: side_t);
+begin
+  undefine ends[s].bound;
+  undefine ends[s].expected;
+  ends[s].nak_pending := false;
+  ends[s].nak_due := false;
+  ends[s].ack_due := false;
+  if ends[s].queue > 0 then
+    accepted[s].dropped := true;
+  end;
+  ends[s].queue := 0;
+  ends[s].returns := 0;
+end;
+
+procedure restart_tx(s: side_t; far_session: session_t);
+begin
+  if ends[s].stream = STREAM_LIMIT then
+    error "transmitter restarted more often than the bound (restart loop)";
+  end;
+  clear_transmitter(s);
+  ends[s].tx := TX_START;
+  ends[s].tx_echo := far_session;
+  ends[s].stream := ends[s].stream + 1;
+end;
+
+-- acknowledgment and negative acknowledgment at the transmitter
+
+procedure free_to(s: side_t; n: seq_t);
+var
+  freed: seq_t;
+begin
+  freed := distance(n, ends[s].oldest);
+  if freed > 0 then
+    ends[s].open := true;
+  end;
+  if ends[s].replaying then
+    if distance(ends[s].replay_seq, ends[s].oldest) < freed then
+      ends[s].replay_seq := n;
+    end;
+  end;
+  while ends[s].oldest != n do
+    undefine ends[s].store[ends[s].oldest];
+    ends[s].oldest := (ends[s].oldest + 1) % SEQ_MOD;
+  end;
+  if ends[s].replaying & ends[s].replay_seq = ends[s].next_seq then
+    ends[s].replaying := false;
+    undefine ends[s].replay_seq;
+  end;
+end;
+
+procedure take_field(s: side_t; f: flit_t);
+var
+  n: seq_t;
+  after: seq_t;
+begin
+  if f.field = NO_FIELD then
+    return;
+  end;
+  if ends[s].tx != TX_RUN then
+    error "acknowledgment or NAK before the link start was sent";
+  end;
+  if !same_stream(f.field_stream, current_stream(s)) then
+    error "acknowledgment or NAK of another stream taken";
+  end;
+  n := f.field_seq;
+  if f.field = ACK then
+    after := (n + 1) % SEQ_MOD;
+    if distance(after, ends[s].oldest) > outstanding(s) then
+      error "acknowledgment outside the window";
+    end;
+    free_to(s, after);
+  else
+    if distance(n, ends[s].oldest) > outstanding(s) then
+      error "negative acknowledgment outside the window";
+    end;
+    if PLANTED_BUG = 1 & distance(n, ends[s].oldest) < outstanding(s) then
+      free_to(s, (n + 1) % SEQ_MOD);
+    else
+      free_to(s, n);
+    end;
+    if outstanding(s) > 0 then
+      ends[s].replaying := true;
+      ends[s].replay_seq := n;
+    end;
+  end;
+end;
+
+-- accepted words
+
+procedure accept_word(s: side_t; w: word_t);
+begin
+  switch w.kind
+  case DATA:
+    if older(w.stream, accepted[s].stream) then
+      error "data of an old stream accepted";
+    elsif same_stream(w.stream, accepted[s].stream) then
+      if accepted[s].dropped then
+        error "queued data was dropped while its stream went on";
+      end;
+      if w.tag != (accepted[s].tag + 1) % TAGS then
+        error "data accepted out of order, lost or duplicated";
+      end;
+    elsif w.tag != 0 then
+      error "data accepted without the start of its stream";
+    end;
+    accepted[s].stream := w.stream;
+    accepted[s].tag := w.tag;
+    accepted[s].dropped := false;
+    if ends[s].queue = ROWS then
+      error "data arrived for a full queue";
+    end;
+    ends[s].queue := ends[s].queue + 1;
+  case CREDIT:
+    if !same_stream(w.stream, current_stream(s)) then
+      error "credit return of another stream taken";
+    end;
+    if ends[s].credit + w.rows > ROWS then
+      error "credit return exceeds the queue size";
+    end;
+    ends[s].credit := ends[s].credit + w.rows;
+  case LINK_START:
+    error "link start accepted as a sequenced word";
+  end;
+end;
+
+-- a good link start flit LS(s, e, n), in START or in RUN
+
+procedure receive_start(r: side_t; f: flit_t);
+var
+  w: word_t;
+  restarted: boolean;
+begin
+  w := f.word;
+  if f.seq != 0 then
+    error "link start with a nonzero sequence number";
+  end;
+
+  if ends[r].rx = RX_RUN & same_stream(w.stream, ends[r].bound) then
+    ends[r].ack_due := true;
+    take_field(r, f);
+    return;
+  end;
+
+  clear_receiver(r);
+  ends[r].rx := RX_START;
+  if w.stream.echo = ends[r].session | PLANTED_BUG = 2 then
+    ends[r].rx := RX_RUN;
+    ends[r].bound := w.stream;
+    ends[r].expected := 1;
+    ends[r].ack_due := true;
+  end;
+
+  restarted := false;
+  if (w.stream.echo = 0 & (ends[r].open | !OPEN_ECHO_RESTART))
+     | w.stream.session != ends[r].tx_echo then
+    restart_tx(r, w.stream.session);
+    restarted := true;
+  end;
+
+  -- the fields of a start that restarts the transmitter belong to its old stream
+  if ends[r].rx = RX_RUN & !restarted then
+    take_field(r, f);
+  end;
+end;
+
+-- receiving a good flit
+
+procedure receive_good(r: side_t; f: flit_t);
+var
+  d: seq_t;
+begin
+  if ends[r].rx = RX_RESET then
+    return;
+  end;
+  if f.sequenced & f.word.kind = LINK_START then
+    receive_start(r, f);
+    return;
+  end;
+  if ends[r].rx = RX_START then
+    return;
+  end;
+
+  take_field(r, f);
+  if f.sequenced then
+    d := distance(f.seq, ends[r].expected);
+    if d = 0 then
+      accept_word(r, f.word);
+      ends[r].expected := (ends[r].expected + 1) % SEQ_MOD;
+      ends[r].nak_pending := false;
+      ends[r].ack_due := true;
+    elsif d < SEQ_MOD / 2 then
+      if !ends[r].nak_pending then
+        ends[r].nak_pending := true;
+        ends[r].nak_due := true;
+      end;
+    else
+      ends[r].ack_due := true;
+    end;
+  end;
+end;
+
+startstate
+begin
+  resets := 0;
+  faults := 0;
+  for s: side_t do
+    ends[s].session := 0;
+    ends[s].tx := TX_RESET;
+    ends[s].tx_echo := 0;
+    ends[s].stream := 0;
+    ends[s].rx := RX_RESET;
+    ends[s].queue := 0;
+    clear_transmitter(s);
+    clear_receiver(s);
+    lanes[s].count := 0;
+    undefine lanes[s].flits;
+    accepted[s].stream.session := 0;
+    accepted[s].stream.echo := 0;
+    accepted[s].stream.number := 0;
+    accepted[s].tag := TAGS - 1;
+    accepted[s].dropped := false;
+  end;
+end;
+
+ruleset s: side_t do
+
+  -- resets
+
+  rule "leave reset"
+    ends[s].tx = TX_RESET
+  ==>
+  begin
+    ends[s].session := ends[s].session + 1;
+    ends[s].tx := TX_START;
+    ends[s].tx_echo := 0;
+    ends[s].stream := 0;
+    ends[s].rx := RX_START;
+    clear_transmitter(s);
+    clear_receiver(s);
+  end;
+
+  rule "enter reset"
+    ends[s].tx != TX_RESET & resets < RESETS
+  ==>
+  begin
+    resets := resets + 1;
+    ends[s].tx := TX_RESET;
+    ends[s].rx := RX_RESET;
+    clear_transmitter(s);
+    clear_receiver(s);
+  end;
+
+  -- transmitter
+
+  ruleset with_ack: boolean do
+    rule "send link start"
+      ends[s].tx = TX_START & !lane_full(s)
+    ==>
+    var
+      f: flit_t;
+    begin
+      ends[s].store[0].kind := LINK_START;
+      ends[s].store[0].stream := current_stream(s);
+      ends[s].next_seq := 1;
+      ends[s].tx := TX_RUN;
+      f.sequenced := true;
+      f.seq := 0;
+      f.word := ends[s].store[0];
+      add_field(s, f, with_ack);
+      push(s, f);
+    end;
+  end;
+
+  ruleset kind: word_kind_t; with_ack: boolean do
+    rule "send new flit"
+      ends[s].tx = TX_RUN & ends[s].open & !ends[s].replaying & outstanding(s) < WINDOW
+      & !lane_full(s) & kind != LINK_START
+      & (kind = DATA -> s < DATA_SIDES & ends[s].credit > 0)
+      & (kind = CREDIT -> ends[s].returns > 0)
+    ==>
+    var
+      f: flit_t;
+      w: word_t;
+    begin
+      w.kind := kind;
+      if kind = DATA then
+        w.stream := current_stream(s);
+        w.tag := ends[s].next_tag;
+        ends[s].next_tag := (ends[s].next_tag + 1) % TAGS;
+        ends[s].credit := ends[s].credit - 1;
+      else
+        w.stream := ends[s].bound;
+        w.rows := ends[s].returns;
+        ends[s].returns := 0;
+      end;
+      ends[s].store[ends[s].next_seq] := w;
+      f.sequenced := true;
+      f.seq := ends[s].next_seq;
+      f.word := w;
+      ends[s].next_seq := (ends[s].next_seq + 1) % SEQ_MOD;
+      add_field(s, f, with_ack);
+      push(s, f);
+    end;
+  end;
+
+  ruleset with_ack: boolean do
+    rule "send replayed flit"
+      ends[s].tx = TX_RUN & ends[s].replaying & !lane_full(s)
+    ==>
+    var
+      f: flit_t;
+    begin
+      f.sequenced := true;
+      f.seq := ends[s].replay_seq;
+      f.word := ends[s].store[ends[s].replay_seq];
+      ends[s].replay_seq := (ends[s].replay_seq + 1) % SEQ_MOD;
+      if ends[s].replay_seq = ends[s].next_seq then
+        ends[s].replaying := false;
+        undefine ends[s].replay_seq;
+      end;
+      add_field(s, f, with_ack);
+      push(s, f);
+    end;
+  end;
+
+  rule "send idle flit with link field"
+    ends[s].tx = TX_RUN & ends[s].rx = RX_RUN & (ends[s].nak_due | ends[s].ack_due) & !lane_full(s)
+  ==>
+  var
+    f: flit_t;
+  begin
+    f.sequenced := false;
+    undefine f.seq;
+    undefine f.word;
+    add_field(s, f, true);
+    push(s, f);
+  end;
+
+  -- both timers are longer than the round trip, so they expire only with no flit in flight
+  rule "replay timer expires"
+    ends[s].tx = TX_RUN & outstanding(s) > 0 & !ends[s].replaying & quiet()
+  ==>
+  begin
+    ends[s].replaying := true;
+    ends[s].replay_seq := ends[s].oldest;
+  end;
+
+  -- receiver
+
+  rule "nak retry timer expires"
+    ends[s].rx = RX_RUN & ends[s].nak_pending & !ends[s].nak_due & quiet()
+  ==>
+  begin
+    ends[s].nak_due := true;
+  end;
+
+  rule "core reads a row"
+    ends[s].queue > 0 & ends[s].returns < ROWS
+  ==>
+  begin
+    ends[s].queue := ends[s].queue - 1;
+    ends[s].returns := ends[s].returns + 1;
+  end;
+
+  -- lane from side s to the other side
+
+  rule "flit arrives"
+    lanes[s].count > 0
+  ==>
+  var
+    f: flit_t;
+  begin
+    f := lanes[s].flits[0];
+    pop(s);
+    receive_good(other(s), f);
+  end;
+
+  rule "flit arrives corrupted"
+    lanes[s].count > 0 & faults < FAULTS
+  ==>
+  var
+    r: side_t;
+  begin
+    faults := faults + 1;
+    pop(s);
+    r := other(s);
+    if ends[r].rx = RX_RUN & !ends[r].nak_pending then
+      ends[r].nak_pending := true;
+      ends[r].nak_due := true;
+    end;
+  end;
+
+  rule "flit lost"
+    lanes[s].count > 0 & faults < FAULTS
+  ==>
+  begin
+    faults := faults + 1;
+    pop(s);
+  end;
+
+end;
+
+-- properties
+
+-- the far receiver runs bound to the current stream of transmitter s
+function in_step(s: side_t): boolean;
+var
+  r: side_t;
+begin
+  r := other(s);
+  return ends[s].tx = TX_RUN & ends[r].rx = RX_RUN & ends[r].bound.session = ends[s].session
+         & ends[r].bound.echo = ends[s].tx_echo & ends[r].bound.number = ends[s].stream;
+end;
+
+invariant "receiver expects a sequence number inside the far window"
+  forall s: side_t do
+    in_step(s) -> distance(ends[other(s)].expected, ends[s].oldest) <= outstanding(s)
+  endforall;
+
+-- credits for the queue at the far end: held, in unaccepted data, in the queue, waiting to be
+-- returned, and in unaccepted credit words
+function credits_in_loop(s: side_t): 0..4 * ROWS + 2 * WINDOW;
+var
+  r: side_t;
+  total: 0..4 * ROWS + 2 * WINDOW;
+  q: seq_t;
+begin
+  r := other(s);
+  total := ends[s].credit + ends[r].queue + ends[r].returns;
+  q := ends[r].expected;
+  while q != ends[s].next_seq do
+    if ends[s].store[q].kind = DATA then
+      total := total + 1;
+    end;
+    q := (q + 1) % SEQ_MOD;
+  end;
+  q := ends[s].expected;
+  while q != ends[r].next_seq do
+    if ends[r].store[q].kind = CREDIT then
+      total := total + ends[r].store[q].rows;
+    end;
+    q := (q + 1) % SEQ_MOD;
+  end;
+  return total;
+end;
+
+invariant "credits are conserved"
+  forall s: side_t do
+    (in_step(s) & in_step(other(s))) -> credits_in_loop(s) = ROWS
+  endforall;
+
+-- an open transmitter whose far receiver runs in its session is that receiver's stream
+function opened_early(s: side_t): boolean;
+var
+  r: side_t;
+begin
+  r := other(s);
+  return ends[s].open & ends[r].rx = RX_RUN & ends[r].bound.session = ends[s].session
+         & ends[r].bound.number < ends[s].stream;
+end;
+
+invariant "data is sent only after the far receiver took the current link start"
+  forall s: side_t do
+    !opened_early(s)
+  endforall;
+
+liveness "both ends can get back to RUN with nothing outstanding"
+  forall s: side_t do
+    in_step(s) & outstanding(s) = 0
+  endforall;
