@@ -27,11 +27,13 @@ Resets
 
 ``lrst_n`` and ``rrst_n`` are active low, asynchronous at the pins and synchronized inside. They
 must be held low for at least 16 ``lclk`` cycles and 4 ``rclk`` cycles, with both clocks running.
-At power-up ``rrst_n`` should rise at least 16 ``lclk`` cycles before ``lrst_n`` so that the first
-link start carries session 1. The link resets of the two ends come from separate dies and need not
-overlap. Two conditions leave a link down and must be avoided by the chip's reset control until
-the protocol closes them: a register-domain reset of one end while the far end keeps running, and
-two link resets of one end within one link round trip. ``CHANNELS`` must be equal at both ends.
+Both are asserted at power-up and can be released in either order, and the first link start then
+carries session 1. The link resets of the two ends come from separate dies and need not overlap.
+After a link reset the core transmit port opens only once the far end has acknowledged the new link
+start, as the Bontebok-D2D specification, section Link start, derives. A register-domain reset alone
+leaves a running link untouched and makes the session restart at 1 at the next link reset. The link
+recovers from that reuse of a session by the link start rule, which the protocol models leave out
+and the farreset run of the testbench is to check. ``CHANNELS`` must be equal at both ends.
 
 Pins and layers
 ===============

@@ -75,9 +75,9 @@ so lanes 0 to 15 carry the data field and lanes 16 to 19 the sideband.
    "63:60", "XON for channels 4g to 4g+3, bit 60+i for channel 4g+i, 1 for XON"
 
 An empty slot carries zeros, and its control bit is 0. A flit with no valid word is an idle flit.
-Bits 63:48 are link fields, regenerated on every transmitted flit, replays included. A received
-flit with bit 49 set and bit 48 clear has its acknowledgment field ignored and counts a protocol
-error.
+Bits 63:48 are link fields, regenerated on every transmitted flit, replays included. A good flit
+received in RUN with bit 49 set and bit 48 clear has its acknowledgment field ignored and counts a
+protocol error.
 
 The CRC uses the IEEE 802.3 polynomial 0x04C11DB7, neither reflected nor inverted, with initial
 value 0xFFFFFFFF (the CRC-32/MPEG-2 parameters, check value 0x0376E6E7). It covers the 288-bit
@@ -90,22 +90,27 @@ except the CRC, which is 0x54B292A9.
 Control words
 =============
 
-A word whose control bit is set is a control word, with its type in bits 63:60. Reserved bits are
-sent as 0 and ignored on receipt.
+A word whose control bit is set is a control word, with its type in bits 63:61. Reserved bits are
+sent as 0 and ignored on receipt. The credit counts in a BOUNDARY or CREDIT word give the rows
+returned to the far transmitter, 3 bits per channel, channel c at bits 3c+2:3c. Every BOUNDARY word
+carries the pending counts, which are often zero, and a CREDIT word is sent only when a return is
+due before the next BOUNDARY word.
 
 .. csv-table::
-   :header: "Type", "Word", "Fields"
-   :widths: 8, 14, 78
+   :header: "Type (63:61)", "Word", "Fields"
+   :widths: 10, 14, 76
 
-   "0x1", "BOUNDARY", "59 close (an open burst ends here), 58 close_end (its packet ended), 57:53 close_bytes (byte code of the closed burst's last segment, only with close_end, else 0), 52 open (a burst opens, 0 means the link goes idle), 51 open_start (its first segment starts a packet), 50:47 open_channel"
-   "0x2", "CREDIT", "47:0 rows returned, 3 bits per channel, channel c at bits 3c+2:3c, 59:48 zero"
-   "0x3", "LINK START", "7:0 session number. The word stands only in slot 0 of a flit with sequence number 0 and no other valid word."
+   "001", "BOUNDARY", "60 close (an open burst ends here), 59 close_end (its packet ended), 58:54 close_bytes (byte code of the closed burst's last segment, only with close_end, else 0), 53 open (a burst opens, 0 means the link goes idle), 52 open_start (its first segment starts a packet), 51:48 open_channel, 47:0 credit counts"
+   "010", "CREDIT", "60:48 zero, 47:0 credit counts"
+   "011", "LINK START", "60:24 zero, 23:16 stream number, 15:8 echo (the far session the stream is made for, 0 after a link reset), 7:0 session. The word stands only in slot 0 of a flit with sequence number 0 and no other valid word."
 
 The receiver counts a protocol error and ignores the word for any other type, a BOUNDARY with
-close and open both 0, a BOUNDARY with close set when no burst is open, a data word when no burst
-is open, and a LINK START anywhere else. A flit that carries two data words for one queue lane
-breaks the slot rule. It is still accepted in sequence and acknowledged, but all its words are
-ignored and one protocol error is counted.
+close and open both 0, a BOUNDARY with close set when no burst is open, a BOUNDARY with close clear
+when a burst is open, a data word when no burst is open, and a LINK START anywhere else. The credit
+counts of an ignored BOUNDARY word are ignored too. A flit in which a data word is for a queue lane
+that an earlier word of the flit already holds breaks the slot rule. It is still accepted in
+sequence and acknowledged. That word is dropped, together with the rest of its segment when it
+would start one, and a protocol error is counted. The other words of the flit are used.
 
 Byte code
 =========
@@ -126,14 +131,15 @@ segments of a packet use one channel, and the core may interleave packets of dif
 at segment boundaries. The adapter carries start and end as given and does not check them. The
 core can change or withdraw an offer while ``core_tx_ready`` is low.
 
-``core_tx_ready`` is low while the link domain is in reset, until the transmitter has sent its
-LINK START, and while the packer is held. The packer is held by a segment whose channel has no
-credit, by a replay, and by a full window of 128 flits. The core should offer a segment for
-channel c only while ``core_tx_xon[c]`` is high, and must stop offering channel c within two
-cycles after the bit falls. A segment offered without a credit is still taken, and it then holds
-every channel until a credit for its channel returns. A segment for a channel at or above
-``CHANNELS`` is taken, dropped and counted as a protocol error. ``core_tx_xon`` is 0 for those
-channels, in reset, and after a restart until the far calendar shows XON.
+``core_tx_ready`` is low while the link domain is in reset, until the own current LINK START is
+acknowledged (STATUS bit 1), and while the packer is held. The time from a reset to the first
+segment taken is derived in the Bontebok-D2D specification, section Link start. The packer is held
+by a segment whose channel has no credit, by a replay, and by a full window of 128 flits. The core
+should offer a segment for channel c only while ``core_tx_xon[c]`` is high, and must stop offering
+channel c within two cycles after the bit falls. A segment offered without a credit is still taken,
+and it then holds every channel until a credit for its channel returns. A segment for a channel at
+or above ``CHANNELS`` is taken, dropped and counted as a protocol error. ``core_tx_xon`` is 0 for
+those channels, in reset, and after a restart until the far calendar shows XON.
 
 Core receive port
 =================
@@ -143,7 +149,8 @@ Core receive port
 a delivery and must take every segment that is presented. Bytes at and above the byte code in
 ``core_rx_data`` are undefined. Segments of one channel are delivered in the order in which the far
 core sent them, and start and end are delivered as the far core gave them. Rows that a link reset
-or restart removed from a queue are not delivered, so the core can see a packet without its end.
+or a receive restart removed from a queue are not delivered, so the core can see a packet without
+its end.
 
 Segments of channel c are presented only while its ready bit allows. If ``core_rx_ready[c]`` is
 driven low in cycle n, segments of channel c can still be presented in cycles n+1 and n+2, and
@@ -162,7 +169,7 @@ them. The replay loop, from a NAK at ``phy_rx_flit`` to the first replayed flit 
    :widths: 44, 36, 20
 
    "``lrst_n`` rising", "LINK START at ``phy_tx_flit``", "32 cycles"
-   "restarting LINK START at ``phy_rx_flit``", "own LINK START at ``phy_tx_flit``", "32 cycles"
+   "LINK START at ``phy_rx_flit`` that restarts the transmitter", "new own LINK START at ``phy_tx_flit``", "32 cycles"
    "last segment before a pause taken from the core", "closing BOUNDARY at ``phy_tx_flit``", "8 cycles"
    "flit at ``phy_rx_flit`` that completes a row", "segment on ``core_rx_valid``", "10 cycles, plus one per segment of another channel served first"
    "first unacknowledged flit at ``phy_rx_flit``", "acknowledgment at ``phy_tx_flit``", "``ACK_TIME`` + 10 cycles"
@@ -186,16 +193,16 @@ A field reads back as written, and where the table says so, a value acts as anot
    :widths: 10, 20, 8, 18, 44
 
    "0x00", "ID", "RO", "0xD2DA0100 + ``CHANNELS``", "31:0"
-   "0x04", "XOFF_THRESH", "RW", "3 x ``ROWS`` / 4", "5:0"
-   "0x08", "XON_THRESH", "RW", "``ROWS`` / 2", "5:0"
+   "0x04", "XOFF_THRESH", "RW", "3 x ``ROWS`` / 4", "6:0"
+   "0x08", "XON_THRESH", "RW", "``ROWS`` / 2", "6:0"
    "0x0C", "BURST_LIMIT", "RW", "8", "3:0, 0 acts as 1, 9 to 15 act as 8"
    "0x10", "ACK_BATCH", "RW", "16", "6:0, 0 acts as 1"
    "0x14", "ACK_TIME", "RW", "8", "7:0, 0 acts as 1"
-   "0x18", "CREDIT_BATCH", "RW", "4", "2:0, 0 acts as 1"
+   "0x18", "CREDIT_BATCH", "RW", "7", "2:0, 0 acts as 1"
    "0x1C", "CREDIT_TIME", "RW", "16", "7:0, 0 acts as 1"
    "0x20", "NAK_TIME", "RW", "96", "9:0, 0 acts as 1"
    "0x24", "REPLAY_TIME", "RW", "256", "11:0, 0 acts as 1"
-   "0x28", "STATUS", "RO", "live", "0 receiver in RUN, 1 own LINK START acknowledged, 15:8 local session, 23:16 far session"
+   "0x28", "STATUS", "RO", "live", "0 receiver in RUN, 1 own LINK START acknowledged, 15:8 local session, 23:16 far session of the stream the receiver runs with (0 in START)"
    "0x40", "CRC_ERRORS", "RC", "0", "15:0"
    "0x44", "SEQ_ERRORS", "RC", "0", "15:0"
    "0x48", "NAKS_SENT", "RC", "0", "15:0"
@@ -206,8 +213,10 @@ A field reads back as written, and where the table says so, a value acts as anot
 
 Division in the reset values rounds down (24 and 16 at 16 channels, 48 and 32 at 8). The counters
 are 16 bits, saturate at 0xFFFF, and clear on any write whatever its data. The registers and
-counters return to their reset values on a link-domain reset and keep them through a restart. The
-session fields of STATUS are cleared by the register-domain reset.
+counters return to their reset values on a link-domain reset and keep them through either restart.
+The local session changes only when the link domain leaves reset. It steps by one and skips 0, or
+restarts at 1 when the register-domain reset has been asserted since the previous exit, so a
+register-domain reset alone does not move the session of a running link.
 
 .. csv-table:: Counter events, each adding one
    :header: "Counter", "Event"
@@ -218,11 +227,12 @@ session fields of STATUS are cleared by the register-domain reset.
    "NAKS_SENT", "a transmitted flit with the NAK bit set, retries included"
    "NAKS_RECEIVED", "a good flit in RUN with the NAK bit set, inside the window or not"
    "REPLAYS", "a replay start, by NAK or by the replay timer, a restarted replay included"
-   "PROTOCOL_ERRORS", "(1) a segment taken for a channel at or above ``CHANNELS``, (2) a received acknowledgment or NAK outside the window, or a NAK bit without acknowledgment valid, (3) a flit accepted in sequence in which a word breaks a rule of the section Control words, is for a channel at or above ``CHANNELS`` or finds its queue without a free row"
-   "LINK_RESTARTS", "a restart caused by a LINK START with a new session"
+   "PROTOCOL_ERRORS", "(1) a segment taken for a channel at or above ``CHANNELS``, (2) a received acknowledgment or NAK outside the window, (3) a good flit in RUN with the NAK bit set and acknowledgment valid clear, (4) a flit accepted in sequence in which a word breaks a rule of the section Control words or the slot rule, is for a channel at or above ``CHANNELS`` or finds its queue without a free row"
+   "LINK_RESTARTS", "a receive restart, caused by a good LINK START flit that is not a copy of the stream the receiver runs with"
 
-``PROTOCOL_ERRORS`` can take three events in one cycle, one from each numbered group, and adds them
-all. A flit adds at most one event of group 3 however many of its words are at fault.
+``PROTOCOL_ERRORS`` can take four events in one cycle, one from each numbered group, and adds them
+all. The receive queues add at most one event of group 4 per cycle, however many words of the flit
+are at fault.
 
 Reset behaviour
 ===============
@@ -232,8 +242,8 @@ Reset behaviour
    :widths: 16, 30, 24, 30
 
    "``phy_tx_flit``", "the reset idle flit", "unaffected", "idle flits, then the LINK START within 32 cycles"
-   "``phy_rx_flit``", "ignored", "unaffected", "only a LINK START is taken until the receiver is in RUN"
-   "``core_tx_*``", "``core_tx_ready`` and ``core_tx_xon`` low, nothing taken", "unaffected", "offers can be made in the first cycle and are taken once ``core_tx_ready`` rises after the LINK START"
+   "``phy_rx_flit``", "ignored", "unaffected", "only LINK START flits are used until the receiver is in RUN"
+   "``core_tx_*``", "``core_tx_ready`` and ``core_tx_xon`` low, nothing taken", "unaffected", "offers can be made in the first cycle and are taken once ``core_tx_ready`` rises, after the own LINK START is acknowledged"
    "``core_rx_*``", "``core_rx_valid`` low, ``core_rx_ready`` ignored", "unaffected", "queues empty until data arrive"
    "``reg_*``", "requests wait with ``reg_ack`` low", "``reg_ack`` low, requests ignored", "a request raised in the first cycle is served once both sides are out of reset"
 
@@ -251,10 +261,10 @@ Requests that meet
 
    "a send and an acknowledgment in one cycle", "Both take effect, and the outstanding count is ``next_seq - oldest_unacked`` after both."
    "a send and a credit return for one channel in one cycle", "Both take effect, and the credit changes by the returned rows minus one."
-   "rows freed in the cycle a CREDIT word is built", "They stay pending for the next word."
+   "rows freed in the cycle a BOUNDARY or CREDIT word takes the pending counts", "They stay pending for the next such word."
    "a write and a read of one queue row", "This cannot occur. A row is read only when complete, and written again only after it was read and its credit was used by the far end."
    "a counter event and a clearing write in one cycle", "The write wins and the event is lost."
-   "several protocol errors in one cycle", "All are counted, up to three."
+   "several protocol errors in one cycle", "All are counted, up to four."
    "a NAK during a replay", "The flits before the NAKed number are freed and the replay restarts from that number."
    "a replay-timer expiry during a replay", "The replay restarts from ``oldest_unacked``."
    "a NAK and a timer expiry in one cycle", "The NAK is taken and the timer restarts."
@@ -264,7 +274,8 @@ Requests that meet
    "a CREDIT word between two data words of a segment", "It completes no row and ends no burst, and the segment continues in the next lane."
    "``core_rx_ready[c]`` falls with segments of c in flight", "Segments presented in the next two cycles must be taken (see Core receive port)."
    "two calendar groups change in one cycle", "The lower group is sent first and the other in a later flit."
-   "a restart and a core transfer", "Segments taken before ``core_tx_ready`` falls are lost. Transfers resume after the new LINK START."
+   "a LINK START flit that carries an acknowledgment", "The acknowledgment is taken only when the receiver is in RUN after the flit and the flit did not restart the transmitter."
+   "a transmit restart and a core transfer", "Segments taken before ``core_tx_ready`` falls and not yet acknowledged by the far end are lost. Transfers resume once the new LINK START is acknowledged."
 
 .. csv-table:: A register access and a link-domain reset alone
    :header: "Phase of the access", "Outcome"

@@ -25,8 +25,9 @@ Data flow
 
 A segment is up to 32 bytes (four 64-bit words) of one packet on one channel. The core hands
 segments to ``tx_packer``, which groups consecutive segments of one packet into bursts of one to
-``BURST_LIMIT`` segments and puts a BOUNDARY control word ahead of each burst. It also inserts the
-CREDIT words that return free rows of the local queues to the far end. Words fill the four slots
+``BURST_LIMIT`` segments and puts a BOUNDARY control word ahead of each burst. Every BOUNDARY word
+also returns the rows freed in the local queues to the far end, and a CREDIT word is inserted only
+when a return is due before the next BOUNDARY word. Words fill the four slots
 of a flit continuously across bursts. ``tx_link`` gives each flit that holds a word the next
 sequence number, writes it into ``replay_buffer``, merges the link fields (acknowledgment and
 calendar) and adds the CRC. A replay reads old flits back from ``replay_buffer`` and takes the
@@ -50,8 +51,8 @@ Units
    "``tx_packer``", "core transmit port, segment staging, control-word insertion, slot packing, burst limit, per-channel credits, ``core_tx_xon``", "", "6,500"
    "``tx_link``", "sequence numbers, outstanding count, replay control and timer, flit select, link-field merge, CRC-32 in two stages, output register", "", "7,000"
    "``replay_buffer``", "128 entries of 272 bits (data field, sequence number, word valid and control bits)", "5 x ``fakeram7_128x64``", "2,000"
-   "``rx_link``", "input register, CRC check in two stages, sequence check, discard state, link start and restart, acknowledgment batching, NAK and NAK retry", "", "7,000"
-   "``rx_queues``", "control-word decode, 4x4 crossbar, per-channel pointers, 512 segment descriptors, read arbiter, bank mux, core receive port, credit-return batching", "16 x ``fakeregfile_128x64``", "17,500"
+   "``rx_link``", "input register, CRC check in two stages, sequence check, discard state, link start streams, receive and transmit restart, acknowledgment batching, NAK and NAK retry", "", "7,000"
+   "``rx_queues``", "control-word decode, 4x4 crossbar, per-channel pointers, 512 segment descriptors, read arbiter, bank mux, core receive port, credit-return counts", "16 x ``fakeregfile_128x64``", "17,500"
    "``fc_calendar``", "XON/XOFF from queue occupancy, calendar slots, far-end calendar", "", "600"
    "``reg_port``", "four-phase handshake into the link domain, registers, error counters", "", "2,500"
    "clock tree, repair and hold buffers", "", "", "12,000"
@@ -62,9 +63,9 @@ The count is corrected from the first synthesis. SRAMs, clock gates and synchron
 only through the wrappers ``sram_sp_128x64``, ``sram_2p_128x64``, ``clock_gate`` and ``sync_2ff``.
 
 ``CHANNELS`` (16, range 8 to 16) sets the number of channels and must be equal at both ends of a
-link. Each channel gets ``ROWS`` = 512 / ``CHANNELS`` rows, rounded down (32 at 16 channels). It stays
-at 16, because the queue store and the descriptors have the same size at any channel count and a
-smaller value would save only a few percent of the cells.
+link. Each channel gets ``ROWS`` = 512 / ``CHANNELS`` rows, rounded down (32 at 16 channels). It
+stays at 16, because the queue store and the descriptors have the same size at any channel count and
+a smaller value would save only a few percent of the cells.
 
 Pipeline and replay loop
 ------------------------
@@ -102,20 +103,23 @@ Link protocol
 Sequence numbers and window
 ---------------------------
 
-Sequence numbers are 8 bits. Every flit that holds at least one valid word is sequenced, and an
-idle flit carries sequence field 0 and is not stored. The transmitter keeps ``next_seq`` and
-``oldest_unacked``. The outstanding count is ``next_seq - oldest_unacked`` modulo 256. A send and
-an acknowledgment in the same cycle therefore both take effect and the count stays exact. No new flit is
-taken while 128 are outstanding, which is the depth of the replay store and half the sequence
-space. The transmitter sends one flit in every cycle, idle when it has nothing else.
+Sequence numbers are 8 bits. Every flit that holds at least one valid word is sequenced, and an idle
+flit carries sequence field 0 and is not stored. The transmitter keeps ``next_seq`` and
+``oldest_unacked``. The outstanding count is ``next_seq - oldest_unacked`` modulo 256. A send and an
+acknowledgment in the same cycle therefore both take effect and the count stays exact. No new flit
+is taken while 128 are outstanding, which is the depth of the replay store and half the sequence
+space. This check uses the registered count, so an acknowledgment frees room from the next cycle.
+The transmitter sends one flit in every cycle, idle when it has nothing else.
 
 Receiver
 --------
 
-After a reset the receiver is in START, and otherwise in RUN with a NAK-pending flag. A bad flit
-(CRC mismatch) is not used at all. In RUN the link fields of every good flit are taken, even when
-its data is discarded, and a good flit that holds words is checked against ``expected``. With
-d = seq - ``expected`` as a signed 8-bit difference, the flit is handled as follows:
+The receiver is in START after a reset and until it binds to a far stream (section Link start), and
+otherwise in RUN with a NAK-pending flag. A bad flit (CRC mismatch) is not used at all. In RUN the
+link fields of every good flit are taken, even when its data is discarded. A LINK START flit is
+handled as in section Link start, and every other good flit that holds words is checked against
+``expected``. With d = seq - ``expected`` as a signed 8-bit difference, the flit is handled as
+follows:
 
 * d = 0: the flit is accepted, ``expected`` advances, its words go to the queues, NAK-pending
   clears and acknowledgment batching counts it.
@@ -139,7 +143,8 @@ first, and an acknowledgment leaves about every nine cycles.
 
 At the transmitter an acknowledgment of n frees the flits up to n when
 0 <= (n + 1 - ``oldest_unacked``) mod 256 <= outstanding. Outside that window it is ignored and
-counted as a protocol error.
+counted as a protocol error. A received flit with the NAK bit set and acknowledgment valid clear
+carries no acknowledgment, and ``rx_link`` counts it as a protocol error.
 
 NAK and replay
 --------------
@@ -153,61 +158,83 @@ It restarts on progress and at every replay start. When it reaches ``REPLAY_TIME
 the transmitter replays from ``oldest_unacked``. This covers a lost acknowledgment and a lost NAK,
 together with NAK retry.
 
-A NAK or a timer expiry during a replay restarts the replay from its own point. Replayed flits keep
-their sequence number, words and control bits, and get fresh link fields and CRC. New flits wait
-until the replay has caught up with ``next_seq``.
+A NAK or a timer expiry during a replay restarts the replay from its own point. An acknowledgment
+during a replay moves the replay pointer up to the new oldest flit when it was behind it, and ends
+the replay when nothing remains to send. Replayed flits keep their sequence number, words and
+control bits, and get fresh link fields and CRC. New flits wait until the replay has caught up
+with ``next_seq``. After a replay of one flit a new flit can still leave one cycle ahead of the
+replayed flit, which costs the far receiver a NAK round trip (section Protocol models).
 
 Link start
 ----------
 
 The two link resets come from separate dies and need not overlap, so flits sent before a reset can
-still arrive after it. After a link reset each transmitter sends idle flits with the
-acknowledgment fields clear, and then a flit with sequence number 0 that holds only a LINK START
-word in slot 0. That flit is stored and replayed like any other, and a lost link start is repeated
-by the replay timer. New flits follow from sequence 1, and ``core_tx_ready`` stays low until the
-LINK START has been sent.
+still arrive after it. A receiver therefore trusts only a stream that the far transmitter made for
+the receiver's current session, and every stream begins with a LINK START word that names it.
 
-A receiver in START takes nothing, neither data nor link fields, until it accepts a good flit with
-sequence 0 that holds a valid LINK START in slot 0 and no other valid word. It then records the
-far session number from that word, sets ``expected`` to 1, schedules an acknowledgment of 0 and
-enters RUN. The acknowledgment fields of transmitted flits are clear while the local receiver is
-in START and carry its acknowledgments from the cycle it enters RUN.
+Each end holds an 8-bit session number S in the link domain. S changes only when the link domain
+leaves reset. It then steps by one, skipping 0 (255 is followed by 1), or restarts at 1 when a
+register-domain reset has been asserted since the previous exit. A register-domain reset alone
+does not move the session of a running link. At power-up both resets are asserted, so the first
+exit gives session 1 in either release order.
 
-Link restart and session numbers
---------------------------------
+The transmitter holds the echo, which is the far session its stream is made for, and the stream
+number N. A link reset sets both to 0, and N increments at every transmit restart. The LINK START
+word LS(S, echo, N) carries all three. After a link reset the transmitter sends idle flits with
+the acknowledgment fields clear and then a flit with sequence number 0 that holds only the LINK
+START in slot 0. That flit is stored and replayed like any other, so a lost LINK START is repeated
+by the replay timer. The stream is open (``link_open``) once its LINK START is acknowledged. Only
+then does ``core_tx_ready`` rise and are new flits taken, from sequence 1.
 
-A link reset at one end alone would otherwise leave the other end in RUN, discarding the new
-sequence 0 flits as duplicates. The LINK START therefore carries an 8-bit session number. The local
-session is held in the link domain, cleared only by the register-domain reset, and incremented
-each time the link leaves reset or restarts. The first LINK START after power-up therefore carries
-1.
+A receiver in START ignores every flit except a good LINK START flit, which has sequence number 0
+and the LINK START alone in slot 0, and takes no link fields. Acknowledgments, NAKs, calendar
+groups and credit counts are taken only in RUN, and so only from a stream made for the current
+session. A good LINK START flit LS(s, e, n) is handled in either state as follows:
 
-In RUN, a good flit with sequence 0 holding a LINK START whose session differs from the recorded
-far session restarts the local link. The transmitter, replay store, credits, queues, calendar
-state and receiver are cleared as by a link reset, the registers keep their values, the local
-session increments, and the local end sends its own LINK START. The received LINK START is then
-taken as in START. A LINK START equal to the recorded far session is a duplicate and is
-acknowledged. Every restart counts in ``LINK_RESTARTS``. A partial packet in a cleared queue is
-lost, and the next segment delivered on that channel starts a packet only if the far core began a
-new one. The adapter does not check this.
+* In RUN, when s, e and n are those of the stream the receiver runs with, the flit is a duplicate.
+  It is discarded and acknowledged, and nothing else happens.
+* Otherwise the receive side restarts (``restart_rx``). The receiver, the queues and descriptors,
+  the pending credit returns and the far calendar are cleared. If e equals S, the receiver then
+  runs bound to the stream, sets ``expected`` to 1 and schedules an acknowledgment of 0. Otherwise
+  it stays in START or returns to it.
+* Independently, the transmit side restarts (``restart_tx``) when s differs from the echo, or when
+  e is 0 and the local stream is open. The replay store, the outstanding count, the sequence
+  numbers, the burst state and the packer credits (back to ``ROWS``) are cleared, the echo takes
+  the value s, N increments, and a new LINK START goes out.
 
-Two weaknesses remain open.
+The acknowledgment fields of a LINK START flit are taken only when the receiver is in RUN after it
+and the flit did not restart the transmitter, because otherwise they belong to an older stream. A
+link reset clears both sides, sets S as above, sets the echo and N to 0 and puts the receiver in
+START. The registers keep their values through either restart, and ``LINK_RESTARTS`` counts the
+receive restarts.
 
-* A LINK START whose session equals the far end's recorded session is taken there as a duplicate.
-  This happens when an end gets both resets at once and the far end last saw session 1, or more
-  generally whenever a register-domain reset has cleared the counter and it climbs back to the
-  far end's recorded value. The reset end then waits in START while the far end runs on, and the
-  link does not recover.
-* Two link resets at one end within one round trip can make the ends restart each other without
-  end. End A sends LINK STARTs a1 and a2. The far end B restarts on a1 (sending b1) and again on
-  a2 (sending b2). A, in START after its second reset, accepts b1 and then restarts on b2, sending
-  a3, which B takes as new, and so on. This case was found by reasoning and is given to the
-  message model to confirm or refute.
+The LINK START sent on leaving reset carries echo 0, and no receiver binds to it, because no session
+is 0. The far end normally answers it with a transmit restart and a LINK START made for the new
+session, and the local end restarts its own transmitter when it binds to that stream. The second
+local LINK START is the one acknowledged. The first data flit after a reset therefore waits for the
+acknowledgment of the own LINK START, about one round trip plus ``ACK_TIME`` after that LINK START
+is sent, or about two round trips plus ``ACK_TIME`` after the reset ends (estimate, to be measured
+by the farreset run).
 
-When both resets are applied together, the register-domain clear reaches the link domain through
-two synchronizers. The first LINK START carries session 1 when ``lrst_n`` rises at least 16 lclk
-cycles after ``rrst_n``, and can carry 0 when it rises earlier. Both values leave the first gap
-above unchanged in kind.
+The exchange ends because a transmit restart needs a far session other than the echo of the local
+stream, or a far end that has left reset (echo 0) while the local stream was open. Far sessions
+change only at far link resets, and each lane keeps its order, so stale copies of a far LINK START
+arrive before that end's later streams. Every reset therefore settles after at most one extra LINK
+START in each direction.
+
+Restarts lose data in flight. A partial packet in a cleared queue is lost, and the next segment
+delivered on that channel starts a packet only if the far core began a new one. The adapter does
+not check this. Segments that the packer took and the far end had not acknowledged are lost with
+the replay store.
+
+A session number is reused when a register-domain reset is followed by a link reset, which restarts
+the session at 1, and after 255 link resets without a register-domain reset. The far end then sees
+LS(s, 0, 0) with a session that it may be bound to. That word is not a copy of the bound stream,
+whose echo is never 0, so the far end restarts its receive side. It restarts its transmitter when
+its stream is open or s differs from its echo. Otherwise its current LINK START is still
+unacknowledged and already carries s as its echo, and the reset end binds to its replay. This closes
+session reuse in the cases worked through. The protocol models leave out register-domain resets and
+session wrap, so session reuse is covered only by the farreset run of the testbench.
 
 Transmit packing
 ================
@@ -223,9 +250,9 @@ one.
 A data word's queue lane is its index within its segment (0 to 3), and no flit may carry two words
 for the same lane. The packer closes a flit early when the next data word would break this slot
 rule. Full segments never trigger it. The rule therefore costs nothing at full rate and only pads
-after short end-of-packet segments. Control words have no lane. Because a control word can stand between
-two data words of one flit, the words on either side of it need different shifts, and the crossbar
-is a full 4x4 select in which each lane takes its word from any slot.
+after short end-of-packet segments. Control words have no lane. Because a control word can stand
+between two data words of one flit, the words on either side of it need different shifts, and the
+crossbar is a full 4x4 select in which each lane takes its word from any slot.
 
 Receive queues and credits
 ==========================
@@ -233,19 +260,25 @@ Receive queues and credits
 Queue store
 -----------
 
-The store is 512 rows of four 64-bit words, one word per lane, and a row holds one segment.
-Channel c owns rows ``ROWS*c`` to ``ROWS*c + ROWS - 1``. Row r is in bank r[8:7] at macro address
-r[6:0], and macro (lane l, bank b) holds lane l of rows 128b to 128b + 127. The slot rule means
-each of the 16 macros takes at most one write per cycle. A descriptor per row (start, end, byte
-code, 7 bits) is held in flip-flops, 3,584 bits at any channel count.
+The store is 512 rows of four 64-bit words, one word per lane, and a row holds one segment. Channel
+c owns rows ``ROWS*c`` to ``ROWS*c + ROWS - 1``. Row r is in bank r[8:7] at macro address r[6:0],
+and macro (lane l, bank b) holds lane l of rows 128b to 128b + 127. The slot rule means each of the
+16 macros takes at most one write per cycle. A descriptor per row (start, end, byte code, 7 bits)
+is held in flip-flops, 3,584 bits at any channel count.
 
 A row is complete when the next data word of the same burst starts a new segment (after four
 words) or when the closing BOUNDARY word arrives. Start comes from ``open_start`` for the first
 segment of a burst, end and byte code from the closing BOUNDARY for the last one, and otherwise
-end is 0 and the code is 0 (32 bytes). A CREDIT word completes nothing and ends no burst. A
-credit word inside a segment therefore cannot release a row before its end flag and byte code
-arrive. A row
-becomes readable no earlier than the cycle after its last word is written.
+end is 0 and the code is 0 (32 bytes). A CREDIT word completes nothing and ends no burst, so a
+CREDIT word inside a segment cannot release a row before its end flag and byte code arrive. The
+credit counts that a BOUNDARY word carries act only on the transmit credits. A row becomes
+readable no earlier than the cycle after its last word is written.
+
+A flit that breaks the slot rule or another rule of the control words can only come from a faulty
+far end. It is still accepted in sequence and acknowledged. Each data word whose lane an earlier
+word of the flit already holds is dropped, together with the rest of its segment when it would
+start one, and each word that breaks a rule of the Bontebok-D2D interface, section Control words,
+is ignored. The receive queues count at most one protocol error per cycle.
 
 The read arbiter picks one channel per cycle, round robin among those with a complete row and
 their registered ``core_rx_ready`` bit set. The four macros of the row's bank are read at one
@@ -256,17 +289,21 @@ Credits
 -------
 
 The transmitter holds a credit count per channel in rows of the far queue, set to ``ROWS`` after a
-link reset or restart. The packer takes a segment only against a credit. A segment whose channel
-has no credit is held, which holds the packer, and ``core_tx_ready`` falls until a credit returns.
-A segment for a channel at or above ``CHANNELS`` is taken, dropped and counted as a protocol
-error.
+link reset or a transmit restart. The packer takes a segment only against a credit. A segment whose
+channel has no credit is held, which holds the packer, and ``core_tx_ready`` falls until a credit
+returns. A segment for a channel at or above ``CHANNELS`` is taken, dropped and counted as a
+protocol error.
 
-The receiver counts the rows that its reads free, per channel, and returns them in a CREDIT word
-when one channel has ``CREDIT_BATCH`` rows pending (4 at reset) or ``CREDIT_TIME`` cycles after the
-first unreturned row (16 at reset). The word carries every channel's pending count, each capped at
-7, and what is above the cap stays pending. Because the credit word travels in the sequenced
-stream, a lost one is replayed with the data and no credit is lost or counted twice. A credit count takes a
-send and a return in the same cycle together, as the outstanding count does.
+The receive queues count the rows that reads free, per channel, and present every channel's
+pending count, capped at 7, in a register in every cycle. What is above the cap stays pending.
+Every BOUNDARY word that the packer emits carries these counts and clears them, also when they are
+all zero, so the returns normally ride on the bursts of the opposite direction. A standalone CREDIT
+word is inserted only when one channel has ``CREDIT_BATCH`` rows pending (7 at reset) or
+``CREDIT_TIME`` cycles (16 at reset) have passed since the first unreturned row. The receiver adds
+the counts of every accepted BOUNDARY and CREDIT word to the transmit credits. The counts in a
+BOUNDARY word that is rejected as a protocol error are ignored. Because the returns travel in the
+sequenced stream, a lost one is replayed with the data and no credit is lost or counted twice. A
+credit count takes a send and a return in the same cycle together, as the outstanding count does.
 
 A segment that arrives for a queue with no free row can only come from a faulty far end. Its words
 are dropped and counted as a protocol error, and the link does not stop. Channels at or above
@@ -278,21 +315,22 @@ Flow-control calendar
 =====================
 
 The occupancy of a channel is the number of its rows allocated to arriving segments and not yet
-read. A channel goes XOFF when its occupancy reaches ``XOFF_THRESH`` (3 x ``ROWS`` / 4 at reset, 24
-at 16 channels) and XON again when it falls to ``XON_THRESH`` (``ROWS`` / 2, 16). When the
-thresholds overlap, XOFF wins. Each transmitted flit carries one calendar group of four channels.
-When a group holds a channel whose state changed since that group was last sent, the lowest such
-group is sent. Otherwise a rotation pointer names the group, and it advances each time it is used.
-Changes in the low groups can delay a high group for as long as they continue, which is a
-weakness only when the thresholds are set close together. At the reset values a channel changes
+read. It is counted in 7 bits, which hold the 64 rows of a channel at 8 channels, and the two
+thresholds are 7-bit fields. A channel goes XOFF when its occupancy reaches ``XOFF_THRESH`` (3 x
+``ROWS`` / 4 at reset, 24 at 16 channels) and XON again when it falls to ``XON_THRESH`` (``ROWS`` /
+2, 16). When the thresholds overlap, XOFF wins. Each transmitted flit carries one calendar group of
+four channels. When a group holds a channel whose state changed since that group was last sent, the
+lowest such group is sent. Otherwise a rotation pointer names the group, and it advances each time
+it is used. Changes in the low groups can delay a high group for as long as they continue, which is
+a weakness only when the thresholds are set close together. At the reset values a channel changes
 state at most once per eight reads or arrivals.
 
-The far calendar is updated from every good flit in RUN and is all XOFF after a reset or restart.
-``core_tx_xon[c]`` is high when the far calendar shows XON for c and the credit for c is at least 6.
-The reserve of six rows covers what can still reach the packer after the bit falls: one cycle for
-the output register, two cycles in which the core may still send, and three segments in the
-boundary register and staging. Credits alone make the flow lossless. XON is advice that lets the core
-avoid holding the packer on a channel without credit.
+The far calendar is updated from every good flit in RUN and is all XOFF after a link reset or a
+receive restart. ``core_tx_xon[c]`` is high when the far calendar shows XON for c and the credit for
+c is at least 6. The reserve of six rows covers what can still reach the packer after the bit falls:
+one cycle for the output register, two cycles in which the core may still send, and three segments
+in the boundary register and staging. Credits alone make the flow lossless. XON is advice that lets
+the core avoid holding the packer on a channel without credit.
 
 Register port and resets
 ========================
@@ -316,16 +354,17 @@ Resets
 
 ``lrst_n`` and ``rrst_n`` are active low and asynchronous at the pins. Each is synchronized by
 ``sync_2ff`` in its own domain and then drives synchronous resets, because the ASAP7 scan flop has
-no asynchronous reset. Each unit takes the synchronized reset through a pipeline register of its own,
-to keep the reset net from becoming a long path. Only control state is reset, and datapath registers are
-qualified by valid bits that are reset. ``core_tx_ready`` is cleared from the synchronizer output,
-one stage ahead of the packer, so no segment is taken in the cycle in which the packer's reset
-begins.
+no asynchronous reset. Each unit takes the synchronized reset through a pipeline register of its
+own, to keep the reset net from becoming a long path. Only control state is reset, and datapath
+registers are qualified by valid bits that are reset. ``core_tx_ready`` is cleared from the
+synchronizer output, one stage ahead of the packer, so no segment is taken in the cycle in which the
+packer's reset begins.
 
 A link-domain reset clears the link, the replay store, the credits, the queues and the calendar,
 and returns the registers and counters to their reset values. While it lasts, ``core_tx_ready``,
 ``core_rx_valid`` and ``core_tx_xon`` are low and register requests wait. A register-domain reset
-clears the register side of the handshake and the session number. While it lasts, ``reg_ack`` is
+clears the register side of the handshake and makes the session restart at 1 at the next exit from
+a link reset, without moving the session of a running link. While it lasts, ``reg_ack`` is
 low and requests are ignored. Both clocks must run during either reset.
 
 .. csv-table:: Minimum reset lengths
@@ -333,7 +372,7 @@ low and requests are ignored. Both clocks must run during either reset.
    :widths: 20, 16, 64
 
    "``lrst_n``", "16 lclk cycles (14.2 ns)", "One cycle can be lost when ``sync_2ff`` samples the pin. The synchronizer (2 stages) and the unit pipeline register (1 stage) add latency but not width, so the unit resets are held for at least 15 cycles. That is longer than the longest link-domain pipeline, the receive path from ``phy_rx_flit`` to ``core_rx_*`` (about 11 stages), so a stage loaded only from the one before it is empty when the reset ends."
-   "``rrst_n``", "4 rclk cycles (16 ns)", "One cycle can be lost in sampling, and the remaining 3 cycles exceed the register side's two stages (boundary register, then forward and acknowledge registers). The session clear is held for at least 12 ns, which ``sync_2ff`` in the link domain samples over 13 cycles."
+   "``rrst_n``", "4 rclk cycles (16 ns)", "One cycle can be lost in sampling, and the remaining 3 cycles exceed the register side's two stages (boundary register, then forward and acknowledge registers). The session restart request is held for at least 12 ns, which ``sync_2ff`` in the link domain samples over 13 cycles."
 
 The handshake sets no length of its own. Its request is a level that the link side samples again
 after its reset, and the register side keeps its state through a link reset and waits for the
@@ -376,45 +415,49 @@ accepted in sequence, control words included, so it is 288 Gb/s whenever flits a
 of 285 Gb/s leaves 1.0% for the link start, idle flits and replays during the measurement.
 
 The payload figure counts segment bytes delivered at the core receive port. A 256-byte burst is 32
-data words and one BOUNDARY word. The CREDIT words in the same stream return rows of the opposite
-direction's traffic, one word per b rows freed at the far end. In the workload the far end reads
-one channel's rows in runs of eight (one burst), so at ``CREDIT_BATCH`` = 7 each word goes out when
-a channel reaches seven rows and carries the one row left over from the channel before, which
-gives b = 8.
+data words and one BOUNDARY word, which also carries the credit returns for the opposite
+direction's traffic. At full rate a BOUNDARY word leaves every 33 words (8.25 cycles), and in that
+time the local reads free about eight rows, most of them of one channel, because the far end sends
+one channel's segments as a burst. A standalone CREDIT word goes out only when one channel reaches
+``CREDIT_BATCH`` = 7 pending rows between two BOUNDARY words, which needs nearly a whole burst's
+rows to fall between them. Each CREDIT word delays the local stream by one word against the far
+stream and so moves that split, and ``CREDIT_TIME`` (16 cycles) does not expire while BOUNDARY
+words take every pending row each 8.25 cycles. CREDIT words are therefore rare at full rate.
 
 .. csv-table:: Payload share (estimate, to be measured by the workload run)
    :header: "Traffic", "Words per burst", "Payload share", "Payload (Gb/s)"
    :widths: 46, 18, 16, 16
 
-   "one direction only", "33", "97.0%", "279.3"
-   "both directions, ``CREDIT_BATCH`` = 7 (b = 8)", "34", "94.1%", "271.1"
-   "both directions, ``CREDIT_BATCH`` = 4 (b = 4)", "35", "91.4%", "263.3"
+   "one direction, or both with the returns in BOUNDARY words", "33", "32/33 = 97.0%", "279.3"
+   "both directions, bound with one CREDIT word in every burst", "34", "32/34 = 94.1%", "271.1"
 
-With full traffic in both directions the goal of 270 Gb/s is met at ``CREDIT_BATCH`` = 7 with a
-margin of 0.4%, and missed at the reset value of 4. The workload run therefore programs
-``CREDIT_BATCH`` = 7 at both ends. The reset value favours a short credit loop, below.
+The goal of 270 Gb/s is met with a margin of 3.4% at the register reset values, and it would still
+be met if every burst needed a CREDIT word.
 
 Credit loop and single-channel rate
 -----------------------------------
 
 One channel alone is limited by its credit loop to ``ROWS`` segments per loop time. The loop is
-about 23 cycles through both adapters, plus ``CREDIT_BATCH`` - 1 cycles of return batching, plus
-twice the one-way PHY and channel latency L. The 23 cycles are an estimate from the pipeline and
-are measured by the credits run.
+about 23 cycles through both adapters, plus at most ``CREDIT_BATCH`` - 1 cycles of return batching,
+plus twice the one-way PHY and channel latency L. The 23 cycles are an estimate from the pipeline
+and are measured by the credits run. A BOUNDARY word of reverse traffic can carry a return earlier
+than the batch.
 
-.. csv-table:: Single-channel rate at 16 channels, ``CREDIT_BATCH`` = 4 (estimate)
+.. csv-table:: Single-channel rate at 16 channels, ``CREDIT_BATCH`` = 7 (estimate)
    :header: "L (cycles)", "Loop (cycles)", "Share of full rate", "Data field (Gb/s)"
    :widths: 18, 22, 30, 30
 
-   "0 to 3", "26 to 32", "100%", "288"
-   "4", "34", "94%", "271"
-   "8", "42", "76%", "219"
-   "16", "58", "55%", "159"
-   "32", "90", "36%", "102"
+   "0 to 1", "29 to 31", "100%", "288"
+   "2", "33", "97%", "279"
+   "4", "37", "86%", "249"
+   "8", "45", "71%", "205"
+   "16", "61", "52%", "151"
+   "32", "93", "34%", "99"
 
 A core that stops sending when ``core_tx_xon`` falls leaves up to six rows unused, which lowers the
 share to about (``ROWS`` - 6) over the loop time. The throughput goals use all channels, whose 512
-rows cover the loop for any L below about 190 cycles, even with the XON reserve, and are not affected.
+rows cover the loop for any L below about 190 cycles, even with the XON reserve, and are not
+affected.
 
 Window and timers
 -----------------
@@ -454,12 +497,12 @@ hold buffers remain at the SRAM inputs.
    "uncertainty", "setup 25 ps, hold 8 ps, with 5% OCV on cells and nets"
 
 SLVT is used in the trunk and H-tree, and at most 28% of all cells are SLVT. ``rclk`` (4.0 ns)
-enters on the east edge beside the register port and drives a small tree of its own. In the shift mode every
-clock runs at 5.0 ns. The test enable of every clock gate is ``scan_en``.
+enters on the east edge beside the register port and drives a small tree of its own. In the shift
+mode every clock runs at 5.0 ns. The test enable of every clock gate is ``scan_en``.
 
 The crossings are the register request and the link side's acknowledge (levels through
-``sync_2ff``), the held address and data, the two reset synchronizers and the session clear. The
-held data are constrained to one link-clock period.
+``sync_2ff``), the held address and data, the two reset synchronizers and the session restart
+request. The held data are constrained to one link-clock period.
 
 Floorplan
 =========
@@ -524,31 +567,71 @@ into a capture. They drive a buffer tree from the pin and are timed in the shift
 Protocol models
 ===============
 
-The link protocol is model-checked in Murphi before its RTL is written, at the smallest sizes at
-which requests collide. The message model has two ends joined by a channel in each direction that
-can lose or corrupt a flit, with a two-bit sequence space, a window of two flits and two queue rows
-per end, and staggered link resets. A message that a state does not expect is an error. The
-pipeline model follows the transmit side cycle by cycle, with its tables (sequence numbers,
-outstanding count, replay pointer, replay store) and only the holds that this document states.
+The link protocol is checked in two Murphi models at the smallest sizes at which requests collide.
+The message model joins two ends by a lane in each direction that holds one flit and can lose or
+corrupt it. It has sequence numbers modulo 4 with at most two flits outstanding, one channel with
+two queue rows, data from one end only, and a bounded number of link resets and flit faults. Its
+data, credit words and link fields carry the stream they belong to, for checking only. The
+pipeline model follows the transmit side of one end edge by edge through the stages of the replay
+loop, with a replay store of two entries behind one port, against the far receiver of the message
+model.
 
-The models check that accepted data arrive once and in order within a session, that the
-outstanding count and credits stay within their bounds and are conserved, that acknowledgments and
-NAKs act only inside the window, and that the link cannot deadlock. They also check that a restart
-sequence ends, by bounding the session numbers.
+The message model reports an error when a data word is accepted out of order, twice, after a gap
+or from an older stream, when a transmitter takes an acknowledgment, NAK or credit return of
+another of its streams or outside its window, when a credit return takes the count above the queue
+size, when a LINK START stands anywhere but at sequence 0, and when a transmitter restarts more than
+once per far reset. Its invariants conserve the credits of the channel, and its liveness property
+requires that both receivers can always get back to RUN, bound to the current far streams with
+nothing outstanding. The pipeline model reports an error when a replay read and a new-flit write
+fall in one edge, a new flit overwrites an unacknowledged one, or the flit replayed on a NAK is not
+at the pins in cycle 8. It requires that the outstanding count equals the live store entries and
+that the pipeline can always drain.
 
-They leave out the CRC (a corrupted flit is a lost one), data values beyond a tag, the exact
-timer values (a timer expiry is a free event), the slot rule and the crossbar, more than one
-channel of queue, and the register port. Sized as it is now, with one link reset per end, the
-message model covers neither two link resets at one end nor the session gap after a
-register-domain reset.
+.. csv-table:: ``make model`` results (3 threads, a run stopped at 300 s counts as failed)
+   :header: "Model and configuration", "Result", "States", "Time"
+   :widths: 58, 12, 16, 10
 
-Results are to be completed from the model runs.
+   "pipeline", "pass", "489,452", "41 s"
+   "message, one lost or corrupted flit, no reset", "pass", "2,444,051", "101 s"
+   "message, two link resets of either end or both, at any time, no flit fault", "pass", "5,852,967", "210 s"
+
+``make model-bug`` plants four faults and finds each of them, after 5 to 525 states: a replay read
+in the edge of a new-flit write, a NAK that frees the flit it names, a receiver that binds to a
+stream made for another session, and the link start rule before its last change.
+
+The models forced the link start rule of section Link start. A restart on every new far session, and
+then a separate start acknowledgment word, failed in the message model. A receiver in START took a
+stale far LINK START, credits were counted twice after a reset of one end, the two ends restarted
+each other without end, a segment was delivered twice, and two resets deadlocked the start
+acknowledgment. Each failure came from a receiver bound to a far stream that began before the far
+end knew the receiver's current session. Both rules gave way to the trusted streams with echo and
+stream number. The first form of that rule restarted the transmitter on every LINK START with echo
+0, and it fails without any reset or flit fault (``make model-bug``, 42 states). A replayed far LINK
+START restarted a transmitter twice for one far reset and could open a stream on the acknowledgment
+of the stream before. An echo of 0 therefore restarts the transmitter only once the local stream is
+open, and the acknowledgment fields of a LINK START flit are taken only when it leaves the receiver
+in RUN without a transmit restart.
+
+The models also settled three rules of sections NAK and replay and Sequence numbers and window. An
+acknowledgment during a replay moves the replay pointer past freed flits, the window check uses the
+registered outstanding count, and no acknowledgment or NAK is sent before RUN or taken before the
+own LINK START has gone out. One weakness stays open. The new-flit stage holds only in edges that
+issue a replay read and while replay data is at flit select, so after a replay of one flit a new
+flit can leave one cycle ahead of the replayed flit. The far receiver recovers by a NAK round trip.
+Holding the new-flit stage also while the read is in the macro output register would remove it.
+
+The models leave out the CRC (a corrupted flit is a lost one), the slot rule, partial flits and the
+crossbar, the calendar, XON/XOFF and the register port. Credits return only in CREDIT words, which
+gives the same counts as returns in BOUNDARY words. The timers expire only when no flit is in
+flight, so programmed values below the round trip are not covered, and two flit faults, or a reset
+together with a flit fault, are not run. Register-domain resets and session wrap are not modelled,
+so session reuse and the echo-0 rule that closes it are covered only by the farreset run.
 
 Verification
 ============
 
-The testbench is written from this document and the interface document by someone other than the
-RTL's author. It stands one adapter as ``dut`` with a far-end model that checks every flit, returns
+The testbench is written from this document and the interface document, independently of the
+RTL. It stands one adapter as ``dut`` with a far-end model that checks every flit, returns
 acknowledgments, credits and calendar, injects CRC errors and lost acknowledgments, resets out of
 step with the adapter, and stalls the core.
 
@@ -556,17 +639,17 @@ step with the adapter, and stalls the core.
    :header: "Run", "Purpose"
    :widths: 16, 84
 
-   "workload", "all channels both ways, 1 KiB packets, 256-byte bursts, core draining every cycle, ``CREDIT_BATCH`` = 7 at both ends. It prints ``FIGURE link_gbps`` and ``FIGURE payload_gbps`` and gives the activity for power."
+   "workload", "all channels both ways, 1 KiB packets, 256-byte bursts, core draining every cycle, registers at their reset values. It prints ``FIGURE link_gbps`` and ``FIGURE payload_gbps`` and gives the activity for power."
    "errors", "CRC errors, lost acknowledgments and NAKs, NAK retry and the replay timer. It prints ``FIGURE replay_cycles``."
    "r1_hold", "one channel's ``core_rx_ready`` held low under full traffic on it and others, with CRC errors"
    "r2_regreset", "link reset alone in each phase of a register access, followed by a read"
    "r11_pause", "mid-packet pause of the core, delivery within the latency limits"
    "resets", "each reset alone in mid-traffic and both together at minimum length, random start states, each cycle of a crossing, an access in the first cycle after each reset"
-   "farreset", "far-end link reset out of step with the adapter, restart by session number"
+   "farreset", "far-end link reset out of step with the adapter, two resets within a round trip and both ends together, register-domain resets followed by link resets (session reuse), and the reset traces of the protocol models"
    "wrap", "sequence numbers past 255 with 128 flits outstanding and replays across the wrap"
    "bytes", "every byte code at both core ports, code 0 as 32 bytes"
-   "credits", "credit words inside segments, sends and returns in one cycle, single-channel rate against L, and a build at ``CHANNELS`` = 8 with traffic for channel 9"
-   "slots", "short end segments that close flits early, control words in every slot"
+   "credits", "CREDIT words inside segments, credit counts in BOUNDARY words, sends and returns in one cycle, single-channel rate against L, and a build at ``CHANNELS`` = 8 with traffic for channel 9"
+   "slots", "short end segments that close flits early, control words in every slot, and far-end flits that break the slot rule"
 
 The project's own scripts cover the scan shift simulation through every chain, a four-state
 simulation in which no control output is unknown after reset, the SLVT share, insertion and skew
