@@ -1,0 +1,739 @@
+function automatic int run_limit_ns(string name);
+  case (name)
+    "workload": return 20000;
+    "r2_regreset": return 40000;
+    "resets": return 40000;
+    "farreset": return 40000;
+    default: return 25000;
+  endcase
+endfunction
+
+task automatic run_test(string name);
+  case (name)
+    "workload": run_workload();
+    "errors": run_errors();
+    "r1_hold": run_r1_hold();
+    "r2_regreset": run_r2_regreset();
+    "r11_pause": run_r11_pause();
+    "resets": run_resets();
+    "farreset": run_farreset();
+    "wrap": run_wrap();
+    "bytes": run_bytes();
+    "credits": run_credits();
+    "slots": run_slots();
+    "registers": run_registers();
+    default: fail($sformatf("unknown test %s", name));
+  endcase
+endtask
+
+// a receiver that saw a bad idle flit stays NAK-pending until the next sequenced flit, so a
+// little traffic follows every injection window to settle the counters
+task automatic stop_injection();
+  corrupt_to_dut_permille = 0;
+  corrupt_to_far_permille = 0;
+  drop_ack_permille = 0;
+  drop_nak_permille = 0;
+  wait_cycles(10);
+  add_round_robin(core_source, 1, 40);
+  add_round_robin(far_source, 1, 40);
+endtask
+
+// full rate on every channel in both directions
+task automatic run_workload();
+  longint words_start, bytes_start;
+  realtime time_start;
+  real window_ns, link_gbps, payload_gbps;
+  min_segments = 12000;
+  far.scatter_credits = 0;
+  add_round_robin(core_source, 20, 1024);
+  add_round_robin(far_source, 20, 1024);
+  core_enable = 1;
+  wait_cycles(1500);
+  @(negedge lclk);
+  words_start = far.words_accepted;
+  bytes_start = rx_bytes;
+  time_start = $realtime;
+  wait_cycles(7000);
+  @(negedge lclk);
+  window_ns = $realtime - time_start;
+  link_gbps = (far.words_accepted - words_start) * 64.0 / window_ns;
+  payload_gbps = (rx_bytes - bytes_start) * 8.0 / window_ns;
+  if (core_source.total() == 0 || far_source.total() == 0)
+    fail("workload traffic ran out before the end of the measuring window");
+  $display("FIGURE link_gbps %0.2f", link_gbps);
+  $display("FIGURE payload_gbps %0.2f", payload_gbps);
+  $display("workload: %0d partial flits from the dut, far-end worst latency %0d, core worst latency %0d",
+           far.dut_partial_flits, board.worst_latency[TO_FAR], board.worst_latency[TO_CORE]);
+  $display("workload: dut returned %0d rows in boundary words and %0d in %0d credit words, the far end %0d and %0d",
+           far.rows_by_boundary, far.rows_by_credit, far.dut_credit_slot[0] + far.dut_credit_slot[1]
+           + far.dut_credit_slot[2] + far.dut_credit_slot[3], far.own_rows_by_boundary, far.own_rows_by_credit);
+  if (link_gbps < 285.0)
+    fail($sformatf("link rate %0.2f Gb/s is below 285", link_gbps));
+  if (payload_gbps < 270.0)
+    fail($sformatf("payload rate %0.2f Gb/s is below 270", payload_gbps));
+  check_ack_latency("workload");
+  wait_drained(6000);
+  check_counters("workload", 1);
+  check_idle_state("workload");
+endtask
+
+// the batch timeout bounds how long an accepted flit waits for its acknowledgment
+task automatic check_ack_latency(string what);
+  int bound;
+  bound = 2 * LATENCY + 8 + 20;
+  if (far.worst_ack_latency > bound)
+    fail($sformatf("%s: a flit waited %0d cycles for its acknowledgment, more than %0d", what,
+                   far.worst_ack_latency, bound));
+endtask
+
+// CRC errors both ways and lost acknowledgments
+task automatic run_errors();
+  min_segments = 3000;
+  reg_write_word(ADDR_NAK_TIME, 48);
+  reg_write_word(ADDR_REPLAY_TIME, 160);
+  far.nak_time = 48;
+  far.replay_time = 160;
+  add_traffic(core_source, 400, 1, 700, 16'hFFFF);
+  add_traffic(far_source, 400, 1, 700, 16'hFFFF);
+  core_enable = 1;
+  corrupt_to_dut_permille = 6;
+  corrupt_to_far_permille = 6;
+  drop_ack_permille = 40;
+  drop_nak_permille = 300;
+  wait_cycles(3500);
+  stop_injection();
+  wait_drained(8000);
+  $display("FIGURE replay_cycles %0d", worst_replay);
+  $display("errors: %0d flits corrupted toward the dut, %0d toward the far end, %0d acknowledgments dropped, %0d replays timed",
+           injected_to_dut, injected_to_far, acks_dropped, replay_samples);
+  if (worst_replay > REPLAY_LIMIT)
+    fail($sformatf("replay loop took %0d cycles, limit %0d", worst_replay, REPLAY_LIMIT));
+  if (replay_samples < 5)
+    fail($sformatf("only %0d replays were timed", replay_samples));
+  if (far.naks_sent < 5 || far.replays < 5)
+    fail("too few NAKs or replays toward the dut");
+  $display("errors: %0d repeated NAKs, %0d to %0d cycles apart", nak_repeats, nak_interval_min, nak_interval_max);
+  if (nak_repeats == 0)
+    fail("no NAK was repeated");
+  else if (nak_interval_min < 48 - 1 || nak_interval_max > 48 + 4)
+    fail($sformatf("NAKs repeated %0d to %0d cycles apart, NAK_TIME is 48", nak_interval_min, nak_interval_max));
+  check_counters("errors", 1);
+  check_idle_state("errors");
+endtask
+
+// one queue held full while the others keep delivering
+task automatic run_r1_hold();
+  int delivered_before [CHANNELS];
+  bit xoff_seen;
+  bit credit_empty_seen;
+  min_segments = 3000;
+  for (int i = 0; i < 40; i++) begin
+    far_source.add_packet(3, 1024);
+    far_source.add_packet(5, 1024);
+  end
+  add_traffic(far_source, 40, 64, 512, 16'hF0F0);
+  add_traffic(core_source, 120, 1, 1024, 16'hFFFF);
+  core_enable = 1;
+  wait_cycles(300);
+  rx_hold[3] = 1;
+  corrupt_to_dut_permille = 3;
+  corrupt_to_far_permille = 3;
+  for (int c = 0; c < CHANNELS; c++)
+    delivered_before[c] = rx_delivered[c];
+  for (int i = 0; i < 3000; i++) begin
+    @(posedge lclk);
+    if (far.dut_xon[3] == 0 && i > 100)
+      xoff_seen = 1;
+    if (far.credit[3] == 0)
+      credit_empty_seen = 1;
+  end
+  if (rx_delivered[5] - delivered_before[5] < 200)
+    fail($sformatf("channel 5 delivered %0d segments while channel 3 was held", rx_delivered[5] - delivered_before[5]));
+  if (rx_delivered[3] - delivered_before[3] > ROWS + 4)
+    fail($sformatf("channel 3 delivered %0d segments with its ready bit low", rx_delivered[3] - delivered_before[3]));
+  if (!xoff_seen)
+    fail("the dut calendar never showed XOFF for the held channel");
+  if (!credit_empty_seen)
+    fail("the far end never ran out of credit on the held channel");
+  stop_injection();
+  rx_hold[3] = 0;
+  wait_drained(8000);
+  check_counters("r1_hold", 1);
+  check_idle_state("r1_hold");
+endtask
+
+// link reset alone in each phase of a register write
+task automatic run_r2_regreset();
+  bit [31:0] value;
+  bit ok;
+  int phases;
+  min_segments = 300;
+  add_traffic(core_source, 400, 1, 256, 16'hFFFF);
+  add_traffic(far_source, 400, 1, 256, 16'hFFFF);
+  core_enable = 1;
+  core_gap_permille = 600;
+  phases = 48;
+  for (int k = 0; k < phases; k++) begin
+    bit [31:0] first_value, second_value;
+    first_value = 10'h155 + k;
+    second_value = 10'h2AA - k;
+    fork
+      reg_access(1, ADDR_NAK_TIME, first_value, value, ok);
+      begin
+        @(posedge rclk);
+        repeat (k) @(posedge lclk);
+        pulse_lrst(16);
+      end
+    join
+    if (!ok)
+      fail($sformatf("phase %0d: the write got no acknowledge", k));
+    reg_read(ADDR_NAK_TIME, value);
+    if (ack_seen_at < lrst_fall_at && value != 96)
+      fail($sformatf("phase %0d: write acknowledged before the reset was repeated after it (NAK_TIME %0d)", k, value));
+    if (value != 96 && value != first_value)
+      fail($sformatf("phase %0d: NAK_TIME reads %0d after the reset", k, value));
+    reg_write_word(ADDR_NAK_TIME, second_value);
+    reg_expect(ADDR_NAK_TIME, second_value, $sformatf("phase %0d", k));
+    reg_expect(ADDR_ID, 32'hD2DA0100 + CHANNELS, $sformatf("phase %0d", k));
+    wait_link_up($sformatf("link reset in phase %0d", k));
+  end
+  core_gap_permille = 0;
+  wait_drained(8000);
+  check_idle_state("r2_regreset");
+endtask
+
+// pause mid-packet in both directions
+task automatic run_r11_pause();
+  packet_source stash;
+  min_segments = 150;
+  stash = new;
+  core_enable = 1;
+  for (int round = 0; round < 8; round++) begin
+    int c, sent;
+    c = $urandom_range(0, CHANNELS - 1);
+    sent = $urandom_range(1, 6);
+    stash.add_packet(c, 256);
+    for (int i = 0; i < sent; i++) begin
+      segment_t s;
+      s = stash.pending[c].pop_front();
+      core_source.pending[c].push_back(s);
+      s.data = random_data();
+      far_source.pending[c].push_back(s);
+    end
+    wait_cycles(100);
+    if (board.expected[TO_FAR][c].size() != 0 || core_source.pending[c].size() != 0)
+      fail($sformatf("round %0d: the far end holds a finished segment during the pause", round));
+    if (board.expected[TO_CORE][c].size() != 0 || far_source.pending[c].size() != 0)
+      fail($sformatf("round %0d: the dut holds a finished segment during the pause", round));
+    while (stash.pending[c].size() > 0) begin
+      segment_t s;
+      s = stash.pending[c].pop_front();
+      core_source.pending[c].push_back(s);
+      s.data = random_data();
+      far_source.pending[c].push_back(s);
+    end
+    wait_cycles(150);
+  end
+  add_traffic(core_source, 40, 1, 300, 16'hFFFF);
+  add_traffic(far_source, 40, 1, 300, 16'hFFFF);
+  wait_drained(4000);
+  $display("r11_pause: worst latency %0d cycles to the far end, %0d to the core", board.worst_latency[TO_FAR],
+           board.worst_latency[TO_CORE]);
+  if (board.worst_latency[TO_FAR] > PAUSE_LATENCY_LIMIT || board.worst_latency[TO_CORE] > PAUSE_LATENCY_LIMIT)
+    fail($sformatf("a segment took more than %0d cycles to be delivered", PAUSE_LATENCY_LIMIT));
+  check_counters("r11_pause", 1);
+endtask
+
+task automatic check_register_after(string what);
+  reg_write_word(ADDR_CREDIT_TIME, 8'h5A);
+  reg_expect(ADDR_CREDIT_TIME, 8'h5A, what);
+  reg_expect(ADDR_ID, 32'hD2DA0100 + CHANNELS, what);
+  reg_write_word(ADDR_CREDIT_TIME, 16);
+endtask
+
+// each reset alone and together, at minimum length, in mid-traffic and mid-access
+task automatic run_resets();
+  bit [31:0] value;
+  bit ok;
+  int far_saw_one;
+  min_segments = 800;
+  add_traffic(core_source, 600, 1, 512, 16'hFFFF);
+  add_traffic(far_source, 600, 1, 512, 16'hFFFF);
+  core_enable = 1;
+  core_ignore_xon = 1;
+  core_gap_permille = 300;
+  wait_cycles(400);
+
+  // link reset alone, transfer offered in the first cycle after
+  for (int i = 0; i < 3; i++) begin
+    wait_cycles($urandom_range(50, 300));
+    pulse_lrst(16);
+    if (core_tx_valid !== 1'b1 && core_source.total() > 0)
+      fail("no core transfer was offered in the first cycle after the link reset");
+    reg_expect(ADDR_ID, 32'hD2DA0100 + CHANNELS, "first access after a link reset");
+    wait_link_up("a link reset alone");
+    check_register_after("after a link reset alone");
+  end
+
+  // register reset alone, access in the first cycle after; the session and the link carry on
+  for (int i = 0; i < 3; i++) begin
+    int starts_before, delivered_before;
+    wait_cycles($urandom_range(50, 300));
+    starts_before = t_starts;
+    delivered_before = board.matched[TO_FAR] + board.matched[TO_CORE];
+    pulse_rrst(4);
+    reg_expect(ADDR_ID, 32'hD2DA0100 + CHANNELS, "first access after a register reset");
+    check_register_after("after a register reset alone");
+    reg_read(ADDR_STATUS, value);
+    if (value[1:0] !== 2'b11 || value[15:8] != t_session || value[23:16] != far.session)
+      fail($sformatf("STATUS reads %h after a register reset alone, running with local session %0d and far session %0d expected",
+                     value, t_session, far.session));
+    if (t_starts != starts_before)
+      fail("a register reset alone made the dut send a link start");
+    if (board.matched[TO_FAR] + board.matched[TO_CORE] == delivered_before)
+      fail("no segment was delivered across a register reset alone");
+  end
+
+  // register reset in each register-clock cycle of a write
+  for (int k = 0; k < 12; k++) begin
+    fork
+      reg_access(1, ADDR_CREDIT_TIME, 8'h20 + k, value, ok);
+      begin
+        repeat (k + 1) @(posedge rclk);
+        pulse_rrst(4);
+      end
+    join
+    reg_read(ADDR_CREDIT_TIME, value);
+    if (value != 16 && value != 8'h20 + k)
+      fail($sformatf("register reset in cycle %0d of a write left CREDIT_TIME at %0d", k, value));
+    check_register_after($sformatf("register reset in cycle %0d of a write", k));
+  end
+
+  // link reset in each register-clock cycle of a read
+  for (int k = 0; k < 10; k++) begin
+    fork
+      reg_access(0, ADDR_ID, 0, value, ok);
+      begin
+        repeat (k + 1) @(posedge rclk);
+        pulse_lrst(16);
+      end
+    join
+    if (!ok || value != 32'hD2DA0100 + CHANNELS)
+      fail($sformatf("link reset in cycle %0d of a read returned %h", k, value));
+    wait_link_up("a link reset during a read");
+    if (k == 0 && t_session != 1)
+      fail($sformatf("the first link reset after register resets gave session %0d, expected 1", t_session));
+  end
+
+  // both resets together, from random states and in each cycle of a write; from the second on the
+  // far end last saw session 1, which the new start carries again
+  far_saw_one = 0;
+  for (int k = 0; k < 10; k++) begin
+    if (far.dut_session == 1)
+      far_saw_one++;
+    fork
+      reg_access(1, ADDR_CREDIT_TIME, 8'h40 + k, value, ok);
+      begin
+        repeat (k + 1) @(posedge rclk);
+        pulse_both(16);
+      end
+    join
+    wait_link_up("both resets together");
+    if (t_session != 1)
+      fail($sformatf("both resets together gave session %0d, expected 1", t_session));
+    reg_read(ADDR_CREDIT_TIME, value);
+    if (value != 16 && value != 8'h40 + k)
+      fail($sformatf("both resets in cycle %0d of a write left CREDIT_TIME at %0d", k, value));
+    check_register_after($sformatf("both resets in cycle %0d of a write", k));
+  end
+
+  $display("resets: the far end had last seen session 1 before %0d of 10 resets together", far_saw_one);
+  if (far_saw_one < 5)
+    fail($sformatf("the far end saw session 1 before only %0d of the resets together", far_saw_one));
+  core_ignore_xon = 0;
+  core_gap_permille = 0;
+  wait_drained(10000);
+  check_idle_state("resets");
+endtask
+
+// link start counts of both ends since a mark, and that the ends then stay quiet and bound to each other
+int dut_starts_mark;
+int far_starts_mark;
+
+function automatic void mark_starts();
+  dut_starts_mark = t_starts;
+  far_starts_mark = far.starts_sent;
+endfunction
+
+// an end sends one start per own reset and at most one more per reset of either end
+task automatic expect_settled(string what, int dut_resets, int far_resets);
+  int dut_sent, far_sent;
+  wait_link_up(what);
+  wait_cycles(200);
+  dut_sent = t_starts - dut_starts_mark;
+  far_sent = far.starts_sent - far_starts_mark;
+  $display("farreset: %s took %0d dut and %0d far link starts", what, dut_sent, far_sent);
+  if (dut_sent < dut_resets || dut_sent > 2 * dut_resets + far_resets || dut_sent == 0
+      || far_sent < far_resets || far_sent > 2 * far_resets + dut_resets || far_sent == 0)
+    fail($sformatf("%s took %0d dut and %0d far link starts", what, dut_sent, far_sent));
+  mark_starts();
+  wait_cycles(800);
+  if (t_starts != dut_starts_mark || far.starts_sent != far_starts_mark)
+    fail($sformatf("the ends kept restarting after %s (%0d dut and %0d far link starts)", what,
+                   t_starts - dut_starts_mark, far.starts_sent - far_starts_mark));
+  if (!(far.rx_running && far.dut_session == t_session && far.dut_echo == far.session && far.dut_stream == t_stream))
+    fail($sformatf("after %s the far end is bound to dut stream %0d/%0d/%0d, the dut sends %0d/%0d/%0d", what,
+                   far.dut_session, far.dut_echo, far.dut_stream, t_session, far.session, t_stream));
+  if (!(m_running && m_bound_session == far.session && m_bound_echo == t_session && m_bound_stream == far.stream))
+    fail($sformatf("after %s the dut is bound to far stream %0d/%0d/%0d, the far end sends %0d/%0d/%0d", what,
+                   m_bound_session, m_bound_echo, m_bound_stream, far.session, t_session, far.stream));
+endtask
+
+// resets of either end alone, together and twice within a round trip, a duplicate and a stale far
+// link start, and a lost acknowledgment of the dut's link start
+task automatic run_farreset();
+  bit [31:0] value;
+  bit [63:0] stale;
+  int restarts_before, duplicates_before, replays_before, injected_before;
+  min_segments = 1500;
+  add_traffic(core_source, 300, 1, 1024, 16'hFFFF);
+  add_traffic(far_source, 300, 1, 1024, 16'hFFFF);
+  core_enable = 1;
+
+  // far end alone: its new start has echo 0, so the dut restarts both sides once
+  for (int i = 0; i < 3; i++) begin
+    wait_cycles($urandom_range(200, 600));
+    board.mark_at_risk(TO_FAR);
+    mark_starts();
+    far.hard_reset($urandom_range(4, 30));
+    wait_cycles(5);
+
+    // a second copy of the far start follows, six cycles behind and then right behind it, before
+    // the dut's new start is acknowledged, and must not restart the dut's transmitter again
+    if (i > 0) begin
+      injected_before = starts_injected;
+      for (int k = 0; k < 64 && far.starts_sent == far_starts_mark; k++)
+        @(posedge lclk);
+      wait_cycles(i == 1 ? 6 : 0);
+      inject_word = 0;
+      inject_start = 1;
+      wait_cycles(2);
+      inject_start = 0;
+      if (starts_injected != injected_before + 1)
+        fail("the copy of the far start after a far-end reset was not sent");
+    end
+    wait_link_up("a far-end reset");
+    wait_cycles(100);
+    if (m_restarts != i + 1)
+      fail($sformatf("dut receiver left RUN %0d times after %0d far-end resets", m_restarts, i + 1));
+    if (t_starts != dut_starts_mark + 1 || far.starts_sent != far_starts_mark + 2)
+      fail($sformatf("a far-end reset took %0d dut and %0d far link starts, expected 1 and 2",
+                     t_starts - dut_starts_mark, far.starts_sent - far_starts_mark));
+    if (far.dut_echo != far.session)
+      fail($sformatf("dut link start after a far-end reset echoes %0d, the far session is %0d", far.dut_echo, far.session));
+  end
+  value = 0;
+  reg_read(ADDR_LINK_RESTARTS, value);
+  if (value != m_restarts && value != m_restarts_all)
+    fail($sformatf("LINK_RESTARTS reads %0d after three far-end resets, expected %0d or %0d", value, m_restarts,
+                   m_restarts_all));
+  reg_read(ADDR_STATUS, value);
+  if (value[0] !== 1'b1 || value[1] !== 1'b1 || value[15:8] != t_session || value[23:16] != far.session)
+    fail($sformatf("STATUS reads %h, local session %0d and far session %0d expected", value, t_session, far.session));
+
+  // a repeated link start of the bound far stream is a duplicate, and its acknowledgment is the
+  // only one due after a pause of the far end
+  restarts_before = m_restarts_all;
+  injected_before = starts_injected;
+  mark_starts();
+  duplicate_starts = 0;
+  hold_far_tx = 1;
+  wait_cycles(40);
+  inject_word = 0;
+  inject_start = 1;
+  wait_cycles(30);
+  hold_far_tx = 0;
+  wait_cycles(170);
+  if (starts_injected != injected_before + 1 || duplicate_starts == 0)
+    fail("the duplicate link start was not delivered to the dut");
+  if (m_restarts_all != restarts_before || t_starts != dut_starts_mark)
+    fail("a duplicate link start restarted the dut");
+
+  // dut alone: the far end restarts both sides once, the dut then restarts its transmitter once
+  restarts_before = far.restarts;
+  wait_cycles($urandom_range(200, 600));
+  mark_starts();
+  pulse_lrst(16);
+  wait_link_up("a dut link reset with the far end running");
+  wait_cycles(100);
+  if (far.restarts_run == 0 || far.restarts - restarts_before != 2)
+    fail($sformatf("the far end restarted its receiver %0d times after a dut link reset, expected 2", far.restarts - restarts_before));
+  if (t_starts != dut_starts_mark + 2 || far.starts_sent != far_starts_mark + 1)
+    fail($sformatf("a dut link reset took %0d dut and %0d far link starts, expected 2 and 1",
+                   t_starts - dut_starts_mark, far.starts_sent - far_starts_mark));
+  wait_drained(10000);
+  check_counters("farreset", 1);
+
+  // both ends at once
+  mark_starts();
+  wait_cycles($urandom_range(100, 300));
+  board.mark_at_risk(TO_FAR);
+  fork
+    pulse_lrst(16);
+    far.hard_reset(16);
+  join
+  expect_settled("resets of both ends together", 1, 1);
+
+  // the remaining cases need a channel long enough that a second start leaves before the answer to
+  // the first arrives
+  lengthen_channel(32);
+  add_traffic(core_source, 200, 1, 1024, 16'hFFFF);
+  add_traffic(far_source, 200, 1, 1024, 16'hFFFF);
+
+  // a stale far start, made for the dut's previous session, reaches the dut in START
+  wait_cycles($urandom_range(200, 400));
+  stale = link_start_word(far.stream, far.tx_echo, far.session);
+  mark_starts();
+  pulse_lrst(16);
+  for (int i = 0; i < 64 && t_starts == dut_starts_mark; i++)
+    @(posedge lclk);
+  injected_before = starts_injected;
+  inject_word = stale;
+  inject_start = 1;
+  wait_cycles(channel_latency + 4);
+  inject_word = 0;
+  if (starts_injected != injected_before + 1 || m_running)
+    fail("the stale far link start did not reach the dut while it waited in START");
+  expect_settled("a stale far link start after a dut reset", 1, 0);
+
+  // the acknowledgment of the dut's start is lost, so the dut repeats the same start, which the far
+  // end takes as a duplicate
+  wait_cycles($urandom_range(100, 300));
+  duplicates_before = far.duplicates;
+  replays_before = t_start_replays;
+  mark_starts();
+  drop_start_ack = 1;
+  pulse_lrst(16);
+  for (int i = 0; i < 400 && start_acks_dropped == 0; i++)
+    @(posedge lclk);
+  if (start_acks_dropped != 1)
+    fail("the acknowledgment of the dut's link start was not dropped");
+  drop_start_ack = 0;
+  expect_settled("a lost acknowledgment of the dut's link start", 1, 0);
+  if (t_start_replays == replays_before || far.duplicates == duplicates_before)
+    fail("the dut did not repeat its unacknowledged link start, or the far end did not take it as a duplicate");
+
+  // dut twice within one round trip
+  wait_cycles($urandom_range(200, 400));
+  mark_starts();
+  pulse_lrst(16);
+  for (int i = 0; i < 64 && t_starts == dut_starts_mark; i++)
+    @(posedge lclk);
+  if (m_running || t_starts == dut_starts_mark)
+    fail("the second dut link reset did not fall within the round trip of the first start");
+  pulse_lrst(16);
+  expect_settled("two dut link resets within a round trip", 2, 0);
+
+  // far end twice within one round trip
+  wait_cycles($urandom_range(100, 300));
+  mark_starts();
+  board.mark_at_risk(TO_FAR);
+  far.hard_reset(4);
+  for (int i = 0; i < 64 && far.starts_sent == far_starts_mark; i++)
+    @(posedge lclk);
+  if (far.rx_running || far.starts_sent == far_starts_mark)
+    fail("the second far-end reset did not fall within the round trip of the first start");
+  board.mark_at_risk(TO_FAR);
+  far.hard_reset(4);
+  expect_settled("two far-end resets within a round trip", 0, 2);
+
+  wait_drained(10000);
+  check_counters("farreset", 1);
+  check_idle_state("farreset");
+endtask
+
+// sequence wrap with the window full
+task automatic run_wrap();
+  min_segments = 2000;
+  add_traffic(core_source, 150, 512, 1024, 16'hFFFF);
+  add_traffic(far_source, 60, 64, 1024, 16'hFFFF);
+  core_enable = 1;
+  for (int round = 0; round < 4; round++) begin
+    wait_cycles(300);
+    far.max_since_ack = 0;
+    t_max_outstanding = 0;
+    far.hold_acks = 1;
+    wait_cycles(200);
+    far.hold_acks = 0;
+    if (far.max_since_ack != 128 || t_max_outstanding != 128)
+      fail($sformatf("round %0d: the window filled to %0d (far end) and %0d (pins), not 128", round,
+                     far.max_since_ack, t_max_outstanding));
+  end
+
+  // with acknowledgments withheld past the replay time the dut replays from its oldest flit
+  wait_cycles(300);
+  first_replay_at = 0;
+  far.hold_acks = 1;
+  wait_cycles(400);
+  far.hold_acks = 0;
+  $display("wrap: replay %0d cycles after the last acknowledgment reached the dut", first_replay_at - ack_progress_at);
+  if (first_replay_at == 0 || first_replay_at - ack_progress_at < 256 || first_replay_at - ack_progress_at > 256 + 16)
+    fail($sformatf("no timed replay near 256 cycles after the last acknowledgment (seen at %0d, acknowledged at %0d)",
+                   first_replay_at, ack_progress_at));
+  wait_drained(8000);
+  if (t_new_flits < 1000)
+    fail($sformatf("only %0d flits were sent, the sequence did not wrap often enough", t_new_flits));
+  check_counters("wrap", 1);
+  check_idle_state("wrap");
+endtask
+
+// every byte code in both directions
+task automatic run_bytes();
+  min_segments = 300;
+  for (int size = 1; size <= 96; size++) begin
+    core_source.add_packet($urandom_range(0, CHANNELS - 1), size);
+    far_source.add_packet($urandom_range(0, CHANNELS - 1), size);
+  end
+  for (int c = 0; c < CHANNELS; c++) begin
+    core_source.add_packet(c, 1);
+    core_source.add_packet(c, 32);
+    far_source.add_packet(c, 1);
+    far_source.add_packet(c, 32);
+  end
+  core_enable = 1;
+  rx_stall_permille = 200;
+  wait_drained(6000);
+  rx_stall_permille = 0;
+  check_ack_latency("bytes");
+  check_counters("bytes", 1);
+  check_idle_state("bytes");
+endtask
+
+// credit words in every position, including inside segments and before boundary words
+task automatic run_credits();
+  min_segments = 1500;
+  reg_write_word(ADDR_CREDIT_BATCH, 1);
+  reg_write_word(ADDR_CREDIT_TIME, 2);
+  far.scatter_credits = 1;
+  far.credit_batch = 1;
+  far.credit_time = 3;
+  add_traffic(core_source, 120, 1, 600, 16'hFFFF);
+  add_traffic(far_source, 120, 1, 600, 16'hFFFF);
+  core_enable = 1;
+  rx_stall_permille = 300;
+  far.stall = 16'h00F0;
+  wait_cycles(1500);
+  far.stall = 0;
+  rx_stall_permille = 0;
+
+  // back at the reset batch most rows return in boundary words
+  reg_write_word(ADDR_CREDIT_BATCH, 7);
+  reg_write_word(ADDR_CREDIT_TIME, 16);
+  far.credit_batch = 7;
+  far.credit_time = 16;
+  add_traffic(core_source, 60, 1, 600, 16'hFFFF);
+  add_traffic(far_source, 60, 1, 600, 16'hFFFF);
+  wait_drained(8000);
+  $display("credits: far end sent %0d credit words (slots %0d %0d %0d %0d, %0d inside segments, %0d before boundaries); dut sent slots %0d %0d %0d %0d, %0d inside segments",
+           far.credit_words_sent, far.credit_slot[0], far.credit_slot[1], far.credit_slot[2], far.credit_slot[3],
+           far.credit_mid_segment, far.credit_before_boundary, far.dut_credit_slot[0], far.dut_credit_slot[1],
+           far.dut_credit_slot[2], far.dut_credit_slot[3], far.dut_credit_mid_segment);
+  $display("credits: dut returned %0d rows in boundary words and %0d in credit words, the far end %0d and %0d",
+           far.rows_by_boundary, far.rows_by_credit, far.own_rows_by_boundary, far.own_rows_by_credit);
+  for (int s = 0; s < 4; s++)
+    if (far.credit_slot[s] == 0)
+      fail($sformatf("no credit word was sent in slot %0d", s));
+  if (far.rows_by_boundary == 0 || far.rows_by_credit == 0 || far.own_rows_by_boundary == 0 || far.own_rows_by_credit == 0)
+    fail("rows were not returned both in boundary words and in credit words");
+  if (far.credit_mid_segment == 0 || far.credit_before_boundary == 0)
+    fail("credit words were not placed inside a segment and before a boundary word");
+  check_counters("credits", 1);
+  check_idle_state("credits");
+endtask
+
+// short segments, burst limits and control words in every slot
+task automatic run_slots();
+  int limits [6] = '{8, 3, 1, 0, 12, 5};
+  min_segments = 1500;
+  core_enable = 1;
+  for (int phase = 0; phase < 6; phase++) begin
+    reg_write_word(ADDR_BURST, limits[phase]);
+    far.dut_burst_limit = limits[phase];
+    far.burst_limit = limits[phase];
+    if (phase == 0) begin
+      add_round_robin(core_source, 1, 1024);
+      add_round_robin(far_source, 1, 1024);
+    end else begin
+      add_traffic(core_source, 50, 1, 300, 16'hFFFF);
+      add_traffic(far_source, 50, 1, 300, 16'hFFFF);
+    end
+    wait_drained(5000);
+  end
+  $display("slots: dut boundary words in slots %0d %0d %0d %0d, far end in slots %0d %0d %0d %0d, %0d short segments, %0d partial flits",
+           far.dut_boundary_slot[0], far.dut_boundary_slot[1], far.dut_boundary_slot[2], far.dut_boundary_slot[3],
+           far.own_boundary_slot[0], far.own_boundary_slot[1], far.own_boundary_slot[2], far.own_boundary_slot[3],
+           far.dut_short_segments, far.dut_partial_flits);
+  for (int s = 0; s < 4; s++)
+    if (far.dut_boundary_slot[s] == 0 || far.own_boundary_slot[s] == 0)
+      fail($sformatf("no boundary word passed in slot %0d", s));
+  check_counters("slots", 1);
+  check_idle_state("slots");
+endtask
+
+// register map, reset values, masks, clear on write, reset by a link reset
+task automatic run_registers();
+  bit [7:0] addresses [10] = '{ADDR_XOFF, ADDR_XON, ADDR_BURST, ADDR_ACK_BATCH, ADDR_ACK_TIME,
+                               ADDR_CREDIT_BATCH, ADDR_CREDIT_TIME, ADDR_NAK_TIME, ADDR_REPLAY_TIME, ADDR_ID};
+  bit [31:0] resets [10] = '{3 * ROWS / 4, ROWS / 2, 8, 16, 8, 7, 16, 96, 256, 32'hD2DA0100 + CHANNELS};
+  bit [31:0] masks [10] = '{32'h7F, 32'h7F, 32'hF, 32'h7F, 32'hFF, 32'h7, 32'hFF, 32'h3FF, 32'hFFF, 32'h0};
+  bit [7:0] counters [7] = '{ADDR_CRC_ERRORS, ADDR_SEQ_ERRORS, ADDR_NAKS_SENT, ADDR_NAKS_RECEIVED,
+                             ADDR_REPLAYS, ADDR_PROTOCOL_ERRORS, ADDR_LINK_RESTARTS};
+  bit [7:0] unmapped [6] = '{8'h2C, 8'h30, 8'h3C, 8'h5C, 8'h80, 8'hFC};
+  bit [31:0] value;
+  min_segments = 100;
+  for (int i = 0; i < 10; i++)
+    reg_expect(addresses[i], resets[i], "reset value");
+  for (int i = 0; i < 6; i++)
+    reg_expect(counters[i], 0, "counter after reset");
+  reg_read(ADDR_LINK_RESTARTS, value);
+  if (value != m_restarts && value != m_restarts_all)
+    fail($sformatf("LINK_RESTARTS reads %0d after reset, expected %0d or %0d", value, m_restarts, m_restarts_all));
+  for (int i = 0; i < 10; i++) begin
+    reg_write_word(addresses[i], 32'hFFFFFFFF);
+    reg_expect(addresses[i], i == 9 ? resets[i] : masks[i], "all ones written");
+    reg_write_word(addresses[i], 32'h5A5A5A5A & masks[i]);
+    reg_expect(addresses[i], i == 9 ? resets[i] : 32'h5A5A5A5A & masks[i], "pattern written");
+  end
+  foreach (unmapped[i]) begin
+    reg_write_word(unmapped[i], 32'hFFFFFFFF);
+    reg_expect(unmapped[i], 0, "unmapped address");
+  end
+  reg_read(ADDR_STATUS, value);
+  if (value[0] !== 1'b1 || value[1] !== 1'b1 || value[15:8] != t_session || value[23:16] != far.session)
+    fail($sformatf("STATUS reads %h, local session %0d and far session %0d expected", value, t_session, far.session));
+
+  // link reset returns the registers to their reset values
+  pulse_lrst(16);
+  wait_link_up("a link reset");
+  for (int i = 0; i < 10; i++)
+    reg_expect(addresses[i], resets[i], "after a link reset");
+
+  // counters count, then clear on a write
+  add_traffic(core_source, 60, 1, 400, 16'hFFFF);
+  add_traffic(far_source, 60, 1, 400, 16'hFFFF);
+  core_enable = 1;
+  corrupt_to_dut_permille = 20;
+  corrupt_to_far_permille = 20;
+  wait_cycles(600);
+  stop_injection();
+  wait_drained(6000);
+  check_counters("registers", 1);
+  reg_read(ADDR_CRC_ERRORS, value);
+  if (value == 0)
+    fail("CRC_ERRORS did not count");
+  for (int i = 0; i < 7; i++) begin
+    reg_write_word(counters[i], 0);
+    reg_expect(counters[i], 0, "counter after a write");
+  end
+  check_idle_state("registers");
+endtask
