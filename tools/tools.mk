@@ -34,3 +34,10 @@ report_json: report.json
 log_file: eqcheck.log
 endef
 export equivalence_job
+
+# tools the checks call, all part of the machine's install
+TOOLS_NEEDED := $(GATESYN) $(LAYPNR) $(EQCHECK) poppy $(OPENROAD) signoff verilator yosys python3 tclsh
+.PHONY: tools-present
+tools-present:
+	@missing=""; for tool in $(TOOLS_NEEDED); do command -v $$tool >/dev/null 2>&1 || missing="$$missing $$tool"; done; \
+	if [ -n "$$missing" ]; then echo "missing tools:$$missing" >&2; exit 1; fi
