@@ -19,7 +19,7 @@ space := $(subst ,, )
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan pdn place picture flowcheck flowcheck-bad equivalence equivalence-placed early FORCE
+.PHONY: all synth floorplan pdn place picture flowcheck flowcheck-bad equivalence equivalence-placed early function ci FORCE
 all: place
 
 # stamps
@@ -135,3 +135,77 @@ equivalence-placed: $(BUILD)/7_detail_place.odb
 # early sign-off on the placed design
 early: $(BUILD)/7_detail_place.odb
 	signoff run signoff/$(BLOCK).toml --early $(BUILD)/7_detail_place.def
+
+# function checks of the sign-off command on the RTL and the bench
+SIGNOFF_CORES ?= 4
+FUNCTION_CHECKS ?= lock,design,bench
+function:
+	signoff run signoff/$(BLOCK).toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/function
+
+# the checks of every landing, in the order of their cost
+ci: tools-present
+	$(MAKE) function
+	$(MAKE) place
+	$(MAKE) flowcheck
+	$(MAKE) flowcheck-bad
+	$(MAKE) equivalence
+	$(MAKE) early
+
+# clock tree, routing, eco and finish
+BACKEND_COMMON := flow/stages/corners.tcl
+$(eval $(call layout_stage,8_cts,flow/stages/cts.tcl,$(BUILD)/7_detail_place.odb flow/$(BLOCK)/clock.tcl $(BACKEND_COMMON)))
+$(eval $(call layout_stage,9_global_route,flow/stages/global_route.tcl,$(BUILD)/8_cts.odb flow/$(BLOCK)/route.tcl $(BACKEND_COMMON)))
+$(eval $(call layout_stage,10_detail_route,flow/stages/detail_route.tcl,$(BUILD)/9_global_route.odb $(BACKEND_COMMON)))
+$(eval $(call layout_stage,11_eco,flow/stages/eco.tcl,$(BUILD)/10_detail_route.odb flow/$(BLOCK)/eco.tcl $(BACKEND_COMMON)))
+$(eval $(call layout_stage,12_finish,flow/stages/finish.tcl,$(BUILD)/11_eco.odb $(BACKEND_COMMON)))
+
+.PHONY: cts route eco finish gds clock-report slvt-share hold-area backend-checks-bad signoff
+cts: $(BUILD)/8_cts.odb
+route: $(BUILD)/10_detail_route.odb
+eco: $(BUILD)/11_eco.odb
+finish: $(BUILD)/12_finish.odb
+
+# gds
+# The cell layouts replace the LEF views of the routed DEF. The SRAM models have no layout.
+PYTHON_EXE ?= python3
+gds: $(BUILD)/$(BLOCK).gds
+
+$(BUILD)/$(BLOCK).gds: $(BUILD)/12_finish.odb flow/stages/gds.py
+	$(PYTHON_EXE) flow/stages/gds.py $(BUILD)/12_finish.def $@ 2>&1 | tee $(BUILD)/logs/gds.log
+
+# targets that the sign-off command does not measure, on the final layout with extracted wires
+clock-report: $(BUILD)/12_finish.odb
+	CLOCK_STAGE=12_finish CLOCK_SPEF=$(BUILD)/12_finish.spef $(LAYOUT) flow/stages/clock_report.tcl 2>&1 | tee $(BUILD)/logs/clock_report.log
+
+slvt-share: $(BUILD)/12_finish.odb
+	CHECK_STAGE=12_finish $(LAYOUT) flow/stages/slvt_share.tcl 2>&1 | tee $(BUILD)/logs/slvt_share.log
+
+hold-area: $(BUILD)/12_finish.odb
+	CHECK_STAGE=12_finish $(LAYOUT) flow/stages/hold_area.tcl 2>&1 | tee $(BUILD)/logs/hold_area.log
+
+# The three scripts must fail on bounds that the layout misses.
+backend-checks-bad: $(BUILD)/12_finish.odb
+	! CLOCK_STAGE=12_finish CLOCK_SPEF=$(BUILD)/12_finish.spef CLOCK_MAX_SKEW=10 $(LAYOUT) flow/stages/clock_report.tcl > $(BUILD)/logs/clock_report_bad.log 2>&1
+	! CHECK_STAGE=12_finish SLVT_MAX_PCT=1 $(LAYOUT) flow/stages/slvt_share.tcl > $(BUILD)/logs/slvt_share_bad.log 2>&1
+	! CHECK_STAGE=12_finish HOLD_AREA_MAX_PCT=1 $(LAYOUT) flow/stages/hold_area.tcl > $(BUILD)/logs/hold_area_bad.log 2>&1
+	grep -q 'FAIL skew' $(BUILD)/logs/clock_report_bad.log
+	grep -q 'FAIL slvt share' $(BUILD)/logs/slvt_share_bad.log
+	grep -q 'FAIL hold buffers' $(BUILD)/logs/hold_area_bad.log
+	@echo "clock, slvt and hold-buffer checks failed on tightened bounds as expected"
+
+# full sign-off
+# Every check runs, and the target fails if any of them does.
+signoff: $(BUILD)/$(BLOCK).gds
+	status=0; \
+	signoff run signoff/$(BLOCK).toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) clock-report || status=1; \
+	$(MAKE) slvt-share || status=1; \
+	$(MAKE) hold-area || status=1; \
+	exit $$status
+
+# protocol models, outside CI (Debian package rumur)
+.PHONY: model model-bug
+model:
+	$(MAKE) -C model model
+model-bug:
+	$(MAKE) -C model model-bug
