@@ -1,0 +1,35 @@
+Runs
+====
+
+Each row is one run of the flow on the full design at the slow corner (SS, 5% derate on cells and
+nets, 25 ps setup and 8 ps hold uncertainty). Before the clock tree the clocks are ideal, so hold
+figures there are indicative only. Overflow and DRC counts appear once routing runs. The records
+named in the last column give the paths, the diagnosis and the fix.
+
+.. csv-table::
+   :header: "Run", "Commit", "Stage reached", "WNS (ps)", "TNS (ps)", "Hold WNS (ps)", "Overflow", "DRC", "Cell area (um2)", "Utilization", "Record"
+   :widths: 6, 10, 14, 8, 8, 9, 8, 6, 10, 9, 22
+
+   "P1", "earlier RTL, not committed", "detailed placement", "+7.0", "0", "-6.3", "", "", "13,876", "51.6%", ":doc:`placement_timing`"
+   "P2", "earlier RTL, not committed", "detailed placement", "-68.6", "-541", "-6.4", "", "", "13,848", "51.5%", ":doc:`placement_timing`"
+   "P3", "00ec603", "detailed placement", "+13.0", "0", "-6.2", "", "", "13,850", "52%", ":doc:`placement_timing`"
+
+The first synthesis of the full design, at commit 00ec603, gives these counts by unit (``make synth``,
+``build/flow/synth/cells_by_unit.txt``):
+
+.. csv-table::
+   :header: "Unit", "Cells", "Flip-flops", "Clock gates", "Macros", "Area (um2)"
+
+   "tx_packer", "10,064", "3,387", "93", "", "1,678.3"
+   "tx_link with replay_buffer", "6,155", "1,953", "23", "5", "2,746.0"
+   "rx_link", "3,951", "1,174", "5", "", "671.7"
+   "rx_queues", "14,331", "5,457", "546", "16", "6,996.2"
+   "fc_calendar", "424", "45", "", "", "54.3"
+   "reg_port", "1,101", "313", "13", "", "159.3"
+   "synchronizers and top", "28", "6", "", "", "3.3"
+   "total", "36,054", "12,335", "680", "21", "12,309.0"
+
+The count is 28% below the planned 50,000 cells. The plan's unit estimates were high for the link
+layer and the queues, and the clock tree, repair and hold buffers (12,000 cells in the plan) are
+not in this count. After scan insertion, taps and placement repair the placed netlist of run P3
+holds 44,337 instances, none of them SLVT.
