@@ -434,6 +434,8 @@ task automatic run_farreset();
   end
   value = 0;
   reg_read(ADDR_LINK_RESTARTS, value);
+  $display("farreset: LINK_RESTARTS reads %0d after three far-end resets, %0d restarts of a running receiver, %0d new far streams",
+           value, m_restarts, m_restarts_all);
   if (value != m_restarts && value != m_restarts_all)
     fail($sformatf("LINK_RESTARTS reads %0d after three far-end resets, expected %0d or %0d", value, m_restarts,
                    m_restarts_all));
