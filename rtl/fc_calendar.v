@@ -41,11 +41,11 @@ module fc_calendar #(
 
   // group choice: lowest changed group, else rotate
   reg [3:0] changed;
-  reg [3:0] next_changed;
+  wire [3:0] next_changed;
   reg [1:0] rotation;
   reg [1:0] group;
-  reg [3:0] delta;
-  integer g;
+  reg [3:0] group_xon;
+  wire [3:0] delta;
 
   always @* begin
     if (changed[0])
@@ -58,10 +58,23 @@ module fc_calendar #(
       group = 2'd3;
     else
       group = rotation;
-    for (g = 0; g < 4; g = g + 1) begin
-      delta[g] = next_xon[4*g +: 4] != xon[4*g +: 4];
-      next_changed[g] = (group != g[1:0]) && (changed[g] || delta[g]);
+  end
+
+  genvar g;
+  generate
+    for (g = 0; g < 4; g = g + 1) begin : g_group
+      assign delta[g] = next_xon[4*g+3:4*g] != xon[4*g+3:4*g];
+      assign next_changed[g] = (group != g) && (changed[g] || delta[g]);
     end
+  endgenerate
+
+  always @* begin
+    case (group)
+      2'd0: group_xon = next_xon[3:0];
+      2'd1: group_xon = next_xon[7:4];
+      2'd2: group_xon = next_xon[11:8];
+      default: group_xon = next_xon[15:12];
+    endcase
   end
 
   always @(posedge clk) begin
@@ -77,7 +90,7 @@ module fc_calendar #(
       if (changed == 4'd0)
         rotation <= rotation + 2'd1;
       cal_group <= group;
-      cal_xon <= next_xon[4*group +: 4];
+      cal_xon <= group_xon;
     end
   end
 
@@ -87,11 +100,16 @@ module fc_calendar #(
 
   // cleared from reset_in and restart_rx directly, so the calendar of the
   // first flit after a restart is kept
-  always @(posedge clk) begin
-    if (abort)
-      far_xon <= 16'd0;
-    else if (rcv_cal_valid)
-      far_xon[4*rcv_cal_group +: 4] <= rcv_cal_xon & far_mask[4*rcv_cal_group +: 4];
-  end
+  genvar f;
+  generate
+    for (f = 0; f < 4; f = f + 1) begin : g_far
+      always @(posedge clk) begin
+        if (abort)
+          far_xon[4*f+3:4*f] <= 4'd0;
+        else if (rcv_cal_valid && rcv_cal_group == f)
+          far_xon[4*f+3:4*f] <= rcv_cal_xon & far_mask[4*f+3:4*f];
+      end
+    end
+  endgenerate
 
 endmodule
