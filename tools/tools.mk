@@ -41,3 +41,6 @@ TOOLS_NEEDED := $(GATESYN) $(LAYPNR) $(EQCHECK) poppy $(OPENROAD) signoff verila
 tools-present:
 	@missing=""; for tool in $(TOOLS_NEEDED); do command -v $$tool >/dev/null 2>&1 || missing="$$missing $$tool"; done; \
 	if [ -n "$$missing" ]; then echo "missing tools:$$missing" >&2; exit 1; fi
+
+# four-state simulation of a testbench: $(call simulate,TOP,FILE_LIST)
+simulate = poppy sim --top $(1) -f $(2) --timescale 1ps/1ps --seed 1 --threads 1 --build-threads 4
