@@ -398,9 +398,9 @@ module rx_queues #(
     for (o = 0; o < 4; o = o + 1)
       core_rx_data[64*o +: 64] <= lane_read[o];
     core_rx_channel <= read_channel;
-    core_rx_start <= read_head[6];
-    core_rx_end <= read_head[5];
-    core_rx_bytes <= read_head[4:0];
+    core_rx_start <= read_valid & read_head[6];
+    core_rx_end <= read_valid & read_head[5];
+    core_rx_bytes <= {5{read_valid}} & read_head[4:0];
   end
 
   // credit return
