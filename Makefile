@@ -137,8 +137,8 @@ early: $(BUILD)/7_detail_place.odb
 	signoff run signoff/$(BLOCK).toml --early $(BUILD)/7_detail_place.def
 
 # function checks of the sign-off command on the RTL and the bench
-SIGNOFF_CORES ?= 4
-FUNCTION_CHECKS ?= lock,design,bench
+SIGNOFF_CORES ?= 6
+FUNCTION_CHECKS ?= lock,design,bench,mutants
 function:
 	signoff run signoff/$(BLOCK).toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/function
 
@@ -209,3 +209,64 @@ model:
 	$(MAKE) -C model model
 model-bug:
 	$(MAKE) -C model model-bug
+
+# scan shift
+# The chains are traced in the netlist, and a pattern is shifted through all of them at once in simulation.
+.PHONY: scan-shift scan-shift-routed scan-shift-bad reset-x reset-x-bad
+CHECKS := build/checks
+SCAN_DOMAINS := 0-14:lclk 15:rclk
+CELL_MODELS := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v \
+    asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v empty.v) $(wildcard rtl/macros/*.v)
+VERILATOR ?= verilator
+GATE_SIM = $(VERILATOR) --binary --timing -j 4 --top-module shift_bench -Wno-fatal -Wno-lint -Wno-style \
+    --x-assign unique --x-initial unique
+export SCAN_DOMAINS CELL_MODELS GATE_SIM
+
+scan-shift: $(BUILD)/7_detail_place.odb
+	tests/scan/run.sh $(BUILD)/7_detail_place.v $(BUILD)/logs/6_scan_stitch.log $(CHECKS)/scan_shift
+
+scan-shift-routed: $(BUILD)/12_finish.odb
+	tests/scan/run.sh $(BUILD)/12_finish.v $(BUILD)/logs/6_scan_stitch.log $(CHECKS)/scan_shift_routed
+
+# A copy of the netlist with chain 3 cut, a flop of chain 7 that never shifts and a flop of chain 11 bypassed.
+SCAN_BAD := $(CHECKS)/scan_shift_bad
+scan-shift-bad: $(BUILD)/7_detail_place.odb
+	rm -rf $(SCAN_BAD)
+	mkdir -p $(SCAN_BAD)
+	python3 tests/scan/chains.py --netlist $(BUILD)/7_detail_place.v --stitch-log $(BUILD)/logs/6_scan_stitch.log \
+	    --domains '$(SCAN_DOMAINS)' --chains $(SCAN_BAD)/chains.txt --members $(SCAN_BAD)/members.txt \
+	    --sim-netlist /dev/null > $(SCAN_BAD)/chains.log
+	python3 tests/scan/spoil.py $(BUILD)/7_detail_place.v $(SCAN_BAD)/members.txt $(SCAN_BAD)/netlist.v
+	! tests/scan/run.sh $(SCAN_BAD)/netlist.v $(BUILD)/logs/6_scan_stitch.log $(SCAN_BAD)/run > $(SCAN_BAD)/run.log 2>&1
+	grep -q '^FAIL scan chain 3 is broken: .* takes the constant' $(SCAN_BAD)/run.log
+	grep -q '^scan chain  3: netlist broken; simulation stuck' $(SCAN_BAD)/run.log
+	grep -q '^scan chain  7: .*wrong bits' $(SCAN_BAD)/run.log
+	grep -q "^FAIL SDFH.* takes SE from 1'b0" $(SCAN_BAD)/run.log
+	grep -q '^FAIL [0-9]* scan flops are on no chain' $(SCAN_BAD)/run.log
+	grep -q '^FAIL scan chain 11 has [0-9]* flops, the stitch gave it' $(SCAN_BAD)/run.log
+	grep -q '^FAIL scan shift' $(SCAN_BAD)/run.log
+	@echo "scan shift failed on the spoiled netlist as expected"
+
+# four-state reset
+RESET_BAD := $(CHECKS)/reset_x_bad
+reset-x:
+	SIMULATE="$(call simulate,reset_bench,$(CHECKS)/reset_x/files.f)" tests/reset/run.sh rtl $(CHECKS)/reset_x
+
+# Two copies of the RTL, each with one control register left out of its reset.
+define unreset
+	rm -rf $(RESET_BAD)/$(1)
+	mkdir -p $(RESET_BAD)/$(1)
+	cp -r rtl $(RESET_BAD)/$(1)/rtl
+	sed -i "0,/$(3)/s//$(4)/" $(RESET_BAD)/$(1)/rtl/$(2)
+	! cmp -s rtl/$(2) $(RESET_BAD)/$(1)/rtl/$(2)
+	! SIMULATE="$(call simulate,reset_bench,$(RESET_BAD)/$(1)/run/files.f)" \
+	    tests/reset/run.sh $(RESET_BAD)/$(1)/rtl $(RESET_BAD)/$(1)/run > $(RESET_BAD)/$(1).log 2>&1
+endef
+
+reset-x-bad:
+	$(call unreset,rotation,fc_calendar.v,rotation <= 2'd0;,rotation <= rotation;)
+	$(call unreset,ready,tx_staging.v,core_tx_ready <= 1'b0;,core_tx_ready <= core_tx_ready;)
+	grep -q '^FAIL reset: phy_tx_flit\[[0-9]*\] is x at lclk cycle' $(RESET_BAD)/rotation.log
+	grep -q '^FAIL reset: core_tx_ready is x at lclk cycle [0-9]* in reset' $(RESET_BAD)/ready.log
+	@echo "reset check failed on both RTL copies as expected"
+
