@@ -23,9 +23,10 @@ foreach macro $::env(MACROS) {
 
 # cells kept out
 # SLVT is held for the clock tree. Flops are limited to DFFHQNx1 and x2, which the scan swap replaces by SDFHx1
-# and x2, and ICGx1_ASAP7_75t_R is the only clock gate.
+# and x2, and ICGx1_ASAP7_75t_R is the only clock gate. FAx1 holds V1 shapes that its LEF does not show the
+# router, so vias beside it broke V1.S.2 in the sign-off DRC.
 set_dont_use {
-    *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL
+    *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL FAx1_ASAP7*
     SDF* DFFHQx4* DFFLQ* DFFASRHQN* DFFHQNx3* DHL* DLL*
     ICGx1_ASAP7_75t_L ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
 }
