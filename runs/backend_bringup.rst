@@ -18,6 +18,7 @@ markers after the last detailed route.
    "4", "finish", "+25.6", "0", "+6.8", "131", "0", "14,953", "350.8", "84.6"
    "5", "finish", "+33.4", "0", "+8.2", "122", "0", "15,093", "340.1", "65.0"
    "6", "finish", "+32.0", "0", "+10.3", "161", "0", "15,120", "340.0", "65.2"
+   "7", "finish", "+29.3", "0", "+10.4", "134", "0", "15,111", "336.1", "63.6"
 
 Run 1. The macro clock pins were hung straight on their always-enabled ICGx1 gates, which then drove
 50 fF of macro clock pins. The clock reached ``u_rx_queues.lane[2].bank[0].store.macro/rclk`` at 676 ps
@@ -55,8 +56,21 @@ The clock stage now puts a BUFx2 at every input that reaches logic directly.
 Run 6. The same flow with the port buffers (694 of them). The macro clocks range from 36.5 ps early to
 0.5 ps late against the mean flop arrival at SS, so eight queue macros are not the planned 15 to 35 ps early.
 Moving their gates up a further level overshot to 61 ps early and raised skew to 89.6 ps, and was dropped.
+Sign-off on this layout passed placement, grid, LVS, macros, parasitics, corners, routing and slack, and
+electrical failed on one port, ``scan_out[14]``, driven straight from the last flop of its chain, whose
+output also feeds logic. The clock stage now moves such an output pin alone onto a buffer of its own.
 
-Hold buffers are 5.7% of the standard-cell area in run 6 (6,006 cells): 1,794 end at scan inputs, 821 at
+Run 7. The same flow with that fix (697 port buffers). Insertion and skew are 336.1 ps and 63.6 ps at SS,
+257.3 ps and 45.8 ps at TT, and 217.9 ps and 39.3 ps at FF. Sign-off's electrical and slack checks passed
+on it (func SS setup +35.3 ps, FF hold +9.9 ps, shift SS setup +266 ps).
+
+Hold buffers are 5.7% of the standard-cell area in run 6 (6,006 cells) and in run 7 (5,957 cells): 1,794 end at scan inputs, 821 at
 flop data pins, 625 at macro inputs and the rest in chains. SLVT is 2.8% of the cells. The ECO pads about
 1,500 endpoints that meet hold by less than the router's allowance for coupling, 1,072 buffers, with no hold
 miss to mend.
+
+Sign-off's DRC on the layout of run 6, with the macro cells left empty in the GDS, failed on one rule
+beyond the kit's stock markers: ``V1.S.2`` (342 markers in 63 of the die's 312 windows, first at
+(115.74, 18.53)). Every such marker is a router via beside a V1 shape inside an FAx1 cell (L and R flavours,
+1,588 instances), which the cell's LEF does not show to the router. It is not mended yet. LVS passed, with
+the SRAMs taken as black boxes by their LEF pins.

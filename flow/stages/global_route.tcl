@@ -1,0 +1,37 @@
+source flow/stages/load.tcl
+source flow/stages/corners.tcl
+set ::clock_tree_built 1
+open_corners 8_cts.odb
+set_propagated_clock [all_clocks]
+
+source flow/$design/route.tcl
+
+file mkdir $build/reports
+global_route -congestion_iterations 50 -congestion_report_file $build/reports/9_global_route_congestion.rpt
+
+# repair on routed wires
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin 5.0
+repair_timing -hold -hold_margin 8.0 -max_buffer_percent 15
+
+# legalize what repair moved and route it again
+global_route -start_incremental
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $build/reports/9_global_route_congestion_final.rpt
+
+estimate_parasitics -global_routing
+set report $build/reports/9_global_route_timing.txt
+report_worst_slack -max -digits 1 > $report
+report_tns -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+report_design_area >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_checks -path_delay max -group_path_count 20 -format summary >> $report
+report_checks -path_delay max -group_path_count 2 -fields {slew cap fanout} -digits 1 >> $report
+report_checks -path_delay min -group_path_count 20 -format summary >> $report
+puts [read [set channel [open $report]]][close $channel]
+
+write_guides $build/9_global_route.guide
+save_stage 9_global_route
