@@ -23,10 +23,7 @@ module credit_return #(
   reg [47:0] taken_counts;
   reg any_pending;
   reg any_left;
-  reg any_kept;
-  reg any_taken;
-  reg batch_kept;
-  reg batch_taken;
+  reg batch_reached;
   reg [7:0] waited;
   reg [7:0] waited_kept;
   reg [7:0] waited_taken;
@@ -40,10 +37,7 @@ module credit_return #(
   always @* begin
     any_pending = 1'b0;
     any_left = 1'b0;
-    any_kept = 1'b0;
-    any_taken = 1'b0;
-    batch_kept = 1'b0;
-    batch_taken = 1'b0;
+    batch_reached = 1'b0;
     kept_counts = 48'd0;
     taken_counts = 48'd0;
     for (c = 0; c < CHANNELS; c = c + 1) begin
@@ -51,10 +45,7 @@ module credit_return #(
       taken_pending[c] = kept_pending[c] - {{(COUNT_WIDTH-3){1'b0}}, ret_counts[3*c +: 3]};
       any_pending = any_pending | (pending[c] != 0);
       any_left = any_left | (pending[c] > 7);
-      any_kept = any_kept | (kept_pending[c] != 0);
-      any_taken = any_taken | (taken_pending[c] != 0);
-      batch_kept = batch_kept | (kept_pending[c] >= {{(COUNT_WIDTH-3){1'b0}}, batch});
-      batch_taken = batch_taken | (taken_pending[c] >= {{(COUNT_WIDTH-3){1'b0}}, batch});
+      batch_reached = batch_reached | (pending[c] >= {{(COUNT_WIDTH-3){1'b0}}, batch});
       kept_counts[3*c +: 3] = (kept_pending[c] > 7) ? 3'd7 : kept_pending[c][2:0];
       taken_counts[3*c +: 3] = (taken_pending[c] > 7) ? 3'd7 : taken_pending[c][2:0];
     end
@@ -71,8 +62,11 @@ module credit_return #(
     waited_taken = any_left ? waited_step : 8'd0;
   end
 
-  wire valid_kept = !abort && any_kept && (batch_kept || waited_kept >= time_limit);
-  wire valid_taken = !abort && any_taken && (batch_taken || waited_taken >= time_limit);
+  // standalone word due
+  // taken from the registered counts, so ret_valid follows them a cycle
+  // late. a take in this cycle may have returned the rows that made the
+  // word due, so it holds ret_valid low for a cycle
+  wire due = any_pending && (batch_reached || waited >= time_limit);
 
   // select on the take
   always @(posedge clk) begin
@@ -82,7 +76,7 @@ module credit_return #(
       ret_counts <= 48'd0;
     end else begin
       waited <= ret_taken ? waited_taken : waited_kept;
-      ret_valid <= ret_taken ? valid_taken : valid_kept;
+      ret_valid <= due && !ret_taken && !abort;
       ret_counts <= ret_taken ? taken_counts : kept_counts;
     end
   end

@@ -141,6 +141,7 @@ module rx_queues #(
   // per-channel pointers and counts
   wire [8:0] write_row [0:15];
   wire [8:0] read_row [0:15];
+  wire [6:0] head_descriptor [0:15];
   wire [15:0] has_room;
   wire [15:0] request;
   wire [15:0] grant;
@@ -148,6 +149,9 @@ module rx_queues #(
   wire [6:0] descriptor [0:511];
   reg [CHANNELS-1:0] ready;
   reg descriptor_write;
+  reg [8:0] descriptor_row;
+  reg [6:0] descriptor_bits;
+  reg [6:0] last_bits;
   reg [3:0] completed_channel;
   reg [15:0] freed;
 
@@ -176,8 +180,15 @@ module rx_queues #(
         localparam [31:0] BASE = c * ROWS;
         localparam [31:0] LAST = ROWS - 1;
         localparam [31:0] FULL = ROWS;
+        localparam [31:0] SECOND = 1 % ROWS;
+        localparam [31:0] THIRD = 2 % ROWS;
         reg [OFFSET_WIDTH-1:0] write_offset;
         reg [OFFSET_WIDTH-1:0] read_offset;
+        reg [OFFSET_WIDTH-1:0] next_offset;
+        reg [OFFSET_WIDTH-1:0] ahead_offset;
+        reg [6:0] head_bits;
+        reg [6:0] next_bits;
+        reg next_stale;
         reg [COUNT_WIDTH-1:0] allocated;
         reg [COUNT_WIDTH-1:0] complete;
         reg readable;
@@ -189,22 +200,60 @@ module rx_queues #(
           if (clear) begin
             write_offset <= {OFFSET_WIDTH{1'b0}};
             read_offset <= {OFFSET_WIDTH{1'b0}};
+            next_offset <= SECOND[OFFSET_WIDTH-1:0];
+            ahead_offset <= THIRD[OFFSET_WIDTH-1:0];
             allocated <= {COUNT_WIDTH{1'b0}};
             complete <= {COUNT_WIDTH{1'b0}};
             readable <= 1'b0;
           end else begin
             if (allocated_here)
               write_offset <= (write_offset == LAST[OFFSET_WIDTH-1:0]) ? {OFFSET_WIDTH{1'b0}} : write_offset + 1'b1;
-            if (grant[c])
-              read_offset <= (read_offset == LAST[OFFSET_WIDTH-1:0]) ? {OFFSET_WIDTH{1'b0}} : read_offset + 1'b1;
+            if (grant[c]) begin
+              read_offset <= next_offset;
+              next_offset <= ahead_offset;
+              ahead_offset <= (ahead_offset == LAST[OFFSET_WIDTH-1:0]) ? {OFFSET_WIDTH{1'b0}} : ahead_offset + 1'b1;
+            end
             allocated <= allocated + allocated_here - freed[c];
             complete <= next_complete;
             readable <= next_complete != 0;
           end
         end
 
+        // head and next row descriptors
+        // a grant shifts the copies and fetches the row after next, so back
+        // to back grants of one channel find the head ready. the copies take
+        // every write to their rows and need no reset.
+        // the fetch reads the array before a write in the same cycle lands,
+        // so such a write is marked stale and taken from last_bits a cycle
+        // later. a bypass there would sit in series with the array mux
+        wire [8:0] next_row = BASE[8:0] + {{(9-OFFSET_WIDTH){1'b0}}, next_offset};
+        wire [8:0] ahead_row = BASE[8:0] + {{(9-OFFSET_WIDTH){1'b0}}, ahead_offset};
+        wire head_written = descriptor_write && descriptor_row == read_row[c];
+        wire next_written = descriptor_write && descriptor_row == next_row;
+        wire ahead_written = descriptor_write && descriptor_row == ahead_row;
+        wire [6:0] next_current = next_stale ? last_bits : next_bits;
+
+        always @(posedge clk) begin
+          if (grant[c]) begin
+            head_bits <= next_written ? descriptor_bits : next_current;
+            next_bits <= descriptor[ahead_row];
+          end else begin
+            if (head_written)
+              head_bits <= descriptor_bits;
+            next_bits <= next_written ? descriptor_bits : next_current;
+          end
+        end
+
+        always @(posedge clk) begin
+          if (clear)
+            next_stale <= 1'b0;
+          else
+            next_stale <= grant[c] && ahead_written;
+        end
+
         assign write_row[c] = BASE[8:0] + {{(9-OFFSET_WIDTH){1'b0}}, write_offset};
         assign read_row[c] = BASE[8:0] + {{(9-OFFSET_WIDTH){1'b0}}, read_offset};
+        assign head_descriptor[c] = head_bits;
         assign has_room[c] = allocated != FULL[COUNT_WIDTH-1:0];
         assign request[c] = ready[c] && readable;
         if (COUNT_WIDTH < 7) begin : extend
@@ -215,6 +264,7 @@ module rx_queues #(
       end else begin : absent
         assign write_row[c] = 9'd0;
         assign read_row[c] = 9'd0;
+        assign head_descriptor[c] = 7'd0;
         assign has_room[c] = 1'b0;
         assign request[c] = 1'b0;
         assign occupancy[7*c +: 7] = 7'd0;
@@ -278,8 +328,6 @@ module rx_queues #(
   reg [63:0] write_data [0:3];
   reg [6:0] write_address [0:3];
   reg [15:0] write_enable;
-  reg [8:0] descriptor_row;
-  reg [6:0] descriptor_bits;
 
   always @(posedge clk) begin
     for (j = 0; j < 4; j = j + 1) begin
@@ -290,6 +338,7 @@ module rx_queues #(
     completed_channel <= done_entry[19:16];
     descriptor_row <= done_entry[15:7];
     descriptor_bits <= done_entry[6:0];
+    last_bits <= descriptor_bits;
   end
 
   always @(posedge clk) begin
@@ -334,13 +383,16 @@ module rx_queues #(
 
   reg [8:0] selected_row;
   reg [3:0] selected_channel;
+  reg [6:0] selected_head;
 
   always @* begin
     selected_row = 9'd0;
     selected_channel = 4'd0;
+    selected_head = 7'd0;
     for (n = 0; n < 16; n = n + 1) begin
       selected_row = selected_row | ({9{grant[n]}} & read_row[n]);
       selected_channel = selected_channel | ({4{grant[n]}} & n[3:0]);
+      selected_head = selected_head | ({7{grant[n]}} & head_descriptor[n]);
     end
   end
 
@@ -368,19 +420,18 @@ module rx_queues #(
   endgenerate
 
   // read pipeline and output registers
-  // the descriptor is read a cycle after the grant, from the row the macros
-  // latched. the row cannot be written again before its credit has gone
-  // round the link
+  // the descriptor of the granted row is taken from its channel's head copy
+  // at the edge the macros latch the row
   reg read_valid;
-  reg [8:0] read_address;
+  reg [1:0] read_bank;
   reg [3:0] read_channel;
-  wire [6:0] read_head = descriptor[read_address];
+  reg [6:0] read_head;
   wire [63:0] lane_read [0:3];
 
   generate
     for (l = 0; l < 4; l = l + 1) begin : bank_mux
       localparam [1:0] LANE = l;
-      assign lane_read[l] = read_data[{LANE, read_address[8:7]}];
+      assign lane_read[l] = read_data[{LANE, read_bank}];
     end
   endgenerate
 
@@ -389,8 +440,9 @@ module rx_queues #(
       read_valid <= 1'b0;
     else
       read_valid <= grant_any;
-    read_address <= selected_row;
+    read_bank <= selected_row[8:7];
     read_channel <= selected_channel;
+    read_head <= selected_head;
   end
 
   always @(posedge clk) begin
