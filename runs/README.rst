@@ -13,6 +13,8 @@ named in the last column give the paths, the diagnosis and the fix.
    "P1", "earlier RTL, not committed", "detailed placement", "+7.0", "0", "-6.3", "", "", "13,876", "51.6%", ":doc:`placement_timing`"
    "P2", "earlier RTL, not committed", "detailed placement", "-68.6", "-541", "-6.4", "", "", "13,848", "51.5%", ":doc:`placement_timing`"
    "P3", "00ec603", "detailed placement", "+13.0", "0", "-6.2", "", "", "13,850", "52%", ":doc:`placement_timing`"
+   "P4", "c6d1f67", "detailed placement", "-54.8", "-294", "-6.4", "", "", "13,849", "52%", ":doc:`placement_timing`"
+   "P5", "738376e", "detailed placement", "+51.3", "0", "-9.2", "", "", "", "", ":doc:`placement_timing`"
 
 The first synthesis of the full design, at commit 00ec603, gives these counts by unit (``make synth``,
 ``build/flow/synth/cells_by_unit.txt``):

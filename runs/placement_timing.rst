@@ -38,3 +38,25 @@ P3 also passed the flow checks in both modes, the floorplan and scan target chec
 failing inputs, the equivalence proof of the synthesized netlist against the RTL, and the early
 sign-off run on the placed DEF (lock, placement taps, exceptions, constrained, sdc). Hold was not
 judged, since the clock tree is not built.
+
+Run P4, on the RTL with the trusted link-start rule and the rewritten calendar, missed again by
+54.8 ps (TNS -294 ps), on two paths of the receive queues::
+
+    u_rx_queues.read_address[1] -> u_rx_queues.core_rx_bytes[3]             14 levels, -54.8 ps
+    u_rx_queues.returns.pending[7][4] -> u_rx_queues.returns.ret_valid      17 levels, -41.9 ps
+
+The first was a 512-way select of the segment descriptors, indexed by the registered read address
+in the same cycle as the macro read, with decode nets of fanout 29. The second formed ret_valid
+from the next pending counts through adders, the batch comparison and a 16-way OR. P3 had met
+with the same logic by 18 ps, so both were inside the placement noise and had to be shortened.
+
+* Each channel keeps registered copies of the descriptors of its head row and the row after it,
+  and the grant selects the copy into a register at the edge the macros sample the address. The
+  core receive port sees the same timing as before.
+* ret_valid applies the due test to the registered counts and timer, one cycle later, and is held
+  low in the cycle after a take, so a standalone CREDIT word never carries counts that a boundary
+  word has already returned.
+
+P5 met setup by 51.3 ps after placement. The receive queues grew from 21,428 to 23,758 cells in
+unit synthesis, and FAx1 was kept out of synthesis at the same time (see the back-end record), so
+the whole design rose to 39,624 cells.

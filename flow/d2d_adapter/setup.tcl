@@ -24,8 +24,8 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL SDFL* DFFHQx4* DFFLQ* DFFA
 set func_sdc constraints/func.sdc
 
 # floorplan
-# The outline is 2:1 with the long edges south and north. The synthesized 12,300 um2 (macros 6,300) grows by
-# scan, taps and repair to about 13,900 um2, which fills this core to 52%. It is fixed at RTL freeze.
+# The outline is 2:1 with the long edges south and north. At RTL freeze the synthesized 12,776 um2 (macros
+# 6,300) grows by scan, taps and placement repair to 14,353 um2, which fills this core of 26,912 um2 to 53.3%.
 set core_width 232.0
 set core_height 116.0
 set core_margin_x 4.32
