@@ -138,7 +138,7 @@ early: $(BUILD)/7_detail_place.odb
 
 # function checks of the sign-off command on the RTL and the bench
 SIGNOFF_CORES ?= 6
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 function:
 	signoff run signoff/$(BLOCK).toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/function
 
@@ -201,6 +201,8 @@ signoff: $(BUILD)/$(BLOCK).gds
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) slvt-share || status=1; \
 	$(MAKE) hold-area || status=1; \
+	$(MAKE) scan-shift-routed || status=1; \
+	$(MAKE) reset-x || status=1; \
 	exit $$status
 
 # protocol models, outside CI (Debian package rumur)
@@ -270,3 +272,36 @@ reset-x-bad:
 	grep -q '^FAIL reset: core_tx_ready is x at lclk cycle [0-9]* in reset' $(RESET_BAD)/ready.log
 	@echo "reset check failed on both RTL copies as expected"
 
+
+# bench at eight channels
+# Segments for channel 9 from both sides must be dropped and counted while channels 0 to 7 carry traffic.
+# Verilator sets parameters of the top module only and the sign-off bench keeps the dut at its defaults,
+# so a copy of the bench top sets CHANNELS = 8 on the dut and BENCH_CHANNELS gives the bench the same count.
+# The bad build expects XON on channel 9 and must fail.
+.PHONY: bench-channels8 bench-channels8-bad
+CHANNELS8 := build/tb/channels8
+CHANNELS8_SEQ := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+define channels8_bench
+	rm -rf $(CHANNELS8)/$(1)
+	mkdir -p $(CHANNELS8)/$(1)
+	sed 's/^  d2d_adapter dut (/  d2d_adapter #(.CHANNELS(8)) dut (/' tb/tb_top.sv > $(CHANNELS8)/$(1)/tb_top.sv
+	grep -q '^  d2d_adapter #(.CHANNELS(8)) dut ($$' $(CHANNELS8)/$(1)/tb_top.sv
+	$(VERILATOR) --binary --timing -j 4 --top-module tb_top -Itb -DBENCH_CHANNELS=8 $(2) -Wno-fatal -Wno-lint -Wno-style \
+	    --Mdir $(CHANNELS8)/$(1)/obj tb/bench_pkg.sv $(CHANNELS8)/$(1)/tb_top.sv $(RTL) $(wildcard rtl/macros/*.v) \
+	    -v $(CHANNELS8_SEQ) > $(CHANNELS8)/$(1)/build.log 2>&1
+	-timeout 120 $(CHANNELS8)/$(1)/obj/Vtb_top +test=channels +period_ns=0.8888 > $(CHANNELS8)/$(1)/run.log 2>&1
+	tail -3 $(CHANNELS8)/$(1)/run.log
+endef
+
+bench-channels8:
+	$(call channels8_bench,good,)
+	grep -q 'PROTOCOL_ERRORS reads' $(CHANNELS8)/good/run.log
+	! grep -q 'BENCH FAIL' $(CHANNELS8)/good/run.log
+	test "$$(tail -1 $(CHANNELS8)/good/run.log)" = "BENCH PASS"
+
+bench-channels8-bad:
+	$(call channels8_bench,bad,-DBENCH_BAD_XON9)
+	! grep -qx 'BENCH PASS' $(CHANNELS8)/bad/run.log
+	grep -q 'core_tx_xon is 00ff with every queue empty' $(CHANNELS8)/bad/run.log
+	@echo "the eight-channel bench failed on the expectation of XON on channel 9 as expected"

@@ -227,7 +227,7 @@ register-domain reset alone does not move the session of a running link.
    "NAKS_SENT", "a transmitted flit with the NAK bit set, retries included"
    "NAKS_RECEIVED", "a good flit in RUN with the NAK bit set, inside the window or not"
    "REPLAYS", "a replay start, by NAK or by the replay timer, a restarted replay included"
-   "PROTOCOL_ERRORS", "(1) a segment taken for a channel at or above ``CHANNELS``, (2) a received acknowledgment or NAK outside the window, (3) a good flit in RUN with the NAK bit set and acknowledgment valid clear, (4) a flit accepted in sequence in which a word breaks a rule of the section Control words or the slot rule, is for a channel at or above ``CHANNELS`` or finds its queue without a free row"
+   "PROTOCOL_ERRORS", "(1) a segment taken for a channel at or above ``CHANNELS``, (2) a received acknowledgment or NAK outside the window, (3) a good flit in RUN with the NAK bit set and acknowledgment valid clear, (4) a flit accepted in sequence in which a word breaks a rule of the section Control words or the slot rule, or which starts a segment for a channel at or above ``CHANNELS`` or for a queue without a free row (the later words of a dropped segment count no further, so each dropped segment counts once)"
    "LINK_RESTARTS", "a receive restart, caused by a good LINK START flit that is not a copy of the stream the receiver runs with"
 
 ``PROTOCOL_ERRORS`` can take four events in one cycle, one from each numbered group, and adds them

@@ -2,8 +2,19 @@
 
 package bench_pkg;
 
+`ifdef BENCH_CHANNELS
+  localparam int CHANNELS = `BENCH_CHANNELS;
+`else
   localparam int CHANNELS = 16;
+`endif
   localparam int ROWS = 512 / CHANNELS;
+
+  // channels at or above CHANNELS always show XOFF
+`ifdef BENCH_BAD_XON9
+  localparam bit [15:0] ALL_XON = 16'((32'h1 << CHANNELS) - 1) | 16'h0200;
+`else
+  localparam bit [15:0] ALL_XON = 16'((32'h1 << CHANNELS) - 1);
+`endif
 
   localparam int TO_FAR = 0;
   localparam int TO_CORE = 1;

@@ -1,6 +1,7 @@
 class far_end;
 
   typedef struct packed {
+    bit stray;
     bit ctrl;
     bit [1:0] lane;
     bit [63:0] value;
@@ -28,6 +29,9 @@ class far_end;
   bit pause_tx;
   longint quiet_until;
   bit [CHANNELS-1:0] stall;
+  int dut_credit_batch = 7;
+  int dut_credit_time = 16;
+  bit check_credit_due;
 
   // transmitter
   bit [7:0] session = 8'h40;
@@ -88,7 +92,7 @@ class far_end;
   int group_rotate;
   int ret_pending [CHANNELS];
   int ret_timer;
-  bit [CHANNELS-1:0] dut_xon;
+  bit [15:0] dut_xon;
   int drain_rr;
 
   // counts
@@ -123,6 +127,18 @@ class far_end;
   int dut_partial_flits;
   int dut_short_segments;
   int segments_completed;
+
+  // segments for a channel at or above CHANNELS, sent as bursts of their own
+  segment_t stray [$];
+  int stray_data_flits;
+  int stray_any_flits;
+
+  // rows read at the dut core port and not yet returned, by the cycle of their delivery, and the cycle
+  // in which rows last began to wait when none was waiting
+  longint freed_at [CHANNELS][$];
+  longint waiting_since;
+  int credit_words_checked;
+  longint credit_word_least_age;
 
   function new(ref_model board_in, packet_source source_in);
     board = board_in;
@@ -189,6 +205,12 @@ class far_end;
     dut_partial_flits = 0;
     dut_short_segments = 0;
     segments_completed = 0;
+    stray_data_flits = 0;
+    stray_any_flits = 0;
+    check_credit_due = 1;
+    waiting_since = 0;
+    credit_words_checked = 0;
+    credit_word_least_age = 1000000;
     for (int s = 0; s < 4; s++) begin
       credit_slot[s] = 0;
       dut_boundary_slot[s] = 0;
@@ -250,8 +272,10 @@ class far_end;
     start_acked = 0;
     burst_open = 0;
     words_left = 0;
-    for (int c = 0; c < CHANNELS; c++)
+    for (int c = 0; c < CHANNELS; c++) begin
       credit[c] = ROWS;
+      freed_at[c].delete();
+    end
     source.abandon_partial();
     board.mark_at_risk(TO_CORE);
     quiet(300);
@@ -376,12 +400,18 @@ class far_end;
   // rows come back only for segments that the far core has read, so the credit plus the segments
   // still on their way to the dut's core never exceeds ROWS
   function void take_counts(bit [47:0] counts, bit in_boundary);
+    for (int c = CHANNELS; c < 16; c++)
+      if (counts[3*c +: 3] != 0)
+        fail($sformatf("dut returned %0d rows on channel %0d, which it does not have", counts[3*c +: 3], c));
     for (int c = 0; c < CHANNELS; c++) begin
       int n;
       n = counts[3*c +: 3];
       if (n == 0)
         continue;
       credit[c] += n;
+      repeat (n)
+        if (freed_at[c].size() > 0)
+          void'(freed_at[c].pop_front());
       if (in_boundary)
         rows_by_boundary += n;
       else
@@ -431,9 +461,48 @@ class far_end;
     take_counts(w[47:0], 1);
   endfunction
 
+  function void row_freed(int c);
+    int waiting;
+    waiting = 0;
+    for (int k = 0; k < CHANNELS; k++)
+      waiting += freed_at[k].size();
+    if (waiting == 0)
+      waiting_since = now;
+    freed_at[c].push_back(now);
+  endfunction
+
+  // a standalone credit word is due once a channel has CREDIT_BATCH rows pending or CREDIT_TIME cycles
+  // after the first unreturned row. A return capped at 7 rows leaves rows waiting, and which of them
+  // count as first is not settled, so the time runs from the start of an unbroken waiting period. The
+  // rows are timed from their delivery at the core port, which follows their release in the dut, and the
+  // word still crosses a channel of at least 8 cycles.
+  function void check_credit_word(bit [47:0] counts);
+    int most;
+    longint oldest;
+    most = 0;
+    oldest = waiting_since;
+    for (int c = 0; c < CHANNELS; c++)
+      if (counts[3*c +: 3] > most)
+        most = counts[3*c +: 3];
+    credit_words_checked++;
+    if (most == 0) begin
+      fail("dut sent a credit word that returns no row");
+      return;
+    end
+    if (most >= (dut_credit_batch < 1 ? 1 : dut_credit_batch))
+      return;
+    if (now - oldest < credit_word_least_age)
+      credit_word_least_age = now - oldest;
+    if (now - oldest < (dut_credit_time < 1 ? 1 : dut_credit_time) + 8)
+      fail($sformatf("dut sent a credit word with at most %0d rows per channel %0d cycles after the oldest unreturned row was read, CREDIT_BATCH %0d and CREDIT_TIME %0d",
+                     most, now - oldest, dut_credit_batch, dut_credit_time));
+  endfunction
+
   function void take_credit(bit [63:0] w);
     if (w[60:48] != 0)
       fail($sformatf("dut credit word %h has reserved bits set", w));
+    if (check_credit_due)
+      check_credit_word(w[47:0]);
     take_counts(w[47:0], 0);
   endfunction
 
@@ -448,8 +517,10 @@ class far_end;
       rx_burst_segments++;
       if (rx_burst_segments > dut_limit())
         fail($sformatf("dut burst on channel %0d exceeds the limit of %0d", rx_channel, dut_limit()));
-      rx_dropping = occupancy[rx_channel] >= ROWS;
-      if (rx_dropping)
+      rx_dropping = rx_channel >= CHANNELS || occupancy[rx_channel] >= ROWS;
+      if (rx_channel >= CHANNELS)
+        fail($sformatf("dut sent a segment on channel %0d, which it does not have", rx_channel));
+      else if (rx_dropping)
         fail($sformatf("dut sent a segment on channel %0d without a credit", rx_channel));
       else
         occupancy[rx_channel]++;
@@ -510,8 +581,11 @@ class far_end;
   function void take_link_fields(bit [319:0] f);
     if (f_ack(f))
       take_ack(f_nak(f), f_ack_seq(f));
-    for (int i = 0; i < 4; i++)
+    for (int i = 0; i < 4; i++) begin
       dut_xon[4*f_group(f) + i] = f_xon(f)[i];
+      if (f_xon(f)[i] && 4*f_group(f) + i >= CHANNELS)
+        fail($sformatf("dut calendar shows XON for channel %0d, which it does not have", 4*f_group(f) + i));
+    end
   endfunction
 
   // a stream is bound only when it was made for the current session, and the transmitter restarts
@@ -661,14 +735,24 @@ class far_end;
       if (words[position].ctrl && words[position].value[63:61] == TYPE_BOUNDARY)
         credit_before_boundary++;
     end
-    words.insert(position, {1'b1, 2'b00, w});
+    words.insert(position, {1'b0, 1'b1, 2'b00, w});
     credit_words_sent++;
   endfunction
 
   // packer
 
-  function void push_word(bit ctrl, bit [1:0] lane, bit [63:0] value);
-    words.push_back({ctrl, lane, value});
+  function void push_word(bit ctrl, bit [1:0] lane, bit [63:0] value, bit is_stray = 0);
+    words.push_back({is_stray, ctrl, lane, value});
+  endfunction
+
+  // a stray segment goes out alone between bursts, with no credit counts in its boundary words
+  function void push_stray();
+    segment_t s;
+    s = stray.pop_front();
+    push_word(1, 0, boundary_word(0, 0, 0, 1, s.start, s.channel, 48'h0), 1);
+    for (int w = 0; w < (s.last ? words_of(s.bytes) : 4); w++)
+      push_word(0, w, s.data[64*w +: 64], 1);
+    push_word(1, 0, boundary_word(1, s.last, s.last ? s.bytes : 5'd0, 0, 0, 0, 48'h0), 1);
   endfunction
 
   virtual function void take(int c);
@@ -729,7 +813,9 @@ class far_end;
         push_word(0, word_index, current.data[64*word_index +: 64]);
         word_index++;
         words_left--;
-      end else if (!next_segment())
+      end else if (!burst_open && stray.size() > 0)
+        push_stray();
+      else if (!next_segment())
         break;
     end
   endfunction
@@ -767,9 +853,12 @@ class far_end;
       end
     end else if (data_open() && !pause_tx && outstanding() < 128 && words.size() > 0) begin
       bit [3:0] lanes;
+      bit stray_data, stray_any;
       int n;
       lanes = 0;
       n = 0;
+      stray_data = 0;
+      stray_any = 0;
       while (n < 4 && words.size() > 0) begin
         word_t w;
         w = words[0];
@@ -784,9 +873,13 @@ class far_end;
         f[64*n +: 64] = w.value;
         f[296 + n] = 1;
         f[300 + n] = w.ctrl;
+        stray_any |= w.stray;
+        stray_data |= w.stray && !w.ctrl;
         void'(words.pop_front());
         n++;
       end
+      stray_any_flits += stray_any;
+      stray_data_flits += stray_data;
       f[295:288] = next_seq;
       sent_at[next_seq] = now;
       store_data[next_seq] = f[255:0];
@@ -830,7 +923,7 @@ class far_end;
       group_changed[g] = 0;
       f[315:314] = g;
       for (int i = 0; i < 4; i++)
-        f[316 + i] = xon[4*g + i];
+        f[316 + i] = 4*g + i < CHANNELS ? xon[4*g + i] : 1'b0;
     end
     return seal_flit(f);
   endfunction

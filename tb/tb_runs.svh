@@ -22,6 +22,7 @@ task automatic run_test(string name);
     "credits": run_credits();
     "slots": run_slots();
     "registers": run_registers();
+    "channels": run_channels();
     default: fail($sformatf("unknown test %s", name));
   endcase
 endtask
@@ -554,6 +555,58 @@ task automatic run_farreset();
   check_idle_state("farreset");
 endtask
 
+task automatic send_nak(bit [7:0] n);
+  inject_nak_seq = n;
+  inject_nak = 1;
+  for (int i = 0; i < 100 && inject_nak; i++)
+    @(posedge lclk);
+  if (inject_nak)
+    fail($sformatf("NAK %0d could not be placed in a flit to the dut", n));
+  inject_nak = 0;
+endtask
+
+// with the far end holding its acknowledgments, every NAK inside the window starts a replay that
+// REPLAYS counts, and NAKs before the oldest or past the newest flit start none and count as protocol
+// errors; the replay time is raised so that no timed replay falls in between
+task automatic nak_storm(int count);
+  bit [31:0] value;
+  int sequenced_before;
+  reg_write_word(ADDR_REPLAY_TIME, 4000);
+  far.hold_acks = 1;
+  core_source.add_packet(2, 128);
+  core_source.add_packet(11 % CHANNELS, 96);
+  for (int i = 0; i < 2000 && (core_source.total() > 0 || offering); i++)
+    @(posedge lclk);
+  wait_cycles(60);
+  if (8'(t_next - t_oldest) == 0 || 8'(t_next - t_oldest) > 40)
+    fail($sformatf("%0d flits outstanding before the NAK storm", 8'(t_next - t_oldest)));
+  reg_write_word(ADDR_REPLAYS, 0);
+  reg_write_word(ADDR_PROTOCOL_ERRORS, 0);
+  for (int i = 0; i < count; i++) begin
+    send_nak(t_oldest);
+    wait_cycles(30);
+  end
+
+  // outside the window on either side
+  sequenced_before = t_sequenced;
+  send_nak(t_oldest - 8'd5);
+  wait_cycles(30);
+  send_nak(t_next + 8'd5);
+  wait_cycles(30);
+  if (t_sequenced != sequenced_before)
+    fail($sformatf("dut sent %0d sequenced flits after NAKs outside its window", t_sequenced - sequenced_before));
+  reg_read(ADDR_REPLAYS, value);
+  $display("wrap: REPLAYS reads %0d after %0d NAKs inside the window and 2 outside", value, count);
+  if (value != count)
+    fail($sformatf("REPLAYS reads %0d after %0d NAKs inside the window and 2 outside", value, count));
+  reg_read(ADDR_PROTOCOL_ERRORS, value);
+  if (value != 2)
+    fail($sformatf("PROTOCOL_ERRORS reads %0d after 2 NAKs outside the window", value));
+  reg_write_word(ADDR_PROTOCOL_ERRORS, 0);
+  far.hold_acks = 0;
+  reg_write_word(ADDR_REPLAY_TIME, 256);
+endtask
+
 // sequence wrap with the window full
 task automatic run_wrap();
   min_segments = 2000;
@@ -585,6 +638,8 @@ task automatic run_wrap();
   wait_drained(8000);
   if (t_new_flits < 1000)
     fail($sformatf("only %0d flits were sent, the sequence did not wrap often enough", t_new_flits));
+  nak_storm(70);
+  wait_drained(4000);
   check_counters("wrap", 1);
   check_idle_state("wrap");
 endtask
@@ -609,6 +664,57 @@ task automatic run_bytes();
   check_ack_latency("bytes");
   check_counters("bytes", 1);
   check_idle_state("bytes");
+endtask
+
+// the far core stops reading channel c, so the dut takes exactly ROWS segments of it and holds the next
+// one, and core_tx_xon[c] falls when fewer than six credits are left; the far calendar stays XON so that
+// the bit shows the credit alone
+task automatic exhaust_credit(int c);
+  int taken_before, taken_at_fall, waited;
+  bit fell, rose_early;
+  for (waited = 0; waited < 1000 && (far.ret_pending[c] > 0 || far.occupancy[c] > 0); waited++)
+    @(posedge lclk);
+  wait_cycles(40);
+  far.stall[c] = 1;
+  far.xoff_thresh = ROWS + 1;
+  core_ignore_xon = 1;
+  taken_before = core_taken_on[c];
+  core_source.add_packet(c, (ROWS + 8) * 32);
+  fell = 0;
+  rose_early = 0;
+  taken_at_fall = -1;
+  for (int i = 0; i < 300; i++) begin
+    @(posedge lclk);
+    if (!fell && core_tx_xon[c] !== 1'b1) begin
+      fell = 1;
+      taken_at_fall = core_taken_on[c] - taken_before;
+    end else if (fell && core_tx_xon[c] !== 1'b0)
+      rose_early = 1;
+    if ((core_tx_xon | (16'h1 << c)) !== ALL_XON)
+      fail($sformatf("channel %0d held: core_tx_xon is %h", c, core_tx_xon));
+  end
+  $display("credits: channel %0d took %0d segments at the port and %0d at the far end, XON fell after %0d",
+           c, core_taken_on[c] - taken_before, far.occupancy[c], taken_at_fall);
+  if (far.occupancy[c] != ROWS)
+    fail($sformatf("channel %0d sent %0d segments against %0d credits before holding", c, far.occupancy[c], ROWS));
+  if (core_taken_on[c] - taken_before < ROWS + 1 || core_taken_on[c] - taken_before > ROWS + 3)
+    fail($sformatf("channel %0d: the port took %0d segments with %0d credits", c, core_taken_on[c] - taken_before, ROWS));
+  if (!fell || taken_at_fall < ROWS - 5 || taken_at_fall > ROWS - 5 + 3)
+    fail($sformatf("channel %0d: core_tx_xon fell after %0d segments, expected %0d to %0d", c, taken_at_fall,
+                   ROWS - 5, ROWS - 2));
+  if (rose_early)
+    fail($sformatf("channel %0d: core_tx_xon rose while no credit came back", c));
+
+  // refill
+  far.stall[c] = 0;
+  fell = 1;
+  for (waited = 0; waited < 300 && core_tx_xon[c] !== 1'b1; waited++)
+    @(posedge lclk);
+  if (core_tx_xon[c] !== 1'b1)
+    fail($sformatf("channel %0d: core_tx_xon did not rise after the rows were returned", c));
+  wait_drained(2000);
+  far.xoff_thresh = 3 * ROWS / 4;
+  core_ignore_xon = 0;
 endtask
 
 // credit words in every position, including inside segments and before boundary words
@@ -649,6 +755,8 @@ task automatic run_credits();
     fail("rows were not returned both in boundary words and in credit words");
   if (far.credit_mid_segment == 0 || far.credit_before_boundary == 0)
     fail("credit words were not placed inside a segment and before a boundary word");
+  for (int c = 0; c < CHANNELS; c++)
+    exhaust_credit((c + 11) % CHANNELS);
   check_counters("credits", 1);
   check_idle_state("credits");
 endtask
@@ -738,4 +846,79 @@ task automatic run_registers();
     reg_expect(counters[i], 0, "counter after a write");
   end
   check_idle_state("registers");
+endtask
+
+// a build with fewer channels: segments for channel 9 from the core are taken, dropped and counted one
+// by one, and those from the far end are dropped and counted once per flit that holds them
+task automatic run_channels();
+  bit [31:0] value;
+  int far_data_flits, far_any_flits;
+  min_segments = 1000;
+  if (CHANNELS > 9) begin
+    fail($sformatf("the channels run needs a build with fewer than 10 channels, this one has %0d", CHANNELS));
+    return;
+  end
+  reg_expect(ADDR_ID, 32'hD2DA0100 + CHANNELS, "channel count");
+  reg_expect(ADDR_XOFF, 3 * ROWS / 4, "channel count");
+  reg_expect(ADDR_XON, ROWS / 2, "channel count");
+  check_idle_state("channels, after the link start");
+
+  // core side
+  add_traffic(core_source, 150, 1, 600, 16'hFFFF);
+  add_traffic(far_source, 150, 1, 600, 16'hFFFF);
+  for (int i = 0; i < 40; i++) begin
+    segment_t s;
+    s.data = random_data();
+    s.channel = 9;
+    s.start = i % 4 == 0;
+    s.last = i % 4 == 3 || i % 5 == 0;
+    s.bytes = $urandom_range(0, 31);
+    stray_core.push_back(s);
+  end
+  core_enable = 1;
+  for (int i = 0; i < 4000 && (stray_core.size() > 0 || offering); i++)
+    @(posedge lclk);
+  wait_drained(8000);
+  if (stray_taken != 40)
+    fail($sformatf("the port took %0d of 40 segments for channel 9", stray_taken));
+  reg_read(ADDR_PROTOCOL_ERRORS, value);
+  $display("channels: %0d segments for channel 9 taken from the core, PROTOCOL_ERRORS reads %0d", stray_taken, value);
+  if (value != stray_taken)
+    fail($sformatf("PROTOCOL_ERRORS reads %0d after %0d core segments for channel 9", value, stray_taken));
+  reg_write_word(ADDR_PROTOCOL_ERRORS, 0);
+
+  // far side
+  far_data_flits = far.stray_data_flits;
+  far_any_flits = far.stray_any_flits;
+  for (int i = 0; i < 40; i++) begin
+    segment_t s;
+    s.data = random_data();
+    s.channel = 9;
+    s.start = 1;
+    s.last = i % 2 == 0;
+    s.bytes = s.last ? $urandom_range(0, 31) : 5'd0;
+    far.stray.push_back(s);
+  end
+  add_traffic(core_source, 150, 1, 600, 16'hFFFF);
+  add_traffic(far_source, 150, 1, 600, 16'hFFFF);
+  for (int i = 0; i < 4000 && far.stray.size() > 0; i++)
+    @(posedge lclk);
+  wait_drained(8000);
+  far_data_flits = far.stray_data_flits - far_data_flits;
+  far_any_flits = far.stray_any_flits - far_any_flits;
+  reg_read(ADDR_PROTOCOL_ERRORS, value);
+  $display("channels: far end sent channel 9 data in %0d flits and channel 9 words in %0d, PROTOCOL_ERRORS reads %0d",
+           far_data_flits, far_any_flits, value);
+  if (far.stray.size() != 0 || far_data_flits == 0)
+    fail("the far end did not send its segments for channel 9");
+  if (value < far_data_flits || value > far_any_flits)
+    fail($sformatf("PROTOCOL_ERRORS reads %0d, expected %0d to %0d for the far-end words on channel 9", value,
+                   far_data_flits, far_any_flits));
+  reg_write_word(ADDR_PROTOCOL_ERRORS, 0);
+
+  for (int c = 0; c < CHANNELS; c++)
+    if (rx_delivered[c] == 0 || core_taken_on[c] == 0)
+      fail($sformatf("channel %0d carried no traffic", c));
+  check_counters("channels", 1);
+  check_idle_state("channels");
 endtask

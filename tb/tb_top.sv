@@ -158,6 +158,9 @@ module tb_top;
   int starts_injected;
   bit drop_start_ack;
   int start_acks_dropped;
+  bit inject_nak;
+  bit [7:0] inject_nak_seq;
+  int naks_injected;
 
   // receiver and transmitter state of the dut as its pins show it
   bit m_running;
@@ -207,6 +210,14 @@ module tb_top;
       to_dut = seal_flit(to_dut);
       inject_start = 0;
       starts_injected++;
+    end
+    if (inject_nak && far.rx_running && f_valid(to_dut) == 0 && !f_ack(to_dut)) begin
+      to_dut[304] = 1;
+      to_dut[305] = 1;
+      to_dut[313:306] = inject_nak_seq;
+      to_dut = seal_flit(to_dut);
+      inject_nak = 0;
+      naks_injected++;
     end
     if (drop_start_ack && m_running && t_started && !t_start_acked && f_ack(to_dut) && f_ack_seq(to_dut) == 0
         && !f_nak(to_dut)) begin
@@ -264,6 +275,16 @@ module tb_top;
   longint due_at [$];
   int duplicate_starts;
   longint duplicate_start_at;
+  longint accept_at [256];
+  longint duplicate_at;
+  longint bound_at;
+  bit [7:0] ack_upto;
+  int dut_ack_batch;
+  int dut_ack_time;
+  bit check_ack_rate;
+  int acks_checked;
+  longint ack_least_wait;
+  int t_sequenced;
 
   // dut transmitter at its pins
   bit t_restart_pending;
@@ -313,8 +334,8 @@ module tb_top;
       return;
     if (f_nak(f)) begin
       m_naks_received++;
-      if (t_started && !measuring_replay && 8'(t_next - f_ack_seq(f)) >= 1
-          && 8'(t_next - f_ack_seq(f)) <= 128) begin
+      if (t_started && !measuring_replay && f_ack_seq(f) != t_next
+          && 8'(f_ack_seq(f) - t_oldest) <= 8'(t_next - t_oldest)) begin
         measuring_replay = 1;
         replay_seq = f_ack_seq(f);
         replay_from = cycle;
@@ -334,11 +355,14 @@ module tb_top;
     if (m_running && s == m_bound_session && e == m_bound_echo && n == m_bound_stream) begin
       duplicate_starts++;
       duplicate_start_at = cycle;
+      duplicate_at = cycle;
       mirror_link_fields(f);
       return;
     end
     transmit_restart = s != m_tx_echo || (e == 0 && t_start_acked && !t_restart_pending);
     m_restarts_all++;
+    for (int c = 0; c < CHANNELS; c++)
+      far.freed_at[c].delete();
     if (m_running) begin
       m_restarts++;
       m_stopped_at = cycle;
@@ -350,6 +374,9 @@ module tb_top;
       m_bound_stream = n;
       m_expected = 1;
       m_running_since = cycle;
+      accept_at[0] = cycle;
+      bound_at = cycle;
+      ack_upto = 8'hFF;
     end
     if (transmit_restart) begin
       m_tx_echo = s;
@@ -385,10 +412,13 @@ module tb_top;
         mirror_link_fields(f);
         if (f_valid(f) != 0) begin
           if (f_seq(f) == m_expected) begin
+            accept_at[m_expected] = cycle;
             m_expected++;
             m_accepted++;
           end else if (8'(f_seq(f) - m_expected) < 128)
             m_seq_errors++;
+          else
+            duplicate_at = cycle;
         end
       end
     end
@@ -439,6 +469,29 @@ module tb_top;
       fail($sformatf("dut link start stream %0d echoes %0d, expected %0d", n, e, echo_due));
   endfunction
 
+  // an acknowledgment that covers new flits is due after ACK_BATCH of them or ACK_TIME cycles after the
+  // first; a duplicate or a new binding asks for one at once
+  localparam int ACK_PIPELINE = 4;
+
+  function automatic void check_ack_due(bit [7:0] n);
+    bit [7:0] covered;
+    longint waited;
+    covered = n - ack_upto;
+    if (!check_ack_rate || !m_running || covered == 0 || covered >= 128)
+      return;
+    if (cycle - duplicate_at <= 16 || cycle - bound_at <= 16)
+      return;
+    acks_checked++;
+    if (covered >= (dut_ack_batch < 1 ? 1 : dut_ack_batch))
+      return;
+    waited = cycle - accept_at[8'(ack_upto + 1)];
+    if (waited < ack_least_wait)
+      ack_least_wait = waited;
+    if (waited < (dut_ack_time < 1 ? 1 : dut_ack_time) + ACK_PIPELINE)
+      fail($sformatf("dut acknowledged %0d flits up to %0d only %0d cycles after the first reached its pins, ACK_BATCH %0d and ACK_TIME %0d",
+                     covered, n, waited, dut_ack_batch, dut_ack_time));
+  endfunction
+
   always @(posedge lclk) begin
     bit [319:0] f;
     f = phy_tx_flit;
@@ -478,6 +531,14 @@ module tb_top;
           fail("dut sent acknowledgment fields while its receiver is bound to no far stream made for its session");
         if (f_nak(f) && !f_ack(f))
           fail("dut sent a NAK without acknowledgment valid");
+        if (f_ack(f) && f_nak(f))
+          ack_upto = f_ack_seq(f) - 1;
+        else if (f_ack(f)) begin
+          check_ack_due(f_ack_seq(f));
+          ack_upto = f_ack_seq(f);
+        end
+        if (f_valid(f) != 0)
+          t_sequenced++;
         if (is_link_start(f)) begin
           if (!t_started || f[63:0] != t_store[0][63:0]) begin
             check_new_start(f);
@@ -560,6 +621,9 @@ module tb_top;
   int core_last_channel;
   int core_rr;
   int core_taken;
+  int core_taken_on [CHANNELS];
+  segment_t stray_core [$];
+  int stray_taken;
 
   function automatic int core_pick(bit [15:0] xon);
     if (core_source.pending[core_last_channel].size() > 0
@@ -584,9 +648,14 @@ module tb_top;
         fail("a core transmit transfer completed while the link domain is in reset");
       else if (lrst_n === 1'b1 && !t_start_acked)
         fail("a core transmit transfer completed before the dut's link start was acknowledged");
-      board.push(TO_FAR, offered);
-      if (lrst_n !== 1'b1)
-        board.mark_at_risk(TO_FAR);
+      if (offered.channel >= CHANNELS)
+        stray_taken++;
+      else begin
+        board.push(TO_FAR, offered);
+        if (lrst_n !== 1'b1)
+          board.mark_at_risk(TO_FAR);
+        core_taken_on[offered.channel]++;
+      end
       offering = 0;
       core_taken++;
     end
@@ -596,7 +665,13 @@ module tb_top;
       fail("core_tx_ready is not low while the link domain is in reset");
     if (link_held && lrst_low_cycles >= 8 && core_tx_xon !== 16'h0)
       fail("core_tx_xon is not zero while the link domain is in reset");
-    if (offering && !core_ignore_xon && core_tx_xon[offered.channel] !== 1'b1) begin
+    if (lrst_n === 1'b1 && lrst_high_cycles > 2 && (core_tx_xon & ~ALL_XON) != 0)
+      fail($sformatf("core_tx_xon is %h, XON for a channel the dut does not have", core_tx_xon));
+    if (!offering && core_enable && stray_core.size() > 0 && $urandom_range(0, 3) == 0) begin
+      offered = stray_core.pop_front();
+      offering = 1;
+    end
+    if (offering && !core_ignore_xon && offered.channel < CHANNELS && core_tx_xon[offered.channel] !== 1'b1) begin
       core_source.pending[offered.channel].push_front(offered);
       offering = 0;
     end
@@ -625,6 +700,7 @@ module tb_top;
 
   always @(posedge lclk) begin
     bit [15:0] next_ready;
+    next_ready = 16'hFFFF;
     if (link_held && core_rx_valid !== 1'b0)
       fail("core_rx_valid is not low while the link domain is in reset");
     if (link_reset_seen && lrst_n === 1'b1 && lrst_high_cycles > 2 && $isunknown(core_rx_valid))
@@ -641,10 +717,15 @@ module tb_top;
       s.start = core_rx_start;
       s.last = core_rx_end;
       s.bytes = core_rx_bytes;
-      if (!(core_rx_ready[s.channel] || ready_history[s.channel] != 0))
-        fail($sformatf("segment on channel %0d arrived more than two cycles after core_rx_ready fell", s.channel));
-      board.check(TO_CORE, s);
-      rx_delivered[s.channel]++;
+      if (s.channel >= CHANNELS)
+        fail($sformatf("a segment was delivered on channel %0d, which the dut does not have", s.channel));
+      else begin
+        if (!(core_rx_ready[s.channel] || ready_history[s.channel] != 0))
+          fail($sformatf("segment on channel %0d arrived more than two cycles after core_rx_ready fell", s.channel));
+        board.check(TO_CORE, s);
+        far.row_freed(s.channel);
+        rx_delivered[s.channel]++;
+      end
       rx_bytes += count;
     end
     for (int c = 0; c < CHANNELS; c++) begin
@@ -715,6 +796,14 @@ module tb_top;
     end
     ack_seen_at = cycle;
     rdata = reg_rdata;
+    if (write)
+      case (addr)
+        ADDR_ACK_BATCH: dut_ack_batch = wdata[6:0];
+        ADDR_ACK_TIME: dut_ack_time = wdata[7:0];
+        ADDR_CREDIT_BATCH: far.dut_credit_batch = wdata[2:0];
+        ADDR_CREDIT_TIME: far.dut_credit_time = wdata[7:0];
+        default: ;
+      endcase
     if (!write && $isunknown(reg_rdata))
       fail($sformatf("register read of %h returned unknown bits", addr));
     repeat ($urandom_range(0, 3)) begin
@@ -758,6 +847,12 @@ module tb_top;
 
   function automatic void link_reset_begins();
     far.quiet(400);
+    dut_ack_batch = 16;
+    dut_ack_time = 8;
+    far.dut_credit_batch = 7;
+    far.dut_credit_time = 16;
+    for (int c = 0; c < CHANNELS; c++)
+      far.freed_at[c].delete();
     board.mark_at_risk(TO_FAR);
     board.mark_at_risk(TO_CORE);
     core_source.abandon_partial();
@@ -915,9 +1010,9 @@ module tb_top;
     for (int c = 0; c < CHANNELS; c++)
       if (far.credit[c] != ROWS)
         fail($sformatf("%s: far end holds %0d of %0d credits on channel %0d", what, far.credit[c], ROWS, c));
-    if (core_tx_xon !== 16'hFFFF)
+    if (core_tx_xon !== ALL_XON)
       fail($sformatf("%s: core_tx_xon is %h with every queue empty", what, core_tx_xon));
-    if (far.dut_xon !== 16'hFFFF)
+    if (far.dut_xon !== ALL_XON)
       fail($sformatf("%s: dut calendar shows %h with every queue empty", what, far.dut_xon));
   endtask
 
@@ -936,6 +1031,8 @@ module tb_top;
     $display("%s: %0d segments checked at the far end, %0d at the core receive port, %0d lost to resets, %0d register accesses, %0d cycles",
              test_name, board.matched[TO_FAR], board.matched[TO_CORE], board.lost[TO_FAR] + board.lost[TO_CORE],
              reg_accesses, cycle);
+    $display("%s: %0d acknowledgments checked against the batching rule (least wait %0d cycles), %0d credit words against the return rule (least age %0d cycles)",
+             test_name, acks_checked, ack_least_wait, far.credit_words_checked, far.credit_word_least_age);
     if (reason != "")
       fail(reason);
     if (error_count == 0)
@@ -975,6 +1072,20 @@ module tb_top;
     starts_injected = 0;
     drop_start_ack = 0;
     start_acks_dropped = 0;
+    inject_nak = 0;
+    inject_nak_seq = 0;
+    naks_injected = 0;
+    for (int i = 0; i < 256; i++)
+      accept_at[i] = 0;
+    duplicate_at = 0;
+    bound_at = 0;
+    ack_upto = 0;
+    dut_ack_batch = 16;
+    dut_ack_time = 8;
+    check_ack_rate = 1;
+    acks_checked = 0;
+    ack_least_wait = 1000000;
+    t_sequenced = 0;
     m_running_since = 0;
     m_stopped_at = 0;
     due_echo.delete();
@@ -1032,12 +1143,15 @@ module tb_top;
     core_last_channel = 0;
     core_rr = 0;
     core_taken = 0;
+    stray_core.delete();
+    stray_taken = 0;
     rx_hold = 0;
     rx_stall_permille = 0;
     rx_bytes = 0;
     for (int c = 0; c < CHANNELS; c++) begin
       ready_history[c] = 3'b111;
       rx_delivered[c] = 0;
+      core_taken_on[c] = 0;
     end
     reg_prev_ack = 0;
     reg_prev_req = 0;
