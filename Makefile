@@ -274,7 +274,7 @@ reset-x-bad:
 
 
 # bench at eight channels
-# Segments for channel 9 from both sides must be dropped and counted while channels 0 to 7 carry traffic.
+# Segments for channel 9 from both sides must be dropped and counted once each while channels 0 to 7 carry traffic.
 # Verilator sets parameters of the top module only and the sign-off bench keeps the dut at its defaults,
 # so a copy of the bench top sets CHANNELS = 8 on the dut and BENCH_CHANNELS gives the bench the same count.
 # The bad build expects XON on channel 9 and must fail.
@@ -298,7 +298,7 @@ bench-channels8:
 	$(call channels8_bench,good,)
 	grep -q 'PROTOCOL_ERRORS reads' $(CHANNELS8)/good/run.log
 	! grep -q 'BENCH FAIL' $(CHANNELS8)/good/run.log
-	test "$$(tail -1 $(CHANNELS8)/good/run.log)" = "BENCH PASS"
+	grep -qx 'BENCH PASS' $(CHANNELS8)/good/run.log
 
 bench-channels8-bad:
 	$(call channels8_bench,bad,-DBENCH_BAD_XON9)

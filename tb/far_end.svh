@@ -131,7 +131,7 @@ class far_end;
   // segments for a channel at or above CHANNELS, sent as bursts of their own
   segment_t stray [$];
   int stray_data_flits;
-  int stray_any_flits;
+  int stray_segments;
 
   // rows read at the dut core port and not yet returned, by the cycle of their delivery, and the cycle
   // in which rows last began to wait when none was waiting
@@ -206,7 +206,7 @@ class far_end;
     dut_short_segments = 0;
     segments_completed = 0;
     stray_data_flits = 0;
-    stray_any_flits = 0;
+    stray_segments = 0;
     check_credit_due = 1;
     waiting_since = 0;
     credit_words_checked = 0;
@@ -853,12 +853,11 @@ class far_end;
       end
     end else if (data_open() && !pause_tx && outstanding() < 128 && words.size() > 0) begin
       bit [3:0] lanes;
-      bit stray_data, stray_any;
+      bit stray_data;
       int n;
       lanes = 0;
       n = 0;
       stray_data = 0;
-      stray_any = 0;
       while (n < 4 && words.size() > 0) begin
         word_t w;
         w = words[0];
@@ -873,12 +872,11 @@ class far_end;
         f[64*n +: 64] = w.value;
         f[296 + n] = 1;
         f[300 + n] = w.ctrl;
-        stray_any |= w.stray;
         stray_data |= w.stray && !w.ctrl;
+        stray_segments += w.stray && !w.ctrl && w.lane == 0;
         void'(words.pop_front());
         n++;
       end
-      stray_any_flits += stray_any;
       stray_data_flits += stray_data;
       f[295:288] = next_seq;
       sent_at[next_seq] = now;

@@ -159,8 +159,45 @@ task automatic run_r1_hold();
   stop_injection();
   rx_hold[3] = 0;
   wait_drained(8000);
+  for (int round = 0; round < 2; round++) begin
+    fill_queue_rows(0, round);
+    fill_queue_rows(5, round);
+  end
   check_counters("r1_hold", 1);
   check_idle_state("r1_hold");
+endtask
+
+// every row of one receive queue is written and read with a descriptor that differs from the one it held
+// in the other round. Each round fills the empty queue with exactly ROWS segments, so a position should land
+// in the same row both times, and every position changes its start or end flag between the rounds.
+task automatic fill_queue_rows(int c, int round);
+  int delivered_before, waited;
+  wait_drained(4000);
+  rx_hold[c] = 1;
+  wait_cycles(4);
+  delivered_before = rx_delivered[c];
+  for (int i = 0; i < ROWS; i++) begin
+    segment_t s;
+    int place;
+    place = round == 0 ? i % 4 : (i + 1) % 4;
+    s.data = random_data();
+    s.channel = c;
+    s.start = place == 0 || place == 1;
+    s.last = place == 0 || place == 3;
+    s.bytes = !s.last ? 5'd0 : round == 0 ? 5'((7 * i + 3) % 32) : 5'((11 * i + 20) % 32);
+    far_source.pending[c].push_back(s);
+  end
+  for (waited = 0; waited < 2000 && (far.credit[c] > 0 || far_source.pending[c].size() > 0); waited++)
+    @(posedge lclk);
+  wait_cycles(40);
+  if (far.credit[c] != 0 || rx_delivered[c] != delivered_before)
+    fail($sformatf("round %0d: channel %0d queued %0d of %0d segments and delivered %0d with its ready bit low",
+                   round, c, ROWS - far.credit[c], ROWS, rx_delivered[c] - delivered_before));
+  rx_hold[c] = 0;
+  wait_drained(4000);
+  if (rx_delivered[c] - delivered_before != ROWS)
+    fail($sformatf("round %0d: channel %0d delivered %0d of %0d queued segments", round, c,
+                   rx_delivered[c] - delivered_before, ROWS));
 endtask
 
 // link reset alone in each phase of a register write
@@ -848,11 +885,11 @@ task automatic run_registers();
   check_idle_state("registers");
 endtask
 
-// a build with fewer channels: segments for channel 9 from the core are taken, dropped and counted one
-// by one, and those from the far end are dropped and counted once per flit that holds them
+// a build with fewer channels: segments for channel 9 from either side are dropped and counted one by
+// one, however many flits a far-end segment spans
 task automatic run_channels();
   bit [31:0] value;
-  int far_data_flits, far_any_flits;
+  int far_data_flits, far_segments;
   min_segments = 1000;
   if (CHANNELS > 9) begin
     fail($sformatf("the channels run needs a build with fewer than 10 channels, this one has %0d", CHANNELS));
@@ -889,7 +926,7 @@ task automatic run_channels();
 
   // far side
   far_data_flits = far.stray_data_flits;
-  far_any_flits = far.stray_any_flits;
+  far_segments = far.stray_segments;
   for (int i = 0; i < 40; i++) begin
     segment_t s;
     s.data = random_data();
@@ -905,15 +942,17 @@ task automatic run_channels();
     @(posedge lclk);
   wait_drained(8000);
   far_data_flits = far.stray_data_flits - far_data_flits;
-  far_any_flits = far.stray_any_flits - far_any_flits;
+  far_segments = far.stray_segments - far_segments;
   reg_read(ADDR_PROTOCOL_ERRORS, value);
-  $display("channels: far end sent channel 9 data in %0d flits and channel 9 words in %0d, PROTOCOL_ERRORS reads %0d",
-           far_data_flits, far_any_flits, value);
-  if (far.stray.size() != 0 || far_data_flits == 0)
-    fail("the far end did not send its segments for channel 9");
-  if (value < far_data_flits || value > far_any_flits)
-    fail($sformatf("PROTOCOL_ERRORS reads %0d, expected %0d to %0d for the far-end words on channel 9", value,
-                   far_data_flits, far_any_flits));
+  $display("channels: far end sent %0d segments for channel 9 over %0d flits, PROTOCOL_ERRORS reads %0d",
+           far_segments, far_data_flits, value);
+  if (far.stray.size() != 0 || far_segments != 40)
+    fail($sformatf("the far end sent %0d of its 40 segments for channel 9", far_segments));
+  if (far_data_flits <= far_segments)
+    fail($sformatf("no far-end segment for channel 9 spanned two flits (%0d segments in %0d flits)", far_segments,
+                   far_data_flits));
+  if (value != far_segments)
+    fail($sformatf("PROTOCOL_ERRORS reads %0d after %0d far-end segments for channel 9", value, far_segments));
   reg_write_word(ADDR_PROTOCOL_ERRORS, 0);
 
   for (int c = 0; c < CHANNELS; c++)
