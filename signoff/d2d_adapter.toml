@@ -28,235 +28,275 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the widest writable register field is 12 bits (REPLAY_TIME), so write data bits 31 to 12 have no register to reach"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "every clock gate's test enable is scan_en, and no other logic changes in test mode, so scan_mode is a tester pin that reaches no cell"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.forward", "u_reg_port.u_file.acknowledge"]
+reason = "the four-phase register handshake: the forwarded request into lclk and the link side's acknowledge into rclk, each through a sync_2ff"
+
+[[crossing]]
+scheme = "reset"
+from = ["rrst_n"]
+to = ["u_reg_reset_sync.first", "u_session_clear_sync.first"]
+modes = ["func"]
+reason = "the register-domain reset pin, synchronized into rclk for the register side and into lclk for the session clear"
+
+[[crossing]]
+scheme = "reset"
+from = ["lrst_n"]
+to = ["u_link_reset_sync.first"]
+modes = ["func"]
+reason = "the link-domain reset pin, synchronized into lclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.u_file.read_data"]
+to = ["u_reg_port.reg_rdata"]
+reason = "read data held in lclk while the link side's acknowledge is high, and taken into reg_rdata only after that acknowledge has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.held_addr", "u_reg_port.held_wdata", "u_reg_port.held_write"]
+reason = "address, write data and direction held in rclk while the request is forwarded, and used in lclk only after the forwarded request has passed its synchronizer"
+
 # Microbump feed points for the IR analysis, written by flow/stages/bumps.py from the finished DEF
 # (python3 flow/stages/bumps.py build/flow/12_finish.def). The macro powers stand in the limits.
 [power]
 sources.VDD = [
-    ["M9", 31.960, 20.660],
-    ["M9", 31.960, 24.660],
-    ["M9", 31.960, 28.660],
-    ["M9", 25.560, 20.660],
-    ["M9", 25.560, 24.660],
-    ["M9", 25.560, 28.660],
-    ["M9", 19.160, 20.660],
-    ["M9", 19.160, 24.660],
-    ["M9", 19.160, 28.660],
-    ["M9", 31.960, 65.660],
-    ["M9", 31.960, 69.660],
-    ["M9", 31.960, 73.660],
-    ["M9", 25.560, 65.660],
-    ["M9", 25.560, 69.660],
-    ["M9", 25.560, 73.660],
-    ["M9", 19.160, 65.660],
-    ["M9", 19.160, 69.660],
-    ["M9", 19.160, 73.660],
-    ["M9", 31.960, 110.660],
-    ["M9", 31.960, 114.660],
-    ["M9", 31.960, 118.660],
-    ["M9", 25.560, 110.660],
-    ["M9", 25.560, 114.660],
-    ["M9", 25.560, 118.660],
-    ["M9", 19.160, 110.660],
-    ["M9", 19.160, 114.660],
-    ["M9", 19.160, 118.660],
-    ["M9", 76.760, 20.660],
-    ["M9", 76.760, 24.660],
-    ["M9", 76.760, 28.660],
-    ["M9", 70.360, 20.660],
-    ["M9", 70.360, 24.660],
-    ["M9", 70.360, 28.660],
-    ["M9", 63.960, 20.660],
-    ["M9", 63.960, 24.660],
-    ["M9", 63.960, 28.660],
-    ["M9", 76.760, 65.660],
-    ["M9", 76.760, 69.660],
-    ["M9", 76.760, 73.660],
-    ["M9", 70.360, 65.660],
-    ["M9", 70.360, 69.660],
-    ["M9", 70.360, 73.660],
-    ["M9", 63.960, 65.660],
-    ["M9", 63.960, 69.660],
-    ["M9", 63.960, 73.660],
-    ["M9", 76.760, 110.660],
-    ["M9", 76.760, 114.660],
-    ["M9", 76.760, 118.660],
-    ["M9", 70.360, 110.660],
-    ["M9", 70.360, 114.660],
-    ["M9", 70.360, 118.660],
-    ["M9", 63.960, 110.660],
-    ["M9", 63.960, 114.660],
-    ["M9", 63.960, 118.660],
-    ["M9", 121.560, 20.660],
-    ["M9", 121.560, 24.660],
-    ["M9", 121.560, 28.660],
-    ["M9", 115.160, 20.660],
-    ["M9", 115.160, 24.660],
-    ["M9", 115.160, 28.660],
-    ["M9", 108.760, 20.660],
-    ["M9", 108.760, 24.660],
-    ["M9", 108.760, 28.660],
-    ["M9", 121.560, 65.660],
-    ["M9", 121.560, 69.660],
-    ["M9", 121.560, 73.660],
-    ["M9", 115.160, 65.660],
-    ["M9", 115.160, 69.660],
-    ["M9", 115.160, 73.660],
-    ["M9", 108.760, 65.660],
-    ["M9", 108.760, 69.660],
-    ["M9", 108.760, 73.660],
-    ["M9", 121.560, 110.660],
-    ["M9", 121.560, 114.660],
-    ["M9", 121.560, 118.660],
-    ["M9", 115.160, 110.660],
-    ["M9", 115.160, 114.660],
-    ["M9", 115.160, 118.660],
-    ["M9", 108.760, 110.660],
-    ["M9", 108.760, 114.660],
-    ["M9", 108.760, 118.660],
-    ["M9", 166.360, 20.660],
-    ["M9", 166.360, 24.660],
-    ["M9", 166.360, 28.660],
-    ["M9", 159.960, 20.660],
-    ["M9", 159.960, 24.660],
-    ["M9", 159.960, 28.660],
-    ["M9", 153.560, 20.660],
-    ["M9", 153.560, 24.660],
-    ["M9", 153.560, 28.660],
-    ["M9", 166.360, 65.660],
-    ["M9", 166.360, 69.660],
-    ["M9", 166.360, 73.660],
-    ["M9", 159.960, 65.660],
-    ["M9", 159.960, 69.660],
-    ["M9", 159.960, 73.660],
-    ["M9", 153.560, 65.660],
-    ["M9", 153.560, 69.660],
-    ["M9", 153.560, 73.660],
-    ["M9", 166.360, 110.660],
-    ["M9", 166.360, 114.660],
-    ["M9", 166.360, 118.660],
-    ["M9", 159.960, 110.660],
-    ["M9", 159.960, 114.660],
-    ["M9", 159.960, 118.660],
-    ["M9", 153.560, 110.660],
-    ["M9", 153.560, 114.660],
-    ["M9", 153.560, 118.660],
-    ["M9", 211.160, 20.660],
-    ["M9", 211.160, 24.660],
-    ["M9", 211.160, 28.660],
-    ["M9", 204.760, 20.660],
-    ["M9", 204.760, 24.660],
-    ["M9", 204.760, 28.660],
-    ["M9", 198.360, 20.660],
-    ["M9", 198.360, 24.660],
-    ["M9", 198.360, 28.660],
-    ["M9", 211.160, 65.660],
-    ["M9", 211.160, 69.660],
-    ["M9", 211.160, 73.660],
-    ["M9", 204.760, 65.660],
-    ["M9", 204.760, 69.660],
-    ["M9", 204.760, 73.660],
-    ["M9", 198.360, 65.660],
-    ["M9", 198.360, 69.660],
-    ["M9", 198.360, 73.660],
-    ["M9", 211.160, 110.660],
-    ["M9", 211.160, 114.660],
-    ["M9", 211.160, 118.660],
-    ["M9", 204.760, 110.660],
-    ["M9", 204.760, 114.660],
-    ["M9", 204.760, 118.660],
-    ["M9", 198.360, 110.660],
-    ["M9", 198.360, 114.660],
-    ["M9", 198.360, 118.660],
+    ["M9", 34.120, 20.660],
+    ["M9", 34.120, 24.660],
+    ["M9", 34.120, 28.660],
+    ["M9", 27.720, 20.660],
+    ["M9", 27.720, 24.660],
+    ["M9", 27.720, 28.660],
+    ["M9", 21.320, 20.660],
+    ["M9", 21.320, 24.660],
+    ["M9", 21.320, 28.660],
+    ["M9", 34.120, 65.660],
+    ["M9", 34.120, 69.660],
+    ["M9", 34.120, 73.660],
+    ["M9", 27.720, 65.660],
+    ["M9", 27.720, 69.660],
+    ["M9", 27.720, 73.660],
+    ["M9", 21.320, 65.660],
+    ["M9", 21.320, 69.660],
+    ["M9", 21.320, 73.660],
+    ["M9", 34.120, 110.660],
+    ["M9", 34.120, 114.660],
+    ["M9", 34.120, 118.660],
+    ["M9", 27.720, 110.660],
+    ["M9", 27.720, 114.660],
+    ["M9", 27.720, 118.660],
+    ["M9", 21.320, 110.660],
+    ["M9", 21.320, 114.660],
+    ["M9", 21.320, 118.660],
+    ["M9", 78.920, 20.660],
+    ["M9", 78.920, 24.660],
+    ["M9", 78.920, 28.660],
+    ["M9", 72.520, 20.660],
+    ["M9", 72.520, 24.660],
+    ["M9", 72.520, 28.660],
+    ["M9", 66.120, 20.660],
+    ["M9", 66.120, 24.660],
+    ["M9", 66.120, 28.660],
+    ["M9", 78.920, 65.660],
+    ["M9", 78.920, 69.660],
+    ["M9", 78.920, 73.660],
+    ["M9", 72.520, 65.660],
+    ["M9", 72.520, 69.660],
+    ["M9", 72.520, 73.660],
+    ["M9", 66.120, 65.660],
+    ["M9", 66.120, 69.660],
+    ["M9", 66.120, 73.660],
+    ["M9", 78.920, 110.660],
+    ["M9", 78.920, 114.660],
+    ["M9", 78.920, 118.660],
+    ["M9", 72.520, 110.660],
+    ["M9", 72.520, 114.660],
+    ["M9", 72.520, 118.660],
+    ["M9", 66.120, 110.660],
+    ["M9", 66.120, 114.660],
+    ["M9", 66.120, 118.660],
+    ["M9", 123.720, 20.660],
+    ["M9", 123.720, 24.660],
+    ["M9", 123.720, 28.660],
+    ["M9", 117.320, 20.660],
+    ["M9", 117.320, 24.660],
+    ["M9", 117.320, 28.660],
+    ["M9", 110.920, 20.660],
+    ["M9", 110.920, 24.660],
+    ["M9", 110.920, 28.660],
+    ["M9", 123.720, 65.660],
+    ["M9", 123.720, 69.660],
+    ["M9", 123.720, 73.660],
+    ["M9", 117.320, 65.660],
+    ["M9", 117.320, 69.660],
+    ["M9", 117.320, 73.660],
+    ["M9", 110.920, 65.660],
+    ["M9", 110.920, 69.660],
+    ["M9", 110.920, 73.660],
+    ["M9", 123.720, 110.660],
+    ["M9", 123.720, 114.660],
+    ["M9", 123.720, 118.660],
+    ["M9", 117.320, 110.660],
+    ["M9", 117.320, 114.660],
+    ["M9", 117.320, 118.660],
+    ["M9", 110.920, 110.660],
+    ["M9", 110.920, 114.660],
+    ["M9", 110.920, 118.660],
+    ["M9", 168.520, 20.660],
+    ["M9", 168.520, 24.660],
+    ["M9", 168.520, 28.660],
+    ["M9", 162.120, 20.660],
+    ["M9", 162.120, 24.660],
+    ["M9", 162.120, 28.660],
+    ["M9", 155.720, 20.660],
+    ["M9", 155.720, 24.660],
+    ["M9", 155.720, 28.660],
+    ["M9", 168.520, 65.660],
+    ["M9", 168.520, 69.660],
+    ["M9", 168.520, 73.660],
+    ["M9", 162.120, 65.660],
+    ["M9", 162.120, 69.660],
+    ["M9", 162.120, 73.660],
+    ["M9", 155.720, 65.660],
+    ["M9", 155.720, 69.660],
+    ["M9", 155.720, 73.660],
+    ["M9", 168.520, 110.660],
+    ["M9", 168.520, 114.660],
+    ["M9", 168.520, 118.660],
+    ["M9", 162.120, 110.660],
+    ["M9", 162.120, 114.660],
+    ["M9", 162.120, 118.660],
+    ["M9", 155.720, 110.660],
+    ["M9", 155.720, 114.660],
+    ["M9", 155.720, 118.660],
+    ["M9", 213.320, 20.660],
+    ["M9", 213.320, 24.660],
+    ["M9", 213.320, 28.660],
+    ["M9", 206.920, 20.660],
+    ["M9", 206.920, 24.660],
+    ["M9", 206.920, 28.660],
+    ["M9", 200.520, 20.660],
+    ["M9", 200.520, 24.660],
+    ["M9", 200.520, 28.660],
+    ["M9", 213.320, 65.660],
+    ["M9", 213.320, 69.660],
+    ["M9", 213.320, 73.660],
+    ["M9", 206.920, 65.660],
+    ["M9", 206.920, 69.660],
+    ["M9", 206.920, 73.660],
+    ["M9", 200.520, 65.660],
+    ["M9", 200.520, 69.660],
+    ["M9", 200.520, 73.660],
+    ["M9", 213.320, 110.660],
+    ["M9", 213.320, 114.660],
+    ["M9", 213.320, 118.660],
+    ["M9", 206.920, 110.660],
+    ["M9", 206.920, 114.660],
+    ["M9", 206.920, 118.660],
+    ["M9", 200.520, 110.660],
+    ["M9", 200.520, 114.660],
+    ["M9", 200.520, 118.660],
 ]
 sources.VSS = [
-    ["M9", 54.360, 43.160],
-    ["M9", 54.360, 47.160],
-    ["M9", 54.360, 51.160],
-    ["M9", 47.960, 43.160],
-    ["M9", 47.960, 47.160],
-    ["M9", 47.960, 51.160],
-    ["M9", 41.560, 43.160],
-    ["M9", 41.560, 47.160],
-    ["M9", 41.560, 51.160],
-    ["M9", 54.360, 88.160],
-    ["M9", 54.360, 92.160],
-    ["M9", 54.360, 96.160],
-    ["M9", 47.960, 88.160],
-    ["M9", 47.960, 92.160],
-    ["M9", 47.960, 96.160],
-    ["M9", 41.560, 88.160],
-    ["M9", 41.560, 92.160],
-    ["M9", 41.560, 96.160],
-    ["M9", 99.160, 43.160],
-    ["M9", 99.160, 47.160],
-    ["M9", 99.160, 51.160],
-    ["M9", 92.760, 43.160],
-    ["M9", 92.760, 47.160],
-    ["M9", 92.760, 51.160],
-    ["M9", 86.360, 43.160],
-    ["M9", 86.360, 47.160],
-    ["M9", 86.360, 51.160],
-    ["M9", 99.160, 88.160],
-    ["M9", 99.160, 92.160],
-    ["M9", 99.160, 96.160],
-    ["M9", 92.760, 88.160],
-    ["M9", 92.760, 92.160],
-    ["M9", 92.760, 96.160],
-    ["M9", 86.360, 88.160],
-    ["M9", 86.360, 92.160],
-    ["M9", 86.360, 96.160],
-    ["M9", 143.960, 43.160],
-    ["M9", 143.960, 47.160],
-    ["M9", 143.960, 51.160],
-    ["M9", 137.560, 43.160],
-    ["M9", 137.560, 47.160],
-    ["M9", 137.560, 51.160],
-    ["M9", 131.160, 43.160],
-    ["M9", 131.160, 47.160],
-    ["M9", 131.160, 51.160],
-    ["M9", 143.960, 88.160],
-    ["M9", 143.960, 92.160],
-    ["M9", 143.960, 96.160],
-    ["M9", 137.560, 88.160],
-    ["M9", 137.560, 92.160],
-    ["M9", 137.560, 96.160],
-    ["M9", 131.160, 88.160],
-    ["M9", 131.160, 92.160],
-    ["M9", 131.160, 96.160],
-    ["M9", 188.760, 43.160],
-    ["M9", 188.760, 47.160],
-    ["M9", 188.760, 51.160],
-    ["M9", 182.360, 43.160],
-    ["M9", 182.360, 47.160],
-    ["M9", 182.360, 51.160],
-    ["M9", 175.960, 43.160],
-    ["M9", 175.960, 47.160],
-    ["M9", 175.960, 51.160],
-    ["M9", 188.760, 88.160],
-    ["M9", 188.760, 92.160],
-    ["M9", 188.760, 96.160],
-    ["M9", 182.360, 88.160],
-    ["M9", 182.360, 92.160],
-    ["M9", 182.360, 96.160],
-    ["M9", 175.960, 88.160],
-    ["M9", 175.960, 92.160],
-    ["M9", 175.960, 96.160],
-    ["M9", 233.560, 43.160],
-    ["M9", 233.560, 47.160],
-    ["M9", 233.560, 51.160],
-    ["M9", 227.160, 43.160],
-    ["M9", 227.160, 47.160],
-    ["M9", 227.160, 51.160],
-    ["M9", 220.760, 43.160],
-    ["M9", 220.760, 47.160],
-    ["M9", 220.760, 51.160],
-    ["M9", 233.560, 88.160],
-    ["M9", 233.560, 92.160],
-    ["M9", 233.560, 96.160],
-    ["M9", 227.160, 88.160],
-    ["M9", 227.160, 92.160],
-    ["M9", 227.160, 96.160],
-    ["M9", 220.760, 88.160],
-    ["M9", 220.760, 92.160],
-    ["M9", 220.760, 96.160],
+    ["M9", 56.520, 43.160],
+    ["M9", 56.520, 47.160],
+    ["M9", 56.520, 51.160],
+    ["M9", 50.120, 43.160],
+    ["M9", 50.120, 47.160],
+    ["M9", 50.120, 51.160],
+    ["M9", 43.720, 43.160],
+    ["M9", 43.720, 47.160],
+    ["M9", 43.720, 51.160],
+    ["M9", 56.520, 88.160],
+    ["M9", 56.520, 92.160],
+    ["M9", 56.520, 96.160],
+    ["M9", 50.120, 88.160],
+    ["M9", 50.120, 92.160],
+    ["M9", 50.120, 96.160],
+    ["M9", 43.720, 88.160],
+    ["M9", 43.720, 92.160],
+    ["M9", 43.720, 96.160],
+    ["M9", 101.320, 43.160],
+    ["M9", 101.320, 47.160],
+    ["M9", 101.320, 51.160],
+    ["M9", 94.920, 43.160],
+    ["M9", 94.920, 47.160],
+    ["M9", 94.920, 51.160],
+    ["M9", 88.520, 43.160],
+    ["M9", 88.520, 47.160],
+    ["M9", 88.520, 51.160],
+    ["M9", 101.320, 88.160],
+    ["M9", 101.320, 92.160],
+    ["M9", 101.320, 96.160],
+    ["M9", 94.920, 88.160],
+    ["M9", 94.920, 92.160],
+    ["M9", 94.920, 96.160],
+    ["M9", 88.520, 88.160],
+    ["M9", 88.520, 92.160],
+    ["M9", 88.520, 96.160],
+    ["M9", 146.120, 43.160],
+    ["M9", 146.120, 47.160],
+    ["M9", 146.120, 51.160],
+    ["M9", 139.720, 43.160],
+    ["M9", 139.720, 47.160],
+    ["M9", 139.720, 51.160],
+    ["M9", 133.320, 43.160],
+    ["M9", 133.320, 47.160],
+    ["M9", 133.320, 51.160],
+    ["M9", 146.120, 88.160],
+    ["M9", 146.120, 92.160],
+    ["M9", 146.120, 96.160],
+    ["M9", 139.720, 88.160],
+    ["M9", 139.720, 92.160],
+    ["M9", 139.720, 96.160],
+    ["M9", 133.320, 88.160],
+    ["M9", 133.320, 92.160],
+    ["M9", 133.320, 96.160],
+    ["M9", 190.920, 43.160],
+    ["M9", 190.920, 47.160],
+    ["M9", 190.920, 51.160],
+    ["M9", 184.520, 43.160],
+    ["M9", 184.520, 47.160],
+    ["M9", 184.520, 51.160],
+    ["M9", 178.120, 43.160],
+    ["M9", 178.120, 47.160],
+    ["M9", 178.120, 51.160],
+    ["M9", 190.920, 88.160],
+    ["M9", 190.920, 92.160],
+    ["M9", 190.920, 96.160],
+    ["M9", 184.520, 88.160],
+    ["M9", 184.520, 92.160],
+    ["M9", 184.520, 96.160],
+    ["M9", 178.120, 88.160],
+    ["M9", 178.120, 92.160],
+    ["M9", 178.120, 96.160],
+    ["M9", 235.720, 43.160],
+    ["M9", 235.720, 47.160],
+    ["M9", 235.720, 51.160],
+    ["M9", 229.320, 43.160],
+    ["M9", 229.320, 47.160],
+    ["M9", 229.320, 51.160],
+    ["M9", 222.920, 43.160],
+    ["M9", 222.920, 47.160],
+    ["M9", 222.920, 51.160],
+    ["M9", 235.720, 88.160],
+    ["M9", 235.720, 92.160],
+    ["M9", 235.720, 96.160],
+    ["M9", 229.320, 88.160],
+    ["M9", 229.320, 92.160],
+    ["M9", 229.320, 96.160],
+    ["M9", 222.920, 88.160],
+    ["M9", 222.920, 92.160],
+    ["M9", 222.920, 96.160],
 ]
