@@ -203,6 +203,7 @@ signoff: $(BUILD)/$(BLOCK).gds
 	$(MAKE) hold-area || status=1; \
 	$(MAKE) scan-shift-routed || status=1; \
 	$(MAKE) reset-x || status=1; \
+	$(MAKE) flowcheck || status=1; \
 	exit $$status
 
 # protocol models, outside CI (Debian package rumur)
@@ -305,3 +306,11 @@ bench-channels8-bad:
 	! grep -qx 'BENCH PASS' $(CHANNELS8)/bad/run.log
 	grep -q 'core_tx_xon is 00ff with every queue empty' $(CHANNELS8)/bad/run.log
 	@echo "the eight-channel bench failed on the expectation of XON on channel 9 as expected"
+
+# picture of the finished layout
+.PHONY: picture-routed
+picture-routed: runs/$(BLOCK)_routed.png
+
+runs/$(BLOCK)_routed.png: $(BUILD)/12_finish.odb flow/stages/picture.tcl
+	PICTURE_DEF=$(BUILD)/12_finish.def PICTURE_PNG=$@ PICTURE_WIDTH=900 $(PICTURE) flow/stages/picture.tcl 2>&1 | tee $(BUILD)/logs/picture_routed.log
+	test -s $@

@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow on the full design at the slow corner (SS, 5% derate on cells and
 nets, 25 ps setup and 8 ps hold uncertainty). Before the clock tree the clocks are ideal, so hold
-figures there are indicative only. Overflow and DRC counts appear once routing runs. The records
+figures there are indicative only. Overflow counts the global router's tracks over its adjusted capacity; DRC counts the router's markers after detailed routing. The back-end bring-up on an earlier RTL is in :doc:`backend_bringup`. The records
 named in the last column give the paths, the diagnosis and the fix.
 
 .. csv-table::
@@ -14,7 +14,8 @@ named in the last column give the paths, the diagnosis and the fix.
    "P2", "earlier RTL, not committed", "detailed placement", "-68.6", "-541", "-6.4", "", "", "13,848", "51.5%", ":doc:`placement_timing`"
    "P3", "00ec603", "detailed placement", "+13.0", "0", "-6.2", "", "", "13,850", "52%", ":doc:`placement_timing`"
    "P4", "c6d1f67", "detailed placement", "-54.8", "-294", "-6.4", "", "", "13,849", "52%", ":doc:`placement_timing`"
-   "P5", "738376e", "detailed placement", "+51.3", "0", "-9.2", "", "", "", "", ":doc:`placement_timing`"
+   "P5", "738376e", "detailed placement", "+51.3", "0", "-9.2", "", "", "14,353 (with macros)", "53.3%", ":doc:`placement_timing`"
+   "R1", "738376e", "GDS, sign-off run S2", "+90.7 (sign-off)", "0", "+10.1 (sign-off)", "141", "0", "15,662 (with macros)", "58%", ":doc:`first_routed`"
 
 The first synthesis of the full design, at commit 00ec603, gives these counts by unit (``make synth``,
 ``build/flow/synth/cells_by_unit.txt``):

@@ -92,13 +92,10 @@ sources.VDD = [
     ["M9", 21.320, 73.660],
     ["M9", 34.120, 110.660],
     ["M9", 34.120, 114.660],
-    ["M9", 34.120, 118.660],
     ["M9", 27.720, 110.660],
     ["M9", 27.720, 114.660],
-    ["M9", 27.720, 118.660],
     ["M9", 21.320, 110.660],
     ["M9", 21.320, 114.660],
-    ["M9", 21.320, 118.660],
     ["M9", 78.920, 20.660],
     ["M9", 78.920, 24.660],
     ["M9", 78.920, 28.660],
@@ -119,13 +116,10 @@ sources.VDD = [
     ["M9", 66.120, 73.660],
     ["M9", 78.920, 110.660],
     ["M9", 78.920, 114.660],
-    ["M9", 78.920, 118.660],
     ["M9", 72.520, 110.660],
     ["M9", 72.520, 114.660],
-    ["M9", 72.520, 118.660],
     ["M9", 66.120, 110.660],
     ["M9", 66.120, 114.660],
-    ["M9", 66.120, 118.660],
     ["M9", 123.720, 20.660],
     ["M9", 123.720, 24.660],
     ["M9", 123.720, 28.660],
@@ -146,13 +140,10 @@ sources.VDD = [
     ["M9", 110.920, 73.660],
     ["M9", 123.720, 110.660],
     ["M9", 123.720, 114.660],
-    ["M9", 123.720, 118.660],
     ["M9", 117.320, 110.660],
     ["M9", 117.320, 114.660],
-    ["M9", 117.320, 118.660],
     ["M9", 110.920, 110.660],
     ["M9", 110.920, 114.660],
-    ["M9", 110.920, 118.660],
     ["M9", 168.520, 20.660],
     ["M9", 168.520, 24.660],
     ["M9", 168.520, 28.660],
@@ -173,13 +164,10 @@ sources.VDD = [
     ["M9", 155.720, 73.660],
     ["M9", 168.520, 110.660],
     ["M9", 168.520, 114.660],
-    ["M9", 168.520, 118.660],
     ["M9", 162.120, 110.660],
     ["M9", 162.120, 114.660],
-    ["M9", 162.120, 118.660],
     ["M9", 155.720, 110.660],
     ["M9", 155.720, 114.660],
-    ["M9", 155.720, 118.660],
     ["M9", 213.320, 20.660],
     ["M9", 213.320, 24.660],
     ["M9", 213.320, 28.660],
@@ -200,13 +188,10 @@ sources.VDD = [
     ["M9", 200.520, 73.660],
     ["M9", 213.320, 110.660],
     ["M9", 213.320, 114.660],
-    ["M9", 213.320, 118.660],
     ["M9", 206.920, 110.660],
     ["M9", 206.920, 114.660],
-    ["M9", 206.920, 118.660],
     ["M9", 200.520, 110.660],
     ["M9", 200.520, 114.660],
-    ["M9", 200.520, 118.660],
 ]
 sources.VSS = [
     ["M9", 56.520, 43.160],

@@ -37,7 +37,8 @@ for net, offset in (("VDD", pitch / 2), ("VSS", pitch)):
                 sites += 1
                 for strap in under:
                     for dy in (-pad / 4, 0.0, pad / 4):
-                        points.append(f'["M9", {strap[0]:.3f}, {y + dy:.3f}]')
+                        if strap[1] <= y + dy <= strap[2]:
+                            points.append(f'["M9", {strap[0]:.3f}, {y + dy:.3f}]')
             y += pitch
         x += pitch
     print(f"# {net}: {sites} bumps, {len(points)} feed points")

@@ -22,4 +22,8 @@ foreach net [[ord::get_db_block] getNets] {
         }
     }
 }
-save_image -width 2000 $::env(PICTURE_PNG)
+set width 2000
+if {[info exists ::env(PICTURE_WIDTH)]} {
+    set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width $::env(PICTURE_PNG)
