@@ -62,6 +62,15 @@ edge; the generator now keeps only points on a strap. The VSS drop is a real mis
 the plan puts ten VSS bumps over the core against fifteen VDD bumps, and the westmost queue macro
 is 36 um from the nearest one. It is listed as open.
 
+Run S3 (``--only power,ir`` at commit 7641c88, same layout) with every feed point on a strap::
+
+    FAIL  ir           0 of 2 items passed
+            fail drop/VDD: 3.3086 % (at most 3), 23.2 mV at u_rx_queues.lane[3].bank[3].store.macro (231.412, 66.624)
+            fail drop/VSS: 3.7431 % (at most 3), 26.2 mV at u_rx_queues.lane[0].bank[0].store.macro (8.932, 66.24)
+
+Both rails miss at the two ends of the queue-macro row, which carry 3 mW each and lie farthest
+from the bumps. Both are listed as open.
+
 The earlier DRC failure of the bring-up (342 markers of V1.S.2 beside FAx1 cells) is gone, since
 FAx1 is kept out of synthesis. The clock report, SLVT share and hold-buffer area at the end of
 ``make signoff`` on this layout:

@@ -36,7 +36,7 @@ added the bench checks and the sign-off entries for crossings and unread inputs.
 | Clock skew at SS over lclk flops and SRAM clock pins | at most 80 ps | 63.2 ps | `make clock-report`, run R1 | 738376e |
 | SLVT share of cells | at most 28% | 2.42% | `make slvt-share`, run R1 | 738376e |
 | Hold buffers | at most 10% of cell area | 5.17% | `make hold-area`, run R1 | 738376e |
-| Static IR drop | at most 3% per rail | VSS 3.74% (missed) | sign-off `ir`, run S2 | 55698d2 |
+| Static IR drop | at most 3% per rail | VSS 3.74%, VDD 3.31% (both missed) | sign-off `ir`, runs S2 and S3 | 55698d2, 7641c88 |
 | Utilization after scan, taps and placement (cells, taps, macros over the core) | 53% at RTL freeze | 53.3% | placement of run R1 (P5) | 738376e |
 | Outline | 2:1, long edges south and north | die 240.64 x 120.32 um (28,954 um2), core 232 x 116 um | floorplan | 738376e |
 | Cells at synthesis | 50,000 planned, 100,000 at most | 39,603 | sign-off `size`, run S2 | 55698d2 |
@@ -57,9 +57,10 @@ a hierarchy is needed.
 
 The block is not signed off: sign-off run S2 passed 27 checks and failed `ir`. Open items are listed in signoff/pending:
 
-* Static IR drop on VSS is 3.74% against 3%, at the westmost queue macro, with the microbump feed
-  points of a 45 um grid whose pads lie inside the core. Ten VSS bumps fit there against fifteen
-  VDD bumps, and the west edge is 36 um from the nearest VSS bump.
+* Static IR drop is 3.74% on VSS at the westmost queue macro and 3.31% on VDD at the eastmost one,
+  against 3%, with the microbump feed points of a 45 um grid whose pads lie inside the core (ten
+  VSS and fifteen VDD bumps). The ends of the queue row are 28 to 36 um from the nearest bump of
+  their rail. Run S3 repeated power and IR alone after the feed points were kept on their straps.
 * The SRAM clock pins arrive from 36 ps early to 0.5 ps late against the mean flop arrival at SS,
   where the plan wants 15 to 35 ps early; eight queue macros are near zero. Hold and setup at the
   macros pass regardless.
