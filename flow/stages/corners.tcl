@@ -30,3 +30,16 @@ proc open_corners {odb} {
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
     set_dont_use $::dont_use
 }
+
+# stage timing report
+proc write_timing_report {report} {
+    report_worst_slack -max -digits 1 > $report
+    report_tns -digits 1 >> $report
+    report_worst_slack -min -digits 1 >> $report
+    report_design_area >> $report
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+    report_checks -path_delay max -group_path_count 20 -format summary >> $report
+    report_checks -path_delay max -group_path_count 2 -fields {slew cap fanout} -digits 1 >> $report
+    report_checks -path_delay min -group_path_count 20 -format summary >> $report
+    report_checks -path_delay min -group_path_count 2 -digits 1 >> $report
+}

@@ -173,15 +173,7 @@ check_placement
 
 estimate_parasitics -placement
 set report $build/reports/8_cts_timing.txt
-report_worst_slack -max -digits 1 > $report
-report_tns -digits 1 >> $report
-report_worst_slack -min -digits 1 >> $report
-report_design_area >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-report_checks -path_delay max -group_path_count 20 -format summary >> $report
-report_checks -path_delay max -group_path_count 2 -fields {slew cap fanout} -digits 1 >> $report
-report_checks -path_delay min -group_path_count 20 -format summary >> $report
-report_checks -path_delay min -group_path_count 2 -digits 1 >> $report
+write_timing_report $report
 puts [read [set channel [open $report]]][close $channel]
 
 save_stage 8_cts

@@ -82,11 +82,5 @@ save_stage 11_eco
 # timing on the new wires
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 set report $build/reports/11_eco_timing.txt
-report_worst_slack -max -digits 1 > $report
-report_tns -digits 1 >> $report
-report_worst_slack -min -digits 1 >> $report
-report_design_area >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-report_checks -path_delay max -group_path_count 20 -format summary >> $report
-report_checks -path_delay min -group_path_count 20 -format summary >> $report
+write_timing_report $report
 puts [read [set channel [open $report]]][close $channel]

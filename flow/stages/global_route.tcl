@@ -23,14 +23,7 @@ global_route -end_incremental -congestion_report_file $build/reports/9_global_ro
 
 estimate_parasitics -global_routing
 set report $build/reports/9_global_route_timing.txt
-report_worst_slack -max -digits 1 > $report
-report_tns -digits 1 >> $report
-report_worst_slack -min -digits 1 >> $report
-report_design_area >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-report_checks -path_delay max -group_path_count 20 -format summary >> $report
-report_checks -path_delay max -group_path_count 2 -fields {slew cap fanout} -digits 1 >> $report
-report_checks -path_delay min -group_path_count 20 -format summary >> $report
+write_timing_report $report
 puts [read [set channel [open $report]]][close $channel]
 
 write_guides $build/9_global_route.guide
