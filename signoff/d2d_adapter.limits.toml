@@ -93,3 +93,8 @@ min = 270.0
 [[goal]]
 figure = "bench_max_replay_cycles"   # NAK at the receive pins to the first replayed flit at the transmit pins
 max = 10
+
+# outline fixed at RTL freeze: 2:1, 53% utilization, die 240.64 x 120.32 um
+[[goal]]
+figure = "die_area_um2"
+max = 28954.0

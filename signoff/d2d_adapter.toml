@@ -1,10 +1,14 @@
 include = "signoff/d2d_adapter.limits.toml"
 design = "design.json"
 
+# the flow's build folder; another one is judged with -D build=FOLDER
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/synth/netlist.v"
-def = "build/flow/12_finish.def"
-gds = "build/flow/d2d_adapter.gds"
+synth = "$build/synth/netlist.v"
+def = "$build/12_finish.def"
+gds = "$build/d2d_adapter.gds"
 
 [[mode]]
 name = "func"
