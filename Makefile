@@ -314,3 +314,6 @@ picture-routed: runs/$(BLOCK)_routed.png
 runs/$(BLOCK)_routed.png: $(BUILD)/12_finish.odb flow/stages/picture.tcl
 	PICTURE_DEF=$(BUILD)/12_finish.def PICTURE_PNG=$@ PICTURE_WIDTH=900 $(PICTURE) flow/stages/picture.tcl 2>&1 | tee $(BUILD)/logs/picture_routed.log
 	test -s $@
+
+# hand-off views
+include handoff.mk
