@@ -83,6 +83,19 @@ foreach entry $queue {
     }
 }
 
+# replay to queue gap
+# Above each replay macro only a few rows lie between its keep-out and the queue row's, and the wires between
+# the two channels of a queue lane that do not cross the macros on M6 run through them. Global placement keeps
+# them free of cells so that they stay a routing channel. The blockage is soft because the row-end taps of
+# those rows stand in it.
+set gap_bottom [expr {$replay_y + [$replay_master getHeight] / double($micron)}]
+foreach entry $replay {
+    set box [[lindex $entry 0] getBBox]
+    create_blockage -soft -region [list \
+        [expr {[$box xMin] / double($micron) - $macro_halo}] $gap_bottom \
+        [expr {[$box xMax] / double($micron) + $macro_halo}] $queue_y]
+}
+
 # pins
 proc vertical_track {x} {
     expr {0.012 + round(($x - 0.012) / 0.048) * 0.048}

@@ -1,8 +1,7 @@
 source flow/stages/load.tcl
 source flow/stages/corners.tcl
 set ::clock_tree_built 1
-open_corners 10_detail_route.odb
-set_propagated_clock [all_clocks]
+open_modes 10_detail_route.odb
 set block [ord::get_db_block]
 set_thread_count 8
 
@@ -84,3 +83,4 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 set report $build/reports/11_eco_timing.txt
 write_timing_report $report
 puts [read [set channel [open $report]]][close $channel]
+write_mode_reports 11_eco

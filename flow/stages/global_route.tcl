@@ -1,8 +1,7 @@
 source flow/stages/load.tcl
 source flow/stages/corners.tcl
 set ::clock_tree_built 1
-open_corners 8_cts.odb
-set_propagated_clock [all_clocks]
+open_modes 8_cts.odb
 
 source flow/$design/route.tcl
 
