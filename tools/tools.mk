@@ -8,6 +8,7 @@ REFERENCE = $(GATESYN) ref --top $(BLOCK)
 WITHOUT_SCAN_OUT = --remove-port scan_out
 LAYOUT = $(LAYPNR) -exit
 PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit
+VIEWER = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -gui
 EQUIVALENCE = $(EQCHECK) --config
 
 # equivalence job
