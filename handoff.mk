@@ -94,8 +94,8 @@ handoff-check: $(HANDOFF_TABLES)
 	exit $$status
 
 # The checks must fail on the slow functional model read as the fast corner, on a fast model without the arcs
-# of reg_rdata[0] beside an abstract with phy_tx_flit[0] on the wrong layer, and on functional constraints
-# whose boundary delays count from the clock pin.
+# of reg_rdata[0] beside an abstract with phy_tx_flit[0] on the wrong layer, on a fast model whose input wires
+# keep their step-response delay, and on functional constraints whose boundary delays count from the clock pin.
 HANDOFF_BAD := $(HANDOFF_CHECK)/bad
 HANDOFF_BAD_MODEL = BOUNDARY_SIDE=model BOUNDARY_MODE=func BOUNDARY_CORNER=FF $(LAYOUT) tests/handoff/boundary.tcl
 handoff-check-bad: $(HANDOFF_CHECK)/flat_func_FF.txt $(HANDOFF_CHECK)/committed_func_SS.txt $(HANDOFF)/$(BLOCK)_func_SS.sdc $(HANDOFF)/$(BLOCK)_func_SS.lib $(HANDOFF)/$(BLOCK)_func_FF.lib $(HANDOFF)/$(BLOCK).lef
@@ -110,10 +110,20 @@ handoff-check-bad: $(HANDOFF_CHECK)/flat_func_FF.txt $(HANDOFF_CHECK)/committed_
 	    $(HANDOFF_BAD_MODEL) > $(HANDOFF_BAD)/spoiled.log 2>&1
 	! tclsh tests/handoff/compare.tcl func FF $(HANDOFF_CHECK)/flat_func_FF.txt $(HANDOFF_BAD)/spoiled.txt \
 	    $(HANDOFF_BAD)/spoiled_arcs.txt > $(HANDOFF_BAD)/spoiled_compare.log 2>&1
-	grep -q '^FAIL phy_tx_flit\[0\] clock_to_output_min in func at FF: the model is .* ps optimistic' $(HANDOFF_BAD)/slow_as_fast_compare.log
-	grep -q '^FAIL phy_rx_flit\[0\] setup in func at FF: the model is .* ps pessimistic' $(HANDOFF_BAD)/slow_as_fast_compare.log
-	grep -q '^FAIL reg_rdata\[0\] clock_to_output_max in func at FF: no arc in the model' $(HANDOFF_BAD)/spoiled_compare.log
+	grep -q '^FAIL phy_tx_flit\[0\] clock_to_output_min with 30 ps edges in func at FF: the model is .* ps optimistic' $(HANDOFF_BAD)/slow_as_fast_compare.log
+	grep -q '^FAIL phy_rx_flit\[0\] setup with 30 ps edges in func at FF: the model is .* ps pessimistic' $(HANDOFF_BAD)/slow_as_fast_compare.log
+	grep -q '^FAIL reg_rdata\[0\] clock_to_output_max with 30 ps edges in func at FF: no arc in the model' $(HANDOFF_BAD)/spoiled_compare.log
 	grep -q '^FAIL pin phy_tx_flit\[0\] on M5 at .* is not in the abstract' $(HANDOFF_BAD)/spoiled_compare.log
+	cp $(HANDOFF)/$(BLOCK)_func_FF.sdc $(HANDOFF_BAD)/
+	sed '/^set_timing_derate -late -net_delay/d' flow/stages/handoff_model.tcl > $(HANDOFF_BAD)/step_wires_model.tcl
+	! grep -q 'set_timing_derate -late -net_delay' $(HANDOFF_BAD)/step_wires_model.tcl
+	HANDOFF=$(HANDOFF_BAD) HANDOFF_MODE=func HANDOFF_CORNER=FF $(LAYOUT) $(HANDOFF_BAD)/step_wires_model.tcl \
+	    > $(HANDOFF_BAD)/step_wires_model.log 2>&1
+	BOUNDARY_LIBERTY=$(HANDOFF_BAD)/$(BLOCK)_func_FF.lib BOUNDARY_LEF=$(HANDOFF)/$(BLOCK).lef BOUNDARY_TABLE=$(HANDOFF_BAD)/step_wires.txt \
+	    $(HANDOFF_BAD_MODEL) > $(HANDOFF_BAD)/step_wires.log 2>&1
+	! tclsh tests/handoff/compare.tcl func FF $(HANDOFF_CHECK)/flat_func_FF.txt $(HANDOFF_BAD)/step_wires.txt \
+	    $(HANDOFF_BAD)/step_wires_arcs.txt > $(HANDOFF_BAD)/step_wires_compare.log 2>&1
+	grep -q '^FAIL scan_in\[5\] setup with 120 ps edges in func at FF: the model is .* ps optimistic' $(HANDOFF_BAD)/step_wires_compare.log
 	sed 's/ -reference_pin \[get_pins {[^}]*}\]//' $(HANDOFF)/$(BLOCK)_func_SS.sdc > $(HANDOFF_BAD)/no_reference.sdc
 	! grep -q reference_pin $(HANDOFF_BAD)/no_reference.sdc
 	CONSTRAINTS_CORNER=SS CONSTRAINTS_SDC=$(HANDOFF_BAD)/no_reference.sdc CONSTRAINTS_TABLE=$(HANDOFF_BAD)/no_reference.txt \

@@ -8,9 +8,10 @@ set mode $::env(BOUNDARY_MODE)
 
 # Every signal port is timed on the flat block and on its model. The register port, its reset and the last
 # scan chain are on rclk, the other ports on lclk. The chip will not drive the ports with zero slew, so the
-# inputs, clocks too, take 30 ps, between two of the model's table points.
+# inputs, clocks too, take a fast edge of 30 ps and a slow one of 120 ps, each between two of the model's
+# table points. The slow edge shows a model whose input wires do not follow the slew at the port.
 set register_ports {reg_* rrst_n scan_in[15] scan_out[15]}
-set input_slew 30.0
+set input_slews {30.0 120.0}
 
 # design
 set db [ord::get_db]
@@ -114,7 +115,6 @@ foreach line [split $text \n] {
     }
 }
 set_propagated_clock [all_clocks]
-set_input_transition $input_slew [all_inputs]
 
 set ports {}
 foreach port [get_ports *] {
@@ -136,20 +136,23 @@ foreach port [get_ports *] {
 # With zero port delays and no clock latency outside the block, a port's setup or hold slack gives the arc
 # itself. A port that neither side times (an unread input, or one held by case analysis) is left out, one
 # that only one side times is written as missing on the other.
-dict for {name value} $ports {
-    lassign $value direction clock
-    set period [dict get $periods $clock]
-    set late [get_property [get_ports $name] slack_max]
-    set early [get_property [get_ports $name] slack_min]
-    set late [expr {[string is double -strict $late] && abs($late) < 1e9 ? $late : ""}]
-    set early [expr {[string is double -strict $early] && abs($early) < 1e9 ? $early : ""}]
-    if {$direction eq "input"} {
-        set values [list setup [expr {$late eq "" ? "missing" : $period - $late}] hold [expr {$early eq "" ? "missing" : -$early}]]
-    } else {
-        set values [list clock_to_output_max [expr {$late eq "" ? "missing" : $period - $late}] clock_to_output_min [expr {$early eq "" ? "missing" : $early}]]
-    }
-    foreach {kind value} $values {
-        puts $output "arc $name $clock $kind $value"
+foreach input_slew $input_slews {
+    set_input_transition $input_slew [all_inputs]
+    dict for {name value} $ports {
+        lassign $value direction clock
+        set period [dict get $periods $clock]
+        set late [get_property [get_ports $name] slack_max]
+        set early [get_property [get_ports $name] slack_min]
+        set late [expr {[string is double -strict $late] && abs($late) < 1e9 ? $late : ""}]
+        set early [expr {[string is double -strict $early] && abs($early) < 1e9 ? $early : ""}]
+        if {$direction eq "input"} {
+            set values [list setup [expr {$late eq "" ? "missing" : $period - $late}] hold [expr {$early eq "" ? "missing" : -$early}]]
+        } else {
+            set values [list clock_to_output_max [expr {$late eq "" ? "missing" : $period - $late}] clock_to_output_min [expr {$early eq "" ? "missing" : $early}]]
+        }
+        foreach {kind value} $values {
+            puts $output "arc $name $clock $kind [format %g $input_slew] $value"
+        }
     }
 }
 dict for {clock period} $periods {

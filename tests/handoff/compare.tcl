@@ -20,7 +20,7 @@ proc read_table {file} {
             obstruction { dict set table obstruction [lrange $words 1 end] }
             liberty_only { dict lappend table other "[lindex $words 1] is in the Liberty model but has no pin in the abstract" }
             period { dict set table periods [lindex $words 1] [lindex $words 2] }
-            arc { dict set table arcs [lrange $words 1 3] [lindex $words 4] }
+            arc { dict set table arcs [lrange $words 1 4] [lindex $words 5] }
             default { error "$file: unknown line: $line" }
         }
     }
@@ -76,31 +76,32 @@ foreach message [dict get $model other] {
 puts "abstract: [llength $model_pins] signal pins, supplies [dict get $model supplies], blocked [join $blocked {, }]"
 
 # arcs
-# Every arc goes to the arc table, and each group of ports gets a line here with the largest optimism and
-# pessimism of the model in it.
+# Every arc goes to the arc table, and each group of ports and edge rate gets a line here with the largest
+# optimism and pessimism of the model in it.
 set output [open $arc_table w]
-puts $output [format "%-20s %-6s %-20s %10s %10s %10s" port clock arc flat_ps model_ps model-flat]
+puts $output [format "%-20s %-6s %-20s %8s %10s %10s %10s" port clock arc slew_ps flat_ps model_ps model-flat]
 set groups [dict create]
 set compared 0
 dict for {key flat_value} [dict get $flat arcs] {
-    lassign $key port clock kind
+    lassign $key port clock kind slew
+    set arc "$port $kind with $slew ps edges in $place"
     set model_value [expr {[dict exists $model arcs $key] ? [dict get $model arcs $key] : "missing"}]
     if {$flat_value eq "missing" && $model_value eq "missing"} continue
     if {$model_value eq "missing"} {
-        fail "$port $kind in $place: no arc in the model"
+        fail "$arc: no arc in the model"
         continue
     }
     if {$flat_value eq "missing"} {
-        fail "$port $kind in $place: no path in the flat block"
+        fail "$arc: no path in the flat block"
         continue
     }
     incr compared
     set difference [expr {$model_value - $flat_value}]
-    puts $output [format "%-20s %-6s %-20s %10.2f %10.2f %+10.2f" $port $clock $kind $flat_value $model_value $difference]
+    puts $output [format "%-20s %-6s %-20s %8s %10.2f %10.2f %+10.2f" $port $clock $kind $slew $flat_value $model_value $difference]
 
     # A larger setup, hold or latest clock-to-output, or a smaller earliest clock-to-output, is pessimistic.
     set worse [expr {$kind eq "clock_to_output_min" ? -$difference : $difference}]
-    set group [list [regsub {\[\d+\]$} $port {}] $kind]
+    set group [list [regsub {\[\d+\]$} $port {}] $kind $slew]
     if {![dict exists $groups $group]} {
         dict set groups $group [list 0 0.0 0.0]
     }
@@ -108,26 +109,26 @@ dict for {key flat_value} [dict get $flat arcs] {
     dict set groups $group [list [incr count] [expr {max($optimistic, -$worse)}] [expr {max($pessimistic, $worse)}]]
     set pessimism [expr {$pessimism_share * [dict get $flat periods $clock]}]
     if {$worse < -$optimism} {
-        fail [format "%s %s in %s: the model is %.2f ps optimistic (%.2f against %.2f ps flat), beyond %.1f ps" \
-            $port $kind $place [expr {-$worse}] $model_value $flat_value $optimism]
+        fail [format "%s: the model is %.2f ps optimistic (%.2f against %.2f ps flat), beyond %.1f ps" \
+            $arc [expr {-$worse}] $model_value $flat_value $optimism]
     } elseif {$worse > $pessimism} {
-        fail [format "%s %s in %s: the model is %.2f ps pessimistic (%.2f against %.2f ps flat), beyond %.1f ps" \
-            $port $kind $place $worse $model_value $flat_value $pessimism]
+        fail [format "%s: the model is %.2f ps pessimistic (%.2f against %.2f ps flat), beyond %.1f ps" \
+            $arc $worse $model_value $flat_value $pessimism]
     }
 }
 close $output
 foreach key [dict keys [dict get $model arcs]] {
     if {![dict exists $flat arcs $key] && [dict get $model arcs $key] ne "missing"} {
-        fail "[lindex $key 0] [lindex $key 2] in $place: the flat block was not timed for this arc"
+        fail "[lindex $key 0] [lindex $key 2] with [lindex $key 3] ps edges in $place: the flat block was not timed for this arc"
     }
 }
 if {!$compared} {
     fail "no arcs were compared in $place"
 }
-puts [format "%-18s %-20s %6s %14s %14s" ports arc arcs optimistic_ps pessimistic_ps]
+puts [format "%-18s %-20s %8s %6s %14s %14s" ports arc slew_ps arcs optimistic_ps pessimistic_ps]
 foreach group [lsort [dict keys $groups]] {
     lassign [dict get $groups $group] count optimistic pessimistic
-    puts [format "%-18s %-20s %6d %14.2f %14.2f" {*}$group $count $optimistic $pessimistic]
+    puts [format "%-18s %-20s %8s %6d %14.2f %14.2f" {*}$group $count $optimistic $pessimistic]
 }
 
 if {$failures} {
