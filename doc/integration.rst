@@ -2,66 +2,388 @@
 Bontebok-D2D integration notes
 ================================
 
-``d2d_adapter`` is a flat ASAP7 block, one of eight on the switch chiplet, placed with its south
-edge against the PHY module and its north edge facing the switch core across a routing channel.
-The planned core is 224.64 x 112.32 um at 2:1. The outline is fixed at RTL freeze from the
-synthesized area, and until then every figure here is a plan value.
+``d2d_adapter`` is a flat ASAP7 hard macro, one of the eight die-to-die adapters of the switch
+chiplet. Its south edge abuts the die-to-die PHY module and its north edge faces the switch core
+across a routing channel. It carries one 320-bit flit per ``lclk`` cycle in each direction between
+the PHY's 20 lanes and the core's segment ports, and it holds 21 SRAM macros. It is built with
+``CHANNELS`` = 16, which must match the adapter at the far end of the link. The ports, the flit
+format and the registers are specified in the Bontebok-D2D interface, and the function in the
+Bontebok-D2D specification.
+
+The views and figures in this document are those of run R1, the routed layout of the frozen RTL,
+and of its sign-off runs S2 and S3. That layout is not signed off, because its static IR drop is
+above 3% on both rails (section Supplies and power).
+
+Outline and layers
+==================
+
+.. csv-table::
+   :header: "Item", "Value"
+   :widths: 24, 76
+
+   "die", "240.64 x 120.32 um (28,954 um2), origin at the south-west corner"
+   "core", "232 x 116 um, from (4.32, 2.16) to (236.32, 118.16) um"
+   "orientation", "R0, with the PHY on the south edge and the core on the north edge"
+   "signal routing", "M1 to M7"
+   "supply", "M8 and M9, VDD and VSS over the whole core"
+   "signal pins", "M5 on the south and north edges, M4 on the east edge"
+
+The abstract is a block of the die size with 1,322 signal pins and the two supply pins. Each signal
+pin is a 0.024 x 0.084 um shape that reaches the die edge. VDD and VSS are the vertical M9 straps
+and the horizontal M8 straps of the block's grid, 1.6 um wide and 6.4 um apart for each net, which
+span the core. The obstruction covers the whole outline on M1 to M9 and on the threshold-voltage
+implant layers. The chip therefore routes nothing over the block and reaches it only at its pins.
+
+The pin order, the edges and the bump phase below hold for R0 only. A mirrored placement reverses
+the PHY lane order and moves the block off the bump grid that its IR analysis assumes.
+
+Pins
+====
+
+The block has 642 signal pins on the south edge, 569 on the north edge and 111 at the north end of
+the east edge. Positions are pin centres in um from the die origin. The floorplan script sets them,
+and the positions below were read from the finished layout of run R1.
+
+South edge
+----------
+
+``lclk`` is at x = 5.10 um and ``lrst_n`` at 6.11 um, in the first 3 um of the core. The 20 PHY
+lanes share the rest of the edge from 7.32 to 236.32 um, 11.45 um each, in lane order from west to
+east. Lane l carries bits 16l to 16l+15 of ``phy_tx_flit`` and ``phy_rx_flit``, interleaved bit by
+bit (``phy_tx_flit[16l]``, ``phy_rx_flit[16l]``, ``phy_tx_flit[16l+1]`` and so on), which gives 32
+pins about 0.36 um apart on the M5 tracks. Lanes 0 to 15 carry the data field and lanes 16 to 19
+the sideband (Bontebok-D2D interface, section Flit format).
+
+.. csv-table::
+   :header: "Lane", "Flit bits", "Lane span (um)", "First pin, ``phy_tx_flit[16l]`` (um)", "Last pin, ``phy_rx_flit[16l+15]`` (um)"
+   :widths: 8, 14, 22, 28, 28
+
+   "0", "15:0", "7.32 to 18.77", "7.500", "18.588"
+   "1", "31:16", "18.77 to 30.22", "18.972", "30.060"
+   "2", "47:32", "30.22 to 41.67", "30.396", "41.484"
+   "3", "63:48", "41.67 to 53.12", "41.868", "52.956"
+   "4", "79:64", "53.12 to 64.57", "53.292", "64.380"
+   "5", "95:80", "64.57 to 76.02", "64.764", "75.852"
+   "6", "111:96", "76.02 to 87.47", "76.188", "87.276"
+   "7", "127:112", "87.47 to 98.92", "87.660", "98.748"
+   "8", "143:128", "98.92 to 110.37", "99.084", "110.172"
+   "9", "159:144", "110.37 to 121.82", "110.556", "121.644"
+   "10", "175:160", "121.82 to 133.27", "121.980", "133.068"
+   "11", "191:176", "133.27 to 144.72", "133.452", "144.540"
+   "12", "207:192", "144.72 to 156.17", "144.876", "155.964"
+   "13", "223:208", "156.17 to 167.62", "156.348", "167.436"
+   "14", "239:224", "167.62 to 179.07", "167.772", "178.860"
+   "15", "255:240", "179.07 to 190.52", "179.244", "190.332"
+   "16", "271:256", "190.52 to 201.97", "190.668", "201.756"
+   "17", "287:272", "201.97 to 213.42", "202.140", "213.228"
+   "18", "303:288", "213.42 to 224.87", "213.564", "224.652"
+   "19", "319:304", "224.87 to 236.32", "225.036", "236.124"
+
+North edge
+----------
+
+The north pins run from 4.32 to 236.32 um at about 0.41 um. The data words stand over their queue
+lanes, words 0 and 1 to the west and words 2 and 3 to the east, with the controls between them.
+Transmit and receive data bits are interleaved as on the south edge, bit by bit in ascending order.
+
+.. csv-table::
+   :header: "Group, west to east", "Pins", "Order", "First and last pin (um)"
+   :widths: 20, 8, 52, 20
+
+   "data words 0 and 1", "256", "``core_tx_data[0]``, ``core_rx_data[0]`` up to ``core_tx_data[127]``, ``core_rx_data[127]``", "4.524, 108.492"
+   "transmit controls", "29", "``core_tx_valid``, ``core_tx_ready``, ``core_tx_start``, ``core_tx_end``, ``core_tx_channel[0:3]``, ``core_tx_bytes[0:4]``, ``core_tx_xon[0:15]``", "108.876, 120.300"
+   "receive controls", "28", "``core_rx_valid``, ``core_rx_start``, ``core_rx_end``, ``core_rx_channel[0:3]``, ``core_rx_bytes[0:4]``, ``core_rx_ready[0:15]``", "120.732, 131.724"
+   "data words 2 and 3", "256", "``core_tx_data[128]``, ``core_rx_data[128]`` up to ``core_tx_data[255]``, ``core_rx_data[255]``", "132.156, 236.124"
+
+East edge
+---------
+
+The east pins run south from y = 116.99 um on M4 at 0.288 um.
+
+.. csv-table::
+   :header: "Group, north to south", "Pins", "First and last pin, y (um)"
+   :widths: 56, 10, 34
+
+   "``rclk``, ``rrst_n``", "2", "116.988, 116.700"
+   "``reg_req``, ``reg_write``, ``reg_addr[0:7]``, ``reg_wdata[0:31]``", "42", "116.412, 104.604"
+   "``reg_ack``, ``reg_rdata[0:31]``", "33", "104.316, 95.100"
+   "``scan_en``, ``scan_mode``", "2", "94.812, 94.524"
+   "``scan_in[c]``, ``scan_out[c]`` for c = 0 to 15", "32", "94.236, 85.308"
+
+Port timing
+===========
+
+Every signal port on ``lclk`` or ``rclk`` has a register at the boundary (Bontebok-D2D interface,
+section Ports). Its budget counts from the mean arrival of its clock at the block's registers, at
+each corner. The hand-off constraints resolve that mean to the register clock pin nearest it at
+each corner and name that pin as the reference of the boundary delays.
+
+.. csv-table:: Reference arrival from the clock pin (sign-off run S2)
+   :header: "Clock", "SS (ps)", "TT (ps)", "FF (ps)", "Reference pin in the hand-off constraints"
+   :widths: 10, 10, 10, 10, 60
+
+   "``lclk``", "306.3", "237.3", "200.8", "a queue or packer flop within 0.01 ps of the mean"
+   "``rclk``", "127.3", "96.5", "80.2", "the ``reg_rdata[25]`` register, 12.8, 9.0 and 6.8 ps after the mean"
+
+.. csv-table:: Port constraints in the functional mode
+   :header: "Ports", "Clock", "Input delay, min and max (ps)", "Output delay, min and max (ps)", "Output load (fF)"
+   :widths: 40, 8, 18, 18, 16
+
+   "``phy_rx_flit`` in, ``phy_tx_flit`` out", "lclk", "0, 310", "0, 310", "4"
+   "``core_tx_valid``, ``core_tx_data``, ``core_tx_channel``, ``core_tx_start``, ``core_tx_end``, ``core_tx_bytes``, ``core_rx_ready`` in, ``core_tx_ready``, ``core_tx_xon``, ``core_rx_valid``, ``core_rx_data``, ``core_rx_channel``, ``core_rx_start``, ``core_rx_end``, ``core_rx_bytes`` out", "lclk", "0, 445", "0, 445", "15"
+   "``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata`` in, ``reg_ack``, ``reg_rdata`` out", "rclk", "0, 2000", "0, 2000", "8"
+   "``scan_in[14:0]`` in, ``scan_out[14:0]`` out", "lclk", "0, 355.6", "0, 355.6", "8"
+   "``scan_in[15]`` in, ``scan_out[15]`` out", "rclk", "0, 1600", "0, 1600", "8"
+
+Each input is driven by ``BUFx2_ASAP7_75t_R`` in the block's constraints. ``scan_en`` and
+``scan_mode`` are held at 0 in the functional mode. ``lrst_n`` and ``rrst_n`` are asynchronous.
+Inside the block the wire from each to the first stage of its synchronizer is bounded at one link
+period (888.8 ps) and has no hold check. In the shift mode both clocks run at 5.0 ns (200 MHz),
+``scan_en`` and ``scan_mode`` are held at 1, and the other signal ports, apart from the resets,
+have input and output delays of 0 and 2,000 ps with an output load of 8 fF.
+
+The edge at the reference pin is the time origin of the budgets. The chip's clock at the PHY's
+interface registers and at the core's port registers must therefore be balanced to the ``lclk``
+pin plus the block's mean insertion (section Clocks), and any skew against that point is taken
+from the budgets. For an input, the chip's path from its launching edge to the pin must take at
+least 0 and at most the input delay. For an output, the block has the value at the pin by the
+period less the output delay, and the minimum output delay of 0 means that the chip's capturing
+register may need no more hold time than its own wire delay covers. The block's checks hold 25 ps
+of setup and 8 ps of hold uncertainty on top of these figures.
+
+.. csv-table:: What the chip must meet
+   :header: "Interface", "Chip path to an input pin (ps)", "Block output at the pin, after the edge (ps)", "Left to the chip for wire and capture setup (ps)"
+   :widths: 28, 24, 24, 24
+
+   "PHY, functional", "0 to 310", "578.8", "310"
+   "core, functional", "0 to 445", "443.8", "445"
+   "register port, functional", "0 to 2,000", "2,000", "2,000"
+   "scan chains 0 to 14, functional", "0 to 355.6", "533.2", "355.6"
+   "scan chain 15, functional", "0 to 1,600", "2,400", "1,600"
+   "every port, shift", "0 to 2,000", "3,000", "2,000"
 
 Clocks
 ======
 
 .. csv-table::
-   :header: "Clock", "Period", "Pin", "Notes"
-   :widths: 10, 14, 30, 46
+   :header: "Clock", "Functional", "Shift", "Pin"
+   :widths: 10, 26, 14, 50
 
-   "``lclk``", "0.8888 ns", "south edge, west end, beside the PHY clock lane", "insertion at most 350 ps from the pin and skew at most 80 ps inside the block, measured by the clock report"
-   "``rclk``", "4.0 ns", "east edge, north end", "asynchronous to ``lclk``, all crossings are inside the block"
-   "both", "5.0 ns", "", "scan shift mode"
+   "``lclk``", "0.8888 ns (1.125 GHz)", "5.0 ns", "south edge at x = 5.10 um, M5"
+   "``rclk``", "4.0 ns (250 MHz)", "5.0 ns", "east edge at y = 116.99 um, M4"
 
-The port budgets are counted from the mean clock arrival at the port registers. The chip clock
-must therefore be balanced to the ``lclk`` pin with the block's insertion (to be measured) added,
-against the PHY's own clock lane.
+``lclk`` is the PHY's word clock, its 18 GT/s lanes divided by 16, and enters at the south-west
+corner beside the PHY's clock lane. ``rclk`` is asynchronous to it. All crossings between the two
+clocks are inside the block: the four-phase handshake of the register port, whose request and
+acknowledge pass two-stage synchronizers while address and data are held, the two reset
+synchronizers and the session restart request. The chip needs no phase relation between the
+clocks and should time them as asynchronous.
+
+The table below gives the clock arrival from each clock pin to the register clock pins, midway
+between early and late with 5% OCV, on the extracted parasitics of run R1 (``make clock-report``).
+The SRAM clock pins are given as offsets from the mean ``lclk`` flop arrival. The hand-off clock
+report also lists each unit and each of the 37 SRAM clock pins.
+
+.. csv-table:: Clock arrival in ps, run R1
+   :header: "Group", "Pins", "SS", "TT", "FF"
+   :widths: 46, 9, 15, 15, 15
+
+   "``lclk`` flops, mean (min to max at SS: 291.8 to 344.1)", "12,660", "307.8", "238.1", "201.3"
+   "``phy_tx_flit`` registers, mean", "320", "301.6", "233.4", "197.4"
+   "``phy_rx_flit`` registers, mean", "320", "302.2", "233.8", "197.6"
+   "core input registers, mean", "284", "309.0", "239.6", "203.2"
+   "core output registers, mean", "285", "307.0", "237.5", "200.9"
+   "SRAM clock pins, offset from the flop mean", "37", "-26.9 to -5.5", "-20.4 to -5.6", "-17.9 to -6.3"
+   "``lclk`` insertion, latest flop or SRAM pin", "", "344.1", "264.4", "222.2"
+   "``lclk`` skew over flops and SRAM pins", "", "63.2", "46.7", "38.9"
+   "``rclk`` flops, mean", "82", "127.0", "96.1", "79.7"
+
+The block's limits are an insertion of at most 350 ps and a skew of at most 80 ps at SS, from the
+``lclk`` pin to any flop or SRAM clock pin (Bontebok-D2D specification, section Clocks). The mean
+flop arrival in this report (307.8 ps at SS) is within 1.5 ps of the sign-off's reference arrival
+of section Port timing. It falls by more than 100 ps from SS to FF, so a balancing delay in the
+chip must track the corners, or the difference is taken from the 310 ps and 445 ps budgets. The
+timing models carry the block's insertion as clock-tree arcs of ``lclk`` and ``rclk`` and include
+it in each port arc. Chip timing with the models therefore needs no latency figure from this
+table.
 
 Resets
 ======
 
-``lrst_n`` and ``rrst_n`` are active low, asynchronous at the pins and synchronized inside. They
-must be held low for at least 16 ``lclk`` cycles and 4 ``rclk`` cycles, with both clocks running.
-Both are asserted at power-up and can be released in either order, and the first link start then
-carries session 1. The link resets of the two ends come from separate dies and need not overlap.
-After a link reset the core transmit port opens only once the far end has acknowledged the new link
-start, as the Bontebok-D2D specification, section Link start, derives. A register-domain reset alone
-leaves a running link untouched and makes the session restart at 1 at the next link reset. The link
-recovers from that reuse of a session by the link start rule, which the protocol models leave out
-and the farreset run of the testbench is to check. ``CHANNELS`` must be equal at both ends.
-
-Pins and layers
-===============
+``lrst_n`` resets the link domain and ``rrst_n`` the register domain. Both are active low and
+asynchronous at the pins. Each is synchronized inside by a two-stage synchronizer on its own clock,
+and the chip can assert and release them at any time. Both are asserted at power-up and can be
+released in either order.
 
 .. csv-table::
-   :header: "Edge", "Ports", "Budget (in, out)", "Driver, load"
-   :widths: 12, 40, 22, 26
+   :header: "Reset", "Minimum low time", "Clocks during the reset"
+   :widths: 16, 34, 50
 
-   "south", "``phy_tx_flit``, ``phy_rx_flit`` (PHY lane order, west to east), ``lclk``, ``lrst_n``", "310 ps, 310 ps", "BUFx2, 4 fF"
-   "north", "``core_tx_*``, ``core_rx_*``", "445 ps, 445 ps", "BUFx2, 15 fF"
-   "east, north half", "``reg_*``, ``rclk``, ``rrst_n``", "2.0 ns, 2.0 ns", "BUFx2, 8 fF"
-   "east, north half", "``scan_*``", "40% of the period", "BUFx2, 8 fF"
+   "``lrst_n``", "16 ``lclk`` cycles (14.2 ns)", "``lclk`` and ``rclk`` running"
+   "``rrst_n``", "4 ``rclk`` cycles (16 ns)", "``lclk`` and ``rclk`` running"
 
-Every signal port except the clocks, resets, ``scan_en`` and ``scan_mode`` has a register at the
-boundary. Signals route on M1 to M7. M8 and M9 carry the power mesh and are the supply pins, fed
-from microbumps with VDD and VSS each on a 45 um grid, offset by half a pitch. The block takes 3%
-static IR drop per rail from the bump feed points, split 1.5% above M7 and 1.5% below, and the
-package and bumps are outside that budget. The macros draw 58 mW for IR analysis.
+The link resets of the two ends of a link come from separate dies and need not overlap. While
+``lrst_n`` is low the block sends a valid idle flit to the PHY and holds ``core_tx_ready``,
+``core_tx_xon`` and ``core_rx_valid`` low. An ``rrst_n`` alone leaves a running link untouched.
+The port behaviour in and after each reset is given in the Bontebok-D2D interface, section Reset
+behaviour, and the derivation of the lengths in the Bontebok-D2D specification, section Resets.
 
-Scan has 16 chains, 0 to 14 on ``lclk`` and 15 on ``rclk``, stitched by placement. The chains
-invert, because the ASAP7 scan flop has only a QN output. ``scan_en`` and ``scan_mode`` are not
-registered, and they are timed in the shift mode.
+Scan
+====
+
+The block has 16 scan chains from ``scan_in[c]`` to ``scan_out[c]``. Chains 0 to 14 are on
+``lclk`` and hold 843 to 845 flops each, and chain 15 is on ``rclk`` and holds its 82 flops (run
+R1). All 12,742 flops are on the chains. The chains invert, because the ASAP7 scan flop has only
+a QN output. ``scan_en`` is the shift enable and the test enable of every clock gate, and it drives
+a buffer tree from the pin with no boundary register. ``scan_mode`` reaches no cell in this
+netlist. Shift runs at 200 MHz on both clocks.
+
+Supplies and power
+==================
+
+The block has one supply, VDD and VSS, at 0.7 V nominal, with no power domain, level shifter or
+power switch.
+
+.. csv-table::
+   :header: "Corner", "VDD", "Temperature", "Used for"
+   :widths: 12, 12, 16, 60
+
+   "SS", "0.63 V", "100 C", "setup and hold"
+   "TT", "0.70 V", "25 C", "power and static IR drop"
+   "FF", "0.77 V", "0 C", "setup and hold"
+
+Power
+-----
+
+Power at TT is computed on the routed netlist with extracted parasitics and the activity of the
+testbench's workload run (every channel in both directions, 1 KiB packets, 256-byte bursts, the
+core draining every cycle), 10.4 us of it. The activity comes from a simulation without cell
+delays and leaves out glitch power. For IR analysis the sign-off adds the specification's 3 mW
+per two-port macro and 2 mW per single-port macro to each macro's Liberty power, 58 mW in all, and
+the total below includes them. The SRAM Liberty views are typical-only, and the macro figures are
+therefore estimates.
+
+.. csv-table:: Power at TT, functional mode, sign-off run S2
+   :header: "Part", "Power (mW)"
+   :widths: 70, 30
+
+   "total", "212.5"
+   "SRAM macros, Liberty power at the workload activity", "114.8"
+   "SRAM macros, added for IR analysis (16 x 3 mW and 5 x 2 mW)", "58.0"
+   "SRAM macros in all", "172.8"
+   "clock network", "12.9"
+   "sequential cells", "15.1"
+   "combinational cells", "11.7"
+
+Of the 154.5 mW that the Liberty views give, 136.5 mW is internal power, 15.2 mW switching power
+and 2.8 mW leakage. The total draws 304 mA at 0.7 V, and VDD and VSS carry the same current.
+
+Bumps
+-----
+
+The supply enters through microbumps with 16 um pads, VDD and VSS each on a 45 um grid. The chip
+must place the block in R0 on its bump grid in the phase below, because the IR figures hold only
+for it.
+
+.. csv-table::
+   :header: "Rail", "Bump centres from the die origin (um)", "From the core origin (um)", "Bumps over the core"
+   :widths: 10, 34, 34, 22
+
+   "VDD", "(26.82 + 45i, 24.66 + 45j)", "(22.5 + 45i, 22.5 + 45j)", "15 (i = 0 to 4, j = 0 to 2)"
+   "VSS", "(49.32 + 45i, 47.16 + 45j)", "(45 + 45i, 45 + 45j)", "10 (i = 0 to 4, j = 0 to 1)"
+
+The northmost VDD pads reach 2.34 um beyond the north edge into the channel. The IR analysis feeds
+each bump at the M9 straps of its rail under the pad, at the pad's centre line and a quarter pad
+above and below it, and only points on the block's straps count.
+
+Static IR drop
+--------------
+
+The drop is computed with ideal supplies at the bump feed points and the TT power above. The limit
+is 3% per rail (21 mV), split in the specification into 1.5% for M8 and M9 and 1.5% for M1 to M7. A
+drop of the chip ahead of the bumps (package, bumps and chip grid) adds to these figures and must
+be allowed for in the chip's own budget.
+
+.. csv-table:: Static IR drop per rail
+   :header: "Rail", "Limit", "Drop on the grid of run R1, before the grid change", "Worst point (um)", "Closing run"
+   :widths: 8, 14, 26, 34, 18
+
+   "VDD", "3% (21 mV)", "3.31%, 23.2 mV (run S3)", "``u_rx_queues.lane[3].bank[3]`` macro at (231.41, 66.62)", "not yet measured"
+   "VSS", "3% (21 mV)", "3.74%, 26.2 mV (runs S2 and S3)", "``u_rx_queues.lane[0].bank[0]`` macro at (8.93, 66.24)", "not yet measured"
+
+Both rails miss at the two ends of the queue-macro row, which lie farthest from the bumps of their
+rail.
 
 Hand-off views
 ==============
 
-The Makefile builds the hand-off views from the routed database. The set is GDS, a LEF abstract
-with the pins and the M1 to M7 obstructions, Liberty models at the sign-off corners made from the
-extracted timing, the routed Verilog netlist, SPEF, and the SDC of both modes (``func`` and
-``shift``). A clock report gives insertion per flop group and per macro. The SRAM macros are
-modelled at the typical corner only, so timing that rests on them is an estimate.
+``make gds`` builds the layout, and ``make handoff`` then writes the views below into
+``build/handoff/`` from the finished database. ``BUILD`` and ``HANDOFF`` select other folders, and
+each view can also be built alone by its file name. MODE is ``func`` or ``shift`` and CORNER is
+``SS``, ``TT`` or ``FF``.
+
+.. csv-table::
+   :header: "View", "File", "Contents"
+   :widths: 16, 30, 54
+
+   "layout", "``d2d_adapter.gds``", "the merged GDS of ``make gds``"
+   "abstract", "``d2d_adapter.lef``", "outline, pins and obstructions (section Outline and layers)"
+   "netlist", "``d2d_adapter.v``", "the routed netlist with the scan chains, without supply connections"
+   "supply netlist", "``d2d_adapter_power.v``", "the same with VDD and VSS, taps and decaps, without fillers, for LVS and power-aware simulation"
+   "parasitics", "``d2d_adapter.spef``", "extraction of the finished layout, one file for all corners"
+   "constraints", "``d2d_adapter_MODE_CORNER.sdc``", "the block's constraints of the mode, standalone, with the reference pin of the corner"
+   "timing models", "``d2d_adapter_MODE_CORNER.lib``", "the boundary arcs of the mode at the corner, written from those constraints without the input drivers, which the chip supplies"
+   "clock report", "``clock_report.txt``", "clock arrival per flop group, per unit and per SRAM clock pin at SS, TT and FF"
+
+``make handoff-check`` reads the abstract and each model into a one-instance top and compares them
+with the flat block on its parasitics, in each mode at each corner. It checks the outline, the
+layer and box of each signal pin, VDD and VSS pins on M8 and M9, obstructions on M1 to M7, and a
+pin in the abstract for each port of the model. It then compares the setup and hold of each input
+and the latest and earliest clock-to-output of each output, with propagated clocks and input edges
+of 30 ps and 120 ps. A model may be at most 1 ps optimistic and at most 1% of its clock period
+pessimistic (8.9 ps on ``lclk`` in the functional mode). It also times the block with the
+standalone and with the committed constraints, and their port slacks must agree within 0.01 ps.
+``make handoff-check-bad`` runs the same comparisons on spoiled views and fails unless each is
+caught: a slow model read as fast, a model missing the arcs of one port beside an abstract with a
+pin on the wrong layer, a model whose input wires keep their step-response delay, and constraints
+that count from the clock pin.
+
+The models hold each input wire at its slow-edge delay. The timer lets the late delay of a wire
+grow with the edge at the port up to its Elmore delay, while the model's tables take the wire at
+its step-response delay for any edge, so the late wire derate of the inputs is raised by 1/ln 2
+in the models. A model arc is then never faster than the block on a long input wire, and fast
+edges on long input wires are timed a few picoseconds pessimistic.
+
+.. csv-table:: Hand-off checks on the layout of run R1
+   :header: "Check", "Result"
+   :widths: 40, 60
+
+   "abstract and models, both modes at SS, TT and FF", "pass, 5,188 arcs and 1,322 pins in each"
+   "largest optimism of a model arc", "0.82 ps (``core_rx_data`` latest clock-to-output, shift mode at SS)"
+   "largest pessimism of a model arc", "4.49 ps (``core_tx_valid`` setup, shift mode at SS), 4.10 ps in the functional mode"
+   "standalone against committed constraints", "pass, 2,600 slacks in each, largest difference 0.000 ps"
+   "spoiled views", "each caught"
+
+Limits of the views
+===================
+
+* The SRAM macros have one typical timing and power view, which the block uses at all corners
+  with a 10% derate in place of 5%. Slack, power and IR figures that involve the macros are therefore
+  estimates.
+* The check arcs of the models carry the block's 5% derate and the delay arcs carry none. The chip
+  applies its cell-delay derate to the instance's delay arcs once and adds no derate to its checks.
+* The resets have no hold arcs. The one-period bound on the resets appears in the models as setup
+  arcs, against ``lclk`` for ``lrst_n`` and against both clocks for ``rrst_n``, whose session
+  restart request is synchronized into ``lclk``. The chip should time both resets as asynchronous
+  inputs.
+* ``scan_en`` and ``scan_mode`` are held by case analysis in both modes, so neither the
+  constraints nor the models time them. The tester must hold them steady around each shift and
+  capture edge, and the change between shift and capture is not timed.
+* The models hold only the boundary arcs and no power. Internal paths and the crossings between
+  ``lclk`` and ``rclk`` are closed inside the block, and chip power takes the figures in this
+  document.
+* The models were compared with the block at input edges of 30 ps and 120 ps only. Other edges
+  rest on the interpolation of the model's tables.
+* The PDK has one set of extraction rules, and the parasitics are the same at all corners.
+* Power and IR drop are given at TT alone.
+* The views hold for R0 placement on the bump grid of section Bumps only.
