@@ -206,6 +206,33 @@ signoff: $(BUILD)/$(BLOCK).gds
 	$(MAKE) flowcheck || status=1; \
 	exit $$status
 
+# IR maps
+# The static drop of each rail by layer on the final layout, at the instance powers of the last whole sign-off
+# run and its feed points, with a picture of each rail, and the drop at each rail's worst point split into the
+# upper mesh and the part from M7 down.
+IR_POWER_RUN ?= build/signoff/$(BLOCK)
+.PHONY: ir-map ir-map-bad
+ir-map: $(BUILD)/12_finish.odb
+	@mkdir -p $(BUILD)/ir
+	for net in VDD VSS; do \
+	    IR_NET=$$net IR_OUT=$(BUILD)/ir IR_DEF=$(BUILD)/12_finish.def IR_POWER=$(IR_POWER_RUN)/power/instances.tsv \
+	        IR_SOURCES=signoff/$(BLOCK).toml $(VIEWER) flow/stages/ir_map.tcl > $(BUILD)/logs/ir_map_$$net.log 2>&1 || exit 1; \
+	done
+	grep -h -A1 'Worstcase IR drop' $(BUILD)/logs/ir_map_VDD.log $(BUILD)/logs/ir_map_VSS.log
+	python3 flow/stages/ir_split.py $(BUILD)/ir | tee $(BUILD)/ir/split.txt
+	cp $(BUILD)/ir/VDD.png runs/$(BLOCK)_ir_VDD.png
+	cp $(BUILD)/ir/VSS.png runs/$(BLOCK)_ir_VSS.png
+
+# The split must fail on maps without the M8 layer.
+ir-map-bad: ir-map
+	rm -rf $(BUILD)/ir_bad
+	mkdir -p $(BUILD)/ir_bad
+	cp $(BUILD)/ir/*.csv $(BUILD)/ir_bad/
+	rm $(BUILD)/ir_bad/VSS.M8.csv
+	! python3 flow/stages/ir_split.py $(BUILD)/ir_bad > $(BUILD)/ir_bad/split.txt
+	grep -q '^FAIL .*VSS.M8.csv is missing' $(BUILD)/ir_bad/split.txt
+	@echo "the IR split failed on maps without M8 as expected"
+
 # protocol models, outside CI (Debian package rumur)
 .PHONY: model model-bug
 model:

@@ -76,216 +76,172 @@ reason = "address, write data and direction held in rclk while the request is fo
 # (python3 flow/stages/bumps.py build/flow/12_finish.def). The macro powers stand in the limits.
 [power]
 sources.VDD = [
-    ["M9", 34.120, 20.660],
-    ["M9", 34.120, 24.660],
-    ["M9", 34.120, 28.660],
-    ["M9", 27.720, 20.660],
-    ["M9", 27.720, 24.660],
-    ["M9", 27.720, 28.660],
-    ["M9", 21.320, 20.660],
-    ["M9", 21.320, 24.660],
-    ["M9", 21.320, 28.660],
-    ["M9", 34.120, 65.660],
-    ["M9", 34.120, 69.660],
-    ["M9", 34.120, 73.660],
-    ["M9", 27.720, 65.660],
-    ["M9", 27.720, 69.660],
-    ["M9", 27.720, 73.660],
-    ["M9", 21.320, 65.660],
-    ["M9", 21.320, 69.660],
-    ["M9", 21.320, 73.660],
-    ["M9", 34.120, 110.660],
-    ["M9", 34.120, 114.660],
-    ["M9", 27.720, 110.660],
-    ["M9", 27.720, 114.660],
-    ["M9", 21.320, 110.660],
-    ["M9", 21.320, 114.660],
-    ["M9", 78.920, 20.660],
-    ["M9", 78.920, 24.660],
-    ["M9", 78.920, 28.660],
-    ["M9", 72.520, 20.660],
-    ["M9", 72.520, 24.660],
-    ["M9", 72.520, 28.660],
-    ["M9", 66.120, 20.660],
-    ["M9", 66.120, 24.660],
-    ["M9", 66.120, 28.660],
-    ["M9", 78.920, 65.660],
-    ["M9", 78.920, 69.660],
-    ["M9", 78.920, 73.660],
-    ["M9", 72.520, 65.660],
-    ["M9", 72.520, 69.660],
-    ["M9", 72.520, 73.660],
-    ["M9", 66.120, 65.660],
-    ["M9", 66.120, 69.660],
-    ["M9", 66.120, 73.660],
-    ["M9", 78.920, 110.660],
-    ["M9", 78.920, 114.660],
-    ["M9", 72.520, 110.660],
-    ["M9", 72.520, 114.660],
-    ["M9", 66.120, 110.660],
-    ["M9", 66.120, 114.660],
-    ["M9", 123.720, 20.660],
-    ["M9", 123.720, 24.660],
-    ["M9", 123.720, 28.660],
-    ["M9", 117.320, 20.660],
-    ["M9", 117.320, 24.660],
-    ["M9", 117.320, 28.660],
-    ["M9", 110.920, 20.660],
-    ["M9", 110.920, 24.660],
-    ["M9", 110.920, 28.660],
-    ["M9", 123.720, 65.660],
-    ["M9", 123.720, 69.660],
-    ["M9", 123.720, 73.660],
-    ["M9", 117.320, 65.660],
-    ["M9", 117.320, 69.660],
-    ["M9", 117.320, 73.660],
-    ["M9", 110.920, 65.660],
-    ["M9", 110.920, 69.660],
-    ["M9", 110.920, 73.660],
-    ["M9", 123.720, 110.660],
-    ["M9", 123.720, 114.660],
-    ["M9", 117.320, 110.660],
-    ["M9", 117.320, 114.660],
-    ["M9", 110.920, 110.660],
-    ["M9", 110.920, 114.660],
-    ["M9", 168.520, 20.660],
-    ["M9", 168.520, 24.660],
-    ["M9", 168.520, 28.660],
-    ["M9", 162.120, 20.660],
-    ["M9", 162.120, 24.660],
-    ["M9", 162.120, 28.660],
-    ["M9", 155.720, 20.660],
-    ["M9", 155.720, 24.660],
-    ["M9", 155.720, 28.660],
-    ["M9", 168.520, 65.660],
-    ["M9", 168.520, 69.660],
-    ["M9", 168.520, 73.660],
-    ["M9", 162.120, 65.660],
-    ["M9", 162.120, 69.660],
-    ["M9", 162.120, 73.660],
-    ["M9", 155.720, 65.660],
-    ["M9", 155.720, 69.660],
-    ["M9", 155.720, 73.660],
-    ["M9", 168.520, 110.660],
-    ["M9", 168.520, 114.660],
-    ["M9", 162.120, 110.660],
-    ["M9", 162.120, 114.660],
-    ["M9", 155.720, 110.660],
-    ["M9", 155.720, 114.660],
-    ["M9", 213.320, 20.660],
-    ["M9", 213.320, 24.660],
-    ["M9", 213.320, 28.660],
-    ["M9", 206.920, 20.660],
-    ["M9", 206.920, 24.660],
-    ["M9", 206.920, 28.660],
-    ["M9", 200.520, 20.660],
-    ["M9", 200.520, 24.660],
-    ["M9", 200.520, 28.660],
-    ["M9", 213.320, 65.660],
-    ["M9", 213.320, 69.660],
-    ["M9", 213.320, 73.660],
-    ["M9", 206.920, 65.660],
-    ["M9", 206.920, 69.660],
-    ["M9", 206.920, 73.660],
-    ["M9", 200.520, 65.660],
-    ["M9", 200.520, 69.660],
-    ["M9", 200.520, 73.660],
-    ["M9", 213.320, 110.660],
-    ["M9", 213.320, 114.660],
-    ["M9", 206.920, 110.660],
-    ["M9", 206.920, 114.660],
-    ["M9", 200.520, 110.660],
-    ["M9", 200.520, 114.660],
+    ["M9", 27.520, 20.660],
+    ["M9", 27.520, 24.660],
+    ["M9", 27.520, 28.660],
+    ["M9", 27.520, 65.660],
+    ["M9", 27.520, 69.660],
+    ["M9", 27.520, 73.660],
+    ["M9", 27.520, 110.660],
+    ["M9", 27.520, 114.660],
+    ["M9", 75.520, 20.660],
+    ["M9", 75.520, 24.660],
+    ["M9", 75.520, 28.660],
+    ["M9", 65.920, 20.660],
+    ["M9", 65.920, 24.660],
+    ["M9", 65.920, 28.660],
+    ["M9", 75.520, 65.660],
+    ["M9", 75.520, 69.660],
+    ["M9", 75.520, 73.660],
+    ["M9", 65.920, 65.660],
+    ["M9", 65.920, 69.660],
+    ["M9", 65.920, 73.660],
+    ["M9", 75.520, 110.660],
+    ["M9", 75.520, 114.660],
+    ["M9", 65.920, 110.660],
+    ["M9", 65.920, 114.660],
+    ["M9", 123.520, 20.660],
+    ["M9", 123.520, 24.660],
+    ["M9", 123.520, 28.660],
+    ["M9", 113.920, 20.660],
+    ["M9", 113.920, 24.660],
+    ["M9", 113.920, 28.660],
+    ["M9", 123.520, 65.660],
+    ["M9", 123.520, 69.660],
+    ["M9", 123.520, 73.660],
+    ["M9", 113.920, 65.660],
+    ["M9", 113.920, 69.660],
+    ["M9", 113.920, 73.660],
+    ["M9", 123.520, 110.660],
+    ["M9", 123.520, 114.660],
+    ["M9", 113.920, 110.660],
+    ["M9", 113.920, 114.660],
+    ["M9", 161.920, 20.660],
+    ["M9", 161.920, 24.660],
+    ["M9", 161.920, 28.660],
+    ["M9", 161.920, 65.660],
+    ["M9", 161.920, 69.660],
+    ["M9", 161.920, 73.660],
+    ["M9", 161.920, 110.660],
+    ["M9", 161.920, 114.660],
+    ["M9", 209.920, 20.660],
+    ["M9", 209.920, 24.660],
+    ["M9", 209.920, 28.660],
+    ["M9", 200.320, 20.660],
+    ["M9", 200.320, 24.660],
+    ["M9", 200.320, 28.660],
+    ["M9", 209.920, 65.660],
+    ["M9", 209.920, 69.660],
+    ["M9", 209.920, 73.660],
+    ["M9", 200.320, 65.660],
+    ["M9", 200.320, 69.660],
+    ["M9", 200.320, 73.660],
+    ["M9", 209.920, 110.660],
+    ["M9", 209.920, 114.660],
+    ["M9", 200.320, 110.660],
+    ["M9", 200.320, 114.660],
 ]
 sources.VSS = [
-    ["M9", 56.520, 43.160],
-    ["M9", 56.520, 47.160],
-    ["M9", 56.520, 51.160],
-    ["M9", 50.120, 43.160],
-    ["M9", 50.120, 47.160],
-    ["M9", 50.120, 51.160],
-    ["M9", 43.720, 43.160],
-    ["M9", 43.720, 47.160],
-    ["M9", 43.720, 51.160],
-    ["M9", 56.520, 88.160],
-    ["M9", 56.520, 92.160],
-    ["M9", 56.520, 96.160],
-    ["M9", 50.120, 88.160],
-    ["M9", 50.120, 92.160],
-    ["M9", 50.120, 96.160],
-    ["M9", 43.720, 88.160],
-    ["M9", 43.720, 92.160],
-    ["M9", 43.720, 96.160],
-    ["M9", 101.320, 43.160],
-    ["M9", 101.320, 47.160],
-    ["M9", 101.320, 51.160],
-    ["M9", 94.920, 43.160],
-    ["M9", 94.920, 47.160],
-    ["M9", 94.920, 51.160],
-    ["M9", 88.520, 43.160],
-    ["M9", 88.520, 47.160],
-    ["M9", 88.520, 51.160],
-    ["M9", 101.320, 88.160],
-    ["M9", 101.320, 92.160],
-    ["M9", 101.320, 96.160],
-    ["M9", 94.920, 88.160],
-    ["M9", 94.920, 92.160],
-    ["M9", 94.920, 96.160],
-    ["M9", 88.520, 88.160],
-    ["M9", 88.520, 92.160],
-    ["M9", 88.520, 96.160],
-    ["M9", 146.120, 43.160],
-    ["M9", 146.120, 47.160],
-    ["M9", 146.120, 51.160],
-    ["M9", 139.720, 43.160],
-    ["M9", 139.720, 47.160],
-    ["M9", 139.720, 51.160],
-    ["M9", 133.320, 43.160],
-    ["M9", 133.320, 47.160],
-    ["M9", 133.320, 51.160],
-    ["M9", 146.120, 88.160],
-    ["M9", 146.120, 92.160],
-    ["M9", 146.120, 96.160],
-    ["M9", 139.720, 88.160],
-    ["M9", 139.720, 92.160],
-    ["M9", 139.720, 96.160],
-    ["M9", 133.320, 88.160],
-    ["M9", 133.320, 92.160],
-    ["M9", 133.320, 96.160],
-    ["M9", 190.920, 43.160],
-    ["M9", 190.920, 47.160],
-    ["M9", 190.920, 51.160],
-    ["M9", 184.520, 43.160],
-    ["M9", 184.520, 47.160],
-    ["M9", 184.520, 51.160],
-    ["M9", 178.120, 43.160],
-    ["M9", 178.120, 47.160],
-    ["M9", 178.120, 51.160],
-    ["M9", 190.920, 88.160],
-    ["M9", 190.920, 92.160],
-    ["M9", 190.920, 96.160],
-    ["M9", 184.520, 88.160],
-    ["M9", 184.520, 92.160],
-    ["M9", 184.520, 96.160],
-    ["M9", 178.120, 88.160],
-    ["M9", 178.120, 92.160],
-    ["M9", 178.120, 96.160],
-    ["M9", 235.720, 43.160],
-    ["M9", 235.720, 47.160],
-    ["M9", 235.720, 51.160],
-    ["M9", 229.320, 43.160],
-    ["M9", 229.320, 47.160],
-    ["M9", 229.320, 51.160],
-    ["M9", 222.920, 43.160],
-    ["M9", 222.920, 47.160],
-    ["M9", 222.920, 51.160],
-    ["M9", 235.720, 88.160],
-    ["M9", 235.720, 92.160],
-    ["M9", 235.720, 96.160],
-    ["M9", 229.320, 88.160],
-    ["M9", 229.320, 92.160],
-    ["M9", 229.320, 96.160],
-    ["M9", 222.920, 88.160],
-    ["M9", 222.920, 92.160],
-    ["M9", 222.920, 96.160],
+    ["M9", 53.120, 43.160],
+    ["M9", 53.120, 47.160],
+    ["M9", 53.120, 51.160],
+    ["M9", 49.920, 43.160],
+    ["M9", 49.920, 47.160],
+    ["M9", 49.920, 51.160],
+    ["M9", 43.520, 43.160],
+    ["M9", 43.520, 47.160],
+    ["M9", 43.520, 51.160],
+    ["M9", 53.120, 88.160],
+    ["M9", 53.120, 92.160],
+    ["M9", 53.120, 96.160],
+    ["M9", 49.920, 88.160],
+    ["M9", 49.920, 92.160],
+    ["M9", 49.920, 96.160],
+    ["M9", 43.520, 88.160],
+    ["M9", 43.520, 92.160],
+    ["M9", 43.520, 96.160],
+    ["M9", 101.120, 43.160],
+    ["M9", 101.120, 47.160],
+    ["M9", 101.120, 51.160],
+    ["M9", 97.920, 43.160],
+    ["M9", 97.920, 47.160],
+    ["M9", 97.920, 51.160],
+    ["M9", 91.520, 43.160],
+    ["M9", 91.520, 47.160],
+    ["M9", 91.520, 51.160],
+    ["M9", 88.320, 43.160],
+    ["M9", 88.320, 47.160],
+    ["M9", 88.320, 51.160],
+    ["M9", 101.120, 88.160],
+    ["M9", 101.120, 92.160],
+    ["M9", 101.120, 96.160],
+    ["M9", 97.920, 88.160],
+    ["M9", 97.920, 92.160],
+    ["M9", 97.920, 96.160],
+    ["M9", 91.520, 88.160],
+    ["M9", 91.520, 92.160],
+    ["M9", 91.520, 96.160],
+    ["M9", 88.320, 88.160],
+    ["M9", 88.320, 92.160],
+    ["M9", 88.320, 96.160],
+    ["M9", 145.920, 43.160],
+    ["M9", 145.920, 47.160],
+    ["M9", 145.920, 51.160],
+    ["M9", 139.520, 43.160],
+    ["M9", 139.520, 47.160],
+    ["M9", 139.520, 51.160],
+    ["M9", 136.320, 43.160],
+    ["M9", 136.320, 47.160],
+    ["M9", 136.320, 51.160],
+    ["M9", 145.920, 88.160],
+    ["M9", 145.920, 92.160],
+    ["M9", 145.920, 96.160],
+    ["M9", 139.520, 88.160],
+    ["M9", 139.520, 92.160],
+    ["M9", 139.520, 96.160],
+    ["M9", 136.320, 88.160],
+    ["M9", 136.320, 92.160],
+    ["M9", 136.320, 96.160],
+    ["M9", 187.520, 43.160],
+    ["M9", 187.520, 47.160],
+    ["M9", 187.520, 51.160],
+    ["M9", 184.320, 43.160],
+    ["M9", 184.320, 47.160],
+    ["M9", 184.320, 51.160],
+    ["M9", 177.920, 43.160],
+    ["M9", 177.920, 47.160],
+    ["M9", 177.920, 51.160],
+    ["M9", 187.520, 88.160],
+    ["M9", 187.520, 92.160],
+    ["M9", 187.520, 96.160],
+    ["M9", 184.320, 88.160],
+    ["M9", 184.320, 92.160],
+    ["M9", 184.320, 96.160],
+    ["M9", 177.920, 88.160],
+    ["M9", 177.920, 92.160],
+    ["M9", 177.920, 96.160],
+    ["M9", 235.520, 43.160],
+    ["M9", 235.520, 47.160],
+    ["M9", 235.520, 51.160],
+    ["M9", 232.320, 43.160],
+    ["M9", 232.320, 47.160],
+    ["M9", 232.320, 51.160],
+    ["M9", 225.920, 43.160],
+    ["M9", 225.920, 47.160],
+    ["M9", 225.920, 51.160],
+    ["M9", 222.720, 43.160],
+    ["M9", 222.720, 47.160],
+    ["M9", 222.720, 51.160],
+    ["M9", 235.520, 88.160],
+    ["M9", 235.520, 92.160],
+    ["M9", 235.520, 96.160],
+    ["M9", 232.320, 88.160],
+    ["M9", 232.320, 92.160],
+    ["M9", 232.320, 96.160],
+    ["M9", 225.920, 88.160],
+    ["M9", 225.920, 92.160],
+    ["M9", 225.920, 96.160],
+    ["M9", 222.720, 88.160],
+    ["M9", 222.720, 92.160],
+    ["M9", 222.720, 96.160],
 ]

@@ -8,16 +8,18 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
-# M8 and M9 carry a quarter of their area per net and are the block's supply pins. The M6 to M7 and M8 to M9
-# vias take a wider cut pitch than pdngen's default, which the spacing rules of those cut layers refuse.
+# M8 and M9 are the block's supply pins. VSS has ten bumps over the core against fifteen for VDD, so it takes two
+# straps for each VDD strap, at the layers' widest 2 um and the 1.2 um space that wide straps need. M7 carries
+# both nets every 5.4 um, so that every SRAM, 8.4 um wide, has straps of both nets above it. The M6 to M7 and
+# M8 to M9 vias take a wider cut pitch than pdngen's default, which the spacing rules of those cut layers refuse.
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 0.5
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.2 -pitch 9.6 -offset 0.8 -nets {VSS VDD VSS}
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.2 -pitch 9.6 -offset 0.8 -nets {VSS VDD VSS}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
