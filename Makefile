@@ -194,17 +194,36 @@ backend-checks-bad: $(BUILD)/12_finish.odb
 	@echo "clock, slvt and hold-buffer checks failed on tightened bounds as expected"
 
 # full sign-off
-# Every check runs, and the target fails if any of them does.
+# Every check runs, and the target fails if any of them does. SIGNOFF_FLAGS=--record writes the run's figures to
+# runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/$(BLOCK).gds
 	status=0; \
-	signoff run signoff/$(BLOCK).toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/$(BLOCK).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) slvt-share || status=1; \
 	$(MAKE) hold-area || status=1; \
 	$(MAKE) scan-shift-routed || status=1; \
 	$(MAKE) reset-x || status=1; \
 	$(MAKE) flowcheck || status=1; \
+	$(MAKE) worst-paths || status=1; \
+	$(MAKE) ir-map || status=1; \
 	exit $$status
+
+# The five worst setup paths at SS and hold paths at FF of each mode, from the last whole sign-off run. The
+# listing must fail on a run that holds no slack check.
+.PHONY: worst-paths worst-paths-bad
+worst-paths:
+	@mkdir -p $(BUILD)/reports
+	python3 flow/stages/worst_paths.py build/signoff/$(BLOCK) | tee $(BUILD)/reports/worst_paths.txt
+
+worst-paths-bad:
+	rm -rf $(BUILD)/worst_paths_bad
+	mkdir -p $(BUILD)/worst_paths_bad/run
+	echo '{"checks": {"power": {}}}' > $(BUILD)/worst_paths_bad/run/report.json
+	! python3 flow/stages/worst_paths.py $(BUILD)/worst_paths_bad/run > $(BUILD)/worst_paths_bad/log
+	grep -q '^FAIL .* holds no slack check' $(BUILD)/worst_paths_bad/log
+	@echo "the worst-path listing failed on a run without the slack check as expected"
 
 # IR maps
 # The static drop of each rail by layer on the final layout, at the instance powers of the last whole sign-off
