@@ -538,21 +538,36 @@ to M7, and M8 and M9 carry power.
 
    "south", "``phy_tx_flit``, ``phy_rx_flit`` in 20 lane groups of 16 transmit and 16 receive pins, in PHY lane order from west to east, with ``lclk`` and ``lrst_n`` at the west end", "642", "0.35 um on M5"
    "north", "``core_tx_*`` and ``core_rx_*``", "569", "0.39 um on M5"
-   "east, north half", "``reg_*``, ``rclk``, ``rrst_n``, ``scan_*``", "111", "0.50 um on M4 and M6"
+   "east, north half", "``reg_*``, ``rclk``, ``rrst_n``, ``scan_*``", "111", "0.288 um on M4"
 
 Power grid
 ==========
 
-Rails on M1 and M2 follow the rows. The lower mesh uses straps on M5 and M6, and straps on M5
-cross every macro to reach its M4 supply pins. Dense straps on M8 and M9 form the upper mesh and
-are the block's supply pins. IR analysis takes 3 mW per two-port and 2 mW per single-port macro,
-58 mW in all, and the cell power from the workload activity (to be measured).
+Rails on M1 and M2 follow the rows. The lower mesh uses straps on M5, M6 and M7, and straps on M5
+cross every macro to reach its M4 supply pins. Straps on M8 and M9 form the upper mesh and are the
+block's supply pins. IR analysis takes the macros' Liberty power with 3 mW added to each two-port
+and 2 mW to each single-port macro, and the cell power from the workload activity.
 
-The static IR limit of 3% per rail is split, because the drops in the two meshes add. 1.5% is
-allowed for M8 and M9 from the bumps and 1.5% for M1 to M7. The feed points are the microbump
-sites, VDD and VSS each on a 45 um grid and offset from each other by half a pitch in both
-directions, and each bump is modelled as the feed points on the straps under its pad. With VDD at
-(22.5 + 45i, 22.5 + 45j) um from the core origin, the core holds 10 VDD and 8 VSS sites.
+.. csv-table:: Supply straps
+   :header: "Layer", "Direction", "Width (um)", "Pitch per net (um)", "Share of the layer"
+   :widths: 10, 14, 12, 18, 30
+
+   "M5", "vertical", "0.12", "5.4, and 2.16 over the macros", "4% for both nets"
+   "M6", "horizontal", "0.288", "5.4", "11% for both nets"
+   "M7", "vertical", "0.544", "5.4", "20% for both nets"
+   "M8, M9", "horizontal, vertical", "2.0", "VSS VDD VSS in each 9.6", "VSS 42%, VDD 21%"
+
+The microbumps lie on a 45 um grid for each rail, VDD at (22.5 + 45i, 22.5 + 45j) um from the core
+origin and VSS offset by half a pitch in both directions, with 16 um pads. Each bump is modelled as
+feed points on the M9 straps under its pad. Over this core of 232 x 116 um, 2.6 pitches tall, VDD
+has 15 bumps and VSS only 10, so VSS takes two M8 and M9 straps for each VDD strap. Every SRAM, 8.4
+um wide, has M7 straps of both nets above it, so that its current reaches M7 over at most 2.7 um of
+M6.
+
+The static IR limit of 3% per rail is split as a design budget, because the drops in the two
+meshes add: 1.5% for M8 and M9 from the bumps and 1.5% for M7 down to the cell rails and the macro
+pins. The measured split is in the run records. The VDD upper mesh takes 1.7%, above its share,
+because its metal went to VSS, and the lower part takes 0.6%, so the total stays within the limit.
 
 Scan
 ====

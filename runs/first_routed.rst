@@ -17,8 +17,9 @@ marker after detailed routing. Every setup path that the flow reports as missed 
 
 The flow leaves ``scan_en`` free so that shift paths get hold repair, and times it against the
 mean lclk arrival into rclk flops under the one-period crossing bound. The sign-off command holds
-``scan_en`` at 0 by case analysis in the functional mode and times it at 2 ns in the shift mode,
-and finds no miss there.
+``scan_en`` by case analysis in both modes, at 0 in the functional mode and at 1 in the shift
+mode, so it times no path from ``scan_en`` and finds no miss. The switch of ``scan_en`` between
+shift and capture is therefore not timed by either mode.
 
 The first sign-off run passed 25 checks and failed four::
 
