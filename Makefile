@@ -186,9 +186,11 @@ hold-area: $(BUILD)/12_finish.odb
 # The three scripts must fail on bounds that the layout misses.
 backend-checks-bad: $(BUILD)/12_finish.odb
 	! CLOCK_STAGE=12_finish CLOCK_SPEF=$(BUILD)/12_finish.spef CLOCK_MAX_SKEW=10 $(LAYOUT) flow/stages/clock_report.tcl > $(BUILD)/logs/clock_report_bad.log 2>&1
+	! CLOCK_STAGE=12_finish CLOCK_SPEF=$(BUILD)/12_finish.spef CLOCK_SRAM_LEAD_MAX=10 $(LAYOUT) flow/stages/clock_report.tcl > $(BUILD)/logs/clock_report_sram_bad.log 2>&1
 	! CHECK_STAGE=12_finish SLVT_MAX_PCT=1 $(LAYOUT) flow/stages/slvt_share.tcl > $(BUILD)/logs/slvt_share_bad.log 2>&1
 	! CHECK_STAGE=12_finish HOLD_AREA_MAX_PCT=1 $(LAYOUT) flow/stages/hold_area.tcl > $(BUILD)/logs/hold_area_bad.log 2>&1
 	grep -q 'FAIL skew' $(BUILD)/logs/clock_report_bad.log
+	grep -q 'FAIL sram clock pin' $(BUILD)/logs/clock_report_sram_bad.log
 	grep -q 'FAIL slvt share' $(BUILD)/logs/slvt_share_bad.log
 	grep -q 'FAIL hold buffers' $(BUILD)/logs/hold_area_bad.log
 	@echo "clock, slvt and hold-buffer checks failed on tightened bounds as expected"

@@ -143,9 +143,8 @@ foreach group [split_by_location [flop_entries $ungated] $always_enabled_size $g
 puts "clock gates: [llength $always_enabled] always-enabled gates for [llength $ungated] flops"
 
 # sram gates
-# Each macro gets an always-enabled gate beside its clock pins, and a strong buffer for the pins' 50 fF. The
-# pins join the buffer after the tree is built, and the gate is then moved up one level of its tap's tree, so
-# that the macro clock comes early by about one stage.
+# Each macro gets an always-enabled gate beside its clock pins, and a strong buffer for the pins' 50 fF. Gate
+# and pins stay off the tree while it is built, and the gate is hung on it by arrival afterwards.
 set sram_drive_master [$db findMaster $sram_drive_cell]
 set sram_gates [dict create]
 set sram_cells {}
@@ -156,6 +155,7 @@ foreach iterm $sram_clock_pins {
 set index 0
 dict for {name iterms} $sram_by_macro {
     set gate [new_gate "clock_sram_[incr index]" $link_clock "" $scan_enable]
+    [$gate findITerm CLK] disconnect
     set box [[lindex $iterms 0] getBBox]
     set macro_box [[[lindex $iterms 0] getInst] getBBox]
     set x [expr {[$box xMin] < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? [$macro_box xMin] - 2 * $micron : [$macro_box xMax] + 2 * $micron}]
@@ -227,7 +227,7 @@ foreach {level dx dy} [list 1 [expr {$width / 4}] 0 2 0 [expr {$height / 4}] 3 [
 set taps $branches
 
 # gates to taps
-# Every gate of lclk, the macros' gates included, hangs on its nearest tap.
+# Every flop gate of lclk hangs on its nearest tap.
 set tap_nets {}
 set moved 0
 foreach iterm [$link_clock getITerms] {

@@ -36,7 +36,10 @@ set tap_distance 25
 set macro_halo 1.0
 set utilization_range {48 58}
 set signal_layers M2-M7
-set clock_layers M4-M7
+# The clock range binds only clock nets that drive no register, gate or macro clock pin. It holds the trunk, the
+# H-tree and every net that feeds only clock buffers, and the nets into flops, gates and macros take the signal
+# layers.
+set clock_layers M6-M7
 set pin_layer_vertical M5
 set pin_layer_horizontal M4
 
