@@ -176,7 +176,7 @@ proc hang_sram {gate net stages} {
     for {set stage 1} {$stage <= $stages} {incr stage} {
         set buffer [odb::dbInst_create $block [expr {$stage == 1 ? $::sram_tap_master : $::trunk_master}] ${name}_delay_$stage]
         [$buffer findITerm A] connect $net
-        set net [odb::dbNet_create $block ${name}_delay_$stage]
+        set net [odb::dbNet_create $block ${name}_delay_${stage}_out]
         $net setSigType CLOCK
         [$buffer findITerm Y] connect $net
         place_at $buffer {*}$location
