@@ -16,19 +16,19 @@ exists and has been made.
    :header: "ID", "Failing case", "Severity", "Fix", "Covered by", "Result"
    :widths: 5, 30, 8, 33, 14, 10
 
-   "R1", "One channel's ready held low fills its queue. The NAK of the overflowing flit makes the receiver discard every later flit, so all channels stop, and they deadlock if the core needs another channel to drain the first.", "serious", "Lossless credits per channel, in rows, returned in BOUNDARY and CREDIT words inside the sequenced stream. A segment for a full queue is dropped and counted and never NAKed.", "r1_hold", "passes at commit 738376e (bench, sign-off run R1)"
-   "R2", "A link reset alone while a write is acknowledged and ``reg_req`` is still high. The write is served again and its late acknowledge is taken by the next read.", "serious", "``reg_ack`` is held in the register domain until ``reg_req`` falls. The request is forwarded only until acknowledged, and the next one waits for the link side's acknowledge to fall.", "r2_regreset", "passes at commit 738376e"
-   "R3", "Resets staggered by 10 cycles with L = 8. Flits sent before the far reset are accepted as new, fresh ones are discarded as duplicates, and an old acknowledgment corrupts the outstanding count.", "serious", "After a link reset, idle flits with clear acknowledgment fields and then a LINK START at sequence 0. A receiver takes nothing until it binds to a LINK START made for its own session, and a transmitter sends data only once its own LINK START is acknowledged.", "farreset, message model", "message model passes (``make model``); farreset passes at commit 738376e"
-   "R4", "A boundary register on ``scan_en`` makes about half the shift cycles capture.", "serious", "No boundary register on ``scan_en`` and ``scan_mode``. A buffer tree from the pin, timed in the shift mode.", "scan shift simulation", "passes on the routed netlist of run R1 (16 chains, 12,742 flops)"
+   "R1", "One channel's ready held low fills its queue. The NAK of the overflowing flit makes the receiver discard every later flit, so all channels stop, and they deadlock if the core needs another channel to drain the first.", "serious", "Lossless credits per channel, in rows, returned in BOUNDARY and CREDIT words inside the sequenced stream. A segment for a full queue is dropped and counted and never NAKed.", "r1_hold", "passes in sign-off run S4 (commit fbf0a58)"
+   "R2", "A link reset alone while a write is acknowledged and ``reg_req`` is still high. The write is served again and its late acknowledge is taken by the next read.", "serious", "``reg_ack`` is held in the register domain until ``reg_req`` falls. The request is forwarded only until acknowledged, and the next one waits for the link side's acknowledge to fall.", "r2_regreset", "passes in sign-off run S4 (commit fbf0a58)"
+   "R3", "Resets staggered by 10 cycles with L = 8. Flits sent before the far reset are accepted as new, fresh ones are discarded as duplicates, and an old acknowledgment corrupts the outstanding count.", "serious", "After a link reset, idle flits with clear acknowledgment fields and then a LINK START at sequence 0. A receiver takes nothing until it binds to a LINK START made for its own session, and a transmitter sends data only once its own LINK START is acknowledged.", "farreset, message model", "message model passes (``make model``); farreset passes in sign-off run S4 (commit fbf0a58)"
+   "R4", "A boundary register on ``scan_en`` makes about half the shift cycles capture.", "serious", "No boundary register on ``scan_en`` and ``scan_mode``. A buffer tree from the pin, timed in the shift mode.", "scan shift simulation", "passes on the routed netlist of run R2 in ``make signoff`` (16 chains, 12,742 flops)"
    "R5", "At ``CHANNELS`` = 8 the missing channels read XON, and traffic for channel 9 wraps onto the rows of channel 1.", "serious", "``CHANNELS`` is equal at both ends and stays 16. Channels at or above it show XOFF and no credit, and their words are dropped and counted.", "credits, built at ``CHANNELS`` = 8", "``make bench-channels8`` passes at commit 0672fc4 and later"
-   "R6", "The clock budget left out the gate stage. Leaves take 170 ps against 90, insertion reaches 410 ps and ungated flops arrive 125 ps early.", "serious", "One gate stage below the H-tree taps, at most 32 flops per gate, always-enabled gates for ungated groups, and a new budget with the SRAM offset cut to 25 ps.", "clock report", "run R1: insertion 344.1 ps and skew 63.2 ps at SS"
-   "R7", "All of the 3% IR limit was given to M2 to M7, while the M8 and M9 mesh alone drops 1.6 to 3.2%.", "serious", "1.5% for M8 and M9 from the bumps and 1.5% for M1 to M7, with dense M8 and M9 and bumps modelled as feed points under their pads.", "sign-off IR", "to be read from the sign-off IR of run R1"
-   "R8", "The early SRAM clock shrinks at FF, and a write-data register beside its macro misses hold by 10 to 20 ps.", "minor", "One or two hold buffers per SRAM input, budgeted with room beside each macro's pin edge.", "hold-buffer area script", "run R1: hold buffers 5.17% of standard-cell area"
-   "R9", "Hold buffers alone come to 4,800 to 7,100 cells, and halving the channels moves the count by only 3%.", "minor", "``CHANNELS`` stays 16, the buffer line is 12,000 cells, and the planned size is corrected from the first synthesis.", "first synthesis count", "36,054 cells at commit 00ec603, 39,624 at RTL freeze (runs table)"
-   "R10", "A control word in the middle of a flit needs different shifts on either side, which one rotator cannot give.", "minor", "A full 4x4 crossbar in which each lane takes its word from any slot.", "workload, slots", "passes at commit 738376e"
-   "R11", "The core pauses after three segments of a packet. No BOUNDARY word follows, so the far end cannot complete the third row.", "minor", "The packer closes the burst with an idle BOUNDARY word at once when no segment is ready.", "r11_pause", "passes at commit 738376e"
-   "R12", "``core_tx_ready`` is still high in the first cycle of the packer's reset, and a segment is taken and lost.", "minor", "``core_tx_ready`` is cleared from the synchronizer output, one stage ahead of the packer.", "resets", "passes at commit 738376e"
-   "R13", "XOFF at 16 of 32 rows overflows the queue at any L.", "minor", "Superseded by R1. Credits prevent overflow, and the thresholds scale with the queue size.", "r1_hold", "passes at commit 738376e"
-   "S1", "A link reset at one end alone leaves the other end in RUN, which discards the new sequence 0 flits as duplicates, and the link hangs.", "serious", "Trusted link-start streams. The LINK START names the session, the echo and the stream number, a receiver binds only to a stream made for its current session, and a transmitter restarts when the far session differs from its echo, or on echo 0 once its own stream is open. The first fix, a restart on every new far session, was shown by the message model to take stale starts, count credits twice and restart without end. A reused session after a register-domain reset is now closed in the main cases by the echo-0 rule. Open: the models leave out register-domain resets and session wrap, so session reuse is covered only by the farreset run.", "farreset, message model", "message model passes (``make model``); farreset passes at commit 738376e"
-   "S2", "A CREDIT word placed before a segment's BOUNDARY word could release the row before its end flag and byte count arrive.", "serious", "A CREDIT word completes no row and ends no burst. The credit counts that a BOUNDARY word carries act only on the transmit credits.", "credits", "passes at commit 738376e"
-   "S3", "The 5-bit byte count had no code for 32 bytes, so a packet whose length is a multiple of 32 bytes could not mark its last segment.", "serious", "Code 0 means 32 bytes at the core ports, in the BOUNDARY word and in the queue descriptors.", "bytes", "passes at commit 738376e"
+   "R6", "The clock budget left out the gate stage. Leaves take 170 ps against 90, insertion reaches 410 ps and ungated flops arrive 125 ps early.", "serious", "One gate stage below the H-tree taps, at most 32 flops per gate, always-enabled gates for ungated groups, and a new budget with the SRAM offset cut to 25 ps.", "clock report", "run R2 (``make signoff``, sign-off run S4): insertion 335.4 ps and skew 65.6 ps at SS, SRAM pins 16.4 to 34.3 ps early"
+   "R7", "All of the 3% IR limit was given to M2 to M7, while the M8 and M9 mesh alone drops 1.6 to 3.2%.", "serious", "1.5% for M8 and M9 from the bumps and 1.5% for M1 to M7, with dense M8 and M9 and bumps modelled as feed points under their pads. After run R1 missed, VSS, which has 10 bumps over the core against 15, got two M8 and M9 straps for each VDD strap, and M7 carries both nets every 5.4 um so that every SRAM has both above it.", "sign-off IR, ``make ir-map``", "run R1 missed (VSS 3.74%, VDD 3.31%); after the grid change, sign-off run S4 passes with VSS 2.06% (upper mesh 1.44%, below 0.64%) and VDD 2.30% (upper mesh 1.70%, below 0.60%)"
+   "R8", "The early SRAM clock shrinks at FF, and a write-data register beside its macro misses hold by 10 to 20 ps.", "minor", "One or two hold buffers per SRAM input, budgeted with room beside each macro's pin edge.", "hold-buffer area script", "run R2 (``make signoff``): hold buffers 4.75% of standard-cell area"
+   "R9", "Hold buffers alone come to 4,800 to 7,100 cells, and halving the channels moves the count by only 3%.", "minor", "``CHANNELS`` stays 16, the buffer line is 12,000 cells, and the planned size is corrected from the first synthesis.", "first synthesis count", "36,054 cells at commit 00ec603 (runs table); 39,603 at synthesis and 39,585 in the routed netlist in sign-off run S4"
+   "R10", "A control word in the middle of a flit needs different shifts on either side, which one rotator cannot give.", "minor", "A full 4x4 crossbar in which each lane takes its word from any slot.", "workload, slots", "passes in sign-off run S4 (commit fbf0a58)"
+   "R11", "The core pauses after three segments of a packet. No BOUNDARY word follows, so the far end cannot complete the third row.", "minor", "The packer closes the burst with an idle BOUNDARY word at once when no segment is ready.", "r11_pause", "passes in sign-off run S4 (commit fbf0a58)"
+   "R12", "``core_tx_ready`` is still high in the first cycle of the packer's reset, and a segment is taken and lost.", "minor", "``core_tx_ready`` is cleared from the synchronizer output, one stage ahead of the packer.", "resets", "passes in sign-off run S4 (commit fbf0a58)"
+   "R13", "XOFF at 16 of 32 rows overflows the queue at any L.", "minor", "Superseded by R1. Credits prevent overflow, and the thresholds scale with the queue size.", "r1_hold", "passes in sign-off run S4 (commit fbf0a58)"
+   "S1", "A link reset at one end alone leaves the other end in RUN, which discards the new sequence 0 flits as duplicates, and the link hangs.", "serious", "Trusted link-start streams. The LINK START names the session, the echo and the stream number, a receiver binds only to a stream made for its current session, and a transmitter restarts when the far session differs from its echo, or on echo 0 once its own stream is open. The first fix, a restart on every new far session, was shown by the message model to take stale starts, count credits twice and restart without end. A reused session after a register-domain reset is now closed in the main cases by the echo-0 rule. Open: the models leave out register-domain resets and session wrap, so session reuse is covered only by the farreset run.", "farreset, message model", "message model passes (``make model``); farreset passes in sign-off run S4 (commit fbf0a58)"
+   "S2", "A CREDIT word placed before a segment's BOUNDARY word could release the row before its end flag and byte count arrive.", "serious", "A CREDIT word completes no row and ends no burst. The credit counts that a BOUNDARY word carries act only on the transmit credits.", "credits", "passes in sign-off run S4 (commit fbf0a58)"
+   "S3", "The 5-bit byte count had no code for 32 bytes, so a packet whose length is a multiple of 32 bytes could not mark its last segment.", "serious", "Code 0 means 32 bytes at the core ports, in the BOUNDARY word and in the queue descriptors.", "bytes", "passes in sign-off run S4 (commit fbf0a58)"

@@ -2,12 +2,17 @@ Runs
 ====
 
 Each row is one run of the flow on the full design at the slow corner (SS, 5% derate on cells and
-nets, 25 ps setup and 8 ps hold uncertainty). Before the clock tree the clocks are ideal, so hold
-figures there are indicative only. Overflow counts the global router's tracks over its adjusted capacity; DRC counts the router's markers after detailed routing. The back-end bring-up on an earlier RTL is in :doc:`backend_bringup`. The records
-named in the last column give the paths, the diagnosis and the fix.
+nets, 25 ps setup and 8 ps hold uncertainty), with the flow's own figures. Before the clock tree
+the clocks are ideal, so hold figures there are indicative only. Up to R1 the flow timed one mode
+with ``scan_en`` free; from G1 on it times each mode on its own constraints, and the timing columns
+give the functional and the shift mode, with hold at FF after the ECO. Overflow counts the global
+router's tracks over its adjusted capacity at the end of the global-route stage; DRC counts the
+router's markers after detailed routing. The back-end bring-up on an earlier RTL is in
+:doc:`backend_bringup`. The records named in the last column give the paths, the sign-off
+figures, the diagnosis and the fix.
 
 .. csv-table::
-   :header: "Run", "Commit", "Stage reached", "WNS (ps)", "TNS (ps)", "Hold WNS (ps)", "Overflow", "DRC", "Cell area (um2)", "Utilization", "Record"
+   :header: "Run", "Commit", "Stage reached", "WNS (ps), func / shift", "TNS (ps)", "Hold WNS (ps)", "Overflow", "DRC", "Cell area (um2)", "Utilization", "Record"
    :widths: 6, 10, 14, 8, 8, 9, 8, 6, 10, 9, 22
 
    "P1", "earlier RTL, not committed", "detailed placement", "+7.0", "0", "-6.3", "", "", "13,876", "51.6%", ":doc:`placement_timing`"
@@ -15,7 +20,10 @@ named in the last column give the paths, the diagnosis and the fix.
    "P3", "00ec603", "detailed placement", "+13.0", "0", "-6.2", "", "", "13,850", "52%", ":doc:`placement_timing`"
    "P4", "c6d1f67", "detailed placement", "-54.8", "-294", "-6.4", "", "", "13,849", "52%", ":doc:`placement_timing`"
    "P5", "738376e", "detailed placement", "+51.3", "0", "-9.2", "", "", "14,353 (with macros)", "53.3%", ":doc:`placement_timing`"
-   "R1", "738376e", "GDS, sign-off run S2", "+90.7 (sign-off)", "0", "+10.1 (sign-off)", "141", "0", "15,662 (with macros)", "58%", ":doc:`first_routed`"
+   "R1", "738376e", "GDS, sign-off runs S2 and S3", "-4.2 (one mode, scan_en free)", "-24.2", "+6.0", "141", "0", "15,662 (with macros)", "58%", ":doc:`first_routed`"
+   "G1", "7bf13d9", "GDS, sign-off power, IR, slack and clocks", "+88.2 / +280.7", "0 / 0", "+10.7 / +10.7", "30", "0", "15,560 (with macros)", "58%", ":doc:`closure`"
+   "F1", "878a60d", "GDS, whole sign-off (failed on a net named as its buffer)", "+70.2 / +281.0", "0 / 0", "+9.7 / +9.7", "24", "0", "15,588 (with macros)", "58%", ":doc:`closure`"
+   "R2", "fbf0a58", "GDS from a clean checkout, sign-off run S4 (SIGNOFF PASS)", "+70.2 / +281.0", "0 / 0", "+9.7 / +9.7", "24", "0", "15,588 (with macros)", "58%", ":doc:`closure`"
 
 The first synthesis of the full design, at commit 00ec603, gives these counts by unit (``make synth``,
 ``build/flow/synth/cells_by_unit.txt``):

@@ -2,16 +2,16 @@ name,figure,value
 d2d_adapter,bench_link_gbps,288.03
 d2d_adapter,bench_payload_gbps,272.43
 d2d_adapter,bench_replay_cycles,8
-d2d_adapter,cell_area_um2,9222.87
+d2d_adapter,cell_area_um2,9148.53
 d2d_adapter,core_area_um2,26870.7
 d2d_adapter,die_area_um2,28953.8
 d2d_adapter,excepted_endpoints,1012
 d2d_adapter,exceptions,16
-d2d_adapter,hold_slack_ns,0.010092
+d2d_adapter,hold_slack_ns,0.009297
 d2d_adapter,max_delays_ns,0.8888
 d2d_adapter,period_ns,0.8888
-d2d_adapter,power_mw,212.51
-d2d_adapter,setup_slack_ns,0.090738
+d2d_adapter,power_mw,213.197
+d2d_adapter,setup_slack_ns,0.072751
 d2d_adapter,synth_cells,39603
-d2d_adapter,timed_endpoints,57054
-d2d_adapter,wire_length_um,411347
+d2d_adapter,timed_endpoints,57070
+d2d_adapter,wire_length_um,410463
