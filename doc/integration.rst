@@ -10,9 +10,8 @@ the PHY's 20 lanes and the core's segment ports, and it holds 21 SRAM macros. It
 format and the registers are specified in the Bontebok-D2D interface, and the function in the
 Bontebok-D2D specification.
 
-The views and figures in this document are those of run R1, the routed layout of the frozen RTL,
-and of its sign-off runs S2 and S3. That layout is not signed off, because its static IR drop is
-above 3% on both rails (section Supplies and power).
+The views and figures in this document are those of run R2, the signed-off layout of release 1.0,
+built from a clean checkout of commit fbf0a58 and judged by sign-off run S4 (SIGNOFF PASS).
 
 Outline and layers
 ==================
@@ -30,8 +29,8 @@ Outline and layers
 
 The abstract is a block of the die size with 1,322 signal pins and the two supply pins. Each signal
 pin is a 0.024 x 0.084 um shape that reaches the die edge. VDD and VSS are the vertical M9 straps
-and the horizontal M8 straps of the block's grid, 1.6 um wide and 6.4 um apart for each net, which
-span the core. The obstruction covers the whole outline on M1 to M9 and on the threshold-voltage
+and the horizontal M8 straps of the block's grid, 2 um wide, in the order VSS, VDD, VSS in each
+9.6 um, which span the core. The obstruction covers the whole outline on M1 to M9 and on the threshold-voltage
 implant layers. The chip therefore routes nothing over the block and reaches it only at its pins.
 
 The pin order, the edges and the bump phase below hold for R0 only. A mirrored placement reverses
@@ -42,7 +41,7 @@ Pins
 
 The block has 642 signal pins on the south edge, 569 on the north edge and 111 at the north end of
 the east edge. Positions are pin centres in um from the die origin. The floorplan script sets them,
-and the positions below were read from the finished layout of run R1.
+and the positions below were read from the finished layout of run R1. The pins did not move in run R2.
 
 South edge
 ----------
@@ -118,12 +117,12 @@ section Ports). Its budget counts from the mean arrival of its clock at the bloc
 each corner. The hand-off constraints resolve that mean to the register clock pin nearest it at
 each corner and name that pin as the reference of the boundary delays.
 
-.. csv-table:: Reference arrival from the clock pin (sign-off run S2)
+.. csv-table:: Reference arrival from the clock pin (sign-off run S4)
    :header: "Clock", "SS (ps)", "TT (ps)", "FF (ps)", "Reference pin in the hand-off constraints"
    :widths: 10, 10, 10, 10, 60
 
-   "``lclk``", "306.3", "237.3", "200.8", "a queue or packer flop within 0.01 ps of the mean"
-   "``rclk``", "127.3", "96.5", "80.2", "the ``reg_rdata[25]`` register, 12.8, 9.0 and 6.8 ps after the mean"
+   "``lclk``", "303.8", "234.4", "197.4", "a link, queue or packer flop within 0.01 ps of the mean, one for each corner"
+   "``rclk``", "126.3", "94.8", "78.1", "the ``reg_rdata[11]`` register, 14.1, 9.9 and 7.6 ps after the mean"
 
 .. csv-table:: Port constraints in the functional mode
    :header: "Ports", "Clock", "Input delay, min and max (ps)", "Output delay, min and max (ps)", "Output load (fF)"
@@ -180,27 +179,28 @@ synchronizers and the session restart request. The chip needs no phase relation 
 clocks and should time them as asynchronous.
 
 The table below gives the clock arrival from each clock pin to the register clock pins, midway
-between early and late with 5% OCV, on the extracted parasitics of run R1 (``make clock-report``).
+between early and late with 5% OCV, on the extracted parasitics of run R2 (``make clock-report`` in
+``make signoff``).
 The SRAM clock pins are given as offsets from the mean ``lclk`` flop arrival. The hand-off clock
 report also lists each unit and each of the 37 SRAM clock pins.
 
-.. csv-table:: Clock arrival in ps, run R1
+.. csv-table:: Clock arrival in ps, run R2
    :header: "Group", "Pins", "SS", "TT", "FF"
    :widths: 46, 9, 15, 15, 15
 
-   "``lclk`` flops, mean (min to max at SS: 291.8 to 344.1)", "12,660", "307.8", "238.1", "201.3"
-   "``phy_tx_flit`` registers, mean", "320", "301.6", "233.4", "197.4"
-   "``phy_rx_flit`` registers, mean", "320", "302.2", "233.8", "197.6"
-   "core input registers, mean", "284", "309.0", "239.6", "203.2"
-   "core output registers, mean", "285", "307.0", "237.5", "200.9"
-   "SRAM clock pins, offset from the flop mean", "37", "-26.9 to -5.5", "-20.4 to -5.6", "-17.9 to -6.3"
-   "``lclk`` insertion, latest flop or SRAM pin", "", "344.1", "264.4", "222.2"
-   "``lclk`` skew over flops and SRAM pins", "", "63.2", "46.7", "38.9"
-   "``rclk`` flops, mean", "82", "127.0", "96.1", "79.7"
+   "``lclk`` flops, mean (min to max at SS: 287.0 to 335.4)", "12,660", "304.2", "233.9", "196.4"
+   "``phy_tx_flit`` registers, mean", "320", "300.1", "231.2", "194.6"
+   "``phy_rx_flit`` registers, mean", "320", "299.5", "230.6", "193.9"
+   "core input registers, mean", "284", "301.8", "232.9", "196.4"
+   "core output registers, mean", "285", "301.9", "232.2", "195.1"
+   "SRAM clock pins, offset from the flop mean", "37", "-34.3 to -16.4", "-26.0 to -13.9", "-21.6 to -12.6"
+   "``lclk`` insertion, latest flop or SRAM pin", "", "335.4", "257.3", "215.7"
+   "``lclk`` skew over flops and SRAM pins", "", "65.6", "49.5", "40.9"
+   "``rclk`` flops, mean", "82", "126.6", "94.9", "78.0"
 
 The block's limits are an insertion of at most 350 ps and a skew of at most 80 ps at SS, from the
 ``lclk`` pin to any flop or SRAM clock pin (Bontebok-D2D specification, section Clocks). The mean
-flop arrival in this report (307.8 ps at SS) is within 1.5 ps of the sign-off's reference arrival
+flop arrival in this report (304.2 ps at SS) is within 0.5 ps of the sign-off's reference arrival
 of section Port timing. It falls by more than 100 ps from SS to FF, so a balancing delay in the
 chip must track the corners, or the difference is taken from the 310 ps and 445 ps budgets. The
 timing models carry the block's insertion as clock-tree arcs of ``lclk`` and ``rclk`` and include
@@ -233,7 +233,7 @@ Scan
 
 The block has 16 scan chains from ``scan_in[c]`` to ``scan_out[c]``. Chains 0 to 14 are on
 ``lclk`` and hold 843 to 845 flops each, and chain 15 is on ``rclk`` and holds its 82 flops (run
-R1). All 12,742 flops are on the chains. The chains invert, because the ASAP7 scan flop has only
+R2). All 12,742 flops are on the chains. The chains invert, because the ASAP7 scan flop has only
 a QN output. ``scan_en`` is the shift enable and the test enable of every clock gate, and it drives
 a buffer tree from the pin with no boundary register. ``scan_mode`` reaches no cell in this
 netlist. Shift runs at 200 MHz on both clocks.
@@ -263,20 +263,20 @@ per two-port macro and 2 mW per single-port macro to each macro's Liberty power,
 the total below includes them. The SRAM Liberty views are typical-only, and the macro figures are
 therefore estimates.
 
-.. csv-table:: Power at TT, functional mode, sign-off run S2
+.. csv-table:: Power at TT, functional mode, sign-off run S4
    :header: "Part", "Power (mW)"
    :widths: 70, 30
 
-   "total", "212.5"
+   "total", "213.2"
    "SRAM macros, Liberty power at the workload activity", "114.8"
    "SRAM macros, added for IR analysis (16 x 3 mW and 5 x 2 mW)", "58.0"
    "SRAM macros in all", "172.8"
-   "clock network", "12.9"
-   "sequential cells", "15.1"
-   "combinational cells", "11.7"
+   "clock network", "13.6"
+   "sequential cells", "15.3"
+   "combinational cells", "11.6"
 
-Of the 154.5 mW that the Liberty views give, 136.5 mW is internal power, 15.2 mW switching power
-and 2.8 mW leakage. The total draws 304 mA at 0.7 V, and VDD and VSS carry the same current.
+Of the 155.2 mW that the Liberty views give, 137.0 mW is internal power, 15.4 mW switching power
+and 2.8 mW leakage. The total draws 305 mA at 0.7 V, and VDD and VSS carry the same current.
 
 Bumps
 -----
@@ -304,15 +304,16 @@ is 3% per rail (21 mV), split in the specification into 1.5% for M8 and M9 and 1
 drop of the chip ahead of the bumps (package, bumps and chip grid) adds to these figures and must
 be allowed for in the chip's own budget.
 
-.. csv-table:: Static IR drop per rail
-   :header: "Rail", "Limit", "Drop on the grid of run R1, before the grid change", "Worst point (um)", "Closing run"
-   :widths: 8, 14, 26, 34, 18
+.. csv-table:: Static IR drop per rail, sign-off run S4
+   :header: "Rail", "Limit", "Drop", "Upper mesh, bump to M8", "M7 down to the pin", "Worst point (um)"
+   :widths: 8, 12, 16, 14, 14, 36
 
-   "VDD", "3% (21 mV)", "3.31%, 23.2 mV (run S3)", "``u_rx_queues.lane[3].bank[3]`` macro at (231.41, 66.62)", "not yet measured"
-   "VSS", "3% (21 mV)", "3.74%, 26.2 mV (runs S2 and S3)", "``u_rx_queues.lane[0].bank[0]`` macro at (8.93, 66.24)", "not yet measured"
+   "VDD", "3% (21 mV)", "2.30%, 16.1 mV", "1.70%", "0.60%", "``u_rx_queues.lane[3].bank[3]`` macro at (231.41, 66.62)"
+   "VSS", "3% (21 mV)", "2.06%, 14.4 mV", "1.44%", "0.64%", "``u_rx_queues.lane[0].bank[0]`` macro at (8.93, 66.24)"
 
-Both rails miss at the two ends of the queue-macro row, which lie farthest from the bumps of their
-rail.
+Both worst points lie at the ends of the queue-macro row, farthest from the bumps of their rail.
+The split comes from ``make ir-map`` in the same run. VSS, with ten bumps against fifteen, has two
+M8 and M9 straps for each VDD strap. The figures hold only for the bump phase above.
 
 Hand-off views
 ==============
@@ -354,13 +355,13 @@ its step-response delay for any edge, so the late wire derate of the inputs is r
 in the models. A model arc is then never faster than the block on a long input wire, and fast
 edges on long input wires are timed a few picoseconds pessimistic.
 
-.. csv-table:: Hand-off checks on the layout of run R1
+.. csv-table:: Hand-off checks on the layout of run R2
    :header: "Check", "Result"
    :widths: 40, 60
 
    "abstract and models, both modes at SS, TT and FF", "pass, 5,188 arcs and 1,322 pins in each"
-   "largest optimism of a model arc", "0.82 ps (``core_rx_data`` latest clock-to-output, shift mode at SS)"
-   "largest pessimism of a model arc", "4.49 ps (``core_tx_valid`` setup, shift mode at SS), 4.10 ps in the functional mode"
+   "largest optimism of a model arc", "0.90 ps at SS, 0.85 ps at TT, 0.54 ps at FF"
+   "largest pessimism of a model arc", "4.62 ps (shift mode at SS), 4.22 ps in the functional mode"
    "standalone against committed constraints", "pass, 2,600 slacks in each, largest difference 0.000 ps"
    "spoiled views", "each caught"
 
