@@ -94,10 +94,11 @@ supply straps. Three placements were tried on G1 to stage 9:
    "as above for the outer lanes only, half-height strips", "14", "+32"
    "a 40% density cap over the queue channels", "11", "+27.3"
 
-None reached zero, and each cost 20 to 60 ps of setup, so none was taken. In a quick check without the clock tree, the
-overflow ranged from 14 to 55 edges over placement seeds of one netlist, so differences below about
-10 mean little. Clearing it at its cause needs a bank mux that keeps each channel's data on its own side,
-or another macro arrangement, which the frozen RTL and outline rule out. It is left open.
+None reached zero, and each cost 20 to 63 ps of setup, so none was taken. In a quick check without
+the clock tree, the overflow ranged from 14 to 55 edges over placement seeds of one netlist, so
+differences below about 10 mean little. Clearing it at its cause needs a bank mux that keeps each
+channel's data on its own side, or another macro arrangement, which the frozen RTL and outline rule
+out. It is left open.
 
 Timing in the flow, per mode
 ----------------------------

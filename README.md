@@ -64,7 +64,7 @@ These remain open or unchecked and are listed in the release notes:
 * Global routing ends 24 tracks over its adjusted capacity, one track on each edge, with raw
   tracks free; detailed routing ends with no marker. Most of it comes from write and read data that
   must reach both channels of a queue lane at the SRAM pin rows. Three placements that lowered it
-  to 11 to 14 cost 20 to 60 ps of setup and were not taken (runs/closure.rst).
+  to 11 to 14 cost 20 to 63 ps of setup and were not taken (runs/closure.rst).
 * The switch of `scan_en` between shift and capture is not timed, since both modes hold it by case
   analysis.
 * The sign-off's IR analysis adds the specification's 3 mW and 2 mW to each SRAM's Liberty power,
