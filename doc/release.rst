@@ -1,0 +1,109 @@
+==========================
+Bontebok-D2D release 1.0
+==========================
+
+Release 1.0 of ``d2d_adapter`` is the layout of the frozen RTL (commit 738376e) with the closing
+changes to its supply grid, clock tree and routing. Every figure below comes from sign-off run S4,
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit fbf0a58, and the hand-off
+views were built from the same database with ``make handoff``.
+
+Status
+======
+
+The block is signed off. Sign-off run S4 gave::
+
+    SIGNOFF PASS d2d_adapter: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and the project's own scripts in the same run passed: the clock report with its SRAM window, SLVT
+share, hold-buffer area, scan shift through all 16 chains of the routed netlist, the four-state
+reset check and the floorplan checks. With the release bars, ``signoff run
+signoff/d2d_adapter.toml --release`` on the same checkout and layout gave::
+
+    SIGNOFF PASS d2d_adapter: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+in which the record check found every main figure within 2% of runs/signoff.csv.
+
+Figures
+=======
+
+.. csv-table::
+   :header: "Target", "Limit", "Release 1.0"
+   :widths: 46, 24, 30
+
+   "setup slack, both modes, SS, TT and FF", "not negative", "+72.8 ps (functional, SS)"
+   "hold slack, both modes, SS, TT and FF", "not negative", "+9.3 ps (FF)"
+   "link throughput", "at least 285 Gb/s", "288.03 Gb/s"
+   "payload at the core receive port", "at least 270 Gb/s", "272.43 Gb/s"
+   "replay loop", "at most 10 cycles", "8 cycles"
+   "clock insertion at SS", "at most 350 ps", "335.4 ps"
+   "clock skew at SS, flops and SRAM pins", "at most 80 ps", "65.6 ps"
+   "SRAM clock pins before the flop mean at SS", "15 to 35 ps", "16.4 to 34.3 ps"
+   "SLVT share of cells", "at most 28%", "2.62%"
+   "hold buffers, share of standard-cell area", "at most 10%", "4.75%"
+   "static IR drop per rail", "at most 3%", "VDD 2.30%, VSS 2.06%"
+   "die area", "at most 28,954 um2", "28,953.8 um2 (240.64 x 120.32 um)"
+   "power at TT on the workload", "", "213.2 mW"
+
+Closed in this release
+======================
+
+* Static IR drop. The drop was 3.74% on VSS and 3.31% on VDD in run R1. VSS now takes two M8 and
+  M9 straps for each VDD strap, since it has ten bumps over the core against fifteen, and M7
+  carries both nets every 5.4 um, so that every SRAM has straps of both nets above it.
+* Global-route overflow fell from 141 tracks in run R1 to 24 tracks, one on each edge, with no router marker after detailed routing.
+* The flow times and repairs both modes at global route and at the ECO, and its figures per mode
+  agree with the sign-off's within the difference of the two extractions.
+* The SRAM clock pins arrive 15 to 35 ps before the mean flop arrival at SS, as specified.
+* The clock trunk and H-tree are held to M6 and M7.
+* Hand-off views, their boundary check and the integration notes.
+
+Open
+====
+
+These do not fail a sign-off check, and are listed for the chip team.
+
+* Global routing ends 24 tracks over its adjusted capacity, one track on each of 24 gcell edges,
+  with raw tracks free on all of them, and detailed routing ends clean. Most of it is write and
+  read data that must reach both channels of a queue lane at the SRAM pin rows, which the frozen
+  RTL's bank mux and the frozen outline fix. Three placements that lowered it to 11 to 14 tracks
+  cost 20 to 63 ps of setup and were not taken (run record Closure of the frozen design).
+* The switch of ``scan_en`` between shift and capture is not timed, since both modes hold it by case
+  analysis.
+* The SRAM timing and power views are typical only, so every slack, power and IR figure that touches
+  the SRAMs is an estimate.
+* The IR analysis adds the specification's 3 mW and 2 mW to each SRAM's Liberty power, so the SRAMs
+  count for 172.8 mW rather than 58 mW. The IR figures are on the safe side of the specification's.
+* The IR figures hold only with the block placed in R0 on the chip's bump grid at the phase that the
+  integration notes give.
+* One replay SRAM's clock pin is 34.3 ps early, 0.7 ps inside the window.
+* The equivalence of the routed netlist with the RTL proves 12,460 of 12,763 register next states
+  and covers the other 303 (CRC terms) by 64 random runs of 20,000 cycles.
+* The message model leaves out register-domain resets and session wrap. The pipeline model shows
+  that a new flit can leave one cycle ahead of a one-flit replay, which the receiver recovers from
+  with a NAK round trip. ``LINK_RESTARTS`` counts every receive restart, the first binding after a
+  local reset too.
+
+Views delivered
+===============
+
+``make handoff`` writes these into ``build/handoff/``; the integration notes describe each one and
+what it leaves out.
+
+.. csv-table::
+   :header: "View", "Files"
+   :widths: 30, 70
+
+   "layout", "``d2d_adapter.gds``"
+   "abstract", "``d2d_adapter.lef``"
+   "timing models, functional and shift, SS, TT and FF", "``d2d_adapter_{func,shift}_{SS,TT,FF}.lib``"
+   "netlist, without and with supply pins", "``d2d_adapter.v``, ``d2d_adapter_power.v``"
+   "parasitics (one extraction for every corner)", "``d2d_adapter.spef``"
+   "constraints, standing alone, per mode and corner", "``d2d_adapter_{func,shift}_{SS,TT,FF}.sdc``"
+   "clock report, insertion by flop group and SRAM pin at SS, TT and FF", "``clock_report.txt``"
+
+``make handoff-check`` on these views compared 5,188 boundary arcs and the 1,322 signal pins of the
+abstract with the flat block at SS, TT and FF in both modes, with 30 ps and 120 ps edges at the
+inputs, and the standalone constraints with the committed ones on 2,600 slacks at each corner.
+Every comparison passed. The models are at most 0.90 ps optimistic and 4.62 ps pessimistic, against
+bounds of 1 ps and 1% of the period, and the standalone constraints agree to 0.001 ps.
+``make handoff-check-bad`` failed on each spoiled view as it must.
