@@ -183,6 +183,12 @@ floorplan checks. The first whole sign-off of F1 had failed ``rtl``, ``structure
 buffers gave their output nets their own names, and a net and a cell of one name stop the netlist
 readers and the parasitics annotation. The nets were renamed (commit fbf0a58).
 
+On the same checkout and layout, ``signoff run signoff/d2d_adapter.toml --release`` applied the
+release bars, and its record check compared the main figures with runs/signoff.csv::
+
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS d2d_adapter: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Before and after
 ----------------
 

@@ -57,7 +57,8 @@ macros are estimates. The design is flat, so no flat-timing script across a hier
 
 Sign-off run S4 gave SIGNOFF PASS: 28 checks passed and none failed (frozen, antenna, rebuilt,
 levels, faults and record do not apply), and the project's own scripts in the same `make signoff`
-passed. The block is signed off at commit fbf0a58, and signoff/ holds no open item.
+passed. The release bars (`signoff run signoff/d2d_adapter.toml --release`) passed on the same
+checkout as well. The block is signed off at commit fbf0a58, and signoff/ holds no open item.
 
 These remain open or unchecked and are listed in the release notes:
 
