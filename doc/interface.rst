@@ -228,7 +228,14 @@ register-domain reset alone does not move the session of a running link.
    "NAKS_RECEIVED", "a good flit in RUN with the NAK bit set, inside the window or not"
    "REPLAYS", "a replay start, by NAK or by the replay timer, a restarted replay included"
    "PROTOCOL_ERRORS", "(1) a segment taken for a channel at or above ``CHANNELS``, (2) a received acknowledgment or NAK outside the window, (3) a good flit in RUN with the NAK bit set and acknowledgment valid clear, (4) a flit accepted in sequence in which a word breaks a rule of the section Control words or the slot rule, or which starts a segment for a channel at or above ``CHANNELS`` or for a queue without a free row (the later words of a dropped segment count no further, so each dropped segment counts once)"
-   "LINK_RESTARTS", "a receive restart, caused by a good LINK START flit that is not a copy of the stream the receiver runs with"
+   "LINK_RESTARTS", "release 1.1: a receive restart of a receiver that was in RUN before the flit that caused it; release 1.0: every receive restart, caused by a good LINK START flit that is not a copy of the stream the receiver runs with"
+
+From release 1.1, ``LINK_RESTARTS`` tells a clean start from a lost link. It reads 0 after a clean
+bring-up from either reset or both, because the bindings of a bring-up are made in START. A far-end
+link reset of a running link adds exactly one, for the restart that ends the running stream, and
+the rebinding that follows adds none. A duplicate LINK START is no restart and adds none. A
+link-domain reset clears the counter. Release 1.0 also counts the bindings, so it reads one or more
+after every bring-up.
 
 ``PROTOCOL_ERRORS`` can take four events in one cycle, one from each numbered group, and adds them
 all. The receive queues add at most one event of group 4 per cycle, however many words of the flit

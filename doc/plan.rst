@@ -14,8 +14,8 @@ and sorts the data into sixteen per-channel queues that the core drains. Flow co
 per channel, by credits counted in queue rows, and a calendar of XON/XOFF bits in the sideband
 tells the core which channels the far end wants.
 
-The block is implemented flat in ASAP7 as one level, ``d2d_adapter``, at 1.125 GHz, with about
-55,000 standard cells and 21 SRAM macros. The PHY abuts the south edge and the switch core lies
+The block is implemented flat in ASAP7 as one level, ``d2d_adapter``, at 1.125 GHz, with 39,603
+standard cells at synthesis and 21 SRAM macros. The PHY abuts the south edge and the switch core lies
 north across a routing channel. The ports, the flit and word formats and the register map are
 specified in the Bontebok-D2D interface document. This document gives the function, the sizes
 and margins, and the physical plan.
@@ -45,21 +45,26 @@ Units
 -----
 
 .. csv-table::
-   :header: "Unit", "Function", "Macros", "Cells (estimate)"
-   :widths: 14, 52, 16, 10
+   :header: "Unit", "Function", "Macros", "Cells (estimate)", "Cells at synthesis"
+   :widths: 14, 46, 14, 10, 10
 
-   "``tx_packer``", "core transmit port, segment staging, control-word insertion, slot packing, burst limit, per-channel credits, ``core_tx_xon``", "", "6,500"
-   "``tx_link``", "sequence numbers, outstanding count, replay control and timer, flit select, link-field merge, CRC-32 in two stages, output register", "", "7,000"
-   "``replay_buffer``", "128 entries of 272 bits (data field, sequence number, word valid and control bits)", "5 x ``fakeram7_128x64``", "2,000"
-   "``rx_link``", "input register, CRC check in two stages, sequence check, discard state, link start streams, receive and transmit restart, acknowledgment batching, NAK and NAK retry", "", "7,000"
-   "``rx_queues``", "control-word decode, 4x4 crossbar, per-channel pointers, 512 segment descriptors, read arbiter, bank mux, core receive port, credit-return counts", "16 x ``fakeregfile_128x64``", "17,500"
-   "``fc_calendar``", "XON/XOFF from queue occupancy, calendar slots, far-end calendar", "", "600"
-   "``reg_port``", "four-phase handshake into the link domain, registers, error counters", "", "2,500"
-   "clock tree, repair and hold buffers", "", "", "12,000"
+   "``tx_packer``", "core transmit port, segment staging, control-word insertion, slot packing, burst limit, per-channel credits, ``core_tx_xon``", "", "6,500", "10,257"
+   "``tx_link``", "sequence numbers, outstanding count, replay control and timer, flit select, link-field merge, CRC-32 in two stages, output register", "", "7,000", "6,767 with ``replay_buffer``"
+   "``replay_buffer``", "128 entries of 272 bits (data field, sequence number, word valid and control bits)", "5 x ``fakeram7_128x64``", "2,000", ""
+   "``rx_link``", "input register, CRC check in two stages, sequence check, discard state, link start streams, receive and transmit restart, acknowledgment batching, NAK and NAK retry", "", "7,000", "4,501"
+   "``rx_queues``", "control-word decode, 4x4 crossbar, per-channel pointers, 512 segment descriptors, read arbiter, bank mux, core receive port, credit-return counts", "16 x ``fakeregfile_128x64``", "17,500", "16,552"
+   "``fc_calendar``", "XON/XOFF from queue occupancy, calendar slots, far-end calendar", "", "600", "399"
+   "``reg_port``", "four-phase handshake into the link domain, registers, error counters", "", "2,500", "1,101"
+   "synchronizers and top level", "", "", "", "26"
+   "clock tree, repair and hold buffers", "", "", "12,000", "added in layout"
 
-About 9,000 of the cells are flip-flops. The planned size in the requirements is 50,000 cells and
-the limit is 100,000. The unit estimates above total about 55,000 and are used for the area below.
-The count is corrected from the first synthesis. SRAMs, clock gates and synchronizers are used
+The planned size in the requirements is 50,000 cells, and the unit estimates above total about
+55,000. Synthesis of the frozen RTL gives 39,603 standard cells, of which 12,742 are flip-flops,
+with ``CHANNELS`` at its maximum of 16. That is the measured size of the block. It cannot be raised
+by the size parameter, which is already at the top of its range, and no logic is added to reach a
+size. The routed netlist of release 1.0 holds 39,585 cells with buffers and ties set aside, and
+5,346 hold buffers besides. The area and outline below were derived from the estimates before the
+first synthesis and were then checked against the synthesized area at RTL freeze. SRAMs, clock gates and synchronizers are used
 only through the wrappers ``sram_sp_128x64``, ``sram_2p_128x64``, ``clock_gate`` and ``sync_2ff``.
 
 ``CHANNELS`` (16, range 8 to 16) sets the number of channels and must be equal at both ends of a
@@ -205,8 +210,10 @@ session. A good LINK START flit LS(s, e, n) is handled in either state as follow
 The acknowledgment fields of a LINK START flit are taken only when the receiver is in RUN after it
 and the flit did not restart the transmitter, because otherwise they belong to an older stream. A
 link reset clears both sides, sets S as above, sets the echo and N to 0 and puts the receiver in
-START. The registers keep their values through either restart, and ``LINK_RESTARTS`` counts the
-receive restarts.
+START. The registers keep their values through either restart. ``LINK_RESTARTS`` counts a receive
+restart only when the receiver was in RUN before the flit that caused it (release 1.1), so a clean
+bring-up reads 0 and each loss of a running link adds one. Release 1.0 counts every receive restart,
+the bindings of every clean bring-up included.
 
 The LINK START sent on leaving reset carries echo 0, and no receiver binds to it, because no session
 is 0. The far end normally answers it with a transmit restart and a LINK START made for the new
