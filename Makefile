@@ -145,6 +145,7 @@ function:
 # the checks of every landing, in the order of their cost
 ci: tools-present
 	$(MAKE) function
+	$(MAKE) eco-function
 	$(MAKE) place
 	$(MAKE) flowcheck
 	$(MAKE) flowcheck-bad

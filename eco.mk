@@ -41,3 +41,8 @@ $(ECO_BUILD)/synth/netlist.v: $(ECO_SRC)/design.json tools/synth.tcl $(SYNTH_SDC
 	rm -rf $(ECO_BUILD)/synth/stages
 	$(SYNTHESIZE) $@ $(ECO_BUILD)/synth/stages $(ECO_BUILD)/synth/cells_by_unit.txt $(ECO_RTL) 2>&1 | tee $(ECO_BUILD)/logs/1_synth.log
 	cat $(ECO_BUILD)/synth/cells_by_unit.txt
+
+# The patches must still apply, and the patched bench must pass on the patched RTL, at every landing.
+.PHONY: eco-function
+eco-function: eco-src
+	signoff run signoff/$(BLOCK)_eco.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/eco_function
