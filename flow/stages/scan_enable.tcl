@@ -71,9 +71,9 @@ while {[llength $front]} {
     set front $next
 }
 
-# own-clock checks
-# Each pin must be checked against a launch of scan_en on its own clock, as a setup or hold check, and not only
-# under the bound between the clocks.
+# checks at each pin's clock
+# Each pin must have a setup and a hold check from scan_en at its own clock, and not only the bound between the
+# clocks.
 proc worse {current value pin} {
     if {$current eq "" || $value < [lindex $current 0]} {
         return [list $value $pin]
@@ -97,6 +97,7 @@ foreach {inst pin} $enables {
     dict set pin_of $name $pin
 }
 
+set port [get_ports scan_en]
 set slack_of [dict create]
 foreach clock [lmap clock [all_clocks] { get_name $clock }] {
     set pins {}
@@ -107,7 +108,7 @@ foreach clock [lmap clock [all_clocks] { get_name $clock }] {
     }
     if {![llength $pins]} continue
     foreach side {max min} {
-        foreach end [find_timing_paths -from [get_clocks $clock] -to $pins -path_delay $side \
+        foreach end [find_timing_paths -from $port -to $pins -path_delay $side \
                 -group_path_count 1000000 -endpoint_path_count 1] {
             if {[$end is_path_delay] || [get_name [$end target_clk]] ne $clock} continue
             set name [get_full_name [$end pin]]
@@ -185,7 +186,7 @@ if {[llength $worst_setup]} {
     puts $report "FAIL no timed test-enable pin"
     set failed 1
 }
-foreach {kind names} [list "untimed in its own clock" $untimed "not driven through the scan_en tree" $unreached \
+foreach {kind names} [list "untimed at its own clock" $untimed "not driven through the scan_en tree" $unreached \
         "scan_en tree reaches logic at" $strays] {
     if {[llength $names]} {
         puts $report "FAIL [llength $names] $kind, first [join [lrange $names 0 9] {, }]"
