@@ -197,10 +197,14 @@ backend-checks-bad: $(BUILD)/12_finish.odb
 	@echo "clock, slvt and hold-buffer checks failed on tightened bounds as expected"
 
 # full sign-off
-# Every check runs, and the target fails if any of them does. SIGNOFF_FLAGS=--record writes the run's figures to
-# runs/signoff.csv.
+# Release 1.0 and the ECO of release 1.1 are judged, each by the sign-off command and the project's own scripts,
+# and the target fails if any check does. The two run side by side under make -j2. SIGNOFF_FLAGS=--record writes
+# the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: $(BUILD)/$(BLOCK).gds
+.PHONY: signoff-base
+signoff: signoff-base signoff-eco
+
+signoff-base: $(BUILD)/$(BLOCK).gds
 	status=0; \
 	signoff run signoff/$(BLOCK).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) clock-report || status=1; \

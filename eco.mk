@@ -99,3 +99,83 @@ eco-cells-bad: $(ECO_BUILD)/14_finish.odb
 .PHONY: eco-function
 eco-function: eco-src
 	signoff run signoff/$(BLOCK)_eco.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/eco_function
+
+# scan_en in the shift mode, one corner a session
+SCAN_STAGE ?= 14_finish
+SCAN_SDC ?= $(ECO_SRC)/constraints/shift.sdc
+.PHONY: scan-enable scan-enable-bad
+scan-enable: $(ECO_BUILD)/14_finish.odb
+	@mkdir -p $(ECO_BUILD)/logs
+	for corner in SS TT FF; do \
+	    FLOW_BUILD=$(ECO_BUILD) SCAN_STAGE=$(SCAN_STAGE) SCAN_CORNER=$$corner SCAN_SDC=$(SCAN_SDC) $(LAYOUT) flow/stages/scan_enable.tcl 2>&1 \
+	        | tee $(ECO_BUILD)/logs/scan_enable_$$corner.log || exit 1; \
+	done
+
+# The check must fail where scan_en is held constant (the 1.0 shift constraints) and where a margin exceeds its slack.
+scan-enable-bad: $(ECO_BUILD)/14_finish.odb
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	! FLOW_BUILD=$(ECO_BUILD) SCAN_STAGE=$(SCAN_STAGE) SCAN_CORNER=FF SCAN_SDC=constraints/shift.sdc SCAN_REPORT=$(ECO_BUILD)/reports/scan_enable_constant.txt \
+	    $(LAYOUT) flow/stages/scan_enable.tcl > $(ECO_BUILD)/logs/scan_enable_constant.log 2>&1
+	! FLOW_BUILD=$(ECO_BUILD) SCAN_STAGE=$(SCAN_STAGE) SCAN_CORNER=FF SCAN_SDC=$(SCAN_SDC) SCAN_EN_MARGIN=5000 SCAN_REPORT=$(ECO_BUILD)/reports/scan_enable_margin.txt \
+	    $(LAYOUT) flow/stages/scan_enable.tcl > $(ECO_BUILD)/logs/scan_enable_margin.log 2>&1
+	grep -q 'FAIL .* untimed at its own clock' $(ECO_BUILD)/reports/scan_enable_constant.txt
+	grep -q 'FAIL setup slack' $(ECO_BUILD)/reports/scan_enable_margin.txt
+	@echo "the scan_en check failed on a constant scan_en and on a 5000 ps margin as expected"
+
+# hold buffers by path
+HOLD_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+HOLD_NETLIST ?= $(BUILD)/12_finish.v
+.PHONY: hold-buffers hold-buffers-bad
+hold-buffers:
+	@mkdir -p $(ECO_BUILD)/logs
+	python3 flow/stages/hold_buffers.py $(HOLD_NETLIST) $(HOLD_LEFS) 2>&1 | tee $(ECO_BUILD)/logs/hold_buffers_$(notdir $(basename $(HOLD_NETLIST))).log
+
+# a netlist whose hold buffers are renamed, and one with an expression the reader does not take
+HOLD_BAD := $(ECO_BUILD)/hold_buffers_bad
+hold-buffers-bad:
+	rm -rf $(HOLD_BAD)
+	mkdir -p $(HOLD_BAD)
+	sed -E 's/ hold([0-9]+) \(/ holding\1 (/' $(HOLD_NETLIST) > $(HOLD_BAD)/none.v
+	! python3 flow/stages/hold_buffers.py $(HOLD_BAD)/none.v $(HOLD_LEFS) > $(HOLD_BAD)/none.log 2>&1
+	grep -q '^FAIL .*no hold buffer' $(HOLD_BAD)/none.log
+	sed '0,/^ assign /s//& scan_out[0] = scan_in[0] \& scan_in[1];\n assign /' $(HOLD_NETLIST) > $(HOLD_BAD)/unread.v
+	! python3 flow/stages/hold_buffers.py $(HOLD_BAD)/unread.v $(HOLD_LEFS) > $(HOLD_BAD)/unread.log 2>&1
+	grep -q '^FAIL .*cannot read' $(HOLD_BAD)/unread.log
+	@echo "the hold-buffer listing failed on both spoiled netlists as expected"
+
+# sign-off of the ECO
+# The sign-off command and the project's own scripts on the ECO layout. The clock report loads two corners
+# in one session, which passes by the XOR and XNOR arcs of the fast library; no clock path holds such a cell.
+ECO_RUN := build/signoff/$(BLOCK)-eco
+ECO_CHECKS := $(CHECKS)/eco
+.PHONY: signoff-eco eco-scripts
+signoff-eco: $(ECO_BUILD)/$(BLOCK).gds eco-synth eco-timing eco-cells
+	status=0; \
+	signoff run signoff/$(BLOCK)_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) eco-scripts || status=1; \
+	exit $$status
+
+eco-scripts: $(ECO_BUILD)/14_finish.odb
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/ir
+	status=0; \
+	FLOW_BUILD=$(ECO_BUILD) CLOCK_STAGE=14_finish CLOCK_SPEF=$(ECO_BUILD)/14_finish.spef $(LAYOUT) flow/stages/clock_report.tcl \
+	    > $(ECO_BUILD)/logs/clock_report.log 2>&1 || status=1; \
+	FLOW_BUILD=$(ECO_BUILD) CHECK_STAGE=14_finish $(LAYOUT) flow/stages/slvt_share.tcl > $(ECO_BUILD)/logs/slvt_share.log 2>&1 || status=1; \
+	FLOW_BUILD=$(ECO_BUILD) CHECK_STAGE=14_finish $(LAYOUT) flow/stages/hold_area.tcl > $(ECO_BUILD)/logs/hold_area.log 2>&1 || status=1; \
+	FLOW_BUILD=$(ECO_BUILD) CHECK_STAGE=14_finish $(LAYOUT) flow/stages/check_floorplan.tcl > $(ECO_BUILD)/logs/check_floorplan.log 2>&1 || status=1; \
+	tests/scan/run.sh $(ECO_BUILD)/14_finish.v $(BUILD)/logs/6_scan_stitch.log $(ECO_CHECKS)/scan_shift > $(ECO_BUILD)/logs/scan_shift.log 2>&1 || status=1; \
+	SIMULATE="$(call simulate,reset_bench,$(ECO_CHECKS)/reset_x/files.f)" tests/reset/run.sh $(ECO_SRC)/rtl $(ECO_CHECKS)/reset_x \
+	    > $(ECO_BUILD)/logs/reset_x.log 2>&1 || status=1; \
+	$(MAKE) scan-enable > $(ECO_BUILD)/logs/scan_enable.log 2>&1 || status=1; \
+	$(MAKE) hold-buffers HOLD_NETLIST=$(ECO_BUILD)/14_finish.v > /dev/null 2>&1 || status=1; \
+	python3 flow/stages/worst_paths.py $(ECO_RUN) > $(ECO_BUILD)/reports/worst_paths.txt 2>&1 || status=1; \
+	for net in VDD VSS; do \
+	    IR_NET=$$net IR_OUT=$(ECO_BUILD)/ir IR_DEF=$(ECO_BUILD)/14_finish.def IR_POWER=$(ECO_RUN)/power/instances.tsv \
+	        IR_SOURCES=signoff/$(BLOCK)_eco.toml $(VIEWER) flow/stages/ir_map.tcl > $(ECO_BUILD)/logs/ir_map_$$net.log 2>&1 || status=1; \
+	done; \
+	python3 flow/stages/ir_split.py $(ECO_BUILD)/ir > $(ECO_BUILD)/ir/split.txt 2>&1 || status=1; \
+	for log in clock_report slvt_share hold_area check_floorplan scan_shift reset_x scan_enable; do \
+	    echo "== $$log"; grep -E '^(PASS|FAIL)|passed|failed|[Ee]rror' $(ECO_BUILD)/logs/$$log.log | tail -4; \
+	done; \
+	cat $(ECO_BUILD)/reports/worst_paths.txt $(ECO_BUILD)/ir/split.txt; \
+	exit $$status

@@ -16,6 +16,19 @@ gds = "$eco/d2d_adapter.gds"
 start = "$build/12_finish.def"
 keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
 
+# the ECO's own targets: no start cell moved or removed, and one AND2 for the qualifier
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 1
+
 [[mode]]
 name = "func"
 sdc = ["$eco/src/constraints/func.sdc"]
