@@ -264,3 +264,15 @@ sources.VSS = [
     ["M9", 222.720, 92.160],
     ["M9", 222.720, 96.160],
 ]
+
+# The LINK_RESTARTS qualifier, dropped and inverted in the patched copy. The grep stops the build when the
+# line is not found, so that a moved line cannot leave the copy undamaged.
+[[fault]]
+name = "restart_qualifier_dropped"
+build = "sed -i 's/^  assign restart_lost = new_stream & rx_running;$/  assign restart_lost = new_stream;/' build/eco/src/rtl/rx_link.v && grep -qx '  assign restart_lost = new_stream;' build/eco/src/rtl/rx_link.v"
+fails = "bench:run/test=restarts,then=bytes"
+
+[[fault]]
+name = "restart_qualifier_inverted"
+build = "sed -i 's/^  assign restart_lost = new_stream & rx_running;$/  assign restart_lost = new_stream \\& ~rx_running;/' build/eco/src/rtl/rx_link.v && grep -qx '  assign restart_lost = new_stream & ~rx_running;' build/eco/src/rtl/rx_link.v"
+fails = "bench:run/test=restarts,then=bytes"
