@@ -179,3 +179,23 @@ eco-scripts: $(ECO_BUILD)/14_finish.odb
 	done; \
 	cat $(ECO_BUILD)/reports/worst_paths.txt $(ECO_BUILD)/ir/split.txt; \
 	exit $$status
+
+# hand-off views of the ECO layout
+# The hand-off rules take the finished layout as 12_finish in their build folder, so the ECO's files are linked
+# under that name in a folder of their own, and the views are written from the ECO's constraints.
+ECO_FINAL := $(ECO_BUILD)/final
+ECO_HANDOFF ?= build/handoff_eco
+ECO_HANDOFF_MAKE = $(MAKE) BUILD=$(ECO_FINAL) HANDOFF=$(ECO_HANDOFF) HANDOFF_SDC_DIR=$(ECO_SRC)/constraints \
+    -o $(ECO_FINAL)/12_finish.odb -o $(ECO_FINAL)/$(BLOCK).gds
+.PHONY: handoff-eco handoff-check-eco
+
+$(ECO_FINAL)/12_finish.odb: $(ECO_BUILD)/14_finish.odb $(ECO_BUILD)/$(BLOCK).gds
+	mkdir -p $(ECO_FINAL)/logs $(ECO_FINAL)/reports
+	for suffix in .odb .def .v _power.v .spef; do ln -sfn ../14_finish$$suffix $(ECO_FINAL)/12_finish$$suffix; done
+	ln -sfn ../$(BLOCK).gds $(ECO_FINAL)/$(BLOCK).gds
+
+handoff-eco: $(ECO_FINAL)/12_finish.odb
+	$(ECO_HANDOFF_MAKE) handoff
+
+handoff-check-eco: handoff-eco
+	$(ECO_HANDOFF_MAKE) handoff-check

@@ -1,4 +1,5 @@
 HANDOFF ?= build/handoff
+HANDOFF_SDC_DIR ?= constraints
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_COMMON := flow/$(BLOCK)/setup.tcl flow/stages/load.tcl flow/stages/read_constraints.tcl flow/stages/corners.tcl
@@ -6,7 +7,7 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(BLOCK),.gds .lef .v _power.v .spef) \
     $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(BLOCK)_$(mode)_$(corner).sdc \
         $(HANDOFF)/$(BLOCK)_$(mode)_$(corner).lib)) \
     $(HANDOFF)/clock_report.txt
-export HANDOFF
+export HANDOFF HANDOFF_SDC_DIR
 
 .PHONY: handoff handoff-check handoff-check-bad
 handoff: $(HANDOFF_VIEWS)
@@ -29,7 +30,7 @@ $(HANDOFF)/$(BLOCK).lef $(HANDOFF)/$(BLOCK).v $(HANDOFF)/$(BLOCK)_power.v &: $(B
 # constraints and timing models, one session a mode and corner
 # The constraints stand alone, and the models are written from them.
 define handoff_mode
-$(HANDOFF)/$(BLOCK)_$(1)_%.sdc: constraints/$(1).sdc $(BUILD)/12_finish.odb flow/stages/handoff_sdc.tcl $(HANDOFF_COMMON)
+$(HANDOFF)/$(BLOCK)_$(1)_%.sdc: $(HANDOFF_SDC_DIR)/$(1).sdc $(BUILD)/12_finish.odb flow/stages/handoff_sdc.tcl $(HANDOFF_COMMON)
 	@mkdir -p $(HANDOFF)/logs
 	HANDOFF_MODE=$(1) HANDOFF_CORNER=$$* $(LAYOUT) flow/stages/handoff_sdc.tcl 2>&1 | tee $(HANDOFF)/logs/sdc_$(1)_$$*.log
 
@@ -66,9 +67,9 @@ $(foreach mode,$(HANDOFF_MODES),$(eval $(call boundary_tables,$(mode))))
 CONSTRAINTS := tests/handoff/constraints.tcl $(HANDOFF_COMMON)
 
 define constraints_tables
-$(HANDOFF_CHECK)/committed_$(1)_%.txt: $(BUILD)/12_finish.odb constraints/$(1).sdc $(CONSTRAINTS)
+$(HANDOFF_CHECK)/committed_$(1)_%.txt: $(BUILD)/12_finish.odb $(HANDOFF_SDC_DIR)/$(1).sdc $(CONSTRAINTS)
 	@mkdir -p $(HANDOFF_CHECK)
-	CONSTRAINTS_CORNER=$$* CONSTRAINTS_SDC=constraints/$(1).sdc CONSTRAINTS_TABLE=$$@ \
+	CONSTRAINTS_CORNER=$$* CONSTRAINTS_SDC=$(HANDOFF_SDC_DIR)/$(1).sdc CONSTRAINTS_TABLE=$$@ \
 	    $(LAYOUT) tests/handoff/constraints.tcl 2>&1 | tee $(HANDOFF_CHECK)/committed_$(1)_$$*.log
 
 $(HANDOFF_CHECK)/standalone_$(1)_%.txt: $(BUILD)/12_finish.odb $(HANDOFF)/$(BLOCK)_$(1)_%.sdc $(CONSTRAINTS)

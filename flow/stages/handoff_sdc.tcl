@@ -3,6 +3,7 @@ source flow/stages/corners.tcl
 set handoff $::env(HANDOFF)
 set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
+set sdc $::env(HANDOFF_SDC_DIR)/$mode.sdc
 
 # one corner alone on the extracted wires, as the sign-off times it
 foreach lib [corner_libraries $corner] {
@@ -11,7 +12,7 @@ foreach lib [corner_libraries $corner] {
 read_db $build/12_finish.odb
 read_spef $build/12_finish.spef
 set ::clock_tree_built 1
-read_constraints constraints/$mode.sdc
+read_constraints $sdc
 
 # reference pins
 # The boundary delays of the committed constraints count from the mean clock arrival at the registers, which
@@ -21,7 +22,7 @@ read_constraints constraints/$mode.sdc
 # picoseconds away from the sign-off.
 set edges [dict create]
 set notes {}
-set text [read [set channel [open constraints/$mode.sdc]]][close $channel]
+set text [read [set channel [open $sdc]]][close $channel]
 foreach {line variable clock} [regexp -all -inline -line {^set (\w+) \[at_mean_arrival (\w+)\]$} $text] {
     set words [at_mean_arrival $clock]
     if {[llength $words] != 4 || [lindex $words 2] ne "-reference_pin"} {
@@ -42,7 +43,7 @@ foreach {line variable clock} [regexp -all -inline -line {^set (\w+) \[at_mean_a
 
 # standalone copy
 set output [open $handoff/${design}_${mode}_$corner.sdc w]
-puts $output "# written by make handoff from constraints/$mode.sdc and the final layout at $corner"
+puts $output "# written by make handoff from $sdc and the final layout at $corner"
 puts $output [join $notes \n]
 puts $output ""
 foreach line [split [string trimright $text] \n] {
