@@ -199,3 +199,10 @@ handoff-eco: $(ECO_FINAL)/12_finish.odb
 
 handoff-check-eco: handoff-eco
 	$(ECO_HANDOFF_MAKE) handoff-check
+
+# picture of the ECO: the added cells and the rerouted nets, highlighted in the box around the cells
+.PHONY: picture-eco
+picture-eco: eco-cells
+	PICTURE_DEF=$(ECO_BUILD)/14_finish.def PICTURE_CHANGES=$(ECO_BUILD)/reports/eco_changes.txt PICTURE_PNG=runs/$(BLOCK)_eco.png \
+	    $(VIEWER) flow/stages/eco_picture.tcl 2>&1 | tee $(ECO_BUILD)/logs/picture.log
+	test -s runs/$(BLOCK)_eco.png
