@@ -70,15 +70,15 @@ reason = "the four-phase register handshake: the forwarded request into lclk and
 scheme = "reset"
 from = ["rrst_n"]
 to = ["u_reg_reset_sync.first", "u_session_clear_sync.first"]
-modes = ["func"]
-reason = "the register-domain reset pin, synchronized into rclk for the register side and into lclk for the session clear"
+modes = ["func", "shift"]
+reason = "the register-domain reset pin, synchronized into rclk for the register side and into lclk for the session clear; the shift mode no longer holds scan_en at 1, so the pin reaches the first stages there too"
 
 [[crossing]]
 scheme = "reset"
 from = ["lrst_n"]
 to = ["u_link_reset_sync.first"]
-modes = ["func"]
-reason = "the link-domain reset pin, synchronized into lclk"
+modes = ["func", "shift"]
+reason = "the link-domain reset pin, synchronized into lclk, in the shift mode too since scan_en is no longer held there"
 
 [[crossing]]
 scheme = "qualified"
