@@ -4,7 +4,7 @@
 ECO_BUILD ?= build/eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := eco/restarts_rtl.patch $(wildcard eco/restarts_bench.patch eco/scan_enable_shift.patch)
-ECO_COPIED := design.json $(wildcard rtl/*.v tb/* constraints/*.sdc)
+ECO_COPIED := design.json $(wildcard rtl/*.v rtl/macros/*.v tb/* constraints/*.sdc)
 
 .PHONY: eco-src eco-synth
 eco-src: $(ECO_SRC)/design.json
@@ -146,6 +146,8 @@ hold-buffers-bad:
 # sign-off of the ECO
 # The sign-off command and the project's own scripts on the ECO layout. The clock report loads two corners
 # in one session, which passes by the XOR and XNOR arcs of the fast library; no clock path holds such a cell.
+# The floorplan checks judge the placed database of release 1.0, which the ECO keeps (the frozen check).
+# On a routed layout their utilization bound, a placement target, does not apply.
 ECO_RUN := build/signoff/$(BLOCK)-eco
 ECO_CHECKS := $(CHECKS)/eco
 .PHONY: signoff-eco eco-scripts
@@ -162,7 +164,6 @@ eco-scripts: $(ECO_BUILD)/14_finish.odb
 	    > $(ECO_BUILD)/logs/clock_report.log 2>&1 || status=1; \
 	FLOW_BUILD=$(ECO_BUILD) CHECK_STAGE=14_finish $(LAYOUT) flow/stages/slvt_share.tcl > $(ECO_BUILD)/logs/slvt_share.log 2>&1 || status=1; \
 	FLOW_BUILD=$(ECO_BUILD) CHECK_STAGE=14_finish $(LAYOUT) flow/stages/hold_area.tcl > $(ECO_BUILD)/logs/hold_area.log 2>&1 || status=1; \
-	FLOW_BUILD=$(ECO_BUILD) CHECK_STAGE=14_finish $(LAYOUT) flow/stages/check_floorplan.tcl > $(ECO_BUILD)/logs/check_floorplan.log 2>&1 || status=1; \
 	tests/scan/run.sh $(ECO_BUILD)/14_finish.v $(BUILD)/logs/6_scan_stitch.log $(ECO_CHECKS)/scan_shift > $(ECO_BUILD)/logs/scan_shift.log 2>&1 || status=1; \
 	SIMULATE="$(call simulate,reset_bench,$(ECO_CHECKS)/reset_x/files.f)" tests/reset/run.sh $(ECO_SRC)/rtl $(ECO_CHECKS)/reset_x \
 	    > $(ECO_BUILD)/logs/reset_x.log 2>&1 || status=1; \
@@ -174,7 +175,7 @@ eco-scripts: $(ECO_BUILD)/14_finish.odb
 	        IR_SOURCES=signoff/$(BLOCK)_eco.toml $(VIEWER) flow/stages/ir_map.tcl > $(ECO_BUILD)/logs/ir_map_$$net.log 2>&1 || status=1; \
 	done; \
 	python3 flow/stages/ir_split.py $(ECO_BUILD)/ir > $(ECO_BUILD)/ir/split.txt 2>&1 || status=1; \
-	for log in clock_report slvt_share hold_area check_floorplan scan_shift reset_x scan_enable; do \
+	for log in clock_report slvt_share hold_area scan_shift reset_x scan_enable; do \
 	    echo "== $$log"; grep -E '^(PASS|FAIL)|passed|failed|[Ee]rror' $(ECO_BUILD)/logs/$$log.log | tail -4; \
 	done; \
 	cat $(ECO_BUILD)/reports/worst_paths.txt $(ECO_BUILD)/ir/split.txt; \

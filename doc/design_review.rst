@@ -5,7 +5,7 @@ Bontebok-D2D design review
 Before design work the plan was reviewed with only the requirements and the plan to hand. Concrete
 cases were worked through it step by step in ordinary operation, at limits, errors and mode
 changes, and against the area, timing, clock and power budgets, and only faults that could be shown
-with a failing case were kept. These are R1 to R13. A second reading of the plan found S1 to S3.
+with a failing case were kept. These are R1 to R13. A second reading of the plan found S1 to S3, and the first change after release 1.0 is E1.
 The restart rule first given for S1 was later replaced after the protocol models failed on it, as
 the Bontebok-D2D specification, section Protocol models, describes. Every fix is now in the
 Bontebok-D2D specification and the Bontebok-D2D interface. The last two columns name the bench run
@@ -32,3 +32,4 @@ exists and has been made.
    "S1", "A link reset at one end alone leaves the other end in RUN, which discards the new sequence 0 flits as duplicates, and the link hangs.", "serious", "Trusted link-start streams. The LINK START names the session, the echo and the stream number, a receiver binds only to a stream made for its current session, and a transmitter restarts when the far session differs from its echo, or on echo 0 once its own stream is open. The first fix, a restart on every new far session, was shown by the message model to take stale starts, count credits twice and restart without end. A reused session after a register-domain reset is now closed in the main cases by the echo-0 rule. Open: the models leave out register-domain resets and session wrap, so session reuse is covered only by the farreset run.", "farreset, message model", "message model passes (``make model``); farreset passes in sign-off run S4 (commit fbf0a58)"
    "S2", "A CREDIT word placed before a segment's BOUNDARY word could release the row before its end flag and byte count arrive.", "serious", "A CREDIT word completes no row and ends no burst. The credit counts that a BOUNDARY word carries act only on the transmit credits.", "credits", "passes in sign-off run S4 (commit fbf0a58)"
    "S3", "The 5-bit byte count had no code for 32 bytes, so a packet whose length is a multiple of 32 bytes could not mark its last segment.", "serious", "Code 0 means 32 bytes at the core ports, in the BOUNDARY word and in the queue descriptors.", "bytes", "passes in sign-off run S4 (commit fbf0a58)"
+   "E1", "Release 1.0 counts every receive restart in ``LINK_RESTARTS``, including the two bindings of a clean bring-up, so software reads a nonzero count after every reset and cannot tell a clean start from a lost link.", "minor", "Release 1.1 counts a receive restart only when the receiver was in RUN before the flit that caused it, by an ECO on the 1.0 layout (one AND2, four nets rerouted).", "restarts (``+test=restarts +then=bytes``), failing on the 1.0 RTL with 16 failed checks", "passes in sign-off run S5 of the ECO (commit 6af9431)"
