@@ -175,10 +175,11 @@ eco-scripts: $(ECO_BUILD)/14_finish.odb
 	        IR_SOURCES=signoff/$(BLOCK)_eco.toml $(VIEWER) flow/stages/ir_map.tcl > $(ECO_BUILD)/logs/ir_map_$$net.log 2>&1 || status=1; \
 	done; \
 	python3 flow/stages/ir_split.py $(ECO_BUILD)/ir > $(ECO_BUILD)/ir/split.txt 2>&1 || status=1; \
-	for log in clock_report slvt_share hold_area scan_shift reset_x scan_enable; do \
-	    echo "== $$log"; grep -E '^(PASS|FAIL)|passed|failed|[Ee]rror' $(ECO_BUILD)/logs/$$log.log | tail -4; \
+	for log in clock_report slvt_share hold_area scan_shift reset_x; do \
+	    echo "== $$log"; tail -n 3 $(ECO_BUILD)/logs/$$log.log; \
 	done; \
-	cat $(ECO_BUILD)/reports/worst_paths.txt $(ECO_BUILD)/ir/split.txt; \
+	cat $(ECO_BUILD)/reports/scan_enable_ss.txt $(ECO_BUILD)/reports/scan_enable_tt.txt $(ECO_BUILD)/reports/scan_enable_ff.txt \
+	    $(ECO_BUILD)/reports/worst_paths.txt $(ECO_BUILD)/ir/split.txt; \
 	exit $$status
 
 # hand-off views of the ECO layout

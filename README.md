@@ -88,9 +88,16 @@ The flow is driven by make from the repository root. Build output goes to `build
 
 | Command | What it does |
 |---|---|
-| `make ci` | the checks of every landing: sign-off function checks (lock, design, bench, mutants, coverage), the flow through detailed placement, the flow checks and their failing inputs, equivalence, and the early sign-off run on the placed DEF |
-| `make gds` | the whole flow to the finished layout and the merged GDS |
-| `make signoff` | the whole sign-off run, then the clock report, SLVT share, hold-buffer area, scan shift on the routed netlist, the four-state reset check, the floorplan checks, the five worst paths per mode and the IR maps; `SIGNOFF_FLAGS=--record` writes the run's figures to runs/signoff.csv |
+| `make ci` | the checks of every landing: sign-off function checks (lock, design, bench, mutants, coverage), the ECO's patched sources with the lock, design and bench checks of its configuration, the flow through detailed placement, the flow checks and their failing inputs, equivalence, and the early sign-off run on the placed DEF |
+| `make -j2 signoff` | release 1.0 and the ECO of release 1.1 side by side: for each, the whole sign-off run and the project's scripts (clock report, SLVT share, hold-buffer area, scan shift on the routed netlist, four-state reset, worst paths per mode, IR split; for 1.0 the floorplan checks on the placed database, for the ECO the `scan_en` report and the hold buffers by path); `SIGNOFF_FLAGS=--record` writes the figures to runs/signoff.csv |
+| `make gds` | release 1.0: the whole flow from the frozen sources to the finished layout and the merged GDS |
+| `make eco-src`, `make eco-synth` | release 1.1: the patches in eco/ applied to a copy of the sources in `build/eco/src`, and that copy synthesized (the ECO's equivalence reference) |
+| `make eco-layout` | release 1.1: the ECO stage on the 1.0 routed database, the finished ECO layout and GDS in `build/eco`, its timing at SS, TT and FF one corner a session, and the start-cell check |
+| `make signoff-eco`, `make eco-scripts` | the ECO's sign-off run with its scripts, or the scripts alone |
+| `make handoff-eco`, `make handoff-check-eco` | the hand-off views of the ECO layout in `build/handoff_eco`, and their boundary and constraint checks |
+| `make scan-enable`, `make scan-enable-bad` | `scan_en` in the shift mode on the ECO layout at SS, TT and FF, one corner a session, and the same on the 1.0 constraints and on a 5 ns margin, which must fail |
+| `make hold-buffers`, `make hold-buffers-bad` | hold buffers of a routed netlist by path (scan links, functional, behind ports), and the listing on two spoiled netlists, which must fail |
+| `make eco-cells-bad`, `make picture-eco` | the start-cell check on a spoiled ECO layout, which must fail, and the picture of the ECO in runs/ |
 | `make handoff` | the hand-off views from the finished layout |
 | `make handoff-check`, `make handoff-check-bad` | the abstract, models and standalone constraints against the flat block at each corner, and the same on spoiled views, each of which must fail |
 | `make clock-report`, `make slvt-share`, `make hold-area` | the clock, SLVT and hold-buffer targets on the finished layout |
