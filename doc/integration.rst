@@ -11,7 +11,31 @@ format and the registers are specified in the Bontebok-D2D interface, and the fu
 Bontebok-D2D specification.
 
 The views and figures in this document are those of run R2, the signed-off layout of release 1.0,
-built from a clean checkout of commit fbf0a58 and judged by sign-off run S4 (SIGNOFF PASS).
+built from a clean checkout of commit fbf0a58 and judged by sign-off run S4 (SIGNOFF PASS), except
+in section Release 1.1, which gives what changed in the ECO of release 1.1 and its figures.
+
+Release 1.1
+===========
+
+Release 1.1 is an ECO on the layout of release 1.0. One cell (``AND2x2_ASAP7_75t_R``) was added in
+free space and four nets were routed again. The outline, the pins and their order, the placement of
+every 1.0 cell and the clock tree are unchanged, and the sign-off's frozen check confirms it, so the
+floorplan, pin, clock, bump and power sections below hold for 1.1 as written. The views of 1.1 come
+from ``make handoff-eco`` and are judged by ``make handoff-check-eco``.
+
+For software, ``LINK_RESTARTS`` (0x58) counts a receive restart only when the receiver was in RUN
+before the flit that caused it. It reads 0 after a clean bring-up from either reset or both, adds
+one for each loss of a running link (a far-end link reset, for example) and nothing for a duplicate
+LINK START, and is cleared by a link-domain reset. In release 1.0 it also counted the bindings of
+every bring-up. No other register, port or timing of the interface changed.
+
+For test, the shift constraints time ``scan_en`` as an input on ``lclk`` with the shift budget of 0
+to 2,000 ps, at every SE pin and clock-gate test enable of both clocks, in place of holding it at 1.
+The tester must therefore switch ``scan_en`` between 0 and 2,000 ps after the shift clock edge at
+the block's reference point, and pulse ``lclk`` and ``rclk`` in the same shift cycle. The shift
+timing models now carry ``scan_en`` setup and hold arcs. The crossing bounds between ``lclk`` and
+``rclk`` in the shift constraints start at the registers of each clock. The functional constraints
+are unchanged and still hold ``scan_en`` at 0.
 
 Outline and layers
 ==================
@@ -138,8 +162,8 @@ Each input is driven by ``BUFx2_ASAP7_75t_R`` in the block's constraints. ``scan
 ``scan_mode`` are held at 0 in the functional mode. ``lrst_n`` and ``rrst_n`` are asynchronous.
 Inside the block the wire from each to the first stage of its synchronizer is bounded at one link
 period (888.8 ps) and has no hold check. In the shift mode both clocks run at 5.0 ns (200 MHz),
-``scan_en`` and ``scan_mode`` are held at 1, and the other signal ports, apart from the resets,
-have input and output delays of 0 and 2,000 ps with an output load of 8 fF.
+``scan_mode`` is held at 1 (``scan_en`` too in release 1.0), and the other signal ports, apart from
+the resets, have input and output delays of 0 and 2,000 ps with an output load of 8 fF.
 
 The edge at the reference pin is the time origin of the budgets. The chip's clock at the PHY's
 interface registers and at the core's port registers must therefore be balanced to the ``lclk``
@@ -377,9 +401,10 @@ Limits of the views
   arcs, against ``lclk`` for ``lrst_n`` and against both clocks for ``rrst_n``, whose session
   restart request is synchronized into ``lclk``. The chip should time both resets as asynchronous
   inputs.
-* ``scan_en`` and ``scan_mode`` are held by case analysis in both modes, so neither the
-  constraints nor the models time them. The tester must hold them steady around each shift and
-  capture edge, and the change between shift and capture is not timed.
+* In release 1.0 ``scan_en`` and ``scan_mode`` are held by case analysis in both modes, so neither
+  the constraints nor the models time them, and the change between shift and capture is not timed.
+  Release 1.1 times ``scan_en`` in the shift mode (section Release 1.1). ``scan_mode`` reaches no
+  cell.
 * The models hold only the boundary arcs and no power. Internal paths and the crossings between
   ``lclk`` and ``rclk`` are closed inside the block, and chip power takes the figures in this
   document.
