@@ -1,6 +1,104 @@
-==========================
-Bontebok-D2D release 1.0
-==========================
+===========================
+Bontebok-D2D release notes
+===========================
+
+Release 1.1
+===========
+
+Release 1.1 is the first change after hand-off, an ECO on the routed database of release 1.0.
+``LINK_RESTARTS`` counts a receive restart only when the receiver was in RUN before the flit that
+caused it, so software can tell a clean start (0) from a lost link, and the shift constraints time
+``scan_en``. The frozen sources and flow of 1.0 are unchanged and still build the 1.0 database;
+the changes are patches in eco/, and the ECO stage adds one ``AND2x2_ASAP7_75t_R`` and reroutes four
+nets. The run record is Release 1.1 in runs/. Every figure below comes from sign-off run S5,
+``make -j2 signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit 6af9431, which rebuilt
+release 1.0 and then the ECO and judged both.
+
+Status
+------
+
+Both levels are signed off. Sign-off run S5 gave::
+
+    SIGNOFF PASS d2d_adapter: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS d2d_adapter-eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+In the ECO's run the frozen check applied and passed: ports, placement, pins, pin order, outline and
+clock tree show 0 changes, with 1 cell added, 0 removed, 0 resized, 0 moved and 4 nets rerouted,
+within the ECO's own goals. Equivalence with the resynthesized patched RTL and the comparison with
+the patched RTL passed, and the two planted faults (the qualifier dropped and inverted) were each
+caught by the new bench run. The make process of S5 was stopped after both sign-off runs had ended
+and before the project's scripts ran, so the scripts were run by their own targets on the same
+checkout and build, at commit 0c6ef6d, whose changes to eco.mk copy the SRAM models into the patched
+sources for the four-state check and leave the placement-stage floorplan checks to the 1.0 placed
+database. They passed on both layouts. @RELEASE_BARS@
+
+Figures
+-------
+
+.. csv-table::
+   :header: "Target", "Limit", "Release 1.1 (ECO)", "Release 1.0"
+   :widths: 34, 20, 23, 23
+
+   "setup slack, both modes, SS, TT and FF", "not negative", "+72.8 ps (functional, SS); shift +287.9 ps", "+72.8 ps; shift +287.9 ps"
+   "hold slack, both modes, SS, TT and FF", "not negative", "+9.3 ps (FF)", "+9.3 ps"
+   "``scan_en`` in shift, every SE pin and clock-gate test enable", "not negative", "setup +2,480.9 ps (SS), hold +50.8 ps (FF)", "not timed"
+   "link throughput", "at least 285 Gb/s", "288.03 Gb/s", "288.03 Gb/s"
+   "payload at the core receive port", "at least 270 Gb/s", "272.43 Gb/s", "272.43 Gb/s"
+   "replay loop", "at most 10 cycles", "8 cycles", "8 cycles"
+   "clock insertion at SS", "at most 350 ps", "335.4 ps", "335.4 ps"
+   "clock skew at SS, flops and SRAM pins", "at most 80 ps", "65.6 ps", "65.6 ps"
+   "SRAM clock pins before the flop mean at SS", "15 to 35 ps", "16.4 to 34.3 ps", "16.4 to 34.3 ps"
+   "SLVT share of cells", "at most 28%", "2.62%", "2.62%"
+   "hold buffers, share of standard-cell area", "at most 10%", "4.75%", "4.75%"
+   "static IR drop per rail", "at most 3%", "VDD 2.30%, VSS 2.06%", "VDD 2.30%, VSS 2.06%"
+   "die area", "at most 28,954 um2", "28,953.8 um2", "28,953.8 um2"
+   "power at TT on the workload", "", "213.2 mW", "213.2 mW"
+
+The release 1.0 column is sign-off run S4, and S5 rebuilt 1.0 with the same figures.
+
+Closed in this release
+----------------------
+
+* ``LINK_RESTARTS`` reads 0 after a clean bring-up and adds exactly one for each loss of a running
+  link. The bench run ``restarts`` checks it by register reads with exact counts and fails on the
+  1.0 RTL (16 failed checks, the first ``LINK_RESTARTS reads 2 after power-on with both resets,
+  expected 0``).
+* ``scan_en`` is timed in the shift mode at all 13,886 SE pins and clock-gate test enables, at SS,
+  TT and FF, and needed no repair.
+* The shift timing models carry the ``scan_en`` arcs.
+
+Open
+----
+
+* Everything listed under release 1.0 below stays open, except the untimed ``scan_en`` and the
+  ``LINK_RESTARTS`` count.
+* The flow's two-corner sessions of 1.0 (clock tree, routing, ECO, finish, clock report) pass by one
+  timing group of the FF library's XOR2 and XNOR2 cells (warning STA-1122) and are optimistic for
+  hold at FF by up to 5.8 ps on the paths through them. On the 1.0 layout no hold repair or clock
+  figure rested on it, since the affected endpoints have at least 45 ps of slack and no clock path
+  holds such a cell. The 1.0 stages are unchanged. The ECO stage and the ``scan_en`` report time one
+  corner a session.
+* A probe that chains the ``registers`` run after the ``restarts`` run finds that after both
+  device resets are released in the same cycle, the next link-domain reset alone restarts the local
+  session at 1 instead of stepping to 2. It fails on the 1.0 RTL and on the patched RTL alike. It is
+  not in the bench, and whether it breaks the session rule of the interface (a restart at 1 needs a
+  register-domain reset since the previous exit) was not settled.
+* The equivalence of the ECO netlist with the patched RTL covers 305 of 41,591 compare points (CRC
+  terms) by random runs, as in 1.0.
+* The ECO is not metal-only, because release 1.0 has no spare cells.
+
+Views delivered
+---------------
+
+``make handoff-eco`` writes the views of release 1.1 into ``build/handoff_eco/``, with the same files
+as 1.0 below. ``make handoff-check-eco`` compared 5,188 boundary arcs in the functional mode and 5,192
+in the shift mode, the four more being the ``scan_en`` setup and hold arcs, and the 1,322 signal pins
+of the abstract with the flat ECO layout at SS, TT and FF. Every comparison passed, with the models
+at most @HOPT@ ps optimistic and @HPESS@ ps pessimistic, and the standalone constraints agree to
+0.001 ps.
+
+Release 1.0
+===========
 
 Release 1.0 of ``d2d_adapter`` is the layout of the frozen RTL (commit 738376e) with the closing
 changes to its supply grid, clock tree and routing. Every figure below comes from sign-off run S4,
@@ -8,7 +106,7 @@ changes to its supply grid, clock tree and routing. Every figure below comes fro
 views were built from the same database with ``make handoff``.
 
 Status
-======
+------
 
 The block is signed off. Sign-off run S4 gave::
 
@@ -24,7 +122,7 @@ signoff/d2d_adapter.toml --release`` on the same checkout and layout gave::
 in which the record check found every main figure within 2% of runs/signoff.csv.
 
 Figures
-=======
+-------
 
 .. csv-table::
    :header: "Target", "Limit", "Release 1.0"
@@ -45,7 +143,7 @@ Figures
    "power at TT on the workload", "", "213.2 mW"
 
 Closed in this release
-======================
+----------------------
 
 * Static IR drop. The drop was 3.74% on VSS and 3.31% on VDD in run R1. VSS now takes two M8 and
   M9 straps for each VDD strap, since it has ten bumps over the core against fifteen, and M7
@@ -58,7 +156,7 @@ Closed in this release
 * Hand-off views, their boundary check and the integration notes.
 
 Open
-====
+----
 
 These do not fail a sign-off check, and are listed for the chip team.
 
@@ -84,7 +182,7 @@ These do not fail a sign-off check, and are listed for the chip team.
   local reset too.
 
 Views delivered
-===============
+---------------
 
 ``make handoff`` writes these into ``build/handoff/``; the integration notes describe each one and
 what it leaves out.
