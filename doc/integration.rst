@@ -37,6 +37,14 @@ timing models now carry ``scan_en`` setup and hold arcs. The crossing bounds bet
 ``rclk`` in the shift constraints start at the registers of each clock. The functional constraints
 are unchanged and still hold ``scan_en`` at 0.
 
+Inside the block ``scan_en`` reaches 13,886 SE pins and clock-gate test enables through a tree of
+3,176 buffers and inverters, 16 cells deep, arriving 64.8 to 367.7 ps after the pin at SS and 34.4
+to 213.6 ps at FF. Its worst shift slack is +2,480.9 ps for setup at SS and +50.8 ps for hold at FF
+(``make scan-enable`` on the ECO layout of sign-off run S5). Every other figure of this document is
+unchanged by the ECO in run S5. ``make handoff-check-eco`` compared the views of 1.1 with the flat
+ECO layout as section Hand-off views describes, on 5,188 arcs in the functional mode and 5,192 in the
+shift mode, and passed with the models at most 0.90 ps optimistic and 4.62 ps pessimistic.
+
 Outline and layers
 ==================
 

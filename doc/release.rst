@@ -94,7 +94,7 @@ Views delivered
 as 1.0 below. ``make handoff-check-eco`` compared 5,188 boundary arcs in the functional mode and 5,192
 in the shift mode, the four more being the ``scan_en`` setup and hold arcs, and the 1,322 signal pins
 of the abstract with the flat ECO layout at SS, TT and FF. Every comparison passed, with the models
-at most @HOPT@ ps optimistic and @HPESS@ ps pessimistic, and the standalone constraints agree to
+at most 0.90 ps optimistic and 4.62 ps pessimistic, and the standalone constraints agree to
 0.001 ps.
 
 Release 1.0

@@ -20,16 +20,20 @@ time the block in [doc/integration.rst](doc/integration.rst), the design review 
 
 ## Targets and results
 
-Every figure below comes from sign-off run S4, `make signoff SIGNOFF_FLAGS=--record` on a clean
-checkout of commit fbf0a58. It rebuilt the frozen RTL (commit 738376e) through synthesis and layout
-to GDS, and ran the sign-off command and the project's own scripts. The sign-off figures are also
-in [runs/signoff.csv](runs/signoff.csv), and the run is recorded in
-[runs/closure.rst](runs/closure.rst).
+The table shows release 1.1, the ECO of `LINK_RESTARTS` and `scan_en` on the layout of release
+1.0. Every figure comes from sign-off run S5, `make -j2 signoff SIGNOFF_FLAGS=--record` on a clean
+checkout of commit 6af9431, which rebuilt release 1.0 from the frozen RTL (commit 738376e) through
+synthesis and layout to GDS, ran the ECO stage on it, and judged both. Release 1.0 has the same
+figures but for the two rows that name it (sign-off run S4 at commit fbf0a58, repeated by S5). The
+sign-off figures are also in [runs/signoff.csv](runs/signoff.csv), and the runs are recorded in
+[runs/release_1_1.rst](runs/release_1_1.rst) and [runs/closure.rst](runs/closure.rst).
 
-| Target | Limit | Measured in run S4 |
+| Target | Limit | Release 1.1, run S5 |
 |---|---|---|
 | Setup slack, both modes, SS, TT and FF, extracted | not negative | +72.8 ps (functional, SS); shift +287.9 ps |
 | Hold slack, both modes, SS, TT and FF, extracted | not negative | +9.3 ps (FF) |
+| `scan_en` in the shift mode, every SE pin and clock-gate test enable | not negative | setup +2,480.9 ps (SS), hold +50.8 ps (FF) (`make scan-enable`); not timed in 1.0 |
+| `LINK_RESTARTS` after a clean bring-up | 0 | 0 (bench `restarts`); 2 or more in 1.0 |
 | Link throughput, data-field words accepted in sequence | at least 285 Gb/s | 288.03 Gb/s (bench `workload`) |
 | Payload at the core receive port | at least 270 Gb/s | 272.43 Gb/s (bench `workload`) |
 | Replay loop, NAK at the receive pins to first replayed flit | at most 10 cycles | 8 cycles (bench `errors`) |
@@ -41,12 +45,12 @@ in [runs/signoff.csv](runs/signoff.csv), and the run is recorded in
 | Static IR drop at TT, workload power | at most 3% per rail | VDD 2.30%, VSS 2.06% (sign-off `ir`) |
 | Outline | die at most 28,954 um2, 2:1, long edges south and north | 240.64 x 120.32 um, 28,953.8 um2 (sign-off `goals`) |
 | Utilization at RTL freeze (cells, taps, macros over the core, after placement) | 53% | 53.3% after placement (`make flowcheck`); 58% after routing (sign-off `placement`) |
-| Cells | 50,000 planned | 39,603 at synthesis, 39,585 in the routed netlist (sign-off `size`) |
+| Cells | 50,000 planned | 39,603 at synthesis of the frozen RTL, 39,585 in the routed 1.0 netlist (sign-off `size` of 1.0); the ECO adds one cell (sign-off `frozen`) |
 | Scan chains | 16, every flop, none ending on a synchronizer | 16 chains, 12,742 of 12,742 flops (`make scan-shift-routed`) |
 | Control outputs known after reset (four-state) | all | all (`make reset-x`) |
 | Coverage of lines and branches | at least 90% | 98.6% lines, 96.6% branches (sign-off `coverage`) |
-| Mutants | sign-off bars | 30 of 30 caught (sign-off `mutants`) |
-| Equivalence of the routed netlist | proved | with the synthesized netlist, all points; with the RTL, 12,460 of 12,763 register states proved and the rest by 64 random runs (sign-off `equiv`, `rtl`) |
+| Mutants | sign-off bars | 30 of 30 and 20 of 20 in control logic caught on the patched RTL (sign-off `mutants`); the qualifier dropped and inverted, each caught (sign-off `faults`) |
+| Equivalence of the routed netlist | proved | ECO netlist with the resynthesized patched RTL, all points; with the patched RTL, all but 305 of 41,591 compare points (CRC terms) proved and those by random runs (sign-off `equiv`, `rtl`) |
 | DRC and LVS | no marker beyond a stock block's | pass, 0 router markers (sign-off `drc`, `lvs`, `routing`) |
 | Power at TT on the workload | | 213.2 mW, of which SRAMs 172.8 mW (sign-off `power`) |
 
@@ -55,10 +59,14 @@ macros are estimates. The design is flat, so no flat-timing script across a hier
 
 ## Status
 
-Sign-off run S4 gave SIGNOFF PASS: 28 checks passed and none failed (frozen, antenna, rebuilt,
-levels, faults and record do not apply), and the project's own scripts in the same `make signoff`
-passed. The release bars (`signoff run signoff/d2d_adapter.toml --release`) passed on the same
-checkout as well. The block is signed off at commit fbf0a58, and signoff/ holds no open item.
+Sign-off run S5 gave SIGNOFF PASS for release 1.0 (28 checks passed; frozen, antenna, rebuilt,
+levels, faults and record do not apply) and for the ECO of release 1.1 (30 passed; antenna, rebuilt,
+levels and record do not apply), with the frozen check applied to the ECO and passed: no start cell
+moved, removed or resized, one cell added and four nets rerouted. The make process of S5 was stopped
+after both sign-off runs and before the project's scripts, which were then run by their own targets
+on the same build at commit 0c6ef6d and passed on both layouts (runs/release_1_1.rst). @README_BARS@
+signoff/ holds no open item. Release 1.0 stays signed off at commit fbf0a58 (run S4 and its release
+bars).
 
 These remain open or unchecked and are listed in the release notes:
 
@@ -66,8 +74,13 @@ These remain open or unchecked and are listed in the release notes:
   tracks free; detailed routing ends with no marker. Most of it comes from write and read data that
   must reach both channels of a queue lane at the SRAM pin rows. Three placements that lowered it
   to 11 to 14 cost 20 to 63 ps of setup and were not taken (runs/closure.rst).
-* The switch of `scan_en` between shift and capture is not timed, since both modes hold it by case
-  analysis.
+* The flow's two-corner sessions pass by one timing group of the FF library's XOR2 and XNOR2 cells
+  (STA-1122), optimistic for hold at FF by up to 5.8 ps on paths through them. No hold repair or
+  clock figure of 1.0 rested on it; the ECO stage times one corner a session.
+* A probe that runs `registers` after `restarts` in one bench entry finds that after both device
+  resets are released in the same cycle, the next link-domain reset alone restarts the session at 1
+  rather than 2, on the 1.0 and 1.1 RTL alike. It is not in the bench and is not settled against
+  the interface's session rule.
 * The sign-off's IR analysis adds the specification's 3 mW and 2 mW to each SRAM's Liberty power,
   so the SRAMs count for 172.8 mW, not the 58 mW that the specification's figures alone give. The
   IR figures above are therefore on the safe side.
