@@ -208,3 +208,24 @@ picture-eco: eco-cells
 	PICTURE_DEF=$(ECO_BUILD)/14_finish.def PICTURE_CHANGES=$(ECO_BUILD)/reports/eco_changes.txt PICTURE_PNG=runs/$(BLOCK)_eco.png \
 	    $(VIEWER) flow/stages/eco_picture.tcl 2>&1 | tee $(ECO_BUILD)/logs/picture.log
 	test -s runs/$(BLOCK)_eco.png
+
+# one corner alone on a finished layout, for any stage's FF figures (STA-1122 in two-corner sessions)
+TIMING_CORNER ?= FF
+TIMING_MODE ?= func
+
+.PHONY: corner-timing corner-timing-bad
+corner-timing: $(BUILD)/12_finish.odb
+	TIMING_DB=$(BUILD)/12_finish.odb TIMING_SPEF=$(BUILD)/12_finish.spef TIMING_SDC=constraints/$(TIMING_MODE).sdc \
+	TIMING_CORNER=$(TIMING_CORNER) TIMING_REPORT=$(BUILD)/reports/corner_timing_$(TIMING_MODE)_$(TIMING_CORNER).txt \
+	    $(LAYOUT) flow/stages/corner_timing.tcl 2>&1 | tee $(BUILD)/logs/corner_timing_$(TIMING_MODE)_$(TIMING_CORNER).log
+
+# a SPEF that names no net of the layout, and a mode without clocks
+corner-timing-bad: $(BUILD)/12_finish.odb
+	{ sed '/^\*NAME_MAP/,$$d' $(BUILD)/12_finish.spef; printf '*D_NET no_such_net 0.001\n*CONN\n*I no_such_cell:A I\n*CAP\n1 no_such_net:1 0.001\n*END\n'; } > $(BUILD)/logs/corner_timing_foreign.spef
+	! TIMING_DB=$(BUILD)/12_finish.odb TIMING_SPEF=$(BUILD)/logs/corner_timing_foreign.spef TIMING_SDC=constraints/func.sdc TIMING_CORNER=FF \
+	$(LAYOUT) flow/stages/corner_timing.tcl > $(BUILD)/logs/corner_timing_spef_bad.log 2>&1
+	grep -q '^FAIL .*lack parasitics' $(BUILD)/logs/corner_timing_spef_bad.log
+	printf 'set_load 1.0 [all_outputs]\n' > $(BUILD)/logs/corner_timing_no_clock.sdc
+	! TIMING_DB=$(BUILD)/12_finish.odb TIMING_SPEF=$(BUILD)/12_finish.spef TIMING_SDC=$(BUILD)/logs/corner_timing_no_clock.sdc TIMING_CORNER=FF \
+	$(LAYOUT) flow/stages/corner_timing.tcl > $(BUILD)/logs/corner_timing_sdc_bad.log 2>&1
+	grep -q '^FAIL no timed path' $(BUILD)/logs/corner_timing_sdc_bad.log
