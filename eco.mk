@@ -189,7 +189,7 @@ ECO_FINAL := $(ECO_BUILD)/final
 ECO_HANDOFF ?= build/handoff_eco
 ECO_HANDOFF_MAKE = $(MAKE) BUILD=$(ECO_FINAL) HANDOFF=$(ECO_HANDOFF) HANDOFF_SDC_DIR=$(ECO_SRC)/constraints \
     -o $(ECO_FINAL)/12_finish.odb -o $(ECO_FINAL)/$(BLOCK).gds
-.PHONY: handoff-eco handoff-check-eco
+.PHONY: handoff-eco handoff-check-eco handoff-check-bad-eco
 
 $(ECO_FINAL)/12_finish.odb: $(ECO_BUILD)/14_finish.odb $(ECO_BUILD)/$(BLOCK).gds
 	mkdir -p $(ECO_FINAL)/logs $(ECO_FINAL)/reports
@@ -201,6 +201,9 @@ handoff-eco: $(ECO_FINAL)/12_finish.odb
 
 handoff-check-eco: handoff-eco
 	$(ECO_HANDOFF_MAKE) handoff-check
+
+handoff-check-bad-eco: handoff-eco
+	$(ECO_HANDOFF_MAKE) handoff-check-bad
 
 # picture of the ECO: the added cells and the rerouted nets, highlighted in the box around the cells
 .PHONY: picture-eco

@@ -95,7 +95,8 @@ as 1.0 below. ``make handoff-check-eco`` compared 5,188 boundary arcs in the fun
 in the shift mode, the four more being the ``scan_en`` setup and hold arcs, and the 1,322 signal pins
 of the abstract with the flat ECO layout at SS, TT and FF. Every comparison passed, with the models
 at most 0.90 ps optimistic and 4.62 ps pessimistic, and the standalone constraints agree to
-0.001 ps.
+0.001 ps. ``make handoff-check-bad-eco`` failed on each spoiled view as it must. Both ran on the
+build of sign-off run S5.
 
 Release 1.0
 ===========

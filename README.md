@@ -107,7 +107,7 @@ The flow is driven by make from the repository root. Build output goes to `build
 | `make eco-src`, `make eco-synth` | release 1.1: the patches in eco/ applied to a copy of the sources in `build/eco/src`, and that copy synthesized (the ECO's equivalence reference) |
 | `make eco-layout` | release 1.1: the ECO stage on the 1.0 routed database, the finished ECO layout and GDS in `build/eco`, its timing at SS, TT and FF one corner a session, and the start-cell check |
 | `make signoff-eco`, `make eco-scripts` | the ECO's sign-off run with its scripts, or the scripts alone |
-| `make handoff-eco`, `make handoff-check-eco` | the hand-off views of the ECO layout in `build/handoff_eco`, and their boundary and constraint checks |
+| `make handoff-eco`, `make handoff-check-eco`, `make handoff-check-bad-eco` | the hand-off views of the ECO layout in `build/handoff_eco`, their boundary and constraint checks, and the same on spoiled views, which must fail |
 | `make scan-enable`, `make scan-enable-bad` | `scan_en` in the shift mode on the ECO layout at SS, TT and FF, one corner a session, and the same on the 1.0 constraints and on a 5 ns margin, which must fail |
 | `make hold-buffers`, `make hold-buffers-bad` | hold buffers of a routed netlist by path (scan links, functional, behind ports), and the listing on two spoiled netlists, which must fail |
 | `make eco-cells-bad`, `make picture-eco` | the start-cell check on a spoiled ECO layout, which must fail, and the picture of the ECO in runs/ |
