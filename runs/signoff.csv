@@ -15,3 +15,19 @@ d2d_adapter,setup_slack_ns,0.072751
 d2d_adapter,synth_cells,39603
 d2d_adapter,timed_endpoints,57070
 d2d_adapter,wire_length_um,410463
+d2d_adapter-eco,bench_link_gbps,288.03
+d2d_adapter-eco,bench_payload_gbps,272.43
+d2d_adapter-eco,bench_replay_cycles,8
+d2d_adapter-eco,cell_area_um2,9148.61
+d2d_adapter-eco,core_area_um2,26870.7
+d2d_adapter-eco,die_area_um2,28953.8
+d2d_adapter-eco,excepted_endpoints,1010
+d2d_adapter-eco,exceptions,15
+d2d_adapter-eco,hold_slack_ns,0.009297
+d2d_adapter-eco,max_delays_ns,0.8888
+d2d_adapter-eco,period_ns,0.8888
+d2d_adapter-eco,power_mw,213.197
+d2d_adapter-eco,setup_slack_ns,0.072832
+d2d_adapter-eco,synth_cells,39584
+d2d_adapter-eco,timed_endpoints,70956
+d2d_adapter-eco,wire_length_um,410476
