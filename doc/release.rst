@@ -30,7 +30,13 @@ caught by the new bench run. The make process of S5 was stopped after both sign-
 and before the project's scripts ran, so the scripts were run by their own targets on the same
 checkout and build, at commit 0c6ef6d, whose changes to eco.mk copy the SRAM models into the patched
 sources for the four-state check and leave the placement-stage floorplan checks to the 1.0 placed
-database. They passed on both layouts. @RELEASE_BARS@
+database. They passed on both layouts. With the release bars, ``signoff run signoff/d2d_adapter_eco.toml
+--release`` on the same build, with the figures of S5 committed to runs/signoff.csv (commit
+bb960aa on top of 0c6ef6d, landed as ac161ce), gave::
+
+    SIGNOFF PASS d2d_adapter-eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+in which the record check found all 18 main figures within 2% of runs/signoff.csv.
 
 Figures
 -------

@@ -151,6 +151,15 @@ same flow at commit 13b6afb failed the ECO's ``crossings`` check in the shift mo
 because the shift mode no longer holds ``scan_en`` at 1, so the reset pins reach the first stage of
 their synchronizers there too. The reset crossings of the ECO's configuration now name both modes.
 
+With the figures of S5 committed to runs/signoff.csv, the release bars on the same build gave::
+
+    signoff run signoff/d2d_adapter_eco.toml --release
+    SIGNOFF PASS d2d_adapter-eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+with all 18 recorded figures within 2%. The hand-off views of the ECO (``make handoff-eco``) passed
+``make handoff-check-eco`` on the same build, with the models at most 0.90 ps optimistic and 4.62 ps
+pessimistic, and ``make handoff-check-bad-eco`` failed on each spoiled view as it must.
+
 .. csv-table:: Before and after
    :header: "Figure", "Release 1.0, run S4", "ECO, run S5"
    :widths: 44, 28, 28

@@ -64,7 +64,9 @@ levels, faults and record do not apply) and for the ECO of release 1.1 (30 passe
 levels and record do not apply), with the frozen check applied to the ECO and passed: no start cell
 moved, removed or resized, one cell added and four nets rerouted. The make process of S5 was stopped
 after both sign-off runs and before the project's scripts, which were then run by their own targets
-on the same build at commit 0c6ef6d and passed on both layouts (runs/release_1_1.rst). @README_BARS@
+on the same build at commit 0c6ef6d and passed on both layouts (runs/release_1_1.rst). The release
+bars on the ECO's configuration (`signoff run signoff/d2d_adapter_eco.toml --release`) passed on the
+same build, 31 checks with the record check's 18 figures within 2%.
 signoff/ holds no open item. Release 1.0 stays signed off at commit fbf0a58 (run S4 and its release
 bars).
 
