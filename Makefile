@@ -371,3 +371,4 @@ runs/$(BLOCK)_routed.png: $(BUILD)/12_finish.odb flow/stages/picture.tcl
 # hand-off views
 include handoff.mk
 include eco.mk
+include eco_session.mk
