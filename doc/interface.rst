@@ -216,7 +216,22 @@ are 16 bits, saturate at 0xFFFF, and clear on any write whatever its data. The r
 counters return to their reset values on a link-domain reset and keep them through either restart.
 The local session changes only when the link domain leaves reset. It steps by one and skips 0, or
 restarts at 1 when the register-domain reset has been asserted since the previous exit, so a
-register-domain reset alone does not move the session of a running link.
+register-domain reset alone does not move the session of a running link. In terms of the pins, an
+``rrst_n`` that rises before ``lrst_n`` or at most one ``lclk`` period after it belongs to that exit,
+which restarts at 1, and the next exit steps to 2. An ``rrst_n`` that rises four or more periods
+after ``lrst_n`` counts for the next exit, which restarts at 1. Between one and four periods either
+outcome can occur.
+
+.. csv-table:: STATUS bits 15:8 after each exit
+   :header: "Reset sequence", "After the exit", "After the next link-domain reset alone, 1.2", "Same, 1.0 and 1.1"
+   :widths: 34, 16, 20, 30
+
+   "both pins released in one cycle (power-on)", "1", "2", "1, or 2 where ``rrst_n`` leaves its synchronizer a cycle first"
+   "``rrst_n`` one period after ``lrst_n``", "1", "2", "1"
+   "``lrst_n`` one period after ``rrst_n``", "1", "2", "1 or 2"
+   "``rrst_n`` held many cycles after the exit", "1", "1", "1"
+   "``rrst_n`` alone on a running link, then ``lrst_n``", "1", "2", "2"
+   "``lrst_n`` alone, session S before", "S + 1 (1 after 255)", "S + 2", "S + 2"
 
 .. csv-table:: Counter events, each adding one
    :header: "Counter", "Event"

@@ -183,6 +183,23 @@ register-domain reset has been asserted since the previous exit. A register-doma
 does not move the session of a running link. At power-up both resets are asserted, so the first
 exit gives session 1 in either release order.
 
+A register-domain reset that is asserted when the link domain leaves reset belongs to that exit.
+The exit restarts at 1 and the next exit steps to 2. ``lrst_n`` and ``rrst_n`` pass separate
+synchronizers, so pins released in one cycle can leave them a cycle apart in either order. An
+``rrst_n`` released before ``lrst_n``, or at most one ``lclk`` period after it, therefore counts as
+released with it. An ``rrst_n`` released four or more periods after ``lrst_n`` counts as a
+register-domain reset asserted after the exit, and the next exit restarts at 1 again. Between one
+and four periods either outcome can occur. The link domain ignores the synchronized register-domain
+reset in the exit cycle and the cycle after it (``left_reset`` in ``reg_file``), and the exit clears
+the restart request ahead of a new one (release 1.2). One chip reset that drives both pins is the
+ordinary power-on, so this rule decides the session of the first link reset after every power-on.
+
+Releases 1.0 and 1.1 let the register-domain reset set the restart request with priority over the
+exit. When the synchronized reset is still asserted in the cycle of the exit, the request stays
+set, and the next exit of a link-domain reset alone restarts at 1 again instead of stepping to 2.
+The exit after that one steps. Pins released in one cycle usually leave their synchronizers in one
+cycle, so this is the outcome of an ordinary power-on.
+
 The transmitter holds the echo, which is the far session its stream is made for, and the stream
 number N. A link reset sets both to 0, and N increments at every transmit restart. The LINK START
 word LS(S, echo, N) carries all three. After a link reset the transmitter sends idle flits with
@@ -379,7 +396,7 @@ low and requests are ignored. Both clocks must run during either reset.
    :widths: 20, 16, 64
 
    "``lrst_n``", "16 lclk cycles (14.2 ns)", "One cycle can be lost when ``sync_2ff`` samples the pin. The synchronizer (2 stages) and the unit pipeline register (1 stage) add latency but not width, so the unit resets are held for at least 15 cycles. That is longer than the longest link-domain pipeline, the receive path from ``phy_rx_flit`` to ``core_rx_*`` (about 11 stages), so a stage loaded only from the one before it is empty when the reset ends."
-   "``rrst_n``", "4 rclk cycles (16 ns)", "One cycle can be lost in sampling, and the remaining 3 cycles exceed the register side's two stages (boundary register, then forward and acknowledge registers). The session restart request is held for at least 12 ns, which ``sync_2ff`` in the link domain samples over 13 cycles."
+   "``rrst_n``", "4 rclk cycles (16 ns)", "One cycle can be lost in sampling, and the remaining 3 cycles exceed the register side's two stages (boundary register, then forward and acknowledge registers). The session restart request is held for at least 12 ns, which ``sync_2ff`` in the link domain samples over 13 cycles, so one that begins in the two cycles after a link exit, where it is ignored (release 1.2), is still taken."
 
 The handshake sets no length of its own. Its request is a level that the link side samples again
 after its reset, and the register side keeps its state through a link reset and waits for the
