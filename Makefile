@@ -146,6 +146,7 @@ function:
 ci: tools-present
 	$(MAKE) function
 	$(MAKE) eco-function
+	$(MAKE) session-function
 	$(MAKE) place
 	$(MAKE) flowcheck
 	$(MAKE) flowcheck-bad
