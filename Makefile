@@ -373,3 +373,4 @@ runs/$(BLOCK)_routed.png: $(BUILD)/12_finish.odb flow/stages/picture.tcl
 include handoff.mk
 include eco.mk
 include eco_session.mk
+include port_reference.mk

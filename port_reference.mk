@@ -1,0 +1,55 @@
+# port budget reference of release 1.2
+# The helper of the committed constraints picks the reference pin from the arrivals that the session holds when
+# the constraints are read. The one-corner sessions of release 1.2 therefore read the parasitics first
+# (flow/stages/port_reference.tcl), and the hand-off script already does so at each corner.
+
+# reference check
+# Each mode and corner is timed alone on the layout's parasitics. The pin that the committed constraints pick
+# in a session opened as port_reference.tcl says, and the pin that each hand-off file names, must arrive within
+# 0.5 ps of the mean clock arrival of the registers, beyond the nearest that any register pin comes to it.
+PORT_DB ?= $(SESSION_BUILD)/16_finish.odb
+PORT_SPEF ?= $(SESSION_BUILD)/16_finish.spef
+PORT_SDC_DIR ?= $(SESSION_SRC)/constraints
+PORT_HANDOFF ?= build/handoff_session
+PORT_OUT ?= $(SESSION_BUILD)/port_reference
+PORT_MODES := func shift
+PORT_CORNERS := SS TT FF
+PORT_CHECK = PORT_DB=$(PORT_DB) PORT_SPEF=$(PORT_SPEF) $(LAYOUT) flow/stages/port_reference_check.tcl
+.PHONY: port-reference port-reference-bad
+
+port-reference:
+	@mkdir -p $(PORT_OUT)
+	status=0; \
+	for mode in $(PORT_MODES); do \
+	    for corner in $(PORT_CORNERS); do \
+	        for kind in session handoff; do \
+	            sdc=$(PORT_SDC_DIR)/$$mode.sdc; \
+	            if [ $$kind = handoff ]; then sdc=$(PORT_HANDOFF)/$(BLOCK)_$${mode}_$$corner.sdc; fi; \
+	            run=$(PORT_OUT)/$${kind}_$${mode}_$$corner; \
+	            PORT_MODE=$$mode PORT_CORNER=$$corner PORT_SDC=$$sdc PORT_REPORT=$$run.txt $(PORT_CHECK) > $$run.log 2>&1 || status=1; \
+	            grep -E '^(PASS|FAIL)' $$run.log | sed "s|^|$$kind: |" || { echo "FAIL $$kind $$mode $$corner: no verdict in $$run.log"; status=1; }; \
+	        done; \
+	    done; \
+	done; \
+	exit $$status
+
+# The check must fail on the FF hand-off file judged at SS, on the committed constraints read on bare wires as the
+# 1.0 and 1.1 sessions read them, on a hand-off file without reference pins and on a SPEF that misses the
+# layout's nets.
+PORT_BAD := $(PORT_OUT)/bad
+port-reference-bad:
+	rm -rf $(PORT_BAD)
+	mkdir -p $(PORT_BAD)
+	! PORT_MODE=func PORT_CORNER=SS PORT_SDC=$(PORT_HANDOFF)/$(BLOCK)_func_FF.sdc $(PORT_CHECK) > $(PORT_BAD)/other_corner.log 2>&1
+	! PORT_ORDER=constraints PORT_MODE=func PORT_CORNER=FF PORT_SDC=$(PORT_SDC_DIR)/func.sdc $(PORT_CHECK) > $(PORT_BAD)/bare_wires.log 2>&1
+	sed 's/ -reference_pin \[get_pins {[^}]*}\]//' $(PORT_HANDOFF)/$(BLOCK)_func_FF.sdc > $(PORT_BAD)/no_reference.sdc
+	! grep -q reference_pin $(PORT_BAD)/no_reference.sdc
+	! PORT_MODE=func PORT_CORNER=FF PORT_SDC=$(PORT_BAD)/no_reference.sdc $(PORT_CHECK) > $(PORT_BAD)/no_reference.log 2>&1
+	{ sed '/^\*NAME_MAP/,$$d' $(PORT_SPEF); printf '*D_NET no_such_net 0.001\n*CONN\n*I no_such_cell:A I\n*CAP\n1 no_such_net:1 0.001\n*END\n'; } > $(PORT_BAD)/foreign.spef
+	! PORT_DB=$(PORT_DB) PORT_SPEF=$(PORT_BAD)/foreign.spef PORT_MODE=func PORT_CORNER=FF PORT_SDC=$(PORT_SDC_DIR)/func.sdc \
+	    $(LAYOUT) flow/stages/port_reference_check.tcl > $(PORT_BAD)/foreign_spef.log 2>&1
+	grep -q '^FAIL lclk reference of func at SS: .* ps from the mean' $(PORT_BAD)/other_corner.log
+	grep -q '^FAIL lclk reference of func at FF: .* ps from the mean' $(PORT_BAD)/bare_wires.log
+	grep -q '^FAIL lclk delays of func at FF count from the clock edge' $(PORT_BAD)/no_reference.log
+	grep -q '^FAIL .* loaded drivers have no parasitics' $(PORT_BAD)/foreign_spef.log
+	@echo "the port reference check failed on a pin of another corner, on a pin chosen on bare wires, on constraints without a reference and on foreign parasitics as expected"
