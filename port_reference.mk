@@ -3,6 +3,30 @@
 # the constraints are read. The one-corner sessions of release 1.2 therefore read the parasitics first
 # (flow/stages/port_reference.tcl), and the hand-off script already does so at each corner.
 
+# hand-off views of the 1.2 layout
+# The hand-off rules take the finished layout as 12_finish in their build folder, so the 1.2 files are linked
+# under that name in a folder of their own, and the views are written from the 1.2 constraints.
+SESSION_FINAL := $(SESSION_BUILD)/final
+SESSION_HANDOFF ?= build/handoff_session
+SESSION_HANDOFF_MAKE = $(MAKE) BUILD=$(SESSION_FINAL) HANDOFF=$(SESSION_HANDOFF) HANDOFF_SDC_DIR=$(SESSION_SRC)/constraints \
+    -o $(SESSION_FINAL)/12_finish.odb -o $(SESSION_FINAL)/$(BLOCK).gds
+SESSION_HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(SESSION_HANDOFF)/$(BLOCK)_$(mode)_$(corner).sdc))
+.PHONY: handoff-session handoff-session-sdc handoff-check-session
+
+$(SESSION_FINAL)/12_finish.odb: $(SESSION_BUILD)/16_finish.odb $(SESSION_BUILD)/$(BLOCK).gds
+	mkdir -p $(SESSION_FINAL)/logs $(SESSION_FINAL)/reports
+	for suffix in .odb .def .v _power.v .spef; do ln -sfn ../16_finish$$suffix $(SESSION_FINAL)/12_finish$$suffix; done
+	ln -sfn ../$(BLOCK).gds $(SESSION_FINAL)/$(BLOCK).gds
+
+handoff-session: $(SESSION_FINAL)/12_finish.odb
+	$(SESSION_HANDOFF_MAKE) handoff
+
+handoff-session-sdc: $(SESSION_FINAL)/12_finish.odb
+	$(SESSION_HANDOFF_MAKE) $(SESSION_HANDOFF_SDC)
+
+handoff-check-session: handoff-session
+	$(SESSION_HANDOFF_MAKE) handoff-check
+
 # reference check
 # Each mode and corner is timed alone on the layout's parasitics. The pin that the committed constraints pick
 # in a session opened as port_reference.tcl says, and the pin that each hand-off file names, must arrive within
@@ -10,7 +34,7 @@
 PORT_DB ?= $(SESSION_BUILD)/16_finish.odb
 PORT_SPEF ?= $(SESSION_BUILD)/16_finish.spef
 PORT_SDC_DIR ?= $(SESSION_SRC)/constraints
-PORT_HANDOFF ?= build/handoff_session
+PORT_HANDOFF ?= $(SESSION_HANDOFF)
 PORT_OUT ?= $(SESSION_BUILD)/port_reference
 PORT_MODES := func shift
 PORT_CORNERS := SS TT FF
