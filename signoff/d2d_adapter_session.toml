@@ -264,3 +264,27 @@ sources.VSS = [
     ["M9", 222.720, 92.160],
     ["M9", 222.720, 96.160],
 ]
+
+# The session-restart flag in the patched copy: the set by the register-domain reset given priority over
+# the exit again (the 1.1 form), the flag never cleared, the two-cycle window after the exit dropped, and the
+# set taken only during a link reset. The grep stops the build when a line is not found, so that a moved
+# line cannot leave the copy undamaged.
+[[fault]]
+name = "session_set_priority_restored"
+build = "sed -i -e '0,/^    if (leave) begin$/s//    if (clear) begin/' -e '/^      session_restart <= 1.b0;$/{s/b0;$/b1;/;n;s/.*/    end else if (leave) begin/;n;s/b1;$/b0;/}' build/eco_session/src/rtl/reg_file.v && grep -qx '    if (clear) begin' build/eco_session/src/rtl/reg_file.v && grep -qx '    end else if (leave) begin' build/eco_session/src/rtl/reg_file.v"
+fails = "bench:run/test=registers,then=sessions"
+
+[[fault]]
+name = "session_restart_never_cleared"
+build = "sed -i 's/^      session_restart <= 1.b0;$/      session_restart <= session_restart;/' build/eco_session/src/rtl/reg_file.v && grep -qx '      session_restart <= session_restart;' build/eco_session/src/rtl/reg_file.v"
+fails = "bench:run/test=registers,then=sessions"
+
+[[fault]]
+name = "session_clear_window_dropped"
+build = "sed -i 's/^    end else if (session_clear && !left_reset) begin$/    end else if (session_clear) begin/' build/eco_session/src/rtl/reg_file.v && grep -qx '    end else if (session_clear) begin' build/eco_session/src/rtl/reg_file.v"
+fails = "bench:run/test=registers,then=sessions"
+
+[[fault]]
+name = "session_clear_only_in_link_reset"
+build = "sed -i 's/^    end else if (session_clear && !left_reset) begin$/    end else if (session_clear \\&\\& reset) begin/' build/eco_session/src/rtl/reg_file.v && grep -qx '    end else if (session_clear && reset) begin' build/eco_session/src/rtl/reg_file.v"
+fails = "bench:run/test=registers,then=sessions"
