@@ -191,7 +191,11 @@ released with it. An ``rrst_n`` released four or more periods after ``lrst_n`` c
 register-domain reset asserted after the exit, and the next exit restarts at 1 again. Between one
 and four periods either outcome can occur. The link domain ignores the synchronized register-domain
 reset in the exit cycle and the cycle after it (``left_reset`` in ``reg_file``), and the exit clears
-the restart request ahead of a new one (release 1.2). One chip reset that drives both pins is the
+the restart request ahead of a new one (release 1.2). Counted at the synchronizer outputs, a
+register-domain release at most two cycles after the link-domain release therefore belongs to the
+exit, and one three or more cycles after it counts for the next exit. In simulation each synchronizer
+takes exactly two cycles, so pins released two periods apart stand for a release one period apart
+that resolves a cycle late. One chip reset that drives both pins is the
 ordinary power-on, so this rule decides the session of the first link reset after every power-on.
 
 Releases 1.0 and 1.1 let the register-domain reset set the restart request with priority over the
