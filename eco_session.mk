@@ -55,3 +55,85 @@ session-bench-on-1.1:
 	grep -q 'check failed .*STATUS reads [0-9a-f]* after a link reset alone following both resets released in one cycle, local session 2' \
 	    '$(SESSION_OLD_RUN)/bench/run.test=registers,then=sessions.log'
 	@echo "the session bench failed on the 1.1 RTL as expected"
+
+# ECO layout
+# The stage edits the finished 1.1 layout in $(ECO_BUILD) and writes into $(SESSION_BUILD). The edit and the setup
+# judgement run at SS, hold and the fill at FF, and the final figures one corner a session. The margins are
+# slacks in ps, or +N for N ps above the worst slack, which forces a repair.
+SESSION_STAGE := flow/stages/eco_session.tcl
+SESSION_SDC = $(SESSION_SRC)/constraints/func.sdc $(SESSION_SRC)/constraints/shift.sdc
+SESSION_STAGE_INPUTS = $(SESSION_STAGE) flow/stages/eco_common.tcl $(STAGE_COMMON) $(BACKEND_COMMON) $(SESSION_SDC)
+SESSION_SETUP_MARGIN ?=
+SESSION_HOLD_MARGIN ?=
+SESSION_CORNERS := SS TT FF
+SESSION_REPORTS := $(foreach corner,$(SESSION_CORNERS),$(SESSION_BUILD)/reports/16_finish_timing_$(corner)_func.txt)
+session_stage = ECO_BUILD=$(ECO_BUILD) SESSION_BUILD=$(2) SESSION_SRC=$(SESSION_SRC) SESSION_STEP=$(1) $(LAYOUT) $(SESSION_STAGE)
+export SESSION_SETUP_MARGIN SESSION_HOLD_MARGIN
+
+.PHONY: session-layout session-timing session-cells session-gds session-scan-shift
+session-layout: $(SESSION_BUILD)/$(BLOCK).gds session-timing session-cells
+
+$(SESSION_BUILD)/stamps/15_eco_session: $(SESSION_SRC)/design.json $(ECO_BUILD)/14_finish.odb FORCE
+	@mkdir -p $(SESSION_BUILD)/stamps
+	$(call stamp,$(SESSION_STAGE_INPUTS) $(ECO_BUILD)/14_finish.def $(BUILD)/logs/6_scan_stitch.log,edit $(SESSION_SETUP_MARGIN))
+
+$(SESSION_BUILD)/15_eco_session.odb: $(SESSION_BUILD)/stamps/15_eco_session
+	@mkdir -p $(SESSION_BUILD)/logs
+	$(call session_stage,edit,$(SESSION_BUILD)) 2>&1 | tee $(SESSION_BUILD)/logs/15_eco_session.log
+
+$(SESSION_BUILD)/stamps/16_finish: $(SESSION_BUILD)/15_eco_session.odb FORCE
+	$(call stamp,$(SESSION_STAGE_INPUTS) $(SESSION_BUILD)/15_eco_session.def,finish $(SESSION_HOLD_MARGIN))
+
+$(SESSION_BUILD)/16_finish.odb: $(SESSION_BUILD)/stamps/16_finish
+	$(call session_stage,finish,$(SESSION_BUILD)) 2>&1 | tee $(SESSION_BUILD)/logs/16_finish.log
+
+$(SESSION_BUILD)/reports/16_finish_timing_%_func.txt: $(SESSION_BUILD)/16_finish.odb
+	SESSION_CORNER=$* $(call session_stage,report,$(SESSION_BUILD)) 2>&1 | tee $(SESSION_BUILD)/logs/16_finish_timing_$*.log
+
+session-timing: $(SESSION_REPORTS)
+
+session-gds: $(SESSION_BUILD)/$(BLOCK).gds
+
+$(SESSION_BUILD)/$(BLOCK).gds: $(SESSION_BUILD)/16_finish.odb flow/stages/gds.py
+	$(PYTHON_EXE) flow/stages/gds.py $(SESSION_BUILD)/16_finish.def $@ 2>&1 | tee $(SESSION_BUILD)/logs/gds.log
+
+# start cells
+# Every cell of the 1.1 layout must stand where it stood, with its master, unless the stage resized it.
+session-cells: $(SESSION_BUILD)/16_finish.odb
+	python3 flow/stages/eco_cells.py $(ECO_BUILD)/14_finish.def $(SESSION_BUILD)/16_finish.def $(SESSION_BUILD)/reports/eco_changes.txt \
+	    | tee $(SESSION_BUILD)/reports/eco_cells.txt
+
+# The chains with the new flop, against the stitch lengths of release 1.0 with its chain grown by one.
+session-scan-shift: $(SESSION_BUILD)/16_finish.odb
+	tests/scan/run.sh $(SESSION_BUILD)/16_finish.v $(SESSION_BUILD)/reports/scan_stitch.log $(CHECKS)/session/scan_shift \
+	    2>&1 | tee $(SESSION_BUILD)/logs/scan_shift.log
+
+# repair branches on forced cases
+# Each branch runs once in a folder of its own with a margin above the worst slack, so that it must change
+# cells. The start cells are then checked against the 1.1 layout as in the real run.
+SESSION_SETUP_CASE := build/eco_session_setup
+SESSION_HOLD_CASE := build/eco_session_hold
+FORCED_SETUP_MARGIN ?= +5
+FORCED_HOLD_MARGIN ?= +3
+.PHONY: session-repair-setup session-repair-hold
+
+session-repair-setup: $(SESSION_SRC)/design.json $(ECO_BUILD)/14_finish.odb
+	rm -rf $(SESSION_SETUP_CASE)
+	mkdir -p $(SESSION_SETUP_CASE)/logs
+	SESSION_SETUP_MARGIN=$(FORCED_SETUP_MARGIN) $(call session_stage,edit,$(SESSION_SETUP_CASE)) 2>&1 \
+	    | tee $(SESSION_SETUP_CASE)/logs/15_eco_session.log
+	grep '^eco: setup repair at SS' $(SESSION_SETUP_CASE)/logs/15_eco_session.log
+	python3 flow/stages/eco_cells.py $(ECO_BUILD)/14_finish.def $(SESSION_SETUP_CASE)/15_eco_session.def \
+	    $(SESSION_SETUP_CASE)/reports/eco_changes.txt | tee $(SESSION_SETUP_CASE)/reports/eco_cells.txt
+	grep -c '^resized \|^added ' $(SESSION_SETUP_CASE)/reports/eco_changes.txt
+
+session-repair-hold: $(SESSION_BUILD)/15_eco_session.odb
+	rm -rf $(SESSION_HOLD_CASE)
+	mkdir -p $(SESSION_HOLD_CASE)/logs $(SESSION_HOLD_CASE)/reports
+	cp $(SESSION_BUILD)/reports/eco_changes.txt $(SESSION_HOLD_CASE)/reports/
+	SESSION_EDITED=$(SESSION_BUILD) SESSION_HOLD_MARGIN=$(FORCED_HOLD_MARGIN) $(call session_stage,finish,$(SESSION_HOLD_CASE)) 2>&1 \
+	    | tee $(SESSION_HOLD_CASE)/logs/16_finish.log
+	grep '^eco: hold repair at FF' $(SESSION_HOLD_CASE)/logs/16_finish.log
+	python3 flow/stages/eco_cells.py $(ECO_BUILD)/14_finish.def $(SESSION_HOLD_CASE)/16_finish.def \
+	    $(SESSION_HOLD_CASE)/reports/eco_changes.txt | tee $(SESSION_HOLD_CASE)/reports/eco_cells.txt
+	grep -c '^resized \|^added ' $(SESSION_HOLD_CASE)/reports/eco_changes.txt

@@ -1,0 +1,365 @@
+# Procedures of the ECO stages that edit a finished layout. A stage sets eco_modes (mode, constraints file
+# pairs), eco_reports (its reports folder) and eco_step before it calls them.
+
+# Every session times one corner only. With the slow and the fast libraries read into one session, the timer
+# passes by the A to Y arcs of the fast library's XOR2 and XNOR2 cells, which the CRC logic is made of.
+# The parasitics are extracted before the constraints are read, because the port budgets take their reference
+# from the clock arrivals present at that moment. They are extracted again afterwards, since the loads that
+# the constraints set are timed wrongly until the parasitics are read once more.
+proc open_corner {odb corner} {
+    set libs [corner_libraries $corner]
+    foreach lib $libs {
+        read_liberty $lib
+    }
+    read_db $odb
+    foreach {mode sdc} $::eco_modes {
+        set_mode $mode
+        define_scene ${mode}_$corner -mode $mode -liberty $libs
+    }
+    set_wire_values
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+    set_dont_use $::dont_use
+    extract_for_timing
+
+    foreach {mode sdc} $::eco_modes {
+        set_mode $mode
+        read_constraints $sdc
+        set_propagated_clock [all_clocks]
+    }
+    extract_for_timing
+}
+
+proc extract_for_timing {} {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules -for_timing
+}
+
+proc worst_slack_of {corner side} {
+    set worst 1e9
+    foreach {mode sdc} $::eco_modes {
+        set paths [worst_paths ${mode}_$corner $side 1]
+        if {![llength $paths]} {
+            error "$mode at $corner: no timed paths"
+        }
+        set worst [expr {min($worst, [lindex $paths 0 0])}]
+    }
+    return $worst
+}
+
+# A margin is a slack in ps, or +N for N ps above the worst slack found, which forces a repair.
+proc margin_of {variable default worst} {
+    if {![info exists ::env($variable)] || $::env($variable) eq ""} {
+        return $default
+    }
+    set value $::env($variable)
+    if {[regexp {^\+([0-9.]+)$} $value -> above]} {
+        return [expr {$worst + $above}]
+    }
+    if {![string is double -strict $value]} {
+        error "$variable is $value, neither a slack in ps nor +N"
+    }
+    return $value
+}
+
+# setup and hold of both modes at one corner, five worst paths of each
+proc write_corner_reports {stage corner} {
+    foreach {mode sdc} $::eco_modes {
+        set scene ${mode}_$corner
+        set setup [worst_paths $scene max 5]
+        set hold [worst_paths $scene min 5]
+        if {![llength $setup] || ![llength $hold]} {
+            error "$mode at $corner: no timed paths"
+        }
+        set report $::eco_reports/${stage}_timing_${corner}_$mode.txt
+        set channel [open $report w]
+        puts $channel "mode $mode ($sdc), corner $corner alone, extracted wires"
+        puts $channel [format "setup WNS %s %.1f ps" $corner [lindex $setup 0 0]]
+        puts $channel [format "setup TNS %s %.1f ps" $corner [negative_sum $scene max]]
+        puts $channel [format "hold WNS %s %.1f ps" $corner [lindex $hold 0 0]]
+        puts $channel [format "hold TNS %s %.1f ps" $corner [negative_sum $scene min]]
+        puts $channel "\nworst setup paths (startpoint, endpoint, slack in ps)"
+        foreach path $setup {
+            lassign $path slack from to
+            puts $channel [format "%s %s %.1f" $from $to $slack]
+        }
+        puts $channel "\nworst hold paths (startpoint, endpoint, slack in ps)"
+        foreach path $hold {
+            lassign $path slack from to
+            puts $channel [format "%s %s %.1f" $from $to $slack]
+        }
+        close $channel
+        puts [read [set channel [open $report]]][close $channel]
+    }
+}
+
+# paths through the changed pins, at one corner in both modes
+proc report_pins {corner pins} {
+    foreach {mode sdc} $::eco_modes {
+        foreach pin $pins {
+            report_checks -scenes ${mode}_$corner -path_delay max -to $pin -fields {slew cap} -digits 1
+            report_checks -scenes ${mode}_$corner -path_delay min -to $pin -digits 1
+        }
+    }
+}
+
+# netlist queries
+proc find_register {block name} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "register $name is missing"
+    }
+    return $inst
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "net [$net getName] has no driver"
+}
+
+proc input_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "[$inst getName] ([[$inst getMaster] getName]) has no pin $pin"
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        error "[$inst getName]/$pin is not connected"
+    }
+    return $net
+}
+
+proc master_kind {inst} {
+    regsub {x[0-9p]+f?_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {} kind
+    return $kind
+}
+
+proc expect_kind {inst kinds} {
+    if {[master_kind $inst] ni $kinds} {
+        error "[$inst getName] is [[$inst getMaster] getName], expected one of $kinds"
+    }
+}
+
+# Hold and repair buffers and inverter pairs do not change the logic, so a net is followed back through them to
+# the gate that makes its value.
+proc logical_source {net} {
+    while 1 {
+        set inst [[driver_of $net] getInst]
+        set kind [master_kind $inst]
+        if {$kind in {BUF HB1 HB2 HB3 HB4}} {
+            set net [input_net $inst A]
+        } elseif {$kind eq "INV"} {
+            set inner [input_net $inst A]
+            set inner_inst [[driver_of $inner] getInst]
+            if {[master_kind $inner_inst] ne "INV"} {
+                return $net
+            }
+            set net [input_net $inner_inst A]
+        } else {
+            return $net
+        }
+    }
+}
+
+proc source_cell {net} {
+    [driver_of [logical_source $net]] getInst
+}
+
+proc cell_signature {inst} {
+    list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
+}
+
+proc net_signature {net} {
+    lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+}
+
+proc is_fill {inst} {
+    set master [[$inst getMaster] getName]
+    expr {[string match FILLER* $master] || [string match DECAP* $master]}
+}
+
+proc snapshot {block} {
+    set cells [dict create]
+    foreach inst [$block getInsts] {
+        if {![is_fill $inst]} {
+            dict set cells [$inst getName] [cell_signature $inst]
+        }
+    }
+    set nets [dict create]
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            dict set nets [$net getName] [net_signature $net]
+        }
+    }
+    list $cells $nets
+}
+
+proc location_um {inst} {
+    set units [[[ord::get_db] getTech] getDbUnitsPerMicron]
+    lassign [$inst getLocation] x y
+    format "(%.3f, %.3f) um" [expr {double($x) / $units}] [expr {double($y) / $units}]
+}
+
+# cells that changed master, for the check of the start cells
+proc resized_cells {block cells_before} {
+    set resized {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells_before $name]} continue
+        if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+            lappend resized $name
+        }
+    }
+    return $resized
+}
+
+proc added_cells {block cells_before} {
+    set added {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $cells_before [$inst getName]] && ![is_fill $inst]} {
+            lappend added $inst
+        }
+    }
+    return $added
+}
+
+# A start cell must keep its place, so a resized cell that no longer fits where it stands takes its old master
+# back. Fill is removed at this point, so only other cells and the blockages of the macros can be in the way.
+proc keep_resized_in_place {block cells_before} {
+    set kept {}
+    set undone {}
+    foreach name [resized_cells $block $cells_before] {
+        set inst [$block findInst $name]
+        set box [$inst getBBox]
+        set clash 0
+        foreach other [$block getInsts] {
+            if {$other eq $inst || [is_fill $other]} continue
+            set other_box [$other getBBox]
+            if {[$other_box xMin] < [$box xMax] && [$box xMin] < [$other_box xMax] \
+                    && [$other_box yMin] < [$box yMax] && [$box yMin] < [$other_box yMax]} {
+                set clash 1
+                break
+            }
+        }
+        if {$clash} {
+            set old [[ord::get_db] findMaster [lindex [dict get $cells_before $name] 0]]
+            $inst swapMaster $old
+            lappend undone $name
+        } else {
+            lappend kept $name
+        }
+    }
+    if {[llength $undone]} {
+        puts "eco: [llength $undone] resized cells did not fit in place and keep their old master: $undone"
+    }
+    return $kept
+}
+
+# Legalizes new cells with every start cell locked where it stands, then routes again every net whose pins
+# changed or whose cells changed.
+proc place_and_route_changes {block cells_before nets_before} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] \
+                && [lrange [dict get $cells_before $name] 1 end] eq [lrange [cell_signature $inst] 1 end]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
+
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_signature $inst]} continue
+        if {[is_fill $inst]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_signature $net]} {
+            dict set touched $name $net
+        }
+    }
+    puts "eco: [dict size $touched] nets routed again: [lsort [dict keys $touched]]"
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $::eco_reports/$::eco_step.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+        -droute_end_iter 64
+    return [lsort [dict keys $touched]]
+}
+
+# Setup repair by sizes and buffers only. No buffer is removed, no start cell is moved and the clock tree
+# stays, so that the start cells keep their places and the frozen clock tree holds.
+proc repair_setup {block margin} {
+    lassign [snapshot $block] cells_before nets_before
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+        -skip_remap -skip_cell_moves -skip_placing_again -skip_last_gasp -skip_size_down
+    set resized [keep_resized_in_place $block $cells_before]
+    set routed [place_and_route_changes $block $cells_before $nets_before]
+    list [added_cells $block $cells_before] $resized $routed
+}
+
+# Hold repair by buffers, within 1% of the cells.
+proc repair_hold {block margin} {
+    lassign [snapshot $block] cells_before nets_before
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $margin -max_buffer_percent 1 -skip_cell_moves -skip_placing_again \
+        -skip_size_down
+    set resized [keep_resized_in_place $block $cells_before]
+    set routed [place_and_route_changes $block $cells_before $nets_before]
+    list [added_cells $block $cells_before] $resized $routed
+}
+
+proc change_lines {added resized routed} {
+    set lines {}
+    foreach inst $added {
+        lappend lines "added [$inst getName] [[$inst getMaster] getName]"
+    }
+    foreach name $resized {
+        lappend lines "resized $name"
+    }
+    foreach name $routed {
+        lappend lines "rerouted $name"
+    }
+    return $lines
+}
+
+proc append_lines {file lines} {
+    set channel [open $file a]
+    foreach line $lines {
+        puts $channel $line
+    }
+    close $channel
+}
+
+proc place_fill {} {
+    set fillers {}
+    foreach vt {R L SL} {
+        foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+            lappend fillers ${cell}_ASAP7_75t_$vt
+        }
+    }
+    filler_placement $fillers
+    global_connect
+    check_placement
+}
