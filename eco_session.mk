@@ -62,12 +62,13 @@ session-bench-on-1.1:
 # slacks in ps, or +N for N ps above the worst slack, which forces a repair.
 SESSION_STAGE := flow/stages/eco_session.tcl
 SESSION_SDC = $(SESSION_SRC)/constraints/func.sdc $(SESSION_SRC)/constraints/shift.sdc
-SESSION_STAGE_INPUTS = $(SESSION_STAGE) flow/stages/eco_common.tcl $(STAGE_COMMON) $(BACKEND_COMMON) $(SESSION_SDC)
+SESSION_STAGE_INPUTS = $(SESSION_STAGE) flow/stages/eco_common.tcl $(ECO_REPAIR_OPTIONS) $(STAGE_COMMON) $(BACKEND_COMMON) $(SESSION_SDC)
 SESSION_SETUP_MARGIN ?=
 SESSION_HOLD_MARGIN ?=
 SESSION_CORNERS := SS TT FF
 SESSION_REPORTS := $(foreach corner,$(SESSION_CORNERS),$(SESSION_BUILD)/reports/16_finish_timing_$(corner)_func.txt)
-session_stage = ECO_BUILD=$(ECO_BUILD) SESSION_BUILD=$(2) SESSION_SRC=$(SESSION_SRC) SESSION_STEP=$(1) $(LAYOUT) $(SESSION_STAGE)
+session_stage = ECO_BUILD=$(ECO_BUILD) SESSION_BUILD=$(2) SESSION_SRC=$(SESSION_SRC) SESSION_STEP=$(1) ECO_REPAIR_OPTIONS=$(ECO_REPAIR_OPTIONS) \
+    $(LAYOUT) $(SESSION_STAGE)
 export SESSION_SETUP_MARGIN SESSION_HOLD_MARGIN
 
 .PHONY: session-layout session-timing session-cells session-gds session-scan-shift
@@ -113,7 +114,7 @@ session-scan-shift: $(SESSION_BUILD)/16_finish.odb
 # cells. The start cells are then checked against the 1.1 layout as in the real run.
 SESSION_SETUP_CASE := build/eco_session_setup
 SESSION_HOLD_CASE := build/eco_session_hold
-FORCED_SETUP_MARGIN ?= +5
+FORCED_SETUP_MARGIN ?= +40
 FORCED_HOLD_MARGIN ?= +3
 .PHONY: session-repair-setup session-repair-hold
 
@@ -137,3 +138,54 @@ session-repair-hold: $(SESSION_BUILD)/15_eco_session.odb
 	python3 flow/stages/eco_cells.py $(ECO_BUILD)/14_finish.def $(SESSION_HOLD_CASE)/16_finish.def \
 	    $(SESSION_HOLD_CASE)/reports/eco_changes.txt | tee $(SESSION_HOLD_CASE)/reports/eco_cells.txt
 	grep -c '^resized \|^added ' $(SESSION_HOLD_CASE)/reports/eco_changes.txt
+
+# The 1.0 stitch lengths on the 1.2 netlist must fail, since the chain of the new flop is one longer.
+.PHONY: session-scan-shift-bad
+session-scan-shift-bad: $(SESSION_BUILD)/16_finish.odb
+	rm -rf $(CHECKS)/session/scan_shift_bad
+	mkdir -p $(CHECKS)/session/scan_shift_bad
+	! python3 tests/scan/chains.py --netlist $(SESSION_BUILD)/16_finish.v --stitch-log $(BUILD)/logs/6_scan_stitch.log \
+	    --domains '$(SCAN_DOMAINS)' --chains $(CHECKS)/session/scan_shift_bad/chains.txt \
+	    --members $(CHECKS)/session/scan_shift_bad/members.txt --sim-netlist /dev/null > $(CHECKS)/session/scan_shift_bad/chains.log
+	grep '^FAIL scan chain [0-9]* has [0-9]* flops, the stitch gave it' $(CHECKS)/session/scan_shift_bad/chains.log
+	@echo "the chain check failed on the 1.0 stitch lengths as expected"
+
+# sign-off of release 1.2
+# The sign-off command and the project's own scripts on the 1.2 layout, as for release 1.1.
+SESSION_RUN := build/signoff/$(BLOCK)-session
+SESSION_CHECKS := $(CHECKS)/session
+.PHONY: signoff-session session-scripts
+signoff-session: $(SESSION_BUILD)/$(BLOCK).gds session-synth session-timing session-cells
+	status=0; \
+	signoff run signoff/$(BLOCK)_session.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) session-scripts || status=1; \
+	exit $$status
+
+session-scripts: $(SESSION_BUILD)/16_finish.odb
+	@mkdir -p $(SESSION_BUILD)/logs $(SESSION_BUILD)/ir
+	status=0; \
+	FLOW_BUILD=$(SESSION_BUILD) CLOCK_STAGE=16_finish CLOCK_SPEF=$(SESSION_BUILD)/16_finish.spef $(LAYOUT) flow/stages/clock_report.tcl \
+	    > $(SESSION_BUILD)/logs/clock_report.log 2>&1 || status=1; \
+	FLOW_BUILD=$(SESSION_BUILD) CHECK_STAGE=16_finish $(LAYOUT) flow/stages/slvt_share.tcl > $(SESSION_BUILD)/logs/slvt_share.log 2>&1 || status=1; \
+	FLOW_BUILD=$(SESSION_BUILD) CHECK_STAGE=16_finish $(LAYOUT) flow/stages/hold_area.tcl > $(SESSION_BUILD)/logs/hold_area.log 2>&1 || status=1; \
+	tests/scan/run.sh $(SESSION_BUILD)/16_finish.v $(SESSION_BUILD)/reports/scan_stitch.log $(SESSION_CHECKS)/scan_shift \
+	    > $(SESSION_BUILD)/logs/scan_shift.log 2>&1 || status=1; \
+	SIMULATE="$(call simulate,reset_bench,$(SESSION_CHECKS)/reset_x/files.f)" tests/reset/run.sh $(SESSION_SRC)/rtl $(SESSION_CHECKS)/reset_x \
+	    > $(SESSION_BUILD)/logs/reset_x.log 2>&1 || status=1; \
+	for corner in SS TT FF; do \
+	    FLOW_BUILD=$(SESSION_BUILD) SCAN_STAGE=16_finish SCAN_CORNER=$$corner SCAN_SDC=$(SESSION_SRC)/constraints/shift.sdc \
+	        $(LAYOUT) flow/stages/scan_enable.tcl > $(SESSION_BUILD)/logs/scan_enable_$$corner.log 2>&1 || status=1; \
+	done; \
+	python3 flow/stages/hold_buffers.py $(SESSION_BUILD)/16_finish.v $(HOLD_LEFS) > $(SESSION_BUILD)/logs/hold_buffers.log 2>&1 || status=1; \
+	python3 flow/stages/worst_paths.py $(SESSION_RUN) > $(SESSION_BUILD)/reports/worst_paths.txt 2>&1 || status=1; \
+	for net in VDD VSS; do \
+	    IR_NET=$$net IR_OUT=$(SESSION_BUILD)/ir IR_DEF=$(SESSION_BUILD)/16_finish.def IR_POWER=$(SESSION_RUN)/power/instances.tsv \
+	        IR_SOURCES=signoff/$(BLOCK)_session.toml $(VIEWER) flow/stages/ir_map.tcl > $(SESSION_BUILD)/logs/ir_map_$$net.log 2>&1 || status=1; \
+	done; \
+	python3 flow/stages/ir_split.py $(SESSION_BUILD)/ir > $(SESSION_BUILD)/ir/split.txt 2>&1 || status=1; \
+	for log in clock_report slvt_share hold_area scan_shift reset_x hold_buffers; do \
+	    echo "== $$log"; tail -n 3 $(SESSION_BUILD)/logs/$$log.log; \
+	done; \
+	cat $(SESSION_BUILD)/reports/scan_enable_ss.txt $(SESSION_BUILD)/reports/scan_enable_tt.txt $(SESSION_BUILD)/reports/scan_enable_ff.txt \
+	    $(SESSION_BUILD)/reports/worst_paths.txt $(SESSION_BUILD)/ir/split.txt; \
+	exit $$status

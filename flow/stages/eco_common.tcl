@@ -1,5 +1,4 @@
-# Procedures of the ECO stages that edit a finished layout. A stage sets eco_modes (mode, constraints file
-# pairs), eco_reports (its reports folder) and eco_step before it calls them.
+# A stage sets eco_modes (mode and constraints pairs), eco_reports and eco_step before it calls these.
 
 # Every session times one corner only. With the slow and the fast libraries read into one session, the timer
 # passes by the A to Y arcs of the fast library's XOR2 and XNOR2 cells, which the CRC logic is made of.
@@ -225,27 +224,60 @@ proc added_cells {block cells_before} {
     return $added
 }
 
-# A start cell must keep its place, so a resized cell that no longer fits where it stands takes its old master
-# back. Fill is removed at this point, so only other cells and the blockages of the macros can be in the way.
-proc keep_resized_in_place {block cells_before} {
+# A start cell must keep its place. The repair can shift neighbours to make room for a larger size, so every
+# start cell goes back where it stood, and a resized cell that then overlaps another start cell or a macro
+# takes its old master back. Fill is removed at this point. New cells are legalized afterwards.
+proc keep_start_cells {block cells_before} {
+    set db [ord::get_db]
+    set returned {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells_before $name]} continue
+        lassign [dict get $cells_before $name] master x y orient
+        if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+            $inst setOrient $orient
+            $inst setLocation $x $y
+            lappend returned $name
+        }
+    }
+    if {[llength $returned]} {
+        puts "eco: [llength $returned] start cells moved by the repair were put back: $returned"
+    }
+
+    # start cells by the bottom edge of their row, and taller cells apart
+    set rows [dict create]
+    set tall {}
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    foreach inst [$block getInsts] {
+        if {![dict exists $cells_before [$inst getName]] || [is_fill $inst]} continue
+        set box [$inst getBBox]
+        set entry [list $inst [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {[$box getDY] > $row_height} {
+            lappend tall $entry
+        } else {
+            dict lappend rows [$box yMin] $entry
+        }
+    }
+
     set kept {}
     set undone {}
     foreach name [resized_cells $block $cells_before] {
         set inst [$block findInst $name]
         set box [$inst getBBox]
+        set others $tall
+        if {[dict exists $rows [$box yMin]]} {
+            lappend others {*}[dict get $rows [$box yMin]]
+        }
         set clash 0
-        foreach other [$block getInsts] {
-            if {$other eq $inst || [is_fill $other]} continue
-            set other_box [$other getBBox]
-            if {[$other_box xMin] < [$box xMax] && [$box xMin] < [$other_box xMax] \
-                    && [$other_box yMin] < [$box yMax] && [$box yMin] < [$other_box yMax]} {
+        foreach entry $others {
+            lassign $entry other x0 y0 x1 y1
+            if {$other ne $inst && $x0 < [$box xMax] && [$box xMin] < $x1 && $y0 < [$box yMax] && [$box yMin] < $y1} {
                 set clash 1
                 break
             }
         }
         if {$clash} {
-            set old [[ord::get_db] findMaster [lindex [dict get $cells_before $name] 0]]
-            $inst swapMaster $old
+            $inst swapMaster [$db findMaster [lindex [dict get $cells_before $name] 0]]
             lappend undone $name
         } else {
             lappend kept $name
@@ -307,25 +339,31 @@ proc place_and_route_changes {block cells_before nets_before} {
     return [lsort [dict keys $touched]]
 }
 
-# Setup repair by sizes and buffers only. No buffer is removed, no start cell is moved and the clock tree
-# stays, so that the start cells keep their places and the frozen clock tree holds.
+# options that a tool adds to the repair, from an optional file
+set setup_repair_options {}
+set hold_repair_options {}
+if {[info exists ::env(ECO_REPAIR_OPTIONS)] && $::env(ECO_REPAIR_OPTIONS) ne ""} {
+    source $::env(ECO_REPAIR_OPTIONS)
+}
+
+# Setup repair by sizes and buffers only. No buffer is removed and the clock tree stays, so that the start cells
+# keep their places and the frozen clock tree holds.
 proc repair_setup {block margin} {
     lassign [snapshot $block] cells_before nets_before
     global_route -start_incremental
     repair_timing -setup -setup_margin $margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
-        -skip_remap -skip_cell_moves -skip_placing_again -skip_last_gasp -skip_size_down
-    set resized [keep_resized_in_place $block $cells_before]
+        -skip_last_gasp -skip_size_down {*}$::setup_repair_options
+    set resized [keep_start_cells $block $cells_before]
     set routed [place_and_route_changes $block $cells_before $nets_before]
     list [added_cells $block $cells_before] $resized $routed
 }
 
-# Hold repair by buffers, within 1% of the cells.
+# hold repair by buffers, within 1% of the cells
 proc repair_hold {block margin} {
     lassign [snapshot $block] cells_before nets_before
     global_route -start_incremental
-    repair_timing -hold -hold_margin $margin -max_buffer_percent 1 -skip_cell_moves -skip_placing_again \
-        -skip_size_down
-    set resized [keep_resized_in_place $block $cells_before]
+    repair_timing -hold -hold_margin $margin -max_buffer_percent 1 -skip_size_down {*}$::hold_repair_options
+    set resized [keep_start_cells $block $cells_before]
     set routed [place_and_route_changes $block $cells_before $nets_before]
     list [added_cells $block $cells_before] $resized $routed
 }
