@@ -15,8 +15,11 @@ gds = "$session/d2d_adapter.gds"
 [frozen]
 start = "$eco/14_finish.def"
 keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
+except = ["u_reg_port.u_file.left_reset$_SDFF_PP0_"]
+reason = "left_reset is a register of the 1.2 RTL and so a new sink of the clock tree, on the leaf of the always-enabled gate that already clocks session_restart"
 
 # the ECO's own targets: no start cell moved or removed, and the register and gate of the change
+# (left_reset and one OAI211). The new scan link met hold at FF without a buffer, so no repair cell is added.
 [[goal]]
 figure = "cells_moved"
 max = 0
