@@ -62,7 +62,7 @@ session-bench-on-1.1:
 # slacks in ps, or +N for N ps above the worst slack, which forces a repair.
 SESSION_STAGE := flow/stages/eco_session.tcl
 SESSION_SDC = $(SESSION_SRC)/constraints/func.sdc $(SESSION_SRC)/constraints/shift.sdc
-SESSION_STAGE_INPUTS = $(SESSION_STAGE) flow/stages/eco_common.tcl $(ECO_REPAIR_OPTIONS) $(STAGE_COMMON) $(BACKEND_COMMON) $(SESSION_SDC)
+SESSION_STAGE_INPUTS = $(SESSION_STAGE) flow/stages/eco_common.tcl flow/stages/port_reference.tcl $(ECO_REPAIR_OPTIONS) $(STAGE_COMMON) $(BACKEND_COMMON) $(SESSION_SDC)
 SESSION_SETUP_MARGIN ?=
 SESSION_HOLD_MARGIN ?=
 SESSION_CORNERS := SS TT FF

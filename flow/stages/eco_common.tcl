@@ -19,12 +19,7 @@ proc open_corner {odb corner} {
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
     set_dont_use $::dont_use
     extract_for_timing
-
-    foreach {mode sdc} $::eco_modes {
-        set_mode $mode
-        read_constraints $sdc
-        set_propagated_clock [all_clocks]
-    }
+    read_constraints_on_wires $::eco_modes
     extract_for_timing
 }
 

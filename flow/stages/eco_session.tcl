@@ -1,6 +1,7 @@
 source flow/stages/load.tcl
 source flow/stages/corners.tcl
 source flow/stages/eco_common.tcl
+source flow/stages/port_reference.tcl
 set ::clock_tree_built 1
 
 # The ECO starts from the finished layout of release 1.1 and writes to its own folder. The patched copy of the
@@ -291,6 +292,15 @@ switch $eco_step {
         open_corner $session_build/16_finish.odb $corner
         report_pins $corner $changed_pins
         write_corner_reports 16_finish $corner
+
+        # port budget reference against the mean clock arrival
+        lassign [report_port_reference $corner] failures lines
+        set channel [open $session_build/reports/16_finish_port_reference_$corner.txt w]
+        puts $channel [join $lines \n]
+        close $channel
+        if {$failures} {
+            error "$failures port budget references are off the mean clock arrival at $corner"
+        }
     }
 
     default {
