@@ -198,12 +198,14 @@ backend-checks-bad: $(BUILD)/12_finish.odb
 	@echo "clock, slvt and hold-buffer checks failed on tightened bounds as expected"
 
 # full sign-off
-# Release 1.0 and the ECO of release 1.1 are judged, each by the sign-off command and the project's own scripts,
-# and the target fails if any check does. The two run side by side under make -j2. SIGNOFF_FLAGS=--record writes
-# the runs' figures to runs/signoff.csv.
+# make signoff judges release 1.2, the layout that is handed off, by the sign-off command and the project's own
+# scripts, and fails if any check does. Its start, the 1.0 layout and the 1.1 ECO, is rebuilt on the way.
+# make -j2 signoff-releases judges releases 1.0 and 1.1 again, side by side. SIGNOFF_FLAGS=--record writes the
+# runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff-base
-signoff: signoff-base signoff-eco
+.PHONY: signoff-base signoff-releases
+signoff: signoff-session
+signoff-releases: signoff-base signoff-eco
 
 signoff-base: $(BUILD)/$(BLOCK).gds
 	status=0; \

@@ -159,6 +159,8 @@ signoff-session: $(SESSION_BUILD)/$(BLOCK).gds session-synth session-timing sess
 	status=0; \
 	signoff run signoff/$(BLOCK)_session.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) session-scripts || status=1; \
+	$(MAKE) handoff-check-session || status=1; \
+	$(MAKE) port-reference || status=1; \
 	exit $$status
 
 session-scripts: $(SESSION_BUILD)/16_finish.odb
