@@ -191,3 +191,10 @@ session-scripts: $(SESSION_BUILD)/16_finish.odb
 	cat $(SESSION_BUILD)/reports/scan_enable_ss.txt $(SESSION_BUILD)/reports/scan_enable_tt.txt $(SESSION_BUILD)/reports/scan_enable_ff.txt \
 	    $(SESSION_BUILD)/reports/worst_paths.txt $(SESSION_BUILD)/ir/split.txt; \
 	exit $$status
+
+# picture of the ECO: the added cells and the rerouted nets, highlighted in the box around the cells
+.PHONY: picture-session
+picture-session: session-cells
+	PICTURE_DEF=$(SESSION_BUILD)/16_finish.def PICTURE_CHANGES=$(SESSION_BUILD)/reports/eco_changes.txt PICTURE_PNG=runs/$(BLOCK)_session.png \
+	    $(VIEWER) flow/stages/eco_picture.tcl 2>&1 | tee $(SESSION_BUILD)/logs/picture.log
+	test -s runs/$(BLOCK)_session.png
