@@ -41,7 +41,7 @@ index 9da7ed2..a8e06fe 100644
      if (now - oldest < credit_word_least_age)
        credit_word_least_age = now - oldest;
 diff --git a/tb/tb_runs.svh b/tb/tb_runs.svh
-index 7f42ce2..40d9b51 100644
+index 7f42ce2..2b388a2 100644
 --- a/tb/tb_runs.svh
 +++ b/tb/tb_runs.svh
 @@ -5,6 +5,7 @@ function automatic int run_limit_ns(string name);
@@ -60,7 +60,7 @@ index 7f42ce2..40d9b51 100644
      "wrap": run_wrap();
      "bytes": run_bytes();
      "credits": run_credits();
-@@ -725,6 +727,167 @@ task automatic run_restarts();
+@@ -725,6 +727,172 @@ task automatic run_restarts();
    check_idle_state("restarts");
  endtask
  
@@ -166,6 +166,10 @@ index 7f42ce2..40d9b51 100644
 +  session_order("rrst_n released one cycle after lrst_n", 20, 21, 2);
 +  session_order("lrst_n released one cycle after rrst_n", 21, 20, 2);
 +
++  // pins two cycles apart stand for a release one cycle apart that leaves the synchronizers a cycle
++  // late, which the two cycles after the exit still take as part of it
++  session_order("rrst_n released two cycles after lrst_n", 20, 22, 2);
++
 +  // register-domain reset alone on a running link
 +  far_losses = far.restarts_run;
 +  starts_before = t_starts;
@@ -187,8 +191,9 @@ index 7f42ce2..40d9b51 100644
 +  // a release of rrst_n long before that of lrst_n belongs to the exit too
 +  session_order("rrst_n released 30 cycles before lrst_n", 50, 20, 2);
 +
-+  // rrst_n released four or more cycles after lrst_n counts as asserted after the exit, so the session
++  // rrst_n released three or more cycles after lrst_n counts as asserted after the exit, so the session
 +  // is reused and the far end, bound to session 1, sees session 1 again
++  session_order("rrst_n released three cycles after lrst_n", 20, 23, 1);
 +  session_order("rrst_n released four cycles after lrst_n", 20, 24, 1);
 +  session_order("rrst_n held 48 cycles after lrst_n", 20, 68, 1);
 +
@@ -229,22 +234,20 @@ index 7f42ce2..40d9b51 100644
    inject_nak_seq = n;
    inject_nak = 1;
 diff --git a/tb/tb_top.sv b/tb/tb_top.sv
-index e947bf8..45d507d 100644
+index e947bf8..cab4fb9 100644
 --- a/tb/tb_top.sv
 +++ b/tb/tb_top.sv
-@@ -264,6 +264,11 @@ module tb_top;
+@@ -264,6 +264,9 @@ module tb_top;
    bit [7:0] m_tx_echo;
    bit m_leaving_reset;
    bit reg_reset_marked;
 +  bit rrst_low_before;
 +  bit rrst_spans_exit;
-+  bit session_either;
-+  bit m_session_either;
 +  longint link_exit_at;
    int m_crc_errors;
    int m_seq_errors;
    int m_naks_received;
-@@ -397,12 +402,32 @@ module tb_top;
+@@ -397,12 +400,29 @@ module tb_top;
        m_running = 0;
        m_tx_echo = 0;
        m_leaving_reset = 1;
@@ -252,32 +255,29 @@ index e947bf8..45d507d 100644
 +        reg_reset_marked = 1;
      end else begin
        if (m_leaving_reset) begin
-+        m_session_either = session_either && !reg_reset_marked;
          m_own_session = reg_reset_marked ? 8'h01 : next_session(m_own_session);
          reg_reset_marked = 0;
-+        session_either = 0;
          m_leaving_reset = 0;
 +        link_exit_at = cycle;
 +        rrst_spans_exit = rrst_n !== 1'b1 && rrst_low_before;
        end
 +
-+      // The synchronizers of lrst_n and rrst_n can resolve pins released together a cycle apart, so
-+      // a register-domain reset held over the exit belongs to it when released at most one cycle
-+      // after lrst_n, and counts for the next exit from four cycles on. Two or three may go either way.
++      // Both reset synchronizers take exactly two cycles in simulation, so a pin released k cycles
++      // after lrst_n leaves its synchronizer k cycles after the link reset. A register-domain reset
++      // held over the exit therefore belongs to it up to two cycles after lrst_n, and counts for the
++      // next exit from three on.
 +      if (rrst_n !== 1'b1 && !rrst_spans_exit)
 +        reg_reset_marked = 1;
 +      if (rrst_n === 1'b1 && rrst_spans_exit) begin
-+        if (cycle - link_exit_at >= 4)
++        if (cycle - link_exit_at >= 3)
 +          reg_reset_marked = 1;
-+        else if (cycle - link_exit_at >= 2)
-+          session_either = 1;
 +        rrst_spans_exit = 0;
 +      end
 +
        if (!flit_good(f)) begin
          if (m_running)
            m_crc_errors++;
-@@ -422,6 +447,7 @@ module tb_top;
+@@ -422,6 +442,7 @@ module tb_top;
          end
        end
      end
@@ -285,19 +285,18 @@ index e947bf8..45d507d 100644
    end
  
    // the first start after a link reset opens stream 0 with echo 0, each later one follows a due
-@@ -436,8 +462,10 @@ module tb_top;
+@@ -436,8 +457,10 @@ module tb_top;
      if (f[60:24] != 0)
        fail($sformatf("dut link start word %h has reserved bits set", f[63:0]));
      if (start_after_reset_due) begin
--      if (s != m_own_session)
 +      // after a wrong session the mirror takes the dut's, so that the bring-up is still judged
-+      if (s != m_own_session && !(m_session_either && s == 8'h01))
+       if (s != m_own_session)
          fail($sformatf("dut link start after a link reset carries session %0d, expected %0d", s, m_own_session));
 +      m_own_session = s;
        base = 0;
        least = 0;
        start_after_reset_due = 0;
-@@ -845,8 +873,11 @@ module tb_top;
+@@ -845,8 +868,11 @@ module tb_top;
    // resets
    longint lrst_fall_at;
  
@@ -309,7 +308,7 @@ index e947bf8..45d507d 100644
      dut_ack_batch = 16;
      dut_ack_time = 8;
      far.dut_credit_batch = 7;
-@@ -883,7 +914,6 @@ module tb_top;
+@@ -883,7 +909,6 @@ module tb_top;
      skew = $urandom_range(5, 180) / 100.0;
      #(skew);
      rrst_n = 0;
@@ -317,7 +316,7 @@ index e947bf8..45d507d 100644
      repeat (cycles) @(posedge rclk);
      #(skew + 0.01);
      rrst_n = 1;
-@@ -896,7 +926,6 @@ module tb_top;
+@@ -896,7 +921,6 @@ module tb_top;
      #(skew);
      lrst_n = 0;
      rrst_n = 0;
@@ -325,14 +324,12 @@ index e947bf8..45d507d 100644
      link_reset_begins();
      #(lcycles * period_ns > 16.0 ? lcycles * period_ns : 16.0);
      #0.01;
-@@ -1107,6 +1136,11 @@ module tb_top;
+@@ -1107,6 +1131,9 @@ module tb_top;
      m_tx_echo = 0;
      m_leaving_reset = 0;
      reg_reset_marked = 1;
 +    rrst_low_before = 1;
 +    rrst_spans_exit = 0;
-+    session_either = 0;
-+    m_session_either = 0;
 +    link_exit_at = 0;
      m_restarts_all = 0;
      t_restart_pending = 0;
