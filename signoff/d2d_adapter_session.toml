@@ -269,9 +269,9 @@ sources.VSS = [
 ]
 
 # The session-restart flag in the patched copy: the set by the register-domain reset given priority over
-# the exit again (the 1.1 form), the flag never cleared, the two-cycle window after the exit dropped, and the
-# set taken only during a link reset. The grep stops the build when a line is not found, so that a moved
-# line cannot leave the copy undamaged.
+# the exit again (the 1.1 form), the flag never cleared, the two-cycle window after the exit dropped or
+# widened to three cycles, and the set taken only during a link reset. The grep stops the build when a line
+# is not found, so that a moved line cannot leave the copy undamaged.
 [[fault]]
 name = "session_set_priority_restored"
 build = "sed -i -e '0,/^    if (leave) begin$/s//    if (clear) begin/' -e '/^      session_restart <= 1.b0;$/{s/b0;$/b1;/;n;s/.*/    end else if (leave) begin/;n;s/b1;$/b0;/}' build/eco_session/src/rtl/reg_file.v && grep -qx '    if (clear) begin' build/eco_session/src/rtl/reg_file.v && grep -qx '    end else if (leave) begin' build/eco_session/src/rtl/reg_file.v"
@@ -285,6 +285,11 @@ fails = "bench:run/test=registers,then=sessions"
 [[fault]]
 name = "session_clear_window_dropped"
 build = "sed -i 's/^    end else if (session_clear && !left_reset) begin$/    end else if (session_clear) begin/' build/eco_session/src/rtl/reg_file.v && grep -qx '    end else if (session_clear) begin' build/eco_session/src/rtl/reg_file.v"
+fails = "bench:run/test=registers,then=sessions"
+
+[[fault]]
+name = "session_clear_window_widened"
+build = "sed -i -e 's/^  reg        left_reset;$/&\\n  reg        left_reset_late;/' -e 's/^    left_reset <= leave;$/&\\n    left_reset_late <= left_reset;/' -e 's/^    end else if (session_clear && !left_reset) begin$/    end else if (session_clear \\&\\& !left_reset \\&\\& !left_reset_late) begin/' build/eco_session/src/rtl/reg_file.v && grep -qx '  reg        left_reset_late;' build/eco_session/src/rtl/reg_file.v && grep -qx '    left_reset_late <= left_reset;' build/eco_session/src/rtl/reg_file.v && grep -qx '    end else if (session_clear && !left_reset && !left_reset_late) begin' build/eco_session/src/rtl/reg_file.v"
 fails = "bench:run/test=registers,then=sessions"
 
 [[fault]]
