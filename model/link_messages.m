@@ -7,11 +7,36 @@ const
   RESETS: 1;
   FAULTS: 1;
 
+  -- register-domain resets after power-on, of either end
+  REGISTER_RESETS: 0;
+
+  -- power-on: 0 leaves the register domains out of reset, 1 releases both resets of an end in
+  -- one cycle as one chip reset does, 2 releases them in any order
+  POWER_ON: 0;
+
   -- data flows from side 0 only, so side 1 sends credit returns and acknowledgments
   DATA_SIDES: 1;
 
-  -- every end leaves reset once more than it is reset
-  SESSION_LIMIT: 1 + RESETS;
+  -- sessions wrap from SESSIONS to 1 as 255 does in the adapter, and an end leaves reset once
+  -- more than it is reset, so 1 + RESETS never wraps
+  SESSIONS: 1 + RESETS;
+
+  -- true is the session rule of release 1.2, where a link exit consumes a register-domain reset
+  -- released in the same cycle, and false that of releases 1.0 and 1.1, where the restart request
+  -- stays set after such a release and the next link exit alone restarts at 1 again
+  COMBINED_RELEASE_CONSUMED: true;
+
+  -- false lets a reused session through, to see what the far end makes of it
+  CHECK_SESSION_REUSE: true;
+
+  -- false sends no link start and so no flit, which leaves only the resets and the sessions
+  TRAFFIC: true;
+
+  -- false checks only what the ends deliver (data order, data for a full queue, restarts and
+  -- liveness): link fields and credit words are taken as the adapter takes them, a link field
+  -- before the link start or outside the window is ignored where the adapter counts a protocol
+  -- error, a credit count can pass the queue size, and the three invariants are off
+  STREAM_CHECKS: true;
 
   -- transmit restarts of one end since its own reset, more is reported as a restart loop
   STREAM_LIMIT: 1 + RESETS;
@@ -28,20 +53,24 @@ type
   side_t: 0..1;
   seq_t: 0..SEQ_MOD-1;
   outstanding_t: 0..WINDOW;
-  session_t: 0..SESSION_LIMIT;
+  session_t: 0..SESSIONS;
+  epoch_t: 0..1 + RESETS;
   stream_t: 0..STREAM_LIMIT;
   tag_t: 0..TAGS-1;
   rows_t: 0..ROWS;
+  credit_t: 0..2 * ROWS;
   depth_t: 0..DEPTH;
   slot_t: 0..DEPTH-1;
 
   word_kind_t: enum { LINK_START, DATA, CREDIT };
 
-  -- names a transmit stream: LS(session, echo, number)
+  -- names a transmit stream: LS(session, echo, number). epoch counts the link exits of the sender,
+  -- for checking only, because a reused session can repeat the name of an older stream
   stream_id_t: record
     session: session_t;
     echo: session_t;
     number: stream_t;
+    epoch: epoch_t;
   end;
 
   -- the stream of a data word and the stream a credit word returns rows of are kept for
@@ -70,6 +99,14 @@ type
 
   end_t: record
     session: session_t;
+    epoch: epoch_t;
+    register_reset: boolean;
+    restart_request: boolean;
+
+    -- checking only: a register-domain reset was asserted since the last link exit, and the
+    -- sessions used since the last restart at 1 that this allows
+    restart_allowed: boolean;
+    used: array [session_t] of boolean;
 
     tx: tx_state_t;
     tx_echo: session_t;
@@ -80,7 +117,7 @@ type
     store: array [seq_t] of word_t;
     replaying: boolean;
     replay_seq: seq_t;
-    credit: rows_t;
+    credit: credit_t;
     next_tag: tag_t;
 
     rx: rx_state_t;
@@ -110,6 +147,7 @@ var
   lanes: array [side_t] of lane_t;
   accepted: array [side_t] of history_t;
   resets: 0..RESETS;
+  register_resets: 0..REGISTER_RESETS;
   faults: 0..FAULTS;
 
 function other(s: side_t): side_t;
@@ -137,9 +175,15 @@ begin
   return lanes[s].count = DEPTH;
 end;
 
-function same_stream(a: stream_id_t; b: stream_id_t): boolean;
+-- what a receiver compares
+function same_name(a: stream_id_t; b: stream_id_t): boolean;
 begin
   return a.session = b.session & a.echo = b.echo & a.number = b.number;
+end;
+
+function same_stream(a: stream_id_t; b: stream_id_t): boolean;
+begin
+  return same_name(a, b) & a.epoch = b.epoch;
 end;
 
 function current_stream(s: side_t): stream_id_t;
@@ -149,13 +193,14 @@ begin
   id.session := ends[s].session;
   id.echo := ends[s].tx_echo;
   id.number := ends[s].stream;
+  id.epoch := ends[s].epoch;
   return id;
 end;
 
--- streams of one sender are ordered by session, then by stream number
+-- streams of one sender are ordered by link exit, then by stream number
 function older(a: stream_id_t; b: stream_id_t): boolean;
 begin
-  return a.session < b.session | (a.session = b.session & a.number < b.number);
+  return a.epoch < b.epoch | (a.epoch = b.epoch & a.number < b.number);
 end;
 
 -- lane helpers
@@ -274,21 +319,30 @@ begin
     return;
   end;
   if ends[s].tx != TX_RUN then
-    error "acknowledgment or NAK before the link start was sent";
+    if STREAM_CHECKS then
+      error "acknowledgment or NAK before the link start was sent";
+    end;
+    return;
   end;
-  if !same_stream(f.field_stream, current_stream(s)) then
+  if STREAM_CHECKS & !same_stream(f.field_stream, current_stream(s)) then
     error "acknowledgment or NAK of another stream taken";
   end;
   n := f.field_seq;
   if f.field = ACK then
     after := (n + 1) % SEQ_MOD;
     if distance(after, ends[s].oldest) > outstanding(s) then
-      error "acknowledgment outside the window";
+      if STREAM_CHECKS then
+        error "acknowledgment outside the window";
+      end;
+      return;
     end;
     free_to(s, after);
   else
     if distance(n, ends[s].oldest) > outstanding(s) then
-      error "negative acknowledgment outside the window";
+      if STREAM_CHECKS then
+        error "negative acknowledgment outside the window";
+      end;
+      return;
     end;
     if PLANTED_BUG = 1 & distance(n, ends[s].oldest) < outstanding(s) then
       free_to(s, (n + 1) % SEQ_MOD);
@@ -328,11 +382,14 @@ begin
     end;
     ends[s].queue := ends[s].queue + 1;
   case CREDIT:
-    if !same_stream(w.stream, current_stream(s)) then
+    if STREAM_CHECKS & !same_stream(w.stream, current_stream(s)) then
       error "credit return of another stream taken";
     end;
-    if ends[s].credit + w.rows > ROWS then
+    if STREAM_CHECKS & ends[s].credit + w.rows > ROWS then
       error "credit return exceeds the queue size";
+    end;
+    if ends[s].credit + w.rows > 2 * ROWS then
+      error "credit count exceeds twice the queue size";
     end;
     ends[s].credit := ends[s].credit + w.rows;
   case LINK_START:
@@ -352,7 +409,7 @@ begin
     error "link start with a nonzero sequence number";
   end;
 
-  if ends[r].rx = RX_RUN & same_stream(w.stream, ends[r].bound) then
+  if ends[r].rx = RX_RUN & same_name(w.stream, ends[r].bound) then
     ends[r].ack_due := true;
     take_field(r, f);
     return;
@@ -416,12 +473,61 @@ begin
   end;
 end;
 
+-- leaving a link reset, alone or with a register-domain reset released in the same cycle
+
+procedure leave_link_reset(s: side_t; combined: boolean);
+var
+  next: session_t;
+begin
+  if ends[s].restart_request then
+    next := 1;
+  else
+    next := ends[s].session % SESSIONS + 1;
+  end;
+
+  if ends[s].restart_allowed | (!ends[s].restart_request & ends[s].session = SESSIONS) then
+    for i: session_t do
+      ends[s].used[i] := false;
+    end;
+  end;
+  if CHECK_SESSION_REUSE & ends[s].used[next] then
+    error "session reused without a register-domain reset since the last exit or a wrap";
+  end;
+  ends[s].used[next] := true;
+
+  -- a register-domain reset still asserted after the exit restarts the next session at 1
+  if combined then
+    ends[s].register_reset := false;
+    ends[s].restart_request := !COMBINED_RELEASE_CONSUMED;
+  else
+    ends[s].restart_request := ends[s].register_reset;
+  end;
+  ends[s].restart_allowed := ends[s].register_reset;
+
+  ends[s].session := next;
+  ends[s].epoch := ends[s].epoch + 1;
+  ends[s].tx := TX_START;
+  ends[s].tx_echo := 0;
+  ends[s].stream := 0;
+  ends[s].rx := RX_START;
+  clear_transmitter(s);
+  clear_receiver(s);
+end;
+
 startstate
 begin
   resets := 0;
+  register_resets := 0;
   faults := 0;
   for s: side_t do
     ends[s].session := 0;
+    ends[s].epoch := 0;
+    ends[s].register_reset := POWER_ON > 0;
+    ends[s].restart_request := POWER_ON > 0;
+    ends[s].restart_allowed := POWER_ON > 0;
+    for i: session_t do
+      ends[s].used[i] := false;
+    end;
     ends[s].tx := TX_RESET;
     ends[s].tx_echo := 0;
     ends[s].stream := 0;
@@ -434,6 +540,7 @@ begin
     accepted[s].stream.session := 0;
     accepted[s].stream.echo := 0;
     accepted[s].stream.number := 0;
+    accepted[s].stream.epoch := 0;
     accepted[s].tag := TAGS - 1;
     accepted[s].dropped := false;
   end;
@@ -443,17 +550,18 @@ ruleset s: side_t do
 
   -- resets
 
-  rule "leave reset"
-    ends[s].tx = TX_RESET
+  rule "leave link reset"
+    ends[s].tx = TX_RESET & !(POWER_ON = 1 & ends[s].epoch = 0)
   ==>
   begin
-    ends[s].session := ends[s].session + 1;
-    ends[s].tx := TX_START;
-    ends[s].tx_echo := 0;
-    ends[s].stream := 0;
-    ends[s].rx := RX_START;
-    clear_transmitter(s);
-    clear_receiver(s);
+    leave_link_reset(s, false);
+  end;
+
+  rule "leave link and register resets together"
+    ends[s].tx = TX_RESET & ends[s].register_reset
+  ==>
+  begin
+    leave_link_reset(s, true);
   end;
 
   rule "enter reset"
@@ -467,11 +575,28 @@ ruleset s: side_t do
     clear_receiver(s);
   end;
 
+  rule "enter register reset"
+    !ends[s].register_reset & register_resets < REGISTER_RESETS
+  ==>
+  begin
+    register_resets := register_resets + 1;
+    ends[s].register_reset := true;
+    ends[s].restart_request := true;
+    ends[s].restart_allowed := true;
+  end;
+
+  rule "leave register reset"
+    ends[s].register_reset & !(POWER_ON = 1 & ends[s].epoch = 0)
+  ==>
+  begin
+    ends[s].register_reset := false;
+  end;
+
   -- transmitter
 
   ruleset with_ack: boolean do
     rule "send link start"
-      ends[s].tx = TX_START & !lane_full(s)
+      TRAFFIC & ends[s].tx = TX_START & !lane_full(s)
     ==>
     var
       f: flit_t;
@@ -619,18 +744,24 @@ end;
 
 -- properties
 
--- the far receiver runs bound to the current stream of transmitter s
+-- the far receiver runs bound to the current stream of transmitter s, or to one of that name when
+-- only outcomes are checked
 function in_step(s: side_t): boolean;
 var
   r: side_t;
 begin
   r := other(s);
-  return ends[s].tx = TX_RUN & ends[r].rx = RX_RUN & ends[r].bound.session = ends[s].session
-         & ends[r].bound.echo = ends[s].tx_echo & ends[r].bound.number = ends[s].stream;
+  if ends[s].tx != TX_RUN | ends[r].rx != RX_RUN then
+    return false;
+  end;
+  if STREAM_CHECKS then
+    return same_stream(ends[r].bound, current_stream(s));
+  end;
+  return same_name(ends[r].bound, current_stream(s));
 end;
 
 invariant "receiver expects a sequence number inside the far window"
-  forall s: side_t do
+  STREAM_CHECKS -> forall s: side_t do
     in_step(s) -> distance(ends[other(s)].expected, ends[s].oldest) <= outstanding(s)
   endforall;
 
@@ -662,26 +793,25 @@ begin
 end;
 
 invariant "credits are conserved"
-  forall s: side_t do
+  STREAM_CHECKS -> forall s: side_t do
     (in_step(s) & in_step(other(s))) -> credits_in_loop(s) = ROWS
   endforall;
 
--- an open transmitter whose far receiver runs in its session is that receiver's stream
+-- an open transmitter is never ahead of the stream its far receiver runs with
 function opened_early(s: side_t): boolean;
 var
   r: side_t;
 begin
   r := other(s);
-  return ends[s].open & ends[r].rx = RX_RUN & ends[r].bound.session = ends[s].session
-         & ends[r].bound.number < ends[s].stream;
+  return ends[s].open & ends[r].rx = RX_RUN & older(ends[r].bound, current_stream(s));
 end;
 
 invariant "data is sent only after the far receiver took the current link start"
-  forall s: side_t do
+  STREAM_CHECKS -> forall s: side_t do
     !opened_early(s)
   endforall;
 
 liveness "both ends can get back to RUN with nothing outstanding"
-  forall s: side_t do
+  TRAFFIC -> forall s: side_t do
     in_step(s) & outstanding(s) = 0
   endforall;
