@@ -1,28 +1,45 @@
 RUMUR ?= rumur
 CC ?= cc
-THREADS ?= 3
+THREADS ?= 4
 TIME_LIMIT ?= 300
 BUILD ?= $(abspath ../build/model)
 
 # link start rule: true is the rule in force, false the rule before its last change
 OPEN_ECHO_RESTART ?= true
 
-# configurations of the message model as name:resets:faults
-LINK_CONFIGS ?= faults:0:1 resets:2:0
+# session rule: true is that of release 1.2, false that of releases 1.0 and 1.1
+COMBINED_RELEASE_CONSUMED ?= true
+
+RULES = "OPEN_ECHO_RESTART: $(OPEN_ECHO_RESTART)" "COMBINED_RELEASE_CONSUMED: $(COMBINED_RELEASE_CONSUMED)"
+
+# configurations of the message model
+FAULTS_CONFIG = "RESETS: 0" "FAULTS: 1"
+RESETS_CONFIG = "RESETS: 2" "FAULTS: 0" "POWER_ON: 1"
+OUTCOME_CONFIG = "RESETS: 1" "FAULTS: 0" "POWER_ON: 1" "STREAM_CHECKS: false"
+SESSIONS_CONFIG = "RESETS: 5" "REGISTER_RESETS: 3" "SESSIONS: 3" "FAULTS: 0" "POWER_ON: 2" "TRAFFIC: false"
+REGISTER_CONFIG = "RESETS: 1" "REGISTER_RESETS: 1" "FAULTS: 0" "POWER_ON: 1"
+WRAP_CONFIG = "RESETS: 3" "SESSIONS: 3" "FAULTS: 0" "POWER_ON: 1"
+
+# what a reused session may lose in delivered data or credits
+LOSS = data accepted\|data of an old stream\|data arrived for a full queue\|queued data was dropped\|credit count exceeds
+
+# without traffic every run ends in a state with nothing enabled once the resets are spent
+NO_DEADLOCK = --deadlock-detection off
 
 export THREADS TIME_LIMIT RUMUR CC
 
-.PHONY: model model-bug check-rumur
+.PHONY: model model-bug model-reuse check-rumur
 
 model: check-rumur
 	@mkdir -p $(BUILD)
 	@status=0; \
 	./run_model tx_pipeline.m $(BUILD)/tx_pipeline "PLANTED_BUG: false" || status=1; \
-	for config in $(LINK_CONFIGS); do \
-	  name=$${config%%:*}; rest=$${config#*:}; resets=$${rest%%:*}; faults=$${rest#*:}; \
-	  ./run_model link_messages.m $(BUILD)/link_messages_$$name \
-	    "RESETS: $$resets" "FAULTS: $$faults" "OPEN_ECHO_RESTART: $(OPEN_ECHO_RESTART)" || status=1; \
-	done; \
+	./run_model link_messages.m $(BUILD)/link_messages_faults $(FAULTS_CONFIG) $(RULES) || status=1; \
+	./run_model link_messages.m $(BUILD)/link_messages_resets $(RESETS_CONFIG) $(RULES) || status=1; \
+	./run_model link_messages.m $(BUILD)/link_messages_outcome $(OUTCOME_CONFIG) $(RULES) || status=1; \
+	RUMUR_OPTIONS="$(NO_DEADLOCK)" ./run_model link_messages.m $(BUILD)/link_messages_sessions $(SESSIONS_CONFIG) $(RULES) || status=1; \
+	./run_model link_messages.m $(BUILD)/link_messages_register $(REGISTER_CONFIG) $(RULES) || status=1; \
+	./run_model link_messages.m $(BUILD)/link_messages_wrap $(WRAP_CONFIG) $(RULES) || status=1; \
 	exit $$status
 
 # every planted fault must be found, each with its own message
@@ -47,6 +64,35 @@ model-bug: check-rumur
 	  "RESETS: 0" "FAULTS: 0" "OPEN_ECHO_RESTART: false"; \
 	found link_messages_old_rule "before the link start was sent\|another stream\|restarted more often"; \
 	[ $$status -eq 0 ] && echo "every planted fault found"; \
+	exit $$status
+
+# the session rule of releases 1.0 and 1.1 must reuse a session after a combined release, and a
+# reused session must lose data under either rule
+model-reuse: check-rumur
+	@mkdir -p $(BUILD)
+	@status=0; \
+	expect() { \
+	  if "$$@"; then echo "$$(basename $$3): no failure"; status=1; fi; \
+	}; \
+	found() { \
+	  grep -q "$$2" $(BUILD)/$$1.log || { echo "$$1: wrong failure"; status=1; }; \
+	}; \
+	export RUMUR_OPTIONS="$(NO_DEADLOCK)"; \
+	expect ./run_model link_messages.m $(BUILD)/link_messages_sessions_old \
+	  $(SESSIONS_CONFIG) "COMBINED_RELEASE_CONSUMED: false"; \
+	unset RUMUR_OPTIONS; \
+	found link_messages_sessions_old "session reused without a register-domain reset"; \
+	expect ./run_model link_messages.m $(BUILD)/link_messages_resets_old \
+	  $(RESETS_CONFIG) "COMBINED_RELEASE_CONSUMED: false"; \
+	found link_messages_resets_old "session reused without a register-domain reset"; \
+	expect ./run_model link_messages.m $(BUILD)/link_messages_reuse_old \
+	  "RESETS: 1" "FAULTS: 0" "POWER_ON: 1" "COMBINED_RELEASE_CONSUMED: false" \
+	  "CHECK_SESSION_REUSE: false" "STREAM_CHECKS: false"; \
+	found link_messages_reuse_old "$(LOSS)"; \
+	expect ./run_model link_messages.m $(BUILD)/link_messages_reuse_register \
+	  $(REGISTER_CONFIG) "STREAM_CHECKS: false"; \
+	found link_messages_reuse_register "$(LOSS)"; \
+	[ $$status -eq 0 ] && echo "session reuse found, and the data it loses"; \
 	exit $$status
 
 check-rumur:
