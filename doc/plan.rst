@@ -613,8 +613,13 @@ Protocol models
 The link protocol is checked in two Murphi models at the smallest sizes at which requests collide.
 The message model joins two ends by a lane in each direction that holds one flit and can lose or
 corrupt it. It has sequence numbers modulo 4 with at most two flits outstanding, one channel with
-two queue rows, data from one end only, and a bounded number of link resets and flit faults. Its
-data, credit words and link fields carry the stream they belong to, for checking only. The
+two queue rows, data from one end only, and a bounded number of link resets, register-domain resets
+and flit faults. An end leaves a link reset alone or together with its register-domain reset, which
+stands for a release within one cycle of the link exit, and at power-on both resets of each end are
+released together or in any order. Session numbers follow section Link start with a wrap after 3
+in place of 255, under the session rule of release 1.2 or that of releases 1.0 and 1.1. Data,
+credit words and link fields carry the stream they belong to and the count of link exits of its
+sender, for checking only, because a reused session can repeat the name of an older stream. The
 pipeline model follows the transmit side of one end edge by edge through the stages of the replay
 loop, with a replay store of two entries behind one port, against the far receiver of the message
 model.
@@ -622,25 +627,35 @@ model.
 The message model reports an error when a data word is accepted out of order, twice, after a gap
 or from an older stream, when a transmitter takes an acknowledgment, NAK or credit return of
 another of its streams or outside its window, when a credit return takes the count above the queue
-size, when a LINK START stands anywhere but at sequence 0, and when a transmitter restarts more than
-once per far reset. Its invariants conserve the credits of the channel, and its liveness property
-requires that both receivers can always get back to RUN, bound to the current far streams with
-nothing outstanding. The pipeline model reports an error when a replay read and a new-flit write
-fall in one edge, a new flit overwrites an unacknowledged one, or the flit replayed on a NAK is not
-at the pins in cycle 8. It requires that the outstanding count equals the live store entries and
-that the pipeline can always drain.
+size, when a LINK START stands anywhere but at sequence 0, when a transmitter restarts more than
+once per far reset, and when a link exit gives a session that the end has used since its last
+restart at 1 or wrap without a register-domain reset asserted since the previous exit. A
+register-domain reset released within one cycle of the exit counts as consumed by it. Its
+invariants conserve the credits of the channel, and its liveness property requires that both
+receivers can always get back to RUN, bound to the current far streams with nothing outstanding.
+A second mode checks only what the ends deliver (data order, data for a full queue, restarts and
+liveness), with link fields and credit words taken as the adapter takes them. The pipeline model
+reports an error when a replay read and a new-flit write fall in one edge, a new flit overwrites an
+unacknowledged one, or the flit replayed on a NAK is not at the pins in cycle 8. It requires that
+the outstanding count equals the live store entries and that the pipeline can always drain.
 
-.. csv-table:: ``make model`` results (3 threads, a run stopped at 300 s counts as failed)
+.. csv-table:: ``make model`` results (4 threads, session rule of release 1.2, a run stopped at 300 s counts as failed)
    :header: "Model and configuration", "Result", "States", "Time"
    :widths: 58, 12, 16, 10
 
-   "pipeline", "pass", "489,452", "41 s"
-   "message, one lost or corrupted flit, no reset", "pass", "2,444,051", "101 s"
-   "message, two link resets of either end or both, at any time, no flit fault", "pass", "5,852,967", "210 s"
+   "pipeline", "pass", "489,452", "38 s"
+   "message, one lost or corrupted flit, no reset", "pass", "2,444,051", "103 s"
+   "message, both resets released together at power-on, then two link resets of either end or both at any time, no flit fault", "pass", "5,852,967", "224 s"
+   "message, as above with one link reset, checking only what the ends deliver", "pass", "1,622,455", "53 s"
+   "message, no traffic, resets released in any order at power-on, then five link resets and three register-domain resets, sessions 1 to 3", "pass", "8,684", "0 s"
+   "message, one link reset and one register-domain reset", "fails", "4,232", "0 s"
+   "message, three link resets, sessions 1 to 3", "fails", "24,632", "0 s"
 
-``make model-bug`` plants four faults and finds each of them, after 5 to 525 states: a replay read
+``make model-bug`` plants four faults and finds each of them, after 5 to 843 states: a replay read
 in the edge of a new-flit write, a NAK that frees the flit it names, a receiver that binds to a
-stream made for another session, and the link start rule before its last change.
+stream made for another session, and the link start rule before its last change. ``make
+model-reuse`` requires the session rule of releases 1.0 and 1.1 to fail the reuse check, and a
+reused session to lose data under either session rule.
 
 The models forced the link start rule of section Link start. A restart on every new far session, and
 then a separate start acknowledgment word, failed in the message model. A receiver in START took a
@@ -658,17 +673,50 @@ in RUN without a transmit restart.
 The models also settled three rules of sections NAK and replay and Sequence numbers and window. An
 acknowledgment during a replay moves the replay pointer past freed flits, the window check uses the
 registered outstanding count, and no acknowledgment or NAK is sent before RUN or taken before the
-own LINK START has gone out. One weakness stays open. The new-flit stage holds only in edges that
-issue a replay read and while replay data is at flit select, so after a replay of one flit a new
-flit can leave one cycle ahead of the replayed flit. The far receiver recovers by a NAK round trip.
-Holding the new-flit stage also while the read is in the macro output register would remove it.
+own LINK START has gone out. One weakness of the pipeline stays open. The new-flit stage holds only
+in edges that issue a replay read and while replay data is at flit select, so after a replay of one
+flit a new flit can leave one cycle ahead of the replayed flit. The far receiver recovers by a NAK
+round trip. Holding the new-flit stage also while the read is in the macro output register would
+remove it.
+
+Under the session rule of releases 1.0 and 1.1, a register-domain reset released in the cycle of the
+link exit leaves the restart request set. One chip reset on both pins does this at power-on, so an
+end leaves reset in session 1 and its next link reset alone gives session 1 again (3 rules). The
+traffic-free run passes under the rule of release 1.2, in which a session is reused only after a
+register-domain reset asserted since the previous exit, or at a wrap.
+
+Session reuse stays open under either rule, because the rule of section Link start does not close
+it. The model finds a reset end that rebuilds the name of its stream before the reset, which the far
+receiver then takes as a copy of the stream it runs with. In the trace of ``make model-reuse``
+(releases 1.0 and 1.1, 28 rules) both ends leave power-on reset in session 1 and each restarts its
+transmitter on the other's LS(1, 0, 0). End 0 opens on end 1's acknowledgment of LS(1, 1, 1), sends
+data word 0 at sequence 1 and is reset, while end 1's own LINK START is still unacknowledged and end
+1 owes a second acknowledgment of 0 to a replayed copy of end 0's LINK START. End 0 leaves reset in
+session 1 again. Before it sends its LS(1, 0, 0), it binds to end 1's replayed LS(1, 1, 1), whose
+echo is its session, and restarts its transmitter with echo 1 and stream number 1, so its new stream
+is again LS(1, 1, 1). End 1 accepts the old word 0 and expects sequence 2. It takes the new
+LS(1, 1, 1) as a duplicate, so its receive side is not restarted, and its owed acknowledgment of 0
+opens end 0's new stream. The new word 0 at sequence 1 is discarded as a duplicate and acknowledged,
+word 1 is accepted, and word 0 is lost with no error counted. Under the rule of release 1.2 the same
+trace follows a register-domain reset asserted while the link runs (27 rules), and the runs with a
+register-domain reset or a wrap fail on the same binding. In the adapter, which sends its LINK START
+within a few cycles of the exit and acknowledges within ``ACK_TIME``, the trace needs that
+LS(1, 0, 0) lost on the wire, and replays of both LINK STARTs, which come from lost acknowledgments
+or a replay time below the round trip. Without the owed acknowledgment the far end acknowledges the
+new LINK START with its old expected number, outside the window, and the reset end's stream stays
+closed until the next link reset. The far queue also keeps the rows of the old stream while the
+reset end's credits start again at ``ROWS``, and its credit words for those rows are taken by the
+new stream. These two follow from the trace, and no run of the models reaches them.
 
 The models leave out the CRC (a corrupted flit is a lost one), the slot rule, partial flits and the
 crossbar, the calendar, XON/XOFF and the register port. Credits return only in CREDIT words, which
 gives the same counts as returns in BOUNDARY words. The timers expire only when no flit is in
 flight, so programmed values below the round trip are not covered, and two flit faults, or a reset
-together with a flit fault, are not run. Register-domain resets and session wrap are not modelled,
-so session reuse and the echo-0 rule that closes it are covered only by the farreset run.
+together with a flit fault, are not run. An end may wait before it sends its LINK START, which
+stands for a LINK START lost on the wire. A register-domain reset acts on the session only, so the
+register side of the handshake and the synchronizer delays are not modelled. No run with traffic
+and a reused session passes, so the models do not show whether the echo-0 restart rule is needed
+for a reused session.
 
 Verification
 ============
