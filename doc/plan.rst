@@ -255,14 +255,28 @@ delivered on that channel starts a packet only if the far core began a new one. 
 not check this. Segments that the packer took and the far end had not acknowledged are lost with
 the replay store.
 
-A session number is reused when a register-domain reset is followed by a link reset, which restarts
-the session at 1, and after 255 link resets without a register-domain reset. The far end then sees
-LS(s, 0, 0) with a session that it may be bound to. That word is not a copy of the bound stream,
-whose echo is never 0, so the far end restarts its receive side. It restarts its transmitter when
-its stream is open or s differs from its echo. Otherwise its current LINK START is still
-unacknowledged and already carries s as its echo, and the reset end binds to its replay. This closes
-session reuse in the cases worked through. The protocol models leave out register-domain resets and
-session wrap, so session reuse is covered only by the farreset run of the testbench.
+A session number is reused when a register-domain reset has been asserted since the previous exit,
+after 255 link resets without one, and in releases 1.0 and 1.1 also at the first link reset alone
+after both resets were released in one cycle, as from one chip reset at power-on. The reset end
+then sends LS(s, 0, 0) with a session that the far end may be bound to. That word is not a copy of
+the bound stream, whose echo is never 0, so the far end restarts its receive side as after any far
+reset, and it restarts its transmitter when its stream is open or s differs from its echo. Otherwise
+its current LINK START is still unacknowledged and already carries s as its echo, and the reset end
+binds to its replay. On this path the far end acts as after any far link reset.
+
+The message model shows one path on which reuse loses data (section Protocol models). The reset
+end's LS(s, 0, 0) is lost on the wire, and a replay of the far LINK START whose echo is s reaches the
+reset end first. The reset end binds to it and restarts its transmitter under the name of its
+stream from before the reset, and the far end takes the new LINK START as a duplicate and keeps its
+receive side. The far end then discards the first flits of the new stream as duplicates behind its
+old expected number and acknowledges them, so a segment that the packer took after the stream
+opened is lost without an error count, or the new LINK START is never acknowledged and the stream
+stays closed until the next link reset. Rows still queued from the old stream stay in the far queue,
+and their credit returns add to the new stream's credits, so a later segment can find the queue
+full and be dropped as a protocol error. The path needs a lost LINK START, and a far LINK START
+replayed by its timer, which takes a lost acknowledgment or a replay time below the round trip. Release 1.2
+removes the reuse after a combined release, which 1.0 and 1.1 make at every power-on, but not the
+reuse after a register-domain reset or a wrap, so this path stays open.
 
 Transmit packing
 ================
