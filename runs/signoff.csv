@@ -31,3 +31,19 @@ d2d_adapter-eco,setup_slack_ns,0.072832
 d2d_adapter-eco,synth_cells,39584
 d2d_adapter-eco,timed_endpoints,70956
 d2d_adapter-eco,wire_length_um,410476
+d2d_adapter-session,bench_link_gbps,288.03
+d2d_adapter-session,bench_payload_gbps,272.43
+d2d_adapter-session,bench_replay_cycles,8
+d2d_adapter-session,cell_area_um2,9149.07
+d2d_adapter-session,core_area_um2,26870.7
+d2d_adapter-session,die_area_um2,28953.8
+d2d_adapter-session,excepted_endpoints,1010
+d2d_adapter-session,exceptions,15
+d2d_adapter-session,hold_slack_ns,0.009297
+d2d_adapter-session,max_delays_ns,0.8888
+d2d_adapter-session,period_ns,0.8888
+d2d_adapter-session,power_mw,213.199
+d2d_adapter-session,setup_slack_ns,0.072936
+d2d_adapter-session,synth_cells,39673
+d2d_adapter-session,timed_endpoints,70961
+d2d_adapter-session,wire_length_um,410500
