@@ -12,7 +12,44 @@ Bontebok-D2D specification.
 
 The views and figures in this document are those of run R2, the signed-off layout of release 1.0,
 built from a clean checkout of commit fbf0a58 and judged by sign-off run S4 (SIGNOFF PASS), except
-in section Release 1.1, which gives what changed in the ECO of release 1.1 and its figures.
+in sections Release 1.2 and Release 1.1, which give what changed in the two ECOs and their figures.
+Release 1.2 is the layout to integrate.
+
+Release 1.2
+===========
+
+Release 1.2 is an ECO on the layout of release 1.1. One scan flip-flop (``SDFHx1_ASAP7_75t_R``,
+``u_reg_port.u_file.left_reset``) and one gate (``OAI211xp5_ASAP7_75t_R``) were added in free
+space, and ten nets were routed again, one of them the clock leaf of an always-enabled clock gate
+that takes the new flip-flop. The outline, the pins and their order and the placement of every 1.1
+cell are unchanged, and the clock tree gained only that sink, as the sign-off's frozen check
+confirms, so the floorplan, pin, clock, bump and power sections below hold for 1.2 as written. The
+views of 1.2 come from ``make handoff-session`` and are judged by ``make handoff-check-session`` and
+``make port-reference``.
+
+For software, the local session in STATUS (0x28, bits 15:8) after a link-domain reset follows the
+table in the Bontebok-D2D interface, section Registers. After a power-on that releases ``lrst_n``
+and ``rrst_n`` together, the first exit gives session 1 and the next link-domain reset alone gives
+2 in release 1.2, where 1.0 and 1.1 give 1 again and step to 2 only at the reset after that. A
+register-domain reset alone on a running link leaves the session unchanged in every release, and
+the next link-domain exit gives 1. ``rrst_n`` must rise no later than one ``lclk`` period after
+``lrst_n`` to count as released with it. No other register, port or timing of the interface
+changed.
+
+For test, the new flip-flop is the 166th flop of scan chain 8, behind ``session_restart``, so
+chain 8 holds 845 flops and the block 12,743. Test patterns for chain 8 must be one bit longer
+than those of 1.0 and 1.1.
+
+The standalone constraints of each corner name as reference of the port budgets the register clock
+pin nearest that corner's mean clock arrival, chosen with the corner's parasitics, as in 1.0 and
+1.1. ``make port-reference`` found the ``lclk`` pins of the 1.2 files within 0.04 ps of the mean at
+SS, TT and FF on the flow's extraction (sign-off run S6). The sign-off's own extraction differs by
+up to 1.8 ps per pin at FF, and on the 1.1 layout such pins lay -0.24, +0.54 and +0.45 ps from its
+mean. ``rclk`` keeps ``reg_rdata[11]``, 14.1, 9.9 and 7.6 ps after its mean, since no ``rclk``
+register lies nearer. ``make handoff-check-session`` compared the 1.2 views with the flat layout on
+5,188 arcs in the functional mode and 5,192 in the shift mode and the 1,322 signal pins of the
+abstract at SS, TT and FF, and passed with the models at most 0.90 ps optimistic and 4.62 ps
+pessimistic and the standalone constraints agreeing to 0.000 ps (run S6).
 
 Release 1.1
 ===========
@@ -153,7 +190,7 @@ each corner and name that pin as the reference of the boundary delays.
    :header: "Clock", "SS (ps)", "TT (ps)", "FF (ps)", "Reference pin in the hand-off constraints"
    :widths: 10, 10, 10, 10, 60
 
-   "``lclk``", "303.8", "234.4", "197.4", "a link, queue or packer flop within 0.01 ps of the mean, one for each corner"
+   "``lclk``", "303.8", "234.4", "197.4", "a link, queue or packer flop within 0.04 ps of the mean on the flow's extraction, one for each corner"
    "``rclk``", "126.3", "94.8", "78.1", "the ``reg_rdata[11]`` register, 14.1, 9.9 and 7.6 ps after the mean"
 
 .. csv-table:: Port constraints in the functional mode
