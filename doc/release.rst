@@ -2,6 +2,116 @@
 Bontebok-D2D release notes
 ===========================
 
+Release 1.2
+===========
+
+Release 1.2 is the second change after hand-off, an ECO on the finished layout of release 1.1.
+After both device resets are released together, as at every power-on, the next link-domain reset
+alone now steps the local session to 2, where 1.0 and 1.1 restart it at 1 again and so reuse the
+session. The rule and its tolerance are in the specification, section Link start, and the interface,
+section Registers. The frozen sources and flow of 1.0 and the 1.1 patches and stage are unchanged and
+still build their databases. The change is eco/session_rtl.patch and eco/session_bench.patch on top
+of the 1.1 patches, and the ECO stage adds one scan flip-flop and one OAI211 and reroutes ten nets.
+The run record is Release 1.2 in runs/. Every figure below comes from sign-off run S6, ``make
+signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit 89f076a, which rebuilt release 1.0,
+the 1.1 ECO on it and the 1.2 ECO on that, and judged release 1.2 in one make process that ran
+through to the end.
+
+Status
+------
+
+Release 1.2 is signed off. Sign-off run S6 gave::
+
+    SIGNOFF PASS d2d_adapter-session: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+The frozen check applied and passed against the finished 1.1 layout of the same build: ports,
+placement, pins, pin order and outline show 0 changes, and the clock tree changed only by the new
+sink ``left_reset``, listed under ``except``, with 2 cells added, 0 removed, 0 resized, 0 moved and
+10 nets rerouted, within the ECO's goals. Equivalence with the resynthesized 1.2 RTL and the
+comparison with the 1.2 RTL passed, and the five planted faults in the session logic were each
+caught by the new bench run. In the same make process the project's scripts passed on the 1.2
+layout: the clock report, SLVT share, hold-buffer area, scan shift through 16 chains and 12,743
+flops, the four-state reset check, ``scan_en`` at SS, TT and FF, the hold buffers by path, the worst
+paths per mode and the IR split, followed by ``make handoff-check-session`` and ``make
+port-reference``.
+
+With the release bars, ``signoff run signoff/d2d_adapter_session.toml --release`` on the same build, with the figures of S6 committed to runs/signoff.csv (commit 8add5be), gave::
+
+    SIGNOFF PASS d2d_adapter-session: 31 passed; not applicable: antenna, rebuilt, levels
+
+in which the record check found all 18 main figures within 2% of runs/signoff.csv.
+
+Figures
+-------
+
+.. csv-table::
+   :header: "Target", "Limit", "Release 1.2 (run S6)", "Release 1.1 (run S5)"
+   :widths: 34, 20, 23, 23
+
+   "setup slack, both modes, SS, TT and FF", "not negative", "+72.9 ps (functional, SS); shift +287.9 ps", "+72.8 ps; shift +287.9 ps"
+   "hold slack, both modes, SS, TT and FF", "not negative", "+9.3 ps (FF)", "+9.3 ps"
+   "``scan_en`` in shift, every SE pin and clock-gate test enable", "not negative", "setup +2,480.3 ps (SS), hold +50.8 ps (FF)", "+2,480.9 ps, +50.8 ps"
+   "link throughput", "at least 285 Gb/s", "288.03 Gb/s", "288.03 Gb/s"
+   "payload at the core receive port", "at least 270 Gb/s", "272.43 Gb/s", "272.43 Gb/s"
+   "replay loop", "at most 10 cycles", "8 cycles", "8 cycles"
+   "clock insertion at SS", "at most 350 ps", "335.4 ps", "335.4 ps"
+   "clock skew at SS, flops and SRAM pins", "at most 80 ps", "65.6 ps", "65.6 ps"
+   "SRAM clock pins before the flop mean at SS", "15 to 35 ps", "16.4 to 34.3 ps", "16.4 to 34.3 ps"
+   "SLVT share of cells", "at most 28%", "2.62%", "2.62%"
+   "hold buffers, share of standard-cell area", "at most 10%", "4.75%", "4.75%"
+   "static IR drop per rail", "at most 3%", "VDD 2.30%, VSS 2.06%", "VDD 2.30%, VSS 2.06%"
+   "die area", "at most 28,954 um2", "28,953.8 um2", "28,953.8 um2"
+   "port budget reference, ``lclk``, from the mean", "0.5 ps (1.2)", "within 0.04 ps at SS, TT and FF", "not checked"
+   "power at TT on the workload", "", "213.2 mW", "213.2 mW"
+
+Closed in this release
+----------------------
+
+* After a combined release of both resets, the next link-domain reset alone steps the session to 2.
+  The bench run ``sessions`` checks every release order by STATUS and by the LINK START with exact
+  sessions, resumes traffic and checks ``LINK_RESTARTS`` at both ends after each, and wraps the
+  session over 255 link resets. It fails on the 1.1 RTL with 9 failed checks.
+* The message model holds register-domain resets, the combined release and session wrap, and shows
+  the reuse of 1.1 (``make model-reuse``).
+* The ECO stage and the hand-off take the reference of the port budgets from each corner's mean
+  clock arrival on extracted wires, and ``make port-reference`` checks it within 0.5 ps.
+* The repair branches of the ECO stage ran on forced cases (``make session-repair-setup``, ``make
+  session-repair-hold``) without moving a start cell.
+
+Open
+----
+
+* A session reused after a register-domain reset on a running link or after 255 link resets can
+  lose a segment without an error count, when the reset end's LINK START is lost and a replayed far
+  LINK START carries the reused session as its echo (message model, configurations ``register``
+  and ``wrap`` of ``make model``, which fail as listed misses). Release 1.2 removes only the reuse
+  after a combined release. Closing the rest needs a change to the link-start protocol.
+* In silicon, an ``rrst_n`` released two or three ``lclk`` periods after ``lrst_n`` can count either
+  way, depending on the synchronizers. The bench shows the rule at the synchronizer outputs, where it
+  is exact.
+* The flow's extraction and the sign-off's differ by up to 1.8 ps in clock arrival at FF. On the 1.1
+  layout the reference pins so chosen lay up to 0.54 ps from the sign-off's own mean, which was not
+  measured again on the 1.2 layout. ``rclk`` has no
+  register within 7.4 ps of its mean.
+* The equivalence of the 1.2 netlist with the 1.2 RTL covers 297 of 41,594 compare points (CRC
+  terms) by random runs.
+* The ECO is not metal-only, because release 1.1 has no spare cells.
+* Everything listed under releases 1.1 and 1.0 stays open, except the session after a combined
+  release and the message model's lack of register-domain resets and session wrap.
+
+Views delivered
+---------------
+
+``make handoff-session`` writes the views of release 1.2 into ``build/handoff_session/``, with the
+same files as 1.0 below. ``make handoff-check-session`` compared 5,188 boundary arcs in the functional
+mode and 5,192 in the shift mode, and the 1,322 signal pins of the abstract, with the flat 1.2
+layout at SS, TT and FF. Every comparison passed, with the models at most 0.90 ps optimistic and
+4.62 ps pessimistic, and the standalone constraints agree to 0.000 ps. ``make port-reference``
+passed 24 verdicts, both clocks in both modes at each corner, for the committed constraints and for
+each standalone constraint file. Both ran in run S6. ``make port-reference-bad`` then failed on the
+S6 build as it must, on each of its four spoiled inputs. ``make handoff-check-bad`` was not run on
+the 1.2 views.
+
 Release 1.1
 ===========
 
@@ -86,9 +196,8 @@ Open
   corner a session.
 * A probe that chains the ``registers`` run after the ``restarts`` run finds that after both
   device resets are released in the same cycle, the next link-domain reset alone restarts the local
-  session at 1 instead of stepping to 2. It fails on the 1.0 RTL and on the patched RTL alike. It is
-  not in the bench, and whether it breaks the session rule of the interface (a restart at 1 needs a
-  register-domain reset since the previous exit) was not settled.
+  session at 1 instead of stepping to 2. It fails on the 1.0 RTL and on the patched RTL alike. It was
+  settled and closed in release 1.2.
 * The equivalence of the ECO netlist with the patched RTL covers 305 of 41,591 compare points (CRC
   terms) by random runs, as in 1.0.
 * The ECO is not metal-only, because release 1.0 has no spare cells.

@@ -196,7 +196,10 @@ placement, pins, pin order and outline show 0 changes, and the clock tree shows 
 cells_removed 0, cells_resized 0, cells_moved 0 and nets_rerouted 10. ``equiv`` proved every output,
 register, clock, reset and macro input against the resynthesized 1.2 RTL. ``rtl`` proved all but
 297 of 41,594 compare points against the 1.2 RTL, and those (CRC terms) passed 64 random runs of
-20,000 cycles, as in 1.1.
+20,000 cycles, as in 1.1. The project's scripts, ``make handoff-check-session`` and ``make
+port-reference`` passed in the same make process, which ended with exit 0. With the figures of S6
+committed to runs/signoff.csv (commit 8add5be), ``signoff run signoff/d2d_adapter_session.toml
+--release`` on the same build passed, 31 checks, with the record check's 18 figures within 2%.
 
 Before and after, against S5
 ----------------------------

@@ -20,74 +20,83 @@ time the block in [doc/integration.rst](doc/integration.rst), the design review 
 
 ## Targets and results
 
-The table shows release 1.1, the ECO of `LINK_RESTARTS` and `scan_en` on the layout of release
-1.0. Every figure comes from sign-off run S5, `make -j2 signoff SIGNOFF_FLAGS=--record` on a clean
-checkout of commit 6af9431, which rebuilt release 1.0 from the frozen RTL (commit 738376e) through
-synthesis and layout to GDS, ran the ECO stage on it, and judged both. Release 1.0 has the same
-figures but for the two rows that name it (sign-off run S4 at commit fbf0a58, repeated by S5). The
-sign-off figures are also in [runs/signoff.csv](runs/signoff.csv), and the runs are recorded in
-[runs/release_1_1.rst](runs/release_1_1.rst) and [runs/closure.rst](runs/closure.rst).
+The table shows release 1.2, the ECO of the session rule on the layout of release 1.1, which is
+itself an ECO on release 1.0. Every figure comes from sign-off run S6, `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of commit 89f076a, which rebuilt release 1.0 from the
+frozen RTL (commit 738376e) through synthesis and layout to GDS, ran the 1.1 and 1.2 ECO stages on
+it, and judged release 1.2 by the sign-off command and the project's scripts in one make process
+that ran through. Releases 1.0 and 1.1 were signed off by runs S4 and S5 and differ only in the rows
+that name them. The sign-off figures are also in [runs/signoff.csv](runs/signoff.csv), and the runs
+are recorded in [runs/release_1_2.rst](runs/release_1_2.rst), [runs/release_1_1.rst](runs/release_1_1.rst)
+and [runs/closure.rst](runs/closure.rst).
 
-| Target | Limit | Release 1.1, run S5 |
+| Target | Limit | Release 1.2, run S6 |
 |---|---|---|
-| Setup slack, both modes, SS, TT and FF, extracted | not negative | +72.8 ps (functional, SS); shift +287.9 ps |
+| Setup slack, both modes, SS, TT and FF, extracted | not negative | +72.9 ps (functional, SS); shift +287.9 ps |
 | Hold slack, both modes, SS, TT and FF, extracted | not negative | +9.3 ps (FF) |
-| `scan_en` in the shift mode, every SE pin and clock-gate test enable | not negative | setup +2,480.9 ps (SS), hold +50.8 ps (FF) (`make scan-enable`); not timed in 1.0 |
-| `LINK_RESTARTS` after a clean bring-up | 0 | 0 (bench `restarts`); 2 or more in 1.0 |
+| `scan_en` in the shift mode, every SE pin and clock-gate test enable | not negative | setup +2,480.3 ps (SS), hold +50.8 ps (FF) (`make session-scripts`); not timed in 1.0 |
+| Session after both resets released together, then a link-domain reset alone | steps to 2 (interface, Registers) | 2 (bench `sessions`); 1 in 1.0 and 1.1 |
+| `LINK_RESTARTS` after a clean bring-up | 0 | 0 (bench `restarts`, `sessions`); 2 or more in 1.0 |
+| Port budget reference, `lclk`, against the mean clock arrival at each corner | within 0.5 ps | within 0.04 ps at SS, TT and FF, stage and hand-off (`make port-reference`) |
 | Link throughput, data-field words accepted in sequence | at least 285 Gb/s | 288.03 Gb/s (bench `workload`) |
 | Payload at the core receive port | at least 270 Gb/s | 272.43 Gb/s (bench `workload`) |
 | Replay loop, NAK at the receive pins to first replayed flit | at most 10 cycles | 8 cycles (bench `errors`) |
-| Clock insertion at SS, corner pin to any flop or SRAM clock pin | at most 350 ps | 335.4 ps (`make clock-report`) |
-| Clock skew at SS over lclk flops and SRAM clock pins | at most 80 ps | 65.6 ps (`make clock-report`) |
-| SRAM clock pins before the mean flop arrival at SS | 15 to 35 ps (specification) | 16.4 to 34.3 ps (`make clock-report`) |
-| SLVT share of cells | at most 28% | 2.62% (`make slvt-share`) |
-| Hold buffers | at most 10% of standard-cell area | 4.75% (`make hold-area`) |
+| Clock insertion at SS, corner pin to any flop or SRAM clock pin | at most 350 ps | 335.4 ps (clock report) |
+| Clock skew at SS over lclk flops and SRAM clock pins | at most 80 ps | 65.6 ps (clock report) |
+| SRAM clock pins before the mean flop arrival at SS | 15 to 35 ps (specification) | 16.4 to 34.3 ps (clock report) |
+| SLVT share of cells | at most 28% | 2.62%, 1,398 of 53,361 (SLVT script) |
+| Hold buffers | at most 10% of standard-cell area | 4.75% (hold-area script) |
 | Static IR drop at TT, workload power | at most 3% per rail | VDD 2.30%, VSS 2.06% (sign-off `ir`) |
 | Outline | die at most 28,954 um2, 2:1, long edges south and north | 240.64 x 120.32 um, 28,953.8 um2 (sign-off `goals`) |
-| Utilization at RTL freeze (cells, taps, macros over the core, after placement) | 53% | 53.3% after placement (`make flowcheck`); 58% after routing (sign-off `placement`) |
-| Cells | 50,000 planned | 39,603 at synthesis of the frozen RTL, 39,585 in the routed 1.0 netlist (sign-off `size` of 1.0); the ECO adds one cell (sign-off `frozen`) |
-| Scan chains | 16, every flop, none ending on a synchronizer | 16 chains, 12,742 of 12,742 flops (`make scan-shift-routed`) |
-| Control outputs known after reset (four-state) | all | all (`make reset-x`) |
-| Coverage of lines and branches | at least 90% | 98.6% lines, 96.6% branches (sign-off `coverage`) |
-| Mutants | sign-off bars | 30 of 30 and 20 of 20 in control logic caught on the patched RTL (sign-off `mutants`); the qualifier dropped and inverted, each caught (sign-off `faults`) |
-| Equivalence of the routed netlist | proved | ECO netlist with the resynthesized patched RTL, all points; with the patched RTL, all but 305 of 41,591 compare points (CRC terms) proved and those by random runs (sign-off `equiv`, `rtl`) |
+| Utilization at RTL freeze (cells, taps, macros over the core, after placement) | 53% | 53.3% after placement of 1.0 (`make flowcheck`); 58% after routing (sign-off `placement`) |
+| Cells | 50,000 planned | 39,603 at synthesis of the frozen RTL, 39,585 in the routed 1.0 netlist; the ECOs add one cell (1.1) and two (1.2) (sign-off `frozen`) |
+| Scan chains | 16, every flop, none ending on a synchronizer | 16 chains, 12,743 of 12,743 flops, chain 8 at 845 (scan shift script) |
+| Control outputs known after reset (four-state) | all | all (four-state reset script) |
+| Coverage of lines and branches | at least 90% | 98.6% lines, 96.8% branches (sign-off `coverage`) |
+| Mutants | sign-off bars | 30 of 30 and 20 of 20 in control logic caught on the 1.2 RTL (sign-off `mutants`); five planted faults in the session logic, each caught (sign-off `faults`) |
+| Equivalence of the routed netlist | proved | 1.2 netlist with the resynthesized 1.2 RTL, all points; with the 1.2 RTL, all but 297 of 41,594 compare points (CRC terms) proved and those by random runs (sign-off `equiv`, `rtl`) |
+| Frozen against the 1.1 layout | ports, placement, pins, pin order, outline, clock tree | 0 changes but the new sink `left_reset`; 2 cells added, 0 moved, removed or resized, 10 nets rerouted (sign-off `frozen`) |
 | DRC and LVS | no marker beyond a stock block's | pass, 0 router markers (sign-off `drc`, `lvs`, `routing`) |
 | Power at TT on the workload | | 213.2 mW, of which SRAMs 172.8 mW (sign-off `power`) |
+
+The project's scripts named in the table ran in the same make process (`make session-scripts`, `make
+port-reference`).
 
 The SRAM timing and power views are typical only, so slack, power and IR figures that touch the
 macros are estimates. The design is flat, so no flat-timing script across a hierarchy is needed.
 
 ## Status
 
-Sign-off run S5 gave SIGNOFF PASS for release 1.0 (28 checks passed; frozen, antenna, rebuilt,
-levels, faults and record do not apply) and for the ECO of release 1.1 (30 passed; antenna, rebuilt,
-levels and record do not apply), with the frozen check applied to the ECO and passed: no start cell
-moved, removed or resized, one cell added and four nets rerouted. The make process of S5 was stopped
-after both sign-off runs and before the project's scripts, which were then run by their own targets
-on the same build at commit 0c6ef6d and passed on both layouts (runs/release_1_1.rst). The release
-bars on the ECO's configuration (`signoff run signoff/d2d_adapter_eco.toml --release`) passed on the
-same build, 31 checks with the record check's 18 figures within 2%.
-signoff/ holds no open item. Release 1.0 stays signed off at commit fbf0a58 (run S4 and its release
-bars).
+Sign-off run S6 gave SIGNOFF PASS for release 1.2 (30 checks passed; antenna, rebuilt, levels and
+record do not apply), with the frozen check applied against the finished 1.1 layout of the same
+build, and every project script, the hand-off check and the port reference check passed in the same
+make process, which ended with exit 0. The release bars on the same build (`signoff run signoff/d2d_adapter_session.toml --release`, with
+the figures of S6 committed at 8add5be) passed, 31 checks with the record check's 18 figures within
+2%. signoff/ holds no open item. Releases 1.0 and 1.1 stay signed off by runs S4 and S5 and their
+release bars. `make signoff` now judges release 1.2 only, and `make -j2 signoff-releases` judges
+1.0 and 1.1 again.
 
 These remain open or unchecked and are listed in the release notes:
 
+* The message model finds that a reused session can lose a segment without an error count, when
+  the reset end's LINK START is lost and it binds to a replayed far LINK START that carries the
+  reused session as its echo. Release 1.2 removes the reuse after a combined release of both resets,
+  which 1.0 and 1.1 made at every power-on, but not the reuse after a register-domain reset on a
+  running link or after 255 link resets. `make model` fails on those two configurations as listed
+  misses, and closing them needs a change to the link-start protocol.
+* The session tolerance holds exactly at the synchronizer outputs. Pins released two or three
+  periods apart can go either way in silicon.
 * Global routing ends 24 tracks over its adjusted capacity, one track on each edge, with raw
-  tracks free; detailed routing ends with no marker. Most of it comes from write and read data that
-  must reach both channels of a queue lane at the SRAM pin rows. Three placements that lowered it
-  to 11 to 14 cost 20 to 63 ps of setup and were not taken (runs/closure.rst).
-* The flow's two-corner sessions pass by one timing group of the FF library's XOR2 and XNOR2 cells
-  (STA-1122), optimistic for hold at FF by up to 5.8 ps on paths through them. No hold repair or
-  clock figure of 1.0 rested on it; the ECO stage times one corner a session.
-* A probe that runs `registers` after `restarts` in one bench entry finds that after both device
-  resets are released in the same cycle, the next link-domain reset alone restarts the session at 1
-  rather than 2, on the 1.0 and 1.1 RTL alike. It is not in the bench and is not settled against
-  the interface's session rule.
+  tracks free; detailed routing ends with no marker (runs/closure.rst).
+* The flow's two-corner sessions of 1.0 pass by one timing group of the FF library's XOR2 and XNOR2
+  cells (STA-1122), optimistic for hold at FF by up to 5.8 ps on paths through them. No hold repair
+  or clock figure rested on it; the ECO stages time one corner a session.
+* The 1.0 flow and the 1.1 ECO stage chose the reference of the port budgets on unextracted wires,
+  5 to 14 ps before the mean, which only their own timing judgements used. Their stages are
+  unchanged; the 1.2 stage and every hand-off file use the corner's mean.
 * The sign-off's IR analysis adds the specification's 3 mW and 2 mW to each SRAM's Liberty power,
   so the SRAMs count for 172.8 mW, not the 58 mW that the specification's figures alone give. The
   IR figures above are therefore on the safe side.
-* The message model leaves out register-domain resets and session wrap; session reuse is covered
-  by the bench's `farreset` and `resets` runs.
 
 ## Hand-off
 
@@ -95,7 +104,10 @@ These remain open or unchecked and are listed in the release notes:
 `build/handoff/`: the GDS, a LEF abstract, a timing model of each mode at SS, TT and FF, the
 netlist with and without supply pins, the parasitics, standalone constraints for each mode and
 corner, and the clock report. `make handoff-check` compares the abstract and the models with the
-flat block. The integration notes describe each view and what it leaves out.
+flat block. For release 1.2, the layout to integrate, `make handoff-session` writes the same views of
+the 1.2 layout into `build/handoff_session/`, and `make handoff-check-session` and `make
+port-reference` judge them. The integration notes describe each view, what it leaves out and what
+changed in each release.
 
 ## Building
 
@@ -103,8 +115,17 @@ The flow is driven by make from the repository root. Build output goes to `build
 
 | Command | What it does |
 |---|---|
-| `make ci` | the checks of every landing: sign-off function checks (lock, design, bench, mutants, coverage), the ECO's patched sources with the lock, design and bench checks of its configuration, the flow through detailed placement, the flow checks and their failing inputs, equivalence, and the early sign-off run on the placed DEF |
-| `make -j2 signoff` | release 1.0 and the ECO of release 1.1 side by side: for each, the whole sign-off run and the project's scripts (clock report, SLVT share, hold-buffer area, scan shift on the routed netlist, four-state reset, worst paths per mode, IR split; for 1.0 the floorplan checks on the placed database, for the ECO the `scan_en` report and the hold buffers by path); `SIGNOFF_FLAGS=--record` writes the figures to runs/signoff.csv |
+| `make ci` | the checks of every landing: sign-off function checks (lock, design, bench, mutants, coverage), the patched sources of releases 1.1 and 1.2 with the lock, design and bench checks of their configurations, the flow through detailed placement, the flow checks and their failing inputs, equivalence, and the early sign-off run on the placed DEF |
+| `make signoff` | release 1.2, after rebuilding 1.0 and the 1.1 ECO as its start: the whole sign-off run of `signoff/d2d_adapter_session.toml`, the project's scripts on the 1.2 layout (clock report, SLVT share, hold-buffer area, scan shift with the 1.2 chain lengths, four-state reset, `scan_en` at SS, TT and FF, hold buffers by path, worst paths per mode, IR split), the hand-off views with their check, and the port reference check; `SIGNOFF_FLAGS=--record` writes the figures to runs/signoff.csv |
+| `make -j2 signoff-releases` | releases 1.0 and 1.1 judged again side by side, each by the whole sign-off run and its scripts (as in runs S4 and S5) |
+| `make session-src`, `make session-synth`, `make session-function` | release 1.2: every patch in eco/ applied in order to a copy of the sources in `build/eco_session/src`, that copy synthesized (the equivalence reference), and the lock, design and bench checks of its configuration |
+| `make session-layout` | release 1.2: the ECO stage on the finished 1.1 layout, the finished layout and GDS in `build/eco_session`, its timing and port references at SS, TT and FF one corner a session, and the start-cell check |
+| `make session-repair-setup`, `make session-repair-hold` | the stage's setup and hold repair forced by a margin above the worst slack, each in a folder of its own, with the start-cell check |
+| `make session-scan-shift`, `make session-scan-shift-bad` | the scan shift through the 1.2 chains, and the chain check with the 1.0 lengths, which must fail |
+| `make session-bench-on-1.1` | the 1.2 bench on the 1.1 RTL, which must fail on the session after a combined release |
+| `make handoff-session`, `make handoff-check-session` | the hand-off views of the 1.2 layout in `build/handoff_session`, and their boundary and constraint checks |
+| `make port-reference`, `make port-reference-bad` | the reference pin of the port budgets, in the committed constraints and in each hand-off file, against the mean clock arrival at each corner and mode, and the same on a pin of another corner, a pin chosen on bare wires, a file without references and foreign parasitics, each of which must fail |
+| `make picture-session` | the picture of the 1.2 ECO in runs/ |
 | `make gds` | release 1.0: the whole flow from the frozen sources to the finished layout and the merged GDS |
 | `make eco-src`, `make eco-synth` | release 1.1: the patches in eco/ applied to a copy of the sources in `build/eco/src`, and that copy synthesized (the ECO's equivalence reference) |
 | `make eco-layout` | release 1.1: the ECO stage on the 1.0 routed database, the finished ECO layout and GDS in `build/eco`, its timing at SS, TT and FF one corner a session, and the start-cell check |
@@ -126,7 +147,7 @@ The flow is driven by make from the repository root. Build output goes to `build
 | `make equivalence` | equivalence of the synthesized netlist with the RTL |
 | `make early` | the sign-off command's early checks on the placed DEF |
 | `make picture`, `make picture-routed` | the layout pictures in runs/ |
-| `make model` | the Murphi protocol models (outside CI; needs the Debian package rumur) |
+| `make model`, `make model-bug`, `make model-reuse` | the Murphi protocol models (outside CI; needs the Debian package rumur), the same on planted faults, and the session reuse of release 1.1, each of the last two expected to fail in the model; the `register` and `wrap` configurations of `make model` fail as listed misses (release notes, release 1.2) |
 
 CI runs `.ci/run`, which calls `make ci`.
 
