@@ -102,7 +102,7 @@ due before the next BOUNDARY word.
 
    "001", "BOUNDARY", "60 close (an open burst ends here), 59 close_end (its packet ended), 58:54 close_bytes (byte code of the closed burst's last segment, only with close_end, else 0), 53 open (a burst opens, 0 means the link goes idle), 52 open_start (its first segment starts a packet), 51:48 open_channel, 47:0 credit counts"
    "010", "CREDIT", "60:48 zero, 47:0 credit counts"
-   "011", "LINK START", "60:24 zero, 23:16 stream number, 15:8 echo (the far session the stream is made for, 0 after a link reset), 7:0 session. The word stands only in slot 0 of a flit with sequence number 0 and no other valid word."
+   "011", "LINK START", "60:32 zero, 31:24 far stream number (the number of the far stream that the sender's receiver runs with, 0 in START, filled in each time the flit is sent), 23:16 stream number, 15:8 echo (the far session the stream is made for, 0 after a link reset), 7:0 session. The word stands only in slot 0 of a flit with sequence number 0 and no other valid word. Releases 1.0 to 1.2 send bits 60:24 as zero."
 
 The receiver counts a protocol error and ignores the word for any other type, a BOUNDARY with
 close and open both 0, a BOUNDARY with close set when no burst is open, a BOUNDARY with close clear
@@ -297,6 +297,8 @@ Requests that meet
    "``core_rx_ready[c]`` falls with segments of c in flight", "Segments presented in the next two cycles must be taken (see Core receive port)."
    "two calendar groups change in one cycle", "The lower group is sent first and the other in a later flit."
    "a LINK START flit that carries an acknowledgment", "The acknowledgment is taken only when the receiver is in RUN after the flit and the flit did not restart the transmitter."
+   "acknowledgments or NAKs before the own LINK START has gone out", "They are ignored. From release 1.3 they count no protocol error."
+   "a LINK START flit whose far stream number is neither 0 nor the local stream number (release 1.3)", "It is ignored. Neither side restarts, ``LINK_RESTARTS`` does not count, and no error is counted."
    "a transmit restart and a core transfer", "Segments taken before ``core_tx_ready`` falls and not yet acknowledged by the far end are lost. Transfers resume once the new LINK START is acknowledged."
 
 .. csv-table:: A register access and a link-domain reset alone

@@ -264,19 +264,72 @@ reset, and it restarts its transmitter when its stream is open or s differs from
 its current LINK START is still unacknowledged and already carries s as its echo, and the reset end
 binds to its replay. On this path the far end acts as after any far link reset.
 
-The message model shows one path on which reuse loses data (section Protocol models). The reset
-end's LS(s, 0, 0) is lost on the wire, and a replay of the far LINK START whose echo is s reaches the
-reset end first. The reset end binds to it and restarts its transmitter under the name of its
-stream from before the reset, and the far end takes the new LINK START as a duplicate and keeps its
-receive side. The far end then discards the first flits of the new stream as duplicates behind its
-old expected number and acknowledges them, so a segment that the packer took after the stream
-opened is lost without an error count, or the new LINK START is never acknowledged and the stream
-stays closed until the next link reset. Rows still queued from the old stream stay in the far queue,
-and their credit returns add to the new stream's credits, so a later segment can find the queue
-full and be dropped as a protocol error. The path needs a lost LINK START, and a far LINK START
-replayed by its timer, which takes a lost acknowledgment or a replay time below the round trip. Release 1.2
-removes the reuse after a combined release, which 1.0 and 1.1 make at every power-on, but not the
-reuse after a register-domain reset or a wrap, so this path stays open.
+The message model shows one path on which reuse lost data in releases 1.0 to 1.2 (section Protocol
+models). The reset end's LS(s, 0, 0) is lost on the wire, and a replay of the far LINK START whose
+echo is s reaches the reset end first. The reset end binds to it and restarts its transmitter under
+the name of its stream from before the reset, and the far end takes the new LINK START as a
+duplicate and keeps its receive side. The far end then discards the first flits of the new stream
+as duplicates behind its old expected number and acknowledges them, so a segment that the packer
+took after the stream opened is lost without an error count, or the new LINK START is never
+acknowledged and the stream stays closed until the next link reset. Rows still queued from the old
+stream stay in the far queue, and their credit returns add to the new stream's credits. The path
+needs a lost LINK START and a far LINK START replayed by its timer, which takes a lost
+acknowledgment or a replay time below the round trip. Release 1.2 removes the reuse after a
+combined release, but not the reuse after a register-domain reset or a wrap. Release 1.3 closes the
+path with the far stream number below, except for one narrower path that it names.
+
+Far stream number
+-----------------
+
+From release 1.3 every LINK START flit also carries the far stream number R, the number of the far
+stream that the sender's receiver runs with, or 0 while it is in START. R is filled in each time the
+flit leaves, replays included, so a LINK START replayed by its timer tells the far end which of the
+far end's streams the sender runs with at that moment. A good LINK START flit whose R is neither 0
+nor the local stream number N is ignored. It restarts neither side, its link fields are not taken
+and nothing is counted. While a transmit restart is pending, only R = 0 is taken, since no far
+receiver can yet run with the stream that the restart begins. Such a flit was sent while the far
+receiver ran with an older stream of this end, perhaps one from before its last reset. Link fields
+that arrive before the own LINK START has gone out are made for an older stream, and from release
+1.3 they count no protocol error.
+
+A reset end leaves reset with N = 0, so it ignores every far LINK START that was sent while the far
+receiver ran with one of its old streams, whose numbers are 1 or more. That is the replay of the
+path above, so the reset end does not bind to it. It waits for the replay of its own LS(s, 0, 0),
+which puts the far receiver in START, and binds to the far LINK START that follows, as after any
+reset. It can bind only to a far stream whose LINK START left while the far receiver was in START.
+A far receiver in START sends no acknowledgment, and it takes the data of a stream only after it
+has bound to that stream's LINK START and acknowledged it, so a far receiver still bound to the old
+stream of the same name has taken none of its data. It then holds exactly what it would hold bound
+to the new stream, and taking the new LINK START as a copy of the old one loses nothing.
+
+A far end of an earlier release leaves bits 31:24 at 0, and 0 is always taken, so mixed releases
+link up and such a pair keeps the weakness of release 1.2 in either direction.
+
+One path stays open. A flit can stay on the wire for up to one lane latency, while a reset end can
+pass through several link resets of 16 cycles in that time. When an end leaves two link resets in
+that time, with a register-domain reset before the second so that its session returns to that of
+the first, a far LINK START sent in START before the first reset can reach it after the second. The
+far end may meanwhile have restarted its transmitter for the session between, and it then takes the
+reset end's acknowledgment of the old stream as the acknowledgment of its new LINK START, and the
+data of that stream can be lost at the next restart. The message model shows the path (``make
+model-residual``). A wrap needs 255 link exits, so no flit of the session's previous use is still
+on the wire, and the path needs the register-domain reset.
+
+The following options were weighed. A rule of use, such as resetting the register domain only while
+the far end is held in reset, does not cover the wrap, which needs no software action. A far end
+that restarts its receive side on a LINK START copy after it has taken data of that stream closes
+the first loss, but the reset end still binds to the far end's old stream and takes acknowledgments
+made for its own old stream. A number chosen by the end itself, free-running or random, in bits
+60:24 cannot differ from the number before the reset, since no register of the link domain survives
+both resets, and a register without a reset breaks the four-state reset check. The far stream
+number needs no state that survives a reset, because the far end holds it. Taking acknowledgments
+only after a far LINK START has named the stream, with a LINK START resent on every binding, would
+also close the open path, but in the message model a receiver that binds while its own stream is
+already open then has nothing to send, and the link stops. That needs a LINK START that can be sent
+outside the sequence, a larger change to the flit datapath. The far stream number costs a
+multiplexer on eight bits at flit select, a comparator and the gating of the received LINK START,
+about 40 cells and two registers in ``tx_link`` and ``rx_link``. The same LINK STARTs leave as before,
+so the link start is no slower.
 
 Transmit packing
 ================
