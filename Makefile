@@ -377,4 +377,5 @@ runs/$(BLOCK)_routed.png: $(BUILD)/12_finish.odb flow/stages/picture.tcl
 include handoff.mk
 include eco.mk
 include eco_session.mk
+include eco_link.mk
 include port_reference.mk
