@@ -298,6 +298,7 @@ Requests that meet
    "two calendar groups change in one cycle", "The lower group is sent first and the other in a later flit."
    "a LINK START flit that carries an acknowledgment", "The acknowledgment is taken only when the receiver is in RUN after the flit and the flit did not restart the transmitter."
    "acknowledgments or NAKs before the own LINK START has gone out", "They are ignored. From release 1.3 they count no protocol error."
+   "a LINK START flit with far stream number 0, not a copy of the stream the receiver runs with, while the local stream is open (release 1.3)", "The receive side restarts as for any new far stream, and the transmitter restarts too."
    "a LINK START flit whose far stream number is neither 0 nor the local stream number (release 1.3)", "It is ignored. Neither side restarts, ``LINK_RESTARTS`` does not count, and no error is counted."
    "a transmit restart and a core transfer", "Segments taken before ``core_tx_ready`` falls and not yet acknowledged by the far end are lost. Transfers resume once the new LINK START is acknowledged."
 

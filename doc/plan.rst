@@ -284,36 +284,50 @@ Far stream number
 From release 1.3 every LINK START flit also carries the far stream number R, the number of the far
 stream that the sender's receiver runs with, or 0 while it is in START. R is filled in each time the
 flit leaves, replays included, so a LINK START replayed by its timer tells the far end which of the
-far end's streams the sender runs with at that moment. A good LINK START flit whose R is neither 0
-nor the local stream number N is ignored. It restarts neither side, its link fields are not taken
-and nothing is counted. While a transmit restart is pending, only R = 0 is taken, since no far
-receiver can yet run with the stream that the restart begins. Such a flit was sent while the far
-receiver ran with an older stream of this end, perhaps one from before its last reset. Link fields
-that arrive before the own LINK START has gone out are made for an older stream, and from release
-1.3 they count no protocol error.
+far end's streams the sender runs with at that moment. Two rules use it.
+
+* A good LINK START flit whose R is neither 0 nor the local stream number N is ignored. It restarts
+  neither side, its link fields are not taken and nothing is counted. While a transmit restart is
+  pending, only R = 0 is taken, since no far receiver can yet run with the stream that the restart
+  begins. Such a flit was sent while the far receiver ran with an older stream of this end, perhaps
+  one from before its last reset.
+* A good LINK START flit with R = 0 that is not a copy of the stream the receiver runs with also
+  restarts the transmitter when the local stream is open. Its sender's receiver is in START and runs
+  with none of the local streams, so the open stream has lost its reader and its LINK START, already
+  acknowledged, would never be sent again.
+
+Link fields that arrive before the own LINK START has gone out were made for an older stream, and
+from release 1.3 they count no protocol error.
 
 A reset end leaves reset with N = 0, so it ignores every far LINK START that was sent while the far
 receiver ran with one of its old streams, whose numbers are 1 or more. That is the replay of the
 path above, so the reset end does not bind to it. It waits for the replay of its own LS(s, 0, 0),
 which puts the far receiver in START, and binds to the far LINK START that follows, as after any
 reset. It can bind only to a far stream whose LINK START left while the far receiver was in START.
-A far receiver in START sends no acknowledgment, and it takes the data of a stream only after it
-has bound to that stream's LINK START and acknowledged it, so a far receiver still bound to the old
-stream of the same name has taken none of its data. It then holds exactly what it would hold bound
-to the new stream, and taking the new LINK START as a copy of the old one loses nothing.
+A far receiver in START sends no acknowledgment, and it takes the data of a stream only after it has
+bound to that stream's LINK START and acknowledged it, so a far receiver still bound to an old stream
+of the same name has taken none of its data. It then holds exactly what it would hold bound to the
+new stream, and taking the new LINK START as a copy of the old one loses nothing. The second rule
+was found by the message model: without it, an end whose open stream's reader was restarted by the
+reset end's LS(s, 0, 0) waits in START for a LINK START that the far end never sends again.
 
-A far end of an earlier release leaves bits 31:24 at 0, and 0 is always taken, so mixed releases
-link up and such a pair keeps the weakness of release 1.2 in either direction.
+A far end of an earlier release leaves bits 31:24 at 0. The first rule then never applies, and the
+second restarts the transmitter only when a far stream made in START finds the local stream open,
+which a far end of release 1.2 does only after a reset of the local end, when the stream is not
+open. Mixed releases therefore link up, and such a pair keeps the weakness of release 1.2. The
+models do not cover mixed pairs.
 
-One path stays open. A flit can stay on the wire for up to one lane latency, while a reset end can
-pass through several link resets of 16 cycles in that time. When an end leaves two link resets in
-that time, with a register-domain reset before the second so that its session returns to that of
-the first, a far LINK START sent in START before the first reset can reach it after the second. The
-far end may meanwhile have restarted its transmitter for the session between, and it then takes the
-reset end's acknowledgment of the old stream as the acknowledgment of its new LINK START, and the
-data of that stream can be lost at the next restart. The message model shows the path (``make
-model-residual``). A wrap needs 255 link exits, so no flit of the session's previous use is still
-on the wire, and the path needs the register-domain reset.
+One path stays open. Flits stay on the wire for up to one lane latency and a link reset lasts at
+least 16 cycles, so several resets can fall within one round trip. When an end's session returns to
+an earlier value within that time, through a register-domain reset or a wrap, while the far end
+restarts its transmitter for a session in between or after a reset of its own, a far LINK START made
+for the earlier use of the session can still reach the end. The end binds to it and acknowledges it,
+and the far end takes that acknowledgment for its newer LINK START and opens a stream that no
+receiver runs with, whose data a later restart loses. The message model finds the path with a
+register-domain reset and a link reset of one end and a link reset of the other within a round trip
+(``make model-residual``), and in its wrap configuration, where one end is reset three times while
+such a LINK START is on the wire. In the adapter a wrap takes 255 link exits, so there the path needs
+the far end's session-1 stream to outlast them.
 
 The following options were weighed. A rule of use, such as resetting the register domain only while
 the far end is held in reset, does not cover the wrap, which needs no software action. A far end
@@ -323,13 +337,13 @@ made for its own old stream. A number chosen by the end itself, free-running or 
 60:24 cannot differ from the number before the reset, since no register of the link domain survives
 both resets, and a register without a reset breaks the four-state reset check. The far stream
 number needs no state that survives a reset, because the far end holds it. Taking acknowledgments
-only after a far LINK START has named the stream, with a LINK START resent on every binding, would
-also close the open path, but in the message model a receiver that binds while its own stream is
-already open then has nothing to send, and the link stops. That needs a LINK START that can be sent
-outside the sequence, a larger change to the flit datapath. The far stream number costs a
-multiplexer on eight bits at flit select, a comparator and the gating of the received LINK START,
-about 40 cells and two registers in ``tx_link`` and ``rx_link``. The same LINK STARTs leave as before,
-so the link start is no slower.
+only after a far LINK START has named the stream would also close the open path, but in the message
+model a receiver that binds while its own stream is already open then has nothing to send, and the
+link stops. That needs a LINK START that can be sent outside the sequence, a larger change to the
+flit datapath, and is left for a later release. The far stream number costs a multiplexer on eight
+bits at flit select, two comparators and the gating of the received LINK START, about 40 cells and
+two registers in ``tx_link`` and ``rx_link``. The same LINK STARTs leave as before in every sequence
+of the normal bring-up, so the link start is no slower.
 
 Transmit packing
 ================

@@ -57,7 +57,7 @@
    output reg  [7:0]   far_session,
    output reg  [7:0]   start_session,
    output reg          restart_rx,
-@@ -132,6 +134,19 @@
+@@ -132,6 +134,21 @@
    assign far_reset = start_echo == 8'd0;
    assign far_moved = flit_data[7:0] != echo_now;
  
@@ -65,26 +65,30 @@
 +  // names another of our streams was sent while the far end ran with it, perhaps before our last
 +  // reset, and is ignored. no far receiver runs yet with the stream a pending restart begins.
 +  wire [7:0] start_far;
++  wire       start_far_zero;
 +  wire       start_current;
 +  wire       start_taken;
 +  wire       start_ignored;
 +
 +  assign start_far = flit_data[31:24];
-+  assign start_current = (start_far == 8'd0) | ((start_far == tx_stream) & ~restart_tx);
++  assign start_far_zero = start_far == 8'd0;
++  assign start_current = start_far_zero | ((start_far == tx_stream) & ~restart_tx);
 +  assign start_taken = flit_start & start_current;
 +  assign start_ignored = flit_start & ~start_current;
 +
    // a far start with echo 0 restarts the transmitter only once our own start was
    // acknowledged: before that our stream already answers it, and every replayed copy of
    // the far start would otherwise cost another restart
-@@ -149,14 +164,14 @@
+@@ -149,14 +166,15 @@
    wire duplicate;
    wire bad;
  
 -  assign new_stream = good & flit_start & ~same_stream;
 +  assign new_stream = good & start_taken & ~same_stream;
    assign take_stream = new_stream & made_for_us;
-   assign restart_now = new_stream & ((far_reset & open_now) | far_moved);
+-  assign restart_now = new_stream & ((far_reset & open_now) | far_moved);
++  // a new far stream made in START runs with none of ours, so our open stream has lost its reader
++  assign restart_now = new_stream & (((far_reset | start_far_zero) & open_now) | far_moved);
    assign run_flit = good & rx_running & ~flit_start;
 -  assign link_take = (good & rx_running & ~new_stream) | (take_stream & ~restart_now);
 +  assign link_take = (good & rx_running & ~new_stream & ~start_ignored) | (take_stream & ~restart_now);
@@ -95,7 +99,7 @@
    assign bad = ~good & rx_running;
  
    // a new far stream counts as a lost link only if it ends a running one, so the
-@@ -271,4 +286,6 @@
+@@ -271,4 +289,6 @@
  
    assign nak_sent = snd_nak;
  
