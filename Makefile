@@ -263,13 +263,15 @@ ir-map-bad: ir-map
 	@echo "the IR split failed on maps without M8 as expected"
 
 # protocol models, outside CI (Debian package rumur)
-.PHONY: model model-bug model-reuse
+.PHONY: model model-bug model-reuse model-residual
 model:
 	$(MAKE) -C model model
 model-bug:
 	$(MAKE) -C model model-bug
 model-reuse:
 	$(MAKE) -C model model-reuse
+model-residual:
+	$(MAKE) -C model model-residual
 
 # scan shift
 # The chains are traced in the netlist, and a pattern is shifted through all of them at once in simulation.

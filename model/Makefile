@@ -7,18 +7,23 @@ BUILD ?= $(abspath ../build/model)
 # link start rule: true is the rule in force, false the rule before its last change
 OPEN_ECHO_RESTART ?= true
 
-# session rule: true is that of release 1.2, false that of releases 1.0 and 1.1
+# session rule: true is that of release 1.2 and later, false that of releases 1.0 and 1.1
 COMBINED_RELEASE_CONSUMED ?= true
 
-RULES = "OPEN_ECHO_RESTART: $(OPEN_ECHO_RESTART)" "COMBINED_RELEASE_CONSUMED: $(COMBINED_RELEASE_CONSUMED)"
+# link start rule: true adds the far stream number of release 1.3, false is the rule of 1.0 to 1.2
+FAR_NUMBER ?= true
+
+RULES = "OPEN_ECHO_RESTART: $(OPEN_ECHO_RESTART)" "COMBINED_RELEASE_CONSUMED: $(COMBINED_RELEASE_CONSUMED)" "FAR_NUMBER: $(FAR_NUMBER)"
 
 # configurations of the message model
 FAULTS_CONFIG = "RESETS: 0" "FAULTS: 1"
 RESETS_CONFIG = "RESETS: 2" "FAULTS: 0" "POWER_ON: 1"
 OUTCOME_CONFIG = "RESETS: 1" "FAULTS: 0" "POWER_ON: 1" "STREAM_CHECKS: false"
 SESSIONS_CONFIG = "RESETS: 5" "REGISTER_RESETS: 3" "SESSIONS: 3" "FAULTS: 0" "POWER_ON: 2" "TRAFFIC: false"
-REGISTER_CONFIG = "RESETS: 1" "REGISTER_RESETS: 1" "FAULTS: 0" "POWER_ON: 1"
+# one queue row: with two rows this configuration took 571 s at 4 threads, past the limit
+REGISTER_CONFIG = "RESETS: 1" "REGISTER_RESETS: 1" "FAULTS: 0" "POWER_ON: 1" "ROWS: 1"
 WRAP_CONFIG = "RESETS: 3" "SESSIONS: 3" "FAULTS: 0" "POWER_ON: 1"
+RESIDUAL_CONFIG = "RESETS: 2" "REGISTER_RESETS: 1" "SESSIONS: 3" "FAULTS: 0" "POWER_ON: 1"
 
 # what a reused session may lose in delivered data or credits
 LOSS = data accepted\|data of an old stream\|data arrived for a full queue\|queued data was dropped\|credit count exceeds
@@ -28,7 +33,7 @@ NO_DEADLOCK = --deadlock-detection off
 
 export THREADS TIME_LIMIT RUMUR CC
 
-.PHONY: model model-bug model-reuse check-rumur
+.PHONY: model model-bug model-reuse model-residual check-rumur
 
 model: check-rumur
 	@mkdir -p $(BUILD)
@@ -79,21 +84,31 @@ model-reuse: check-rumur
 	}; \
 	export RUMUR_OPTIONS="$(NO_DEADLOCK)"; \
 	expect ./run_model link_messages.m $(BUILD)/link_messages_sessions_old \
-	  $(SESSIONS_CONFIG) "COMBINED_RELEASE_CONSUMED: false"; \
+	  $(SESSIONS_CONFIG) "COMBINED_RELEASE_CONSUMED: false" "FAR_NUMBER: false"; \
 	unset RUMUR_OPTIONS; \
 	found link_messages_sessions_old "session reused without a register-domain reset"; \
 	expect ./run_model link_messages.m $(BUILD)/link_messages_resets_old \
-	  $(RESETS_CONFIG) "COMBINED_RELEASE_CONSUMED: false"; \
+	  $(RESETS_CONFIG) "COMBINED_RELEASE_CONSUMED: false" "FAR_NUMBER: false"; \
 	found link_messages_resets_old "session reused without a register-domain reset"; \
 	expect ./run_model link_messages.m $(BUILD)/link_messages_reuse_old \
 	  "RESETS: 1" "FAULTS: 0" "POWER_ON: 1" "COMBINED_RELEASE_CONSUMED: false" \
-	  "CHECK_SESSION_REUSE: false" "STREAM_CHECKS: false"; \
+	  "CHECK_SESSION_REUSE: false" "STREAM_CHECKS: false" "FAR_NUMBER: false"; \
 	found link_messages_reuse_old "$(LOSS)"; \
 	expect ./run_model link_messages.m $(BUILD)/link_messages_reuse_register \
-	  $(REGISTER_CONFIG) "STREAM_CHECKS: false"; \
+	  $(REGISTER_CONFIG) "STREAM_CHECKS: false" "FAR_NUMBER: false"; \
 	found link_messages_reuse_register "$(LOSS)"; \
 	[ $$status -eq 0 ] && echo "session reuse found, and the data it loses"; \
 	exit $$status
 
 check-rumur:
 	@command -v $(RUMUR) > /dev/null || { echo "rumur is not installed (apt-get install rumur)"; exit 1; }
+
+# The path that the far stream number leaves open: two link resets within a round trip, one of them
+# with a register-domain reset, so that an end's session returns to an earlier value. It must fail.
+model-residual: check-rumur
+	@mkdir -p $(BUILD)
+	@if ./run_model link_messages.m $(BUILD)/link_messages_residual $(RESIDUAL_CONFIG) $(RULES); then \
+	  echo "link_messages_residual: no failure"; exit 1; fi
+	@grep -q "acknowledgment or NAK of another stream taken" $(BUILD)/link_messages_residual.log || \
+	  { echo "link_messages_residual: wrong failure"; exit 1; }
+	@echo "the open path found: an acknowledgment made for another stream of the far end"

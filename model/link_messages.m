@@ -45,6 +45,11 @@ const
   -- START only once its own link start was acknowledged
   OPEN_ECHO_RESTART: true;
 
+  -- true is the link start rule of release 1.3: every link start flit carries, as sent, the
+  -- number of the far stream its sender's receiver runs with (0 in START), and a receiver ignores
+  -- a link start that names another of its own streams. false is the rule of releases 1.0 to 1.2
+  FAR_NUMBER: true;
+
   -- make model-bug sets this: 1 lets a NAK free the flit it names, 2 binds the receiver to a
   -- stream made for another session
   PLANTED_BUG: 0;
@@ -92,6 +97,12 @@ type
     field: field_t;
     field_seq: seq_t;
     field_stream: stream_id_t;
+    field_taken: boolean;
+    far_number: stream_t;
+
+    -- checking only: the link exits of the sender and of the receiver when the flit was sent
+    source_epoch: epoch_t;
+    target_epoch: epoch_t;
   end;
 
   tx_state_t: enum { TX_RESET, TX_START, TX_RUN };
@@ -123,6 +134,9 @@ type
     rx: rx_state_t;
     bound: stream_id_t;
     expected: seq_t;
+
+    -- checking only: a word was accepted since the receiver bound
+    taken: boolean;
     nak_pending: boolean;
     nak_due: boolean;
     ack_due: boolean;
@@ -203,12 +217,23 @@ begin
   return a.epoch < b.epoch | (a.epoch = b.epoch & a.number < b.number);
 end;
 
+-- the far stream number a link start flit carries, taken when the flit is sent
+function far_number(s: side_t): stream_t;
+begin
+  if ends[s].rx = RX_RUN then
+    return ends[s].bound.number;
+  end;
+  return 0;
+end;
+
 -- lane helpers
 
 procedure push(s: side_t; f: flit_t);
 begin
   assert lanes[s].count < DEPTH "push into a full lane";
   lanes[s].flits[lanes[s].count] := f;
+  lanes[s].flits[lanes[s].count].source_epoch := ends[s].epoch;
+  lanes[s].flits[lanes[s].count].target_epoch := ends[other(s)].epoch;
   lanes[s].count := lanes[s].count + 1;
 end;
 
@@ -229,18 +254,21 @@ procedure add_field(s: side_t; var f: flit_t; with_ack: boolean);
 begin
   undefine f.field_seq;
   undefine f.field_stream;
+  undefine f.field_taken;
   f.field := NO_FIELD;
   if ends[s].rx = RX_RUN then
     if ends[s].nak_due then
       f.field := NAK;
       f.field_seq := ends[s].expected;
       f.field_stream := ends[s].bound;
+      f.field_taken := ends[s].taken;
       ends[s].nak_due := false;
       ends[s].ack_due := false;
     elsif ends[s].ack_due & with_ack then
       f.field := ACK;
       f.field_seq := (ends[s].expected + SEQ_MOD - 1) % SEQ_MOD;
       f.field_stream := ends[s].bound;
+      f.field_taken := ends[s].taken;
       ends[s].ack_due := false;
     end;
   end;
@@ -264,6 +292,7 @@ procedure clear_receiver(s: side_t);
 begin
   undefine ends[s].bound;
   undefine ends[s].expected;
+  ends[s].taken := false;
   ends[s].nak_pending := false;
   ends[s].nak_due := false;
   ends[s].ack_due := false;
@@ -318,13 +347,20 @@ begin
   if f.field = NO_FIELD then
     return;
   end;
+
+  -- under the rule of release 1.3 a field that a far receiver made for an older stream of this end
+  -- is ignored before the own link start has gone out, and taken after it only when that stream
+  -- has the current name and the receiver had accepted nothing since it bound, so that it held
+  -- what it would hold bound to the current stream
   if ends[s].tx != TX_RUN then
-    if STREAM_CHECKS then
+    if STREAM_CHECKS & !(FAR_NUMBER & older(f.field_stream, current_stream(s))) then
       error "acknowledgment or NAK before the link start was sent";
     end;
     return;
   end;
-  if STREAM_CHECKS & !same_stream(f.field_stream, current_stream(s)) then
+  if STREAM_CHECKS & !same_stream(f.field_stream, current_stream(s))
+     & !(FAR_NUMBER & same_name(f.field_stream, current_stream(s))
+         & older(f.field_stream, current_stream(s)) & !f.field_taken) then
     error "acknowledgment or NAK of another stream taken";
   end;
   n := f.field_seq;
@@ -409,7 +445,21 @@ begin
     error "link start with a nonzero sequence number";
   end;
 
+  -- made while the far receiver ran with another stream of this end, which may be one from
+  -- before its reset
+  if FAR_NUMBER & f.far_number != 0 & f.far_number != ends[r].stream then
+    return;
+  end;
+
   if ends[r].rx = RX_RUN & same_name(w.stream, ends[r].bound) then
+    -- a reused name. The receiver holds what it would hold bound to the new stream only if it
+    -- has accepted nothing since it bound, and then runs with the new stream from here
+    if older(ends[r].bound, w.stream) then
+      if ends[r].taken then
+        error "a new stream taken as a copy of an older stream of the same name";
+      end;
+      ends[r].bound := w.stream;
+    end;
     ends[r].ack_due := true;
     take_field(r, f);
     return;
@@ -424,9 +474,12 @@ begin
     ends[r].ack_due := true;
   end;
 
+  -- release 1.3: a far receiver in START runs with none of our streams, so an open stream that a
+  -- new far stream made in START finds has no reader left, and the transmitter restarts
   restarted := false;
   if (w.stream.echo = 0 & (ends[r].open | !OPEN_ECHO_RESTART))
-     | w.stream.session != ends[r].tx_echo then
+     | w.stream.session != ends[r].tx_echo
+     | (FAR_NUMBER & f.far_number = 0 & ends[r].open) then
     restart_tx(r, w.stream.session);
     restarted := true;
   end;
@@ -459,6 +512,7 @@ begin
     d := distance(f.seq, ends[r].expected);
     if d = 0 then
       accept_word(r, f.word);
+      ends[r].taken := true;
       ends[r].expected := (ends[r].expected + 1) % SEQ_MOD;
       ends[r].nak_pending := false;
       ends[r].ack_due := true;
@@ -471,6 +525,29 @@ begin
       ends[r].ack_due := true;
     end;
   end;
+end;
+
+-- A wrap takes 255 link exits in the adapter, far longer than any flit stays on the wire, so
+-- that no flit sent to or by the end while it last held session 1 is still in flight. Sessions
+-- here wrap after SESSIONS exits, and a wrapping exit waits until such flits are gone.
+function wrap_clear(s: side_t): boolean;
+begin
+  if ends[s].restart_request | ends[s].session != SESSIONS then
+    return true;
+  end;
+  for i: slot_t do
+    if i < lanes[other(s)].count then
+      if lanes[other(s)].flits[i].target_epoch + SESSIONS < ends[s].epoch + 2 then
+        return false;
+      end;
+    end;
+    if i < lanes[s].count then
+      if lanes[s].flits[i].source_epoch + SESSIONS < ends[s].epoch + 2 then
+        return false;
+      end;
+    end;
+  end;
+  return true;
 end;
 
 -- leaving a link reset, alone or with a register-domain reset released in the same cycle
@@ -551,7 +628,7 @@ ruleset s: side_t do
   -- resets
 
   rule "leave link reset"
-    ends[s].tx = TX_RESET & !(POWER_ON = 1 & ends[s].epoch = 0)
+    ends[s].tx = TX_RESET & !(POWER_ON = 1 & ends[s].epoch = 0) & wrap_clear(s)
   ==>
   begin
     leave_link_reset(s, false);
@@ -608,6 +685,7 @@ ruleset s: side_t do
       f.sequenced := true;
       f.seq := 0;
       f.word := ends[s].store[0];
+      f.far_number := far_number(s);
       add_field(s, f, with_ack);
       push(s, f);
     end;
@@ -639,6 +717,7 @@ ruleset s: side_t do
       f.sequenced := true;
       f.seq := ends[s].next_seq;
       f.word := w;
+      undefine f.far_number;
       ends[s].next_seq := (ends[s].next_seq + 1) % SEQ_MOD;
       add_field(s, f, with_ack);
       push(s, f);
@@ -655,6 +734,11 @@ ruleset s: side_t do
       f.sequenced := true;
       f.seq := ends[s].replay_seq;
       f.word := ends[s].store[ends[s].replay_seq];
+      if f.word.kind = LINK_START then
+        f.far_number := far_number(s);
+      else
+        undefine f.far_number;
+      end;
       ends[s].replay_seq := (ends[s].replay_seq + 1) % SEQ_MOD;
       if ends[s].replay_seq = ends[s].next_seq then
         ends[s].replaying := false;
@@ -674,6 +758,7 @@ ruleset s: side_t do
     f.sequenced := false;
     undefine f.seq;
     undefine f.word;
+    undefine f.far_number;
     add_field(s, f, true);
     push(s, f);
   end;
@@ -803,7 +888,8 @@ var
   r: side_t;
 begin
   r := other(s);
-  return ends[s].open & ends[r].rx = RX_RUN & older(ends[r].bound, current_stream(s));
+  return ends[s].open & ends[r].rx = RX_RUN & older(ends[r].bound, current_stream(s))
+         & !(FAR_NUMBER & same_name(ends[r].bound, current_stream(s)) & !ends[r].taken);
 end;
 
 invariant "data is sent only after the far receiver took the current link start"
