@@ -95,6 +95,44 @@ eco-cells-bad: $(ECO_BUILD)/14_finish.odb
 	grep -q '^FAIL master changed ' $(ECO_CELLS_BAD)/log
 	@echo "the start-cell check failed on the spoiled layout as expected"
 
+# structure checks of an ECO stage
+# A stage stops its edit when the start layout is not the one that the edit was written for. Each case writes a
+# spoiled copy of the start with the edits given, runs the stage's edit step on it, and must fail with its own
+# error. $(call structure_case,FOLDER,START_DB,EDITS,ERROR,EDIT_STEP,PREPARE) writes the copy to FOLDER/start
+# under the start's file name, runs PREPARE if given, and runs EDIT_STEP, which must read the copy there and
+# write into FOLDER/scratch.
+define structure_case
+	rm -rf $(1)
+	mkdir -p $(1)/start $(1)/scratch
+	SPOIL_DB=$(2) SPOIL_OUT=$(1)/start/$(notdir $(2)) SPOIL_EDITS='$(strip $(3))' $(LAYOUT) tests/eco/spoil_start.tcl > $(1)/spoil.log 2>&1
+	$(6)
+	! $(5) > $(1)/edit.log 2>&1
+	grep -F -- '$(strip $(4))' $(1)/edit.log
+endef
+
+# The 1.1 stage reads its start from the flow's build folder and its constraints from the copy of the sources in
+# its own folder, so the scratch folder links that copy.
+ECO_STRUCTURE := build/eco_structure
+ECO_EVENT_D := u_reg_port.u_file.restart_event/D
+eco_structure_edit_gate_master = master $(ECO_EVENT_D) OR2x2_ASAP7_75t_R
+eco_structure_error_gate_master = is driven by OR2x2_ASAP7_75t_R, not by an AND2
+eco_structure_edit_gate_input = join $(ECO_EVENT_D) A B
+eco_structure_error_gate_input = restart_rx reaches , exactly one input expected
+eco_structure_edit_register_missing = remove u_rx_link.rx_running
+eco_structure_error_register_missing = a register of the change is missing
+eco_structure_case = $(call structure_case,$(ECO_STRUCTURE)/$(1),$(BUILD)/12_finish.odb,$(eco_structure_edit_$(1)),\
+    $(eco_structure_error_$(1)),FLOW_BUILD=$(ECO_STRUCTURE)/$(1)/start ECO_BUILD=$(ECO_STRUCTURE)/$(1)/scratch ECO_STEP=edit \
+    $(LAYOUT) $(ECO_STAGE),ln -s $(abspath $(ECO_SRC)) $(ECO_STRUCTURE)/$(1)/scratch/src)
+
+# The AND2 at restart_event's D replaced by an OR2, its restart_rx input moved onto the reset, and rx_running
+# removed.
+.PHONY: eco-structure-bad
+eco-structure-bad: $(ECO_SRC)/design.json $(BUILD)/12_finish.odb
+	$(call eco_structure_case,gate_master)
+	$(call eco_structure_case,gate_input)
+	$(call eco_structure_case,register_missing)
+	@echo "the 1.1 stage stopped its edit on each spoiled start layout as expected"
+
 # The patches must still apply, and the patched bench must pass on the patched RTL, at every landing.
 .PHONY: eco-function
 eco-function: eco-src
