@@ -139,6 +139,30 @@ session-repair-hold: $(SESSION_BUILD)/15_eco_session.odb
 	    $(SESSION_HOLD_CASE)/reports/eco_changes.txt | tee $(SESSION_HOLD_CASE)/reports/eco_cells.txt
 	grep -c '^resized \|^added ' $(SESSION_HOLD_CASE)/reports/eco_changes.txt
 
+# structure checks on spoiled start layouts
+# Each case is a copy of the finished 1.1 layout with one edit, on which the edit step must stop with its own
+# error (structure_case, eco.mk).
+SESSION_STRUCTURE := build/eco_session_structure
+SESSION_RESTART_D := u_reg_port.u_file.session_restart/D
+session_structure_edit_gate_master = master $(SESSION_RESTART_D) AOI21x1_ASAP7_75t_R
+session_structure_error_gate_master = is AOI21x1_ASAP7_75t_R, expected one of OAI21
+session_structure_edit_gate_input = join $(SESSION_RESTART_D) B A1
+session_structure_error_gate_input = /B is not the QN of u_reg_port.u_file.clear
+session_structure_edit_change_present = add u_reg_port.u_file.left_reset$$_SDFF_PP0_ SDFHx1_ASAP7_75t_R
+session_structure_error_change_present = the layout already holds the cells of the change
+session_structure_case = $(call structure_case,$(SESSION_STRUCTURE)/$(1),$(ECO_BUILD)/14_finish.odb,$(session_structure_edit_$(1)),\
+    $(session_structure_error_$(1)),ECO_BUILD=$(SESSION_STRUCTURE)/$(1)/start SESSION_BUILD=$(SESSION_STRUCTURE)/$(1)/scratch \
+    SESSION_SRC=$(SESSION_SRC) SESSION_STEP=edit ECO_REPAIR_OPTIONS=$(ECO_REPAIR_OPTIONS) $(LAYOUT) $(SESSION_STAGE))
+
+# The OAI21 at session_restart's D replaced by an AOI21, its B input moved off clear, and left_reset already in
+# the layout.
+.PHONY: session-structure-bad
+session-structure-bad: $(SESSION_SRC)/design.json $(ECO_BUILD)/14_finish.odb
+	$(call session_structure_case,gate_master)
+	$(call session_structure_case,gate_input)
+	$(call session_structure_case,change_present)
+	@echo "the 1.2 stage stopped its edit on each spoiled start layout as expected"
+
 # The 1.0 stitch lengths on the 1.2 netlist must fail, since the chain of the new flop is one longer.
 .PHONY: session-scan-shift-bad
 session-scan-shift-bad: $(SESSION_BUILD)/16_finish.odb
