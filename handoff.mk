@@ -133,3 +133,12 @@ handoff-check-bad: $(HANDOFF_CHECK)/flat_func_FF.txt $(HANDOFF_CHECK)/committed_
 	    > $(HANDOFF_BAD)/no_reference_compare.log 2>&1
 	grep -q '^FAIL phy_tx_flit\[0\] max slack in func at SS: .* standalone against .* committed' $(HANDOFF_BAD)/no_reference_compare.log
 	@echo "the boundary and constraint checks failed on the spoiled views as expected"
+
+# The same spoiled views for the layout of a later release. $(eval $(call handoff_check_bad,RELEASE,HANDOFF_MAKE))
+# gives handoff-check-bad-RELEASE, which runs handoff-check-bad through the make command named by HANDOFF_MAKE,
+# the one that builds that release's views as handoff-RELEASE.
+define handoff_check_bad
+.PHONY: handoff-check-bad-$(1)
+handoff-check-bad-$(1): handoff-$(1)
+	$$($(2)) handoff-check-bad
+endef

@@ -27,6 +27,8 @@ handoff-session-sdc: $(SESSION_FINAL)/12_finish.odb
 handoff-check-session: handoff-session
 	$(SESSION_HANDOFF_MAKE) handoff-check
 
+$(eval $(call handoff_check_bad,session,SESSION_HANDOFF_MAKE))
+
 # reference check
 # Each mode and corner is timed alone on the layout's parasitics. The pin that the committed constraints pick
 # in a session opened as port_reference.tcl says, and the pin that each hand-off file names, must arrive within
