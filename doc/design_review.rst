@@ -29,7 +29,7 @@ exists and has been made.
    "R11", "The core pauses after three segments of a packet. No BOUNDARY word follows, so the far end cannot complete the third row.", "minor", "The packer closes the burst with an idle BOUNDARY word at once when no segment is ready.", "r11_pause", "passes in sign-off run S4 (commit fbf0a58)"
    "R12", "``core_tx_ready`` is still high in the first cycle of the packer's reset, and a segment is taken and lost.", "minor", "``core_tx_ready`` is cleared from the synchronizer output, one stage ahead of the packer.", "resets", "passes in sign-off run S4 (commit fbf0a58)"
    "R13", "XOFF at 16 of 32 rows overflows the queue at any L.", "minor", "Superseded by R1. Credits prevent overflow, and the thresholds scale with the queue size.", "r1_hold", "passes in sign-off run S4 (commit fbf0a58)"
-   "S1", "A link reset at one end alone leaves the other end in RUN, which discards the new sequence 0 flits as duplicates, and the link hangs.", "serious", "Trusted link-start streams. The LINK START names the session, the echo and the stream number, a receiver binds only to a stream made for its current session, and a transmitter restarts when the far session differs from its echo, or on echo 0 once its own stream is open. The first fix, a restart on every new far session, was shown by the message model to take stale starts, count credits twice and restart without end. A reused session after a register-domain reset is closed in the main cases by the echo-0 rule. The message model, which now holds register-domain resets and wrap, finds one path on which reuse loses data (E3).", "farreset, message model", "message model passes (``make model``); farreset passes in sign-off run S4 (commit fbf0a58)"
+   "S1", "A link reset at one end alone leaves the other end in RUN, which discards the new sequence 0 flits as duplicates, and the link hangs.", "serious", "Trusted link-start streams. The LINK START names the session, the echo and the stream number, a receiver binds only to a stream made for its current session, and a transmitter restarts when the far session differs from its echo, or on echo 0 once its own stream is open. The first fix, a restart on every new far session, was shown by the message model to take stale starts, count credits twice and restart without end. A reused session after a register-domain reset is closed in the main cases by the echo-0 rule. The message model, which now holds register-domain resets and wrap, finds one path on which reuse loses data (E3).", "farreset, message model (``make model``, ``make model-bug``)", "In the model run of release 1.2, ``make model`` failed as a whole. The pipeline and the message configurations faults, resets, outcome and sessions passed (2,444,051, 5,852,967, 1,622,455 and 8,684 states), and register and wrap failed on finding 11 after 4,232 and 24,632 states, the listed misses of E3. ``make model-bug`` found the first echo-0 rule after 42 states. farreset passes in sign-off run S4 (commit fbf0a58)"
    "S2", "A CREDIT word placed before a segment's BOUNDARY word could release the row before its end flag and byte count arrive.", "serious", "A CREDIT word completes no row and ends no burst. The credit counts that a BOUNDARY word carries act only on the transmit credits.", "credits", "passes in sign-off run S4 (commit fbf0a58)"
    "S3", "The 5-bit byte count had no code for 32 bytes, so a packet whose length is a multiple of 32 bytes could not mark its last segment.", "serious", "Code 0 means 32 bytes at the core ports, in the BOUNDARY word and in the queue descriptors.", "bytes", "passes in sign-off run S4 (commit fbf0a58)"
    "E1", "Release 1.0 counts every receive restart in ``LINK_RESTARTS``, including the two bindings of a clean bring-up, so software reads a nonzero count after every reset and cannot tell a clean start from a lost link.", "minor", "Release 1.1 counts a receive restart only when the receiver was in RUN before the flit that caused it, by an ECO on the 1.0 layout (one AND2, four nets rerouted).", "restarts (``+test=restarts +then=bytes``), failing on the 1.0 RTL with 16 failed checks", "passes in sign-off run S5 of the ECO (commit 6af9431)"
