@@ -110,7 +110,8 @@ layout at SS, TT and FF. Every comparison passed, with the models at most 0.90 p
 passed 24 verdicts, both clocks in both modes at each corner, for the committed constraints and for
 each standalone constraint file. Both ran in run S6. ``make port-reference-bad`` then failed on the
 S6 build as it must, on each of its four spoiled inputs. ``make handoff-check-bad`` was not run on
-the 1.2 views.
+the 1.2 views in S6. ``make handoff-check-bad-session`` later failed on each of its four spoiled 1.2
+views as it must, on a build from the same sources (Release 1.2 run record, section Checks after run S6).
 
 Release 1.1
 ===========

@@ -327,6 +327,59 @@ Picture
 the box around them, in the channel between the queue macros of lane 2, banks 0 and 1. It was drawn
 from a 16_finish.def that is identical, byte for byte, to the one of run S6.
 
+Checks after run S6
+===================
+
+These ran after S6, on a build of releases 1.0 to 1.2 whose stamps match the sources of S6 (commit
+89f076a), which no later commit changed in any file that the stages read. ``make session-cells``
+again kept all 58,163 start cells with 2 added and 0 resized, and ``make handoff-check-session``
+passed with the figures of S6 (5,188 and 5,192 arcs, 1,322 pins, models at most 0.90 ps optimistic
+and 4.62 ps pessimistic, standalone constraints within 0.000 ps).
+
+Structure checks
+----------------
+
+``make session-structure-bad`` writes three spoiled copies of the finished 1.1 layout, each with one
+edit made by tests/eco/spoil_start.tcl in the router, runs the stage's edit step on each with the
+copy as its start and a scratch folder as its output, and requires the step to fail with the error
+of that case. ``make eco-structure-bad`` does the same for the 1.1 stage on copies of the 1.0
+layout. Every case stopped before the edit, with its own error. Those of the 1.2 stage read::
+
+    u_reg_port._1752_ is AOI21x1_ASAP7_75t_R, expected one of OAI21
+    u_reg_port._1752_/B is not the QN of u_reg_port.u_file.clear$_DFF_P_
+    the layout already holds the cells of the change
+
+.. csv-table::
+   :header: "Stage", "Case", "Edit of the start layout", "Result"
+   :widths: 8, 16, 46, 30
+
+   "1.2", "gate_master", "the OAI21x1 at ``session_restart``'s D replaced by an AOI21x1", "stops: not an OAI21"
+   "1.2", "gate_input", "its B input moved from the QN of ``clear`` onto the net of its A1", "stops: B is not the QN of ``clear``"
+   "1.2", "change_present", "``left_reset`` added", "stops: the layout already holds the change"
+   "1.1", "gate_master", "the AND2 at ``restart_event``'s D replaced by an OR2", "stops: not an AND2"
+   "1.1", "gate_input", "its ``restart_rx`` input moved onto the net of the reset input", "stops: ``restart_rx`` on neither input"
+   "1.1", "register_missing", "``rx_running`` removed", "stops: a register of the change is missing"
+
+Each target was also seen to fail where its stage accepts the start. With the 1.2 gate replaced by an
+OAI21xp5, and the 1.1 gate by an AND2x2 of the low threshold, each stage made its whole edit and the
+target failed. With the 1.1 gate replaced by the larger AND2x4 the 1.1 stage stopped only at its
+placement check, since it holds no check of the start cells' sizes.
+
+Spoiled hand-off views
+----------------------
+
+``make handoff-check-bad-session`` runs the spoiled views of the 1.0 hand-off check on the 1.2 views,
+and each failed with the intended message:
+
+.. csv-table::
+   :header: "Spoiled view", "Failures"
+   :widths: 60, 40
+
+   "slow functional model read as the fast corner", "5,048"
+   "fast model without the arcs of ``reg_rdata[0]``, abstract with ``phy_tx_flit[0]`` on M6", "6, the four arcs and the pin from each side"
+   "fast model with input wires at their step-response delay", "27, setup of ``scan_in`` and ``phy_rx_flit`` pins optimistic"
+   "functional constraints at SS without reference pins", "2,595 port slacks"
+
 Not checked, and open
 =====================
 
@@ -336,7 +389,8 @@ Not checked, and open
 * The tolerance holds exactly at the synchronizer outputs. Pins released two or three periods apart
   can go either way in silicon, and no simulation shows that range.
 * The stage's structure checks, which stop the edit on a netlist that differs from the expected
-  one, were not run on a spoiled netlist.
+  one, were not run on a spoiled netlist in S6. They were run afterwards (section Checks after run
+  S6).
 * The forced repair cases are not judged by the frozen check. Their resized flops are clock sinks
   and would count as clock-tree changes. The setup branch inserted no buffer in its case.
 * Hold repair may resize start cells in place. In the forced hold case none were resized, and an

@@ -121,9 +121,10 @@ The flow is driven by make from the repository root. Build output goes to `build
 | `make session-src`, `make session-synth`, `make session-function` | release 1.2: every patch in eco/ applied in order to a copy of the sources in `build/eco_session/src`, that copy synthesized (the equivalence reference), and the lock, design and bench checks of its configuration |
 | `make session-layout` | release 1.2: the ECO stage on the finished 1.1 layout, the finished layout and GDS in `build/eco_session`, its timing and port references at SS, TT and FF one corner a session, and the start-cell check |
 | `make session-repair-setup`, `make session-repair-hold` | the stage's setup and hold repair forced by a margin above the worst slack, each in a folder of its own, with the start-cell check |
+| `make session-structure-bad` | the stage's edit step on three spoiled copies of the 1.1 layout, each in a folder of its own under `build/eco_session_structure`, each of which must stop with its own structure error |
 | `make session-scan-shift`, `make session-scan-shift-bad` | the scan shift through the 1.2 chains, and the chain check with the 1.0 lengths, which must fail |
 | `make session-bench-on-1.1` | the 1.2 bench on the 1.1 RTL, which must fail on the session after a combined release |
-| `make handoff-session`, `make handoff-check-session` | the hand-off views of the 1.2 layout in `build/handoff_session`, and their boundary and constraint checks |
+| `make handoff-session`, `make handoff-check-session`, `make handoff-check-bad-session` | the hand-off views of the 1.2 layout in `build/handoff_session`, their boundary and constraint checks, and the same on spoiled views, each of which must fail |
 | `make port-reference`, `make port-reference-bad` | the reference pin of the port budgets, in the committed constraints and in each hand-off file, against the mean clock arrival at each corner and mode, and the same on a pin of another corner, a pin chosen on bare wires, a file without references and foreign parasitics, each of which must fail |
 | `make picture-session` | the picture of the 1.2 ECO in runs/ |
 | `make gds` | release 1.0: the whole flow from the frozen sources to the finished layout and the merged GDS |
@@ -133,6 +134,7 @@ The flow is driven by make from the repository root. Build output goes to `build
 | `make handoff-eco`, `make handoff-check-eco`, `make handoff-check-bad-eco` | the hand-off views of the ECO layout in `build/handoff_eco`, their boundary and constraint checks, and the same on spoiled views, which must fail |
 | `make scan-enable`, `make scan-enable-bad` | `scan_en` in the shift mode on the ECO layout at SS, TT and FF, one corner a session, and the same on the 1.0 constraints and on a 5 ns margin, which must fail |
 | `make hold-buffers`, `make hold-buffers-bad` | hold buffers of a routed netlist by path (scan links, functional, behind ports), and the listing on two spoiled netlists, which must fail |
+| `make eco-structure-bad` | the 1.1 stage's edit step on three spoiled copies of the 1.0 layout under `build/eco_structure`, each of which must stop with its own structure error |
 | `make eco-cells-bad`, `make picture-eco` | the start-cell check on a spoiled ECO layout, which must fail, and the picture of the ECO in runs/ |
 | `make handoff` | the hand-off views from the finished layout |
 | `make handoff-check`, `make handoff-check-bad` | the abstract, models and standalone constraints against the flat block at each corner, and the same on spoiled views, each of which must fail |
