@@ -147,6 +147,7 @@ ci: tools-present
 	$(MAKE) function
 	$(MAKE) eco-function
 	$(MAKE) session-function
+	$(MAKE) link-function
 	$(MAKE) place
 	$(MAKE) flowcheck
 	$(MAKE) flowcheck-bad

@@ -455,7 +455,7 @@ begin
     -- a reused name. The receiver holds what it would hold bound to the new stream only if it
     -- has accepted nothing since it bound, and then runs with the new stream from here
     if older(ends[r].bound, w.stream) then
-      if ends[r].taken then
+      if STREAM_CHECKS & ends[r].taken then
         error "a new stream taken as a copy of an older stream of the same name";
       end;
       ends[r].bound := w.stream;
