@@ -337,9 +337,9 @@ made for its own old stream. A number chosen by the end itself, free-running or 
 60:24 cannot differ from the number before the reset, since no register of the link domain survives
 both resets, and a register without a reset breaks the four-state reset check. The far stream
 number needs no state that survives a reset, because the far end holds it. Taking acknowledgments
-only after a far LINK START has named the stream would also close the open path, but in the message
-model a receiver that binds while its own stream is already open then has nothing to send, and the
-link stops. That needs a LINK START that can be sent outside the sequence, a larger change to the
+only after a far LINK START has named the stream was tried against the open path, but in the
+message model a receiver that bound while its own stream was already open then had nothing to send,
+and the link stopped. That needs a LINK START that can be sent outside the sequence, a larger change to the
 flit datapath, and is left for a later release. The far stream number costs a multiplexer on eight
 bits at flit select, two comparators and the gating of the received LINK START, about 40 cells and
 two registers in ``tx_link`` and ``rx_link``. The same LINK STARTs leave as before in every sequence
@@ -720,23 +720,29 @@ reports an error when a replay read and a new-flit write fall in one edge, a new
 unacknowledged one, or the flit replayed on a NAK is not at the pins in cycle 8. It requires that
 the outstanding count equals the live store entries and that the pipeline can always drain.
 
-.. csv-table:: ``make model`` results (4 threads, session rule of release 1.2, a run stopped at 300 s counts as failed)
+.. csv-table:: ``make model`` results (4 threads, session rule of release 1.2 and link start rule of release 1.3, a run stopped at 300 s counts as failed)
    :header: "Model and configuration", "Result", "States", "Time"
    :widths: 58, 12, 16, 10
 
-   "pipeline", "pass", "489,452", "38 s"
-   "message, one lost or corrupted flit, no reset", "pass", "2,444,051", "103 s"
-   "message, both resets released together at power-on, then two link resets of either end or both at any time, no flit fault", "pass", "5,852,967", "224 s"
-   "message, as above with one link reset, checking only what the ends deliver", "pass", "1,622,455", "53 s"
+   "pipeline", "pass", "489,452", "30 s"
+   "message, one lost or corrupted flit, no reset", "pass", "2,453,297", "80 s"
+   "message, both resets released together at power-on, then two link resets of either end or both at any time, no flit fault", "pass", "6,559,202", "196 s"
+   "message, as above with one link reset, checking only what the ends deliver", "pass", "1,708,777", "39 s"
    "message, no traffic, resets released in any order at power-on, then five link resets and three register-domain resets, sessions 1 to 3", "pass", "8,684", "0 s"
-   "message, one link reset and one register-domain reset", "fails", "4,232", "0 s"
-   "message, three link resets, sessions 1 to 3", "fails", "24,632", "0 s"
+   "message, one link reset and one register-domain reset, one queue row", "pass", "670,692", "20 s"
+   "message, three link resets, sessions 1 to 3", "fails", "15,719", "0 s"
+
+The register configuration with two queue rows passed too (14,059,568 states, 571 s on 4 threads,
+run once outside ``make model``, which would stop it at 300 s). The wrap configuration fails on the
+path that section Link start leaves open, as does ``make model-residual``, a configuration with two
+link resets and one register-domain reset, which must fail.
 
 ``make model-bug`` plants four faults and finds each of them, after 5 to 843 states: a replay read
 in the edge of a new-flit write, a NAK that frees the flit it names, a receiver that binds to a
 stream made for another session, and the link start rule before its last change. ``make
 model-reuse`` requires the session rule of releases 1.0 and 1.1 to fail the reuse check, and a
-reused session to lose data under either session rule.
+reused session to lose data under either session rule with the link start rule of releases 1.0 to
+1.2.
 
 The models forced the link start rule of section Link start. A restart on every new far session, and
 then a separate start acknowledgment word, failed in the message model. A receiver in START took a
@@ -766,28 +772,35 @@ end leaves reset in session 1 and its next link reset alone gives session 1 agai
 traffic-free run passes under the rule of release 1.2, in which a session is reused only after a
 register-domain reset asserted since the previous exit, or at a wrap.
 
-Session reuse stays open under either rule, because the rule of section Link start does not close
-it. The model finds a reset end that rebuilds the name of its stream before the reset, which the far
-receiver then takes as a copy of the stream it runs with. In the trace of ``make model-reuse``
-(releases 1.0 and 1.1, 28 rules) both ends leave power-on reset in session 1 and each restarts its
-transmitter on the other's LS(1, 0, 0). End 0 opens on end 1's acknowledgment of LS(1, 1, 1), sends
-data word 0 at sequence 1 and is reset, while end 1's own LINK START is still unacknowledged and end
-1 owes a second acknowledgment of 0 to a replayed copy of end 0's LINK START. End 0 leaves reset in
-session 1 again. Before it sends its LS(1, 0, 0), it binds to end 1's replayed LS(1, 1, 1), whose
-echo is its session, and restarts its transmitter with echo 1 and stream number 1, so its new stream
-is again LS(1, 1, 1). End 1 accepts the old word 0 and expects sequence 2. It takes the new
-LS(1, 1, 1) as a duplicate, so its receive side is not restarted, and its owed acknowledgment of 0
-opens end 0's new stream. The new word 0 at sequence 1 is discarded as a duplicate and acknowledged,
-word 1 is accepted, and word 0 is lost with no error counted. Under the rule of release 1.2 the same
-trace follows a register-domain reset asserted while the link runs (27 rules), and the runs with a
-register-domain reset or a wrap fail on the same binding. In the adapter, which sends its LINK START
-within a few cycles of the exit and acknowledges within ``ACK_TIME``, the trace needs that
-LS(1, 0, 0) lost on the wire, and replays of both LINK STARTs, which come from lost acknowledgments
-or a replay time below the round trip. Without the owed acknowledgment the far end acknowledges the
-new LINK START with its old expected number, outside the window, and the reset end's stream stays
-closed until the next link reset. The far queue also keeps the rows of the old stream while the
-reset end's credits start again at ``ROWS``, and its credit words for those rows are taken by the
-new stream. These two follow from the trace, and no run of the models reaches them.
+Session reuse lost data under the link start rule of releases 1.0 to 1.2. The model finds a reset
+end that rebuilds the name of its stream before the reset, which the far receiver then takes as a
+copy of the stream it runs with. In the trace of ``make model-reuse`` (releases 1.0 and 1.1, 28
+rules) both ends leave power-on reset in session 1 and each restarts its transmitter on the other's
+LS(1, 0, 0). End 0 opens on end 1's acknowledgment of LS(1, 1, 1), sends data word 0 at sequence 1
+and is reset, while end 1's own LINK START is still unacknowledged and end 1 owes a second
+acknowledgment of 0 to a replayed copy of end 0's LINK START. End 0 leaves reset in session 1 again.
+Before it sends its LS(1, 0, 0), it binds to end 1's replayed LS(1, 1, 1), whose echo is its
+session, and restarts its transmitter with echo 1 and stream number 1, so its new stream is again
+LS(1, 1, 1). End 1 accepts the old word 0 and expects sequence 2. It takes the new LS(1, 1, 1) as a
+duplicate, so its receive side is not restarted, and its owed acknowledgment of 0 opens end 0's new
+stream. The new word 0 at sequence 1 is discarded as a duplicate and acknowledged, word 1 is
+accepted, and word 0 is lost with no error counted. Under the session rule of release 1.2 the same
+trace follows a register-domain reset asserted while the link runs. With one queue row that run
+ends on data for a full queue instead, because the far queue keeps the row of the old stream while
+the reset end's credits start again at ``ROWS``. In the adapter the trace needs the reset end's
+LS(1, 0, 0) lost on the wire and replays of both LINK STARTs, which come from lost acknowledgments
+or a replay time below the round trip.
+
+Under the rule of release 1.3 the replayed LS(1, 1, 1) carries far stream number 1, the number of
+end 0's old stream that end 1 still runs with, and end 0, whose stream number is 0 after its reset,
+ignores it. The register configuration passes with its liveness property, so no stream stays closed,
+and with the credit invariant, so no row or credit of the old stream reaches the new one. The first
+form of the rule lacked the restart on a far stream made in START. The register run then failed its
+liveness property. End 1 was reset with a register-domain reset, and its LS(1, 0, 0) put end 0's
+receiver in START and restarted end 0's transmitter. End 1's new stream, bound to end 0's old one,
+had opened meanwhile, so end 1 rebound to end 0's new stream without a transmit restart. End 0
+ignored end 1's only LINK START, which named end 0's old stream, and waited in START for a LINK
+START that end 1 had no reason to send. The models do not cover a pair of ends of different releases.
 
 The models leave out the CRC (a corrupted flit is a lost one), the slot rule, partial flits and the
 crossbar, the calendar, XON/XOFF and the register port. Credits return only in CREDIT words, which
@@ -795,9 +808,12 @@ gives the same counts as returns in BOUNDARY words. The timers expire only when 
 flight, so programmed values below the round trip are not covered, and two flit faults, or a reset
 together with a flit fault, are not run. An end may wait before it sends its LINK START, which
 stands for a LINK START lost on the wire. A register-domain reset acts on the session only, so the
-register side of the handshake and the synchronizer delays are not modelled. No run with traffic
-and a reused session passes, so the models do not show whether the echo-0 restart rule is needed
-for a reused session.
+register side of the handshake and the synchronizer delays are not modelled. Sessions wrap after 3
+in place of 255, so a wrapping exit waits until no flit sent to or by the end during the session's
+earlier use is on the wire. A receiver that runs with an older stream of the same name and has
+accepted nothing since it bound holds what it would hold bound to the new stream, so the model takes
+its acknowledgments for the new stream and moves its binding to the new stream when the new LINK
+START arrives. A reused name taken as a copy after the receiver accepted data is an error.
 
 Verification
 ============
