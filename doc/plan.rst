@@ -724,13 +724,13 @@ the outstanding count equals the live store entries and that the pipeline can al
    :header: "Model and configuration", "Result", "States", "Time"
    :widths: 58, 12, 16, 10
 
-   "pipeline", "pass", "489,452", "30 s"
-   "message, one lost or corrupted flit, no reset", "pass", "2,453,297", "80 s"
-   "message, both resets released together at power-on, then two link resets of either end or both at any time, no flit fault", "pass", "6,559,202", "196 s"
-   "message, as above with one link reset, checking only what the ends deliver", "pass", "1,708,777", "39 s"
+   "pipeline", "pass", "489,452", "29 s"
+   "message, one lost or corrupted flit, no reset", "pass", "2,453,297", "81 s"
+   "message, both resets released together at power-on, then two link resets of either end or both at any time, no flit fault", "pass", "6,559,202", "190 s"
+   "message, as above with one link reset, checking only what the ends deliver", "pass", "1,708,777", "37 s"
    "message, no traffic, resets released in any order at power-on, then five link resets and three register-domain resets, sessions 1 to 3", "pass", "8,684", "0 s"
-   "message, one link reset and one register-domain reset, one queue row", "pass", "670,692", "20 s"
-   "message, three link resets, sessions 1 to 3", "fails", "15,719", "0 s"
+   "message, one link reset and one register-domain reset, one queue row", "pass", "670,692", "19 s"
+   "message, three link resets, sessions 1 to 3", "fails", "57,922", "1 s"
 
 The register configuration with two queue rows passed too (14,059,568 states, 571 s on 4 threads,
 run once outside ``make model``, which would stop it at 300 s). The wrap configuration fails on the
