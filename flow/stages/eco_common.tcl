@@ -396,3 +396,66 @@ proc place_fill {} {
     global_connect
     check_placement
 }
+
+# scan chains
+# A chain is followed back from a scan input through scan flops, buffers and inverters to its scan_in port, and
+# gives the chain's index and the flops ahead of the cell.
+proc scan_position {inst} {
+    set net [input_net $inst SI]
+    set flops 0
+    while 1 {
+        foreach bterm [$net getBTerms] {
+            if {[regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} {
+                return [list $index $flops]
+            }
+        }
+        set driver [driver_of $net]
+        set cell [$driver getInst]
+        set kind [master_kind $cell]
+        if {[string match SDFH* $kind] && [[$driver getMTerm] getName] eq "QN"} {
+            incr flops
+            set net [input_net $cell SI]
+        } elseif {$kind in {BUF HB1 HB2 HB3 HB4 INV}} {
+            set net [input_net $cell A]
+        } else {
+            error "scan path of [$inst getName] reaches [$cell getName] ([[$cell getMaster] getName])"
+        }
+        if {$flops > 5000} {
+            error "scan path of [$inst getName] does not end at a scan_in port"
+        }
+    }
+}
+
+# The chain lengths of the start layout's record, with the flops that the edit added (chain index to count).
+proc write_chain_lengths {source grown} {
+    set lines {}
+    set found {}
+    foreach line [split [read [set channel [open $source]]][close $channel] \n] {
+        if {[regexp {^scan chain (\d+): (\d+) flops$} $line -> index length]} {
+            if {[dict exists $grown $index]} {
+                set line "scan chain $index: [expr {$length + [dict get $grown $index]}] flops"
+                lappend found $index
+            }
+            lappend lines $line
+        }
+    }
+    foreach index [dict keys $grown] {
+        if {$index ni $found} {
+            error "$source gives no length for scan chain $index"
+        }
+    }
+    set channel [open $::eco_reports/scan_stitch.log w]
+    puts $channel [join $lines \n]
+    close $channel
+}
+
+# the flops among the loads of a net, by the pin they take it on
+proc loads_on_pin {net pin} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq $pin} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
