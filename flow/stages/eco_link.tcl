@@ -9,6 +9,7 @@ set ::clock_tree_built 1
 set start_build $::env(SESSION_BUILD)
 set link_build $::env(LINK_BUILD)
 set link_src $::env(LINK_SRC)
+set link_synth $::env(LINK_SYNTH)
 set eco_step $::env(LINK_STEP)
 set eco_modes [list func $link_src/constraints/func.sdc shift $link_src/constraints/shift.sdc]
 set eco_reports $link_build/reports
@@ -147,7 +148,7 @@ switch $eco_step {
     edit {
         # cone of the change in the resynthesized netlists
         set session_counts [unit_counts $start_build/synth/cells_by_unit.txt]
-        set link_counts [unit_counts $link_build/synth/cells_by_unit.txt]
+        set link_counts [unit_counts $link_synth/cells_by_unit.txt]
         set cone [open $eco_reports/cone.txt w]
         foreach unit {u_tx_link u_rx_link} {
             lassign [dict get $session_counts $unit] cells flops area
@@ -158,7 +159,7 @@ switch $eco_step {
             puts "eco: $line"
         }
         set before [registers_of $start_build/synth/netlist.v]
-        set after [lsort [dict keys [registers_of $link_build/synth/netlist.v]]]
+        set after [lsort [dict keys [registers_of $link_synth/netlist.v]]]
         set added_registers {}
         set removed_registers {}
         foreach name $after {
@@ -171,7 +172,7 @@ switch $eco_step {
                 lappend removed_registers $name
             }
         }
-        set line "cone registers added [llength $added_registers]: $added_registers removed [llength $removed_registers]"
+        set line "cone registers added [llength $added_registers]: [join $added_registers] removed [llength $removed_registers]"
         puts $cone $line
         close $cone
         puts "eco: $line"
