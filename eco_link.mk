@@ -35,3 +35,170 @@ $(LINK_BUILD)/synth/netlist.v: $(LINK_SRC)/design.json tools/synth.tcl $(SYNTH_S
 # The patches must apply in order, and the patched bench must pass on the patched RTL, at every landing.
 link-function: link-src
 	signoff run signoff/$(BLOCK)_link.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/link_function
+
+# ECO layout
+# The stage edits the finished 1.2 layout in $(SESSION_BUILD) and writes into $(LINK_BUILD). The edit and the setup
+# judgement run at SS, hold and the fill at FF, and the final figures one corner a session. The margins are
+# slacks in ps, or +N for N ps above the worst slack, which forces a repair.
+LINK_STAGE := flow/stages/eco_link.tcl
+LINK_SDC = $(LINK_SRC)/constraints/func.sdc $(LINK_SRC)/constraints/shift.sdc
+LINK_STAGE_INPUTS = $(LINK_STAGE) flow/stages/eco_common.tcl flow/stages/port_reference.tcl $(ECO_REPAIR_OPTIONS) $(STAGE_COMMON) \
+    $(BACKEND_COMMON) $(LINK_SDC) $(SESSION_BUILD)/synth/cells_by_unit.txt $(LINK_BUILD)/synth/cells_by_unit.txt
+LINK_SETUP_MARGIN ?=
+LINK_HOLD_MARGIN ?=
+LINK_CORNERS := SS TT FF
+LINK_REPORTS := $(foreach corner,$(LINK_CORNERS),$(LINK_BUILD)/reports/18_finish_timing_$(corner)_func.txt)
+link_stage = SESSION_BUILD=$(SESSION_BUILD) LINK_BUILD=$(2) LINK_SRC=$(LINK_SRC) LINK_SYNTH=$(LINK_BUILD)/synth LINK_STEP=$(1) ECO_REPAIR_OPTIONS=$(ECO_REPAIR_OPTIONS) \
+    $(LAYOUT) $(LINK_STAGE)
+export LINK_SETUP_MARGIN LINK_HOLD_MARGIN
+
+.PHONY: link-layout link-timing link-cells link-gds link-scan-shift link-scan-shift-bad
+link-layout: $(LINK_BUILD)/$(BLOCK).gds link-timing link-cells
+
+$(LINK_BUILD)/stamps/17_eco_link: $(LINK_BUILD)/synth/netlist.v $(SESSION_BUILD)/synth/netlist.v $(SESSION_BUILD)/16_finish.odb FORCE
+	@mkdir -p $(LINK_BUILD)/stamps
+	$(call stamp,$(LINK_STAGE_INPUTS) $(SESSION_BUILD)/16_finish.def $(SESSION_BUILD)/reports/scan_stitch.log,edit $(LINK_SETUP_MARGIN))
+
+$(LINK_BUILD)/17_eco_link.odb: $(LINK_BUILD)/stamps/17_eco_link
+	@mkdir -p $(LINK_BUILD)/logs
+	$(call link_stage,edit,$(LINK_BUILD)) 2>&1 | tee $(LINK_BUILD)/logs/17_eco_link.log
+
+$(LINK_BUILD)/stamps/18_finish: $(LINK_BUILD)/17_eco_link.odb FORCE
+	$(call stamp,$(LINK_STAGE_INPUTS) $(LINK_BUILD)/17_eco_link.def,finish $(LINK_HOLD_MARGIN))
+
+$(LINK_BUILD)/18_finish.odb: $(LINK_BUILD)/stamps/18_finish
+	$(call link_stage,finish,$(LINK_BUILD)) 2>&1 | tee $(LINK_BUILD)/logs/18_finish.log
+
+$(LINK_BUILD)/reports/18_finish_timing_%_func.txt: $(LINK_BUILD)/18_finish.odb
+	LINK_CORNER=$* $(call link_stage,report,$(LINK_BUILD)) 2>&1 | tee $(LINK_BUILD)/logs/18_finish_timing_$*.log
+
+link-timing: $(LINK_REPORTS)
+
+link-gds: $(LINK_BUILD)/$(BLOCK).gds
+
+$(LINK_BUILD)/$(BLOCK).gds: $(LINK_BUILD)/18_finish.odb flow/stages/gds.py
+	$(PYTHON_EXE) flow/stages/gds.py $(LINK_BUILD)/18_finish.def $@ 2>&1 | tee $(LINK_BUILD)/logs/gds.log
+
+# start cells
+# Every cell of the 1.2 layout must stand where it stood, with its master, unless the stage resized it.
+link-cells: $(LINK_BUILD)/18_finish.odb
+	python3 flow/stages/eco_cells.py $(SESSION_BUILD)/16_finish.def $(LINK_BUILD)/18_finish.def $(LINK_BUILD)/reports/eco_changes.txt \
+	    | tee $(LINK_BUILD)/reports/eco_cells.txt
+
+# The chains with the two new flops, against the lengths recorded for 1.2 with their chain grown by two.
+link-scan-shift: $(LINK_BUILD)/18_finish.odb
+	tests/scan/run.sh $(LINK_BUILD)/18_finish.v $(LINK_BUILD)/reports/scan_stitch.log $(CHECKS)/link/scan_shift \
+	    2>&1 | tee $(LINK_BUILD)/logs/scan_shift.log
+
+# The 1.2 chain lengths on the 1.3 netlist must fail, since the chain of the new flops is two longer.
+link-scan-shift-bad: $(LINK_BUILD)/18_finish.odb
+	rm -rf $(CHECKS)/link/scan_shift_bad
+	mkdir -p $(CHECKS)/link/scan_shift_bad
+	! python3 tests/scan/chains.py --netlist $(LINK_BUILD)/18_finish.v --stitch-log $(SESSION_BUILD)/reports/scan_stitch.log \
+	    --domains '$(SCAN_DOMAINS)' --chains $(CHECKS)/link/scan_shift_bad/chains.txt \
+	    --members $(CHECKS)/link/scan_shift_bad/members.txt --sim-netlist /dev/null > $(CHECKS)/link/scan_shift_bad/chains.log
+	grep '^FAIL scan chain [0-9]* has [0-9]* flops, the stitch gave it' $(CHECKS)/link/scan_shift_bad/chains.log
+	@echo "the chain check failed on the 1.2 chain lengths as expected"
+
+# repair branches on forced cases
+# Each branch runs once in a folder of its own with a margin above the worst slack, so that it must change
+# cells. The start cells are then checked against the 1.2 layout as in the real run.
+LINK_SETUP_CASE := build/eco_link_setup
+LINK_HOLD_CASE := build/eco_link_hold
+.PHONY: link-repair-setup link-repair-hold
+
+link-repair-setup: $(LINK_SRC)/design.json $(LINK_BUILD)/synth/netlist.v $(SESSION_BUILD)/16_finish.odb
+	rm -rf $(LINK_SETUP_CASE)
+	mkdir -p $(LINK_SETUP_CASE)/logs
+	LINK_SETUP_MARGIN=$(FORCED_SETUP_MARGIN) $(call link_stage,edit,$(LINK_SETUP_CASE)) 2>&1 \
+	    | tee $(LINK_SETUP_CASE)/logs/17_eco_link.log
+	grep '^eco: setup repair at SS' $(LINK_SETUP_CASE)/logs/17_eco_link.log
+	python3 flow/stages/eco_cells.py $(SESSION_BUILD)/16_finish.def $(LINK_SETUP_CASE)/17_eco_link.def \
+	    $(LINK_SETUP_CASE)/reports/eco_changes.txt | tee $(LINK_SETUP_CASE)/reports/eco_cells.txt
+	grep -c '^resized \|^added ' $(LINK_SETUP_CASE)/reports/eco_changes.txt
+
+link-repair-hold: $(LINK_BUILD)/17_eco_link.odb
+	rm -rf $(LINK_HOLD_CASE)
+	mkdir -p $(LINK_HOLD_CASE)/logs $(LINK_HOLD_CASE)/reports
+	cp $(LINK_BUILD)/reports/eco_changes.txt $(LINK_HOLD_CASE)/reports/
+	LINK_EDITED=$(LINK_BUILD) LINK_HOLD_MARGIN=$(FORCED_HOLD_MARGIN) $(call link_stage,finish,$(LINK_HOLD_CASE)) 2>&1 \
+	    | tee $(LINK_HOLD_CASE)/logs/18_finish.log
+	grep '^eco: hold repair at FF' $(LINK_HOLD_CASE)/logs/18_finish.log
+	python3 flow/stages/eco_cells.py $(SESSION_BUILD)/16_finish.def $(LINK_HOLD_CASE)/18_finish.def \
+	    $(LINK_HOLD_CASE)/reports/eco_changes.txt | tee $(LINK_HOLD_CASE)/reports/eco_cells.txt
+	grep -c '^resized \|^added ' $(LINK_HOLD_CASE)/reports/eco_changes.txt
+
+# sign-off of release 1.3
+# The sign-off command and the project's own scripts on the 1.3 layout, as for release 1.2, with the hand-off
+# views and the port reference check taken on the 1.3 layout.
+LINK_RUN := build/signoff/$(BLOCK)-link
+LINK_CHECKS := $(CHECKS)/link
+.PHONY: signoff-link link-scripts
+signoff-link: $(LINK_BUILD)/$(BLOCK).gds link-synth link-timing link-cells
+	status=0; \
+	signoff run signoff/$(BLOCK)_link.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) link-scripts || status=1; \
+	$(MAKE) handoff-check-link || status=1; \
+	$(MAKE) port-reference-link || status=1; \
+	exit $$status
+
+link-scripts: $(LINK_BUILD)/18_finish.odb
+	@mkdir -p $(LINK_BUILD)/logs $(LINK_BUILD)/ir
+	status=0; \
+	FLOW_BUILD=$(LINK_BUILD) CLOCK_STAGE=18_finish CLOCK_SPEF=$(LINK_BUILD)/18_finish.spef $(LAYOUT) flow/stages/clock_report.tcl \
+	    > $(LINK_BUILD)/logs/clock_report.log 2>&1 || status=1; \
+	FLOW_BUILD=$(LINK_BUILD) CHECK_STAGE=18_finish $(LAYOUT) flow/stages/slvt_share.tcl > $(LINK_BUILD)/logs/slvt_share.log 2>&1 || status=1; \
+	FLOW_BUILD=$(LINK_BUILD) CHECK_STAGE=18_finish $(LAYOUT) flow/stages/hold_area.tcl > $(LINK_BUILD)/logs/hold_area.log 2>&1 || status=1; \
+	tests/scan/run.sh $(LINK_BUILD)/18_finish.v $(LINK_BUILD)/reports/scan_stitch.log $(LINK_CHECKS)/scan_shift \
+	    > $(LINK_BUILD)/logs/scan_shift.log 2>&1 || status=1; \
+	SIMULATE="$(call simulate,reset_bench,$(LINK_CHECKS)/reset_x/files.f)" tests/reset/run.sh $(LINK_SRC)/rtl $(LINK_CHECKS)/reset_x \
+	    > $(LINK_BUILD)/logs/reset_x.log 2>&1 || status=1; \
+	for corner in SS TT FF; do \
+	    FLOW_BUILD=$(LINK_BUILD) SCAN_STAGE=18_finish SCAN_CORNER=$$corner SCAN_SDC=$(LINK_SRC)/constraints/shift.sdc \
+	        $(LAYOUT) flow/stages/scan_enable.tcl > $(LINK_BUILD)/logs/scan_enable_$$corner.log 2>&1 || status=1; \
+	done; \
+	python3 flow/stages/hold_buffers.py $(LINK_BUILD)/18_finish.v $(HOLD_LEFS) > $(LINK_BUILD)/logs/hold_buffers.log 2>&1 || status=1; \
+	python3 flow/stages/worst_paths.py $(LINK_RUN) > $(LINK_BUILD)/reports/worst_paths.txt 2>&1 || status=1; \
+	for net in VDD VSS; do \
+	    IR_NET=$$net IR_OUT=$(LINK_BUILD)/ir IR_DEF=$(LINK_BUILD)/18_finish.def IR_POWER=$(LINK_RUN)/power/instances.tsv \
+	        IR_SOURCES=signoff/$(BLOCK)_link.toml $(VIEWER) flow/stages/ir_map.tcl > $(LINK_BUILD)/logs/ir_map_$$net.log 2>&1 || status=1; \
+	done; \
+	python3 flow/stages/ir_split.py $(LINK_BUILD)/ir > $(LINK_BUILD)/ir/split.txt 2>&1 || status=1; \
+	for log in clock_report slvt_share hold_area scan_shift reset_x hold_buffers; do \
+	    echo "== $$log"; tail -n 3 $(LINK_BUILD)/logs/$$log.log; \
+	done; \
+	cat $(LINK_BUILD)/reports/scan_enable_ss.txt $(LINK_BUILD)/reports/scan_enable_tt.txt $(LINK_BUILD)/reports/scan_enable_ff.txt \
+	    $(LINK_BUILD)/reports/worst_paths.txt $(LINK_BUILD)/ir/split.txt; \
+	exit $$status
+
+# hand-off views of the 1.3 layout
+# The hand-off rules take the finished layout as 12_finish in their build folder, so the 1.3 files are linked
+# under that name in a folder of their own, and the views are written from the 1.3 constraints.
+LINK_FINAL := $(LINK_BUILD)/final
+LINK_HANDOFF ?= build/handoff_link
+LINK_HANDOFF_MAKE = $(MAKE) BUILD=$(LINK_FINAL) HANDOFF=$(LINK_HANDOFF) HANDOFF_SDC_DIR=$(LINK_SRC)/constraints \
+    -o $(LINK_FINAL)/12_finish.odb -o $(LINK_FINAL)/$(BLOCK).gds
+.PHONY: handoff-link handoff-check-link port-reference-link
+
+$(LINK_FINAL)/12_finish.odb: $(LINK_BUILD)/18_finish.odb $(LINK_BUILD)/$(BLOCK).gds
+	mkdir -p $(LINK_FINAL)/logs $(LINK_FINAL)/reports
+	for suffix in .odb .def .v _power.v .spef; do ln -sfn ../18_finish$$suffix $(LINK_FINAL)/12_finish$$suffix; done
+	ln -sfn ../$(BLOCK).gds $(LINK_FINAL)/$(BLOCK).gds
+
+handoff-link: $(LINK_FINAL)/12_finish.odb
+	$(LINK_HANDOFF_MAKE) handoff
+
+handoff-check-link: handoff-link
+	$(LINK_HANDOFF_MAKE) handoff-check
+
+# the port budget reference on the 1.3 layout, its constraints and its hand-off files
+port-reference-link:
+	$(MAKE) port-reference PORT_DB=$(LINK_BUILD)/18_finish.odb PORT_SPEF=$(LINK_BUILD)/18_finish.spef \
+	    PORT_SDC_DIR=$(LINK_SRC)/constraints PORT_HANDOFF=$(LINK_HANDOFF) PORT_OUT=$(LINK_BUILD)/port_reference
+
+# picture of the ECO: the added cells and the rerouted nets, highlighted in the box around the cells
+.PHONY: picture-link
+picture-link: link-cells
+	PICTURE_DEF=$(LINK_BUILD)/18_finish.def PICTURE_CHANGES=$(LINK_BUILD)/reports/eco_changes.txt PICTURE_PNG=runs/$(BLOCK)_link.png \
+	    $(VIEWER) flow/stages/eco_picture.tcl 2>&1 | tee $(LINK_BUILD)/logs/picture.log
+	test -s runs/$(BLOCK)_link.png
