@@ -111,7 +111,7 @@ proc registers_of {path} {
 
 proc add_cell {name master pins} {
     set block [ord::get_db_block]
-    if {[$block findInst $name] ne "NULL"} {
+    if {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL"} {
         error "the layout already holds $name"
     }
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -129,7 +129,11 @@ proc add_cell {name master pins} {
     return $inst
 }
 
+# The netlist writer gives cells and nets one name space, so a new net takes no cell's name.
 proc add_net {name} {
+    if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+        error "the layout already holds a cell $name"
+    }
     set net [odb::dbNet_create [ord::get_db_block] $name]
     if {$net eq "NULL"} {
         error "cannot make net $name"
@@ -363,13 +367,13 @@ switch $eco_step {
         set far_same {}
         foreach half {low high} range {{0 3} {4 7}} {
             set zero [add_net u_rx_link.start_far_zero_$half]
-            set cell [add_cell u_rx_link.start_far_zero_$half AND4x1_ASAP7_75t_R [dict create \
+            set cell [add_cell u_rx_link.start_far_zero_and_$half AND4x1_ASAP7_75t_R [dict create \
                 A [qn_net [lindex $data [lindex $range 0]]] B [qn_net [lindex $data [lindex $range 0]+1]] \
                 C [qn_net [lindex $data [lindex $range 0]+2]] D [qn_net [lindex $data [lindex $range 1]]] Y $zero]]
             dict set anchors $cell [lindex $data [lindex $range 0]]
             lappend far_zero $zero
             set equal [add_net u_rx_link.start_far_same_$half]
-            set cell [add_cell u_rx_link.start_far_same_$half AND4x1_ASAP7_75t_R [dict create \
+            set cell [add_cell u_rx_link.start_far_same_and_$half AND4x1_ASAP7_75t_R [dict create \
                 A [lindex $matches [lindex $range 0]] B [lindex $matches [lindex $range 0]+1] \
                 C [lindex $matches [lindex $range 0]+2] D [lindex $matches [lindex $range 1]] Y $equal]]
             dict set anchors $cell [lindex $data [lindex $range 1]]
