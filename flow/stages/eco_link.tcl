@@ -379,10 +379,12 @@ switch $eco_step {
             dict set anchors $cell [lindex $data [lindex $range 1]]
             lappend far_same $equal
         }
+        # The compare sits by flit_data, some 100 um from the gates it qualifies, so its last gate is the strong
+        # one that drives the way there.
         set current [add_net u_rx_link.start_current]
-        set cell [add_cell u_rx_link.start_current_ao AO32x1_ASAP7_75t_R [dict create A1 [lindex $far_same 0] \
+        set cell [add_cell u_rx_link.start_current_ao AO32x2_ASAP7_75t_R [dict create A1 [lindex $far_same 0] \
             A2 [lindex $far_same 1] A3 [qn_net $restart_tx] B1 [lindex $far_zero 0] B2 [lindex $far_zero 1] Y $current]]
-        dict set anchors $cell $restart_tx
+        dict set anchors $cell [lindex $data 4]
 
         # A link start of another stream is taken for neither a new nor a repeated one, and link_take drops it
         # by the same qualification of same_stream.
