@@ -202,3 +202,30 @@ picture-link: link-cells
 	PICTURE_DEF=$(LINK_BUILD)/18_finish.def PICTURE_CHANGES=$(LINK_BUILD)/reports/eco_changes.txt PICTURE_PNG=runs/$(BLOCK)_link.png \
 	    $(VIEWER) flow/stages/eco_picture.tcl 2>&1 | tee $(LINK_BUILD)/logs/picture.log
 	test -s runs/$(BLOCK)_link.png
+
+# The edit must stop on a start layout that already holds the change, and on copies of the 1.2 layout with the
+# gate that keeps a link start out of a running flit made a NOR3 and with replay_valid's D gate made an OR2.
+LINK_EDIT_BAD := $(LINK_BUILD)/edit_bad
+define link_bad_start
+	mkdir -p $(LINK_EDIT_BAD)/$(1)/start
+	ln -sfn $(abspath $(SESSION_BUILD)/synth) $(LINK_EDIT_BAD)/$(1)/start/synth
+	! SESSION_BUILD=$(LINK_EDIT_BAD)/$(1)/start LINK_BUILD=$(LINK_EDIT_BAD)/$(1) LINK_SRC=$(LINK_SRC) LINK_SYNTH=$(LINK_BUILD)/synth \
+	    LINK_STEP=edit $(LAYOUT) $(LINK_STAGE) > $(LINK_EDIT_BAD)/$(1)/edit.log 2>&1
+endef
+.PHONY: link-edit-bad
+link-edit-bad: $(LINK_BUILD)/18_finish.odb $(SESSION_BUILD)/16_finish.odb
+	rm -rf $(LINK_EDIT_BAD)
+	mkdir -p $(LINK_EDIT_BAD)/edited/start
+	ln -sfn $(abspath $(LINK_BUILD)/18_finish.odb) $(LINK_EDIT_BAD)/edited/start/16_finish.odb
+	$(call link_bad_start,edited)
+	for case in running_or valid_gate; do \
+	    mkdir -p $(LINK_EDIT_BAD)/$$case/start; \
+	    SPOIL_CASE=$$case SPOIL_START=$(SESSION_BUILD)/16_finish.odb SPOIL_OUT=$(LINK_EDIT_BAD)/$$case/start/16_finish.odb \
+	        $(LAYOUT) tests/cases/spoil_link_start.tcl > $(LINK_EDIT_BAD)/$$case/spoil.log 2>&1 || exit 1; \
+	done
+	$(call link_bad_start,running_or)
+	$(call link_bad_start,valid_gate)
+	grep -q 'the layout already holds u_tx_link.fetch_start' $(LINK_EDIT_BAD)/edited/edit.log
+	grep -q 'feeds 0 cells of kind OR3, one expected' $(LINK_EDIT_BAD)/running_or/edit.log
+	grep -q 'is OR2x2_ASAP7_75t_R, expected one of NOR2' $(LINK_EDIT_BAD)/valid_gate/edit.log
+	@echo "the edit stopped on an edited start and on both spoiled copies as expected"
