@@ -129,7 +129,8 @@ proc add_cell {name master pins} {
     return $inst
 }
 
-# The netlist writer gives cells and nets one name space, so a new net takes no cell's name.
+# The netlist writer gives cells and nets one name space, so a new net takes no cell's name, and it writes a
+# name that ends in an index as a bit of a bus, which the project's netlist readers do not take.
 proc add_net {name} {
     if {[[ord::get_db_block] findInst $name] ne "NULL"} {
         error "the layout already holds a cell $name"
@@ -357,7 +358,7 @@ switch $eco_step {
         # far stream number of a link start: 0, or tx_link's stream unless a restart is pending
         set matches {}
         foreach bit {0 1 2 3 4 5 6 7} {
-            set match [add_net "u_rx_link.start_far_match\[$bit\]"]
+            set match [add_net u_rx_link.start_far_match_$bit]
             set cell [add_cell "u_rx_link.start_far_xnor\[$bit\]" XNOR2x1_ASAP7_75t_R \
                 [dict create A [qn_net [lindex $data $bit]] B [qn_net [lindex $streams $bit]] Y $match]]
             dict set anchors $cell [lindex $data $bit]
@@ -409,7 +410,7 @@ switch $eco_step {
         dict set anchors $cell $rx_running
         set bound {}
         foreach bit {0 1 2 3 4 5 6 7} {
-            set net [add_net "u_rx_link.bound_stream\[$bit\]"]
+            set net [add_net u_rx_link.bound_stream_$bit]
             set cell [add_cell "u_rx_link.bound_stream_nor\[$bit\]" NOR2x1_ASAP7_75t_R \
                 [dict create A $running_copy B [qn_net [lindex $far_streams $bit]] Y $net]]
             dict set anchors $cell [lindex $far_streams $bit]
@@ -453,7 +454,7 @@ switch $eco_step {
         # far stream number into select_flit bits 31:24
         foreach register $selected bit {0 1 2 3 4 5 6 7} {
             set body [input_net $register D]
-            set net [add_net "u_tx_link.far_number\[$bit\]"]
+            set net [add_net u_tx_link.far_number_$bit]
             set cell [add_cell "u_tx_link.far_number_ao\[$bit\]" AO22x1_ASAP7_75t_R [dict create A1 $select \
                 A2 [lindex $bound $bit] B1 $select_n B2 $body Y $net]]
             dict set anchors $cell $register
