@@ -36,7 +36,7 @@ set start_word_name {u_tx_link.replay_start_word$_SDFF_PP0_}
 set new_registers [list $fetch_start_name $start_word_name]
 
 set changed_pins [list "$proto_err_name/D" "[select_name 24]/D" "[select_name 31]/D" {u_rx_link.restart_rx$_DFF_P_/D} \
-    {u_rx_link.rcv_cal_valid$_DFF_P_/D}]
+    {u_rx_link.rcv_cal_valid$_DFF_P_/D} "$restart_tx_name/D"]
 set new_pins [list "$fetch_start_name/D" "$fetch_start_name/SI" "$start_word_name/D" "$start_word_name/SI"]
 
 proc qn_net {register} {
@@ -460,6 +460,25 @@ switch $eco_step {
             dict set anchors $cell $register
             move_load [$register findITerm D] $net
         }
+
+        # A new far stream made in START restarts an open transmitter: restart_tx's D gains new_stream and a far
+        # stream number of 0 and link_open and not restart_tx. The NAND3 of the link start gives not new_stream.
+        set restart_next [input_net $restart_tx D]
+        expect_kind [source_cell $restart_next] {AND2}
+        set new_stream_n [[$start_nand findITerm Y] getNet]
+        set unread_n [add_net u_rx_link.open_unread_n]
+        set cell [add_cell u_rx_link.open_unread_nand NAND4xp75_ASAP7_75t_R [dict create A [lindex $far_zero 0] \
+            B [lindex $far_zero 1] C $acked D [qn_net $restart_tx] Y $unread_n]]
+        dict set anchors $cell $restart_tx
+        set unread [add_net u_rx_link.open_unread]
+        set cell [add_cell u_rx_link.open_unread_nor NOR2x1_ASAP7_75t_R [dict create A $new_stream_n B $unread_n \
+            Y $unread]]
+        dict set anchors $cell $restart_tx
+        set restart_or [add_net u_rx_link.restart_now]
+        set cell [add_cell u_rx_link.restart_now_or OR2x2_ASAP7_75t_R [dict create A $restart_next B $unread \
+            Y $restart_or]]
+        dict set anchors $cell $restart_tx
+        move_load [$restart_tx findITerm D] $restart_or
 
         # no protocol error before the link start has gone out
         set proto_gated [add_net u_tx_link.proto_err_next]
