@@ -5,7 +5,7 @@ Bontebok-D2D design review
 Before design work the plan was reviewed with only the requirements and the plan to hand. Concrete
 cases were worked through it step by step in ordinary operation, at limits, errors and mode
 changes, and against the area, timing, clock and power budgets, and only faults that could be shown
-with a failing case were kept. These are R1 to R13. A second reading of the plan found S1 to S3, and the first change after release 1.0 is E1.
+with a failing case were kept. These are R1 to R13. A second reading of the plan found S1 to S3. E1 to E3 are faults found after release 1.0, and E4 and E5 were found in the message model while the release 1.3 fix of E3 was settled.
 The restart rule first given for S1 was later replaced after the protocol models failed on it, as
 the Bontebok-D2D specification, section Protocol models, describes. Every fix is now in the
 Bontebok-D2D specification and the Bontebok-D2D interface. The last two columns name the bench run
@@ -18,7 +18,7 @@ exists and has been made.
 
    "R1", "One channel's ready held low fills its queue. The NAK of the overflowing flit makes the receiver discard every later flit, so all channels stop, and they deadlock if the core needs another channel to drain the first.", "serious", "Lossless credits per channel, in rows, returned in BOUNDARY and CREDIT words inside the sequenced stream. A segment for a full queue is dropped and counted and never NAKed.", "r1_hold", "passes in sign-off run S4 (commit fbf0a58)"
    "R2", "A link reset alone while a write is acknowledged and ``reg_req`` is still high. The write is served again and its late acknowledge is taken by the next read.", "serious", "``reg_ack`` is held in the register domain until ``reg_req`` falls. The request is forwarded only until acknowledged, and the next one waits for the link side's acknowledge to fall.", "r2_regreset", "passes in sign-off run S4 (commit fbf0a58)"
-   "R3", "Resets staggered by 10 cycles with L = 8. Flits sent before the far reset are accepted as new, fresh ones are discarded as duplicates, and an old acknowledgment corrupts the outstanding count.", "serious", "After a link reset, idle flits with clear acknowledgment fields and then a LINK START at sequence 0. A receiver takes nothing until it binds to a LINK START made for its own session, and a transmitter sends data only once its own LINK START is acknowledged.", "farreset, message model", "message model passes (``make model``); farreset passes in sign-off run S4 (commit fbf0a58)"
+   "R3", "Resets staggered by 10 cycles with L = 8. Flits sent before the far reset are accepted as new, fresh ones are discarded as duplicates, and an old acknowledgment corrupts the outstanding count.", "serious", "After a link reset, idle flits with clear acknowledgment fields and then a LINK START at sequence 0. A receiver takes nothing until it binds to a LINK START made for its own session, and a transmitter sends data only once its own LINK START is acknowledged.", "farreset, message model", "the message model's resets configuration passes (``make model`` of release 1.3, 6,559,202 states); farreset passes in sign-off run S4 (commit fbf0a58) and in every later sign-off run"
    "R4", "A boundary register on ``scan_en`` makes about half the shift cycles capture.", "serious", "No boundary register on ``scan_en`` and ``scan_mode``. A buffer tree from the pin, timed in the shift mode.", "scan shift simulation", "passes on the routed netlist of run R2 in ``make signoff`` (16 chains, 12,742 flops)"
    "R5", "At ``CHANNELS`` = 8 the missing channels read XON, and traffic for channel 9 wraps onto the rows of channel 1.", "serious", "``CHANNELS`` is equal at both ends and stays 16. Channels at or above it show XOFF and no credit, and their words are dropped and counted.", "credits, built at ``CHANNELS`` = 8", "``make bench-channels8`` passes at commit 0672fc4 and later"
    "R6", "The clock budget left out the gate stage. Leaves take 170 ps against 90, insertion reaches 410 ps and ungated flops arrive 125 ps early.", "serious", "One gate stage below the H-tree taps, at most 32 flops per gate, always-enabled gates for ungated groups, and a new budget with the SRAM offset cut to 25 ps.", "clock report", "run R2 (``make signoff``, sign-off run S4): insertion 335.4 ps and skew 65.6 ps at SS, SRAM pins 16.4 to 34.3 ps early"
@@ -29,9 +29,11 @@ exists and has been made.
    "R11", "The core pauses after three segments of a packet. No BOUNDARY word follows, so the far end cannot complete the third row.", "minor", "The packer closes the burst with an idle BOUNDARY word at once when no segment is ready.", "r11_pause", "passes in sign-off run S4 (commit fbf0a58)"
    "R12", "``core_tx_ready`` is still high in the first cycle of the packer's reset, and a segment is taken and lost.", "minor", "``core_tx_ready`` is cleared from the synchronizer output, one stage ahead of the packer.", "resets", "passes in sign-off run S4 (commit fbf0a58)"
    "R13", "XOFF at 16 of 32 rows overflows the queue at any L.", "minor", "Superseded by R1. Credits prevent overflow, and the thresholds scale with the queue size.", "r1_hold", "passes in sign-off run S4 (commit fbf0a58)"
-   "S1", "A link reset at one end alone leaves the other end in RUN, which discards the new sequence 0 flits as duplicates, and the link hangs.", "serious", "Trusted link-start streams. The LINK START names the session, the echo and the stream number, a receiver binds only to a stream made for its current session, and a transmitter restarts when the far session differs from its echo, or on echo 0 once its own stream is open. The first fix, a restart on every new far session, was shown by the message model to take stale starts, count credits twice and restart without end. A reused session after a register-domain reset is closed in the main cases by the echo-0 rule. The message model, which now holds register-domain resets and wrap, finds one path on which reuse loses data (E3).", "farreset, message model (``make model``, ``make model-bug``)", "In the model run of release 1.2, ``make model`` failed as a whole. The pipeline and the message configurations faults, resets, outcome and sessions passed (2,444,051, 5,852,967, 1,622,455 and 8,684 states), and register and wrap failed on finding 11 after 4,232 and 24,632 states, the listed misses of E3. ``make model-bug`` found the first echo-0 rule after 42 states. farreset passes in sign-off run S4 (commit fbf0a58)"
+   "S1", "A link reset at one end alone leaves the other end in RUN, which discards the new sequence 0 flits as duplicates, and the link hangs.", "serious", "Trusted link-start streams. The LINK START names the session, the echo and the stream number, a receiver binds only to a stream made for its current session, and a transmitter restarts when the far session differs from its echo, or on echo 0 once its own stream is open. The first fix, a restart on every new far session, was shown by the message model to take stale starts, count credits twice and restart without end. A reused session after a register-domain reset is closed in the main cases by the echo-0 rule. The message model, which now holds register-domain resets and wrap, finds one path on which reuse loses data (E3).", "farreset, message model (``make model``, ``make model-bug``)", "In the model run of release 1.2, ``make model`` failed on the register and wrap configurations (finding 11, 4,232 and 24,632 states) while the pipeline and the faults, resets, outcome and sessions configurations passed. In the run of release 1.3 every configuration passes but wrap, which fails on finding 13 (E5), and ``make model-bug`` finds each planted fault, the first echo-0 rule after 48 states. farreset passes in sign-off run S4 (commit fbf0a58) and in every later sign-off run"
    "S2", "A CREDIT word placed before a segment's BOUNDARY word could release the row before its end flag and byte count arrive.", "serious", "A CREDIT word completes no row and ends no burst. The credit counts that a BOUNDARY word carries act only on the transmit credits.", "credits", "passes in sign-off run S4 (commit fbf0a58)"
    "S3", "The 5-bit byte count had no code for 32 bytes, so a packet whose length is a multiple of 32 bytes could not mark its last segment.", "serious", "Code 0 means 32 bytes at the core ports, in the BOUNDARY word and in the queue descriptors.", "bytes", "passes in sign-off run S4 (commit fbf0a58)"
    "E1", "Release 1.0 counts every receive restart in ``LINK_RESTARTS``, including the two bindings of a clean bring-up, so software reads a nonzero count after every reset and cannot tell a clean start from a lost link.", "minor", "Release 1.1 counts a receive restart only when the receiver was in RUN before the flit that caused it, by an ECO on the 1.0 layout (one AND2, four nets rerouted).", "restarts (``+test=restarts +then=bytes``), failing on the 1.0 RTL with 16 failed checks", "passes in sign-off run S5 of the ECO (commit 6af9431)"
    "E2", "Both device resets released in one cycle, as at every power-on, then a link-domain reset alone. The register-domain reset is still asserted in the exit cycle and sets the restart request with priority over the exit, so the next exit restarts at session 1 again and reuses the session.", "serious", "Release 1.2: the exit clears the request first, and the synchronized register-domain reset is ignored in the exit cycle and the next (``left_reset``), so a release of ``rrst_n`` up to one period after ``lrst_n`` belongs to the exit. ECO on the 1.1 layout, one flip-flop and one OAI211 added.", "sessions (``+test=registers +then=sessions``), failing on the 1.1 RTL with 9 failed checks; five planted faults; message model ``make model-reuse``", "passes in sign-off run S6 of release 1.2 (commit 89f076a)"
-   "E3", "A session reused after a register-domain reset on a running link, or after 255 link resets. The reset end's LS(s, 0, 0) is lost, and it binds to a replay of the far LINK START whose echo is s, restarting its transmitter under its old stream's name. The far end takes the new LINK START as a duplicate and discards the first flits of the new stream, so a segment is lost without an error count.", "serious", "None in release 1.2, which removes only the reuse after a combined release. Closing it needs a protocol change, such as a LINK START that names more than the session or sessions that never restart. Open.", "message model, configurations ``register`` and ``wrap`` of ``make model``", "fails in the message model, as a listed miss"
+   "E3", "A session reused after a register-domain reset on a running link, or after 255 link resets. The reset end's LS(s, 0, 0) is lost, and it binds to a replay of the far LINK START whose echo is s, restarting its transmitter under its old stream's name. The far end takes the new LINK START as a duplicate and discards the first flits of the new stream, so a segment is lost without an error count.", "serious", "Release 1.3: every LINK START carries the far stream number, the far stream that its sender's receiver runs with (0 in START), filled in as it leaves, and a receiver ignores a LINK START that names another of its streams, so a reset end ignores the replay. An ECO on the 1.2 layout (43 cells). Not closed for several resets within a round trip (E5).", "message model, configuration ``register``; bench run ``reuse``, and ``make link-bench-on-1.2``", "the register configuration passes in the model of release 1.3 (670,692 states with one queue row, 14,059,568 with two); the bench result is in the release 1.3 record"
+   "E4", "The first form of the release 1.3 rule, the far stream number alone. One end is reset with a register-domain reset, and its LS(s, 0, 0) puts the far receiver in START and restarts the far transmitter, while the end's own new stream has opened on the far end's old stream. The end rebinds to the far end's new stream without a restart, and the far end ignores the end's only LINK START, which names its old stream, and waits in START for good.", "serious", "A new far LINK START with far stream number 0 that finds the local stream open restarts the transmitter, since its reader is gone (release 1.3).", "message model, configuration ``register`` (liveness)", "passes in the model of release 1.3; the first form failed the liveness property of the register configuration"
+   "E5", "Two or more link resets within one round trip with a session that returns to an earlier value (a register-domain reset, or a wrap). A far LINK START made in START for the earlier use of the session reaches the end after the far end has restarted its transmitter for a session in between. The end binds to it and acknowledges it, and the far end takes the acknowledgment for its newer LINK START and opens a stream that no receiver runs with, whose data a later restart loses.", "minor", "None in release 1.3. Taking acknowledgments only after a far LINK START has named the stream stopped the link in the model when a receiver bound while its own stream was open, so the fix needs a LINK START sent outside the sequence. Open.", "message model, configuration ``wrap`` of ``make model``, and ``make model-residual``", "fails in the model of release 1.3, as a listed miss"
