@@ -463,8 +463,13 @@ switch $eco_step {
 
         # A new far stream made in START restarts an open transmitter: restart_tx's D gains new_stream and a far
         # stream number of 0 and link_open and not restart_tx. The NAND3 of the link start gives not new_stream.
+        # link_take, the OA211 that rcv_cal_valid takes as its D, drops the same case, since its second term
+        # holds only without a restart.
         set restart_next [input_net $restart_tx D]
         expect_kind [source_cell $restart_next] {AND2}
+        set cal_valid [find_register $block {u_rx_link.rcv_cal_valid$_DFF_P_}]
+        set link_take [input_net $cal_valid D]
+        expect_kind [source_cell $link_take] {OA211}
         set new_stream_n [[$start_nand findITerm Y] getNet]
         set unread_n [add_net u_rx_link.open_unread_n]
         set cell [add_cell u_rx_link.open_unread_nand NAND4xp75_ASAP7_75t_R [dict create A [lindex $far_zero 0] \
@@ -479,6 +484,16 @@ switch $eco_step {
             Y $restart_or]]
         dict set anchors $cell $restart_tx
         move_load [$restart_tx findITerm D] $restart_or
+        set kept_n [add_net u_rx_link.open_kept]
+        set cell [add_cell u_rx_link.open_kept_inv INVx1_ASAP7_75t_R [dict create A $unread Y $kept_n]]
+        dict set anchors $cell $cal_valid
+        set take_loads [logic_loads $link_take]
+        set take_kept [add_net u_rx_link.link_take_kept]
+        set cell [add_cell u_rx_link.link_take_and AND2x2_ASAP7_75t_R [dict create A $link_take B $kept_n Y $take_kept]]
+        dict set anchors $cell $cal_valid
+        foreach iterm $take_loads {
+            move_load $iterm $take_kept
+        }
 
         # no protocol error before the link start has gone out
         set proto_gated [add_net u_tx_link.proto_err_next]
