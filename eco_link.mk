@@ -232,3 +232,26 @@ link-edit-bad: $(LINK_BUILD)/18_finish.odb $(SESSION_BUILD)/16_finish.odb
 	grep -q 'feeds 0 cells of kind OR3, one expected' $(LINK_EDIT_BAD)/running_or/edit.log
 	grep -q 'is OR2x2_ASAP7_75t_R, expected one of NOR2' $(LINK_EDIT_BAD)/valid_gate/edit.log
 	@echo "the edit stopped on an edited start and on both spoiled copies as expected"
+
+# The 1.3 bench on the 1.2 RTL, a copy with the 1.1 and 1.2 patches and the 1.3 bench but without the link
+# start patch, must fail. There the dut binds to the far start that its timer replays after the reset end's
+# LS(1, 0, 0) was lost, which names the dut's stream from before the reset, so the dut's new stream of the
+# same name is taken as a copy and never opens.
+LINK_OLD := $(LINK_BUILD)/on_1_2
+LINK_OLD_RUN := build/signoff/link_on_1_2
+.PHONY: link-bench-on-1.2
+link-bench-on-1.2:
+	rm -rf $(LINK_OLD)
+	mkdir -p $(LINK_OLD)/src
+	cp --parents $(ECO_COPIED) $(LINK_OLD)/src/
+	for patch in $(SESSION_PATCHES) eco/link_start_bench.patch; do patch -p1 --forward --no-backup-if-mismatch -d $(LINK_OLD)/src < $$patch || exit 1; done
+	! find $(LINK_OLD)/src -name '*.rej' | grep -q .
+	python3 flow/stages/move_paths.py $(LINK_OLD)/src
+	! signoff run signoff/$(BLOCK)_link.toml -D link=$(LINK_OLD) --only design,bench -j $(SIGNOFF_CORES) \
+	    --out $(LINK_OLD_RUN) > $(LINK_OLD)/signoff.log 2>&1
+	grep -q '^FAIL  bench ' $(LINK_OLD)/signoff.log
+	grep -q '^check failed at cycle [0-9]*: dut restarted its transmitter with no link reset and no far link start calling for it (stream 1, echo ' \
+	    '$(LINK_OLD_RUN)/bench/run.test=r11_pause,then=reuse.log'
+	grep -q '^reuse: a register-domain reset and a link reset that reuse session 1: [1-9][0-9]* far link starts for session 1 ignored in START, .* dut stream never opened$$' \
+	    '$(LINK_OLD_RUN)/bench/run.test=r11_pause,then=reuse.log'
+	@echo "the 1.3 bench failed on the 1.2 RTL as expected"
