@@ -271,3 +271,82 @@ sources.VSS = [
     ["M9", 222.720, 92.160],
     ["M9", 222.720, 96.160],
 ]
+
+# The far stream number in the patched copy: the fix disabled, the field not read, each changed condition
+# inverted or stuck, the field not refilled on a replay or filled with the stream number, and the
+# protocol-error gating dropped or inverted. The grep stops the build when a line is not found, so that a
+# moved line cannot leave the copy undamaged.
+[[fault]]
+name = "far_stream_fix_disabled"
+build = "sed -i 's/^  assign start_current = .*;$/  assign start_current = 1;/' build/eco_link/src/rtl/rx_link.v && grep -qx '  assign start_current = 1;' build/eco_link/src/rtl/rx_link.v"
+fails = "bench:run/test=r11_pause,then=reuse"
+
+[[fault]]
+name = "far_stream_not_read"
+build = "sed -i 's/^  assign start_far = flit_data\\[31:24\\];$/  assign start_far = 0;/' build/eco_link/src/rtl/rx_link.v && grep -qx '  assign start_far = 0;' build/eco_link/src/rtl/rx_link.v"
+fails = "bench:run/test=r11_pause,then=reuse"
+
+[[fault]]
+name = "far_stream_zero_not_taken"
+build = "sed -i 's/^  assign start_current = (start_far == 8.d0) | /  assign start_current = /' build/eco_link/src/rtl/rx_link.v && grep -qxF '  assign start_current = ((start_far == tx_stream) & ~restart_tx);' build/eco_link/src/rtl/rx_link.v"
+fails = "bench:run/test=r11_pause,then=reuse"
+
+[[fault]]
+name = "far_stream_compare_inverted"
+build = "sed -i 's/^\\(  assign start_current = .*\\)(start_far == tx_stream)/\\1(start_far != tx_stream)/' build/eco_link/src/rtl/rx_link.v && grep -qx '  assign start_current = (start_far == 8.d0) | ((start_far != tx_stream) & ~restart_tx);' build/eco_link/src/rtl/rx_link.v"
+fails = "bench:run/test=r11_pause,then=reuse"
+
+[[fault]]
+name = "pending_restart_dropped"
+build = "sed -i 's/^\\(  assign start_current = .*\\) \\& ~restart_tx);$/\\1);/' build/eco_link/src/rtl/rx_link.v && grep -qx '  assign start_current = (start_far == 8.d0) | ((start_far == tx_stream));' build/eco_link/src/rtl/rx_link.v"
+fails = "bench:run/test=r11_pause,then=reuse"
+
+[[fault]]
+name = "pending_restart_inverted"
+build = "sed -i 's/^\\(  assign start_current = .*\\) \\& ~restart_tx);$/\\1 \\& restart_tx);/' build/eco_link/src/rtl/rx_link.v && grep -qx '  assign start_current = (start_far == 8.d0) | ((start_far == tx_stream) & restart_tx);' build/eco_link/src/rtl/rx_link.v"
+fails = "bench:run/test=r11_pause,then=reuse"
+
+[[fault]]
+name = "ignored_start_restarts"
+build = "sed -i 's/^  assign new_stream = good \\& start_taken \\& ~same_stream;$/  assign new_stream = good \\& flit_start \\& ~same_stream;/' build/eco_link/src/rtl/rx_link.v && grep -qxF '  assign new_stream = good & flit_start & ~same_stream;' build/eco_link/src/rtl/rx_link.v"
+fails = "bench:run/test=r11_pause,then=reuse"
+
+[[fault]]
+name = "ignored_start_fields_taken"
+build = "sed -i 's/^  assign link_take = (good \\& rx_running \\& ~new_stream \\& ~start_ignored)/  assign link_take = (good \\& rx_running \\& ~new_stream)/' build/eco_link/src/rtl/rx_link.v && grep -qxF '  assign link_take = (good & rx_running & ~new_stream) | (take_stream & ~restart_now);' build/eco_link/src/rtl/rx_link.v"
+fails = "bench:run/test=r11_pause,then=reuse"
+
+[[fault]]
+name = "ignored_start_duplicate"
+build = "sed -i 's/^\\(  assign duplicate = .*\\)(good \\& start_taken \\& same_stream);$/\\1(good \\& flit_start \\& same_stream);/' build/eco_link/src/rtl/rx_link.v && grep -qxF '  assign duplicate = (run_flit & has_data & distance[7]) | (good & flit_start & same_stream);' build/eco_link/src/rtl/rx_link.v"
+fails = "bench:run/test=r11_pause,then=reuse"
+
+[[fault]]
+name = "far_stream_kept_in_start"
+build = "sed -i 's/^  assign bound_stream = rx_running ? far_stream : .*;$/  assign bound_stream = far_stream;/' build/eco_link/src/rtl/rx_link.v && grep -qxF '  assign bound_stream = far_stream;' build/eco_link/src/rtl/rx_link.v"
+fails = "bench:run/test=r11_pause,then=reuse"
+
+[[fault]]
+name = "replay_not_refilled"
+build = "sed -i 's/^  assign start_select = send_start | (replay_valid \\& replay_start_word);$/  assign start_select = send_start;/' build/eco_link/src/rtl/tx_link.v && grep -qxF '  assign start_select = send_start;' build/eco_link/src/rtl/tx_link.v"
+fails = "bench:run/test=r11_pause,then=reuse"
+
+[[fault]]
+name = "replay_refill_after_acknowledgment"
+build = "sed -i 's/^      fetch_start <= fetch \\& ~own_start_acked;$/      fetch_start <= fetch \\& own_start_acked;/' build/eco_link/src/rtl/tx_link.v && grep -qxF '      fetch_start <= fetch & own_start_acked;' build/eco_link/src/rtl/tx_link.v"
+fails = "bench:run/test=r11_pause,then=reuse"
+
+[[fault]]
+name = "stream_number_filled_in"
+build = "sed -i 's/^  assign far_number = start_select ? bound_stream : /  assign far_number = start_select ? stream : /' build/eco_link/src/rtl/tx_link.v && grep -qxF '  assign far_number = start_select ? stream : select_body[31:24];' build/eco_link/src/rtl/tx_link.v"
+fails = "bench:run/test=r11_pause,then=reuse"
+
+[[fault]]
+name = "protocol_error_gating_dropped"
+build = "sed -i 's/^      proto_err <= window_error \\& ~start_pending;$/      proto_err <= window_error;/' build/eco_link/src/rtl/tx_link.v && grep -qxF '      proto_err <= window_error;' build/eco_link/src/rtl/tx_link.v"
+fails = "bench:run/test=r11_pause,then=reuse"
+
+[[fault]]
+name = "protocol_error_gating_inverted"
+build = "sed -i 's/^      proto_err <= window_error \\& ~start_pending;$/      proto_err <= window_error \\& start_pending;/' build/eco_link/src/rtl/tx_link.v && grep -qxF '      proto_err <= window_error & start_pending;' build/eco_link/src/rtl/tx_link.v"
+fails = "bench:run/test=r11_pause,then=reuse"
