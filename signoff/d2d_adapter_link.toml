@@ -19,9 +19,10 @@ keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
 except = ["u_tx_link.fetch_start$_SDFF_PP0_", "u_tx_link.replay_start_word$_SDFF_PP0_"]
 reason = "fetch_start and replay_start_word are registers of the 1.3 RTL and so new sinks of the clock tree, on the leaf of the always-enabled gate that already clocks replay_valid"
 
-# the ECO's own targets: no start cell moved or removed, and the cells of the change, 45 in all. These are the two
+# the ECO's own targets: no start cell moved or removed, and the cells of the change, 47 in all. These are the two
 # registers and the two gates of their inputs, 15 gates for the far stream compare and the link start
-# qualification in rx_link, five for the restart of an open transmitter and its link_take, nine for bound_stream (eight gates and
+# qualification in rx_link, seven for the restart of an open
+# transmitter and its link_take, nine for bound_stream (eight gates and
 # their buffer), three for the select and eight for the multiplexer of select_flit bits 31:24 in tx_link, and one
 # for proto_err. No repair cell was needed.
 [[goal]]
@@ -34,7 +35,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 45
+max = 47
 
 [[mode]]
 name = "func"

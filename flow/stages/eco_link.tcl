@@ -462,7 +462,8 @@ switch $eco_step {
         }
 
         # A new far stream made in START restarts an open transmitter: restart_tx's D gains new_stream and a far
-        # stream number of 0 and link_open and not restart_tx. The NAND3 of the link start gives not new_stream.
+        # stream number of 0 and link_open and not restart_tx. With the number 0 the link start is taken, so
+        # new_stream is good and flit_start and not (rx_running and the name match of the OA21's AND3).
         # link_take, the OA211 that rcv_cal_valid takes as its D, drops the same case, since its second term
         # holds only without a restart.
         set restart_next [input_net $restart_tx D]
@@ -470,13 +471,19 @@ switch $eco_step {
         set cal_valid [find_register $block {u_rx_link.rcv_cal_valid$_DFF_P_}]
         set link_take [input_net $cal_valid D]
         expect_kind [source_cell $link_take] {OA211}
-        set new_stream_n [[$start_nand findITerm Y] getNet]
+        set unbound [add_net u_rx_link.open_unbound]
+        set cell [add_cell u_rx_link.open_unbound_or OR2x2_ASAP7_75t_R [dict create A $running_n B $same_n Y $unbound]]
+        dict set anchors $cell $restart_tx
+        set start_zero_n [add_net u_rx_link.open_start_zero_n]
+        set cell [add_cell u_rx_link.open_start_zero_nand NAND4xp75_ASAP7_75t_R [dict create A $good B $start \
+            C [lindex $far_zero 0] D [lindex $far_zero 1] Y $start_zero_n]]
+        dict set anchors $cell $restart_tx
         set unread_n [add_net u_rx_link.open_unread_n]
-        set cell [add_cell u_rx_link.open_unread_nand NAND4xp75_ASAP7_75t_R [dict create A [lindex $far_zero 0] \
-            B [lindex $far_zero 1] C $acked D [qn_net $restart_tx] Y $unread_n]]
+        set cell [add_cell u_rx_link.open_unread_nand NAND3xp33_ASAP7_75t_R [dict create A $acked \
+            B [qn_net $restart_tx] C $unbound Y $unread_n]]
         dict set anchors $cell $restart_tx
         set unread [add_net u_rx_link.open_unread]
-        set cell [add_cell u_rx_link.open_unread_nor NOR2x1_ASAP7_75t_R [dict create A $new_stream_n B $unread_n \
+        set cell [add_cell u_rx_link.open_unread_nor NOR2x1_ASAP7_75t_R [dict create A $start_zero_n B $unread_n \
             Y $unread]]
         dict set anchors $cell $restart_tx
         set restart_or [add_net u_rx_link.restart_now]
