@@ -21,10 +21,9 @@ reason = "fetch_start and replay_start_word are registers of the 1.3 RTL and so 
 
 # the ECO's own targets: no start cell moved or removed, and the cells of the change, 47 in all. These are the two
 # registers and the two gates of their inputs, 15 gates for the far stream compare and the link start
-# qualification in rx_link, seven for the restart of an open
-# transmitter and its link_take, nine for bound_stream (eight gates and
-# their buffer), three for the select and eight for the multiplexer of select_flit bits 31:24 in tx_link, and one
-# for proto_err. No repair cell was needed.
+# qualification in rx_link, seven for the restart of an open transmitter and its link_take, nine for bound_stream
+# (eight gates and their buffer), three for the select and eight for the multiplexer of select_flit bits 31:24 in
+# tx_link, and one for proto_err. No repair cell was needed.
 [[goal]]
 figure = "cells_moved"
 max = 0
