@@ -462,7 +462,7 @@ switch $eco_step {
         }
 
         # A new far stream made in START restarts an open transmitter: restart_tx's D gains new_stream and a far
-        # stream number of 0 and link_open and not restart_tx. With the number 0 the link start is taken, so
+        # stream number of 0 and link_open and not restart_tx, out of reset. With the number 0 the link start is taken, so
         # new_stream is good and flit_start and not (rx_running and the name match of the OA21's AND3).
         # link_take, the OA211 that rcv_cal_valid takes as its D, drops the same case, since its second term
         # holds only without a restart.
@@ -478,9 +478,11 @@ switch $eco_step {
         set cell [add_cell u_rx_link.open_start_zero_nand NAND4xp75_ASAP7_75t_R [dict create A $good B $start \
             C [lindex $far_zero 0] D [lindex $far_zero 1] Y $start_zero_n]]
         dict set anchors $cell $restart_tx
+        set rx_reset [find_register $block {u_rx_link.reset$_DFF_P_}]
+        expect_kind $rx_reset {SDFH}
         set unread_n [add_net u_rx_link.open_unread_n]
-        set cell [add_cell u_rx_link.open_unread_nand NAND3xp33_ASAP7_75t_R [dict create A $acked \
-            B [qn_net $restart_tx] C $unbound Y $unread_n]]
+        set cell [add_cell u_rx_link.open_unread_nand NAND4xp75_ASAP7_75t_R [dict create A $acked \
+            B [qn_net $restart_tx] C $unbound D [qn_net $rx_reset] Y $unread_n]]
         dict set anchors $cell $restart_tx
         set unread [add_net u_rx_link.open_unread]
         set cell [add_cell u_rx_link.open_unread_nor NOR2x1_ASAP7_75t_R [dict create A $start_zero_n B $unread_n \
