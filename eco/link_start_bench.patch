@@ -49,7 +49,7 @@ index 50cd997..8bf6424 100644
      w[15:8] = echo;
      w[7:0] = session;
 diff --git a/tb/far_end.svh b/tb/far_end.svh
-index a8e06fe..a26bae4 100644
+index a8e06fe..58f16ee 100644
 --- a/tb/far_end.svh
 +++ b/tb/far_end.svh
 @@ -33,6 +33,9 @@ class far_end;
@@ -102,7 +102,7 @@ index a8e06fe..a26bae4 100644
    function void take_start(bit [319:0] f);
      dut_session = start_session(f);
      dut_echo = start_echo(f);
-@@ -599,6 +614,13 @@ class far_end;
+@@ -599,13 +614,20 @@ class far_end;
      e = start_echo(f);
      n = start_stream(f);
      link_starts_seen++;
@@ -116,6 +116,14 @@ index a8e06fe..a26bae4 100644
      if (rx_running && s == dut_session && e == dut_echo && n == dut_stream) begin
        duplicates++;
        send_ack_now = 1;
+       take_link_fields(f);
+       return;
+     end
+-    transmit_restart = s != tx_echo || (e == 0 && start_acked);
++    transmit_restart = s != tx_echo || ((e == 0 || (!release_1_2 && start_far_stream(f) == 0)) && start_acked);
+     restarts++;
+     if (rx_running)
+       restarts_run++;
 @@ -832,6 +854,8 @@ class far_end;
        f[299:296] = store_valid[replay_ptr];
        f[303:300] = store_ctrl[replay_ptr];
@@ -163,7 +171,7 @@ index 9ec0c2a..31aa613 100644
        at_risk[dir][c] = expected[dir][c].size();
    endfunction
 diff --git a/tb/tb_runs.svh b/tb/tb_runs.svh
-index 2b388a2..7a6d46e 100644
+index 2b388a2..98b0c91 100644
 --- a/tb/tb_runs.svh
 +++ b/tb/tb_runs.svh
 @@ -6,6 +6,7 @@ function automatic int run_limit_ns(string name);
@@ -191,7 +199,7 @@ index 2b388a2..7a6d46e 100644
    check_counters("farreset", 1);
    check_idle_state("farreset");
  endtask
-@@ -1259,3 +1263,275 @@ task automatic run_channels();
+@@ -1259,3 +1263,382 @@ task automatic run_channels();
    check_counters("channels", 1);
    check_idle_state("channels");
  endtask
@@ -305,10 +313,115 @@ index 2b388a2..7a6d46e 100644
 +  end
 +endtask
 +
++// The far end restarts its transmitter on a running link and sends a new far start for the dut's session.
++// With its receiver back in START the start carries far stream number 0 and must restart the dut's open
++// transmitter as well as its receive side. Naming the dut's stream, it restarts the receive side only.
++task automatic far_new_stream(bit far_in_start);
++  string what;
++  int restarts_before, taken, delivered, marks_far, marks_core, starts_before, far_starts_before, waited;
++  bit [7:0] old_stream, far_number, far_stream_before;
++  bit [31:0] counted, value;
++  what = far_in_start ? "a new far start with far stream number 0" : "a new far start that names the dut's stream";
++  wait_link_up($sformatf("the link before %s", what));
++  old_stream = t_stream;
++  far_stream_before = far.stream;
++  restarts_before = m_restarts;
++  reg_read(ADDR_LINK_RESTARTS, counted);
++  if (counted != m_restarts)
++    fail($sformatf("%s: LINK_RESTARTS reads %0d before the far start, expected %0d", what, counted, m_restarts));
++
++  // Traffic flows both ways when the far receiver is in START. The far-end model can restart its transmitter
++  // alone only on an idle link with every credit returned, because returns of the old far stream still
++  // on the wire would be taken by its running receiver, which a far end restarting both sides discards.
++  taken = 0;
++  delivered = 0;
++  if (far_in_start) begin
++    add_traffic(core_source, 40, 64, 512, 16'hFFFF);
++    add_traffic(far_source, 40, 64, 512, 16'hFFFF);
++    for (int c = 0; c < CHANNELS; c++) begin
++      taken -= core_taken_on[c];
++      delivered -= rx_delivered[c];
++    end
++    wait_cycles(150);
++    for (int c = 0; c < CHANNELS; c++) begin
++      taken += core_taken_on[c];
++      delivered += rx_delivered[c];
++    end
++    if (taken == 0 || delivered == 0 || core_source.total() == 0 || far_source.total() == 0)
++      fail($sformatf("%s: no traffic flowing before the far start (%0d segments taken, %0d delivered)", what, taken, delivered));
++  end else begin
++    wait_drained(8000);
++    for (waited = 0; waited < 1000; waited++) begin
++      int short;
++      short = 0;
++      for (int c = 0; c < CHANNELS; c++)
++        short += far.credit[c] != ROWS;
++      if (short == 0)
++        break;
++      @(posedge lclk);
++    end
++    if (waited >= 1000)
++      fail($sformatf("%s: the far end did not get its credits back before the far start", what));
++  end
++  if (!(m_running && t_start_acked && !t_restart_pending && far.rx_running && far.link_open && far.start_acked))
++    fail($sformatf("%s: the dut stream was not open before the far start", what));
++
++  // the far start leaves with the far receiver's state at that moment
++  mark_starts();
++  if (far_in_start)
++    far.clear_rx();
++  far.restart_tx(far.dut_session);
++  far_number = far.far_stream();
++  if (far_number != (far_in_start ? 8'h00 : old_stream))
++    fail($sformatf("%s: the far end fills in far stream number %0d", what, far_number));
++  for (waited = 0; waited < 400 && far.starts_sent == far_starts_mark; waited++)
++    @(posedge lclk);
++  if (far.starts_sent == far_starts_mark)
++    fail($sformatf("%s: the far end sent no link start", what));
++  wait_link_up(what);
++  wait_cycles(100);
++
++  // the dut's new stream, if any, follows the far start, and each end runs with the other's stream
++  if (far_in_start && !(t_starts == dut_starts_mark + 1 && t_stream == old_stream + 8'd1 && m_tx_echo == far.session))
++    fail($sformatf("%s: the dut sent %0d link starts and runs stream %0d with echo %0d, one start of stream %0d with echo %0d expected",
++                   what, t_starts - dut_starts_mark, t_stream, m_tx_echo, old_stream + 8'd1, far.session));
++  if (!far_in_start && (t_starts != dut_starts_mark || t_stream != old_stream))
++    fail($sformatf("%s: the dut sent %0d link starts and runs stream %0d, its transmitter must not restart", what,
++                   t_starts - dut_starts_mark, t_stream));
++  if (far.starts_sent != far_starts_mark + 1 || far.stream != 8'(far_stream_before + 1))
++    fail($sformatf("%s: the far end sent %0d link starts and runs stream %0d, one start of stream %0d expected", what,
++                   far.starts_sent - far_starts_mark, far.stream, 8'(far_stream_before + 1)));
++  if (!(far.dut_session == t_session && far.dut_echo == far.session && far.dut_stream == t_stream
++        && m_bound_session == far.session && m_bound_echo == t_session && m_bound_stream == far.stream))
++    fail($sformatf("%s: the far end is bound to dut stream %0d/%0d/%0d and the dut to far stream %0d/%0d/%0d", what,
++                   far.dut_session, far.dut_echo, far.dut_stream, m_bound_session, m_bound_echo, m_bound_stream));
++  reg_read(ADDR_LINK_RESTARTS, value);
++  if (m_restarts != restarts_before + 1 || value != counted + 1)
++    fail($sformatf("%s: LINK_RESTARTS went from %0d to %0d and the dut receiver left RUN %0d times, once expected", what,
++                   counted, value, m_restarts - restarts_before));
++
++  // every segment taken after the new streams opened arrives once and in order
++  wait_drained(8000);
++  marks_far = board.risk_marks[TO_FAR];
++  marks_core = board.risk_marks[TO_CORE];
++  starts_before = t_starts;
++  far_starts_before = far.starts_sent;
++  restarts_before = m_restarts_all;
++  expect_traffic(what);
++  if (board.risk_marks[TO_FAR] != marks_far || board.risk_marks[TO_CORE] != marks_core || t_starts != starts_before
++      || far.starts_sent != far_starts_before || m_restarts_all != restarts_before)
++    fail($sformatf("%s: a restart after the new streams opened put segments at risk (%0d dut and %0d far link starts)", what,
++                   t_starts - starts_before, far.starts_sent - far_starts_before));
++  check_counters(what, 1);
++  $display("reuse: %s: far stream number %0d, the dut sent %0d link starts, %0d segments taken and %0d delivered before it",
++           what, far_number, t_starts - dut_starts_mark, taken, delivered);
++endtask
++
 +// Session reuse: the dut leaves a link reset in session 1 again, first after a register-domain reset and
 +// then after 255 link resets, with its LS(1, 0, 0) lost and the far link start that names its old stream
 +// replayed to it. Then the far stream number on a running link: copies of the bound far start, a new far
-+// session and starts that arrive while a transmitter restart is pending.
++// session and starts that arrive while a transmitter restart is pending. Last, new far starts for the dut's
++// session with far stream number 0 and with the dut's stream number.
 +task automatic run_reuse();
 +  int far_losses, ignored_before, acks_before, duplicates_before, restarts_before, starts_before, injected_before;
 +  int pending_before, refilled_before, far_seen, lost_before, far_ignored_before;
@@ -459,6 +572,8 @@ index 2b388a2..7a6d46e 100644
 +      fail($sformatf("LINK_RESTARTS reads %0d after the ignored far link starts and %0d far-end resets, expected %0d", value,
 +                     i + 2, i + 2));
 +  end
++  far_new_stream(1);
++  far_new_stream(0);
 +  $display("reuse: %0d dut link starts with a far stream number, %0d replays refilled, far stream number %0d to %0d cycles behind the receiver, %0d far starts ignored (%0d in RUN, %0d during a restart), far end ignored %0d",
 +           t_far_stream_starts, t_refilled_replays, far_stream_lag_least, far_stream_lag_most, ignored_starts, ignored_in_run,
 +           ignored_pending, far.starts_ignored);
@@ -468,7 +583,7 @@ index 2b388a2..7a6d46e 100644
 +  check_idle_state("reuse");
 +endtask
 diff --git a/tb/tb_top.sv b/tb/tb_top.sv
-index cab4fb9..80739d2 100644
+index cab4fb9..708691d 100644
 --- a/tb/tb_top.sv
 +++ b/tb/tb_top.sv
 @@ -154,6 +154,8 @@ module tb_top;
@@ -617,6 +732,15 @@ index cab4fb9..80739d2 100644
      if (m_running && s == m_bound_session && e == m_bound_echo && n == m_bound_stream) begin
        duplicate_starts++;
        duplicate_start_at = cycle;
+@@ -362,7 +436,7 @@ module tb_top;
+       mirror_link_fields(f);
+       return;
+     end
+-    transmit_restart = s != m_tx_echo || (e == 0 && t_start_acked && !t_restart_pending);
++    transmit_restart = s != m_tx_echo || ((e == 0 || r == 0) && t_start_acked && !t_restart_pending);
+     m_restarts_all++;
+     for (int c = 0; c < CHANNELS; c++)
+       far.freed_at[c].delete();
 @@ -443,6 +517,7 @@ module tb_top;
        end
      end
