@@ -273,8 +273,8 @@ sources.VSS = [
 ]
 
 # The far stream number in the patched copy: the fix disabled, the field not read, each changed condition
-# inverted or stuck, the field not refilled on a replay or filled with the stream number, and the
-# protocol-error gating dropped or inverted. The grep stops the build when a line is not found, so that a
+# inverted or stuck, the field not refilled on a replay or filled with the stream number, the
+# protocol-error gating dropped or inverted, and no transmit restart on far stream number 0. The grep stops the build when a line is not found, so that a
 # moved line cannot leave the copy undamaged.
 [[fault]]
 name = "far_stream_fix_disabled"
@@ -349,4 +349,9 @@ fails = "bench:run/test=r11_pause,then=reuse"
 [[fault]]
 name = "protocol_error_gating_inverted"
 build = "sed -i 's/^      proto_err <= window_error \\& ~start_pending;$/      proto_err <= window_error \\& start_pending;/' build/eco_link/src/rtl/tx_link.v && grep -qxF '      proto_err <= window_error & start_pending;' build/eco_link/src/rtl/tx_link.v"
+fails = "bench:run/test=r11_pause,then=reuse"
+
+[[fault]]
+name = "far_stream_zero_no_restart"
+build = "grep -qxF '  assign restart_now = new_stream & (((far_reset | start_far_zero) & open_now) | far_moved);' build/eco_link/src/rtl/rx_link.v && sed -i 's/^  assign restart_now = new_stream \\& (((far_reset | start_far_zero) \\& open_now) | far_moved);$/  assign restart_now = new_stream \\& ((far_reset \\& open_now) | far_moved);/' build/eco_link/src/rtl/rx_link.v && grep -qxF '  assign restart_now = new_stream & ((far_reset & open_now) | far_moved);' build/eco_link/src/rtl/rx_link.v"
 fails = "bench:run/test=r11_pause,then=reuse"
