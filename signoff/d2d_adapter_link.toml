@@ -288,22 +288,22 @@ fails = "bench:run/test=r11_pause,then=reuse"
 
 [[fault]]
 name = "far_stream_zero_not_taken"
-build = "sed -i 's/^  assign start_current = (start_far == 8.d0) | /  assign start_current = /' build/eco_link/src/rtl/rx_link.v && grep -qxF '  assign start_current = ((start_far == tx_stream) & ~restart_tx);' build/eco_link/src/rtl/rx_link.v"
+build = "sed -i 's/^  assign start_current = start_far_zero | /  assign start_current = /' build/eco_link/src/rtl/rx_link.v && grep -qxF '  assign start_current = ((start_far == tx_stream) & ~restart_tx);' build/eco_link/src/rtl/rx_link.v"
 fails = "bench:run/test=r11_pause,then=reuse"
 
 [[fault]]
 name = "far_stream_compare_inverted"
-build = "sed -i 's/^\\(  assign start_current = .*\\)(start_far == tx_stream)/\\1(start_far != tx_stream)/' build/eco_link/src/rtl/rx_link.v && grep -qx '  assign start_current = (start_far == 8.d0) | ((start_far != tx_stream) & ~restart_tx);' build/eco_link/src/rtl/rx_link.v"
+build = "sed -i 's/^\\(  assign start_current = .*\\)(start_far == tx_stream)/\\1(start_far != tx_stream)/' build/eco_link/src/rtl/rx_link.v && grep -qx '  assign start_current = start_far_zero | ((start_far != tx_stream) & ~restart_tx);' build/eco_link/src/rtl/rx_link.v"
 fails = "bench:run/test=r11_pause,then=reuse"
 
 [[fault]]
 name = "pending_restart_dropped"
-build = "sed -i 's/^\\(  assign start_current = .*\\) \\& ~restart_tx);$/\\1);/' build/eco_link/src/rtl/rx_link.v && grep -qx '  assign start_current = (start_far == 8.d0) | ((start_far == tx_stream));' build/eco_link/src/rtl/rx_link.v"
+build = "sed -i 's/^\\(  assign start_current = .*\\) \\& ~restart_tx);$/\\1);/' build/eco_link/src/rtl/rx_link.v && grep -qx '  assign start_current = start_far_zero | ((start_far == tx_stream));' build/eco_link/src/rtl/rx_link.v"
 fails = "bench:run/test=r11_pause,then=reuse"
 
 [[fault]]
 name = "pending_restart_inverted"
-build = "sed -i 's/^\\(  assign start_current = .*\\) \\& ~restart_tx);$/\\1 \\& restart_tx);/' build/eco_link/src/rtl/rx_link.v && grep -qx '  assign start_current = (start_far == 8.d0) | ((start_far == tx_stream) & restart_tx);' build/eco_link/src/rtl/rx_link.v"
+build = "sed -i 's/^\\(  assign start_current = .*\\) \\& ~restart_tx);$/\\1 \\& restart_tx);/' build/eco_link/src/rtl/rx_link.v && grep -qx '  assign start_current = start_far_zero | ((start_far == tx_stream) & restart_tx);' build/eco_link/src/rtl/rx_link.v"
 fails = "bench:run/test=r11_pause,then=reuse"
 
 [[fault]]
