@@ -109,7 +109,11 @@ proc registers_of {path} {
     return $names
 }
 
+# A bracket in a new name is read as a bus index by the sign-off's extraction, which then loses the pin.
 proc add_cell {name master pins} {
+    if {[string first {[} $name] >= 0} {
+        error "new cell $name has a bracket in its name"
+    }
     set block [ord::get_db_block]
     if {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL"} {
         error "the layout already holds $name"
@@ -359,7 +363,7 @@ switch $eco_step {
         set matches {}
         foreach bit {0 1 2 3 4 5 6 7} {
             set match [add_net u_rx_link.start_far_match_$bit]
-            set cell [add_cell "u_rx_link.start_far_xnor\[$bit\]" XNOR2x1_ASAP7_75t_R \
+            set cell [add_cell u_rx_link.start_far_xnor_$bit XNOR2x1_ASAP7_75t_R \
                 [dict create A [qn_net [lindex $data $bit]] B [qn_net [lindex $streams $bit]] Y $match]]
             dict set anchors $cell [lindex $data $bit]
             lappend matches $match
@@ -411,7 +415,7 @@ switch $eco_step {
         set bound {}
         foreach bit {0 1 2 3 4 5 6 7} {
             set net [add_net u_rx_link.bound_stream_$bit]
-            set cell [add_cell "u_rx_link.bound_stream_nor\[$bit\]" NOR2x1_ASAP7_75t_R \
+            set cell [add_cell u_rx_link.bound_stream_nor_$bit NOR2x1_ASAP7_75t_R \
                 [dict create A $running_copy B [qn_net [lindex $far_streams $bit]] Y $net]]
             dict set anchors $cell [lindex $far_streams $bit]
             lappend bound $net
@@ -455,7 +459,7 @@ switch $eco_step {
         foreach register $selected bit {0 1 2 3 4 5 6 7} {
             set body [input_net $register D]
             set net [add_net u_tx_link.far_number_$bit]
-            set cell [add_cell "u_tx_link.far_number_ao\[$bit\]" AO22x1_ASAP7_75t_R [dict create A1 $select \
+            set cell [add_cell u_tx_link.far_number_ao_$bit AO22x1_ASAP7_75t_R [dict create A1 $select \
                 A2 [lindex $bound $bit] B1 $select_n B2 $body Y $net]]
             dict set anchors $cell $register
             move_load [$register findITerm D] $net
