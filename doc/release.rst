@@ -2,6 +2,108 @@
 Bontebok-D2D release notes
 ===========================
 
+Release 1.3
+===========
+
+Release 1.3 is the third change after hand-off, an ECO on the finished layout of release 1.2. Every
+LINK START now carries the far stream number, the far stream that its sender's receiver runs with,
+and a receiver ignores a LINK START that names another of its streams. A reset end therefore no
+longer binds to a far LINK START replayed for its stream from before the reset, which in releases
+1.0 to 1.2 could lose a segment without an error count after a register-domain reset on a running
+link or after 255 link resets (design review E3). A new far LINK START made in START also restarts
+an open transmitter. The rule, the options weighed and the path that stays open are in the
+specification, section Link start, and the word in the interface, section Control words. The frozen
+sources and flow of 1.0 and the 1.1 and 1.2 patches and stages are unchanged and still build their
+databases. The change is eco/link_start_rtl.patch and eco/link_start_bench.patch on top of the 1.2
+patches, and the ECO stage adds two scan flip-flops and 45 gates. The run records are Release 1.3
+and Release 1.3 layout in runs/. Every figure below comes from sign-off run S9, ``make signoff SIGNOFF_FLAGS=--record`` on a clean
+checkout of commit 23e8491, which rebuilt release 1.0 and the 1.1, 1.2 and 1.3 ECOs and judged release
+1.3 in one make process that ran through to the end.
+
+Status
+------
+
+Release 1.3 is not signed off. Sign-off run S9 gave::
+
+    SIGNOFF FAIL d2d_adapter-link (not signed off): 28 passed; failed: mutants, gatesim; not applicable: antenna, rebuilt, levels, record
+
+Both failures come from one check of the bench run ``reuse``. Around the register-domain and link
+resets of the dut, ``NAKS_RECEIVED`` read 3 where the bench saw 4 NAKs reach the receiver, on the
+synthesized netlist from two random starts, on the final netlist from one random start and from all
+ones, and on the RTL as read for mutation, where no mutant could then be drawn. The plain RTL run
+passes. The count moves with the phase of the register-domain reset's synchronizer, so the bench's
+expectation is not exact there. Both checks stand in signoff/pending. The frozen check applied and
+passed against the finished 1.2 layout of the same build: ports, placement, pins, pin order and
+outline show 0 changes, and the clock tree changed only by the two new sinks listed under
+``except``, with 47 cells added, 0 removed, resized or moved and 100 nets rerouted, within the ECO's
+goals. Equivalence with the resynthesized 1.3 RTL and the comparison with the 1.3 RTL passed, and
+the 16 planted faults were each caught. Run S8, on commit bb9db1f, had failed the parasitics check
+on 59 nets whose new cells had brackets in their names, which the extraction read as bus bits.
+
+Figures
+-------
+
+.. csv-table::
+   :header: "Target", "Limit", "Release 1.3 (run S9)", "Release 1.2 (run S6)"
+   :widths: 34, 20, 23, 23
+
+   "setup slack, both modes, SS, TT and FF", "not negative", "+70.8 ps (functional, SS); shift +287.9 ps", "+72.9 ps; shift +287.9 ps"
+   "hold slack, both modes, SS, TT and FF", "not negative", "+9.3 ps (FF)", "+9.3 ps"
+   "``scan_en`` in shift, every SE pin and clock-gate test enable", "not negative", "setup +2,480.1 ps (SS), hold +51.3 ps (FF)", "+2,480.3 ps, +50.8 ps"
+   "link throughput", "at least 285 Gb/s", "288.03 Gb/s", "288.03 Gb/s"
+   "payload at the core receive port", "at least 270 Gb/s", "272.43 Gb/s", "272.43 Gb/s"
+   "replay loop", "at most 10 cycles", "8 cycles", "8 cycles"
+   "clock insertion at SS", "at most 350 ps", "335.5 ps", "335.4 ps"
+   "clock skew at SS, flops and SRAM pins", "at most 80 ps", "65.6 ps", "65.6 ps"
+   "SRAM clock pins before the flop mean at SS", "15 to 35 ps", "16.4 to 34.5 ps", "16.4 to 34.3 ps"
+   "SLVT share of cells", "at most 28%", "2.62%", "2.62%"
+   "hold buffers, share of standard-cell area", "at most 10%", "4.75%", "4.75%"
+   "static IR drop per rail", "at most 3%", "VDD 2.30%, VSS 2.09%", "VDD 2.30%, VSS 2.06%"
+   "die area", "at most 28,954 um2", "28,953.8 um2", "28,953.8 um2"
+   "power at TT on the workload", "", "213.2 mW", "213.2 mW"
+
+The VSS figure of S9 comes from ``make ir-map``'s split of the sign-off's maps, that of S6 from the
+sign-off's own report.
+
+Closed in this release
+----------------------
+
+* A reset end ignores a far LINK START replayed for its old stream, so a reused session after a
+  register-domain reset or a wrap no longer loses data on the path of finding 11. The message model's
+  register configuration passes (``make model``), and ``make model-reuse`` keeps the rule of 1.0 to
+  1.2, which must fail there. The bench run ``reuse`` resets the register and link domains with the
+  reset end's first LINK START lost and the far LINK START replayed, then wraps the session over 255
+  link resets the same way, and requires every segment once and in order with exact counters. On the
+  1.2 RTL it fails (``make link-bench-on-1.2``): the dut binds to the replayed far LINK START, and its
+  new stream never opens. The loss itself was not reached on 1.2, since the bench's far end sends its
+  acknowledgment of 0 only while its expected number is 1, and that acknowledgment reaches the dut
+  before the dut's reset and rebinding are over.
+* Sixteen planted faults in the changed logic, each caught by the run ``reuse`` (sign-off
+  ``faults``, run S9).
+* The structure checks of the 1.1, 1.2 and 1.3 ECO stages were run on spoiled start layouts and
+  stopped each edit (``make eco-structure-bad``, ``make session-structure-bad``, ``make
+  link-edit-bad``), and the spoiled 1.2 hand-off views failed their checks (``make
+  handoff-check-bad-session``).
+* Releases 1.0, 1.1 and 1.2 were judged again from commit 7fbfb40 by ``make -j2 signoff-releases``
+  (run S7): SIGNOFF PASS for each, with their scripts, hand-off check and port reference.
+
+Open
+----
+
+* Two or more link resets of one end within one round trip, with its session returning to an
+  earlier value through a register-domain reset or a wrap, can still open a far stream on an
+  acknowledgment made for an older one and lose its data at the next restart (design review E5). The
+  message model's wrap configuration and ``make model-residual`` fail on it, so ``make model`` fails
+  on wrap as a listed miss. No bench run reaches it.
+* A pair of ends of different releases is not modelled, and only the runs ``restarts`` and
+  ``bytes`` pair the dut with a far end of release 1.2.
+* The bench allows the far stream number of a leaving LINK START to reflect the receiver's state of
+  up to ten cycles before, so a stale number right after a binding change would pass that check.
+* The bench run ``reuse`` fails on the netlists from some random starts and on the RTL as read for
+  mutation, on the count of NAKs around the register-domain reset (signoff/pending), so release 1.3
+  is not signed off and its mutants were not drawn.
+* The release bars (``--release``) were not run on S9.
+
 Release 1.2
 ===========
 

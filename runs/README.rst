@@ -6,8 +6,9 @@ nets, 25 ps setup and 8 ps hold uncertainty), with the flow's own figures. Befor
 the clocks are ideal, so hold figures there are indicative only. Up to R1 the flow timed one mode
 with ``scan_en`` free; from G1 on it times each mode on its own constraints, and the timing columns
 give the functional and the shift mode, with hold at FF after the ECO. Row E1 is the ECO of
-release 1.1 and row E2 that of release 1.2, whose stages time each corner in a session of its
-own; their overflow is that of R2, since only four and ten nets were routed again. E2 reads its
+release 1.1, row E2 that of release 1.2 and row E3 that of release 1.3, whose stages time each
+corner in a session of its own; their overflow is that of R2, since only four, ten and 97 nets were
+routed again. E2 reads its
 constraints after the parasitics, so its hold at FF counts from the corner's mean clock arrival,
 where E1's counted from a pin 10 ps early. Overflow counts the global
 router's tracks over its adjusted capacity at the end of the global-route stage; DRC counts the
@@ -30,6 +31,7 @@ figures, the diagnosis and the fix.
    "R2", "fbf0a58", "GDS from a clean checkout, sign-off run S4 (SIGNOFF PASS)", "+70.2 / +281.0", "0 / 0", "+9.7 / +9.7", "24", "0", "15,588 (with macros)", "58%", ":doc:`closure`"
    "E1", "6af9431", "release 1.1: ECO on the rebuilt R2 layout from a clean checkout, sign-off run S5 (SIGNOFF PASS for 1.0 and the ECO)", "+69.9 / +280.7 (SS alone)", "0 / 0", "+6.1 / +6.1 (FF alone)", "", "0", "15,448.7 (sign-off, with macros)", "58%", ":doc:`release_1_1`"
    "E2", "89f076a", "release 1.2: ECO on the rebuilt E1 layout from a clean checkout, sign-off run S6 (SIGNOFF PASS)", "+70.3 / +280.8 (SS alone)", "0 / 0", "+9.7 / +9.7 (FF alone)", "", "0", "15,449.2 (sign-off, with macros)", "58%", ":doc:`release_1_2`"
+   "E3", "23e8491", "release 1.3: ECO on the rebuilt E2 layout from a clean checkout, sign-off run S9 (SIGNOFF FAIL on the bench run reuse in gatesim and mutants); run S8 on commit bb9db1f failed the parasitics check", "+65.9 / +280.8 (SS alone)", "0 / 0", "+9.8 / +9.8 (FF alone)", "", "0", "15,455.2 (sign-off, with macros)", "58%", ":doc:`release_1_3`, :doc:`release_1_3_layout`"
 
 The first synthesis of the full design, at commit 00ec603, gives these counts by unit (``make synth``,
 ``build/flow/synth/cells_by_unit.txt``):

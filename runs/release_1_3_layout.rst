@@ -46,7 +46,7 @@ the OA21 ``same_stream`` and ``start_current``, so that an ignored link start is
 a repeated stream and is not taken. The OR3 keeps ``flit_start``, since an ignored link start is no
 running flit either.
 
-.. csv-table:: The 40 cells of the edit
+.. csv-table:: The 40 cells of the first form of the edit
    :header: "Group", "Cells", "Placed beside"
    :widths: 46, 30, 24
 
@@ -57,6 +57,24 @@ running flit either.
    "``start_select``, ``send_start`` or (``replay_valid`` and ``replay_start_word``)", "1 OR3x1, 1 OA21x2, 1 INVx2", "``start_pending``, ``replay_valid``, ``select_flit[28]``"
    "far stream number into ``select_flit[31:24]``", "8 AO22x1", "``select_flit[31:24]``"
    "``proto_err`` held while ``start_pending``", "1 AND2x2", "``proto_err``"
+
+The second rule of release 1.3, the transmit restart of an open stream on a new far LINK START with
+far stream number 0, came later and added seven cells beside ``restart_tx`` and ``rcv_cal_valid``,
+47 in all:
+
+.. csv-table:: The seven cells of the restart of an open transmitter
+   :header: "Group", "Cells", "Placed beside"
+   :widths: 46, 30, 24
+
+   "``new_stream`` with far stream number 0, ``link_open``, not ``restart_tx``, out of reset", "1 OR2x2 (not ``rx_running`` or not the name match), 1 NAND4xp75 (``good``, ``flit_start``, the two zero halves), 1 NAND4xp75 (``link_open``, not ``restart_tx``, the OR2, not reset), 1 NOR2x1", "``restart_tx``"
+   "``restart_tx``'s D: the 1.2 AND2 or the new term", "1 OR2x2", "``restart_tx``"
+   "``link_take`` without the new term, for ``rcv_cal_valid``, ``rcv_ack_valid``, ``rcv_nak`` and ``proto_err``", "1 INVx1, 1 AND2x2", "``rcv_cal_valid``"
+
+The equivalence check stopped three attempts at this part. The first changed only ``restart_tx``'s D,
+while ``link_take`` must drop a link start that restarts the transmitter (four registers differed).
+The second took ``new_stream`` from the NAND3 of the link start, which leaves out ``rx_running`` (one
+register differed), and the third left out the receive reset that ``restart_tx``'s own D holds. The
+fourth passed (``signoff run ... --only equiv``, 6 of 6).
 
 ``send_start`` is taken as ``start_pending`` and not busy and not clear, with busy from the D gate of
 ``start_pending``, which reads it exactly where ``send_start`` does. Not ``fetch`` is the B input of
@@ -76,8 +94,11 @@ Timing
 ======
 
 Each corner is timed in a session of its own with the parasitics read first. Repair runs only below
-the margins, 0 ps for setup at SS and 5 ps for hold at FF, and neither ran: the edit left 70.6 ps of
-setup at SS and 9.7 ps of hold at FF. The stage's final reports, in ps, against the 1.2 stage:
+the margins, 0 ps for setup at SS and 5 ps for hold at FF, and neither ran. The figures of this
+section and the next are those of the first form, 40 cells at commit e401a3f; the edit of 47 cells
+left 66.1 ps of setup at SS and 9.8 ps of hold at FF in the stage's own sessions, and its sign-off
+figures are those of run S8 in the record of release 1.3. The stage's final reports of the first
+form, in ps, against the 1.2 stage:
 
 .. csv-table::
    :header: "Mode, corner", "Setup 1.2", "Setup 1.3", "Hold 1.2", "Hold 1.3"

@@ -1,0 +1,195 @@
+=====================================================================
+Release 1.3: the far stream number
+=====================================================================
+
+Cause
+=====
+
+A session number is reused after a register-domain reset on a running link, and after 255 link
+resets. The message model of release 1.2 found a path on which the reuse loses a segment with no
+error counted (design review E3, finding 11 of the model notes). The reset end's first LINK START
+LS(s, 0, 0) is lost on the wire, and a replay of the far LINK START whose echo is s reaches it
+first. The reset end binds to it and restarts its transmitter under the name of its stream from
+before the reset, the far end takes the new LINK START as a copy of the stream it runs with, and
+discards the first flits of the new stream as duplicates behind its old expected number. The same
+path can keep the new stream closed until the next link reset, or carry rows and credit returns of
+the old stream into the new one.
+
+Options and the fix
+===================
+
+The options are weighed in the Bontebok-D2D specification, section Link start, subsection Far
+stream number. No register of the link domain survives both resets, so the reset end cannot name
+its new stream apart from the old one by itself, and a rule of use does not cover the wrap. The far
+end holds what tells them apart: which of the reset end's streams it runs with. Release 1.3 puts
+that number into bits 31:24 of every LINK START, filled in as the flit leaves, replays included, and
+a receiver ignores a LINK START that names another of its streams. A reset end, whose stream number
+is 0, therefore ignores the far end's replay. The message model then showed a second rule to be
+needed (finding 12): a new far LINK START made in START restarts an open transmitter, since its
+reader is gone. Link fields that arrive before the own LINK START has gone out count no protocol
+error. A far end of 1.0 to 1.2 sends 0 in the field, which is always taken, so mixed releases link
+up and keep the weakness of the earlier release.
+
+The RTL change is eco/link_start_rtl.patch on top of the 1.1 and 1.2 patches: in ``tx_link`` a
+multiplexer on bits 31:24 at flit select and two registers that mark a replay read of the link
+start, in ``rx_link`` the comparison of the field with 0 and with ``tx_link``'s stream number, the
+qualification of the received LINK START, the second restart term, and ``bound_stream``.
+
+Models
+======
+
+``make model`` and ``make model-residual`` with the rule of release 1.3 (4 threads, last runs, log lines shortened)::
+
+    PASS tx_pipeline: 489452 states, 29 s
+    PASS link_messages_faults: 2453297 states, 81 s
+    PASS link_messages_resets: 6559202 states, 190 s
+    PASS link_messages_outcome: 1708777 states, 37 s
+    PASS link_messages_sessions: 8684 states, 0 s
+    PASS link_messages_register: 670692 states, 19 s
+    FAIL link_messages_wrap: acknowledgment or NAK of another stream taken, 57922 states, 1 s
+    FAIL link_messages_residual: acknowledgment or NAK of another stream taken, 118653 states, 0 s
+
+The register configuration with two queue rows passed in 571 s (14,059,568 states), past the five
+minutes of ``make model``, which therefore runs it with one row. ``make model-reuse`` keeps the rule
+of 1.0 to 1.2 and fails as it must: with one queue row its register run ends on data for a full
+queue, the row of the old stream kept in the far queue. ``make model-residual`` fails on the path
+that stays open (finding 13, design review E5), as does the wrap configuration of ``make model``,
+which is a listed miss. ``make model-bug`` found each planted fault.
+
+The bench and its failing run on 1.2
+====================================
+
+eco/link_start_bench.patch teaches the bench the 1.3 word and rules, lets the far-end model act as a
+far end of release 1.3 or, in ``restarts`` and ``bytes``, of 1.2, and adds the run ``reuse``, chained
+as ``+test=r11_pause +then=reuse`` so the sign-off still runs twelve entries. With traffic on every
+channel both ways it resets the register and link domains of the dut with its LS(1, 0, 0) lost on
+the wire and the far LINK START unacknowledged and replayed, then does the same with the session
+wrapped over 255 link resets, and requires every segment taken after the new streams open to arrive
+once and in order, the error counters exact and STATUS as specified. It also sends far LINK STARTs
+that name another dut stream, which must be ignored, and a new far LINK START with far stream number
+0 on a running link, which must restart the dut's transmitter, and one naming the dut's stream,
+which must not.
+
+``make link-bench-on-1.2`` runs the 1.3 bench on the 1.2 RTL, where it fails. The first failed
+check is a protocol error counted for an acknowledgment that arrived before the restarted LINK START
+had gone out; then the dut restarts its transmitter on the replayed far LINK START that names its
+old stream, the far end takes the new LINK START as a copy, answers with its old expected number,
+outside the window, and the dut's new stream never opens. The lost segment itself is not reached
+on 1.2: the far end sends its acknowledgment of 0 only while its expected number is 1, and with
+8-cycle lanes that acknowledgment is gone before the dut's reset and rebinding are over. Reaching it
+would need lanes longer than about 20 cycles and a replay time below the round trip.
+
+Sixteen planted faults in the changed logic (``signoff/d2d_adapter_link.toml``) are each caught by
+the run ``reuse``: the fix disabled, the field not read, each changed condition inverted or dropped,
+the field kept in START, not refilled on a replay or refilled after the acknowledgment, the own
+stream number in its place, the protocol-error gating dropped or inverted, and the second restart
+rule removed.
+
+The netlist edit
+================
+
+The edit and its structure checks are recorded in :doc:`release_1_3_layout`. The cone of the change
+from the resynthesized 1.2 and 1.3 RTL is 58 cells: ``tx_link`` from 6,795 to 6,818 cells (+23) with the two new flip-flops, and ``rx_link`` from 4,504 to 4,539 (+35) with none (build/eco_link/reports/cone.txt). The ECO stage added 47 cells, two scan
+flip-flops beside ``replay_valid`` on its always-enabled clock leaf (flops 578 and 579 of scan chain
+8, now 847 long) and 45 gates, without moving, removing or resizing a start cell. Three attempts of
+the edit were stopped by the equivalence check before it passed: the second restart term without
+its effect on ``link_take``, with ``new_stream`` taken from a gate that leaves out ``rx_running``,
+and without the receive reset.
+
+Sign-off runs S8 and S9
+=======================
+
+Run S8, ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit bb9db1f, failed the
+parasitics check::
+
+    FAIL  parasitics   0 of 3 items passed
+        fail SS: 59 of 55351 loaded nets have no or partial parasitics (unrouted or open?): u_rx_link._0361_, ...
+
+Each of the 59 nets reached a new cell whose name held a bracket (``start_far_xnor[0]``), which the
+extraction read as a bit of a bus, so the pin was lost. The stage now names its cells without
+brackets and refuses such a name. Run S9, the same on commit 23e8491, ran through::
+
+    SIGNOFF FAIL d2d_adapter-link (not signed off): 28 passed; failed: mutants, gatesim; not applicable: antenna, rebuilt, levels, record
+        fail synth/test=r11_pause,then=reuse: fails from seed2, seed3: ... the second register-domain and link resets: NAKS_RECEIVED 3, 4 NAKs reached the receiver
+        fail final/test=r11_pause,then=reuse: fails from seed1, ones: ... (the same check)
+    ERROR mutants: with no mutant on, run test=r11_pause,then=reuse ... does not pass on the RTL as Yosys reads it: ... the first register-domain and link resets: NAKS_RECEIVED 3, 4 NAKs reached the receiver
+
+Both are one check of the new bench run: the plain RTL run passes, and the netlists and the RTL as
+read for mutation count one NAK fewer than the bench expects around a register-domain reset, whose
+effect moves with the phase of its synchronizer. The checks stand in signoff/pending until the bench
+is exact there. Every other check passed: frozen (7 items; 47 cells added, 0 moved, removed or
+resized, 100 nets rerouted; the clock tree changed only by the two listed sinks), equiv (6 items),
+rtl (287 of 41,600 compare points by 20,000 random cycles, as in 1.2), faults (16 of 16), DRC, LVS,
+routing, parasitics, slack (36 items), power and IR.
+
+.. csv-table:: Against sign-off run S6 of release 1.2
+   :header: "Figure", "Release 1.2, run S6", "Release 1.3, run S9"
+   :widths: 46, 27, 27
+
+   "setup slack, functional, SS, TT, FF", "+72.9, +220.6, +274.7 ps", "+70.8, +220.3, +274.6 ps"
+   "setup slack, shift, SS", "+287.9 ps", "+287.9 ps"
+   "hold slack, both modes, SS, TT, FF", "+30.8, +20.1, +9.3 ps", "+30.8, +20.1, +9.3 ps"
+   "``scan_en``, setup SS and hold FF", "+2,480.3 ps, +50.8 ps", "+2,480.1 ps, +51.3 ps"
+   "clock insertion and skew at SS", "335.4 ps, 65.6 ps", "335.5 ps, 65.6 ps"
+   "SLVT share, hold buffers", "2.62%, 4.75%", "2.62%, 4.75%"
+   "IR drop, VDD (sign-off)", "2.30%", "2.30%"
+   "power at TT", "213.2 mW", "213.2 mW"
+   "standard-cell and macro area", "15,449.2 um2", "15,455.2 um2"
+   "frozen: added, removed, resized, moved, rerouted", "2, 0, 0, 0, 10", "47, 0, 0, 0, 100"
+   "scan chains, flops, chain 8", "16, 12,743, 845", "16, 12,745, 847"
+   "link and payload throughput, replay loop", "288.03, 272.43 Gb/s, 8 cycles", "288.03, 272.43 Gb/s, 8 cycles"
+
+The worst functional setup path is that of 1.2, ``flit_terms[170]`` to ``unacked[6]``, 2.1 ps
+shorter of slack. The third, from ``restart_tx`` to ``rcv_nak`` (81.7 ps), runs through the new
+``link_take`` gate.
+
+Five worst paths per mode
+-------------------------
+
+From ``make worst-paths`` on run S9 (build/eco_link/reports/worst_paths.txt), slack in ps::
+
+    func setup SS (startpoint, endpoint, slack in ps)
+      u_rx_link.flit_terms[170]$_DFF_P_/QN u_rx_link.unacked[6]$_DFF_P_/D 70.8
+      u_tx_link.own_start_acked$_SDFFE_PP0P_/QN u_tx_packer.u_credits.channel[12].used.xon$_DFF_P_/D 77.4
+      u_rx_link.restart_tx$_DFF_P_/QN u_rx_link.rcv_nak$_DFF_P_/D 81.7
+      u_rx_link.flit_data[25]$_DFF_P_/QN u_rx_link.expected[3]$_DFFE_PP_/D 86.8
+      u_tx_link.own_start_acked$_SDFFE_PP0P_/QN u_tx_packer.u_credits.channel[12].used.one$_DFF_P_/D 89.3
+    func hold FF (startpoint, endpoint, slack in ps)
+      u_rx_link.acc_data[48]$_DFF_P_/QN u_rx_queues.flit_data[85]$_DFF_P_/SI 9.3
+      u_tx_packer.u_staging.in_data[176]$_DFF_P_/QN u_tx_packer.u_staging.in_data[171]$_DFF_P_/SI 10.5
+      u_rx_queues.write_data[0][48]$_DFF_P_/QN u_tx_link.spare_flit[146]$_DFFE_PP_/SI 10.8
+      u_tx_packer.slot_word[33]$_DFFE_PP_/QN u_tx_packer.u_slots.slot_data[3][35]$_DFFE_PP_/SI 10.8
+      u_tx_packer.slot_data[255]$_DFFE_PP_/QN u_tx_packer.slot_data[223]$_DFFE_PP_/SI 10.8
+    shift setup SS (startpoint, endpoint, slack in ps)
+      u_reg_port.held_addr[2]$_DFFE_PP_/QN u_reg_port.u_file.read_data[2]$_DFFE_PP_/D 287.9
+      u_reg_port.held_addr[0]$_DFFE_PP_/QN u_reg_port.u_file.read_data[14]$_DFFE_PP_/D 314.0
+      u_reg_port.held_addr[2]$_DFFE_PP_/QN u_reg_port.u_file.read_data[4]$_DFFE_PP_/D 324.8
+      u_reg_port.held_addr[0]$_DFFE_PP_/QN u_reg_port.u_file.read_data[8]$_DFFE_PP_/D 328.3
+      u_reg_port.held_addr[0]$_DFFE_PP_/QN u_reg_port.u_file.read_data[12]$_DFFE_PP_/D 345.6
+    shift hold FF (startpoint, endpoint, slack in ps)
+      the five paths of func hold FF, with the same slacks
+
+Picture
+=======
+
+.. image:: d2d_adapter_link.png
+
+The finished 1.3 layout with the 47 cells of the edit and the rerouted nets marked (``make
+picture-link``).
+
+What stays open
+===============
+
+* Finding 13 (design review E5): several link resets within one round trip with a session that
+  returns to an earlier value. ``make model`` fails on wrap and ``make model-residual`` on it. No
+  bench run reaches it.
+* The lost segment of E3 was not reached on the 1.2 RTL by the bench (above).
+* The directed far LINK STARTs of the second rule are injected by the far-end model, not produced by
+  a far end's own protocol path, and the case of a far LINK START naming the dut's stream, which must
+  not restart, has no planted fault.
+* The bench allows the far stream number of a leaving LINK START to reflect the receiver of up to ten
+  cycles before.
+* Mixed releases are not modelled.
+* Run S9 failed gatesim and mutants on the count of NAKs around the register-domain reset in the run
+  ``reuse`` (above), so release 1.3 is not signed off, and no mutant was drawn on the 1.3 RTL.
+* The release bars (``--release``) were not run.
