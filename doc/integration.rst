@@ -12,8 +12,53 @@ Bontebok-D2D specification.
 
 The views and figures in this document are those of run R2, the signed-off layout of release 1.0,
 built from a clean checkout of commit fbf0a58 and judged by sign-off run S4 (SIGNOFF PASS), except
-in sections Release 1.2 and Release 1.1, which give what changed in the two ECOs and their figures.
-Release 1.2 is the layout to integrate.
+in sections Release 1.3, Release 1.2 and Release 1.1, which give what changed in the three ECOs and
+their figures. Release 1.3 is the layout to integrate.
+
+Release 1.3
+===========
+
+Release 1.3 is an ECO on the layout of release 1.2. Two scan flip-flops
+(``u_tx_link.fetch_start`` and ``u_tx_link.replay_start_word``, ``SDFHx1_ASAP7_75t_R``) and 45
+gates were added in free space beside the cells they join, 100 nets were routed again, and no
+cell of 1.2 moved or changed its master. The outline, the pins and their order and the placement of
+every 1.2 cell are unchanged, and the clock tree gained only the two new sinks, on the leaf of the
+always-enabled gate that clocks ``replay_valid``, as the sign-off's frozen check confirms (sign-off run S9).
+The floorplan, pin, clock, bump and power sections below therefore hold for 1.3 as written. The
+views of 1.3 come from ``make handoff-link`` and are judged by ``make handoff-check-link`` and
+``make port-reference-link``.
+
+At the pins the LINK START word now carries the far stream number in bits 31:24 (interface, Control
+words), and a far LINK START that names another local stream is ignored (specification, Link start).
+Mixed releases link up, since an adapter of 1.0 to 1.2 sends 0 there and ignores the field, but a
+pair with an adapter of an earlier release keeps the weakness of that release. Both dies of the
+chiplet should carry the same release. No register, port or timing budget changed.
+
+A register-domain reset of one end on a running link costs this in each release:
+
+.. csv-table::
+   :header: "Release", "What the reset can cost"
+   :widths: 14, 86
+
+   "1.0, 1.1", "The next link exit restarts the session at 1. If that end's first LINK START is lost and the far end replays a LINK START made for the old session (after a lost acknowledgment, or with ``REPLAY_TIME`` below the round trip), a segment taken after the new stream opens can be lost with no error counted, the new stream can stay closed until the next link reset, or a segment can be dropped at a full far queue. Session 1 is also reused at the first link reset alone after every power-on that releases both pins together."
+   "1.2", "As 1.0 and 1.1, without the reuse after power-on."
+   "1.3", "The reset end ignores the replayed far LINK START. When its own first LINK START is lost, the bring-up waits for its replay timer (``REPLAY_TIME``, 256 cycles at reset). Data can still be lost when the end passes through two link resets within one round trip and its session returns to an earlier value (specification, Link start)."
+
+Users of 1.0 to 1.2 can keep ``REPLAY_TIME`` at its reset value or above the round trip, so that a
+far LINK START is replayed only after a lost acknowledgment, and can reset the link domain of the
+far adapter as well when one die's register domain is reset on a running link, releasing the far
+``lrst_n`` after the near ``rrst_n``, so that no far LINK START made for the old session is left
+to replay. After such a reset ``CRC_ERRORS`` shows whether a flit was lost on the wire, which the
+loss needs.
+
+For test, the two new flip-flops are flops 578 and 579 of scan chain 8, behind ``replay_valid``, so
+chain 8 holds 847 flops and the block 12,745. Test patterns for chain 8 must be two bits longer than
+those of 1.2. In sign-off run S9 ``make handoff-check-link`` compared the 1.3 views with the flat
+layout on 5,188 arcs in the functional mode and 5,192 in the shift mode and the 1,322 signal pins of
+the abstract at SS, TT and FF and passed, and ``make port-reference-link`` found the ``lclk``
+reference of the stage and of every hand-off file within 0.05 ps of the corner's mean. Release 1.3
+is not signed off: run S9 failed the gate-level simulation and the mutants on one check of the bench
+(release notes, Release 1.3).
 
 Release 1.2
 ===========
