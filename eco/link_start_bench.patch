@@ -171,7 +171,7 @@ index 9ec0c2a..31aa613 100644
        at_risk[dir][c] = expected[dir][c].size();
    endfunction
 diff --git a/tb/tb_runs.svh b/tb/tb_runs.svh
-index 2b388a2..98b0c91 100644
+index 2b388a2..429b421 100644
 --- a/tb/tb_runs.svh
 +++ b/tb/tb_runs.svh
 @@ -6,6 +6,7 @@ function automatic int run_limit_ns(string name);
@@ -199,7 +199,7 @@ index 2b388a2..98b0c91 100644
    check_counters("farreset", 1);
    check_idle_state("farreset");
  endtask
-@@ -1259,3 +1263,382 @@ task automatic run_channels();
+@@ -1259,3 +1263,389 @@ task automatic run_channels();
    check_counters("channels", 1);
    check_idle_state("channels");
  endtask
@@ -252,7 +252,14 @@ index 2b388a2..98b0c91 100644
 +                   what, duplicate_starts - duplicates_before, zero_acks_dropped));
 +  if (far.restarts_run != far_losses + 1)
 +    fail($sformatf("%s: the far receiver left RUN %0d times, expected 1", what, far.restarts_run - far_losses));
++
++  // Every replayed far start draws a zero acknowledgment that is dropped, so the far end keeps a NAK
++  // pending and retries it throughout. Its link fields are held while the counters are read, or a retry
++  // that reaches the pins during the read is counted here before the register shows it.
++  far.hold_acks = 1;
++  wait_cycles(channel_latency + 16);
 +  check_counters(what, 1);
++  far.hold_acks = 0;
 +endtask
 +
 +// After the new streams open, every segment that either core port takes arrives once and in order, with
