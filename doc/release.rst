@@ -31,8 +31,12 @@ Both failures come from one check of the bench run ``reuse``. Around the registe
 resets of the dut, ``NAKS_RECEIVED`` read 3 where the bench saw 4 NAKs reach the receiver, on the
 synthesized netlist from two random starts, on the final netlist from one random start and from all
 ones, and on the RTL as read for mutation, where no mutant could then be drawn. The plain RTL run
-passes. The count moves with the phase of the register-domain reset's synchronizer, so the bench's
-expectation is not exact there. Both checks stand in signoff/pending. The frozen check applied and
+passes. The cause is in the bench: the far end repeats an unanswered NAK every 96 cycles, the bench
+counts a NAK when it appears at the pins and the adapter a few cycles later, and one repeat can reach
+the pins while the bench is still reading the counters, which it does with the far end sending.
+Which run it hits depends on the random start and the seed. The bench now holds the far end's
+acknowledgments and NAKs while it reads the counters (commit b8c3bb3). The two checks stand in
+signoff/pending until a whole run passes them. The frozen check applied and
 passed against the finished 1.2 layout of the same build: ports, placement, pins, pin order and
 outline show 0 changes, and the clock tree changed only by the two new sinks listed under
 ``except``, with 47 cells added, 0 removed, resized or moved and 100 nets rerouted, within the ECO's

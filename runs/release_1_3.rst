@@ -114,10 +114,17 @@ brackets and refuses such a name. Run S9, the same on commit 23e8491, ran throug
         fail final/test=r11_pause,then=reuse: fails from seed1, ones: ... (the same check)
     ERROR mutants: with no mutant on, run test=r11_pause,then=reuse ... does not pass on the RTL as Yosys reads it: ... the first register-domain and link resets: NAKS_RECEIVED 3, 4 NAKs reached the receiver
 
-Both are one check of the new bench run: the plain RTL run passes, and the netlists and the RTL as
-read for mutation count one NAK fewer than the bench expects around a register-domain reset, whose
-effect moves with the phase of its synchronizer. The checks stand in signoff/pending until the bench
-is exact there. Every other check passed: frozen (7 items; 47 cells added, 0 moved, removed or
+Both are one check of the new bench run, and the plain RTL run passes. A trace of seed 6 showed the
+cause in the bench. The reuse stages corrupt the adapter's acknowledgments of the replayed far LINK
+START, so the far end schedules a NAK that no later flit clears and repeats it every 96 cycles. The
+bench counts a NAK when it appears on ``phy_rx_flit``, the adapter a few cycles later, and the bench
+reads several registers before NAKS_RECEIVED while the far end is still sending, so a repeat that
+reaches the pins during the reads is counted by the bench and not yet by the register. The old bench
+failed so on seeds 2, 3 and 5 to 10 of the plain RTL and 1 to 8 of the RTL read for mutation. The
+bench now holds the far end's acknowledgments and NAKs while a reset stage reads the counters
+(commit b8c3bb3), and seeds 1 to 10 pass. The checks stand in signoff/pending until a whole run
+passes them. Other counter reads of the run with the far end sending were not analysed for the same
+race. Every other check passed: frozen (7 items; 47 cells added, 0 moved, removed or
 resized, 100 nets rerouted; the clock tree changed only by the two listed sinks), equiv (6 items),
 rtl (287 of 41,600 compare points by 20,000 random cycles, as in 1.2), faults (16 of 16), DRC, LVS,
 routing, parasitics, slack (36 items), power and IR.

@@ -78,9 +78,12 @@ Both failures are one bench check of the new run `reuse`: around the register-do
 resets of the dut, `NAKS_RECEIVED` read 3 where the bench saw 4 NAKs reach the receiver, on the
 synthesized netlist from two random starts, on the final netlist from one random start and from all
 ones, and on the RTL as the sign-off reads it for mutation, so no mutant was drawn. The plain RTL run
-passes. The count moves with the phase of the register-domain reset's synchronizer, so the bench's
-expectation is not exact there; the bench is being corrected. The two checks stand in
-signoff/pending. Every other check passed with the frozen check applied against the finished 1.2
+passes. The cause is in the bench: the far end repeats an unanswered NAK every 96 cycles, the bench
+counts a NAK when it appears at the pins and the adapter a few cycles later, and one repeat can reach
+the pins while the bench is still reading the counters, which it does with the far end sending.
+Which run it hits depends on the random start and the seed. The bench now holds the far end's
+acknowledgments and NAKs while it reads the counters (commit b8c3bb3). The two checks stand in
+signoff/pending until a whole run passes them. Every other check passed with the frozen check applied against the finished 1.2
 layout of the same build (47 cells added, 0 moved, removed or resized), equivalence with the
 resynthesized 1.3 RTL, DRC, LVS, routing, IR, power, slack at every corner and mode, and the 16
 planted faults in the changed logic, each caught. The project's scripts, `make handoff-check-link`
