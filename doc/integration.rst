@@ -56,9 +56,9 @@ chain 8 holds 847 flops and the block 12,745. Test patterns for chain 8 must be 
 those of 1.2. In sign-off run S9 ``make handoff-check-link`` compared the 1.3 views with the flat
 layout on 5,188 arcs in the functional mode and 5,192 in the shift mode and the 1,322 signal pins of
 the abstract at SS, TT and FF and passed, and ``make port-reference-link`` found the ``lclk``
-reference of the stage and of every hand-off file within 0.05 ps of the corner's mean. Release 1.3
-is not signed off: run S9 failed the gate-level simulation and the mutants on one check of the bench
-(release notes, Release 1.3).
+reference of the stage and of every hand-off file within 0.05 ps of the corner's mean. Run S10
+passed every check of release 1.3 with the corrected bench, but its verdict was FAIL on two stale rows
+of signoff/pending (release notes, Release 1.3).
 
 Release 1.2
 ===========

@@ -23,7 +23,12 @@ checkout of commit 23e8491, which rebuilt release 1.0 and the 1.1, 1.2 and 1.3 E
 Status
 ------
 
-Release 1.3 is not signed off. Sign-off run S9 gave::
+Release 1.3 passed every check of sign-off run S10 (``make signoff SIGNOFF_FLAGS=--record`` on a clean
+checkout of commit b8c3bb3, with the corrected bench), gate-level simulation (24 of 24), mutants (30
+of 30 and 20 of 20) and the 16 planted faults included, but the command's verdict was SIGNOFF FAIL,
+because signoff/pending still listed gatesim and mutants with nothing failing under them. The file
+is removed in commit 1d2e031. A run of the sign-off command alone on the S10 build at that commit (run S11) was started after S10; its result is not recorded here. The figures below are those of run S9, which S10 repeated on
+the same layout. Sign-off run S9 gave::
 
     SIGNOFF FAIL d2d_adapter-link (not signed off): 28 passed; failed: mutants, gatesim; not applicable: antenna, rebuilt, levels, record
 
@@ -103,9 +108,8 @@ Open
   ``bytes`` pair the dut with a far end of release 1.2.
 * The bench allows the far stream number of a leaving LINK START to reflect the receiver's state of
   up to ten cycles before, so a stale number right after a binding change would pass that check.
-* The bench run ``reuse`` fails on the netlists from some random starts and on the RTL as read for
-  mutation, on the count of NAKs around the register-domain reset (signoff/pending), so release 1.3
-  is not signed off and its mutants were not drawn.
+* Release 1.3 has no SIGNOFF PASS verdict from a whole run: run S10 passed every check but failed on
+  the two stale rows of signoff/pending, which are now removed.
 * The release bars (``--release``) were not run on S9.
 
 Release 1.2

@@ -150,6 +150,17 @@ The worst functional setup path is that of 1.2, ``flit_terms[170]`` to ``unacked
 shorter of slack. The third, from ``restart_tx`` to ``rcv_nak`` (81.7 ps), runs through the new
 ``link_take`` gate.
 
+Run S10, the same on commit b8c3bb3 with the corrected bench, passed every check, gatesim (24 of 24),
+mutants (30 of 30 and 20 of 20) and faults (16 of 16) included, with the figures of S9. Its verdict
+was still SIGNOFF FAIL, because signoff/pending kept its two rows::
+
+    FAIL  gatesim      24 of 25 items passed
+        fail pending/*: nothing fails under the pending row d2d_adapter-link:gatesim: remove the row
+    FAIL  mutants      2 of 3 items passed
+        fail pending/*: nothing fails under the pending row d2d_adapter-link:mutants: remove the row
+
+The file is removed in commit 1d2e031. A run of the sign-off command alone on the S10 build at that commit (run S11) was started after S10; its result is not recorded here.
+
 Five worst paths per mode
 -------------------------
 
@@ -197,6 +208,6 @@ What stays open
 * The bench allows the far stream number of a leaving LINK START to reflect the receiver of up to ten
   cycles before.
 * Mixed releases are not modelled.
-* Run S9 failed gatesim and mutants on the count of NAKs around the register-domain reset in the run
-  ``reuse`` (above), so release 1.3 is not signed off, and no mutant was drawn on the 1.3 RTL.
+* No whole run has yet given SIGNOFF PASS for 1.3: S9 failed on the bench, and S10 passed every
+  check but failed on the stale rows of signoff/pending (above).
 * The release bars (``--release``) were not run.
