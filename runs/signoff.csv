@@ -31,6 +31,22 @@ d2d_adapter-eco,setup_slack_ns,0.072832
 d2d_adapter-eco,synth_cells,39584
 d2d_adapter-eco,timed_endpoints,70956
 d2d_adapter-eco,wire_length_um,410476
+d2d_adapter-link,bench_link_gbps,288.03
+d2d_adapter-link,bench_payload_gbps,272.43
+d2d_adapter-link,bench_replay_cycles,8
+d2d_adapter-link,cell_area_um2,9155.12
+d2d_adapter-link,core_area_um2,26870.7
+d2d_adapter-link,die_area_um2,28953.8
+d2d_adapter-link,excepted_endpoints,1010
+d2d_adapter-link,exceptions,15
+d2d_adapter-link,hold_slack_ns,0.009303
+d2d_adapter-link,max_delays_ns,0.8888
+d2d_adapter-link,period_ns,0.8888
+d2d_adapter-link,power_mw,213.215
+d2d_adapter-link,setup_slack_ns,0.070843
+d2d_adapter-link,synth_cells,39714
+d2d_adapter-link,timed_endpoints,70971
+d2d_adapter-link,wire_length_um,412055
 d2d_adapter-session,bench_link_gbps,288.03
 d2d_adapter-session,bench_payload_gbps,272.43
 d2d_adapter-session,bench_replay_cycles,8
