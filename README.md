@@ -21,15 +21,17 @@ time the block in [doc/integration.rst](doc/integration.rst), the design review 
 ## Targets and results
 
 The table shows release 1.3, the ECO of the far stream number on the layout of release 1.2, which
-is itself an ECO on 1.1 and 1.0. Every figure comes from sign-off run S8, `make signoff
-SIGNOFF_FLAGS=--record` on a clean checkout of commit bb9db1f, which rebuilt release 1.0 from the
+is itself an ECO on 1.1 and 1.0. Every figure comes from sign-off run S9, `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of commit 23e8491, which rebuilt release 1.0 from the
 frozen RTL (commit 738376e) through synthesis and layout to GDS, ran the 1.1, 1.2 and 1.3 ECO stages
-on it, and judged release 1.3 by the sign-off command and the project's scripts in one make process that ran through to the end. Releases 1.0, 1.1 and 1.2 were judged again from commit 7fbfb40 by run S7 (`make -j2
-signoff-releases`), which gave SIGNOFF PASS for each with the same figures as S4 to S6. The
-sign-off figures are also in [runs/signoff.csv](runs/signoff.csv), and the runs are recorded in
-[runs/release_1_3.rst](runs/release_1_3.rst), [runs/release_1_3_layout.rst](runs/release_1_3_layout.rst),
-[runs/release_1_2.rst](runs/release_1_2.rst), [runs/release_1_1.rst](runs/release_1_1.rst) and
-[runs/closure.rst](runs/closure.rst).
+on it, and judged release 1.3 by the sign-off command and the project's scripts in one make process
+that ran through to the end. Run S10 on commit b8c3bb3, with the corrected bench, rebuilt the same
+layout and gave the same figures. Releases 1.0, 1.1 and 1.2 were judged again from commit 7fbfb40
+by run S7 (`make -j2 signoff-releases`), which gave SIGNOFF PASS for each with the same figures as
+S4 to S6. The sign-off figures are also in [runs/signoff.csv](runs/signoff.csv), and the runs are
+recorded in [runs/release_1_3.rst](runs/release_1_3.rst),
+[runs/release_1_3_layout.rst](runs/release_1_3_layout.rst), [runs/release_1_2.rst](runs/release_1_2.rst),
+[runs/release_1_1.rst](runs/release_1_1.rst) and [runs/closure.rst](runs/closure.rst).
 
 | Target | Limit | Release 1.3, run S9 |
 |---|---|---|
@@ -79,8 +81,9 @@ nevertheless
     SIGNOFF FAIL d2d_adapter-link (not signed off): 28 passed; failed: mutants, gatesim; not applicable: antenna, rebuilt, levels, record
 
 because signoff/pending still listed those two checks, under which nothing failed any more ("remove
-the row"). The file is removed in commit 1d2e031. A run of the sign-off command alone on the S10 build at that commit (run S11) was started after S10; its result is not recorded here. Run S9, on commit 23e8491 with the bench
-before its correction, had failed gatesim and mutants on one check of the run `reuse`:
+the row"). The file is removed in commit 1d2e031. A run of the sign-off command alone on the S10
+build at that commit (run S11) was started after S10; its result is not recorded here. Run S9, on
+commit 23e8491 with the bench before its correction, had failed gatesim and mutants on one check of the run `reuse`:
 `NAKS_RECEIVED` read 3 where the bench saw 4 NAKs, because a NAK that the far end repeats every 96
 cycles could reach the pins while the bench was still reading the counters; the bench now holds the
 far end's NAKs while it reads them. An earlier run S8 on commit bb9db1f failed the parasitics check
