@@ -342,7 +342,7 @@ reset-x-bad:
 # The bad build expects XON on channel 9 and must fail.
 .PHONY: bench-channels8 bench-channels8-bad
 CHANNELS8 := build/tb/channels8
-CHANNELS8_SEQ := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+BENCH_CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 define channels8_bench
 	rm -rf $(CHANNELS8)/$(1)
@@ -351,7 +351,7 @@ define channels8_bench
 	grep -q '^  d2d_adapter #(.CHANNELS(8)) dut ($$' $(CHANNELS8)/$(1)/tb_top.sv
 	$(VERILATOR) --binary --timing -j 4 --top-module tb_top -Itb -DBENCH_CHANNELS=8 $(2) -Wno-fatal -Wno-lint -Wno-style \
 	    --Mdir $(CHANNELS8)/$(1)/obj tb/bench_pkg.sv $(CHANNELS8)/$(1)/tb_top.sv $(RTL) $(wildcard rtl/macros/*.v) \
-	    -v $(CHANNELS8_SEQ) > $(CHANNELS8)/$(1)/build.log 2>&1
+	    -v $(BENCH_CELL_MODELS) > $(CHANNELS8)/$(1)/build.log 2>&1
 	-timeout 120 $(CHANNELS8)/$(1)/obj/Vtb_top +test=channels +period_ns=0.8888 > $(CHANNELS8)/$(1)/run.log 2>&1
 	tail -3 $(CHANNELS8)/$(1)/run.log
 endef

@@ -255,3 +255,33 @@ link-bench-on-1.2:
 	grep -q '^reuse: a register-domain reset and a link reset that reuse session 1: [1-9][0-9]* far link starts for session 1 ignored in START, .* dut stream never opened$$' \
 	    '$(LINK_OLD_RUN)/bench/run.test=r11_pause,then=reuse.log'
 	@echo "the 1.3 bench failed on the 1.2 RTL as expected"
+
+# bench runs on more seeds
+# The 1.3 runs that read the error counters, each on every seed of LINK_SEEDS, with the bench built as the
+# sign-off builds it. make link-bench-unheld builds it with the hold of the far end's link fields taken out of
+# check_counters, and the run reuse must then fail on a counter read that is not held.
+LINK_SEEDS ?= $(shell seq 1 24)
+LINK_SEED_RUNS := "+test=r11_pause +then=reuse" "+test=errors" "+test=restarts +then=bytes +far=1.2" "+test=registers +then=sessions"
+LINK_BENCH_FILES = $(LINK_SRC)/tb/bench_pkg.sv $(LINK_SRC)/tb/tb_top.sv $(LINK_RTL) $(wildcard $(LINK_SRC)/rtl/macros/*.v)
+.PHONY: link-bench-seeds link-bench-unheld
+
+define link_bench_build
+	rm -rf $(1)
+	mkdir -p $(1)
+	$(VERILATOR) --binary --timing -j $(THREADS) --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
+	    -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --top-module tb_top -I$(LINK_SRC)/tb $(2) -Wno-fatal -Wno-lint -Wno-style \
+	    --Mdir $(1)/obj $(LINK_BENCH_FILES) -v $(BENCH_CELL_MODELS) > $(1)/build.log 2>&1
+endef
+
+link-bench-seeds: link-src
+	$(call link_bench_build,$(LINK_BUILD)/seeds)
+	python3 tests/bench/seeds.py --bench $(LINK_BUILD)/seeds/obj/Vtb_top --out $(LINK_BUILD)/seeds/runs --jobs $(THREADS) \
+	    --seeds $(LINK_SEEDS) $(foreach run,$(LINK_SEED_RUNS),--run $(run))
+
+link-bench-unheld: link-src
+	$(call link_bench_build,$(LINK_BUILD)/unheld,-DBENCH_BAD_UNHELD)
+	! python3 tests/bench/seeds.py --bench $(LINK_BUILD)/unheld/obj/Vtb_top --out $(LINK_BUILD)/unheld/runs --jobs 1 \
+	    --seeds 1 --run "+test=r11_pause +then=reuse"
+	grep -q '^check failed at cycle [0-9]*: the first register-domain and link resets: the bench counted an event of register 4c in cycle [0-9]*, within the read that began in cycle ' \
+	    '$(LINK_BUILD)/unheld/runs/seed1.test=r11_pause,then=reuse.log'
+	@echo "the bench failed on a counter read that is not held as expected"

@@ -171,7 +171,7 @@ index 9ec0c2a..31aa613 100644
        at_risk[dir][c] = expected[dir][c].size();
    endfunction
 diff --git a/tb/tb_runs.svh b/tb/tb_runs.svh
-index 2b388a2..429b421 100644
+index 2b388a2..2ee190c 100644
 --- a/tb/tb_runs.svh
 +++ b/tb/tb_runs.svh
 @@ -6,6 +6,7 @@ function automatic int run_limit_ns(string name);
@@ -190,6 +190,15 @@ index 2b388a2..429b421 100644
      "wrap": run_wrap();
      "bytes": run_bytes();
      "credits": run_credits();
+@@ -475,7 +477,7 @@ task automatic run_farreset();
+       fail($sformatf("dut link start after a far-end reset echoes %0d, the far session is %0d", far.dut_echo, far.session));
+   end
+   value = 0;
+-  reg_read(ADDR_LINK_RESTARTS, value);
++  read_counter(ADDR_LINK_RESTARTS, value, "farreset");
+   $display("farreset: LINK_RESTARTS reads %0d after three far-end resets, %0d restarts of a running receiver, %0d new far streams",
+            value, m_restarts, m_restarts_all);
+   if (value != 3)
 @@ -591,6 +593,8 @@ task automatic run_farreset();
    expect_settled("two far-end resets within a round trip", 0, 2);
  
@@ -199,7 +208,25 @@ index 2b388a2..429b421 100644
    check_counters("farreset", 1);
    check_idle_state("farreset");
  endtask
-@@ -1259,3 +1263,389 @@ task automatic run_channels();
+@@ -599,7 +603,7 @@ endtask
+ // caused it. The bench's own count of such restarts must agree, or the case did not run as intended.
+ task automatic expect_restarts(int count, string what);
+   bit [31:0] value;
+-  reg_read(ADDR_LINK_RESTARTS, value);
++  read_counter(ADDR_LINK_RESTARTS, value, what);
+   $display("restarts: LINK_RESTARTS reads %0d %s (%0d new far streams since the last link reset)", value, what,
+            m_restarts_all);
+   if (value != count)
+@@ -789,7 +793,7 @@ endtask
+ // each dut link reset
+ task automatic expect_link_losses(int far_losses, string what);
+   bit [31:0] value;
+-  reg_read(ADDR_LINK_RESTARTS, value);
++  read_counter(ADDR_LINK_RESTARTS, value, what);
+   if (value != 0 || m_restarts != 0)
+     fail($sformatf("LINK_RESTARTS reads %0d %s, and the dut receiver left RUN %0d times, expected 0", value, what,
+                    m_restarts));
+@@ -1259,3 +1263,385 @@ task automatic run_channels();
    check_counters("channels", 1);
    check_idle_state("channels");
  endtask
@@ -253,13 +280,9 @@ index 2b388a2..429b421 100644
 +  if (far.restarts_run != far_losses + 1)
 +    fail($sformatf("%s: the far receiver left RUN %0d times, expected 1", what, far.restarts_run - far_losses));
 +
-+  // Every replayed far start draws a zero acknowledgment that is dropped, so the far end keeps a NAK
-+  // pending and retries it throughout. Its link fields are held while the counters are read, or a retry
-+  // that reaches the pins during the read is counted here before the register shows it.
-+  far.hold_acks = 1;
-+  wait_cycles(channel_latency + 16);
++  // every replayed far start draws a zero acknowledgment that is dropped, so the far end keeps a NAK
++  // pending throughout, which check_counters holds
 +  check_counters(what, 1);
-+  far.hold_acks = 0;
 +endtask
 +
 +// After the new streams open, every segment that either core port takes arrives once and in order, with
@@ -290,7 +313,7 @@ index 2b388a2..429b421 100644
 +  if (far.restarts_run != far_losses + 1)
 +    fail($sformatf("%s: the far receiver left RUN %0d times, expected 1", what, far.restarts_run - far_losses));
 +  check_counters(what, 1);
-+  reg_read(ADDR_LINK_RESTARTS, value);
++  read_counter(ADDR_LINK_RESTARTS, value, what);
 +  if (value != 0)
 +    fail($sformatf("%s: LINK_RESTARTS reads %0d after a bring-up in START, expected 0", what, value));
 +endtask
@@ -333,7 +356,7 @@ index 2b388a2..429b421 100644
 +  old_stream = t_stream;
 +  far_stream_before = far.stream;
 +  restarts_before = m_restarts;
-+  reg_read(ADDR_LINK_RESTARTS, counted);
++  read_counter(ADDR_LINK_RESTARTS, counted, what);
 +  if (counted != m_restarts)
 +    fail($sformatf("%s: LINK_RESTARTS reads %0d before the far start, expected %0d", what, counted, m_restarts));
 +
@@ -402,7 +425,7 @@ index 2b388a2..429b421 100644
 +        && m_bound_session == far.session && m_bound_echo == t_session && m_bound_stream == far.stream))
 +    fail($sformatf("%s: the far end is bound to dut stream %0d/%0d/%0d and the dut to far stream %0d/%0d/%0d", what,
 +                   far.dut_session, far.dut_echo, far.dut_stream, m_bound_session, m_bound_echo, m_bound_stream));
-+  reg_read(ADDR_LINK_RESTARTS, value);
++  read_counter(ADDR_LINK_RESTARTS, value, what);
 +  if (m_restarts != restarts_before + 1 || value != counted + 1)
 +    fail($sformatf("%s: LINK_RESTARTS went from %0d to %0d and the dut receiver left RUN %0d times, once expected", what,
 +                   counted, value, m_restarts - restarts_before));
@@ -574,7 +597,7 @@ index 2b388a2..429b421 100644
 +    if (t_starts != dut_starts_mark + 2 - i || far.starts_sent != far_starts_mark + 4 - 2 * i)
 +      fail($sformatf("far-end reset %0d took %0d dut and %0d far link starts, expected %0d and %0d", i + 1,
 +                     t_starts - dut_starts_mark, far.starts_sent - far_starts_mark, 2 - i, 4 - 2 * i));
-+    reg_read(ADDR_LINK_RESTARTS, value);
++    read_counter(ADDR_LINK_RESTARTS, value, $sformatf("far-end reset %0d", i + 1));
 +    if (value != i + 2 || m_restarts != i + 2)
 +      fail($sformatf("LINK_RESTARTS reads %0d after the ignored far link starts and %0d far-end resets, expected %0d", value,
 +                     i + 2, i + 2));
@@ -590,7 +613,7 @@ index 2b388a2..429b421 100644
 +  check_idle_state("reuse");
 +endtask
 diff --git a/tb/tb_top.sv b/tb/tb_top.sv
-index cab4fb9..708691d 100644
+index cab4fb9..ce623c8 100644
 --- a/tb/tb_top.sv
 +++ b/tb/tb_top.sv
 @@ -154,6 +154,8 @@ module tb_top;
@@ -666,7 +689,17 @@ index cab4fb9..708691d 100644
      if (inject_nak && far.rx_running && f_valid(to_dut) == 0 && !f_ack(to_dut)) begin
        to_dut[304] = 1;
        to_dut[305] = 1;
-@@ -309,6 +347,13 @@ module tb_top;
+@@ -272,6 +310,9 @@ module tb_top;
+   int m_naks_received;
+   int m_restarts;
+   int m_restarts_all;
++
++  // last cycle in which the bench counted an event of each error counter, by register address
++  longint counted_at [bit [7:0]];
+   longint m_running_since;
+   longint m_stopped_at;
+   bit [7:0] due_echo [$];
+@@ -309,6 +350,13 @@ module tb_top;
    int replay_samples;
    longint ack_progress_at;
    longint first_replay_at;
@@ -680,7 +713,7 @@ index cab4fb9..708691d 100644
    bit [7:0] last_nak_seq;
    longint last_nak_accepted;
    longint m_accepted;
-@@ -317,6 +362,16 @@ module tb_top;
+@@ -317,6 +365,16 @@ module tb_top;
    longint nak_interval_min;
    longint nak_interval_max;
  
@@ -697,7 +730,7 @@ index cab4fb9..708691d 100644
    function automatic void dut_tx_window(bit nak, bit [7:0] n);
      bit [7:0] previous;
      if (!t_started || t_restart_pending)
-@@ -335,6 +390,10 @@ module tb_top;
+@@ -335,8 +393,13 @@ module tb_top;
    function automatic void mirror_link_fields(bit [319:0] f);
      if (!f_ack(f))
        return;
@@ -707,8 +740,11 @@ index cab4fb9..708691d 100644
 +    end
      if (f_nak(f)) begin
        m_naks_received++;
++      counted_at[ADDR_NAKS_RECEIVED] = cycle;
        if (t_started && !measuring_replay && f_ack_seq(f) != t_next
-@@ -348,13 +407,28 @@ module tb_top;
+           && 8'(f_ack_seq(f) - t_oldest) <= 8'(t_next - t_oldest)) begin
+         measuring_replay = 1;
+@@ -348,13 +411,28 @@ module tb_top;
    endfunction
  
    // the receiver binds only a stream made for its own session, and the transmitter restarts when the
@@ -739,7 +775,7 @@ index cab4fb9..708691d 100644
      if (m_running && s == m_bound_session && e == m_bound_echo && n == m_bound_stream) begin
        duplicate_starts++;
        duplicate_start_at = cycle;
-@@ -362,7 +436,7 @@ module tb_top;
+@@ -362,12 +440,13 @@ module tb_top;
        mirror_link_fields(f);
        return;
      end
@@ -748,7 +784,36 @@ index cab4fb9..708691d 100644
      m_restarts_all++;
      for (int c = 0; c < CHANNELS; c++)
        far.freed_at[c].delete();
-@@ -443,6 +517,7 @@ module tb_top;
+     if (m_running) begin
+       m_restarts++;
++      counted_at[ADDR_LINK_RESTARTS] = cycle;
+       m_stopped_at = cycle;
+     end
+     m_running = e == m_own_session;
+@@ -424,8 +503,10 @@ module tb_top;
+       end
+ 
+       if (!flit_good(f)) begin
+-        if (m_running)
++        if (m_running) begin
+           m_crc_errors++;
++          counted_at[ADDR_CRC_ERRORS] = cycle;
++        end
+       end else if (is_link_start(f))
+         mirror_link_start(f);
+       else if (m_running) begin
+@@ -435,14 +516,16 @@ module tb_top;
+             accept_at[m_expected] = cycle;
+             m_expected++;
+             m_accepted++;
+-          end else if (8'(f_seq(f) - m_expected) < 128)
++          end else if (8'(f_seq(f) - m_expected) < 128) begin
+             m_seq_errors++;
+-          else
++            counted_at[ADDR_SEQ_ERRORS] = cycle;
++          end else
+             duplicate_at = cycle;
+         end
        end
      end
      rrst_low_before = rrst_n !== 1'b1;
@@ -756,7 +821,7 @@ index cab4fb9..708691d 100644
    end
  
    // the first start after a link reset opens stream 0 with echo 0, each later one follows a due
-@@ -454,7 +529,7 @@ module tb_top;
+@@ -454,7 +537,7 @@ module tb_top;
      s = start_session(f);
      e = start_echo(f);
      n = start_stream(f);
@@ -765,7 +830,7 @@ index cab4fb9..708691d 100644
        fail($sformatf("dut link start word %h has reserved bits set", f[63:0]));
      if (start_after_reset_due) begin
        // after a wrong session the mirror takes the dut's, so that the bring-up is still judged
-@@ -492,6 +567,37 @@ module tb_top;
+@@ -492,6 +575,37 @@ module tb_top;
        fail($sformatf("dut link start stream %0d echoes %0d, expected %0d", n, e, echo_due));
    endfunction
  
@@ -803,7 +868,15 @@ index cab4fb9..708691d 100644
    // an acknowledgment that covers new flits is due after ACK_BATCH of them or ACK_TIME cycles after the
    // first; a duplicate or a new binding asks for one at once
    localparam int ACK_PIPELINE = 4;
-@@ -550,6 +656,8 @@ module tb_top;
+@@ -539,6 +653,7 @@ module tb_top;
+       else begin
+         if (f_nak(f)) begin
+           t_naks_sent++;
++          counted_at[ADDR_NAKS_SENT] = cycle;
+           if (f_ack_seq(f) == last_nak_seq && m_accepted == last_nak_accepted && last_nak_at > 0) begin
+             nak_repeats++;
+             if (cycle - last_nak_at < nak_interval_min)
+@@ -550,6 +665,8 @@ module tb_top;
            last_nak_accepted = m_accepted;
            last_nak_at = cycle;
          end
@@ -812,7 +885,7 @@ index cab4fb9..708691d 100644
          if ((f_ack(f) || f_nak(f)) && !m_running && cycle - m_stopped_at > 12)
            fail("dut sent acknowledgment fields while its receiver is bound to no far stream made for its session");
          if (f_nak(f) && !f_ack(f))
-@@ -563,7 +671,10 @@ module tb_top;
+@@ -563,7 +680,10 @@ module tb_top;
          if (f_valid(f) != 0)
            t_sequenced++;
          if (is_link_start(f)) begin
@@ -824,7 +897,7 @@ index cab4fb9..708691d 100644
              check_new_start(f);
              t_session = start_session(f);
              t_stream = start_stream(f);
-@@ -575,12 +686,19 @@ module tb_top;
+@@ -575,12 +695,19 @@ module tb_top;
              t_oldest = 0;
              measuring_replay = 0;
              board.mark_at_risk(TO_FAR);
@@ -847,7 +920,65 @@ index cab4fb9..708691d 100644
          end else if (f_valid(f) != 0) begin
            if (!t_started)
              fail("dut sent a sequenced flit before its link start");
-@@ -1067,6 +1185,9 @@ module tb_top;
+@@ -1005,28 +1132,52 @@ module tb_top;
+         source.add_packet(c, bytes);
+   endfunction
+ 
++  // The dut counts an event a few cycles after it passes the pins, and the read takes its value some
++  // cycles after the request, so a counter read stands only if nothing that it counts passed the pins
++  // from COUNT_SETTLE cycles before the request until the bench compares. Each read fails otherwise.
++  localparam int COUNT_SETTLE = 32;
++
++  task automatic read_counter(input bit [7:0] addr, output bit [31:0] value, input string what);
++    longint begun;
++    begun = cycle;
++    reg_read(addr, value);
++    if (counted_at.exists(addr) && counted_at[addr] + COUNT_SETTLE >= begun)
++      fail($sformatf("%s: the bench counted an event of register %h in cycle %0d, within the read that began in cycle %0d",
++                     what, addr, counted_at[addr], begun));
++  endtask
++
++  // A far end with a NAK pending repeats it until an in-sequence flit arrives, and one that finds a bad
++  // flit sends a NAK at once, which can happen on an idle link while acknowledgments to it are dropped.
++  // Its acknowledgments and NAKs are therefore held while the counters are read.
+   task automatic check_counters(string what, bit exact);
+     bit [31:0] value;
++    bit held;
++    held = far.hold_acks;
++`ifndef BENCH_BAD_UNHELD
++    far.hold_acks = 1;
++`endif
++    wait_cycles(channel_latency + COUNT_SETTLE + 8);
+     reg_expect(ADDR_PROTOCOL_ERRORS, 0, what);
+-    reg_read(ADDR_CRC_ERRORS, value);
++    read_counter(ADDR_CRC_ERRORS, value, what);
+     if (exact && value != (m_crc_errors > 16'hFFFF ? 16'hFFFF : m_crc_errors))
+       fail($sformatf("%s: CRC_ERRORS %0d, %0d bad flits reached the running receiver", what, value, m_crc_errors));
+-    reg_read(ADDR_SEQ_ERRORS, value);
++    read_counter(ADDR_SEQ_ERRORS, value, what);
+     if (exact && value != m_seq_errors)
+       fail($sformatf("%s: SEQ_ERRORS %0d, expected %0d", what, value, m_seq_errors));
+-    reg_read(ADDR_NAKS_SENT, value);
++    read_counter(ADDR_NAKS_SENT, value, what);
+     if (exact && value != t_naks_sent)
+       fail($sformatf("%s: NAKS_SENT %0d, %0d NAKs seen at the transmit pins", what, value, t_naks_sent));
+-    reg_read(ADDR_NAKS_RECEIVED, value);
++    read_counter(ADDR_NAKS_RECEIVED, value, what);
+     if (exact && value != m_naks_received)
+       fail($sformatf("%s: NAKS_RECEIVED %0d, %0d NAKs reached the receiver", what, value, m_naks_received));
+     reg_read(ADDR_REPLAYS, value);
+     if (exact && m_naks_received > 0 && value == 0)
+       fail($sformatf("%s: REPLAYS is 0 after %0d NAKs", what, m_naks_received));
+-    reg_read(ADDR_LINK_RESTARTS, value);
++    read_counter(ADDR_LINK_RESTARTS, value, what);
+     if (exact && value != m_restarts)
+       fail($sformatf("%s: LINK_RESTARTS %0d, expected %0d restarts of a running receiver (%0d new far streams in all)",
+                      what, value, m_restarts, m_restarts_all));
++    far.hold_acks = held;
+   endtask
+ 
+   task automatic check_idle_state(string what);
+@@ -1067,6 +1218,9 @@ module tb_top;
        return;
      finished = 1;
      close_part();
@@ -857,7 +988,7 @@ index cab4fb9..708691d 100644
      if (reason != "")
        fail(reason);
      if (error_count == 0)
-@@ -1102,6 +1223,8 @@ module tb_top;
+@@ -1102,6 +1256,8 @@ module tb_top;
      acks_dropped = 0;
      inject_start = 0;
      inject_word = 0;
@@ -866,7 +997,7 @@ index cab4fb9..708691d 100644
      hold_far_tx = 0;
      starts_injected = 0;
      drop_start_ack = 0;
-@@ -1109,6 +1232,29 @@ module tb_top;
+@@ -1109,6 +1265,29 @@ module tb_top;
      inject_nak = 0;
      inject_nak_seq = 0;
      naks_injected = 0;
@@ -896,7 +1027,15 @@ index cab4fb9..708691d 100644
      for (int i = 0; i < 256; i++)
        accept_at[i] = 0;
      duplicate_at = 0;
-@@ -1205,6 +1351,7 @@ module tb_top;
+@@ -1151,6 +1330,7 @@ module tb_top;
+     m_seq_errors = 0;
+     m_naks_received = 0;
+     m_restarts = 0;
++    counted_at.delete();
+     t_started = 0;
+     t_next = 0;
+     t_oldest = 0;
+@@ -1205,6 +1385,7 @@ module tb_top;
    initial begin
      int seed;
      int limit_ns;
@@ -904,7 +1043,7 @@ index cab4fb9..708691d 100644
      clear_bench_state();
      for (int i = 0; i < 8; i++) begin
        bit [319:0] sample;
-@@ -1224,6 +1371,12 @@ module tb_top;
+@@ -1224,6 +1405,12 @@ module tb_top;
      core_source = new;
      far_source = new;
      far = new(board, far_source);
