@@ -274,8 +274,9 @@ sources.VSS = [
 
 # The far stream number in the patched copy: the fix disabled, the field not read, each changed condition
 # inverted or stuck, the field not refilled on a replay or filled with the stream number, the
-# protocol-error gating dropped or inverted, and no transmit restart on far stream number 0. The grep stops the build when a line is not found, so that a
-# moved line cannot leave the copy undamaged.
+# protocol-error gating dropped or inverted, no transmit restart on far stream number 0, and a transmit restart on a
+# new far start that names the dut's stream. The grep stops the build when a line is not found, so that a moved line
+# cannot leave the copy undamaged.
 [[fault]]
 name = "far_stream_fix_disabled"
 build = "sed -i 's/^  assign start_current = .*;$/  assign start_current = 1;/' build/eco_link/src/rtl/rx_link.v && grep -qx '  assign start_current = 1;' build/eco_link/src/rtl/rx_link.v"
@@ -354,4 +355,9 @@ fails = "bench:run/test=r11_pause,then=reuse"
 [[fault]]
 name = "far_stream_zero_no_restart"
 build = "grep -qxF '  assign restart_now = new_stream & (((far_reset | start_far_zero) & open_now) | far_moved);' build/eco_link/src/rtl/rx_link.v && sed -i 's/^  assign restart_now = new_stream \\& (((far_reset | start_far_zero) \\& open_now) | far_moved);$/  assign restart_now = new_stream \\& ((far_reset \\& open_now) | far_moved);/' build/eco_link/src/rtl/rx_link.v && grep -qxF '  assign restart_now = new_stream & ((far_reset & open_now) | far_moved);' build/eco_link/src/rtl/rx_link.v"
+fails = "bench:run/test=r11_pause,then=reuse"
+
+[[fault]]
+name = "named_start_restarts_transmitter"
+build = "grep -qxF '  assign restart_now = new_stream & (((far_reset | start_far_zero) & open_now) | far_moved);' build/eco_link/src/rtl/rx_link.v && sed -i 's/^  assign restart_now = new_stream \\& (((far_reset | start_far_zero) \\& open_now) | far_moved);$/  assign restart_now = new_stream \\& (((far_reset | start_far_zero | (start_far == tx_stream)) \\& open_now) | far_moved);/' build/eco_link/src/rtl/rx_link.v && grep -qxF '  assign restart_now = new_stream & (((far_reset | start_far_zero | (start_far == tx_stream)) & open_now) | far_moved);' build/eco_link/src/rtl/rx_link.v"
 fails = "bench:run/test=r11_pause,then=reuse"
