@@ -185,10 +185,8 @@ $(LINK_FINAL)/12_finish.odb: $(LINK_BUILD)/18_finish.odb $(LINK_BUILD)/$(BLOCK).
 	for suffix in .odb .def .v _power.v .spef; do ln -sfn ../18_finish$$suffix $(LINK_FINAL)/12_finish$$suffix; done
 	ln -sfn ../$(BLOCK).gds $(LINK_FINAL)/$(BLOCK).gds
 
-# The hand-off make takes the linked layout as old (-o), so files written from an earlier layout are removed first.
 handoff-link: $(LINK_FINAL)/12_finish.odb
-	@mkdir -p $(LINK_HANDOFF)
-	find $(LINK_HANDOFF) -type f ! -newer $(LINK_BUILD)/18_finish.odb -print -delete
+	$(call clear_views,$(LINK_HANDOFF),$(LINK_BUILD)/18_finish.odb)
 	$(LINK_HANDOFF_MAKE) handoff
 
 handoff-check-link: handoff-link

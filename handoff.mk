@@ -9,6 +9,13 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(BLOCK),.gds .lef .v _power.v .spef) \
     $(HANDOFF)/clock_report.txt
 export HANDOFF HANDOFF_SDC_DIR
 
+# An ECO's hand-off make takes the linked layout as old (-o), so files in FOLDER older than LAYOUT were written
+# from an earlier layout and are removed first: $(call clear_views,FOLDER,LAYOUT)
+define clear_views
+	@mkdir -p $(1)
+	find $(1) -type f ! -newer $(2) -print -delete
+endef
+
 .PHONY: handoff handoff-check handoff-check-bad
 handoff: $(HANDOFF_VIEWS)
 

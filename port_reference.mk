@@ -19,9 +19,11 @@ $(SESSION_FINAL)/12_finish.odb: $(SESSION_BUILD)/16_finish.odb $(SESSION_BUILD)/
 	ln -sfn ../$(BLOCK).gds $(SESSION_FINAL)/$(BLOCK).gds
 
 handoff-session: $(SESSION_FINAL)/12_finish.odb
+	$(call clear_views,$(SESSION_HANDOFF),$(SESSION_BUILD)/16_finish.odb)
 	$(SESSION_HANDOFF_MAKE) handoff
 
 handoff-session-sdc: $(SESSION_FINAL)/12_finish.odb
+	$(call clear_views,$(SESSION_HANDOFF),$(SESSION_BUILD)/16_finish.odb)
 	$(SESSION_HANDOFF_MAKE) $(SESSION_HANDOFF_SDC)
 
 handoff-check-session: handoff-session
