@@ -257,9 +257,10 @@ link-bench-on-1.2:
 # bench runs on more seeds
 # The 1.3 runs that read the error counters, each on every seed of LINK_SEEDS, with the bench built as the
 # sign-off builds it. make link-bench-unheld builds it with the hold of the far end's link fields taken out of
-# check_counters, and the run reuse must then fail on a counter read that is not held.
+# check_counters, and the run reuse must then fail on a counter read that is not held. Each entry of
+# LINK_SEED_RUNS holds the plusargs of one run, joined by commas.
 LINK_SEEDS ?= $(shell seq 1 24)
-LINK_SEED_RUNS := "+test=r11_pause +then=reuse" "+test=errors" "+test=restarts +then=bytes +far=1.2" "+test=registers +then=sessions"
+LINK_SEED_RUNS := +test=r11_pause,+then=reuse +test=errors +test=restarts,+then=bytes,+far=1.2 +test=registers,+then=sessions
 LINK_BENCH_FILES = $(LINK_SRC)/tb/bench_pkg.sv $(LINK_SRC)/tb/tb_top.sv $(LINK_RTL) $(wildcard $(LINK_SRC)/rtl/macros/*.v)
 .PHONY: link-bench-seeds link-bench-unheld
 
@@ -271,10 +272,13 @@ define link_bench_build
 	    --Mdir $(1)/obj $(LINK_BENCH_FILES) -v $(BENCH_CELL_MODELS) > $(1)/build.log 2>&1
 endef
 
-link-bench-seeds: link-src
+$(LINK_BUILD)/seeds/obj/Vtb_top: $(LINK_SRC)/design.json
 	$(call link_bench_build,$(LINK_BUILD)/seeds)
-	python3 tests/bench/seeds.py --bench $(LINK_BUILD)/seeds/obj/Vtb_top --out $(LINK_BUILD)/seeds/runs --jobs $(THREADS) \
-	    --seeds $(LINK_SEEDS) $(foreach run,$(LINK_SEED_RUNS),--run $(run))
+
+link-bench-seeds: $(LINK_BUILD)/seeds/obj/Vtb_top
+	rm -rf $(LINK_BUILD)/seeds/runs
+	python3 tests/bench/seeds.py --bench $< --out $(LINK_BUILD)/seeds/runs --jobs $(THREADS) \
+	    --seeds $(LINK_SEEDS) $(foreach run,$(LINK_SEED_RUNS),--run "$(subst $(comma),$(space),$(run))")
 
 link-bench-unheld: link-src
 	$(call link_bench_build,$(LINK_BUILD)/unheld,-DBENCH_BAD_UNHELD)
