@@ -42,7 +42,7 @@ d2d_adapter-link,exceptions,15
 d2d_adapter-link,hold_slack_ns,0.009303
 d2d_adapter-link,max_delays_ns,0.8888
 d2d_adapter-link,period_ns,0.8888
-d2d_adapter-link,power_mw,213.215
+d2d_adapter-link,power_mw,213.129
 d2d_adapter-link,setup_slack_ns,0.070843
 d2d_adapter-link,synth_cells,39714
 d2d_adapter-link,timed_endpoints,70971
