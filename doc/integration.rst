@@ -23,7 +23,7 @@ Release 1.3 is an ECO on the layout of release 1.2. Two scan flip-flops
 gates were added in free space beside the cells they join, 100 nets were routed again, and no
 cell of 1.2 moved or changed its master. The outline, the pins and their order and the placement of
 every 1.2 cell are unchanged, and the clock tree gained only the two new sinks, on the leaf of the
-always-enabled gate that clocks ``replay_valid``, as the sign-off's frozen check confirms (sign-off run S9).
+always-enabled gate that clocks ``replay_valid``, as the sign-off's frozen check confirms (sign-off run S12).
 The floorplan, pin, clock, bump and power sections below therefore hold for 1.3 as written. The
 views of 1.3 come from ``make handoff-link`` and are judged by ``make handoff-check-link`` and
 ``make port-reference-link``.
@@ -53,12 +53,11 @@ loss needs.
 
 For test, the two new flip-flops are flops 578 and 579 of scan chain 8, behind ``replay_valid``, so
 chain 8 holds 847 flops and the block 12,745. Test patterns for chain 8 must be two bits longer than
-those of 1.2. In sign-off run S9 ``make handoff-check-link`` compared the 1.3 views with the flat
-layout on 5,188 arcs in the functional mode and 5,192 in the shift mode and the 1,322 signal pins of
-the abstract at SS, TT and FF and passed, and ``make port-reference-link`` found the ``lclk``
-reference of the stage and of every hand-off file within 0.05 ps of the corner's mean. Run S10
-passed every check of release 1.3 with the corrected bench, but its verdict was FAIL on two stale rows
-of signoff/pending (release notes, Release 1.3).
+those of 1.2. Release 1.3 is signed off by sign-off run S12 (SIGNOFF PASS, release notes, Release
+1.3). In that run ``make handoff-check-link`` compared the 1.3 views with the flat layout on 5,188
+arcs in the functional mode and 5,192 in the shift mode and the 1,322 signal pins of the abstract at
+SS, TT and FF and passed, and ``make port-reference-link`` found the ``lclk`` reference of the stage
+and of every hand-off file within 0.05 ps of the corner's mean.
 
 Release 1.2
 ===========

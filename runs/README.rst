@@ -31,7 +31,7 @@ figures, the diagnosis and the fix.
    "R2", "fbf0a58", "GDS from a clean checkout, sign-off run S4 (SIGNOFF PASS)", "+70.2 / +281.0", "0 / 0", "+9.7 / +9.7", "24", "0", "15,588 (with macros)", "58%", ":doc:`closure`"
    "E1", "6af9431", "release 1.1: ECO on the rebuilt R2 layout from a clean checkout, sign-off run S5 (SIGNOFF PASS for 1.0 and the ECO)", "+69.9 / +280.7 (SS alone)", "0 / 0", "+6.1 / +6.1 (FF alone)", "", "0", "15,448.7 (sign-off, with macros)", "58%", ":doc:`release_1_1`"
    "E2", "89f076a", "release 1.2: ECO on the rebuilt E1 layout from a clean checkout, sign-off run S6 (SIGNOFF PASS)", "+70.3 / +280.8 (SS alone)", "0 / 0", "+9.7 / +9.7 (FF alone)", "", "0", "15,449.2 (sign-off, with macros)", "58%", ":doc:`release_1_2`"
-   "E3", "23e8491", "release 1.3: ECO on the rebuilt E2 layout from a clean checkout, sign-off run S9 (SIGNOFF FAIL on the bench run reuse in gatesim and mutants) and run S10 on commit b8c3bb3 (every check passed, verdict FAIL on the stale rows of signoff/pending); run S8 on commit bb9db1f failed the parasitics check", "+65.9 / +280.8 (SS alone)", "0 / 0", "+9.8 / +9.8 (FF alone)", "", "0", "15,455.2 (sign-off, with macros)", "58%", ":doc:`release_1_3`, :doc:`release_1_3_layout`"
+   "E3", "7ca51d2", "release 1.3: ECO on the rebuilt E2 layout from a clean checkout, sign-off run S12 (SIGNOFF PASS); runs S8 on commit bb9db1f (parasitics), S9 on 23e8491 (the bench run reuse in gatesim and mutants) and S10 on b8c3bb3 (stale rows of signoff/pending) failed on the same layout", "+65.9 / +280.8 (SS alone)", "0 / 0", "+9.8 / +9.8 (FF alone)", "", "0", "15,455.2 (sign-off, with macros)", "58%", ":doc:`release_1_3`, :doc:`release_1_3_layout`"
 
 The first synthesis of the full design, at commit 00ec603, gives these counts by unit (``make synth``,
 ``build/flow/synth/cells_by_unit.txt``):

@@ -241,5 +241,9 @@ Not checked, and open
   worst slack 19.3 ps below its margin because 16 resized cells did not fit in place.
 * The stage's timing and the sign-off's differ by up to 2.7 ps at SS on the worst path (70.2
   against 72.9 ps), from their extractions.
-* ``make handoff-session`` of release 1.2 takes its linked layout as old in the same way and keeps
-  views of an earlier build if the 1.2 layout is rebuilt in place. It was left as it is.
+* ``make handoff-session`` of release 1.2 takes its linked layout as old in the same way and kept
+  views of an earlier build if the 1.2 layout was rebuilt in place. Commit 7ca51d2 gives it the same
+  removal as ``make handoff-link``. In the build of sign-off run S12 a functional SS model and its
+  constraints were placed in ``build/handoff_session`` dated after their sources and before the 1.2
+  layout, as an earlier build would leave them; ``make handoff-session`` removed both and wrote the
+  views of the 1.2 layout.
