@@ -16,44 +16,55 @@ specification, section Link start, and the word in the interface, section Contro
 sources and flow of 1.0 and the 1.1 and 1.2 patches and stages are unchanged and still build their
 databases. The change is eco/link_start_rtl.patch and eco/link_start_bench.patch on top of the 1.2
 patches, and the ECO stage adds two scan flip-flops and 45 gates. The run records are Release 1.3
-and Release 1.3 layout in runs/. Every figure below comes from sign-off run S9, ``make signoff SIGNOFF_FLAGS=--record`` on a clean
-checkout of commit 23e8491, which rebuilt release 1.0 and the 1.1, 1.2 and 1.3 ECOs and judged release
-1.3 in one make process that ran through to the end.
+and Release 1.3 layout in runs/. Every figure below comes from sign-off run S12, ``make -j2 signoff
+SIGNOFF_FLAGS=--record`` on a clean checkout of commit 7ca51d2 with an empty build folder, which
+rebuilt release 1.0 and the 1.1, 1.2 and 1.3 ECOs and judged release 1.3 in one make process that
+ran through to the end.
 
 Status
 ------
 
-Release 1.3 passed every check of sign-off run S10 (``make signoff SIGNOFF_FLAGS=--record`` on a clean
-checkout of commit b8c3bb3, with the corrected bench), gate-level simulation (24 of 24), mutants (30
-of 30 and 20 of 20) and the 16 planted faults included, but the command's verdict was SIGNOFF FAIL,
-because signoff/pending still listed gatesim and mutants with nothing failing under them. The file
-is removed in commit 1d2e031. A run of the sign-off command alone on the S10 build at that commit (run S11) was started after S10; its result is not recorded here. The figures below are those of run S9, which S10 repeated on
-the same layout. Sign-off run S9 gave::
+Release 1.3 is signed off. Sign-off run S12 gave::
 
-    SIGNOFF FAIL d2d_adapter-link (not signed off): 28 passed; failed: mutants, gatesim; not applicable: antenna, rebuilt, levels, record
+    SIGNOFF PASS d2d_adapter-link: 30 passed; not applicable: antenna, rebuilt, levels, record
 
-Both failures come from one check of the bench run ``reuse``. Around the register-domain and link
-resets of the dut, ``NAKS_RECEIVED`` read 3 where the bench saw 4 NAKs reach the receiver, on the
-synthesized netlist from two random starts, on the final netlist from one random start and from all
-ones, and on the RTL as read for mutation, where no mutant could then be drawn. The plain RTL run
-passes. The cause is in the bench: the far end repeats an unanswered NAK every 96 cycles, the bench
-counts a NAK when it appears at the pins and the adapter a few cycles later, and one repeat can reach
-the pins while the bench is still reading the counters, which it does with the far end sending.
-Which run it hits depends on the random start and the seed. The bench now holds the far end's
-acknowledgments and NAKs while it reads the counters (commit b8c3bb3). The two checks stand in
-signoff/pending until a whole run passes them. The frozen check applied and
-passed against the finished 1.2 layout of the same build: ports, placement, pins, pin order and
-outline show 0 changes, and the clock tree changed only by the two new sinks listed under
-``except``, with 47 cells added, 0 removed, resized or moved and 100 nets rerouted, within the ECO's
-goals. Equivalence with the resynthesized 1.3 RTL and the comparison with the 1.3 RTL passed, and
-the 16 planted faults were each caught. Run S8, on commit bb9db1f, had failed the parasitics check
-on 59 nets whose new cells had brackets in their names, which the extraction read as bus bits.
+The frozen check applied and passed against the finished 1.2 layout of the same build: ports,
+placement, pins, pin order and outline show 0 changes, and the clock tree changed only by the two
+new sinks listed under ``except``, with 47 cells added, 0 removed, resized or moved and 100 nets
+rerouted, within the ECO's goals. Equivalence with the resynthesized 1.3 RTL and the comparison with
+the 1.3 RTL passed, gate-level simulation passed 24 of 24, mutants 30 of 30 and 20 of 20 in control
+logic, and the 17 planted faults were each caught. In the same make process the project's scripts
+passed on the 1.3 layout: the clock report, SLVT share, hold-buffer area, scan shift through 16
+chains and 12,745 flops, the four-state reset check, ``scan_en`` at SS, TT and FF, the hold buffers
+by path, the worst paths per mode and the IR split, followed by ``make handoff-check-link`` and
+``make port-reference-link``. With the release bars, ``signoff run signoff/d2d_adapter_link.toml
+--release`` on the same build, with the figures of S12 committed to runs/signoff.csv (commit
+1212d7a), gave::
+
+    SIGNOFF PASS d2d_adapter-link: 31 passed; not applicable: antenna, rebuilt, levels
+
+in which the record check found the 16 recorded figures of S12 within their bounds (18 items).
+
+The runs before it did not sign off. Run S8 (commit bb9db1f) failed the parasitics check on 59 nets
+whose new cells had brackets in their names, which the extraction read as bus bits. Run S9 (commit
+23e8491) failed gatesim and mutants on one check of the bench run ``reuse``: ``NAKS_RECEIVED`` read
+3 where the bench saw 4 NAKs reach the receiver, because the far end repeats an unanswered NAK every
+96 cycles and one repeat could reach the pins while the bench was still reading the counters. Run S10
+(commit b8c3bb3), whose bench held the far end's link fields around that read, passed every check,
+but its verdict was SIGNOFF FAIL on the two rows of signoff/pending with nothing failing under them,
+since removed (commit 1d2e031). Run S11, the sign-off command alone on the build of S10 at that
+commit, was ended with its session while the faults check ran, after every earlier check had
+passed, and gave no verdict. Before S12 every counter and ``STATUS`` read of the runs that read the
+counters was gone through for the same race (Release 1.3 in runs/). Every counter check of the bench
+now holds the far end's acknowledgments and NAKs, and a read that an event at the pins overlaps
+fails on its own message. The power on the workload moved from 213.2 to 213.1 mW with the bench's
+changed activity, and every other figure equals that of S9 and S10.
 
 Figures
 -------
 
 .. csv-table::
-   :header: "Target", "Limit", "Release 1.3 (run S9)", "Release 1.2 (run S6)"
+   :header: "Target", "Limit", "Release 1.3 (run S12)", "Release 1.2 (run S6)"
    :widths: 34, 20, 23, 23
 
    "setup slack, both modes, SS, TT and FF", "not negative", "+70.8 ps (functional, SS); shift +287.9 ps", "+72.9 ps; shift +287.9 ps"
@@ -69,10 +80,10 @@ Figures
    "hold buffers, share of standard-cell area", "at most 10%", "4.75%", "4.75%"
    "static IR drop per rail", "at most 3%", "VDD 2.30%, VSS 2.09%", "VDD 2.30%, VSS 2.06%"
    "die area", "at most 28,954 um2", "28,953.8 um2", "28,953.8 um2"
-   "power at TT on the workload", "", "213.2 mW", "213.2 mW"
+   "power at TT on the workload", "", "213.1 mW", "213.2 mW"
 
-The VSS figure of S9 comes from ``make ir-map``'s split of the sign-off's maps, that of S6 from the
-sign-off's own report.
+The VSS figure of S12 comes from ``make ir-map``'s split of the sign-off's maps (the sign-off's own
+report gives 2.06%), that of S6 from the sign-off's report.
 
 Closed in this release
 ----------------------
@@ -87,8 +98,19 @@ Closed in this release
   new stream never opens. The loss itself was not reached on 1.2, since the bench's far end sends its
   acknowledgment of 0 only while its expected number is 1, and that acknowledgment reaches the dut
   before the dut's reset and rebinding are over.
-* Sixteen planted faults in the changed logic, each caught by the run ``reuse`` (sign-off
-  ``faults``, run S9).
+* Seventeen planted faults in the changed logic, each caught by the run ``reuse`` (sign-off
+  ``faults``, run S12), among them a transmitter restart on a far LINK START that names the dut's
+  own stream, which must restart the receive side only.
+* Every counter and ``STATUS`` read of the runs ``reuse``, ``errors``, ``restarts`` and
+  ``registers`` (with the runs chained to them) was gone through for a race with what the far end can
+  still send. Every counter check holds the far end's acknowledgments and NAKs, and every read of an
+  error counter fails when an event that it counts passed the pins from 32 cycles before the request
+  until the compare (``make link-bench-unheld`` shows it failing without the hold). ``make
+  link-bench-seeds`` passed the four runs on seeds 1 to 24 (96 of 96) and 2,000 of 2,000 runs on seeds
+  25 to 524.
+* ``make handoff-session`` removes views older than the 1.2 layout before writing, as ``make
+  handoff-link`` does for 1.3, so that a rebuild of the 1.2 layout in place gets views of that
+  layout.
 * The structure checks of the 1.1, 1.2 and 1.3 ECO stages were run on spoiled start layouts and
   stopped each edit (``make eco-structure-bad``, ``make session-structure-bad``, ``make
   link-edit-bad``), and the spoiled 1.2 hand-off views failed their checks (``make
@@ -108,9 +130,10 @@ Open
   ``bytes`` pair the dut with a far end of release 1.2.
 * The bench allows the far stream number of a leaving LINK START to reflect the receiver's state of
   up to ten cycles before, so a stale number right after a binding change would pass that check.
-* Release 1.3 has no SIGNOFF PASS verdict from a whole run: run S10 passed every check but failed on
-  the two stale rows of signoff/pending, which are now removed.
-* The release bars (``--release``) were not run on S9.
+* The wrap stage of the run ``reuse`` needs a replay of the far LINK START to reach the dut while it
+  waits in START. In a trial build with a different wait in the counter check that did not happen on
+  3 of 24 seeds, where the far end had stopped replaying before the wrap, and the run failed on it
+  as it should. Why the far LINK START counted as acknowledged there was not traced.
 
 Release 1.2
 ===========

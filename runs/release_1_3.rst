@@ -79,11 +79,73 @@ on 1.2: the far end sends its acknowledgment of 0 only while its expected number
 8-cycle lanes that acknowledgment is gone before the dut's reset and rebinding are over. Reaching it
 would need lanes longer than about 20 cycles and a replay time below the round trip.
 
-Sixteen planted faults in the changed logic (``signoff/d2d_adapter_link.toml``) are each caught by
-the run ``reuse``: the fix disabled, the field not read, each changed condition inverted or dropped,
-the field kept in START, not refilled on a replay or refilled after the acknowledgment, the own
-stream number in its place, the protocol-error gating dropped or inverted, and the second restart
-rule removed.
+Seventeen planted faults in the changed logic (``signoff/d2d_adapter_link.toml``) must each be caught
+by the run ``reuse``: the fix disabled, the field not read, each changed condition inverted or
+dropped, the field kept in START, not refilled on a replay or refilled after the acknowledgment, the
+own stream number in its place, the protocol-error gating dropped or inverted, the second restart
+rule removed, and a transmitter restart taken on a new far LINK START that names the dut's stream,
+which must restart the receive side only.
+
+Counter reads of the bench
+==========================
+
+The bench counts an event when it passes the pins, and the adapter a few cycles later, and a register
+read takes the counter's value some cycles after its request. A count is therefore exact only if no
+event that it counts passes the pins from shortly before the request until the bench compares. Run
+S9 failed on one such read (``NAKS_RECEIVED`` in the reuse stages). Every counter and ``STATUS`` read
+of the runs ``reuse`` (with ``r11_pause`` before it), ``errors``, ``restarts`` (with ``bytes``) and
+``registers`` (with ``sessions``) was gone through for the same race, with what the far end can
+still send during it:
+
+.. csv-table::
+   :header: "Run", "Read", "What can still reach the pins", "Held by"
+   :widths: 14, 26, 32, 28
+
+   "``reuse``, both reset stages", "``STATUS`` before and after the register-domain reset", "replays of the far LINK START (copies), NAKs for the dropped acknowledgments of 0", "no reset and no new far stream can occur between the reads, and copies change no field"
+   "``reuse``, both reset stages", "counter check", "the same, a NAK starting at once on every dropped acknowledgment of 0 and repeating every 96 cycles", "far link fields held (was the S9 failure)"
+   "``reuse``", "``STATUS`` after the register-domain reset alone", "as above", "as above"
+   "``reuse``, both rebinding checks", "``STATUS``, then the counter check and ``LINK_RESTARTS``", "credit words, acknowledgments, NAK repeats of a far end still NAK-pending after the 0.5% corruption", "corruption stopped and 96 segments each way delivered before the reads; far link fields held; no far LINK START after the bring-up (counted)"
+   "``reuse``, foreign far numbers", "``PROTOCOL_ERRORS``, expected 0", "nothing counted", "a value that must stay 0 cannot race; a late count would show in the next counter check"
+   "``reuse``, both far-end resets", "``LINK_RESTARTS``, 100 cycles after the link is up", "replays of the new far LINK START while unacknowledged (copies)", "copies are counted by neither; only a new far stream counts"
+   "``reuse``, both new far starts", "``LINK_RESTARTS`` before and 100 cycles after the far start; the counter check", "traffic both ways, replays of the far LINK START (copies)", "the far start is made after the first read; copies count nothing; far link fields held in the check"
+   "``reuse`` and ``r11_pause``, end", "counter check", "acknowledgments and credit words only", "nothing injected since the last check; far link fields held"
+   "``errors``", "counter check after 3,500 cycles of 0.6% corruption and dropped fields", "NAK repeats of a far end still NAK-pending, acknowledgments, credit words", "corruption stopped and traffic delivered both ways; far link fields held"
+   "``restarts``", "``LINK_RESTARTS``, 15 times, each after the link came up", "replays of the far LINK START (copies)", "copies count nothing"
+   "``restarts`` and ``bytes``, end", "counter check", "acknowledgments and credit words", "far link fields held"
+   "``registers``", "counter check after 2% corruption, ``CRC_ERRORS`` above 0, each counter written 0 and read 0", "acknowledgments and credit words", "corruption stopped and traffic delivered; far link fields held; a count between a write and its read would be a real event"
+   "``sessions``, each case", "``STATUS`` once the link is up, ``LINK_RESTARTS`` after traffic is delivered", "acknowledgments and credit words", "no reset and no new far stream until the next case"
+   "``sessions``, wrap", "``STATUS`` while the link comes up after each of 255 link resets", "the far end's bring-up", "only the local session is compared, set when the link domain leaves reset; not held by the bench otherwise"
+
+The reuse stages of commit b8c3bb3 held the far end's link fields around their own counter check
+and covered their race; the others were held only by the state of the link, and the NAK repeats of
+a far end still NAK-pending after ``errors`` or a rebinding check were not held, though no seed run
+showed them racing. Every counter check now
+holds the far end's acknowledgments and NAKs, after waiting for those already on the wire, and
+every read of ``CRC_ERRORS``, ``SEQ_ERRORS``, ``NAKS_SENT``, ``NAKS_RECEIVED`` and
+``LINK_RESTARTS`` fails when the bench counted an event of that register from 32 cycles before the
+request until its compare, so that a read that is not held fails on its own message and not on a
+miscompare in some seeds. ``make link-bench-unheld`` builds the bench without the hold, and the run
+``reuse`` then fails on the read of ``NAKS_RECEIVED`` in its first reset stage. A first version that
+held the fields only while the far end had a NAK pending was not enough: in the reuse stages a NAK
+starts anew whenever an acknowledgment of 0 is dropped during the reads, and the read check failed
+on 20 of 24 seeds.
+
+``make link-bench-seeds`` builds the 1.3 bench as the sign-off builds it and runs the four runs above
+on each seed of ``LINK_SEEDS`` (1 to 24 by default). On a clean checkout of commit 501b426, whose bench
+is that of commit 7ca51d2 (run S12), every run passed::
+
+    96 of 96 runs passed                        (seeds 1 to 24, each of the four runs)
+    2000 of 2000 runs passed                    (LINK_SEEDS = 25 to 524)
+
+and ``make link-bench-unheld``, on the same checkout at commit 7ca51d2, failed as it must on seed 1
+(and on every one of seeds 1 to 24 of the run ``reuse`` in a trial build)::
+
+    check failed at cycle 4104: the first register-domain and link resets: the bench counted an event of register 4c in cycle 4057, within the read that began in cycle 4068
+
+The runs ``errors``, ``restarts`` and ``registers`` passed on seeds 1 to 24 without the hold too.
+The new planted fault, a transmitter restart on a far LINK START that names the dut's stream, made
+the run ``reuse`` fail on each of seeds 1 to 8 of a trial build with "dut restarted its transmitter
+with no link reset and no far link start calling for it".
 
 The netlist edit
 ================
@@ -96,7 +158,7 @@ the edit were stopped by the equivalence check before it passed: the second rest
 its effect on ``link_take``, with ``new_stream`` taken from a gate that leaves out ``rx_running``,
 and without the receive reset.
 
-Sign-off runs S8 and S9
+Sign-off runs S8 to S12
 =======================
 
 Run S8, ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit bb9db1f, failed the
@@ -130,21 +192,21 @@ rtl (287 of 41,600 compare points by 20,000 random cycles, as in 1.2), faults (1
 routing, parasitics, slack (36 items), power and IR.
 
 .. csv-table:: Against sign-off run S6 of release 1.2
-   :header: "Figure", "Release 1.2, run S6", "Release 1.3, run S9"
-   :widths: 46, 27, 27
+   :header: "Figure", "Release 1.2, run S6", "Release 1.3, run S9", "Release 1.3, run S12"
+   :widths: 40, 20, 20, 20
 
-   "setup slack, functional, SS, TT, FF", "+72.9, +220.6, +274.7 ps", "+70.8, +220.3, +274.6 ps"
-   "setup slack, shift, SS", "+287.9 ps", "+287.9 ps"
-   "hold slack, both modes, SS, TT, FF", "+30.8, +20.1, +9.3 ps", "+30.8, +20.1, +9.3 ps"
-   "``scan_en``, setup SS and hold FF", "+2,480.3 ps, +50.8 ps", "+2,480.1 ps, +51.3 ps"
-   "clock insertion and skew at SS", "335.4 ps, 65.6 ps", "335.5 ps, 65.6 ps"
-   "SLVT share, hold buffers", "2.62%, 4.75%", "2.62%, 4.75%"
-   "IR drop, VDD (sign-off)", "2.30%", "2.30%"
-   "power at TT", "213.2 mW", "213.2 mW"
-   "standard-cell and macro area", "15,449.2 um2", "15,455.2 um2"
-   "frozen: added, removed, resized, moved, rerouted", "2, 0, 0, 0, 10", "47, 0, 0, 0, 100"
-   "scan chains, flops, chain 8", "16, 12,743, 845", "16, 12,745, 847"
-   "link and payload throughput, replay loop", "288.03, 272.43 Gb/s, 8 cycles", "288.03, 272.43 Gb/s, 8 cycles"
+   "setup slack, functional, SS, TT, FF", "+72.9, +220.6, +274.7 ps", "+70.8, +220.3, +274.6 ps", "+70.8, +220.3, +274.6 ps"
+   "setup slack, shift, SS", "+287.9 ps", "+287.9 ps", "+287.9 ps"
+   "hold slack, both modes, SS, TT, FF", "+30.8, +20.1, +9.3 ps", "+30.8, +20.1, +9.3 ps", "+30.8, +20.1, +9.3 ps"
+   "``scan_en``, setup SS and hold FF", "+2,480.3 ps, +50.8 ps", "+2,480.1 ps, +51.3 ps", "+2,480.1 ps, +51.3 ps"
+   "clock insertion and skew at SS", "335.4 ps, 65.6 ps", "335.5 ps, 65.6 ps", "335.5 ps, 65.6 ps"
+   "SLVT share, hold buffers", "2.62%, 4.75%", "2.62%, 4.75%", "2.62%, 4.75%"
+   "IR drop, VDD (sign-off)", "2.30%", "2.30%", "2.30%"
+   "power at TT", "213.2 mW", "213.2 mW", "213.1 mW"
+   "standard-cell and macro area", "15,449.2 um2", "15,455.2 um2", "15,455.2 um2"
+   "frozen: added, removed, resized, moved, rerouted", "2, 0, 0, 0, 10", "47, 0, 0, 0, 100", "47, 0, 0, 0, 100"
+   "scan chains, flops, chain 8", "16, 12,743, 845", "16, 12,745, 847", "16, 12,745, 847"
+   "link and payload throughput, replay loop", "288.03, 272.43 Gb/s, 8 cycles", "288.03, 272.43 Gb/s, 8 cycles", "288.03, 272.43 Gb/s, 8 cycles"
 
 The worst functional setup path is that of 1.2, ``flit_terms[170]`` to ``unacked[6]``, 2.1 ps
 shorter of slack. The third, from ``restart_tx`` to ``rcv_nak`` (81.7 ps), runs through the new
@@ -159,7 +221,36 @@ was still SIGNOFF FAIL, because signoff/pending kept its two rows::
     FAIL  mutants      2 of 3 items passed
         fail pending/*: nothing fails under the pending row d2d_adapter-link:mutants: remove the row
 
-The file is removed in commit 1d2e031. A run of the sign-off command alone on the S10 build at that commit (run S11) was started after S10; its result is not recorded here.
+The file is removed in commit 1d2e031. Run S11, the sign-off command alone on the build of S10 at
+that commit, was ended with its session while the faults check ran. Every check before it had
+passed (29 of them, with antenna, rebuilt and levels not applicable), and it gave no verdict.
+
+Run S12, ``make -j2 signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit 7ca51d2 with an
+empty build folder, holds the bench whose counter reads are held (above) and the seventeenth planted
+fault. It rebuilt release 1.0 and the three ECO stages and ran through in one make process, exit 0,
+in about 73 minutes::
+
+    PASS  frozen       7 of 7 items passed, 270 s
+    PASS  gatesim      24 of 24 items passed, 2015 s
+    PASS  mutants      2 of 2 items passed, 2275 s
+    PASS  faults       17 of 17 items passed, 859 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS d2d_adapter-link: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+The new fault was caught on the first failed check, "dut restarted its transmitter with no link
+reset and no far link start calling for it". The project's scripts passed in the same process (scan
+shift through 16 chains and 12,745 flops, the four-state reset check, clock report, SLVT share,
+hold-buffer area, ``scan_en``, hold buffers by path, worst paths and IR split), as did ``make
+handoff-check-link`` (5,188 and 5,192 arcs and 1,322 pins at SS, TT and FF) and ``make
+port-reference-link`` (24 verdicts, ``lclk`` within 0.05 ps of the mean). Every figure equals S9's
+but the power on the workload, 213.13 mW against 213.2, since the counter checks of the workload
+run now hold the far end's link fields. With the release bars, ``signoff run
+signoff/d2d_adapter_link.toml --release`` on the same build, with the figures of S12 committed to
+runs/signoff.csv (commit 1212d7a), gave::
+
+    SIGNOFF PASS d2d_adapter-link: 31 passed; not applicable: antenna, rebuilt, levels
+
+in which the record check found the 16 recorded figures of S12 within their bounds (18 items).
 
 Five worst paths per mode
 -------------------------
@@ -203,11 +294,14 @@ What stays open
   bench run reaches it.
 * The lost segment of E3 was not reached on the 1.2 RTL by the bench (above).
 * The directed far LINK STARTs of the second rule are injected by the far-end model, not produced by
-  a far end's own protocol path, and the case of a far LINK START naming the dut's stream, which must
-  not restart, has no planted fault.
+  a far end's own protocol path.
 * The bench allows the far stream number of a leaving LINK START to reflect the receiver of up to ten
   cycles before.
 * Mixed releases are not modelled.
-* No whole run has yet given SIGNOFF PASS for 1.3: S9 failed on the bench, and S10 passed every
-  check but failed on the stale rows of signoff/pending (above).
-* The release bars (``--release``) were not run.
+* The wrap stage of ``reuse`` needs a replay of the far LINK START to reach the dut while it waits in
+  START. In a trial build whose counter check waited only while the far end had a NAK pending, that
+  did not happen on seeds 5, 7 and 13, and the run failed there with "no replay of the far link start
+  for session 1 reached the dut before it bound", as it should. A trace of seed 5 shows no far LINK
+  START at the dut's pins during the 255 link resets, so the far end had stopped replaying before the
+  wrap; why its LINK START counted as acknowledged there was not traced. The committed bench passed
+  on every seed run.

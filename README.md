@@ -21,19 +21,19 @@ time the block in [doc/integration.rst](doc/integration.rst), the design review 
 ## Targets and results
 
 The table shows release 1.3, the ECO of the far stream number on the layout of release 1.2, which
-is itself an ECO on 1.1 and 1.0. Every figure comes from sign-off run S9, `make signoff
-SIGNOFF_FLAGS=--record` on a clean checkout of commit 23e8491, which rebuilt release 1.0 from the
-frozen RTL (commit 738376e) through synthesis and layout to GDS, ran the 1.1, 1.2 and 1.3 ECO stages
-on it, and judged release 1.3 by the sign-off command and the project's scripts in one make process
-that ran through to the end. Run S10 on commit b8c3bb3, with the corrected bench, rebuilt the same
-layout and gave the same figures. Releases 1.0, 1.1 and 1.2 were judged again from commit 7fbfb40
+is itself an ECO on 1.1 and 1.0. Every figure comes from sign-off run S12, `make -j2 signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of commit 7ca51d2 with an empty build folder, which
+rebuilt release 1.0 from the frozen RTL (commit 738376e) through synthesis and layout to GDS, ran the
+1.1, 1.2 and 1.3 ECO stages on it, and judged release 1.3 by the sign-off command and the project's
+scripts in one make process that ran through to the end with exit 0 (SIGNOFF PASS). Runs S9 and S10
+had rebuilt the same layout with the same figures but for power. Releases 1.0, 1.1 and 1.2 were judged again from commit 7fbfb40
 by run S7 (`make -j2 signoff-releases`), which gave SIGNOFF PASS for each with the same figures as
 S4 to S6. The sign-off figures are also in [runs/signoff.csv](runs/signoff.csv), and the runs are
 recorded in [runs/release_1_3.rst](runs/release_1_3.rst),
 [runs/release_1_3_layout.rst](runs/release_1_3_layout.rst), [runs/release_1_2.rst](runs/release_1_2.rst),
 [runs/release_1_1.rst](runs/release_1_1.rst) and [runs/closure.rst](runs/closure.rst).
 
-| Target | Limit | Release 1.3, run S9 |
+| Target | Limit | Release 1.3, run S12 |
 |---|---|---|
 | Setup slack, both modes, SS, TT and FF, extracted | not negative | +70.8 ps (functional, SS); shift +287.9 ps |
 | Hold slack, both modes, SS, TT and FF, extracted | not negative | +9.3 ps (FF) |
@@ -57,11 +57,11 @@ recorded in [runs/release_1_3.rst](runs/release_1_3.rst),
 | Scan chains | 16, every flop, none ending on a synchronizer | 16 chains, 12,745 of 12,745 flops, chain 8 at 847 (scan shift script) |
 | Control outputs known after reset (four-state) | all | all (four-state reset script) |
 | Coverage of lines and branches | at least 90% | 98.6% lines, 96.9% branches (sign-off `coverage`) |
-| Mutants | sign-off bars | 30 of 30 and 20 of 20 in control logic caught on the 1.3 RTL (sign-off `mutants`, run S10); 16 planted faults in the changed logic, each caught (sign-off `faults`) |
+| Mutants | sign-off bars | 30 of 30 and 20 of 20 in control logic caught on the 1.3 RTL (sign-off `mutants`); 17 planted faults in the changed logic, each caught (sign-off `faults`) |
 | Equivalence of the routed netlist | proved | 1.3 netlist with the resynthesized 1.3 RTL, all points; with the 1.3 RTL, all but 287 of 41,600 compare points (CRC terms) proved and those by random runs (sign-off `equiv`, `rtl`) |
 | Frozen against the 1.2 layout | ports, placement, pins, pin order, outline, clock tree | 0 changes but the new sinks `fetch_start` and `replay_start_word`; 47 cells added, 0 moved, removed or resized, 100 nets rerouted (sign-off `frozen`) |
 | DRC and LVS | no marker beyond a stock block's | pass, 0 router markers (sign-off `drc`, `lvs`, `routing`) |
-| Power at TT on the workload | | 213.2 mW, of which SRAMs 172.8 mW (sign-off `power`) |
+| Power at TT on the workload | | 213.1 mW, of which SRAMs 172.8 mW (sign-off `power`) |
 
 The project's scripts named in the table ran in the same make process (`make link-scripts`, `make
 handoff-check-link`, `make port-reference-link`).
@@ -71,29 +71,37 @@ macros are estimates. The design is flat, so no flat-timing script across a hier
 
 ## Status
 
-Sign-off run S10, `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit b8c3bb3, which
-holds the corrected bench, passed every check of release 1.3, the frozen check applied against the
-finished 1.2 layout of the same build (47 cells added, 0 moved, removed or resized, 100 nets
-rerouted), equivalence, gate-level simulation (24 of 24), mutants (30 of 30 and 20 of 20 in control
-logic) and the 16 planted faults included, and the project's scripts passed. Its verdict was
-nevertheless
+Release 1.3 is signed off. Sign-off run S12, `make -j2 signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit 7ca51d2
+with an empty build folder, ran through to the end in one make process (exit 0, about 73 minutes)
+and gave
 
-    SIGNOFF FAIL d2d_adapter-link (not signed off): 28 passed; failed: mutants, gatesim; not applicable: antenna, rebuilt, levels, record
+    SIGNOFF PASS d2d_adapter-link: 30 passed; not applicable: antenna, rebuilt, levels, record
 
-because signoff/pending still listed those two checks, under which nothing failed any more ("remove
-the row"). The file is removed in commit 1d2e031. A run of the sign-off command alone on the S10
-build at that commit (run S11) was started after S10; its result is not recorded here. Run S9, on
-commit 23e8491 with the bench before its correction, had failed gatesim and mutants on one check of the run `reuse`:
-`NAKS_RECEIVED` read 3 where the bench saw 4 NAKs, because a NAK that the far end repeats every 96
-cycles could reach the pins while the bench was still reading the counters; the bench now holds the
-far end's NAKs while it reads them. An earlier run S8 on commit bb9db1f failed the parasitics check
-on 59 nets whose new cells had brackets in their names; the stage now refuses such names. The table
-above comes from S9; S10 rebuilt the same layout and gave the same figures, with coverage at 98.6%
-of lines and 96.9% of branches. Releases 1.0, 1.1 and 1.2 stay signed off by runs S4 to S6 and
-were judged again, all three from commit 7fbfb40, by run S7 (`make -j2 signoff-releases`, SIGNOFF
-PASS for each, with their scripts, hand-off checks and port reference, exit 0). `make signoff` now
-judges release 1.3, and `make -j2 signoff-releases` judges 1.0 to 1.2 again. CI (`.ci/run` with an
-empty HOME) passed at commits 23e8491 and b8c3bb3. The release bars (`--release`) were not run.
+with the record check writing its 16 figures. The frozen check applied against the finished 1.2
+layout of the same build (47 cells added, 0 moved, removed or resized, 100 nets rerouted), and
+equivalence, gate-level simulation (24 of 24), mutants (30 of 30 and 20 of 20 in control logic) and
+the 17 planted faults passed. In the same make process the project's scripts, `make
+handoff-check-link` and `make port-reference-link` passed on the 1.3 layout. With the release bars,
+`signoff run signoff/d2d_adapter_link.toml --release` on the same build, with the figures of S12
+committed to runs/signoff.csv (commit 1212d7a), gave
+
+    SIGNOFF PASS d2d_adapter-link: 31 passed; not applicable: antenna, rebuilt, levels
+
+in which the record check found the 16 recorded figures of S12 within their bounds.
+
+Before S12 the bench was changed so that every counter check holds the far end's acknowledgments
+and NAKs, and any counter read that an event at the pins overlaps fails on its own message. `make
+link-bench-seeds` passed the four 1.3 runs that read the counters on seeds 1 to 24 (96 of 96) and,
+with `LINK_SEEDS` of 25 to 524, 2,000 of 2,000, and `make link-bench-unheld` failed as it must. The
+power figure moved from 213.2 to 213.1 mW with the bench's changed activity. Run S11, the sign-off
+command alone on the build of run S10 at commit 1d2e031, was ended with its session while the faults
+check ran, after every earlier check had passed, and gave no verdict. Runs S8 to S10, which failed
+on the parasitics of bracketed cell names, on a counter read of the bench and on stale rows of
+signoff/pending, are recorded in the release notes. Releases 1.0, 1.1 and 1.2 stay signed off by
+runs S4 to S6 and were judged again, all three from commit 7fbfb40, by run S7 (`make -j2
+signoff-releases`, SIGNOFF PASS for each, with their scripts, hand-off checks and port reference,
+exit 0). `make signoff` judges release 1.3, and `make -j2 signoff-releases` judges 1.0 to 1.2 again.
+CI (`.ci/run` with an empty HOME) passed at commit 7ca51d2.
 
 These remain open or unchecked and are listed in the release notes:
 
@@ -105,6 +113,11 @@ These remain open or unchecked and are listed in the release notes:
 * The bench did not reach the lost segment of E3 on the 1.2 RTL, only a stream that never opens
   (`make link-bench-on-1.2`), and the far LINK STARTs of the second 1.3 rule are injected by the
   far-end model. A pair of ends of different releases is not modelled.
+* The wrap stage of the bench run `reuse` needs a replay of the far LINK START to reach the dut while
+  it waits in START. With the counter check's wait changed in a trial build, that did not happen on
+  3 of 24 seeds, where the far end had stopped replaying before the wrap, and the run failed on it
+  as it should. Why the far LINK START counted as acknowledged there was not traced. The committed
+  bench passed on every seed run.
 * The session tolerance holds exactly at the synchronizer outputs. Pins released two or three
   periods apart can go either way in silicon.
 * Global routing ends 24 tracks over its adjusted capacity, one track on each edge, with raw
@@ -145,7 +158,8 @@ The flow is driven by make from the repository root. Build output goes to `build
 | `make link-edit-bad` | the 1.3 stage's edit on a layout that already holds the change and on two spoiled copies of the 1.2 layout, each of which must stop with its own structure error |
 | `make link-scan-shift`, `make link-scan-shift-bad` | the scan shift through the 1.3 chains, and the chain check with the 1.2 lengths, which must fail |
 | `make link-bench-on-1.2` | the 1.3 bench on the 1.2 RTL, which must fail in the run `reuse` |
-| `make handoff-link`, `make handoff-check-link`, `make port-reference-link` | the hand-off views of the 1.3 layout in `build/handoff_link`, their checks, and the port reference on the 1.3 layout |
+| `make link-bench-seeds`, `make link-bench-unheld` | the 1.3 runs that read the error counters (`reuse`, `errors`, `restarts`, `registers`, each with the run chained to it) on seeds 1 to 24, and the bench without the hold of the far end's link fields in its counter check, whose run `reuse` must fail on a counter read |
+| `make handoff-link`, `make handoff-check-link`, `make port-reference-link` | the hand-off views of the 1.3 layout in `build/handoff_link` (after removing any view older than that layout), their checks, and the port reference on the 1.3 layout |
 | `make link-scripts`, `make picture-link` | the project's scripts on the 1.3 layout, and its picture with the ECO cells in runs/ |
 | `make session-src`, `make session-synth`, `make session-function` | release 1.2: every patch in eco/ applied in order to a copy of the sources in `build/eco_session/src`, that copy synthesized (the equivalence reference), and the lock, design and bench checks of its configuration |
 | `make session-layout` | release 1.2: the ECO stage on the finished 1.1 layout, the finished layout and GDS in `build/eco_session`, its timing and port references at SS, TT and FF one corner a session, and the start-cell check |
@@ -153,7 +167,7 @@ The flow is driven by make from the repository root. Build output goes to `build
 | `make session-structure-bad` | the stage's edit step on three spoiled copies of the 1.1 layout, each in a folder of its own under `build/eco_session_structure`, each of which must stop with its own structure error |
 | `make session-scan-shift`, `make session-scan-shift-bad` | the scan shift through the 1.2 chains, and the chain check with the 1.0 lengths, which must fail |
 | `make session-bench-on-1.1` | the 1.2 bench on the 1.1 RTL, which must fail on the session after a combined release |
-| `make handoff-session`, `make handoff-check-session`, `make handoff-check-bad-session` | the hand-off views of the 1.2 layout in `build/handoff_session`, their boundary and constraint checks, and the same on spoiled views, each of which must fail |
+| `make handoff-session`, `make handoff-check-session`, `make handoff-check-bad-session` | the hand-off views of the 1.2 layout in `build/handoff_session` (after removing any view older than that layout), their boundary and constraint checks, and the same on spoiled views, each of which must fail |
 | `make port-reference`, `make port-reference-bad` | the reference pin of the port budgets, in the committed constraints and in each hand-off file, against the mean clock arrival at each corner and mode, and the same on a pin of another corner, a pin chosen on bare wires, a file without references and foreign parasitics, each of which must fail |
 | `make picture-session` | the picture of the 1.2 ECO in runs/ |
 | `make gds` | release 1.0: the whole flow from the frozen sources to the finished layout and the merged GDS |
