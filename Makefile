@@ -186,6 +186,15 @@ slvt-share: $(BUILD)/12_finish.odb
 hold-area: $(BUILD)/12_finish.odb
 	CHECK_STAGE=12_finish $(LAYOUT) flow/stages/hold_area.tcl 2>&1 | tee $(BUILD)/logs/hold_area.log
 
+# The worst hold path of each input bit at FF, and its slack with the delay of its hold buffers taken off. This is
+# a listing for the floorplan and constraint work, with no bound.
+.PHONY: input-hold
+input-hold: $(BUILD)/12_finish.odb
+	@mkdir -p $(BUILD)/reports
+	HOLD_STAGE=12_finish HOLD_CORNER=FF HOLD_SDC=constraints/func.sdc HOLD_REPORT=$(BUILD)/reports/input_hold_ff.txt \
+	    $(LAYOUT) flow/stages/input_hold.tcl > $(BUILD)/logs/input_hold.log 2>&1
+	cat $(BUILD)/reports/input_hold_ff.txt
+
 # The three scripts must fail on bounds that the layout misses.
 backend-checks-bad: $(BUILD)/12_finish.odb
 	! CLOCK_STAGE=12_finish CLOCK_SPEF=$(BUILD)/12_finish.spef CLOCK_MAX_SKEW=10 $(LAYOUT) flow/stages/clock_report.tcl > $(BUILD)/logs/clock_report_bad.log 2>&1
