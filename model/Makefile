@@ -33,7 +33,7 @@ NO_DEADLOCK = --deadlock-detection off
 
 export THREADS TIME_LIMIT RUMUR CC
 
-.PHONY: model model-bug model-reuse model-residual check-rumur
+.PHONY: model model-bug model-reuse model-residual model-register-rows check-rumur
 
 model: check-rumur
 	@mkdir -p $(BUILD)
@@ -112,3 +112,12 @@ model-residual: check-rumur
 	@grep -q "acknowledgment or NAK of another stream taken" $(BUILD)/link_messages_residual.log || \
 	  { echo "link_messages_residual: wrong failure"; exit 1; }
 	@echo "the open path found: an acknowledgment made for another stream of the far end"
+
+# The register configuration with the two queue rows that make model leaves out. It took 571 s at four
+# threads, past the limit of make model, so it runs here with a limit of its own.
+REGISTER_ROWS_CONFIG = "RESETS: 1" "REGISTER_RESETS: 1" "FAULTS: 0" "POWER_ON: 1" "ROWS: 2"
+REGISTER_ROWS_LIMIT ?= 1800
+
+model-register-rows: check-rumur
+	@mkdir -p $(BUILD)
+	@TIME_LIMIT=$(REGISTER_ROWS_LIMIT) ./run_model link_messages.m $(BUILD)/link_messages_register_rows $(REGISTER_ROWS_CONFIG) $(RULES)
