@@ -101,7 +101,9 @@ signoff/pending, are recorded in the release notes. Releases 1.0, 1.1 and 1.2 st
 runs S4 to S6 and were judged again, all three from commit 7fbfb40, by run S7 (`make -j2
 signoff-releases`, SIGNOFF PASS for each, with their scripts, hand-off checks and port reference,
 exit 0). `make signoff` judges release 1.3, and `make -j2 signoff-releases` judges 1.0 to 1.2 again.
-CI (`.ci/run` with an empty HOME) passed at commit 7ca51d2.
+CI (`.ci/run` with an empty HOME) passed at commits 7ca51d2 and e50b561. The first runs toward
+release 2.0, a new layout with the fix of design review E5 and spare cells, are recorded in
+[runs/release_2_0.rst](runs/release_2_0.rst); the release itself is not started.
 
 These remain open or unchecked and are listed in the release notes:
 
@@ -183,6 +185,7 @@ The flow is driven by make from the repository root. Build output goes to `build
 | `make handoff-check`, `make handoff-check-bad` | the abstract, models and standalone constraints against the flat block at each corner, and the same on spoiled views, each of which must fail |
 | `make clock-report`, `make slvt-share`, `make hold-area` | the clock, SLVT and hold-buffer targets on the finished layout |
 | `make backend-checks-bad` | those three scripts on tightened bounds, each of which must fail |
+| `make input-hold` | the worst hold path of each input bit at FF, with its slack with and without its hold buffers (a listing, with no bound) |
 | `make ir-map`, `make ir-map-bad` | the IR drop of each rail by layer, its split at the worst point and a picture of each rail (after a whole sign-off run), and the split on maps with a layer missing, which must fail |
 | `make worst-paths`, `make worst-paths-bad` | the five worst setup and hold paths per mode from the last whole sign-off run, and the listing on a run without the slack check, which must fail |
 | `make bench-channels8` | the bench built at `CHANNELS` = 8 with traffic for channel 9 (review R5) |
@@ -192,7 +195,7 @@ The flow is driven by make from the repository root. Build output goes to `build
 | `make equivalence` | equivalence of the synthesized netlist with the RTL |
 | `make early` | the sign-off command's early checks on the placed DEF |
 | `make picture`, `make picture-routed` | the layout pictures in runs/ |
-| `make model`, `make model-bug`, `make model-reuse`, `make model-residual` | the Murphi protocol models (outside CI; needs the Debian package rumur), the same on planted faults, the session reuse under the rules of 1.0 to 1.2, and the path that 1.3 leaves open, each of the last three expected to fail in the model; the `wrap` configuration of `make model` fails as a listed miss (release notes, release 1.3) |
+| `make model`, `make model-bug`, `make model-reuse`, `make model-residual`, `make model-register-rows` | the Murphi protocol models (outside CI; needs the Debian package rumur), the same on planted faults, the session reuse under the rules of 1.0 to 1.2, and the path that 1.3 leaves open, each of those three expected to fail in the model, and the register configuration with two queue rows, which `make model` runs with one; the `wrap` configuration of `make model` fails as a listed miss (release notes, release 1.3) |
 
 CI runs `.ci/run`, which calls `make ci`.
 
