@@ -38,7 +38,7 @@ recorded in [runs/release_1_3.rst](runs/release_1_3.rst),
 | Setup slack, both modes, SS, TT and FF, extracted | not negative | +70.8 ps (functional, SS); shift +287.9 ps |
 | Hold slack, both modes, SS, TT and FF, extracted | not negative | +9.3 ps (FF) |
 | `scan_en` in the shift mode, every SE pin and clock-gate test enable | not negative | setup +2,480.1 ps (SS), hold +51.3 ps (FF) (`make link-scripts`); not timed in 1.0 |
-| Reset end after a register-domain reset or 255 link resets, its first LINK START lost and the far LINK START replayed | ignores the replay, every later segment once and in order (specification, Link start) | passes (bench `reuse`); on the 1.2 RTL the new stream never opens (`make link-bench-on-1.2`); the model's register configuration passes |
+| Reset end after a register-domain reset or 255 link resets, its first LINK START lost and the far LINK START replayed | ignores the replay, every later segment once and in order (specification, Link start) | passes (bench `reuse`); on the 1.2 RTL the new stream never opens (`make link-bench-on-1.2`); the model's register configuration passes, with two queue rows too (`make model-register-rows`) |
 | Session after both resets released together, then a link-domain reset alone | steps to 2 (interface, Registers) | 2 (bench `sessions`); 1 in 1.0 and 1.1 |
 | `LINK_RESTARTS` after a clean bring-up | 0 | 0 (bench `restarts`, `sessions`, `reuse`); 2 or more in 1.0 |
 | Port budget reference, `lclk`, against the mean clock arrival at each corner | within 0.5 ps | within 0.05 ps at SS, TT and FF, stage and hand-off (`make port-reference-link`) |
