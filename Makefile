@@ -390,4 +390,5 @@ include handoff.mk
 include eco.mk
 include eco_session.mk
 include eco_link.mk
+include r2.mk
 include port_reference.mk

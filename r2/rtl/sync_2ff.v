@@ -1,0 +1,17 @@
+module sync_2ff (
+  input  wire clk,
+  input  wire d,
+  output wire q
+);
+
+  reg first;
+  reg second;
+
+  always @(posedge clk) begin
+    first <= d;
+    second <= first;
+  end
+
+  assign q = second;
+
+endmodule
