@@ -192,7 +192,7 @@ A field reads back as written, and where the table says so, a value acts as anot
    :header: "Address", "Name", "Access", "Reset", "Bits"
    :widths: 10, 20, 8, 18, 44
 
-   "0x00", "ID", "RO", "0xD2DA0100 + ``CHANNELS``", "31:0"
+   "0x00", "ID", "RO", "0xD2DA0200 + ``CHANNELS`` (0xD2DA0100 + ``CHANNELS`` in releases 1.0 to 1.3)", "31:0"
    "0x04", "XOFF_THRESH", "RW", "3 x ``ROWS`` / 4", "6:0"
    "0x08", "XON_THRESH", "RW", "``ROWS`` / 2", "6:0"
    "0x0C", "BURST_LIMIT", "RW", "8", "3:0, 0 acts as 1, 9 to 15 act as 8"
@@ -203,6 +203,7 @@ A field reads back as written, and where the table says so, a value acts as anot
    "0x20", "NAK_TIME", "RW", "96", "9:0, 0 acts as 1"
    "0x24", "REPLAY_TIME", "RW", "256", "11:0, 0 acts as 1"
    "0x28", "STATUS", "RO", "live", "0 receiver in RUN, 1 own LINK START acknowledged, 15:8 local session, 23:16 far session of the stream the receiver runs with (0 in START)"
+   "0x2C", "LINK_GUARD", "RW", "128", "9:0, cycles after a link exit in which the receiver ignores every flit, 0 for none (release 2.0; unmapped before)"
    "0x40", "CRC_ERRORS", "RC", "0", "15:0"
    "0x44", "SEQ_ERRORS", "RC", "0", "15:0"
    "0x48", "NAKS_SENT", "RC", "0", "15:0"
@@ -214,6 +215,10 @@ A field reads back as written, and where the table says so, a value acts as anot
 Division in the reset values rounds down (24 and 16 at 16 channels, 48 and 32 at 8). The counters
 are 16 bits, saturate at 0xFFFF, and clear on any write whatever its data. The registers and
 counters return to their reset values on a link-domain reset and keep them through either restart.
+``LINK_GUARD`` is the exception: it returns to its reset value on a register-domain reset only and
+keeps its value through link-domain resets, so that a value written once applies at every later
+link exit. ``LINK_GUARD`` must be at least twice the one-way PHY and channel latency (Bontebok-D2D
+specification, section Link guard).
 The local session changes only when the link domain leaves reset. It steps by one and skips 0, or
 restarts at 1 when the register-domain reset has been asserted since the previous exit, so a
 register-domain reset alone does not move the session of a running link. In terms of the pins, an
@@ -300,6 +305,7 @@ Requests that meet
    "acknowledgments or NAKs before the own LINK START has gone out", "They are ignored. From release 1.3 they count no protocol error."
    "a LINK START flit with far stream number 0, not a copy of the stream the receiver runs with, while the local stream is open (release 1.3)", "The receive side restarts as for any new far stream, and the transmitter restarts too."
    "a LINK START flit whose far stream number is neither 0 nor the local stream number (release 1.3)", "It is ignored. Neither side restarts, ``LINK_RESTARTS`` does not count, and no error is counted."
+   "any flit, a good LINK START included, within ``LINK_GUARD`` cycles after the link domain leaves reset (release 2.0)", "It is ignored as in START. Neither side restarts, no link field is taken and nothing is counted. The own LINK START is sent and replayed as usual."
    "a transmit restart and a core transfer", "Segments taken before ``core_tx_ready`` falls and not yet acknowledged by the far end are lost. Transfers resume once the new LINK START is acknowledged."
 
 .. csv-table:: A register access and a link-domain reset alone

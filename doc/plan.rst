@@ -317,33 +317,73 @@ which a far end of release 1.2 does only after a reset of the local end, when th
 open. Mixed releases therefore link up, and such a pair keeps the weakness of release 1.2. The
 models do not cover mixed pairs.
 
-One path stays open. Flits stay on the wire for up to one lane latency and a link reset lasts at
-least 16 cycles, so several resets can fall within one round trip. When an end's session returns to
-an earlier value within that time, through a register-domain reset or a wrap, while the far end
-restarts its transmitter for a session in between or after a reset of its own, a far LINK START made
-for the earlier use of the session can still reach the end. The end binds to it and acknowledges it,
-and the far end takes that acknowledgment for its newer LINK START and opens a stream that no
-receiver runs with, whose data a later restart loses. The message model finds the path with a
-register-domain reset and a link reset of one end and a link reset of the other within a round trip
-(``make model-residual``), and in its wrap configuration, where one end is reset three times while
-such a LINK START is on the wire. In the adapter a wrap takes 255 link exits, so there the path needs
-the far end's session-1 stream to outlast them.
+Release 1.3 leaves one path open (design review E5). Flits stay on the wire for up to one lane
+latency and a link reset lasts at least 16 cycles, so several resets can fall within one round trip.
+When an end's session returns to an earlier value within that time, through a register-domain reset
+or a wrap, while the far end restarts its transmitter for a session in between or after a reset of
+its own, a far LINK START made for the earlier use of the session can still reach the end. The end
+binds to it and acknowledges it, and the far end takes that acknowledgment for its newer LINK START
+and opens a stream that no receiver runs with, whose data a later restart loses. The message model
+finds the path with a register-domain reset and a link reset of one end and a link reset of the
+other within a round trip, and in its wrap configuration, where one end is reset three times while
+such a LINK START is on the wire. Release 2.0 closes it with the link guard below. The far stream
+number costs a multiplexer on eight bits at flit select, two comparators and the gating of the
+received LINK START, about 40 cells and two registers in ``tx_link`` and ``rx_link``. The same LINK
+STARTs leave as before in every sequence of the normal bring-up, so the link start is no slower.
 
-The following options were weighed. A rule of use, such as resetting the register domain only while
-the far end is held in reset, does not cover the wrap, which needs no software action. A far end
-that restarts its receive side on a LINK START copy after it has taken data of that stream closes
-the first loss, but the reset end still binds to the far end's old stream and takes acknowledgments
-made for its own old stream. A number chosen by the end itself, free-running or random, in bits
-60:24 cannot differ from the number before the reset, since no register of the link domain survives
-both resets, and a register without a reset breaks the four-state reset check. The far stream
-number needs no state that survives a reset, because the far end holds it. Taking acknowledgments
-only after a far LINK START has named the stream was tried against the open path, but in the
-message model a receiver that bound while its own stream was already open then had nothing to send,
-and the link stopped. That needs a LINK START that can be sent outside the sequence, a larger change to the
-flit datapath, and is left for a later release. The far stream number costs a multiplexer on eight
-bits at flit select, two comparators and the gating of the received LINK START, about 40 cells and
-two registers in ``tx_link`` and ``rx_link``. The same LINK STARTs leave as before in every sequence
-of the normal bring-up, so the link start is no slower.
+Link guard
+----------
+
+From release 2.0 a receiver ignores every flit for ``LINK_GUARD`` cycles after the link domain
+leaves reset. A good LINK START in that time restarts neither side, its link fields are not taken
+and nothing is counted, as for any other flit in START. The transmitter is not held. It sends its
+LS(S, 0, 0) at once and repeats it on the replay timer, so the far end learns of the reset as before.
+
+The guard outlasts every far flit that was sent before the far end could take anything that this
+end sent before its last link reset. A far LINK START made for an earlier use of the session stops
+being sent when the far end takes a later LINK START of this end or this end's acknowledgment of
+it, and either word left this end before its last link reset began. The last copy of the old
+far LINK START therefore reaches this end within one round trip of the start of the reset, and the
+reset lasts at least 16 cycles. Every far LINK START taken after the guard left the far end after it
+had taken all that this end sent before the reset, so it names the far end's current stream, and
+binding to it and acknowledging it opens that stream and no other. The argument needs no state that
+survives a reset, so it holds for any number of resets within the round trip and for a session that
+returns through a register-domain reset, a wrap or a reset of both domains.
+
+With a one-way PHY and channel latency of L cycles, the last copy of a superseded far LINK START
+reaches the receiver's decision stage at most 2L - 8 cycles after the exit. The input register and
+the CRC stage take 2 cycles at each receiver, the far end's transmit restart reaches its pins 5
+cycles after its decision, and its transmitter stops within 4 cycles of the reset pin falling, while
+the exit comes 20 cycles or more after the pin falls. The first far LINK START made for the new
+session, the answer to this end's LS(S, 0, 0), reaches the decision stage about 2L + 11 cycles after
+the exit. ``LINK_GUARD`` must therefore be at least 2L, which leaves 8 cycles of margin. A value
+above 2L + 11 makes the end ignore that answer too, and the link then starts on the far end's next
+replay, up to ``REPLAY_TIME`` cycles later. The reset value of 128 covers L up to 64 cycles, beyond
+the 54 cycles up to which the window covers the round trip (section Window and timers). On a shorter
+channel the first link start after a register-domain reset waits up to one ``REPLAY_TIME`` longer
+than in release 1.3, until software writes the channel's value. ``LINK_GUARD`` returns to its reset
+value only on a register-domain reset and keeps its value through link resets, so a value written
+once serves every later link reset. A value of 0 gives no guard, which is the rule of release 1.3.
+
+These options were weighed against the open path.
+
+.. csv-table:: Options for the open path of release 1.3
+   :header: "Option", "Closes the path", "Link start", "Bits and cells", "Against a far end of 1.0 to 1.3"
+   :widths: 22, 22, 18, 18, 20
+
+   "Link guard (release 2.0)", "yes, for a channel with 2L within ``LINK_GUARD``, in every model configuration", "no slower for ``LINK_GUARD`` up to 2L + 11, otherwise up to one ``REPLAY_TIME`` slower", "no flit bits, one register and a counter, about 60 cells", "links up; the guard protects the 2.0 end's own resets, and a reset of the 1.x end keeps the weakness"
+   "Acknowledgments taken only after a far LINK START has named the stream, with a LINK START copy sent outside the sequence on every binding", "in the model with lanes of one flit; a far end that is reset twice can still take acknowledgments queued behind a stale LINK START on a long lane", "no slower", "a spare bit of the LINK START word for the capability, a third source at flit select with a hold of the new-flit stage, about 150 cells", "needs a fallback to the rule of 1.3, since a 1.x end never names a stream after it has bound"
+   "Session numbers that cannot return within a round trip", "no: a reset of both domains must restart the session at a fixed value, since no register survives it", "no slower", "none", "links up"
+   "A number chosen by the end itself in bits 60:32", "no: no register survives both resets, and a register without a reset breaks the four-state reset check", "no slower", "up to 29 bits of the LINK START word", "links up"
+   "A rule of use, such as a register-domain reset only while the far end is held in reset", "no: the wrap needs no software action", "no slower", "none", "links up"
+
+The guard was chosen because it is the only option that closes the path for every way in which a
+session can return, and because it works against a far end of any release. A far end of release
+1.0 to 1.3 links up with a 2.0 end. The 2.0 end ignores the far end's stale LINK STARTs after its own
+resets, so the pair loses nothing when the 2.0 end is the one reset. A reset of the 1.x end within a
+round trip, with its session returning, can still bind that end to a stale LINK START of the 2.0 end,
+and the pair then keeps the weakness of release 1.3 in that direction. The models do not cover mixed
+pairs.
 
 Transmit packing
 ================
@@ -470,10 +510,12 @@ synchronizer output, one stage ahead of the packer, so no segment is taken in th
 packer's reset begins.
 
 A link-domain reset clears the link, the replay store, the credits, the queues and the calendar,
-and returns the registers and counters to their reset values. While it lasts, ``core_tx_ready``,
+and returns the registers and counters to their reset values, all but ``LINK_GUARD`` (release 2.0),
+which only a register-domain reset returns to its reset value. While it lasts, ``core_tx_ready``,
 ``core_rx_valid`` and ``core_tx_xon`` are low and register requests wait. A register-domain reset
-clears the register side of the handshake and makes the session restart at 1 at the next exit from
-a link reset, without moving the session of a running link. While it lasts, ``reg_ack`` is
+clears the register side of the handshake, returns ``LINK_GUARD`` to its reset value and makes the
+session restart at 1 at the next exit from a link reset, without moving the session of a running
+link. While it lasts, ``reg_ack`` is
 low and requests are ignored. Both clocks must run during either reset.
 
 .. csv-table:: Minimum reset lengths
