@@ -161,7 +161,10 @@ Latency
 =======
 
 The following limits hold while no replay runs and the window is not full. The testbench checks
-them. The replay loop, from a NAK at ``phy_rx_flit`` to the first replayed flit at
+them. From release 2.0 a LINK START that reaches the receiver within ``LINK_GUARD`` cycles after a
+link exit is ignored and restarts nothing, so the second row applies only to a LINK START taken
+after the guard. At the reset value of ``LINK_GUARD`` and a short channel, the far end's answer to
+the own first LINK START therefore waits for the far end's replay timer. The replay loop, from a NAK at ``phy_rx_flit`` to the first replayed flit at
 ``phy_tx_flit``, is given in the Bontebok-D2D specification, section Pipeline and replay loop.
 
 .. csv-table::
@@ -169,7 +172,7 @@ them. The replay loop, from a NAK at ``phy_rx_flit`` to the first replayed flit 
    :widths: 44, 36, 20
 
    "``lrst_n`` rising", "LINK START at ``phy_tx_flit``", "32 cycles"
-   "LINK START at ``phy_rx_flit`` that restarts the transmitter", "new own LINK START at ``phy_tx_flit``", "32 cycles"
+   "LINK START at ``phy_rx_flit`` that restarts the transmitter, outside the link guard", "new own LINK START at ``phy_tx_flit``", "32 cycles"
    "last segment before a pause taken from the core", "closing BOUNDARY at ``phy_tx_flit``", "8 cycles"
    "flit at ``phy_rx_flit`` that completes a row", "segment on ``core_rx_valid``", "10 cycles, plus one per segment of another channel served first"
    "first unacknowledged flit at ``phy_rx_flit``", "acknowledgment at ``phy_tx_flit``", "``ACK_TIME`` + 10 cycles"

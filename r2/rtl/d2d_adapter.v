@@ -130,6 +130,7 @@ module d2d_adapter #(
   wire [7:0]   credit_time;
   wire [9:0]   nak_time;
   wire [11:0]  replay_time;
+  wire [9:0]   link_guard;
 
   tx_packer #(
     .CHANNELS(CHANNELS)
@@ -201,6 +202,7 @@ module d2d_adapter #(
     .ack_batch(ack_batch),
     .ack_time(ack_time),
     .nak_time(nak_time),
+    .link_guard(link_guard),
     .session(session),
     .tx_echo(tx_echo),
     .tx_stream(tx_stream),
@@ -310,7 +312,8 @@ module d2d_adapter #(
     .credit_batch(credit_batch),
     .credit_time(credit_time),
     .nak_time(nak_time),
-    .replay_time(replay_time)
+    .replay_time(replay_time),
+    .link_guard(link_guard)
   );
 
 endmodule

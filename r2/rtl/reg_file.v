@@ -30,7 +30,8 @@ module reg_file #(
   output wire [2:0]  credit_batch,
   output wire [7:0]  credit_time,
   output wire [9:0]  nak_time,
-  output wire [11:0] replay_time
+  output wire [11:0] replay_time,
+  output wire [9:0]  link_guard
 );
 
   localparam ROWS = 512 / CHANNELS;
@@ -38,7 +39,7 @@ module reg_file #(
   localparam XON_LEVEL = ROWS / 2;
   localparam [6:0] XOFF_RESET = XOFF_LEVEL[6:0];
   localparam [6:0] XON_RESET = XON_LEVEL[6:0];
-  localparam [31:0] ID = 32'hd2da0100 + CHANNELS;
+  localparam [31:0] ID = 32'hd2da0200 + CHANNELS;
 
   reg reset;
   reg clear;
@@ -143,6 +144,12 @@ module reg_file #(
     .write(write && request_addr == 8'h24), .wdata(request_wdata[11:0]), .value(replay_time)
   );
 
+  // the guard serves the link exits, so only the register-domain reset returns it
+  reg_setting #(.WIDTH(10), .RESET_VALUE(10'd128)) u_link_guard (
+    .clk(clk), .test_enable(test_enable), .reset(clear),
+    .write(write && request_addr == 8'h2c), .wdata(request_wdata[9:0]), .value(link_guard)
+  );
+
   // error counters, events registered where they arrive
   reg       crc_event;
   reg       seq_event;
@@ -224,6 +231,7 @@ module reg_file #(
       8'h20: selected = {22'd0, nak_time};
       8'h24: selected = {20'd0, replay_time};
       8'h28: selected = {8'd0, far_session, session, 6'd0, own_start_acked, rx_running};
+      8'h2c: selected = {22'd0, link_guard};
       8'h40: selected = {16'd0, crc_errors};
       8'h44: selected = {16'd0, seq_errors};
       8'h48: selected = {16'd0, naks_sent};

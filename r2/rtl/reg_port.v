@@ -32,7 +32,8 @@ module reg_port #(
   output wire [2:0]  credit_batch,
   output wire [7:0]  credit_time,
   output wire [9:0]  nak_time,
-  output wire [11:0] replay_time
+  output wire [11:0] replay_time,
+  output wire [9:0]  link_guard
 );
 
   reg reg_reset;
@@ -153,7 +154,8 @@ module reg_port #(
     .credit_batch(credit_batch),
     .credit_time(credit_time),
     .nak_time(nak_time),
-    .replay_time(replay_time)
+    .replay_time(replay_time),
+    .link_guard(link_guard)
   );
 
 endmodule

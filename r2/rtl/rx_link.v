@@ -5,6 +5,7 @@ module rx_link (
   input  wire [6:0]   ack_batch,
   input  wire [7:0]   ack_time,
   input  wire [9:0]   nak_time,
+  input  wire [9:0]   link_guard,
   input  wire [7:0]   session,
   input  wire [7:0]   tx_echo,
   input  wire [7:0]   tx_stream,
@@ -115,6 +116,23 @@ module rx_link (
   assign distance = flit_seq - expected;
   assign has_data = |flit_wvalid;
 
+  // link guard
+  // Every flit is ignored for link_guard cycles after the exit. A far link start made for an earlier
+  // use of our session can still be on the wire for one round trip after the reset began, and binding
+  // to it would open the far end's newer stream on our acknowledgment.
+  reg  [9:0] guard_count;
+  wire       guard_done;
+
+  assign guard_done = guard_count == 10'd0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      guard_count <= link_guard;
+    end else if (!guard_done) begin
+      guard_count <= guard_count - 10'd1;
+    end
+  end
+
   // link start fields
   wire [7:0] start_echo;
   wire [7:0] start_stream;
@@ -146,7 +164,7 @@ module rx_link (
   assign start_far = flit_data[31:24];
   assign start_far_zero = start_far == 8'd0;
   assign start_current = start_far_zero | ((start_far == tx_stream) & ~restart_tx);
-  assign start_taken = flit_start & start_current;
+  assign start_taken = flit_start & start_current & guard_done;
   assign start_ignored = flit_start & ~start_current;
 
   // a far start with echo 0 restarts the transmitter only once our own start was
