@@ -350,18 +350,21 @@ binding to it and acknowledging it opens that stream and no other. The argument 
 survives a reset, so it holds for any number of resets within the round trip and for a session that
 returns through a register-domain reset, a wrap or a reset of both domains.
 
-With a one-way PHY and channel latency of L cycles, the last copy of a superseded far LINK START
-reaches the receiver's decision stage at most 2L - 8 cycles after the exit. The input register and
-the CRC stage take 2 cycles at each receiver, the far end's transmit restart reaches its pins 5
-cycles after its decision, and its transmitter stops within 4 cycles of the reset pin falling, while
-the exit comes 20 cycles or more after the pin falls. The first far LINK START made for the new
-session, the answer to this end's LS(S, 0, 0), reaches the decision stage about 2L + 11 cycles after
-the exit. ``LINK_GUARD`` must therefore be at least 2L, which leaves 8 cycles of margin. A value
-above 2L + 11 makes the end ignore that answer too, and the link then starts on the far end's next
+With a one-way PHY and channel latency of L cycles, from ``phy_tx_flit`` of one end to
+``phy_rx_flit`` of the other, the last copy of a superseded far LINK START reaches the receiver's
+decision stage at most 2L - 7 cycles after the exit. The input register and the CRC stage take 2
+cycles at each receiver. The far end's restart register, flit select, CRC stage and output register
+put its new LINK START on its pins 5 cycles after its decision, and a flit that it had selected
+before can leave up to 4 cycles after that decision. The transmitter of this end sends nothing
+after the fourth cycle of its reset counted from the pin, and its receiver leaves reset at least 19
+cycles after the pin falls, since one cycle can be lost in sampling the 16-cycle pulse. The first
+far LINK START made for the new session, the answer to this end's LS(S, 0, 0), reaches the decision
+stage 2L + 12 cycles after the exit. ``LINK_GUARD`` must therefore be at least 2L, which leaves 7
+cycles of margin. A value above 2L + 12 makes the end ignore that answer too, and the link then starts on the far end's next
 replay, up to ``REPLAY_TIME`` cycles later. The reset value of 128 covers L up to 64 cycles, beyond
 the 54 cycles up to which the window covers the round trip (section Window and timers). On a shorter
-channel the first link start after a register-domain reset waits up to one ``REPLAY_TIME`` longer
-than in release 1.3, until software writes the channel's value. ``LINK_GUARD`` returns to its reset
+channel the first link start after power-on or a register-domain reset waits up to one
+``REPLAY_TIME`` longer than in release 1.3, until software writes the channel's value. ``LINK_GUARD`` returns to its reset
 value only on a register-domain reset and keeps its value through link resets, so a value written
 once serves every later link reset. A value of 0 gives no guard, which is the rule of release 1.3.
 
@@ -371,7 +374,7 @@ These options were weighed against the open path.
    :header: "Option", "Closes the path", "Link start", "Bits and cells", "Against a far end of 1.0 to 1.3"
    :widths: 22, 22, 18, 18, 20
 
-   "Link guard (release 2.0)", "yes, for a channel with 2L within ``LINK_GUARD``, in every model configuration", "no slower for ``LINK_GUARD`` up to 2L + 11, otherwise up to one ``REPLAY_TIME`` slower", "no flit bits, one register and a counter, about 60 cells", "links up; the guard protects the 2.0 end's own resets, and a reset of the 1.x end keeps the weakness"
+   "Link guard (release 2.0)", "yes, for a channel with 2L within ``LINK_GUARD``, in every model configuration", "no slower for ``LINK_GUARD`` up to 2L + 12, otherwise up to one ``REPLAY_TIME`` slower", "no flit bits, one register and a counter, about 60 cells", "links up; the guard protects the 2.0 end's own resets, and a reset of the 1.x end keeps the weakness"
    "Acknowledgments taken only after a far LINK START has named the stream, with a LINK START copy sent outside the sequence on every binding", "in the model with lanes of one flit; a far end that is reset twice can still take acknowledgments queued behind a stale LINK START on a long lane", "no slower", "a spare bit of the LINK START word for the capability, a third source at flit select with a hold of the new-flit stage, about 150 cells", "needs a fallback to the rule of 1.3, since a 1.x end never names a stream after it has bound"
    "Session numbers that cannot return within a round trip", "no: a reset of both domains must restart the session at a fixed value, since no register survives it", "no slower", "none", "links up"
    "A number chosen by the end itself in bits 60:32", "no: no register survives both resets, and a register without a reset breaks the four-state reset check", "no slower", "up to 29 bits of the LINK START word", "links up"
