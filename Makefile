@@ -9,9 +9,14 @@ THREADS ?= 6
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 MACROS := fakeram7_128x64 fakeregfile_128x64
 SYNTH_UNITS ?= tx_packer tx_link rx_link rx_queues fc_calendar reg_port
-SYNTH_SDC ?= constraints/func.sdc
-RTL ?= $(filter-out rtl/macros/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
-export BLOCK THREADS PLATFORM_DIR MACROS SYNTH_UNITS SYNTH_SDC
+DESIGN ?= design.json
+FUNC_SDC ?= constraints/func.sdc
+SHIFT_SDC ?= constraints/shift.sdc
+SYNTH_SDC ?= $(FUNC_SDC)
+RTL ?= $(filter-out rtl/macros/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))'))
+# A release other than 1.0 names a settings file that the layout stages read after the block's own.
+FLOW_SETTINGS ?=
+export BLOCK THREADS PLATFORM_DIR MACROS SYNTH_UNITS SYNTH_SDC FLOW_SETTINGS
 export FLOW_BUILD := $(BUILD)
 
 comma := ,
@@ -44,7 +49,7 @@ $(BUILD)/synth/netlist.v: $(BUILD)/stamps/synth
 synth: $(BUILD)/synth/netlist.v
 
 # layout stages
-STAGE_COMMON := flow/$(BLOCK)/setup.tcl flow/stages/load.tcl flow/stages/read_constraints.tcl constraints/func.sdc
+STAGE_COMMON := flow/$(BLOCK)/setup.tcl flow/stages/load.tcl flow/stages/read_constraints.tcl $(FUNC_SDC) $(FLOW_SETTINGS)
 
 define layout_stage
 $(BUILD)/stamps/$(1): $(3) FORCE
@@ -58,7 +63,7 @@ endef
 $(eval $(call layout_stage,2_floorplan,flow/stages/floorplan.tcl,$(BUILD)/synth/netlist.v flow/$(BLOCK)/floorplan.tcl))
 $(eval $(call layout_stage,3_pdn,flow/stages/pdn.tcl,$(BUILD)/2_floorplan.odb))
 $(eval $(call layout_stage,4_scan_swap,flow/stages/scan_swap.tcl,$(BUILD)/3_pdn.odb))
-$(eval $(call layout_stage,5_global_place,flow/stages/global_place.tcl,$(BUILD)/4_scan_swap.odb))
+$(eval $(call layout_stage,5_global_place,flow/stages/global_place.tcl,$(BUILD)/4_scan_swap.odb flow/stages/spare_cells.tcl))
 $(eval $(call layout_stage,6_scan_stitch,flow/stages/scan_stitch.tcl,$(BUILD)/5_global_place.odb))
 $(eval $(call layout_stage,7_detail_place,flow/stages/detail_place.tcl,$(BUILD)/6_scan_stitch.odb))
 
@@ -81,8 +86,8 @@ runs/$(BLOCK)_placed.png: $(BUILD)/stamps/picture
 # the floorplan and scan targets.
 flowcheck: $(BUILD)/7_detail_place.odb
 	@mkdir -p $(BUILD)/logs
-	CHECK_STAGE=7_detail_place CHECK_SDC=constraints/func.sdc $(LAYOUT) flow/stages/checks.tcl 2>&1 | tee $(BUILD)/logs/checks_func.log
-	CHECK_STAGE=7_detail_place CHECK_SDC=constraints/shift.sdc $(LAYOUT) flow/stages/checks.tcl 2>&1 | tee $(BUILD)/logs/checks_shift.log
+	CHECK_STAGE=7_detail_place CHECK_SDC=$(FUNC_SDC) $(LAYOUT) flow/stages/checks.tcl 2>&1 | tee $(BUILD)/logs/checks_func.log
+	CHECK_STAGE=7_detail_place CHECK_SDC=$(SHIFT_SDC) $(LAYOUT) flow/stages/checks.tcl 2>&1 | tee $(BUILD)/logs/checks_shift.log
 	CHECK_STAGE=7_detail_place $(LAYOUT) flow/stages/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log
 
 # The checks must fail on a spoiled copy of the placed design, on wrong settings and on broken constraints,
@@ -93,7 +98,7 @@ flowcheck-bad: $(BUILD)/7_detail_place.odb
 	CHECK_STAGE=7_detail_place $(LAYOUT) tests/cases/spoil_layout.tcl 2>&1 | tee $(BAD)/logs/spoil.log
 	! FLOW_BUILD=$(BAD) CHECK_STAGE=7_detail_place CHECK_SETTINGS=tests/cases/wrong_settings.tcl \
 	    $(LAYOUT) flow/stages/check_floorplan.tcl > $(BAD)/logs/check_floorplan.log 2>&1
-	! FLOW_BUILD=$(BAD) CHECK_STAGE=7_detail_place CHECK_SDC=constraints/func.sdc \
+	! FLOW_BUILD=$(BAD) CHECK_STAGE=7_detail_place CHECK_SDC=$(FUNC_SDC) \
 	    $(LAYOUT) flow/stages/checks.tcl > $(BAD)/logs/checks_layout.log 2>&1
 	! CHECK_STAGE=7_detail_place CHECK_SDC=tests/cases/unmatched.sdc \
 	    $(LAYOUT) flow/stages/checks.tcl > $(BAD)/logs/checks_unmatched.log 2>&1
@@ -133,8 +138,9 @@ equivalence-placed: $(BUILD)/7_detail_place.odb
 	$(call equivalence,equivalence_placed,$(BUILD)/7_detail_place.v,tclsh tools/remove_output.tcl scan_out $(BUILD)/7_detail_place.v $(BUILD)/equivalence_placed/in/netlist.v,$(WITHOUT_SCAN_OUT))
 
 # early sign-off on the placed design
+SIGNOFF_CONFIG ?= signoff/$(BLOCK).toml
 early: $(BUILD)/7_detail_place.odb
-	signoff run signoff/$(BLOCK).toml --early $(BUILD)/7_detail_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/7_detail_place.def
 
 # function checks of the sign-off command on the RTL and the bench
 SIGNOFF_CORES ?= 6
@@ -286,7 +292,7 @@ model-residual:
 # scan shift
 # The chains are traced in the netlist, and a pattern is shifted through all of them at once in simulation.
 .PHONY: scan-shift scan-shift-routed scan-shift-bad reset-x reset-x-bad
-CHECKS := build/checks
+CHECKS ?= build/checks
 SCAN_DOMAINS := 0-14:lclk 15:rclk
 CELL_MODELS := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v \
     asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v empty.v) $(wildcard rtl/macros/*.v)

@@ -22,6 +22,12 @@ foreach macro $macro_masters {
 }
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL SDFL* DFFHQx4* DFFLQ* DFFASRHQN* DFFHQNx3* DHL* DLL* ICG*}
 set func_sdc constraints/func.sdc
+set shift_sdc constraints/shift.sdc
+
+# corners
+# Libraries named here are read ahead of the slow corner's in the sessions that time both corners, so that the
+# design links to their cells.
+set fast_linked_libraries {}
 
 # floorplan
 # The outline is 2:1 with the long edges south and north. At RTL freeze the synthesized 12,776 um2 (macros
@@ -54,7 +60,13 @@ set queue_back_gap 1.0
 
 # placement
 set place_density 0.62
+set spare_island {}
 
 # scan
 set scan_chains_link 15
 set scan_chains_register 1
+
+# release settings
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
+}

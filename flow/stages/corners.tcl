@@ -15,13 +15,32 @@ proc corner_libraries {corner} {
     return $libs
 }
 
+proc linked_first {libs} {
+    set first {}
+    foreach lib $libs {
+        foreach pattern $::fast_linked_libraries {
+            if {[string match $pattern [file tail $lib]]} {
+                lappend first $lib
+            }
+        }
+    }
+    return $first
+}
+
 proc open_corners {odb} {
     define_corners slow fast
+    set fast [corner_libraries FF]
+    set first [linked_first $fast]
+    foreach lib $first {
+        read_liberty -corner fast $lib
+    }
     foreach lib [corner_libraries SS] {
         read_liberty -corner slow $lib
     }
-    foreach lib [corner_libraries FF] {
-        read_liberty -corner fast $lib
+    foreach lib $fast {
+        if {$lib ni $first} {
+            read_liberty -corner fast $lib
+        }
     }
     read_db $::build/$odb
     read_constraints $::func_sdc
@@ -48,15 +67,20 @@ proc write_timing_report {report} {
 # The routing and ECO stages time both modes as sign-off does: the functional one with scan_en and scan_mode
 # held low as its constraints say, and scan shift on its own constraints, each at both corners. The macro
 # views are read once and serve both corners.
-set shift_sdc constraints/shift.sdc
 set modes [list func $func_sdc shift $shift_sdc]
 
 proc open_modes {odb} {
     set macro_count [llength $::macro_masters]
     set slow [corner_libraries SS]
     set fast_cells [lrange [corner_libraries FF] 0 end-$macro_count]
-    foreach lib [concat $slow $fast_cells] {
+    set first [linked_first $fast_cells]
+    foreach lib [concat $first $slow] {
         read_liberty $lib
+    }
+    foreach lib $fast_cells {
+        if {$lib ni $first} {
+            read_liberty $lib
+        }
     }
     set fast [concat $fast_cells [lrange $slow end-[expr {$macro_count - 1}] end]]
     read_db $::build/$odb

@@ -3,4 +3,8 @@ open_stage 4_scan_swap.odb
 
 global_placement -timing_driven -skip_io -density $place_density
 
+if {[llength $spare_island]} {
+    source flow/stages/spare_cells.tcl
+}
+
 save_stage 5_global_place

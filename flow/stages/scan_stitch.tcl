@@ -147,12 +147,13 @@ foreach chain $chains {
 puts "scan stitch: $stitched flops on $index chains"
 
 # tie-offs
-# The scan outputs were tied low in the RTL. Tie cells and buffers left without a load are removed.
+# The scan outputs were tied low in the RTL. Tie cells and buffers left without a load are removed, spare
+# cells aside.
 set removed 1
 while {$removed} {
     set removed 0
     foreach inst [$block getInsts] {
-        if {![regexp {^(TIE|BUF)} [[$inst getMaster] getName]]} continue
+        if {![regexp {^(TIE|BUF)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
         set loads 0
         foreach iterm [$inst getITerms] {
             if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
