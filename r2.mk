@@ -28,3 +28,23 @@ r2-equivalence:
 
 r2-early:
 	$(r2_make) early
+
+# spare cells
+# The spares of the placed layout with their places, and the largest distance from any row to the nearest free
+# spare of each kind, which must stay within the plan's reach. The 1.3 layout holds no spares and must fail.
+.PHONY: r2-spares r2-spares-bad
+R2_SPARE_STAGE ?= 7_detail_place
+r2-spares: $(R2_BUILD)/$(R2_SPARE_STAGE).odb
+	@mkdir -p $(R2_BUILD)/reports
+	FLOW_SETTINGS=$(R2_SETTINGS) SPARE_DB=$< $(LAYOUT) flow/stages/spare_list.tcl > $(R2_BUILD)/logs/spares.log 2>&1 \
+	    || { grep '^FAIL' $(R2_BUILD)/logs/spares.log; exit 1; }
+	sed -n '/^spare /,$$p' $(R2_BUILD)/logs/spares.log | tee $(R2_BUILD)/reports/spares.txt
+
+r2-spares-bad: $(LINK_BUILD)/18_finish.odb
+	@mkdir -p $(R2_BUILD)/logs
+	! FLOW_SETTINGS=$(R2_SETTINGS) SPARE_DB=$< $(LAYOUT) flow/stages/spare_list.tcl > $(R2_BUILD)/logs/spares_bad.log 2>&1
+	grep -q '^FAIL no free spare cells in 18_finish.odb' $(R2_BUILD)/logs/spares_bad.log
+	! FLOW_SETTINGS=$(R2_SETTINGS) SPARE_DB=$(R2_BUILD)/$(R2_SPARE_STAGE).odb SPARE_REACH=5 $(LAYOUT) flow/stages/spare_list.tcl \
+	    > $(R2_BUILD)/logs/spares_reach_bad.log 2>&1
+	grep -q '^FAIL the nearest free nor2 is .* over 5.0 um' $(R2_BUILD)/logs/spares_reach_bad.log
+	@echo "the spare listing failed on the 1.3 layout and on a reach of 5 um as expected"

@@ -18,3 +18,6 @@ set spare_rows {11.0 33.0 65.0 99.0}
 set spare_island {NOR2x1 2 XNOR2x1 2 AO22x1 2 AND2x2 2 AND4x1 1 OR2x2 1 NAND2x1 1 OA21x2 1 INVx1 1 BUFx2 1 SDFHx1 1}
 set spare_island_rows 2
 set spare_tie TIELOx1
+# An ECO takes the nearest free spare of a kind. The islands' pitch puts one of every kind within this many
+# micrometres, Manhattan, of every point of every row.
+set spare_reach 35.0
