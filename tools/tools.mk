@@ -11,6 +11,7 @@ PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit
 VIEWER = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -gui
 EQUIVALENCE = $(EQCHECK) --config
 ECO_REPAIR_OPTIONS := tools/eco_repair.tcl
+LAYOUT_HOLD_OPTIONS := tools/hold_repair.tcl
 
 # equivalence job
 # The checker refuses paths through a link and inputs in its own folder, so it runs in the real build folder
