@@ -161,11 +161,14 @@ ci: tools-present
 	$(MAKE) early
 
 # clock tree, routing, eco and finish
-BACKEND_COMMON := flow/stages/corners.tcl
+# A release other than 1.0 may name a file of options that the tool adds to the hold repair.
+HOLD_REPAIR_OPTIONS ?=
+export HOLD_REPAIR_OPTIONS
+BACKEND_COMMON := flow/stages/corners.tcl $(HOLD_REPAIR_OPTIONS)
 $(eval $(call layout_stage,8_cts,flow/stages/cts.tcl,$(BUILD)/7_detail_place.odb flow/$(BLOCK)/clock.tcl $(BACKEND_COMMON)))
 $(eval $(call layout_stage,9_global_route,flow/stages/global_route.tcl,$(BUILD)/8_cts.odb flow/$(BLOCK)/route.tcl $(BACKEND_COMMON)))
 $(eval $(call layout_stage,10_detail_route,flow/stages/detail_route.tcl,$(BUILD)/9_global_route.odb $(BACKEND_COMMON)))
-$(eval $(call layout_stage,11_eco,flow/stages/eco.tcl,$(BUILD)/10_detail_route.odb flow/$(BLOCK)/eco.tcl $(BACKEND_COMMON)))
+$(eval $(call layout_stage,11_eco,flow/stages/eco.tcl,$(BUILD)/10_detail_route.odb flow/$(BLOCK)/eco.tcl flow/stages/port_reference.tcl $(BACKEND_COMMON)))
 $(eval $(call layout_stage,12_finish,flow/stages/finish.tcl,$(BUILD)/11_eco.odb $(BACKEND_COMMON)))
 
 .PHONY: cts route eco finish gds clock-report slvt-share hold-area backend-checks-bad signoff

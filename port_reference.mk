@@ -42,6 +42,7 @@ PORT_HANDOFF ?= $(SESSION_HANDOFF)
 PORT_OUT ?= $(SESSION_BUILD)/port_reference
 PORT_MODES := func shift
 PORT_CORNERS := SS TT FF
+PORT_KINDS ?= session handoff
 PORT_CHECK = PORT_DB=$(PORT_DB) PORT_SPEF=$(PORT_SPEF) $(LAYOUT) flow/stages/port_reference_check.tcl
 .PHONY: port-reference port-reference-bad
 
@@ -50,7 +51,7 @@ port-reference:
 	status=0; \
 	for mode in $(PORT_MODES); do \
 	    for corner in $(PORT_CORNERS); do \
-	        for kind in session handoff; do \
+	        for kind in $(PORT_KINDS); do \
 	            sdc=$(PORT_SDC_DIR)/$$mode.sdc; \
 	            if [ $$kind = handoff ]; then sdc=$(PORT_HANDOFF)/$(BLOCK)_$${mode}_$$corner.sdc; fi; \
 	            run=$(PORT_OUT)/$${kind}_$${mode}_$$corner; \

@@ -4,4 +4,4 @@
 if {[worst_slack -max] < 0} {
     repair_timing -setup -setup_margin 2.0 -skip_pin_swap
 }
-repair_timing -hold -hold_margin 5.0 -max_buffer_percent 2
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2 {*}$hold_repair_options

@@ -61,8 +61,8 @@ foreach entry $replay {
 }
 
 # queue macros
-# Lane l takes a quarter of the width. Its banks stand in two pairs, the even bank mirrored, so that each
-# pair's pins face one shared channel and the backs of neighbouring pairs meet across a blocked gap.
+# Lane l takes a quarter of the width. Its banks stand in two pairs, the first of each pair mirrored, so that
+# each pair's pins face one shared channel and the backs of neighbouring pairs meet across a blocked gap.
 set queue [macros_of fakeregfile_128x64 $queue_pattern]
 if {[llength $queue] != 16} {
     error "found [llength $queue] queue macros, expected 16"
@@ -71,15 +71,21 @@ set queue_master [[ord::get_db] findMaster fakeregfile_128x64]
 set queue_width [expr {[$queue_master getWidth] / double($micron)}]
 set pair_pitch [expr {($core_right - $core_left) / 8.0}]
 set channel [expr {$pair_pitch - 2 * $queue_width - $queue_back_gap}]
-set queue_y [snap [expr {$core_bottom + $queue_band_bottom}] 2.16]
+set queue_y [expr {[snap [expr {$core_bottom + $queue_band_bottom}] 2.16] + $queue_y_offset}]
+lassign $queue_orientations first_orientation second_orientation
 foreach entry $queue {
     lassign $entry inst lane bank
-    set pair [expr {2 * $lane + $bank / 2}]
+    foreach banks $queue_pairs {
+        if {$bank in $banks} {
+            set pair [expr {2 * $lane + [lsearch $queue_pairs $banks]}]
+            set side [lsearch $banks $bank]
+        }
+    }
     set pair_left [expr {$core_left + $queue_back_gap / 2 + $pair * $pair_pitch}]
-    if {$bank % 2 == 0} {
-        place_with_keepout $inst [snap $pair_left 0.432] $queue_y MY
+    if {$side == 0} {
+        place_with_keepout $inst [snap $pair_left 0.432] $queue_y $first_orientation
     } else {
-        place_with_keepout $inst [snap [expr {$pair_left + $queue_width + $channel}] 0.432] $queue_y R0
+        place_with_keepout $inst [snap [expr {$pair_left + $queue_width + $channel}] 0.432] $queue_y $second_orientation
     }
 }
 

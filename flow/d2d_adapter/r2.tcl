@@ -9,6 +9,23 @@ set shift_sdc r2/constraints/shift.sdc
 # every FF group, and the slow corner times the extra group from the FF tables, which only lowers its hold.
 set fast_linked_libraries {asap7sc7p5t_SIMPLE_RVT_FF_*}
 
+# queue macros
+# Synthesis builds each lane's bank mux from two-input stages over banks 0 and 2 and over banks 1 and 3. With
+# those banks paired across one channel, the first stage takes both inputs from its own channel, and only its
+# output crosses the macros to the lane's other channel, on M6 where the global routing of 1.0 overflowed.
+set queue_pairs {{0 2} {1 3}}
+
+# The write data of lane 2 reaches the channel of its first pair from the PHY band around the east end of replay
+# macro 2, which stands under that channel, and turned west in the rows above the macro. The queue row stands
+# 2.16 um higher than in 1.0, which widens the gap between the macro rows from 4.3 to 6.5 um.
+set queue_band_bottom 49.0
+
+# The read data pins lie at the foot of a queue macro's pin column and the write data above them. The macros
+# stand upside down, so that read data leaves at the top toward the bank mux and the core port and write data
+# comes in from the PHY side. Flipped, the pins fall half an M4 pitch off the tracks unless the row rises 0.024 um.
+set queue_orientations {R180 MX}
+set queue_y_offset 0.024
+
 # spare cells
 # Islands on a grid of eight columns over the core, in four rows of core y: the PHY band, the replay band
 # beside the macros, the queue channels and the core band. An island on a macro moves along x beside it. Each
@@ -18,6 +35,15 @@ set spare_rows {11.0 33.0 65.0 99.0}
 set spare_island {NOR2x1 2 XNOR2x1 2 AO22x1 2 AND2x2 2 AND4x1 1 OR2x2 1 NAND2x1 1 OA21x2 1 INVx1 1 BUFx2 1 SDFHx1 1}
 set spare_island_rows 2
 set spare_tie TIELOx1
+
 # An ECO takes the nearest free spare of a kind. The islands' pitch puts one of every kind within this many
 # micrometres, Manhattan, of every point of every row.
 set spare_reach 35.0
+
+# port budgets
+set constraints_on_wires 1
+
+# last hold repair
+# The repair pads only the ends below its margin, and legalizing and routing its changes moved a PHY input
+# that it had left at 5 ps to 0 ps, so the margin is wider than that of 1.0.
+set eco_hold_margin 10.0

@@ -29,6 +29,11 @@ set shift_sdc constraints/shift.sdc
 # design links to their cells.
 set fast_linked_libraries {}
 
+# The tree, routing and ECO stages read the constraints before the wires are estimated or extracted, so the
+# port budgets count from a register chosen on bare wires. With this set each stage reads them on the wires it
+# times, and the ECO stage on extracted ones, so the reference lands at the corner's mean.
+set constraints_on_wires 0
+
 # floorplan
 # The outline is 2:1 with the long edges south and north. At RTL freeze the synthesized 12,776 um2 (macros
 # 6,300) grows by scan, taps and placement repair to 14,353 um2, which fills this core of 26,912 um2 to 53.3%.
@@ -57,10 +62,16 @@ set replay_band_bottom 22.0
 set queue_pattern {lane\[(\d)\]\.bank\[(\d)\]\.store\.macro$}
 set queue_band_bottom 47.0
 set queue_back_gap 1.0
+set queue_pairs {{0 1} {2 3}}
+set queue_orientations {MY R0}
+set queue_y_offset 0.0
 
 # placement
 set place_density 0.62
 set spare_island {}
+
+# last hold repair on extracted wires
+set eco_hold_margin 5.0
 
 # scan
 set scan_chains_link 15

@@ -192,7 +192,11 @@ foreach inst $macros {
         }
     } elseif {[regexp $queue_pattern $name -> lane bank]} {
         incr queue_count
-        set facing [expr {$bank % 2 ? "west" : "east"}]
+        foreach banks $queue_pairs {
+            if {$bank in $banks} {
+                set facing [expr {[lsearch $banks $bank] ? "west" : "east"}]
+            }
+        }
         if {$side ne $facing || [free_room $inst $facing] < $least_channel} {
             fail "queue macro $name does not face its pair's channel to the $facing"
         }

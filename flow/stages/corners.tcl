@@ -1,3 +1,9 @@
+# options that a tool adds to the hold repair, from an optional file
+set hold_repair_options {}
+if {[info exists ::env(HOLD_REPAIR_OPTIONS)] && $::env(HOLD_REPAIR_OPTIONS) ne ""} {
+    source $::env(HOLD_REPAIR_OPTIONS)
+}
+
 # Later stages time the slow and the fast corner in one session. The macros have one view, read into both.
 proc corner_libraries {corner} {
     set libs {}
@@ -69,7 +75,15 @@ proc write_timing_report {report} {
 # views are read once and serve both corners.
 set modes [list func $func_sdc shift $shift_sdc]
 
-proc open_modes {odb} {
+proc read_mode_constraints {} {
+    foreach {mode sdc} $::modes {
+        set_mode $mode
+        read_constraints $sdc
+        set_propagated_clock [all_clocks]
+    }
+}
+
+proc open_modes {odb {constraints 1}} {
     set macro_count [llength $::macro_masters]
     set slow [corner_libraries SS]
     set fast_cells [lrange [corner_libraries FF] 0 end-$macro_count]
@@ -89,10 +103,8 @@ proc open_modes {odb} {
         define_scene ${mode}_slow -mode $mode -liberty $slow
         define_scene ${mode}_fast -mode $mode -liberty $fast
     }
-    foreach {mode sdc} $::modes {
-        set_mode $mode
-        read_constraints $sdc
-        set_propagated_clock [all_clocks]
+    if {$constraints} {
+        read_mode_constraints
     }
     set_wire_values
     set_routing_layers -signal $::signal_layers -clock $::clock_layers

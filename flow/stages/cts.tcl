@@ -355,6 +355,9 @@ detailed_placement
 # timing against the tree
 # Port budgets count from the mean flop arrival, so the constraints are read again once the tree stands.
 set ::clock_tree_built 1
+if {$constraints_on_wires} {
+    estimate_parasitics -placement
+}
 read_constraints $func_sdc
 unset_case_analysis [get_ports {scan_en scan_mode}]
 set_propagated_clock [all_clocks]
@@ -368,7 +371,7 @@ set hold_margin 8.0
 set hold_buffer_percent 15
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}$hold_repair_options
 detailed_placement
 check_placement
 

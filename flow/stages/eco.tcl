@@ -1,12 +1,34 @@
 source flow/stages/load.tcl
 source flow/stages/corners.tcl
 set ::clock_tree_built 1
-open_modes 10_detail_route.odb
 set block [ord::get_db_block]
 set_thread_count 8
 
 # extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+if {$constraints_on_wires} {
+    open_modes 10_detail_route.odb 0
+    set block [ord::get_db_block]
+    source flow/stages/port_reference.tcl
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+    read_constraints_on_wires $modes
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+    file mkdir $build/reports
+    set channel [open $build/reports/11_eco_port_reference.txt w]
+    set reference_failures 0
+    foreach corner {slow fast} {
+        lassign [report_port_reference $corner] failures lines
+        puts $channel [join $lines \n]
+        incr reference_failures $failures
+    }
+    close $channel
+    if {$reference_failures} {
+        error "$reference_failures port budget references are off their corner's mean"
+    }
+} else {
+    open_modes 10_detail_route.odb
+    set block [ord::get_db_block]
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

@@ -1,7 +1,7 @@
 source flow/stages/load.tcl
 source flow/stages/corners.tcl
 set ::clock_tree_built 1
-open_modes 8_cts.odb
+open_modes 8_cts.odb [expr {!$constraints_on_wires}]
 
 source flow/$design/route.tcl
 
@@ -10,9 +10,13 @@ global_route -congestion_iterations 50 -congestion_report_file $build/reports/9_
 
 # repair on routed wires
 estimate_parasitics -global_routing
+if {$constraints_on_wires} {
+    read_mode_constraints
+    estimate_parasitics -global_routing
+}
 repair_design
 repair_timing -setup -setup_margin 5.0
-repair_timing -hold -hold_margin 8.0 -max_buffer_percent 15
+repair_timing -hold -hold_margin 8.0 -max_buffer_percent 15 {*}$hold_repair_options
 
 # legalize what repair moved and route it again
 global_route -start_incremental
