@@ -9,7 +9,7 @@ link = "build/eco_link"
 
 [files]
 synth = "$r2/synth/netlist.v"
-def = "$r2/18_finish.def"
+def = "$r2/12_finish.def"
 gds = "$r2/d2d_adapter.gds"
 
 # chip integration keeps the floorplan of the 1.x block, so the new layout keeps its boundary
