@@ -38,7 +38,7 @@ set spare_tie TIELOx1
 
 # An ECO takes the nearest free spare of a kind. The islands' pitch puts one of every kind within this many
 # micrometres, Manhattan, of every point of every row.
-set spare_reach 35.0
+set spare_reach 36.0
 
 # port budgets
 set constraints_on_wires 1

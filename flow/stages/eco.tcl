@@ -1,7 +1,6 @@
 source flow/stages/load.tcl
 source flow/stages/corners.tcl
 set ::clock_tree_built 1
-set block [ord::get_db_block]
 set_thread_count 8
 
 # extracted wires
