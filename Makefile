@@ -159,6 +159,12 @@ ci: tools-present
 	$(MAKE) flowcheck-bad
 	$(MAKE) equivalence
 	$(MAKE) early
+	$(MAKE) r2-place
+	$(MAKE) r2-flowcheck
+	$(MAKE) r2-spares
+	$(MAKE) r2-spares-bad
+	$(MAKE) r2-equivalence
+	$(MAKE) r2-early
 
 # clock tree, routing, eco and finish
 # A release other than 1.0 may name a file of options that the tool adds to the hold repair.
