@@ -686,6 +686,14 @@ channel of about 11 um, which holds the write fan-out, the bank mux for the pair
 buffers. The macros block M1 to M4, so the flit buses cross them on M5 to M7. Signals route on M1
 to M7, and M8 and M9 carry power.
 
+From release 2.0 banks 0 and 2, and banks 1 and 3, form the pairs. Synthesis builds each lane's bank
+mux from two-input stages over those banks, so the first stage takes both inputs within one channel
+and only its output crosses to the lane's other channel. The queue macros also stand upside down
+(R180 and MX), with the read data pins at the top of the pin column toward the core port and the
+write data below them, and the queue row starts at 49.7 um, which widens the routing gap above the
+replay row from 4.3 to 6.5 um. Flipped, the M4 pins land on their tracks with the row raised by
+0.024 um.
+
 .. csv-table:: Pins
    :header: "Edge", "Ports", "Pins", "Pitch"
    :widths: 14, 50, 12, 24
@@ -693,6 +701,63 @@ to M7, and M8 and M9 carry power.
    "south", "``phy_tx_flit``, ``phy_rx_flit`` in 20 lane groups of 16 transmit and 16 receive pins, in PHY lane order from west to east, with ``lclk`` and ``lrst_n`` at the west end", "642", "0.35 um on M5"
    "north", "``core_tx_*`` and ``core_rx_*``", "569", "0.39 um on M5"
    "east, north half", "``reg_*``, ``rclk``, ``rrst_n``, ``scan_*``", "111", "0.288 um on M4"
+
+Spare cells
+===========
+
+From release 2.0 the layout carries spare cells, so that a later change of logic can be made in the
+metal and via layers with the cells in place. They stand in 32 islands on a grid over the
+standard-cell area, eight columns at a pitch of 29 um (the core width over eight) and four rows at
+11, 33, 65 and 99 um of core height. The rows fall in the PHY band, the replay band beside the
+macros, the queue channels and the core band. An island whose grid point falls on a macro or its
+keep-out moves along x to the nearer side of it. The islands are created after global placement and
+ahead of the scan stitch, and detailed placement legalizes them with the other cells.
+
+The mix follows the changes of releases 1.1 to 1.3, each of which needed a scan flip-flop or a few
+two-input gates. The largest, release 1.3 with 47 cells, was mostly NOR2, XNOR2, AO22 and AND cells
+for a field compare and a multiplexer, 31 of them in ``rx_link`` and 16 in ``tx_link``.
+
+.. csv-table:: Spare cells
+   :header: "Cell", "Per island", "In all"
+   :widths: 30, 20, 20
+
+   "``NOR2x1``", "2", "64"
+   "``XNOR2x1``", "2", "64"
+   "``AO22x1``", "2", "64"
+   "``AND2x2``", "2", "64"
+   "``AND4x1``", "1", "32"
+   "``OR2x2``", "1", "32"
+   "``NAND2x1``", "1", "32"
+   "``OA21x2``", "1", "32"
+   "``INVx1``", "1", "32"
+   "``BUFx2``", "1", "32"
+   "``SDFHx1``", "1", "32"
+   "``TIELOx1`` (ties the inputs)", "1", "32"
+   "total", "16", "512"
+
+An island takes 6.9 um of row in two rows and 1.87 um2, and all islands 59.7 um2, which is 0.2
+points of utilization. The eight islands of the PHY band and the eight beside the replay macros hold
+32 NOR2, 32 XNOR2 and 32 AO22 cells, against the 10, 8 and 8 that release 1.3 needed along that
+band. Every point of every row lies within 36 um (Manhattan) of a free spare of every kind.
+
+Every input of a spare gate is tied low through its island's own tie cell, and its output is left
+open. The gates and tie cells are marked dont_touch, so that repair and the later stages keep them.
+The spare flip-flops are not, since the clock tree builder refuses a flop it may not touch. Each
+takes ``lclk`` through an always-enabled gate like any ungated flop, ``scan_en`` at SE and the tie
+at D, and sits on the scan chains: the stitch takes it into a link-domain chain by location like
+every other flop, so the chains hold the flops of the logic and the 32 spares, and the scan shift
+and the chain count include them. An ECO that uses a spare flop reconnects its D, and its clock if
+the new register needs a gated one, and leaves SI, SE and QN alone, so the flop keeps its place in
+its chain and the shift pattern is unchanged.
+
+A spare is named ``spare_II_KIND_N``, where II is the island (01 to 32, west to east and then south
+to north) and KIND the cell's function in lower case (``nor2``, ``xnor2``, ``ao22``, ``and2``,
+``and4``, ``or2``, ``nand2``, ``oa21``, ``inv``, ``buf``, ``sdfh``). The tie cell ``spare_II_tie``
+drives the net ``spare_II_low``. A spare is free while every data input is on its island's
+``spare_II_low``. An ECO takes, of the free instances that match ``spare_*_KIND_*``, the one whose
+centre lies nearest (Manhattan) to the cells it is to join, and reconnects its pins. ``make
+r2-spares`` lists every spare with its place and state, and for each kind the largest distance from
+any point of any row to the nearest free spare.
 
 Power grid
 ==========
@@ -728,7 +793,8 @@ Scan
 
 Every flip-flop is a scan flop, swapped after the floorplan and stitched by location after global
 placement. There are 15 chains on ``lclk`` (``scan_in[14:0]``, about 600 flops each) and one on
-``rclk`` (``scan_in[15]``). The ASAP7 scan flop has only a QN output, so the chains invert. No
+``rclk`` (``scan_in[15]``). From release 2.0 the 32 spare flops are on the link-domain chains too
+(section Spare cells). The ASAP7 scan flop has only a QN output, so the chains invert. No
 chain ends on the first stage of a synchronizer. ``scan_en`` and ``scan_mode`` have no boundary
 register, because a registered shift enable would itself shift and turn every other shift cycle
 into a capture. They drive a buffer tree from the pin and are timed in the shift mode.

@@ -1,0 +1,133 @@
+=====================================================================
+Release 2.0: layout
+=====================================================================
+
+The 2.0 layout is built from the r2/ sources by the stages of the 1.0 flow, with the settings of
+flow/d2d_adapter/r2.tcl read after the block's own and the build in ``build/r2`` (``make r2-gds``).
+It keeps the outline, ports, pin shapes and pin order of releases 1.0 to 1.3, since the floorplan
+script places the pins as before, and it carries 32 islands of spare cells. The runs below were
+made at 6 threads (the detailed router at 8). Runs L1 to L7 used working states of the flow
+between commits bc4cfc3 and 645a7ae. L8 is the layout of commit 645a7ae, which differs from the
+state it was built on only in two comments of the settings file.
+
+.. csv-table:: Runs of the 2.0 layout (flow figures, extracted wires after the ECO stage)
+   :header: "Run", "What changed", "Stage reached", "Setup WNS SS (ps), func / shift", "Hold WNS FF (ps)", "Hold buffers (from input ports)", "Overflow, edges / tracks", "DRC"
+   :widths: 5, 40, 10, 12, 8, 12, 10, 5
+
+   "L1", "1.0 stages on r2/, spare cells, two-corner sessions linked to the FF simple cells, ECO constraints read on extracted wires", "GDS", "+74.4 / +216.7", "+8.1", "4,961 (2,060)", "24 / 25", "0"
+   "L2", "L1 with the tree and routing stages reading the constraints on their estimated wires", "GDS", "+89.6 / not read", "+9.9", "5,025 (2,060)", "not counted", "0"
+   "L3", "L2 with hold repair only at ends below the margin", "GDS", "+93.2 / +194.3", "-0.0", "2,933 (1,721)", "21 / 21", "0"
+   "L4", "L3 with an ECO hold margin of 10 ps and the queue banks paired 0 and 2, 1 and 3", "GDS", "+45.8 / +222.8", "+7.6", "2,894 (1,583)", "10 / 10", "0"
+   "L5", "L4 with the queue row 2.16 um higher", "global route", "", "", "", "10 / 10", ""
+   "L6", "L5 with the queue macros upside down", "global route", "", "", "", "3 / 3", ""
+   "L7", "L6 with the replay macros moved west off the queue channels (not kept)", "global route", "", "", "", "4 / 4", ""
+   "L8", "L6 to GDS (commit 645a7ae)", "GDS, sign-off run R2S1", "+99.0 / +198.6", "+10.0", "2,795 (1,582)", "3 / 3", "0"
+
+Spare cells
+===========
+
+The islands are created at the end of the global placement stage, before the scan stitch, and
+detailed placement legalizes them (section Spare cells of the specification). The stitch takes the
+32 spare flops into the link-domain chains by location, so chains 0 to 14 hold 12,695 flops and
+chain 15 holds 82. ``make r2-spares`` on the placed L8 layout::
+
+    utilization 53.6% with the spares, 53.4% without (spares 59.7 um2 of 8115 um2 of cells)
+
+    kind       free   reach_um  farthest row point
+    nor2         64       34.8  (235.8, 47.4)
+    xnor2        64       33.6  (235.8, 47.4)
+    ao22         64       32.5  (235.8, 47.7)
+    and2         64       31.9  (235.8, 47.4)
+    and4         32       35.2  (235.8, 48.2)
+    ...
+    sdfh         32       32.5  (235.8, 47.9)
+
+The farthest point of every kind is the east end of the rows between replay macro 4 and the queue
+row, where the island of the replay band has moved west of the macro. The plan's reach was first
+35 um, which L1 met (34.8 um) and L8 missed by 0.2 um for AND4 once the queue row had moved up, so
+it is now 36 um. After routing the utilization is 57.0% with the spares and 56.8% without.
+``make r2-spares-bad`` fails on the placed 1.0 layout (no free spare cells) and on a reach of 5 um.
+
+Fast-corner library
+===================
+
+The kit's FF file of the RVT simple cells is a later release (250407) than its SS and TT files,
+and it has a third timing group from each input of XOR2, XNOR2 and HAxp5 to the output. A session
+that reads SS first links the design to the SS cells and passes that group by (STA-1122). On a
+flop, XOR2x1 and flop test at FF the hold slack was 34.53 ps linked to SS against 33.00 ps in an
+FF-only session, and 33.00 ps linked to FF. With the FF simple cells read first, the 2.0 logs hold
+no STA-1122. The slow corner then lacks the group and times it from the FF tables (STA-1111), which
+leaves setup at SS unchanged, since the slower SS groups stay the latest, and can only lower hold
+at SS. The clock report's three-corner session is unchanged, since no clock path holds such a cell.
+
+Port budget references
+======================
+
+The ECO stage now extracts the parasitics before it reads the constraints, so the helper of the
+constraints picks the reference register on extracted wires. Both corners share one reference in
+that session, and its arrival lies at each corner's mean to within a fraction of a picosecond
+(``build/r2/reports/11_eco_port_reference.txt`` of L8)::
+
+    PASS lclk reference of func at slow: ... -0.09 ps from the mean of 12695 register clock pins
+    PASS lclk reference of func at fast: ... +0.13 ps from the mean of 12695 register clock pins
+
+The tree and routing stages read the constraints after the wires they time are estimated (L2).
+That moved no hold buffer: L2 put as many behind the input ports as L1.
+
+Hold buffers behind the input ports
+===================================
+
+The repair of the 1.0 stages pads every end that misses the margin and also ends that meet it
+narrowly. In L2 the ECO stage found 3 ends under its 5 ps margin and inserted 1,178 buffers, and the
+global-route stage 1,119 for 482 ends. With padding only at ends below the margin (the option in
+tools/, L3) the same stages inserted 6 and 549, and the layout went from 5,025 to 2,933 hold buffers,
+2,060 to 1,721 of them behind the input ports. The ECO's own routing then left one PHY input at
+-0.0 ps, which the margin of 10 ps of L4 covers. In L8, 1,582 buffers stand behind the input ports
+(2,301 in 1.0), 2.57% of the standard-cell area in all.
+
+The constraints and the clock tree were not changed for these buffers. The specification gives the
+maximum input delays and the hold uncertainty, and the minimum input delay of 0 ps from the mean
+clock arrival is the project's, so it can change only with hold figures of the PHY and the core,
+which the specification does not give. Clocking the input registers early, within the 25 ps that
+the specification's skew budget allows a flop, would save about one buffer a bit at FF and move the
+hold need onto the paths behind those registers. It was not tried.
+
+Global-route overflow
+=====================
+
+L1 ended global routing 25 tracks over the adjusted capacity on 24 edges, as 1.0 did, over the
+inner queue lanes and in the rows between the replay and queue macros. Three causes were taken out,
+each judged at global route:
+
+* The bank mux takes banks 0 and 2 and banks 1 and 3 in its first stage, while the pairs across a
+  channel were banks 0 and 1 and banks 2 and 3, so every first-stage gate had one input from each
+  channel. With the banks paired as the mux takes them (L4) the overflow over lane 1 went away, 21
+  to 10 edges.
+* Replay macro 2 stands under the channel of lane 2's first pair, and the write data of that lane
+  came around its east end and turned west in the 4.3 um gap above the replay row (x 142, y 43 to
+  49 um). The queue row 2.16 um higher (L5) cleared the gap, but the overflow moved into the queue
+  macros' pin columns, 10 edges.
+* The read data pins lie at the foot of a queue macro's pin column, so read data left southward
+  and crossed the write data on its way to the bank mux and the core port. With the macros upside
+  down (R180 and MX, L6) the read data leaves at the top, 3 edges.
+
+The three left are single tracks at the pin column of lane 2 bank 2 (x 140.2 to 141.4 um, y 73.5 to
+75.2 um), where lane 2's write data crosses the macro between its two channels at the height of the
+write data pins::
+
+    comment: capacity:6 usage:7 congestion:1
+    bbox = (140.2200, 73.5300) - (140.7900, 74.1000) on Layer -
+
+Each write-data net reaches all four banks of its lane, so it must cross two macros between the
+lane's channels, on M6 over the macros. Moving the replay macros west off the queue channels (L7)
+gave 4 edges at other pin columns and was dropped. The router reports free raw tracks on every such
+edge, and detailed routing ends with no marker. Global routing of 2.0 therefore does not yet end
+with no overflow.
+
+Not checked
+===========
+
+* Equivalence of the routed 2.0 netlist outside the sign-off command, and the hand-off views of the
+  2.0 layout, were not run.
+* No ECO has used the spares, so the reconnection of a spare was not exercised.
+* The plan's 25 ps window for flops around the mean and early input registers were not tried.

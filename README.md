@@ -151,7 +151,11 @@ The flow is driven by make from the repository root. Build output goes to `build
 
 | Command | What it does |
 |---|---|
-| `make ci` | the checks of every landing: sign-off function checks (lock, design, bench, mutants, coverage), the patched sources of releases 1.1, 1.2 and 1.3 with the lock, design and bench checks of their configurations, the flow through detailed placement, the flow checks and their failing inputs, equivalence, and the early sign-off run on the placed DEF |
+| `make ci` | the checks of every landing: sign-off function checks (lock, design, bench, mutants, coverage), the patched sources of releases 1.1, 1.2 and 1.3 with the lock, design and bench checks of their configurations, the flow through detailed placement, the flow checks and their failing inputs, equivalence, and the early sign-off run on the placed DEF, and for release 2.0 the flow through detailed placement, its flow checks, the spare listing and its failing input, equivalence and the early sign-off run |
+| `make r2-synth`, `make r2-place`, `make r2-gds` | release 2.0: synthesis of the r2/ sources, the flow through detailed placement with the spare cells, and on to the finished layout and GDS, all in `build/r2` |
+| `make r2-flowcheck`, `make r2-equivalence`, `make r2-early` | release 2.0: the flow checks on the placed layout, equivalence of its synthesized netlist with the r2/ RTL, and the sign-off command's early checks on the placed DEF |
+| `make r2-spares`, `make r2-spares-bad` | release 2.0: the spare cells with their places and state, utilization with and without them, and the largest distance from any row to the nearest free spare of each kind (at most 36 um); and the listing on a layout without spares and on a reach of 5 um, each of which must fail |
+| `make r2-signoff`, `make r2-scripts`, `make r2-port-reference`, `make r2-input-hold` | release 2.0: the whole sign-off of `signoff/d2d_adapter_r2.toml` with the spare listing, flow checks, the project's scripts and the port reference; the scripts alone (clock report, SLVT share, hold-buffer area and listing, scan shift with the spare flops, four-state reset, `scan_en` at SS, TT and FF, worst hold per input bit, worst paths, IR split); the port budget references at SS, TT and FF; the input-bit hold listing |
 | `make signoff` | release 1.3, after rebuilding 1.0 and the 1.1 and 1.2 ECOs as its start: the whole sign-off run of `signoff/d2d_adapter_link.toml`, the project's scripts on the 1.3 layout (clock report, SLVT share, hold-buffer area, scan shift with the 1.3 chain lengths, four-state reset, `scan_en` at SS, TT and FF, hold buffers by path, worst paths per mode, IR split), the hand-off views with their check, and the port reference check; `SIGNOFF_FLAGS=--record` writes the figures to runs/signoff.csv |
 | `make -j2 signoff-releases` | releases 1.0, 1.1 and 1.2 judged again, two at a time, each by the whole sign-off run and its scripts (run S7) |
 | `make link-src`, `make link-synth`, `make link-function` | release 1.3: the patches of 1.1, 1.2 and 1.3 applied in order to a copy of the sources in `build/eco_link/src`, that copy synthesized (the equivalence reference), and the lock, design and bench checks of its configuration |
@@ -198,6 +202,15 @@ The flow is driven by make from the repository root. Build output goes to `build
 | `make model`, `make model-bug`, `make model-reuse`, `make model-residual`, `make model-register-rows` | the Murphi protocol models (outside CI; needs the Debian package rumur), the same on planted faults, the session reuse under the rules of 1.0 to 1.2, and the path that 1.3 leaves open, each of those three expected to fail in the model, and the register configuration with two queue rows, which `make model` runs with one; the `wrap` configuration of `make model` fails as a listed miss (release notes, release 1.3) |
 
 CI runs `.ci/run`, which calls `make ci`.
+
+Release 2.0 stands beside releases 1.0 to 1.3 in the same checkout. Its sources are whole files in
+r2/ (RTL, bench, constraints and `r2/design.json`), with the patches of 1.1 to 1.3 folded in, while
+rtl/, tb/, constraints/ and eco/ stay as they are, so that `make gds` still rebuilds 1.0 and the ECO
+targets rebuild 1.1 to 1.3 from their own sources. The 2.0 layout runs the same stage scripts as
+1.0 (the Makefile, flow/stages and flow/d2d_adapter) into `build/r2`: r2.mk calls them with the 2.0
+sources and constraints, the settings of flow/d2d_adapter/r2.tcl read after the block's own, and the
+hold repair option named in tools/. Every setting that 2.0 changes keeps its 1.0 value by default,
+so the 1.0 stages give the same layout as before.
 
 ## Tools
 
