@@ -71,7 +71,7 @@
       "+test=wrap",
       "+test=restarts +then=bytes +far=1.2",
       "+test=credits",
-      "+test=slots",
+      "+test=slots +then=e5_reuse",
       "+test=registers +then=sessions"
     ]
   },

@@ -53,6 +53,7 @@ class far_end;
   bit [3:0] store_valid [256];
   bit [3:0] store_ctrl [256];
   longint sent_at [256];
+  bit start_at [256];
   longint worst_ack_latency;
   bit replaying;
   bit [7:0] replay_ptr;
@@ -228,6 +229,7 @@ class far_end;
     worst_ack_latency = 0;
     for (int i = 0; i < 256; i++) begin
       sent_at[i] = 0;
+      start_at[i] = 0;
       store_data[i] = 0;
       store_valid[i] = 0;
       store_ctrl[i] = 0;
@@ -372,7 +374,7 @@ class far_end;
           start_acked = 1;
         end
         for (bit [7:0] s = oldest; s != n + 8'd1; s++)
-          if (now - sent_at[s] > worst_ack_latency)
+          if (!start_at[s] && now - sent_at[s] > worst_ack_latency)
             worst_ack_latency = now - sent_at[s];
         oldest = n + 1;
       end else if (now < quiet_until)
@@ -870,6 +872,7 @@ class far_end;
         f[300] = 1;
         store_data[0] = f[255:0];
         sent_at[0] = now;
+        start_at[0] = 1;
         store_valid[0] = 4'b0001;
         store_ctrl[0] = 4'b0001;
         next_seq = 1;
@@ -906,6 +909,7 @@ class far_end;
       stray_data_flits += stray_data;
       f[295:288] = next_seq;
       sent_at[next_seq] = now;
+      start_at[next_seq] = 0;
       store_data[next_seq] = f[255:0];
       store_valid[next_seq] = f[299:296];
       store_ctrl[next_seq] = f[303:300];

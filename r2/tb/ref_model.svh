@@ -10,6 +10,10 @@ class ref_model;
   longint bytes_matched [2];
   longint worst_latency [2];
 
+  // once a direction's stream has opened for good, no restart may put its segments at risk again
+  bit locked [2];
+  string lock_what [2];
+
   function new();
     for (int dir = 0; dir < 2; dir++) begin
       pushed[dir] = 0;
@@ -18,6 +22,8 @@ class ref_model;
       risk_marks[dir] = 0;
       bytes_matched[dir] = 0;
       worst_latency[dir] = 0;
+      locked[dir] = 0;
+      lock_what[dir] = "";
       for (int c = 0; c < CHANNELS; c++)
         at_risk[dir][c] = 0;
     end
@@ -53,7 +59,17 @@ class ref_model;
   endfunction
 
   // every segment queued so far may be lost by a reset or a restart
+  function void lock(int dir, string what);
+    locked[dir] = 1;
+    lock_what[dir] = what;
+  endfunction
+
   function void mark_at_risk(int dir);
+    if (locked[dir]) begin
+      fail($sformatf("%s: a restart put %0d segments to the %s at risk after the stream that carries them opened", lock_what[dir],
+                     waiting(dir), name(dir)));
+      locked[dir] = 0;
+    end
     risk_marks[dir]++;
     for (int c = 0; c < CHANNELS; c++)
       at_risk[dir][c] = expected[dir][c].size();

@@ -7,6 +7,7 @@ function automatic int run_limit_ns(string name);
     "restarts": return 40000;
     "sessions": return 60000;
     "reuse": return 60000;
+    "e5_reuse": return 80000;
     default: return 25000;
   endcase
 endfunction
@@ -23,6 +24,7 @@ task automatic run_test(string name);
     "restarts": run_restarts();
     "sessions": run_sessions();
     "reuse": run_reuse();
+    "e5_reuse": run_e5_reuse();
     "wrap": run_wrap();
     "bytes": run_bytes();
     "credits": run_credits();
@@ -87,7 +89,7 @@ endtask
 // the batch timeout bounds how long an accepted flit waits for its acknowledgment
 task automatic check_ack_latency(string what);
   int bound;
-  bound = 2 * LATENCY + 8 + 20;
+  bound = 2 * channel_latency + 8 + 20;
   if (far.worst_ack_latency > bound)
     fail($sformatf("%s: a flit waited %0d cycles for its acknowledgment, more than %0d", what,
                    far.worst_ack_latency, bound));
@@ -238,7 +240,7 @@ task automatic run_r2_regreset();
       fail($sformatf("phase %0d: NAK_TIME reads %0d after the reset", k, value));
     reg_write_word(ADDR_NAK_TIME, second_value);
     reg_expect(ADDR_NAK_TIME, second_value, $sformatf("phase %0d", k));
-    reg_expect(ADDR_ID, 32'hD2DA0100 + CHANNELS, $sformatf("phase %0d", k));
+    reg_expect(ADDR_ID, dut_id(), $sformatf("phase %0d", k));
     wait_link_up($sformatf("link reset in phase %0d", k));
   end
   core_gap_permille = 0;
@@ -283,15 +285,15 @@ task automatic run_r11_pause();
   wait_drained(4000);
   $display("r11_pause: worst latency %0d cycles to the far end, %0d to the core", board.worst_latency[TO_FAR],
            board.worst_latency[TO_CORE]);
-  if (board.worst_latency[TO_FAR] > PAUSE_LATENCY_LIMIT || board.worst_latency[TO_CORE] > PAUSE_LATENCY_LIMIT)
-    fail($sformatf("a segment took more than %0d cycles to be delivered", PAUSE_LATENCY_LIMIT));
+  if (board.worst_latency[TO_FAR] > channel_latency + 32 || board.worst_latency[TO_CORE] > channel_latency + 32)
+    fail($sformatf("a segment took more than %0d cycles to be delivered", channel_latency + 32));
   check_counters("r11_pause", 1);
 endtask
 
 task automatic check_register_after(string what);
   reg_write_word(ADDR_CREDIT_TIME, 8'h5A);
   reg_expect(ADDR_CREDIT_TIME, 8'h5A, what);
-  reg_expect(ADDR_ID, 32'hD2DA0100 + CHANNELS, what);
+  reg_expect(ADDR_ID, dut_id(), what);
   reg_write_word(ADDR_CREDIT_TIME, 16);
 endtask
 
@@ -314,7 +316,7 @@ task automatic run_resets();
     pulse_lrst(16);
     if (core_tx_valid !== 1'b1 && core_source.total() > 0)
       fail("no core transfer was offered in the first cycle after the link reset");
-    reg_expect(ADDR_ID, 32'hD2DA0100 + CHANNELS, "first access after a link reset");
+    reg_expect(ADDR_ID, dut_id(), "first access after a link reset");
     wait_link_up("a link reset alone");
     check_register_after("after a link reset alone");
   end
@@ -326,7 +328,7 @@ task automatic run_resets();
     starts_before = t_starts;
     delivered_before = board.matched[TO_FAR] + board.matched[TO_CORE];
     pulse_rrst(4);
-    reg_expect(ADDR_ID, 32'hD2DA0100 + CHANNELS, "first access after a register reset");
+    reg_expect(ADDR_ID, dut_id(), "first access after a register reset");
     check_register_after("after a register reset alone");
     reg_read(ADDR_STATUS, value);
     if (value[1:0] !== 2'b11 || value[15:8] != t_session || value[23:16] != far.session)
@@ -362,7 +364,7 @@ task automatic run_resets();
         pulse_lrst(16);
       end
     join
-    if (!ok || value != 32'hD2DA0100 + CHANNELS)
+    if (!ok || value != dut_id())
       fail($sformatf("link reset in cycle %0d of a read returned %h", k, value));
     wait_link_up("a link reset during a read");
     if (k == 0 && t_session != 1)
@@ -440,6 +442,7 @@ task automatic run_farreset();
   bit [63:0] stale;
   int restarts_before, duplicates_before, replays_before, injected_before;
   min_segments = 1500;
+  reg_write_word(ADDR_LINK_GUARD, 2 * channel_latency);
   add_traffic(core_source, 300, 1, 1024, 16'hFFFF);
   add_traffic(far_source, 300, 1, 1024, 16'hFFFF);
   core_enable = 1;
@@ -532,6 +535,7 @@ task automatic run_farreset();
   // the remaining cases need a channel long enough that a second start leaves before the answer to
   // the first arrives
   lengthen_channel(32);
+  reg_write_word(ADDR_LINK_GUARD, 2 * channel_latency);
   add_traffic(core_source, 200, 1, 1024, 16'hFFFF);
   add_traffic(far_source, 200, 1, 1024, 16'hFFFF);
 
@@ -864,7 +868,9 @@ task automatic run_sessions();
   session_order("rrst_n released four cycles after lrst_n", 20, 24, 1);
   session_order("rrst_n held 48 cycles after lrst_n", 20, 68, 1);
 
-  // 255 link-domain resets without a register-domain reset, each read back while the link comes up
+  // 255 link-domain resets without a register-domain reset, each read back while the link comes up, with
+  // the guard written for the lane so that no bring-up waits for the far end's timer
+  reg_write_word(ADDR_LINK_GUARD, 2 * channel_latency);
   far_losses = far.restarts_run;
   session = 8'h01;
   previous = session;
@@ -1136,17 +1142,22 @@ endtask
 task automatic run_registers();
   bit [7:0] addresses [10] = '{ADDR_XOFF, ADDR_XON, ADDR_BURST, ADDR_ACK_BATCH, ADDR_ACK_TIME,
                                ADDR_CREDIT_BATCH, ADDR_CREDIT_TIME, ADDR_NAK_TIME, ADDR_REPLAY_TIME, ADDR_ID};
-  bit [31:0] resets [10] = '{3 * ROWS / 4, ROWS / 2, 8, 16, 8, 7, 16, 96, 256, 32'hD2DA0100 + CHANNELS};
+  bit [31:0] resets [10] = '{3 * ROWS / 4, ROWS / 2, 8, 16, 8, 7, 16, 96, 256, 0};
   bit [31:0] masks [10] = '{32'h7F, 32'h7F, 32'hF, 32'h7F, 32'hFF, 32'h7, 32'hFF, 32'h3FF, 32'hFFF, 32'h0};
   bit [7:0] counters [7] = '{ADDR_CRC_ERRORS, ADDR_SEQ_ERRORS, ADDR_NAKS_SENT, ADDR_NAKS_RECEIVED,
                              ADDR_REPLAYS, ADDR_PROTOCOL_ERRORS, ADDR_LINK_RESTARTS};
-  bit [7:0] unmapped [6] = '{8'h2C, 8'h30, 8'h3C, 8'h5C, 8'h80, 8'hFC};
+  bit [7:0] unmapped [6] = '{8'h30, 8'h34, 8'h3C, 8'h5C, 8'h80, 8'hFC};
   bit [31:0] value;
   min_segments = 100;
+  resets[9] = dut_id();
+  if (!dut_release_1_3)
+    reg_expect(ADDR_LINK_GUARD, GUARD_RESET, "reset value");
   for (int i = 0; i < 10; i++)
     reg_expect(addresses[i], resets[i], "reset value");
+  // at the guard's reset value the far end's answer to the first link start falls inside the guard, so the
+  // dut's timer may repeat its link start, and each repeat is a replay
   for (int i = 0; i < 7; i++)
-    reg_expect(counters[i], 0, "counter after reset");
+    reg_expect(counters[i], counters[i] == ADDR_REPLAYS ? t_start_replays : 0, "counter after reset");
   for (int i = 0; i < 10; i++) begin
     reg_write_word(addresses[i], 32'hFFFFFFFF);
     reg_expect(addresses[i], i == 9 ? resets[i] : masks[i], "all ones written");
@@ -1157,6 +1168,16 @@ task automatic run_registers();
     reg_write_word(unmapped[i], 32'hFFFFFFFF);
     reg_expect(unmapped[i], 0, "unmapped address");
   end
+
+  // LINK_GUARD, kept through the link reset below
+  if (!dut_release_1_3) begin
+    reg_write_word(ADDR_LINK_GUARD, 32'hFFFFFFFF);
+    reg_expect(ADDR_LINK_GUARD, 32'h3FF, "all ones written");
+    reg_write_word(ADDR_LINK_GUARD, 32'h5A5A5A5A);
+    reg_expect(ADDR_LINK_GUARD, 32'h25A, "pattern written");
+    reg_write_word(ADDR_LINK_GUARD, 2 * channel_latency);
+    reg_expect(ADDR_LINK_GUARD, 2 * channel_latency, "guard for the lane written");
+  end
   reg_read(ADDR_STATUS, value);
   if (value[0] !== 1'b1 || value[1] !== 1'b1 || value[15:8] != t_session || value[23:16] != far.session)
     fail($sformatf("STATUS reads %h, local session %0d and far session %0d expected", value, t_session, far.session));
@@ -1166,6 +1187,8 @@ task automatic run_registers();
   wait_link_up("a link reset");
   for (int i = 0; i < 10; i++)
     reg_expect(addresses[i], resets[i], "after a link reset");
+  if (!dut_release_1_3)
+    reg_expect(ADDR_LINK_GUARD, 2 * channel_latency, "LINK_GUARD after a link reset");
 
   // counters count, then clear on a write
   add_traffic(core_source, 60, 1, 400, 16'hFFFF);
@@ -1184,6 +1207,15 @@ task automatic run_registers();
     reg_write_word(counters[i], 0);
     reg_expect(counters[i], 0, "counter after a write");
   end
+
+  // a register-domain reset alone returns LINK_GUARD to its reset value and no other register
+  if (!dut_release_1_3) begin
+    reg_write_word(ADDR_NAK_TIME, 10'h155);
+    pulse_rrst(4);
+    reg_expect(ADDR_LINK_GUARD, GUARD_RESET, "LINK_GUARD after a register-domain reset");
+    reg_expect(ADDR_NAK_TIME, 10'h155, "NAK_TIME after a register-domain reset");
+    reg_write_word(ADDR_NAK_TIME, 96);
+  end
   check_idle_state("registers");
 endtask
 
@@ -1197,7 +1229,7 @@ task automatic run_channels();
     fail($sformatf("the channels run needs a build with fewer than 10 channels, this one has %0d", CHANNELS));
     return;
   end
-  reg_expect(ADDR_ID, 32'hD2DA0100 + CHANNELS, "channel count");
+  reg_expect(ADDR_ID, dut_id(), "channel count");
   reg_expect(ADDR_XOFF, 3 * ROWS / 4, "channel count");
   reg_expect(ADDR_XON, ROWS / 2, "channel count");
   check_idle_state("channels, after the link start");
@@ -1644,4 +1676,176 @@ task automatic run_reuse();
   wait_drained(8000);
   check_counters("reuse", 1);
   check_idle_state("reuse");
+endtask
+
+// Time from lrst_n rising to core_tx_ready, for a link reset of the dut alone on a running link
+task automatic measure_link_start(string figure);
+  int waited;
+  wait_link_up($sformatf("the link before %s", figure));
+  wait_cycles(200);
+  pulse_lrst(16);
+  for (waited = 0; waited < 3000 && core_tx_ready !== 1'b1; waited++)
+    @(posedge lclk);
+  if (waited >= 3000)
+    fail($sformatf("core_tx_ready did not rise within 3000 cycles of the link exit (%s)", figure));
+  $display("FIGURE %s %0d", figure, waited + 1);
+  wait_link_up(figure);
+endtask
+
+// A far link start made for the dut's session s is repeated by the far end's timer while the dut is reset
+// again within one round trip. The dut's link starts are lost on the wire until its session is one before
+// s, and there its link start made on a copy of the far start reaches the far end, which binds to it and
+// restarts its transmitter for that session. The dut is then reset into session s once more, through a
+// register-domain reset held over the exit or through the wrap, with its LS(s, 0, 0) lost, while the next
+// copy of the far start is on the wire. With the guard the dut must ignore that copy and link up on the
+// far start that answers the replay of its own link start.
+task automatic e5_stage(string what, bit wrap);
+  bit [7:0] returning, made_echo, made_stream, previous;
+  int starts_before, restarts_before, waited, exits, copies_before;
+  wait_link_up($sformatf("the link before %s", what));
+  add_traffic(core_source, 60, 64, 512, 16'hFFFF);
+  add_traffic(far_source, 60, 64, 512, 16'hFFFF);
+  wait_cycles($urandom_range(100, 300));
+
+  // the first exit in session s, whose link start reaches the far end
+  starts_before = t_starts;
+  restarts_before = far.restarts_tx;
+  if (wrap)
+    pulse_lrst(16);
+  else
+    pulse_both(16);
+  for (waited = 0; waited < 100 && t_starts == starts_before; waited++)
+    @(posedge lclk);
+  returning = t_session;
+  lose_every_start = 1;
+  for (waited = 0; waited < 4 * channel_latency && far.restarts_tx == restarts_before; waited++)
+    @(posedge lclk);
+  made_echo = far.tx_echo;
+  made_stream = far.stream;
+  if (made_echo != returning || far.rx_running)
+    fail($sformatf("%s: the far end made no link start for session %0d in START (echo %0d, receiver in RUN %0d)", what,
+                   returning, made_echo, far.rx_running));
+
+  // exits in between, the last of them in the session before s
+  exits = wrap ? 254 : 1;
+  for (int i = 1; i <= exits; i++) begin
+    if (i == exits) begin
+      lose_every_start = 0;
+      zero_echo_starts_to_lose = 1;
+    end
+    starts_before = t_starts;
+    pulse_lrst(16);
+    if (i < exits) begin
+      for (waited = 0; waited < 40 && t_starts == starts_before; waited++)
+        @(posedge lclk);
+      wait_cycles($urandom_range(0, 5));
+    end
+  end
+  wait_cycles(2);
+  previous = m_own_session;
+  if (zero_echo_starts_to_lose != 0)
+    for (waited = 0; waited < 100 && zero_echo_starts_to_lose != 0; waited++)
+      @(posedge lclk);
+
+  // a copy of the far start restarts the dut's transmitter, and that link start reaches the far end
+  copies_before = far.replays;
+  for (waited = 0; waited < 4000 && !(t_starts != starts_before && t_store[0][15:8] == far.session); waited++)
+    @(posedge lclk);
+  if (waited >= 4000 || t_session != previous) begin
+    fail($sformatf("%s: the dut sent no link start for the far session in session %0d", what, previous));
+    return;
+  end
+  if (far.tx_echo != returning || far.stream != made_stream)
+    fail($sformatf("%s: the far end no longer repeats its link start for session %0d (echo %0d, stream %0d)", what, returning,
+                   far.tx_echo, far.stream));
+
+  // the last exit, in session s again, with the next copy of the far start on the wire
+  zero_echo_starts_to_lose = 1;
+  if (wrap)
+    pulse_lrst(16);
+  else
+    pulse_both(16);
+  streams_watched = 1;
+  watched_what = what;
+  latest_in_guard = -1;
+  wait_cycles(2);
+  if (m_own_session != returning)
+    fail($sformatf("%s: the dut left its last reset in session %0d, expected %0d", what, m_own_session, returning));
+  for (waited = 0; waited < 4 * channel_latency && !(far.rx_running && far.tx_echo != returning); waited++)
+    @(posedge lclk);
+  if (!(far.rx_running && far.tx_echo == previous))
+    fail($sformatf("%s: the far end did not bind to the dut's link start of session %0d and restart for it (echo %0d)", what,
+                   previous, far.tx_echo));
+  $display("e5_reuse: %s: sessions %0d, %0d and %0d, the far start for session %0d repeated every %0d cycles, %0d copies, guard %0d at the last exit",
+           what, returning, previous, m_own_session, returning, far.replay_time, far.replays - copies_before, guard_at_exit);
+
+  // every segment taken after the new streams opened arrives once and in order
+  wait_cycles(2 * channel_latency + 40);
+  $display("e5_reuse: %s: exit in cycle %0d, the last far link start in the guard reached the pins %0d cycles after it", what,
+           link_exit_at, latest_in_guard);
+  wait_link_up(what);
+  wait_cycles(200);
+  expect_session(returning, what);
+  far.replay_time = 4 * channel_latency + 64;
+  expect_traffic(what);
+  wait_drained(8000);
+  streams_watched = 0;
+  board.locked[TO_FAR] = 0;
+  board.locked[TO_CORE] = 0;
+  check_counters(what, 1);
+  $display("e5_reuse: %s: %0d far link starts ignored in the guard, %0d spoiled near an exit or the end of the guard, %0d ack checks", what,
+           starts_in_guard, starts_spoiled, ack_stream_checks);
+endtask
+
+// Design review E5 on long lanes: a register-domain reset and the wrap each return the dut's session to one
+// for which the far end still sends a link start, with the guard at its reset value and as programmed for
+// the lane.
+localparam int E5_LANE = 48;
+
+task automatic run_e5_reuse();
+  int early, late, guard;
+  min_segments = 600;
+  core_enable = 1;
+  lengthen_channel(E5_LANE);
+  far.replay_time = 4 * channel_latency + 64;
+  add_traffic(core_source, 40, 64, 512, 16'hFFFF);
+  add_traffic(far_source, 40, 64, 512, 16'hFFFF);
+  wait_cycles(600);
+
+  // link start time with the guard at the lane's value and at its reset value; +guard= sets another value
+  guard = lane_guard >= 0 ? lane_guard : 2 * channel_latency;
+  reg_write_word(ADDR_LINK_GUARD, guard);
+  measure_link_start("link_start_cycles");
+  reg_write_word(ADDR_LINK_GUARD, GUARD_RESET);
+  measure_link_start("link_start_reset_guard_cycles");
+  expect_traffic("traffic before the resets");
+
+  // The far end repeats its link start either soon after the dut's last reset, or so that the copy after the
+  // one that restarts the dut's transmitter leaves just before the far end takes that restart's link start,
+  // which puts it as late as the round trip allows.
+  check_ack_streams = 1;
+  early = channel_latency + 12;
+  late = 2 * channel_latency + restart_delay - 3;
+  $display("e5_reuse: lane %0d cycles, transmit restart %0d cycles after the far link start, far link start repeated every %0d or %0d cycles, guard %0d",
+           channel_latency, restart_delay, early, late, guard);
+  if (restart_delay < 2 || restart_delay > 32)
+    fail($sformatf("the dut's transmit restart took %0d cycles after the far link start, so the repeat time cannot be set", restart_delay));
+  if (2 * channel_latency <= GUARD_RESET) begin
+    far.replay_time = early;
+    e5_stage("a register-domain reset with the guard at its reset value, early copy", 0);
+    far.replay_time = late;
+    e5_stage("the session wrap with the guard at its reset value, late copy", 1);
+  end else
+    $display("e5_reuse: the lane of %0d cycles is beyond the guard's reset value, so the register-domain reset is not run",
+             channel_latency);
+  reg_write_word(ADDR_LINK_GUARD, guard);
+  far.replay_time = early;
+  e5_stage("the session wrap with the guard programmed for the lane, early copy", 1);
+  far.replay_time = late;
+  e5_stage("the session wrap with the guard programmed for the lane, late copy", 1);
+  check_ack_streams = 0;
+  far.replay_time = 256;
+  wait_drained(8000);
+  check_counters("e5_reuse", 1);
+  check_idle_state("e5_reuse");
 endtask

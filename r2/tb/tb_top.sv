@@ -4,9 +4,10 @@ module tb_top;
   import bench_pkg::*;
 
   localparam int LATENCY = 8;
-  localparam int LONGEST = 64;
+  localparam int LONGEST = 256;
   localparam int REPLAY_LIMIT = 10;
-  localparam int PAUSE_LATENCY_LIMIT = LATENCY + 32;
+  localparam bit [31:0] DUT_ID = 32'hD2DA0200 + CHANNELS;
+  localparam int GUARD_RESET = 128;
 
   localparam bit [7:0] ADDR_ID = 8'h00;
   localparam bit [7:0] ADDR_XOFF = 8'h04;
@@ -19,6 +20,7 @@ module tb_top;
   localparam bit [7:0] ADDR_NAK_TIME = 8'h20;
   localparam bit [7:0] ADDR_REPLAY_TIME = 8'h24;
   localparam bit [7:0] ADDR_STATUS = 8'h28;
+  localparam bit [7:0] ADDR_LINK_GUARD = 8'h2C;
   localparam bit [7:0] ADDR_CRC_ERRORS = 8'h40;
   localparam bit [7:0] ADDR_SEQ_ERRORS = 8'h44;
   localparam bit [7:0] ADDR_NAKS_SENT = 8'h48;
@@ -141,9 +143,15 @@ module tb_top;
   wire link_held = lrst_n !== 1'b1 && lrst_low_cycles >= 5;
   wire link_waking = lrst_n === 1'b1 && lrst_high_cycles < 4 && link_reset_seen;
 
-  // latency pipes and the far end
+  // lanes and the far end
   bit [319:0] to_far_pipe [LONGEST];
   bit [319:0] to_dut_pipe [LONGEST];
+  bit [24:0] to_far_binding [LONGEST];
+  bit [24:0] to_dut_binding [LONGEST];
+  int pipe_at;
+  int lane;
+  int lane_guard;
+  int restart_delay;
   int channel_latency;
   int corrupt_to_dut_permille;
   int corrupt_to_far_permille;
@@ -164,6 +172,7 @@ module tb_top;
   bit [7:0] inject_nak_seq;
   int naks_injected;
   int starts_to_lose;
+  int zero_echo_starts_to_lose;
   bit lose_every_start;
   int starts_lost;
   bit drop_zero_acks_to_far;
@@ -180,10 +189,13 @@ module tb_top;
   // a longer channel opens with idle flits in the added stages
   function automatic void lengthen_channel(int cycles);
     for (int i = channel_latency; i < cycles; i++) begin
-      to_far_pipe[i] = seal_flit(320'b0);
-      to_dut_pipe[i] = seal_flit(320'b0);
+      to_far_pipe[(pipe_at + LONGEST - 1 - i) % LONGEST] = seal_flit(320'b0);
+      to_dut_pipe[(pipe_at + LONGEST - 1 - i) % LONGEST] = seal_flit(320'b0);
+      to_far_binding[(pipe_at + LONGEST - 1 - i) % LONGEST] = 0;
+      to_dut_binding[(pipe_at + LONGEST - 1 - i) % LONGEST] = 0;
     end
-    channel_latency = cycles;
+    if (cycles > channel_latency)
+      channel_latency = cycles;
   endfunction
 
   function automatic bit [319:0] corrupt(bit [319:0] f);
@@ -197,10 +209,14 @@ module tb_top;
     bit [319:0] from_dut;
     bit [319:0] to_dut;
     bit [319:0] arriving;
+    bit [24:0] arriving_binding;
+    bit [319:0] at_pins;
+    bit acked_before;
+    int read_at;
     from_dut = phy_tx_flit;
-    arriving = to_far_pipe[channel_latency-1];
-    for (int i = LONGEST - 1; i > 0; i--)
-      to_far_pipe[i] = to_far_pipe[i-1];
+    read_at = (pipe_at + LONGEST - channel_latency) % LONGEST;
+    arriving = to_far_pipe[read_at];
+    arriving_binding = to_far_binding[read_at];
     if (lrst_high_cycles > 0 && flit_good(from_dut)
         && ($urandom_range(0, 999) < corrupt_to_far_permille
             || (f_ack(from_dut) && $urandom_range(0, 999) < drop_ack_permille)
@@ -210,19 +226,32 @@ module tb_top;
     end
 
     // link starts of the dut lost on the wire, and the dut's acknowledgments of the far link start
-    if (lrst_high_cycles > 0 && flit_good(from_dut) && is_link_start(from_dut) && (lose_every_start || starts_to_lose > 0)) begin
+    // a link start can still leave in the first cycles of a link reset, so these losses do not wait for its end
+    if (flit_good(from_dut) && is_link_start(from_dut) && (lose_every_start || starts_to_lose > 0)) begin
       from_dut = corrupt(from_dut);
       starts_lost++;
       if (starts_to_lose > 0)
         starts_to_lose--;
+    end else if (zero_echo_starts_to_lose > 0 && flit_good(from_dut) && is_link_start(from_dut)
+                 && start_echo(from_dut) == 0) begin
+      from_dut = corrupt(from_dut);
+      starts_lost++;
+      zero_echo_starts_to_lose--;
     end else if (lrst_high_cycles > 0 && drop_zero_acks_to_far && flit_good(from_dut) && f_ack(from_dut)
                  && !f_nak(from_dut) && f_ack_seq(from_dut) == 0) begin
       from_dut = corrupt(from_dut);
       zero_acks_dropped++;
     end
-    to_far_pipe[0] = from_dut;
+    to_far_pipe[pipe_at] = from_dut;
+    to_far_binding[pipe_at] = 25'(cycle);
     far.pause_tx = inject_start || hold_far_tx;
+    acked_before = far.start_acked;
     to_dut = far.step(arriving);
+    if (far.start_acked && !acked_before) begin
+      far_stream_opened(longint'(arriving_binding));
+      if (streams_watched)
+        board.lock(TO_CORE, watched_what);
+    end
 
     // a link start, the far end's current one unless another word is given, takes the place of an idle flit
     if (inject_start && far.link_open && f_valid(to_dut) == 0) begin
@@ -269,10 +298,20 @@ module tb_top;
       if (f_ack(to_dut))
         acks_dropped++;
     end
-    phy_rx_flit <= to_dut_pipe[channel_latency-1];
-    for (int i = LONGEST - 1; i > 0; i--)
-      to_dut_pipe[i] = to_dut_pipe[i-1];
-    to_dut_pipe[0] = to_dut;
+
+    // A link start that reaches the pins within a few cycles of the link exit or of the end of the guard may
+    // be taken or not, since the receiver leaves reset through the synchronizer. The lane spoils it and the far
+    // end's timer repeats it.
+    at_pins = to_dut_pipe[read_at];
+    if ((guard_unsure(cycle + 1) || (lrst_n === 1'b1 && lrst_high_cycles < 4)) && flit_good(at_pins) && is_link_start(at_pins)) begin
+      at_pins = corrupt(at_pins);
+      starts_spoiled++;
+    end
+    phy_rx_flit <= at_pins;
+    rx_binding <= to_dut_binding[read_at];
+    to_dut_pipe[pipe_at] = to_dut;
+    to_dut_binding[pipe_at] = far_binding();
+    pipe_at = (pipe_at + 1) % LONGEST;
   end
 
   // flits at the pins for a debug window (+trace=CYCLE)
@@ -367,6 +406,24 @@ module tb_top;
 
   // far stream numbers that the receiver ran with, by cycle, and far link starts that it must ignore
   bit [7:0] m_far_stream_history [16];
+  bit [24:0] m_binding_ring [512];
+  bit [24:0] rx_binding;
+
+  // LINK_GUARD as written and at the last exit; a flit at the receive pins before guard_end is ignored
+  localparam int GUARD_OFFSET = 0;
+  localparam int GUARD_BAND = 3;
+  bit dut_release_1_3;
+  int guard_value;
+  int guard_at_exit;
+  bit guard_armed;
+  longint guard_end;
+  int starts_in_guard;
+  int latest_in_guard;
+  int starts_spoiled;
+  bit check_ack_streams;
+  int ack_stream_checks;
+  bit streams_watched;
+  string watched_what;
   int ignored_starts;
   int ignored_in_run;
   int ignored_pending;
@@ -386,6 +443,11 @@ module tb_top;
       t_oldest = n;
     if (t_oldest != previous) begin
       ack_progress_at = cycle;
+      if (!t_start_acked) begin
+        dut_stream_opened();
+        if (streams_watched)
+          board.lock(TO_FAR, watched_what);
+      end
       t_start_acked = 1;
     end
   endfunction
@@ -470,12 +532,54 @@ module tb_top;
       mirror_link_fields(f);
   endfunction
 
+  function automatic bit guard_unsure(longint pin_cycle);
+    return guard_armed && guard_at_exit > 0 && pin_cycle >= guard_end - GUARD_BAND && pin_cycle <= guard_end + GUARD_BAND;
+  endfunction
+
+  function automatic bit [24:0] far_binding();
+    return {far.rx_running, far.dut_session, far.dut_echo, far.dut_stream};
+  endfunction
+
+  // the acknowledgment that opens a stream must come from a receiver that runs with that stream; the dut's
+  // binding may be up to ten cycles older than the acknowledgment at its pins, as for the far stream number
+  function automatic void far_stream_opened(longint sent);
+    bit [24:0] name;
+    bit found;
+    if (!check_ack_streams)
+      return;
+    ack_stream_checks++;
+    name = {1'b1, far.session, far.tx_echo, far.stream};
+    found = 0;
+    for (int k = 0; k <= 10; k++)
+      if (m_binding_ring[(sent - k) % 512] == name)
+        found = 1;
+    if (!found)
+      fail($sformatf("the far end opened its stream %0d/%0d/%0d on an acknowledgment that the dut sent in cycle %0d while bound to far stream %0d/%0d/%0d",
+                     far.session, far.tx_echo, far.stream, sent, m_binding_ring[sent % 512][23:16],
+                     m_binding_ring[sent % 512][15:8], m_binding_ring[sent % 512][7:0]));
+  endfunction
+
+  function automatic void dut_stream_opened();
+    bit [24:0] name;
+    if (!check_ack_streams)
+      return;
+    ack_stream_checks++;
+    name = {1'b1, t_session, t_store[0][15:8], t_stream};
+    if (rx_binding != name)
+      fail($sformatf("the dut opened its stream %0d/%0d/%0d on an acknowledgment that the far end sent while bound to dut stream %0d/%0d/%0d%s",
+                     t_session, t_store[0][15:8], t_stream, rx_binding[23:16], rx_binding[15:8], rx_binding[7:0],
+                     rx_binding[24] ? "" : " (in START)"));
+  endfunction
+
   always @(posedge lclk) begin
     bit [319:0] f;
     f = phy_rx_flit;
+    if (rrst_n !== 1'b1)
+      guard_value = GUARD_RESET;
     if (lrst_n !== 1'b1) begin
       if (m_running)
         m_stopped_at = cycle;
+      guard_armed = 0;
       m_running = 0;
       m_tx_echo = 0;
       m_leaving_reset = 1;
@@ -488,6 +592,9 @@ module tb_top;
         m_leaving_reset = 0;
         link_exit_at = cycle;
         rrst_spans_exit = rrst_n !== 1'b1 && rrst_low_before;
+        guard_at_exit = dut_release_1_3 ? 0 : guard_value;
+        guard_end = cycle + guard_at_exit + GUARD_OFFSET;
+        guard_armed = 1;
       end
 
       // Both reset synchronizers take exactly two cycles in simulation, so a pin released k cycles
@@ -502,7 +609,12 @@ module tb_top;
         rrst_spans_exit = 0;
       end
 
-      if (!flit_good(f)) begin
+      if (guard_at_exit > 0 && cycle < guard_end) begin
+        if (flit_good(f) && is_link_start(f)) begin
+          starts_in_guard++;
+          latest_in_guard = cycle - link_exit_at;
+        end
+      end else if (!flit_good(f)) begin
         if (m_running) begin
           m_crc_errors++;
           counted_at[ADDR_CRC_ERRORS] = cycle;
@@ -526,6 +638,7 @@ module tb_top;
     end
     rrst_low_before = rrst_n !== 1'b1;
     m_far_stream_history[cycle % 16] = m_running ? m_bound_stream : 8'h00;
+    m_binding_ring[cycle % 512] = {m_running, m_bound_session, m_bound_echo, m_bound_stream};
   end
 
   // the first start after a link reset opens stream 0 with echo 0, each later one follows a due
@@ -569,7 +682,7 @@ module tb_top;
     echo_due = 0;
     repeat (steps) begin
       echo_due = due_echo.pop_front();
-      void'(due_at.pop_front());
+      restart_delay = cycle - due_at.pop_front();
     end
     if (e != echo_due)
       fail($sformatf("dut link start stream %0d echoes %0d, expected %0d", n, e, echo_due));
@@ -952,6 +1065,7 @@ module tb_top;
         ADDR_ACK_TIME: dut_ack_time = wdata[7:0];
         ADDR_CREDIT_BATCH: far.dut_credit_batch = wdata[2:0];
         ADDR_CREDIT_TIME: far.dut_credit_time = wdata[7:0];
+        ADDR_LINK_GUARD: guard_value = wdata[9:0];
         default: ;
       endcase
     if (!write && $isunknown(reg_rdata))
@@ -1004,6 +1118,7 @@ module tb_top;
     dut_ack_time = 8;
     far.dut_credit_batch = 7;
     far.dut_credit_time = 16;
+    far.dut_burst_limit = 8;
     for (int c = 0; c < CHANNELS; c++)
       far.freed_at[c].delete();
     board.mark_at_risk(TO_FAR);
@@ -1242,11 +1357,29 @@ module tb_top;
     lrst_low_cycles = 0;
     lrst_high_cycles = 0;
     link_reset_seen = 0;
-    channel_latency = LATENCY;
+    channel_latency = lane;
+    pipe_at = 0;
+    restart_delay = 0;
     for (int i = 0; i < LONGEST; i++) begin
       to_far_pipe[i] = seal_flit(320'b0);
       to_dut_pipe[i] = seal_flit(320'b0);
+      to_far_binding[i] = 0;
+      to_dut_binding[i] = 0;
     end
+    for (int i = 0; i < 512; i++)
+      m_binding_ring[i] = 0;
+    rx_binding = 0;
+    guard_value = GUARD_RESET;
+    guard_at_exit = 0;
+    guard_armed = 0;
+    guard_end = 0;
+    starts_in_guard = 0;
+    latest_in_guard = 0;
+    starts_spoiled = 0;
+    check_ack_streams = 0;
+    ack_stream_checks = 0;
+    streams_watched = 0;
+    watched_what = "";
     corrupt_to_dut_permille = 0;
     corrupt_to_far_permille = 0;
     drop_ack_permille = 0;
@@ -1266,6 +1399,7 @@ module tb_top;
     inject_nak_seq = 0;
     naks_injected = 0;
     starts_to_lose = 0;
+    zero_echo_starts_to_lose = 0;
     lose_every_start = 0;
     starts_lost = 0;
     drop_zero_acks_to_far = 0;
@@ -1382,11 +1516,30 @@ module tb_top;
     part_core = 0;
   endfunction
 
+  // the release of the dut sets its ID and whether it has the link guard
+  function automatic bit [31:0] dut_id();
+    return dut_release_1_3 ? 32'hD2DA0100 + CHANNELS : DUT_ID;
+  endfunction
+
   initial begin
     int seed;
     int limit_ns;
     string far_release;
+    string dut_release;
+    if (!$value$plusargs("lane=%d", lane))
+      lane = LATENCY;
+    if (!$value$plusargs("guard=%d", lane_guard))
+      lane_guard = -1;
+    if (!$value$plusargs("dut=%s", dut_release))
+      dut_release = "2.0";
+    dut_release_1_3 = dut_release == "1.3";
     clear_bench_state();
+    if (lane < 8 || lane > LONGEST - 1) begin
+      fail($sformatf("lane latency %0d is outside the bench's range of 8 to %0d cycles", lane, LONGEST - 1));
+      channel_latency = LATENCY;
+    end
+    if (dut_release != "2.0" && dut_release != "1.3")
+      fail($sformatf("unknown dut release %s", dut_release));
     for (int i = 0; i < 8; i++) begin
       bit [319:0] sample;
       sample = {random_data(), random_data()};
