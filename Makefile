@@ -406,4 +406,5 @@ include eco.mk
 include eco_session.mk
 include eco_link.mk
 include r2.mk
+include r2_bench.mk
 include port_reference.mk

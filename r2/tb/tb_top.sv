@@ -561,14 +561,15 @@ module tb_top;
 
   function automatic void dut_stream_opened();
     bit [24:0] name;
+    string state;
     if (!check_ack_streams)
       return;
     ack_stream_checks++;
     name = {1'b1, t_session, t_store[0][15:8], t_stream};
+    state = rx_binding[24] ? "" : " in START";
     if (rx_binding != name)
       fail($sformatf("the dut opened its stream %0d/%0d/%0d on an acknowledgment that the far end sent while bound to dut stream %0d/%0d/%0d%s",
-                     t_session, t_store[0][15:8], t_stream, rx_binding[23:16], rx_binding[15:8], rx_binding[7:0],
-                     rx_binding[24] ? "" : " (in START)"));
+                     t_session, t_store[0][15:8], t_stream, rx_binding[23:16], rx_binding[15:8], rx_binding[7:0], state));
   endfunction
 
   always @(posedge lclk) begin
