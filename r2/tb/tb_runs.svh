@@ -1726,12 +1726,13 @@ task automatic e5_stage(string what, bit wrap);
     fail($sformatf("%s: the far end made no link start for session %0d in START (echo %0d, receiver in RUN %0d)", what,
                    returning, made_echo, far.rx_running));
 
-  // exits in between, the last of them in the session before s
+  // Exits in between, the last of them in the session before s. There every LS(p, 0, 0) is lost, its replay too
+  // where the guard outlasts the replay time, until a copy of the far start makes the dut send another.
   exits = wrap ? 254 : 1;
   for (int i = 1; i <= exits; i++) begin
     if (i == exits) begin
       lose_every_start = 0;
-      zero_echo_starts_to_lose = 1;
+      zero_echo_starts_to_lose = 1000;
     end
     starts_before = t_starts;
     pulse_lrst(16);
@@ -1743,9 +1744,6 @@ task automatic e5_stage(string what, bit wrap);
   end
   wait_cycles(2);
   previous = m_own_session;
-  if (zero_echo_starts_to_lose != 0)
-    for (waited = 0; waited < 100 && zero_echo_starts_to_lose != 0; waited++)
-      @(posedge lclk);
 
   // a copy of the far start restarts the dut's transmitter, and that link start reaches the far end
   copies_before = far.replays;
