@@ -949,6 +949,7 @@ step with the adapter, and stalls the core.
    "bytes", "every byte code at both core ports, code 0 as 32 bytes"
    "credits", "CREDIT words inside segments, credit counts in BOUNDARY words, sends and returns in one cycle, single-channel rate against L, and a build at ``CHANNELS`` = 8 with traffic for channel 9"
    "slots", "short end segments that close flits early, control words in every slot, and far-end flits that break the slot rule"
+   "e5_reuse", "design review E5 on lanes of 48 cycles (``+lane=N`` sets the lane of any run): the dut reset several times within one round trip while the far end repeats a LINK START made for an earlier use of the dut's session, which returns to that value through a register-domain reset and through the session wrap, with ``LINK_GUARD`` at 128 and at 2L. No stream may open on an acknowledgment made for another stream, every segment taken after the new streams open must arrive once and in order, and the error counters must be exact. It prints ``FIGURE link_start_cycles`` and ``FIGURE link_start_reset_guard_cycles``."
 
 The project's own scripts cover the scan shift simulation through every chain, a four-state
 simulation in which no control output is unknown after reset, the SLVT share, insertion and skew
