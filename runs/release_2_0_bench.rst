@@ -95,8 +95,11 @@ the copy made for session 1, takes 119 segments from its core, and loses them wh
 replayed link start restarts it. With the late copy the dut opens its own stream on the far end's
 acknowledgment of the dut's link start of session p. On seeds 1 to 12 the run failed the same way
 with 9 failed checks each. The counter reading that follows each late-copy stage (``NAKS_RECEIVED``
-0 where the mirror counts one NAK) comes after the 1.3 dut has left the specified path and was not
-traced. The other eleven entries pass on the 1.3 RTL with ``+dut=1.3`` (seeds 1 and 2, 22 of 24
+0 where the mirror counts one NAK) comes after the E5 event. In the second stage the far end's
+LS(65, 1, 8) with far stream number 1 reached the dut in cycle 14068, 4 cycles after the stale copy
+that restarted its transmitter and 3 cycles before the restarted LINK START left its pins. The
+bench counts the restart as pending until then and ignores that LINK START, while the 1.3 dut took
+it, so from there the two disagree on the receiver's state. This was not pursued further. The other eleven entries pass on the 1.3 RTL with ``+dut=1.3`` (seeds 1 and 2, 22 of 24
 runs, ``e5_reuse`` the two failures). Without ``+dut=1.3`` every run fails at power-on, first with
 ``dut restarted its transmitter with no link reset and no far link start calling for it``, because
 the 1.3 dut binds inside what the bench takes for the guard.
