@@ -65,3 +65,29 @@ r2-bench-on-1.3: link-src
 	    '$(R2_ON_1_3_LOG)'
 	grep '^check failed\|^BENCH' '$(R2_ON_1_3_LOG)'
 	@echo "the r2 bench failed on the 1.3 RTL as expected"
+
+# The LINK_GUARD checks of the run registers on two spoiled copies of the 2.0 RTL, each of which must fail with
+# its own message: a guard that a link reset returns to its reset value, and another reset value.
+R2_REGISTERS_BAD := $(R2_BENCH_BUILD)/registers_bad
+R2_CLEARED_EDIT := /u_link_guard/{n;s/reset[(]clear[)]/reset(reset)/}
+R2_CLEARED_FAIL := ^check failed at cycle [0-9]*: LINK_GUARD after a link reset: register 2c read 00000080, expected 00000010$$
+R2_RESET_VALUE_EDIT := s/RESET_VALUE[(]10.d128[)][)] u_link_guard/RESET_VALUE(10'"'"'d96)) u_link_guard/
+R2_RESET_VALUE_FAIL := ^check failed at cycle [0-9]*: reset value: register 2c read 00000060, expected 00000080$$
+
+define r2_registers_bad
+	rm -rf $(R2_REGISTERS_BAD)/$(1)
+	mkdir -p $(R2_REGISTERS_BAD)/$(1)/rtl
+	cp $(R2_RTL) $(R2_REGISTERS_BAD)/$(1)/rtl/
+	sed -i '$(2)' $(R2_REGISTERS_BAD)/$(1)/rtl/reg_file.v
+	! cmp -s r2/rtl/reg_file.v $(R2_REGISTERS_BAD)/$(1)/rtl/reg_file.v
+	$(call r2_bench_build,$(R2_REGISTERS_BAD)/$(1)/bench,$(patsubst r2/rtl/%,$(R2_REGISTERS_BAD)/$(1)/rtl/%,$(R2_RTL)))
+	! python3 tests/bench/seeds.py --bench $(R2_REGISTERS_BAD)/$(1)/bench/obj/Vtb_top --out $(R2_REGISTERS_BAD)/$(1)/runs \
+	    --jobs 1 --seeds 1 --run "+test=registers"
+	grep -q '$(3)' $(R2_REGISTERS_BAD)/$(1)/runs/seed1.test=registers.log
+endef
+
+.PHONY: r2-bench-registers-bad
+r2-bench-registers-bad:
+	$(call r2_registers_bad,cleared,$(R2_CLEARED_EDIT),$(R2_CLEARED_FAIL))
+	$(call r2_registers_bad,reset_value,$(R2_RESET_VALUE_EDIT),$(R2_RESET_VALUE_FAIL))
+	@echo "the LINK_GUARD checks failed on both spoiled copies as expected"
