@@ -1702,6 +1702,7 @@ endtask
 task automatic e5_stage(string what, bit wrap);
   bit [7:0] returning, made_echo, made_stream, previous;
   int starts_before, restarts_before, waited, exits, copies_before;
+  longint previous_exit;
   wait_link_up($sformatf("the link before %s", what));
   add_traffic(core_source, 60, 64, 512, 16'hFFFF);
   add_traffic(far_source, 60, 64, 512, 16'hFFFF);
@@ -1744,6 +1745,7 @@ task automatic e5_stage(string what, bit wrap);
   end
   wait_cycles(2);
   previous = m_own_session;
+  previous_exit = link_exit_at;
 
   // a copy of the far start restarts the dut's transmitter, and that link start reaches the far end
   copies_before = far.replays;
@@ -1779,8 +1781,8 @@ task automatic e5_stage(string what, bit wrap);
 
   // every segment taken after the new streams opened arrives once and in order
   wait_cycles(2 * channel_latency + 40);
-  $display("e5_reuse: %s: exit in cycle %0d, the last far link start in the guard reached the pins %0d cycles after it", what,
-           link_exit_at, latest_in_guard);
+  $display("e5_reuse: %s: exits in cycles %0d and %0d, the last far link start in the guard reached the pins %0d cycles after the second",
+           what, previous_exit, link_exit_at, latest_in_guard);
   wait_link_up(what);
   wait_cycles(200);
   expect_session(returning, what);
