@@ -288,7 +288,7 @@ ir-map-bad: ir-map
 	@echo "the IR split failed on maps without M8 as expected"
 
 # protocol models, outside CI (Debian package rumur)
-.PHONY: model model-bug model-reuse model-residual
+.PHONY: model model-bug model-reuse model-residual model-register-rows
 model:
 	$(MAKE) -C model model
 model-bug:
@@ -297,6 +297,8 @@ model-reuse:
 	$(MAKE) -C model model-reuse
 model-residual:
 	$(MAKE) -C model model-residual
+model-register-rows:
+	$(MAKE) -C model model-register-rows
 
 # scan shift
 # The chains are traced in the netlist, and a pattern is shifted through all of them at once in simulation.

@@ -50,8 +50,14 @@ const
   -- a link start that names another of its own streams. false is the rule of releases 1.0 to 1.2
   FAR_NUMBER: true;
 
+  -- true is the link guard of release 2.0: after every link exit the receiver ignores every flit
+  -- until the guard ends, which it may only once no far flit old for it is on the wire (below).
+  -- false is the rule of release 1.3, a guard of 0 cycles
+  LINK_GUARD: true;
+
   -- make model-bug sets this: 1 lets a NAK free the flit it names, 2 binds the receiver to a
-  -- stream made for another session
+  -- stream made for another session, 3 ends the link guard while an old far flit is on the wire,
+  -- 4 ends it while a flit that the end sent before its exit is on the wire
   PLANTED_BUG: 0;
 
 type
@@ -100,13 +106,17 @@ type
     field_taken: boolean;
     far_number: stream_t;
 
+    -- old for the receiver: sent before the receiver's latest link exit, or while the receiver
+    -- still had a flit from before that exit on the way to the sender
+    old: boolean;
+
     -- checking only: the link exits of the sender and of the receiver when the flit was sent
     source_epoch: epoch_t;
     target_epoch: epoch_t;
   end;
 
   tx_state_t: enum { TX_RESET, TX_START, TX_RUN };
-  rx_state_t: enum { RX_RESET, RX_START, RX_RUN };
+  rx_state_t: enum { RX_RESET, RX_GUARD, RX_START, RX_RUN };
 
   end_t: record
     session: session_t;
@@ -228,10 +238,37 @@ end;
 
 -- lane helpers
 
+-- lane s holds a flit that end s sent before its latest link exit
+function sent_before_exit(s: side_t): boolean;
+begin
+  for i: slot_t do
+    if i < lanes[s].count then
+      if lanes[s].flits[i].source_epoch < ends[s].epoch then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+-- the lane towards end r holds a flit old for r
+function old_on_wire(r: side_t): boolean;
+begin
+  for i: slot_t do
+    if i < lanes[other(r)].count then
+      if lanes[other(r)].flits[i].old then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
 procedure push(s: side_t; f: flit_t);
 begin
   assert lanes[s].count < DEPTH "push into a full lane";
   lanes[s].flits[lanes[s].count] := f;
+  lanes[s].flits[lanes[s].count].old := LINK_GUARD & sent_before_exit(other(s));
   lanes[s].flits[lanes[s].count].source_epoch := ends[s].epoch;
   lanes[s].flits[lanes[s].count].target_epoch := ends[other(s)].epoch;
   lanes[s].count := lanes[s].count + 1;
@@ -496,7 +533,7 @@ procedure receive_good(r: side_t; f: flit_t);
 var
   d: seq_t;
 begin
-  if ends[r].rx = RX_RESET then
+  if ends[r].rx = RX_RESET | ends[r].rx = RX_GUARD then
     return;
   end;
   if f.sequenced & f.word.kind = LINK_START then
@@ -589,6 +626,24 @@ begin
   ends[s].rx := RX_START;
   clear_transmitter(s);
   clear_receiver(s);
+
+  -- every far flit now on the wire was sent before this exit
+  if LINK_GUARD then
+    ends[s].rx := RX_GUARD;
+    for i: slot_t do
+      if i < lanes[other(s)].count then
+        lanes[other(s)].flits[i].old := true;
+      end;
+    end;
+  end;
+end;
+
+-- The guard lasts at least one round trip, which the model cannot count. It ends only once every
+-- flit the end sent before its exit has reached the far end and every far flit sent before the far
+-- end took them has arrived.
+function guard_may_end(s: side_t): boolean;
+begin
+  return (!sent_before_exit(s) | PLANTED_BUG = 4) & (!old_on_wire(s) | PLANTED_BUG = 3);
 end;
 
 startstate
@@ -667,6 +722,13 @@ ruleset s: side_t do
   ==>
   begin
     ends[s].register_reset := false;
+  end;
+
+  rule "link guard ends"
+    ends[s].rx = RX_GUARD & guard_may_end(s)
+  ==>
+  begin
+    ends[s].rx := RX_START;
   end;
 
   -- transmitter
@@ -896,6 +958,33 @@ invariant "data is sent only after the far receiver took the current link start"
   STREAM_CHECKS -> forall s: side_t do
     !opened_early(s)
   endforall;
+
+-- the guard meets an old far link start, or one made for an earlier use of the current session
+function old_start_in_guard(s: side_t; session_returned: boolean): boolean;
+var
+  f: flit_t;
+begin
+  if ends[s].rx != RX_GUARD then
+    return false;
+  end;
+  for i: slot_t do
+    if i < lanes[other(s)].count then
+      f := lanes[other(s)].flits[i];
+      if f.old & f.sequenced & f.word.kind = LINK_START
+         & (!session_returned | f.word.stream.echo = ends[s].session) then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+cover "old link start met by the link guard"
+  (LINK_GUARD & TRAFFIC) -> exists s: side_t do old_start_in_guard(s, false) endexists;
+
+cover "link start of an earlier use of the session met by the link guard"
+  (LINK_GUARD & TRAFFIC & (REGISTER_RESETS > 0 | SESSIONS < 1 + RESETS))
+  -> exists s: side_t do old_start_in_guard(s, true) endexists;
 
 liveness "both ends can get back to RUN with nothing outstanding"
   TRAFFIC -> forall s: side_t do
