@@ -34,9 +34,12 @@ the message model's residual and wrap configurations find.
 
 The late repeat time is 2L plus the dut's transmit restart time (7 cycles, measured in the run) less
 3, so the copy that follows the one restarting the dut's transmitter leaves the far end just before
-the far end takes the dut's LS(p, F, 1). Beyond L = 64 the reset value of ``LINK_GUARD`` is below 2L,
-so only the two stages with the written guard run there. ``+guard=N`` writes another value in place
-of 2L.
+the far end takes the dut's LS(p, F, 1). On the 1.3 RTL the last two exits of a stage lie 52 to 122
+cycles apart, against a round trip of about 2L + 19 = 115 cycles. On the 2.0 RTL they lie 150 to
+220 cycles apart, because the dut can make its LS(p, F, 1) only after the guard of the exit before,
+and it is the far end's repeats that keep the old LINK START on the wire. Beyond L = 64 the reset
+value of ``LINK_GUARD`` is below 2L, so only the two stages with the written guard run there.
+``+guard=N`` writes another value in place of 2L.
 
 What it checks
 ==============
@@ -99,19 +102,21 @@ with 9 failed checks each. The counter reading that follows each late-copy stage
 LS(65, 1, 8) with far stream number 1 reached the dut in cycle 14068, 4 cycles after the stale copy
 that restarted its transmitter and 3 cycles before the restarted LINK START left its pins. The
 bench counts the restart as pending until then and ignores that LINK START, while the 1.3 dut took
-it, so from there the two disagree on the receiver's state. This was not pursued further. The other eleven entries pass on the 1.3 RTL with ``+dut=1.3`` (seeds 1 and 2, 22 of 24
-runs, ``e5_reuse`` the two failures). Without ``+dut=1.3`` every run fails at power-on, first with
+it, so from there the two disagree on the receiver's state. This was not pursued further.
+
+The other eleven entries pass on the 1.3 RTL with ``+dut=1.3`` (seeds 1 and 2, 22 of 24 runs, the
+two failures being ``e5_reuse``). Without ``+dut=1.3`` every run fails at power-on, first with
 ``dut restarted its transmitter with no link reset and no far link start calling for it``, because
 the 1.3 dut binds inside what the bench takes for the guard.
 
 Result on release 2.0
 =====================
 
-On the 2.0 RTL of commit 187b546 with the bench of commit 6ed421f, ``make r2-function`` gave::
+On the 2.0 RTL of commit 187b546 with the bench of commit 6885f2c, ``make r2-function`` gave::
 
     PASS  lock         1 of 1 items passed, 0 s
-    PASS  design       14 of 14 items passed, 9 s
-    PASS  bench        16 of 16 items passed, 212 s
+    PASS  design       14 of 14 items passed, 10 s
+    PASS  bench        16 of 16 items passed, 188 s
     figures: bench_link_gbps=288.03 bench_payload_gbps=272.43 bench_replay_cycles=8 bench_link_start_cycles=221 bench_link_start_reset_guard_cycles=477
 
 .. csv-table:: Bench runs on the 2.0 RTL
@@ -119,9 +124,10 @@ On the 2.0 RTL of commit 187b546 with the bench of commit 6ed421f, ``make r2-fun
    :widths: 30, 50, 20
 
    "``make r2-function``", "the twelve entries of the sign-off's list", "pass"
-   "``make r2-bench-seeds``", "the twelve entries on seeds 1 to 24", "288 of 288"
+   "``make r2-bench-seeds``, ``R2_SEEDS`` of 1 to 124", "the twelve entries on each seed (seeds 1 to 24 by default)", "1,488 of 1,488"
    "``make r2-bench-lanes``", "``e5_reuse`` at L = 48, 64, 100 and 150 on seeds 1 to 8", "32 of 32"
    "``make r2-bench-guard-bad``", "``e5_reuse`` with ``+guard=0`` and ``+guard=60``, which must fail on an acknowledgment taken for another stream", "both failed as required"
+   "``make r2-bench-registers-bad``", "``registers`` on a copy of the RTL whose ``LINK_GUARD`` a link reset clears, and on one with a reset value of 96, each of which must fail on its own ``LINK_GUARD`` read", "both failed as required"
 
 With ``+guard=70`` the run failed on seed 1 in its last stage, and with 74 and more it passed.
 
@@ -146,7 +152,9 @@ What the bench cannot make
   answers in the cycle in which a flit arrives, where an adapter adds its restart register, flit
   select, CRC stage and output register, and the bench starts the dut's last reset only after the
   dut's LS(p, F, 1) has left its pins, where the transmitter may still send for 4 cycles after the
-  pin falls. Guard values between 2L - 18 and 2L are therefore not shown to be needed.
+  pin falls. With the band of 3 cycles around the end of the guard, the run fails for a guard of
+  2L - 26 (70 at L = 48) and passes from 2L - 22, so guard values from 2L - 22 up to 2L are not shown
+  to be needed.
 * The edge of the guard is judged only to within 3 cycles, since LINK STARTs at the pins there are
   spoiled.
 * The register-domain stage runs only with the guard at its reset value. The register-domain reset
@@ -157,3 +165,5 @@ What the bench cannot make
   within a few cycles of the exit.
 * The far-end model follows the rules of release 1.3 without a guard. The far end as the end whose
   session returns, and a pair of 2.0 ends, are not run.
+* Whether flits other than LINK STARTs are ignored in the guard is not seen, since the receiver is in
+  START for the whole guard and ignores them there anyway.
