@@ -805,52 +805,67 @@ Protocol models
 The link protocol is checked in two Murphi models at the smallest sizes at which requests collide.
 The message model joins two ends by a lane in each direction that holds one flit and can lose or
 corrupt it. It has sequence numbers modulo 4 with at most two flits outstanding, one channel with
-two queue rows, data from one end only, and a bounded number of link resets, register-domain resets
-and flit faults. An end leaves a link reset alone or together with its register-domain reset, which
-stands for a release within one cycle of the link exit, and at power-on both resets of each end are
-released together or in any order. Session numbers follow section Link start with a wrap after 3
-in place of 255, under the session rule of release 1.2 or that of releases 1.0 and 1.1. Data,
-credit words and link fields carry the stream they belong to and the count of link exits of its
-sender, for checking only, because a reused session can repeat the name of an older stream. The
-pipeline model follows the transmit side of one end edge by edge through the stages of the replay
-loop, with a replay store of two entries behind one port, against the far receiver of the message
-model.
+two queue rows (one in some configurations, below), data from one end only, and a bounded number of
+link resets, register-domain resets and flit faults. An end leaves a link reset alone or together
+with its register-domain reset, which stands for a release within one cycle of the link exit, and at
+power-on both resets of each end are released together or in any order. Session numbers follow
+section Link start with a wrap after 3 in place of 255, under the session rule of release 1.2 or
+that of releases 1.0 and 1.1. Data, credit words and link fields carry the stream they belong to and
+the count of link exits of its sender, for checking only, because a reused session can repeat the
+name of an older stream. The pipeline model follows the transmit side of one end edge by edge
+through the stages of the replay loop, with a replay store of two entries behind one port, against
+the far receiver of the message model.
 
-The message model reports an error when a data word is accepted out of order, twice, after a gap
-or from an older stream, when a transmitter takes an acknowledgment, NAK or credit return of
-another of its streams or outside its window, when a credit return takes the count above the queue
-size, when a LINK START stands anywhere but at sequence 0, when a transmitter restarts more than
-once per far reset, and when a link exit gives a session that the end has used since its last
-restart at 1 or wrap without a register-domain reset asserted since the previous exit. A
-register-domain reset released within one cycle of the exit counts as consumed by it. Its
-invariants conserve the credits of the channel, and its liveness property requires that both
-receivers can always get back to RUN, bound to the current far streams with nothing outstanding.
-A second mode checks only what the ends deliver (data order, data for a full queue, restarts and
-liveness), with link fields and credit words taken as the adapter takes them. The pipeline model
-reports an error when a replay read and a new-flit write fall in one edge, a new flit overwrites an
-unacknowledged one, or the flit replayed on a NAK is not at the pins in cycle 8. It requires that
-the outstanding count equals the live store entries and that the pipeline can always drain.
+The link guard is modelled without a count of cycles. At a link exit every flit on the wire towards
+the end is old for it, and so is every flit that the far end sends while a flit that the end sent
+before the exit is still on the wire towards the far end. While the guard runs the receiver ignores
+every flit, and the guard may end in any later step once no flit old for the end and no flit that
+the end sent before its exit is on the wire. This stands for a ``LINK_GUARD`` of at least 2L
+(section Link guard), which the model takes as given and does not check.
 
-.. csv-table:: ``make model`` results (4 threads, session rule of release 1.2 and link start rule of release 1.3, a run stopped at 300 s counts as failed)
+The message model reports an error when a data word is accepted out of order, twice, after a gap or
+from an older stream, when a transmitter takes an acknowledgment, NAK or credit return of another of
+its streams or outside its window, when a credit return takes the count above the queue size, when a
+LINK START stands anywhere but at sequence 0, when a transmitter restarts more than once per far
+reset, and when a link exit gives a session that the end has used since its last restart at 1 or
+wrap without a register-domain reset asserted since the previous exit. A register-domain reset
+released within one cycle of the exit counts as consumed by it. Its invariants conserve the credits
+of the channel, and its liveness property requires that both receivers can always get back to RUN,
+bound to the current far streams with nothing outstanding. Two cover properties require that a
+receiver in its guard meets a far LINK START old for it and, where a session can return, one made
+for an earlier use of its session. A second mode checks only what the ends deliver (data order, data
+for a full queue, restarts and liveness), with link fields and credit words taken as the adapter
+takes them. The pipeline model reports an error when a replay read and a new-flit write fall in one
+edge, a new flit overwrites an unacknowledged one, or the flit replayed on a NAK is not at the pins
+in cycle 8. It requires that the outstanding count equals the live store entries and that the
+pipeline can always drain.
+
+.. csv-table:: ``make model`` results (4 threads, commit 307341a, session rule of release 1.2 and link start rule of release 2.0, a run stopped at 300 s counts as failed)
    :header: "Model and configuration", "Result", "States", "Time"
    :widths: 58, 12, 16, 10
 
    "pipeline", "pass", "489,452", "29 s"
-   "message, one lost or corrupted flit, no reset", "pass", "2,453,297", "81 s"
-   "message, both resets released together at power-on, then two link resets of either end or both at any time, no flit fault", "pass", "6,559,202", "190 s"
-   "message, as above with one link reset, checking only what the ends deliver", "pass", "1,708,777", "37 s"
-   "message, no traffic, resets released in any order at power-on, then five link resets and three register-domain resets, sessions 1 to 3", "pass", "8,684", "0 s"
-   "message, one link reset and one register-domain reset, one queue row", "pass", "670,692", "19 s"
-   "message, three link resets, sessions 1 to 3", "fails", "57,922", "1 s"
+   "message, one lost or corrupted flit, no reset", "pass", "2,453,486", "78 s"
+   "message, both resets released together at power-on, then two link resets of either end or both at any time, no flit fault", "pass", "6,474,896", "196 s"
+   "message, as above with one link reset, checking only what the ends deliver", "pass", "1,737,423", "47 s"
+   "message, no traffic, resets released in any order at power-on, then five link resets and three register-domain resets, sessions 1 to 3", "pass", "21,524", "0 s"
+   "message, one link reset and one register-domain reset, one queue row", "pass", "620,814", "17 s"
+   "message, three link resets, sessions 1 to 3, one queue row (wrap)", "pass", "1,229,196", "35 s"
+   "message, two link resets and one register-domain reset, sessions 1 to 3, one queue row (residual)", "pass", "3,416,913", "104 s"
 
-The register configuration with two queue rows passed too (14,059,568 states, 571 s on 4 threads,
-run once outside ``make model``, which would stop it at 300 s). The wrap configuration fails on the
-path that section Link start leaves open, as does ``make model-residual``, a configuration with two
-link resets and one register-domain reset, which must fail.
+With two queue rows the register configuration passed too (12,690,448 states, 398 s on 8 threads,
+``make model-register-rows``), and so did wrap (18,017,228 states, 477 s on 8 threads, run once
+outside ``make model``). Residual with two rows explored 59 million states without an error in 928 s
+on 4 threads, but its liveness check had not finished when the run was stopped at 1,200 s, so ``make
+model`` runs it with one row. Under the rule of release 1.3 the wrap and residual configurations
+failed on the path of design review E5, and ``make model-residual`` requires that they still fail
+without the guard (41,049 and 68,924 states).
 
-``make model-bug`` plants four faults and finds each of them, after 5 to 843 states: a replay read
-in the edge of a new-flit write, a NAK that frees the flit it names, a receiver that binds to a
-stream made for another session, and the link start rule before its last change. ``make
+``make model-bug`` plants six faults and finds each of them, after 5 to 136,547 states: a replay
+read in the edge of a new-flit write, a NAK that frees the flit it names, a receiver that binds to a
+stream made for another session, the link start rule before its last change, and a guard that ends
+while a far flit old for the end, or a flit that the end sent before its exit, is still on the wire.
+Each of the two guard faults brings back the path of design review E5. ``make
 model-reuse`` requires the session rule of releases 1.0 and 1.1 to fail the reuse check, and a
 reused session to lose data under either session rule with the link start rule of releases 1.0 to
 1.2.
@@ -913,18 +928,33 @@ had opened meanwhile, so end 1 rebound to end 0's new stream without a transmit 
 ignored end 1's only LINK START, which named end 0's old stream, and waited in START for a LINK
 START that end 1 had no reason to send. The models do not cover a pair of ends of different releases.
 
+Release 1.3 left the path of design review E5 open, and ``make model`` failed on its wrap
+configuration. In one wrap trace (21 rules) end 1 sent LS(1, 0, 0) and was reset twice, to session
+3, before end 0 took that word and restarted as LS(1, 1, 1). End 1 was reset once more, wrapped to
+session 1 and bound to LS(1, 1, 1), while end 0 had bound to end 1's LS(3, 1, 1) and restarted as
+LS(1, 3, 2), which end 1's acknowledgment of 0 then opened. With the guard of release 2.0,
+LS(1, 1, 1) is on the wire at end 1's last exit and arrives while its guard runs, so the wrap and
+residual configurations pass. The guard does not replace the far stream number. With the guard and
+without the far stream number the register configuration fails on the path of releases 1.0 to 1.2
+above, where the reset end's new stream never opens (liveness, 623,246 states, checking only what
+the ends deliver). The far end replays its LINK START after it has taken all that the reset end sent
+before its reset, so the replay can arrive after the guard.
+
 The models leave out the CRC (a corrupted flit is a lost one), the slot rule, partial flits and the
 crossbar, the calendar, XON/XOFF and the register port. Credits return only in CREDIT words, which
 gives the same counts as returns in BOUNDARY words. The timers expire only when no flit is in
 flight, so programmed values below the round trip are not covered, and two flit faults, or a reset
-together with a flit fault, are not run. An end may wait before it sends its LINK START, which
-stands for a LINK START lost on the wire. A register-domain reset acts on the session only, so the
-register side of the handshake and the synchronizer delays are not modelled. Sessions wrap after 3
-in place of 255, so a wrapping exit waits until no flit sent to or by the end during the session's
-earlier use is on the wire. A receiver that runs with an older stream of the same name and has
-accepted nothing since it bound holds what it would hold bound to the new stream, so the model takes
-its acknowledgments for the new stream and moves its binding to the new stream when the new LINK
-START arrives. A reused name taken as a copy after the receiver accepted data is an error.
+together with a flit fault, are not run. The guard ends on the flits in flight and not on a count,
+so a ``LINK_GUARD`` below 2L is not covered, and because a lane holds one flit an end sends nothing
+after its exit while a flit that it sent before the exit is still on the wire. An end may wait
+before it sends its LINK START, which stands for a LINK START lost on the wire. A register-domain
+reset acts on the session only, so the register side of the handshake and the synchronizer delays
+are not modelled. Sessions wrap after 3 in place of 255, so a wrapping exit waits until no flit sent
+to or by the end during the session's earlier use is on the wire. A receiver that runs with an older
+stream of the same name and has accepted nothing since it bound holds what it would hold bound to
+the new stream, so the model takes its acknowledgments for the new stream and moves its binding to
+the new stream when the new LINK START arrives. A reused name taken as a copy after the receiver
+accepted data is an error.
 
 Verification
 ============

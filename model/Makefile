@@ -134,7 +134,8 @@ model-residual: check-rumur
 	exit $$status
 
 # The register configuration with the two queue rows that make model leaves out. It took 571 s at four
-# threads, past the limit of make model, so it runs here with a limit of its own.
+# threads under the rule of 1.3 and 398 s at eight with the guard, past the limit of make model, so it
+# runs here with a limit of its own.
 REGISTER_ROWS_CONFIG = "RESETS: 1" "REGISTER_RESETS: 1" "FAULTS: 0" "POWER_ON: 1" "ROWS: 2"
 REGISTER_ROWS_LIMIT ?= 1800
 
