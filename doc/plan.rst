@@ -926,7 +926,8 @@ liveness property. End 1 was reset with a register-domain reset, and its LS(1, 0
 receiver in START and restarted end 0's transmitter. End 1's new stream, bound to end 0's old one,
 had opened meanwhile, so end 1 rebound to end 0's new stream without a transmit restart. End 0
 ignored end 1's only LINK START, which named end 0's old stream, and waited in START for a LINK
-START that end 1 had no reason to send. The models do not cover a pair of ends of different releases.
+START that end 1 had no reason to send. The models do not cover a pair of ends of different
+releases.
 
 Release 1.3 left the path of design review E5 open, and ``make model`` failed on its wrap
 configuration. In one wrap trace (21 rules) end 1 sent LS(1, 0, 0) and was reset twice, to session
@@ -946,7 +947,9 @@ gives the same counts as returns in BOUNDARY words. The timers expire only when 
 flight, so programmed values below the round trip are not covered, and two flit faults, or a reset
 together with a flit fault, are not run. The guard ends on the flits in flight and not on a count,
 so a ``LINK_GUARD`` below 2L is not covered, and because a lane holds one flit an end sends nothing
-after its exit while a flit that it sent before the exit is still on the wire. An end may wait
+after its exit while a flit that it sent before the exit is still on the wire. With lanes of two
+flits, run once for the residual configuration with one queue row, the guard passes too
+(19,793,250 states, 881 s on 8 threads), and the rule of release 1.3 fails. An end may wait
 before it sends its LINK START, which stands for a LINK START lost on the wire. A register-domain
 reset acts on the session only, so the register side of the handshake and the synchronizer delays
 are not modelled. Sessions wrap after 3 in place of 255, so a wrapping exit waits until no flit sent
