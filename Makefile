@@ -223,13 +223,14 @@ backend-checks-bad: $(BUILD)/12_finish.odb
 	@echo "clock, slvt and hold-buffer checks failed on tightened bounds as expected"
 
 # full sign-off
-# make signoff judges release 1.3, the layout that is handed off, by the sign-off command and the project's own
-# scripts, and fails if any check does. Its start, the 1.0 layout and the 1.1 and 1.2 ECOs, is rebuilt on the way.
+# make signoff judges release 2.0, the layout that is handed off, by the sign-off command and the project's own
+# scripts, and fails if any check does. The frozen check compares it with the finished 1.3 layout, so 1.0 and
+# the 1.1 to 1.3 ECOs are rebuilt on the way.
 # make -j2 signoff-releases judges releases 1.0, 1.1, 1.2 and 1.3 again, two at a time. SIGNOFF_FLAGS=--record
 # writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff-base signoff-releases
-signoff: signoff-link
+signoff: r2-signoff
 signoff-releases: signoff-base signoff-eco signoff-session signoff-link
 
 signoff-base: $(BUILD)/$(BLOCK).gds

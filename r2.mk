@@ -120,17 +120,37 @@ r2-scripts: $(R2_BUILD)/12_finish.odb $(R2_SRC)/rtl/d2d_adapter.v
 	    $(R2_BUILD)/reports/input_hold_ff.txt $(R2_BUILD)/reports/worst_paths.txt $(R2_BUILD)/ir/split.txt; \
 	exit $$status
 
-# the port budget reference on the 2.0 layout and its constraints, one corner and mode a session
+# hand-off views of the 2.0 layout
+# The 2.0 flow writes its finished layout as 12_finish, so the hand-off rules run on its build folder with the
+# 2.0 settings and constraints. Views older than the layout were written from an earlier one and go first.
+R2_HANDOFF ?= build/handoff_r2
+R2_HANDOFF_MAKE = $(r2_make) HANDOFF=$(R2_HANDOFF) HANDOFF_SDC_DIR=r2/constraints \
+    -o $(R2_BUILD)/12_finish.odb -o $(R2_BUILD)/$(BLOCK).gds
+.PHONY: handoff-r2 handoff-check-r2
+
+handoff-r2: $(R2_BUILD)/$(BLOCK).gds
+	$(call clear_views,$(R2_HANDOFF),$(R2_BUILD)/12_finish.odb)
+	$(R2_HANDOFF_MAKE) handoff
+
+handoff-check-r2: handoff-r2
+	$(R2_HANDOFF_MAKE) handoff-check
+
+$(eval $(call handoff_check_bad,r2,R2_HANDOFF_MAKE))
+
+# the port budget reference on the 2.0 layout, its constraints and its hand-off files, one corner and mode a
+# session
 r2-port-reference:
 	$(MAKE) port-reference PORT_DB=$(R2_BUILD)/12_finish.odb PORT_SPEF=$(R2_BUILD)/12_finish.spef \
-	    PORT_SDC_DIR=r2/constraints PORT_OUT=$(R2_BUILD)/port_reference PORT_KINDS=session
+	    PORT_SDC_DIR=r2/constraints PORT_HANDOFF=$(R2_HANDOFF) PORT_OUT=$(R2_BUILD)/port_reference
 
-# the whole sign-off of the 2.0 layout, its spares and the project's scripts
-r2-signoff: r2-gds
+# the whole sign-off of the 2.0 layout, its spares, the project's scripts and its hand-off views. The frozen check
+# reads the finished 1.3 layout, so that is built too.
+r2-signoff: r2-gds $(LINK_BUILD)/18_finish.odb
 	status=0; \
 	signoff run signoff/$(BLOCK)_r2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) r2-spares || status=1; \
 	$(MAKE) r2-flowcheck || status=1; \
 	$(MAKE) r2-scripts || status=1; \
+	$(MAKE) handoff-check-r2 || status=1; \
 	$(MAKE) r2-port-reference || status=1; \
 	exit $$status
