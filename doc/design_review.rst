@@ -5,7 +5,7 @@ Bontebok-D2D design review
 Before design work the plan was reviewed with only the requirements and the plan to hand. Concrete
 cases were worked through it step by step in ordinary operation, at limits, errors and mode
 changes, and against the area, timing, clock and power budgets, and only faults that could be shown
-with a failing case were kept. These are R1 to R13. A second reading of the plan found S1 to S3. E1 to E3 are faults found after release 1.0, and E4 and E5 were found in the message model while the release 1.3 fix of E3 was settled.
+with a failing case were kept. These are R1 to R13. A second reading of the plan found S1 to S3. E1 to E3 are faults found after release 1.0, and E4 and E5 were found in the message model while the release 1.3 fix of E3 was settled. Release 2.0 closes E5, and E6 was found in its bench.
 The restart rule first given for S1 was later replaced after the protocol models failed on it, as
 the Bontebok-D2D specification, section Protocol models, describes. Every fix is now in the
 Bontebok-D2D specification and the Bontebok-D2D interface. The last two columns name the bench run
@@ -36,4 +36,5 @@ exists and has been made.
    "E2", "Both device resets released in one cycle, as at every power-on, then a link-domain reset alone. The register-domain reset is still asserted in the exit cycle and sets the restart request with priority over the exit, so the next exit restarts at session 1 again and reuses the session.", "serious", "Release 1.2: the exit clears the request first, and the synchronized register-domain reset is ignored in the exit cycle and the next (``left_reset``), so a release of ``rrst_n`` up to one period after ``lrst_n`` belongs to the exit. ECO on the 1.1 layout, one flip-flop and one OAI211 added.", "sessions (``+test=registers +then=sessions``), failing on the 1.1 RTL with 9 failed checks; five planted faults; message model ``make model-reuse``", "passes in sign-off run S6 of release 1.2 (commit 89f076a)"
    "E3", "A session reused after a register-domain reset on a running link, or after 255 link resets. The reset end's LS(s, 0, 0) is lost, and it binds to a replay of the far LINK START whose echo is s, restarting its transmitter under its old stream's name. The far end takes the new LINK START as a duplicate and discards the first flits of the new stream, so a segment is lost without an error count.", "serious", "Release 1.3: every LINK START carries the far stream number, the far stream that its sender's receiver runs with (0 in START), filled in as it leaves, and a receiver ignores a LINK START that names another of its streams, so a reset end ignores the replay. An ECO on the 1.2 layout (43 cells). Not closed for several resets within a round trip (E5).", "message model, configuration ``register``; bench run ``reuse``, and ``make link-bench-on-1.2``", "the register configuration passes in the model of release 1.3 (670,692 states with one queue row, 14,059,568 with two); the bench result is in the release 1.3 record"
    "E4", "The first form of the release 1.3 rule, the far stream number alone. One end is reset with a register-domain reset, and its LS(s, 0, 0) puts the far receiver in START and restarts the far transmitter, while the end's own new stream has opened on the far end's old stream. The end rebinds to the far end's new stream without a restart, and the far end ignores the end's only LINK START, which names its old stream, and waits in START for good.", "serious", "A new far LINK START with far stream number 0 that finds the local stream open restarts the transmitter, since its reader is gone (release 1.3).", "message model, configuration ``register`` (liveness)", "passes in the model of release 1.3; the first form failed the liveness property of the register configuration"
-   "E5", "Two or more link resets within one round trip with a session that returns to an earlier value (a register-domain reset, or a wrap). A far LINK START made in START for the earlier use of the session reaches the end after the far end has restarted its transmitter for a session in between. The end binds to it and acknowledges it, and the far end takes the acknowledgment for its newer LINK START and opens a stream that no receiver runs with, whose data a later restart loses.", "minor", "None in release 1.3. Taking acknowledgments only after a far LINK START has named the stream stopped the link in the model when a receiver bound while its own stream was open, so the fix needs a LINK START sent outside the sequence. Open.", "message model, configuration ``wrap`` of ``make model``, and ``make model-residual``", "fails in the model of release 1.3, as a listed miss"
+   "E5", "Two or more link resets within one round trip with a session that returns to an earlier value (a register-domain reset, or a wrap). A far LINK START made in START for the earlier use of the session reaches the end after the far end has restarted its transmitter for a session in between. The end binds to it and acknowledges it, and the far end takes the acknowledgment for its newer LINK START and opens a stream that no receiver runs with, whose data a later restart loses.", "minor", "None in release 1.3. Release 2.0: the link guard, in which a receiver ignores every flit for ``LINK_GUARD`` cycles after a link exit, at least the lane round trip 2L (specification, section Link guard), beside the far stream number of 1.3, which the model shows is still needed. A new layout, since the guard and its register add cells to the base layers.", "message model, every configuration of ``make model`` under the rule of 2.0, and ``make model-residual``, which must fail on finding 13 under the rule of 1.3; bench run ``e5_reuse`` (``+test=slots +then=e5_reuse``) on the 2.0 RTL, and ``make r2-bench-on-1.3``, which must fail", "``make model`` passes every configuration, wrap and residual included, and ``make model-residual`` fails as it must (model of commit 6085ae2). ``e5_reuse`` passes on the 2.0 RTL (``make r2-function``, 1,488 of 1,488 runs of ``make r2-bench-seeds``) and fails on the 1.3 RTL in all four stages, first on an acknowledgment that the far end took for another stream (runs/release_2_0_bench.rst)"
+   "E6", "The link guard of release 2.0 at its reset value of 128 on a channel whose answer to the own first LINK START arrives before 128 cycles after the exit (2L + 12 below 128, so L below 58). The answer is ignored, the far end repeats it only on its replay timer, and the own LINK START is repeated by the replay timer meanwhile, so the bring-up after power-on or a register-domain reset takes up to one ``REPLAY_TIME`` longer than in 1.3 and ``REPLAYS`` reads 1 or more after a clean bring-up.", "minor", "Accepted. The reset value covers the channels that the window serves. Software writes ``LINK_GUARD`` = 2L for its channel once, and the value holds through every later link reset. The interface gives both effects.", "bench run ``e5_reuse`` (link start figures at L = 48 to 150); power-on ``REPLAYS`` check of the bench", "link start 221 cycles at L = 48 with the guard at 2L as in 1.3, and 477 at the reset value; at L = 64 and above no difference (runs/release_2_0_bench.rst)"

@@ -221,7 +221,10 @@ counters return to their reset values on a link-domain reset and keep them throu
 ``LINK_GUARD`` is the exception: it returns to its reset value on a register-domain reset only and
 keeps its value through link-domain resets, so that a value written once applies at every later
 link exit. ``LINK_GUARD`` must be at least twice the one-way PHY and channel latency (Bontebok-D2D
-specification, section Link guard).
+specification, section Link guard). At the reset value on a channel where 2L + 12 is below 128, the
+far end's answer to the first LINK START after an exit falls inside the guard. The link then starts
+on the far end's replay, and ``REPLAYS`` counts the repeats of the own LINK START meanwhile, so it
+can read 1 or more after a clean bring-up. Writing ``LINK_GUARD`` = 2L avoids both.
 The local session changes only when the link domain leaves reset. It steps by one and skips 0, or
 restarts at 1 when the register-domain reset has been asserted since the previous exit, so a
 register-domain reset alone does not move the session of a running link. In terms of the pins, an
