@@ -26,6 +26,11 @@ set queue_band_bottom 49.0
 set queue_orientations {R180 MX}
 set queue_y_offset 0.024
 
+# sram clock hookup
+# Upside down, a queue macro has its clock pins at its south end, and the westmost macros of lanes 0 and 1
+# then had no buffered net within 40 um that could bring them 15 to 35 ps ahead of the flops.
+set sram_reach 60.0
+
 # spare cells
 # Islands on a grid of eight columns over the core, in four rows of core y: the PHY band, the replay band
 # beside the macros, the queue channels and the core band. An island on a macro moves along x beside it. Each

@@ -70,6 +70,10 @@ set queue_y_offset 0.0
 set place_density 0.62
 set spare_island {}
 
+# sram clock hookup
+# A macro's gate hangs on a buffered clock net whose nearest pin lies within this reach, in um.
+set sram_reach 40.0
+
 # last hold repair on extracted wires
 set eco_hold_margin 5.0
 

@@ -91,7 +91,6 @@ dict for {name mean} $tap_means {
 # result, corrects that delay by the error and chooses again for macros off the target, because the new loads
 # also move the nets' and the flops' arrivals. Each macro ends on the best hookup measured.
 set sram_lead 25.0
-set sram_reach 40.0
 set sram_stages_max 3
 set sram_tolerance 5.0
 set sram_rounds 8
