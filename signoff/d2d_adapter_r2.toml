@@ -253,3 +253,113 @@ sources.VSS = [
     ["M9", 222.720, 96.160],
 ]
 
+# The far stream number of release 1.3 in the whole 2.0 sources: the fix disabled, the field not read, each
+# changed condition inverted or stuck, the field not refilled on a replay or filled with the stream number,
+# the protocol-error gating dropped or inverted, no transmit restart on far stream number 0, and a transmit
+# restart on a new far start that names the dut's stream.
+[[fault]]
+name = "far_stream_fix_disabled"
+build = "sed -i 's/^  assign start_current = .*;$/  assign start_current = 1;/' r2/rtl/rx_link.v && grep -qx '  assign start_current = 1;' r2/rtl/rx_link.v"
+fails = "bench:run/test=r11_pause,then=reuse"
+
+[[fault]]
+name = "far_stream_not_read"
+build = "sed -i 's/^  assign start_far = flit_data\\[31:24\\];$/  assign start_far = 0;/' r2/rtl/rx_link.v && grep -qx '  assign start_far = 0;' r2/rtl/rx_link.v"
+fails = "bench:run/test=r11_pause,then=reuse"
+
+[[fault]]
+name = "far_stream_zero_not_taken"
+build = "sed -i 's/^  assign start_current = start_far_zero | /  assign start_current = /' r2/rtl/rx_link.v && grep -qxF '  assign start_current = ((start_far == tx_stream) & ~restart_tx);' r2/rtl/rx_link.v"
+fails = "bench:run/test=r11_pause,then=reuse"
+
+[[fault]]
+name = "far_stream_compare_inverted"
+build = "sed -i 's/^\\(  assign start_current = .*\\)(start_far == tx_stream)/\\1(start_far != tx_stream)/' r2/rtl/rx_link.v && grep -qx '  assign start_current = start_far_zero | ((start_far != tx_stream) & ~restart_tx);' r2/rtl/rx_link.v"
+fails = "bench:run/test=r11_pause,then=reuse"
+
+[[fault]]
+name = "pending_restart_dropped"
+build = "sed -i 's/^\\(  assign start_current = .*\\) \\& ~restart_tx);$/\\1);/' r2/rtl/rx_link.v && grep -qx '  assign start_current = start_far_zero | ((start_far == tx_stream));' r2/rtl/rx_link.v"
+fails = "bench:run/test=r11_pause,then=reuse"
+
+[[fault]]
+name = "pending_restart_inverted"
+build = "sed -i 's/^\\(  assign start_current = .*\\) \\& ~restart_tx);$/\\1 \\& restart_tx);/' r2/rtl/rx_link.v && grep -qx '  assign start_current = start_far_zero | ((start_far == tx_stream) & restart_tx);' r2/rtl/rx_link.v"
+fails = "bench:run/test=r11_pause,then=reuse"
+
+[[fault]]
+name = "ignored_start_restarts"
+build = "sed -i 's/^  assign new_stream = good \\& start_taken \\& ~same_stream;$/  assign new_stream = good \\& flit_start \\& ~same_stream;/' r2/rtl/rx_link.v && grep -qxF '  assign new_stream = good & flit_start & ~same_stream;' r2/rtl/rx_link.v"
+fails = "bench:run/test=r11_pause,then=reuse"
+
+[[fault]]
+name = "ignored_start_fields_taken"
+build = "sed -i 's/^  assign link_take = (good \\& rx_running \\& ~new_stream \\& ~start_ignored)/  assign link_take = (good \\& rx_running \\& ~new_stream)/' r2/rtl/rx_link.v && grep -qxF '  assign link_take = (good & rx_running & ~new_stream) | (take_stream & ~restart_now);' r2/rtl/rx_link.v"
+fails = "bench:run/test=r11_pause,then=reuse"
+
+[[fault]]
+name = "ignored_start_duplicate"
+build = "sed -i 's/^\\(  assign duplicate = .*\\)(good \\& start_taken \\& same_stream);$/\\1(good \\& flit_start \\& same_stream);/' r2/rtl/rx_link.v && grep -qxF '  assign duplicate = (run_flit & has_data & distance[7]) | (good & flit_start & same_stream);' r2/rtl/rx_link.v"
+fails = "bench:run/test=r11_pause,then=reuse"
+
+[[fault]]
+name = "far_stream_kept_in_start"
+build = "sed -i 's/^  assign bound_stream = rx_running ? far_stream : .*;$/  assign bound_stream = far_stream;/' r2/rtl/rx_link.v && grep -qxF '  assign bound_stream = far_stream;' r2/rtl/rx_link.v"
+fails = "bench:run/test=r11_pause,then=reuse"
+
+[[fault]]
+name = "replay_not_refilled"
+build = "sed -i 's/^  assign start_select = send_start | (replay_valid \\& replay_start_word);$/  assign start_select = send_start;/' r2/rtl/tx_link.v && grep -qxF '  assign start_select = send_start;' r2/rtl/tx_link.v"
+fails = "bench:run/test=r11_pause,then=reuse"
+
+[[fault]]
+name = "replay_refill_after_acknowledgment"
+build = "sed -i 's/^      fetch_start <= fetch \\& ~own_start_acked;$/      fetch_start <= fetch \\& own_start_acked;/' r2/rtl/tx_link.v && grep -qxF '      fetch_start <= fetch & own_start_acked;' r2/rtl/tx_link.v"
+fails = "bench:run/test=r11_pause,then=reuse"
+
+[[fault]]
+name = "stream_number_filled_in"
+build = "sed -i 's/^  assign far_number = start_select ? bound_stream : /  assign far_number = start_select ? stream : /' r2/rtl/tx_link.v && grep -qxF '  assign far_number = start_select ? stream : select_body[31:24];' r2/rtl/tx_link.v"
+fails = "bench:run/test=r11_pause,then=reuse"
+
+[[fault]]
+name = "protocol_error_gating_dropped"
+build = "sed -i 's/^      proto_err <= window_error \\& ~start_pending;$/      proto_err <= window_error;/' r2/rtl/tx_link.v && grep -qxF '      proto_err <= window_error;' r2/rtl/tx_link.v"
+fails = "bench:run/test=r11_pause,then=reuse"
+
+[[fault]]
+name = "protocol_error_gating_inverted"
+build = "sed -i 's/^      proto_err <= window_error \\& ~start_pending;$/      proto_err <= window_error \\& start_pending;/' r2/rtl/tx_link.v && grep -qxF '      proto_err <= window_error & start_pending;' r2/rtl/tx_link.v"
+fails = "bench:run/test=r11_pause,then=reuse"
+
+[[fault]]
+name = "far_stream_zero_no_restart"
+build = "grep -qxF '  assign restart_now = new_stream & (((far_reset | start_far_zero) & open_now) | far_moved);' r2/rtl/rx_link.v && sed -i 's/^  assign restart_now = new_stream \\& (((far_reset | start_far_zero) \\& open_now) | far_moved);$/  assign restart_now = new_stream \\& ((far_reset \\& open_now) | far_moved);/' r2/rtl/rx_link.v && grep -qxF '  assign restart_now = new_stream & ((far_reset & open_now) | far_moved);' r2/rtl/rx_link.v"
+fails = "bench:run/test=r11_pause,then=reuse"
+
+[[fault]]
+name = "named_start_restarts_transmitter"
+build = "grep -qxF '  assign restart_now = new_stream & (((far_reset | start_far_zero) & open_now) | far_moved);' r2/rtl/rx_link.v && sed -i 's/^  assign restart_now = new_stream \\& (((far_reset | start_far_zero) \\& open_now) | far_moved);$/  assign restart_now = new_stream \\& (((far_reset | start_far_zero | (start_far == tx_stream)) \\& open_now) | far_moved);/' r2/rtl/rx_link.v && grep -qxF '  assign restart_now = new_stream & (((far_reset | start_far_zero | (start_far == tx_stream)) & open_now) | far_moved);' r2/rtl/rx_link.v"
+fails = "bench:run/test=r11_pause,then=reuse"
+
+# The link guard of release 2.0: the guard not applied to link starts, the register not read by the receiver,
+# the rule of 1.3 restored by a reset value of 0, and a register that a link reset returns to its reset value.
+[[fault]]
+name = "link_guard_disabled"
+build = "grep -qxF '  assign start_taken = flit_start & start_current & guard_done;' r2/rtl/rx_link.v && sed -i 's/^  assign start_taken = flit_start \\& start_current \\& guard_done;$/  assign start_taken = flit_start \\& start_current;/' r2/rtl/rx_link.v && grep -qxF '  assign start_taken = flit_start & start_current;' r2/rtl/rx_link.v"
+fails = "bench:run/test=slots,then=e5_reuse"
+
+[[fault]]
+name = "link_guard_not_read"
+build = "grep -qxF '      guard_count <= link_guard;' r2/rtl/rx_link.v && sed -i 's/^      guard_count <= link_guard;$/      guard_count <= 10'\\''d0;/' r2/rtl/rx_link.v && grep -qxF \"      guard_count <= 10'd0;\" r2/rtl/rx_link.v"
+fails = "bench:run/test=slots,then=e5_reuse"
+
+[[fault]]
+name = "rule_of_1_3_restored"
+build = "grep -qF 'reg_setting #(.WIDTH(10), .RESET_VALUE(10'\\''d128)) u_link_guard (' r2/rtl/reg_file.v && sed -i 's/RESET_VALUE(10'\\''d128)) u_link_guard/RESET_VALUE(10'\\''d0)) u_link_guard/' r2/rtl/reg_file.v && grep -qF \"RESET_VALUE(10'd0)) u_link_guard\" r2/rtl/reg_file.v"
+fails = "bench:run/test=slots,then=e5_reuse"
+
+[[fault]]
+name = "link_guard_cleared_by_link_reset"
+build = "grep -qxF '    .clk(clk), .test_enable(test_enable), .reset(clear),' r2/rtl/reg_file.v && sed -i 's/^    .clk(clk), .test_enable(test_enable), .reset(clear),$/    .clk(clk), .test_enable(test_enable), .reset(reset),/' r2/rtl/reg_file.v && ! grep -qF '.reset(clear)' r2/rtl/reg_file.v"
+fails = "bench:run/test=registers,then=sessions"
