@@ -154,6 +154,7 @@ ci: tools-present
 	$(MAKE) eco-function
 	$(MAKE) session-function
 	$(MAKE) link-function
+	$(MAKE) r2-function
 	$(MAKE) place
 	$(MAKE) flowcheck
 	$(MAKE) flowcheck-bad
