@@ -7,8 +7,8 @@ flow/d2d_adapter/r2.tcl read after the block's own and the build in ``build/r2``
 It keeps the outline, ports, pin shapes and pin order of releases 1.0 to 1.3, since the floorplan
 script places the pins as before, and it carries 32 islands of spare cells. The runs below were
 made at 6 threads (the detailed router at 8). Runs L1 to L7 used working states of the flow
-between commits bc4cfc3 and 645a7ae. L8 is the layout of commit 645a7ae, which differs from the
-state it was built on only in two comments of the settings file.
+between commits bc4cfc3 and 645a7ae. L8 is the layout of commit 645a7ae, rebuilt byte for byte at
+commit 0d98922, and L9 that of commit 80cc96d.
 
 .. csv-table:: Runs of the 2.0 layout (flow figures, extracted wires after the ECO stage)
    :header: "Run", "What changed", "Stage reached", "Setup WNS SS (ps), func / shift", "Hold WNS FF (ps)", "Hold buffers (from input ports)", "Overflow, edges / tracks", "DRC"
@@ -21,7 +21,8 @@ state it was built on only in two comments of the settings file.
    "L5", "L4 with the queue row 2.16 um higher", "global route", "", "", "", "10 / 10", ""
    "L6", "L5 with the queue macros upside down", "global route", "", "", "", "3 / 3", ""
    "L7", "L6 with the replay macros moved west off the queue channels (not kept)", "global route", "", "", "", "4 / 4", ""
-   "L8", "L6 to GDS (commit 645a7ae)", "GDS, sign-off run R2S1", "+99.0 / +198.6", "+10.0", "2,795 (1,582)", "3 / 3", "0"
+   "L8", "L6 to GDS (commit 645a7ae)", "GDS, sign-off run R2S1 (failed only on the record), clock report failed", "+99.0 / +198.6", "+10.0", "2,795 (1,582)", "3 / 3", "0"
+   "L9", "L8 with a reach of 60 um for the SRAM clock hookup (commit 80cc96d)", "GDS, sign-off run R2S2", "+73.8 / +201.2", "+10.1", "2,588 (1,538)", "11 / 11", "0"
 
 Spare cells
 ===========
@@ -82,8 +83,18 @@ narrowly. In L2 the ECO stage found 3 ends under its 5 ps margin and inserted 1,
 global-route stage 1,119 for 482 ends. With padding only at ends below the margin (the option in
 tools/, L3) the same stages inserted 6 and 549, and the layout went from 5,025 to 2,933 hold buffers,
 2,060 to 1,721 of them behind the input ports. The ECO's own routing then left one PHY input at
--0.0 ps, which the margin of 10 ps of L4 covers. In L8, 1,582 buffers stand behind the input ports
-(2,301 in 1.0), 2.57% of the standard-cell area in all.
+-0.0 ps, which the margin of 10 ps of L4 covers. In L9, 2,588 hold buffers take 2.41% of the
+standard-cell area (5,346 and 4.75% in 1.0), and 1,538 of them stand behind the input ports (2,301
+in 1.0). ``make r2-input-hold`` gives the worst bit of each group at FF after repair and before it
+(bare)::
+
+    group             ports   buffers    min ps    max ps  bare min  bare max   over ps
+    phy_rx_flit         320       818      10.9      27.8     -30.0      27.8      10.9
+    core_tx_data        256       650      10.3      44.0     -31.6      12.7      10.3
+    core_rx_ready        16        38      13.1      24.5     -26.0     -12.2      13.1
+
+The least slack of a group is now 10 to 13 ps, against 15 to 28 ps in 1.0, with the ECO margin of
+10 ps.
 
 The constraints and the clock tree were not changed for these buffers. The specification gives the
 maximum input delays and the hold uncertainty, and the minimum input delay of 0 ps from the mean
@@ -111,23 +122,98 @@ each judged at global route:
   and crossed the write data on its way to the bank mux and the core port. With the macros upside
   down (R180 and MX, L6) the read data leaves at the top, 3 edges.
 
-The three left are single tracks at the pin column of lane 2 bank 2 (x 140.2 to 141.4 um, y 73.5 to
-75.2 um), where lane 2's write data crosses the macro between its two channels at the height of the
-write data pins::
+The three left in L8 are single tracks at the pin column of lane 2 bank 2 (x 140.2 to 141.4 um, y
+73.5 to 75.2 um), where lane 2's write data crosses the macro between its two channels at the height
+of the write data pins::
 
     comment: capacity:6 usage:7 congestion:1
     bbox = (140.2200, 73.5300) - (140.7900, 74.1000) on Layer -
 
 Each write-data net reaches all four banks of its lane, so it must cross two macros between the
 lane's channels, on M6 over the macros. Moving the replay macros west off the queue channels (L7)
-gave 4 edges at other pin columns and was dropped. The router reports free raw tracks on every such
-edge, and detailed routing ends with no marker. Global routing of 2.0 therefore does not yet end
-with no overflow.
+gave 4 edges at other pin columns and was dropped. In L9 the new SRAM clock buffers (below) moved
+cells enough for 11 such single tracks at the same kind of pin column (x 140 and 215 um), which
+shows how close the demand of the write data sits to the adjusted capacity there. The router
+reports free raw tracks on every such edge, and detailed routing ends with no marker. Global
+routing of 2.0 therefore does not end with no overflow. A copy of each lane's write register in
+each of its two channels, fed from the south, would leave no write-data net to cross the macros; it
+was not tried.
+
+SRAM clock hookup
+=================
+
+The clock report of L8 failed on four queue macros, which the hookup left outside the window of 15
+to 35 ps before the mean flop arrival at SS::
+
+    SS       sram clock pins from -40.1 to +1.2 ps off the flop mean
+    FAIL sram clock pin u_rx_queues.lane[0].bank[0].store.macro/wclk is -0.3 ps early, outside 15.0 to 35.0 ps at the slow corner
+    FAIL sram clock pin u_rx_queues.lane[0].bank[3].store.macro/wclk is 40.1 ps early, outside 15.0 to 35.0 ps at the slow corner
+
+Upside down, a queue macro has its clock pins at its south end. For the westmost macros of lanes 0
+and 1 no buffered clock net that could bring them into the window had a pin within the hookup's
+reach of 40 um, and the eight rounds ended with 4 of 21 macros off their target. With a reach of
+60 um (L9) every macro found a net, and the clock report passes::
+
+    SS       sram clock pins from -33.0 to -19.3 ps off the flop mean
+    SS       insertion 329.2 ps, skew 66.0 ps over lclk flops and sram clock pins
+
+The sign-off's own clock check had passed on L8, since it holds no window for the SRAM pins. The
+new hookup buffers moved the global-route overflow of L9 to 11 single tracks, all at the pin columns
+of the second macro of a lane's first pair (x 140 and 215 um) at the height of the write data pins,
+the mechanism described above.
+
+Sign-off
+========
+
+L8 was judged by sign-off run R2S1 (``signoff run signoff/d2d_adapter_r2.toml -j 6`` at commit
+0d98922), which passed every check but the record, since runs/signoff.csv held no row for 2.0 yet.
+L9 was judged by run R2S2 at commit 80cc96d with ``--record``::
+
+    PASS  frozen       4 of 4 items passed, 408 s
+    PASS  slack        36 of 36 items passed, 804 s
+    PASS  ir           drop/VDD: 2.598 % (at most 3), 18.2 mV at clock_sram_17_drive (72.738, 53.73)
+                       drop/VSS: 2.0796 % (at most 3), 14.6 mV at u_rx_queues.lane[0].bank[0].store.macro (8.932, 68.904)
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS d2d_adapter-r2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The frozen check found 0 changes of ports, pins, pin order and outline against the finished 1.3
+layout. The project's scripts ran on L9 after it (``make r2-scripts``, ``make r2-port-reference``,
+``make r2-spares``, ``make r2-flowcheck``), each passing.
+
+.. csv-table:: Targets on the 2.0 layout (L9)
+   :header: "Target", "Limit", "2.0, L9", "Measured by"
+   :widths: 30, 20, 30, 20
+
+   "Setup slack, functional, SS / TT / FF, extracted", "not negative", "+82.0 / +240.9 / +284.8 ps", "R2S2"
+   "Setup slack, shift, SS / TT / FF", "not negative", "+208.9 / +435.0 / +560.1 ps", "R2S2"
+   "Hold slack, both modes, SS / TT / FF", "not negative", "+29.2 / +17.4 / +7.5 ps", "R2S2"
+   "``scan_en`` in shift, every SE pin and gate test enable", "not negative", "setup +2,513.4 ps (SS), hold +46.9 ps (FF), 13,883 pins", "``make r2-scripts``"
+   "SLVT share", "at most 28%", "2.74%, 1,372 of 49,993 cells", "``make r2-scripts``"
+   "Insertion at SS", "at most 350 ps", "329.2 ps (TT 252.1, FF 210.7)", "``make r2-scripts``"
+   "Skew at SS, lclk flops and SRAM pins", "at most 80 ps", "66.0 ps (TT 50.9, FF 42.6)", "``make r2-scripts``"
+   "SRAM clock pins before the flop mean at SS", "15 to 35 ps", "19.3 to 33.0 ps", "``make r2-scripts``"
+   "Hold buffers", "at most 10% of cell area", "2.41%, 2,588 cells", "``make r2-scripts``"
+   "Static IR drop, VDD / VSS", "at most 3%", "2.60% (upper mesh 0.71%, M7 down 1.89%) / 2.08% (1.46%, 0.66%)", "R2S2, ``make r2-scripts``"
+   "Outline", "28,954 um2, 2:1", "240.64 x 120.32 um, 28,953.8 um2, boundary unchanged", "R2S2 (goals, frozen)"
+   "Scan chains", "16, every flop", "16 chains, 12,777 of 12,777 flops with the 32 spares, 2,048 shift cycles", "``make r2-scripts``"
+   "Four-state reset", "control outputs known", "pass, from 8 cycles after release", "``make r2-scripts``"
+   "Port budget reference at SS, TT, FF", "within 0.5 ps of the mean", "-0.04 to -0.03 ps (lclk)", "``make r2-port-reference``"
+   "Spare reach from every row", "at most 36 um", "35.2 um (AND4), every spare free", "``make r2-spares``"
+   "Utilization after placement, with / without spares", "", "53.6% / 53.4% (57.0% / 56.8% after routing)", "``make r2-spares``"
+   "Global-route overflow", "none", "11 tracks on 11 edges, raw tracks free", "L9 flow"
+   "Router markers after detailed routing", "none", "0", "L9 flow, R2S2 (drc 0)"
+
+The M7-down part of the VDD drop is 1.89%, above the 1.5% that the specification's split gives it,
+at the drive buffer of an SRAM clock gate beside the queue row. The rail stays within 3%. The
+workload run gives 288.03 Gb/s on the link, 272.43 Gb/s of payload and a replay loop of 8 cycles,
+and power at TT is 211.6 mW.
 
 Not checked
 ===========
 
-* Equivalence of the routed 2.0 netlist outside the sign-off command, and the hand-off views of the
-  2.0 layout, were not run.
+* The hand-off views of the 2.0 layout were not written or checked.
+* The 1.0 stages after placement were not rebuilt with the changed shared scripts. Their 2.0
+  settings default to the 1.0 values, and the 1.0 placement rebuilt byte for byte against the
+  build of sign-off run S12.
 * No ECO has used the spares, so the reconnection of a spare was not exercised.
 * The plan's 25 ps window for flops around the mean and early input registers were not tried.
