@@ -735,8 +735,8 @@ for a field compare and a multiplexer, 31 of them in ``rx_link`` and 16 in ``tx_
    "``TIELOx1`` (ties the inputs)", "1", "32"
    "total", "16", "512"
 
-An island takes 6.9 um of row in two rows and 1.87 um2, and all islands 59.7 um2, which is 0.2
-points of utilization. The eight islands of the PHY band and the eight beside the replay macros hold
+An island holds 6.9 um of cells set in two rows, 1.87 um2, and all islands take 59.7 um2, which
+is 0.2 points of utilization. The eight islands of the PHY band and the eight beside the replay macros hold
 32 NOR2, 32 XNOR2 and 32 AO22 cells, against the 10, 8 and 8 that release 1.3 needed along that
 band. Every point of every row lies within 36 um (Manhattan) of a free spare of every kind.
 
