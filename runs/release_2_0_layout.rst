@@ -211,6 +211,9 @@ and power at TT is 211.6 mW.
 Not checked
 ===========
 
+* ``make ci`` with the 2.0 steps passed in 18 min 44 s at commit 96d0f24 on a build folder that
+  already held both placed layouts, so the 1.0 and 2.0 stages up to detailed placement did not run
+  in it (they take about 3 and 4 minutes). A run from a clean checkout was not made.
 * The hand-off views of the 2.0 layout were not written or checked.
 * The 1.0 stages after placement were not rebuilt with the changed shared scripts. Their 2.0
   settings default to the 1.0 values, and the 1.0 placement rebuilt byte for byte against the
