@@ -167,7 +167,8 @@ runs/$(BLOCK)_r2.png: $(R2_BUILD)/12_finish.odb flow/stages/picture.tcl
 	test -s $@
 
 runs/$(BLOCK)_r2_spares.png: $(R2_BUILD)/12_finish.odb flow/stages/eco_picture.tcl
-	awk '$$1 == "-" && $$2 ~ /^spare_[0-9]+_/ && $$2 !~ /_tie$$/ { print "added", $$2 }' $(R2_BUILD)/12_finish.def \
+	awk '/^COMPONENTS/ { on = 1 } /^END COMPONENTS/ { on = 0 } on && $$1 == "-" && $$2 ~ /^spare_[0-9]+_/ && $$2 !~ /_tie$$/ { print "added", $$2 }' \
+	    $(R2_BUILD)/12_finish.def \
 	    > $(R2_BUILD)/reports/spare_cells.txt
 	test -s $(R2_BUILD)/reports/spare_cells.txt
 	PICTURE_DEF=$(R2_BUILD)/12_finish.def PICTURE_CHANGES=$(R2_BUILD)/reports/spare_cells.txt PICTURE_MARGIN=0 PICTURE_PNG=$@ \
