@@ -155,27 +155,12 @@ r2-signoff: r2-gds $(LINK_BUILD)/18_finish.odb
 	$(MAKE) r2-port-reference || status=1; \
 	exit $$status
 
-# pictures of the 2.0 layout in runs/: the finished layout, the spare islands marked on it, and the routing
-# congestion of the placement after the clock tree
-R2_PICTURES := runs/$(BLOCK)_r2.png runs/$(BLOCK)_r2_spares.png runs/$(BLOCK)_r2_congestion.png
+# picture of the finished 2.0 layout in runs/
+R2_PICTURES := runs/$(BLOCK)_r2.png
 .PHONY: picture-r2
 picture-r2: $(R2_PICTURES)
 
 runs/$(BLOCK)_r2.png: $(R2_BUILD)/12_finish.odb flow/stages/picture.tcl
 	PICTURE_DEF=$(R2_BUILD)/12_finish.def PICTURE_PNG=$@ PICTURE_WIDTH=900 $(PICTURE) flow/stages/picture.tcl \
 	    > $(R2_BUILD)/logs/picture_r2.log 2>&1
-	test -s $@
-
-runs/$(BLOCK)_r2_spares.png: $(R2_BUILD)/12_finish.odb flow/stages/eco_picture.tcl
-	awk '/^COMPONENTS/ { on = 1 } /^END COMPONENTS/ { on = 0 } on && $$1 == "-" && $$2 ~ /^spare_[0-9]+_/ && $$2 !~ /_tie$$/ { print "added", $$2 }' \
-	    $(R2_BUILD)/12_finish.def \
-	    > $(R2_BUILD)/reports/spare_cells.txt
-	test -s $(R2_BUILD)/reports/spare_cells.txt
-	PICTURE_DEF=$(R2_BUILD)/12_finish.def PICTURE_CHANGES=$(R2_BUILD)/reports/spare_cells.txt PICTURE_MARGIN=0 PICTURE_PNG=$@ \
-	    $(VIEWER) flow/stages/eco_picture.tcl > $(R2_BUILD)/logs/picture_r2_spares.log 2>&1
-	test -s $@
-
-runs/$(BLOCK)_r2_congestion.png: $(R2_BUILD)/8_cts.odb flow/stages/congestion_picture.tcl
-	PICTURE_DEF=$(R2_BUILD)/8_cts.def PICTURE_PNG=$@ FLOW_SETTINGS=$(R2_SETTINGS) $(VIEWER) flow/stages/congestion_picture.tcl \
-	    > $(R2_BUILD)/logs/picture_r2_congestion.log 2>&1
 	test -s $@
