@@ -13,7 +13,37 @@ Bontebok-D2D specification.
 The views and figures in this document are those of run R2, the signed-off layout of release 1.0,
 built from a clean checkout of commit fbf0a58 and judged by sign-off run S4 (SIGNOFF PASS), except
 in sections Release 1.3, Release 1.2 and Release 1.1, which give what changed in the three ECOs and
-their figures. Release 1.3 is the layout to integrate.
+their figures, and in section Release 2.0. Release 2.0 is the layout to integrate.
+
+Release 2.0
+===========
+
+Release 2.0 is a new layout of every layer. Nothing changes at the boundary: the outline (240.64 x
+120.32 um), the ports, the pin shapes and the pin order are those of 1.0 to 1.3, as the sign-off's
+frozen check against the 1.3 layout confirms (sign-off run S13), so the chiplet's floorplan, bumps
+and routing channel stay as they are. The placement, the clock tree and the hold buffers are new,
+so the timing models, netlists, parasitics and GDS must be taken afresh from ``make handoff-r2``,
+which ``make handoff-check-r2`` and ``make r2-port-reference`` judged in S13 (5,188 arcs in the
+functional mode and 5,192 in the shift mode, 1,322 pins, at SS, TT and FF; ``lclk`` references
+within 0.13 ps of the mean). Insertion at SS is 332.7 ps and skew 65.5 ps, and the worst static IR
+drop is 2.46% on VDD and 2.09% on VSS.
+
+At the pins the link guard changes the bring-up. After a link exit the receiver ignores every flit
+for ``LINK_GUARD`` cycles (register 0x2C, reset value 128), which must be at least twice the one-way
+PHY and channel latency L. Software should write ``LINK_GUARD`` = 2L for its channel once after
+power-on and after each register-domain reset; the value holds through link resets. At the reset
+value on a channel with L below 58 cycles the bring-up waits for the far end's replay, up to one
+``REPLAY_TIME`` longer, and ``REPLAYS`` reads 1 or more afterwards. The ID register reads 0xD2DA0200
++ ``CHANNELS``.
+
+A 2.0 end links up with a far end of any release. It ignores stale far LINK STARTs after its own
+resets, so the pair loses nothing when the 2.0 end is reset. A 1.x end reset within one round trip
+with its session returning keeps the weakness of its release. Both dies should carry release 2.0.
+
+For test, the 32 spare flip-flops sit on the link-domain scan chains, which hold 12,797 flops in
+all, so test patterns change with the new chains. The spare cells (480 in 32 islands, named
+``spare_NN_KIND_I``) have their inputs tied low and their outputs open, and an ECO takes the nearest
+free one of a kind (specification, section Spare cells).
 
 Release 1.3
 ===========

@@ -2,6 +2,62 @@
 Bontebok-D2D release notes
 ===========================
 
+Release 2.0
+===========
+
+Release 2.0 is a new layout of every layer from the 1.3 design with the link guard, which closes
+design review E5, and with 32 islands of spare cells. A receiver ignores every flit for
+``LINK_GUARD`` cycles after a link exit (register 0x2C, reset value 128, at least 2L), so a far LINK
+START made for an earlier use of a session that returned within one round trip is no longer taken
+(specification, section Link guard). The ID register reads 0xD2DA0200 + ``CHANNELS``. The sources
+are whole files in r2/ with the patches of 1.1 to 1.3 folded in, and the layout runs the 1.0 flow's
+stages with the settings of flow/d2d_adapter/r2.tcl. The outline, ports, pin shapes and pin order are
+those of 1.0 to 1.3. The run records are Release 2.0, Release 2.0 layout and Release 2.0 bench run in
+runs/. Every figure comes from sign-off run S13, ``make -j2 signoff SIGNOFF_FLAGS=--record`` on a
+clean checkout of commit 6cfcbf8 with an empty build folder.
+
+Status
+------
+
+Sign-off run S13 ran through in one make process (exit 0) and gave::
+
+    SIGNOFF PASS d2d_adapter-r2: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+The frozen check against the finished 1.3 layout found the ports, pins, pin order and outline
+unchanged. Equivalence, gate-level simulation, mutants and coverage passed, and the 21 planted
+faults (the 17 of 1.3 and four on the guard) were each caught. The spare listing, the flow checks,
+the project's scripts, ``make handoff-check-r2`` and ``make r2-port-reference`` passed in the same
+process. @REL@ @S14@ The figures of 1.3 and 2.0 side by side are in runs/release_2_0.rst.
+
+Closed in this release
+----------------------
+
+* Design review E5. ``make model`` passes every configuration under the rule of 2.0, wrap and
+  residual included, and ``make model-residual`` fails on finding 13 under the rule of 1.3. The
+  bench run ``e5_reuse`` resets the dut into a returning session through a register-domain reset and
+  through a wrap on 48-cycle lanes, with a stale far LINK START on the wire. It passes on the 2.0
+  RTL (1,488 of 1,488 runs on seeds 1 to 124, lanes of 48 to 150 cycles) and fails on the 1.3 RTL on
+  an acknowledgment that the far end took for another stream (``make r2-bench-on-1.3``).
+* Spare cells: 480 in 32 islands, every kind within 36 um of every row, their flops on the scan
+  chains (``make r2-spares``).
+* The two-corner sessions read the FF simple cells first, so no FF timing group is passed by
+  (STA-1122). The port budget reference is chosen on extracted wires. Hold repair pads only ends
+  below the margin, which leaves 1,691 hold buffers behind the input ports against 2,301 in 1.0.
+* The lane latency of the bench is a run setting (``+lane=N``).
+
+Open
+----
+
+* Global routing ends one track over capacity on 69 edges over the queue macros of lanes 2 and 3;
+  detailed routing ends with no marker. The release asked for no overflow.
+* At the reset value of ``LINK_GUARD`` on a channel with L below 58 cycles, the bring-up waits up to
+  one ``REPLAY_TIME`` longer than in 1.3 and ``REPLAYS`` reads 1 or more after it (design review
+  E6).
+* Mixed releases link up. A 2.0 end ignores stale LINK STARTs after its own resets, but a 1.x end
+  reset within a round trip can still bind to a stale LINK START of a 2.0 end. No model or bench run
+  covers a mixed pair or a pair of 2.0 ends.
+* The spare cells were not used by an ECO, and the layout picture does not mark them.
+
 Release 1.3
 ===========
 

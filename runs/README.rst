@@ -32,6 +32,8 @@ figures, the diagnosis and the fix.
    "E1", "6af9431", "release 1.1: ECO on the rebuilt R2 layout from a clean checkout, sign-off run S5 (SIGNOFF PASS for 1.0 and the ECO)", "+69.9 / +280.7 (SS alone)", "0 / 0", "+6.1 / +6.1 (FF alone)", "", "0", "15,448.7 (sign-off, with macros)", "58%", ":doc:`release_1_1`"
    "E2", "89f076a", "release 1.2: ECO on the rebuilt E1 layout from a clean checkout, sign-off run S6 (SIGNOFF PASS)", "+70.3 / +280.8 (SS alone)", "0 / 0", "+9.7 / +9.7 (FF alone)", "", "0", "15,449.2 (sign-off, with macros)", "58%", ":doc:`release_1_2`"
    "E3", "7ca51d2", "release 1.3: ECO on the rebuilt E2 layout from a clean checkout, sign-off run S12 (SIGNOFF PASS); runs S8 on commit bb9db1f (parasitics), S9 on 23e8491 (the bench run reuse in gatesim and mutants) and S10 on b8c3bb3 (stale rows of signoff/pending) failed on the same layout", "+65.9 / +280.8 (SS alone)", "0 / 0", "+9.8 / +9.8 (FF alone)", "", "0", "15,455.2 (sign-off, with macros)", "58%", ":doc:`release_1_3`, :doc:`release_1_3_layout`"
+   "L1 to L9", "bc4cfc3 to 80cc96d", "release 2.0: new layouts of every layer from the r2/ sources, sign-off runs R2S1 and R2S2 (SIGNOFF PASS) on L9", "+45.8 to +99.0 / +194.3 to +222.8", "", "-0.0 to +10.1", "3 to 25", "0", "", "57.0%", ":doc:`release_2_0_layout`"
+   "N1", "6cfcbf8", "release 2.0 from a clean checkout, sign-off run S13 (SIGNOFF PASS)", "+107.0 / +330.2", "0 / 0", "+7.4 / +7.4", "69", "0", "15,426.2 (sign-off, with macros)", "57.9%", ":doc:`release_2_0`, :doc:`release_2_0_bench`"
 
 The first synthesis of the full design, at commit 00ec603, gives these counts by unit (``make synth``,
 ``build/flow/synth/cells_by_unit.txt``):

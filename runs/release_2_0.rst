@@ -1,15 +1,190 @@
 =====================================================================
-Release 2.0: groundwork
+Release 2.0
 =====================================================================
 
-Release 2.0 is to be a new layout of every layer from the 1.3 design with the fix of design review
-E5 and with spare cells, inside the boundary of releases 1.0 to 1.3. This record holds the runs made
-for it so far. The fix of E5, the 2.0 sources, the layout and its sign-off are not started, and
-every figure here comes from the signed-off layouts of release 1.0 and 1.3 built in sign-off run S12
-(commit 7ca51d2).
+Release 2.0 is a new layout of every layer from the 1.3 design with the fix of design review E5,
+the link guard, and with 32 islands of spare cells, inside the boundary of releases 1.0 to 1.3. The
+layout runs are recorded in Release 2.0 layout and the bench run for E5 in Release 2.0 bench run
+(both in runs/). Every figure of the 2.0 layout below comes from sign-off run S13, ``make -j2
+signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit 6cfcbf8 with an empty build folder,
+which rebuilt release 1.0 and the 1.1 to 1.3 ECOs as the start of the frozen check, built the 2.0
+layout from synthesis to GDS and judged it in one make process that ended with exit 0.
 
-Hold buffers behind the input ports
-===================================
+E5 and the link guard
+=====================
+
+A far LINK START made in START for an earlier use of a session can still be on the wire when the end
+leaves a later reset in that session again, after a register-domain reset or a wrap within one round
+trip. Acknowledgments carry no stream identity, and the reset end's state after the reset is the
+same as after the earlier reset, so nothing that the end holds tells the stale word from a fresh
+one. The far end takes the end's acknowledgment of the stale word for its newer LINK START.
+
+The fix is time: a receiver ignores every flit for ``LINK_GUARD`` cycles after a link exit, at least
+2L for a one-way channel latency of L (specification, section Link guard). Every far LINK START
+taken after the guard left the far end after it had taken all that the end sent before its reset.
+The options weighed (a LINK START sent outside the sequence with acknowledgments taken only after a
+far LINK START names the stream, session numbers that cannot return, a number of the end's own, a
+rule of use) are in the specification's table with their cost. The guard takes no flit bits, adds a
+10-bit register (``LINK_GUARD``, 0x2C, reset 128, kept through link resets) and a 10-bit counter in
+``rx_link``, and links up with a far end of any release.
+
+.. csv-table:: Runs of the fix
+   :header: "Run", "Rule", "Result"
+   :widths: 40, 12, 48
+
+   "``make model``, every configuration, wrap and residual at one queue row (commit 6085ae2)", "2.0", "pass; residual 3,416,913 states, wrap 1,229,196"
+   "``make model-residual`` (wrap and residual)", "1.3", "fails on finding 13, as it must"
+   "``make model-register-rows`` (8 threads)", "2.0", "pass, 12,690,448 states, 398 s"
+   "residual with lanes of two flits (8 threads)", "2.0 / 1.3", "pass, 19,793,250 states / fails at 55,656"
+   "``make model-bug``, two planted guard faults", "2.0", "each found"
+   "bench run ``e5_reuse`` (``+test=slots +then=e5_reuse``), ``make r2-function``", "2.0 RTL", "pass"
+   "``make r2-bench-on-1.3``", "1.3 RTL", "the run fails, first on ``the far end opened its stream 65/2/5 on an acknowledgment that the dut sent in cycle 5385 while bound to far stream 65/1/4``"
+   "``make r2-bench-seeds`` (seeds 1 to 124), ``make r2-bench-lanes`` (L = 48 to 150)", "2.0 RTL", "1,488 of 1,488 and 32 of 32"
+   "sign-off run S13, bench and gate-level simulation of the 2.0 netlist, 21 planted faults", "2.0", "pass, each fault caught"
+
+The model shows that the guard does not replace the far stream number of 1.3: with the guard and
+without that number the register configuration fails on finding 11's path. The bench measures the
+link start, ``lrst_n`` rising to ``core_tx_ready``, at 221 cycles at L = 48 with ``LINK_GUARD`` = 2L,
+as in 1.3, and 477 at the reset value, where the far end's answer falls inside the guard (design
+review E6). At L = 64 and above the two agree.
+
+Spare cells
+===========
+
+32 islands, eight columns at 29 um over four rows of core height (11, 33, 65 and 99 um), each with
+2 NOR2x1, 2 XNOR2x1, 2 AO22x1, 2 AND2x2 and one AND4x1, OR2x2, NAND2x1, OA21x2, INVx1, BUFx2 and
+SDFHx1 behind one TIELOx1, 480 spare cells and 32 tie cells in all (specification, section Spare
+cells). The mix follows the cells that the three ECOs needed (below). The spare flops are on the scan
+chains, so an ECO that uses one keeps its scan. ``make r2-spares`` in run S13::
+
+    utilization 54.0% with the spares, 53.8% without (spares 59.7 um2 of 8203 um2 of cells)
+    kind       free   reach_um
+    nor2         64       34.8
+    xnor2        64       33.6
+    ao22         64       32.5
+    and2         64       32.0
+    and4         32       34.7
+    sdfh         32       32.5
+    spare cells: every kind within 36.0 um of every row
+
+``make r2-spares-bad`` fails on the placed 1.0 layout, which holds no spares, and on a reach of 5 um.
+The layout picture (runs/d2d_adapter_r2.png) does not mark the islands: drawn over the whole die,
+the highlighted cells were too small to see, and that picture was dropped.
+
+Floorplan
+=========
+
+The outline, ports, pin shapes and pin order are those of 1.0 to 1.3, and the sign-off's frozen
+check against the finished 1.3 layout passed on them in S13. Placement and the clock tree are new.
+The queue banks are paired 0 with 2 and 1 with 3, as the bank mux takes them, the queue macros stand
+upside down so that their read data leaves towards the core, and the queue row is 2.16 um higher,
+each to relieve the routing over the queue channels (Release 2.0 layout). The SRAM clock hookup
+reaches 60 um. The two-corner sessions link the FF simple cells first, the port budget reference
+is chosen on extracted wires, and hold repair pads only ends below the margin, which fixes three
+open items of the 1.0 flow at their cause.
+
+Targets, release 1.3 and release 2.0
+====================================
+
+.. csv-table::
+   :header: "Target", "Limit", "Release 1.3 (run S12)", "Release 2.0 (run S13)"
+   :widths: 34, 18, 24, 24
+
+   "setup slack, both modes, SS, TT and FF", "not negative", "+70.8 ps (func, SS); shift +287.9", "+107.0 ps (func, SS); shift +330.2"
+   "hold slack, both modes, SS, TT and FF", "not negative", "+9.3 ps (FF)", "+7.4 ps (FF)"
+   "``scan_en`` in shift", "not negative", "setup +2,480.1 ps, hold +51.3 ps", "setup +2,504.1 ps (SS), hold +44.7 ps (FF)"
+   "clock insertion at SS", "at most 350 ps", "335.5 ps", "332.7 ps"
+   "clock skew at SS", "at most 80 ps", "65.6 ps", "65.5 ps"
+   "SRAM clock pins before the flop mean at SS", "15 to 35 ps", "16.4 to 34.5 ps", "22.6 to 32.7 ps"
+   "SLVT share", "at most 28%", "2.62%", "2.66% (1,413 of 53,056)"
+   "hold buffers, share of standard-cell area", "at most 10%", "4.75%", "3.04% (3,358 cells, 1,691 behind input ports)"
+   "static IR drop per rail", "at most 3%", "VDD 2.30%, VSS 2.09%", "VDD 2.46%, VSS 2.09%"
+   "link and payload throughput", "285 and 270 Gb/s", "288.03, 272.43 Gb/s", "288.03, 272.43 Gb/s"
+   "replay loop", "at most 10 cycles", "8", "8"
+   "die", "28,954 um2, 2:1", "240.64 x 120.32 um", "240.64 x 120.32 um"
+   "scan chains", "16, every flop", "16, 12,745 flops", "16, 12,797 flops with the 32 spare flops"
+   "four-state reset", "all control outputs known", "pass", "pass"
+   "utilization after placement", "53% at RTL freeze", "53.3% (1.0)", "54.0%, 53.8% without spares"
+   "global-route overflow", "none (release 2.0)", "24 tracks", "69 tracks on 69 edges (not met)"
+   "DRC and LVS", "no marker beyond a stock block's", "pass, 0 router markers", "pass, 0 router markers"
+   "power at TT on the workload", "", "213.1 mW", "212.5 mW"
+   "port budget reference, ``lclk``", "within 0.5 ps of the mean", "within 0.05 ps", "within 0.13 ps"
+
+Five worst paths per mode
+=========================
+
+From ``make r2-scripts`` in run S13 (build/r2/reports/worst_paths.txt), slack in ps::
+
+    func setup SS
+      u_rx_queues.ready[11]$_DFF_P_/QN u_rx_queues.lane[3].bank[3].store.macro/raddr_in[2] 107.0
+      u_rx_queues.ready[11]$_DFF_P_/QN u_rx_queues.lane[3].bank[3].store.macro/raddr_in[3] 109.3
+      u_reg_port.u_file.seq_event$_SDFF_PP0_/QN u_reg_port.u_file.u_seq_errors.count[4]$_SDFF_PP0_/D 110.1
+      u_reg_port.u_file.seq_event$_SDFF_PP0_/QN u_reg_port.u_file.u_seq_errors.count[8]$_SDFF_PP0_/D 111.2
+      u_rx_queues.ready[11]$_DFF_P_/QN u_rx_queues.lane[3].bank[1].store.macro/raddr_in[2] 112.6
+    func hold FF (shift hold FF is the same list)
+      u_rx_queues.write_enable[1]$_SDFF_PP0_/QN u_rx_queues.lane[0].bank[1].store.macro/wen_in 7.4
+      u_tx_link.head_flit[195]$_DFFE_PP_/QN u_tx_link.u_store.g_bank[3].u_sram.u_macro/wd_in[3] 8.0
+      core_tx_data[38] u_tx_packer.u_staging.in_data[38]$_DFF_P_/D 8.3
+      core_tx_data[34] u_tx_packer.u_staging.in_data[34]$_DFF_P_/D 8.5
+      u_rx_queues.write_data[2][14]$_DFF_P_/QN u_rx_queues.lane[2].bank[2].store.macro/wdata_in[14] 8.7
+    shift setup SS
+      u_reg_port.held_addr[4]$_DFFE_PP_/QN u_reg_port.u_file.read_data[3]$_DFFE_PP_/D 330.2
+      u_reg_port.held_addr[3]$_DFFE_PP_/QN u_reg_port.u_file.read_data[13]$_DFFE_PP_/D 340.3
+      u_reg_port.held_addr[3]$_DFFE_PP_/QN u_reg_port.u_file.read_data[9]$_DFFE_PP_/D 352.9
+      u_reg_port.held_addr[3]$_DFFE_PP_/QN u_reg_port.u_file.read_data[8]$_DFFE_PP_/D 357.3
+      u_reg_port.held_addr[3]$_DFFE_PP_/QN u_reg_port.u_file.read_data[2]$_DFFE_PP_/D 358.1
+
+Congestion
+==========
+
+Global routing of S13 ended one track over the adjusted capacity on 69 edges
+(build/r2/reports/9_global_route_congestion_final.rpt), all over the queue macros of lanes 2 and 3
+between x 140 and 170 um and y 60 and 90 um, where each lane's write data crosses the macros at the
+height of their write-data pins::
+
+    edges   x (um)    y (um)
+       26   150-160   70-80
+       11   150-160   60-70
+       10   150-160   80-90
+        9   140-150   80-90
+        8   140-150   70-80
+
+Detailed routing ended with no marker. Run L9 of the same settings at other thread counts ended with
+11 such edges, so the figure moves with the placement. No run has ended global routing without
+overflow, so that item of release 2.0 is not met. A copy of each lane's write register per channel
+pair would take the write data off the macros' pin columns, which was not tried. The heat-map
+picture of the congestion could not be drawn: the viewer left its routing heat map unpopulated
+(GUI-0066) after the global route of the picture session, and the step was dropped.
+
+Sign-off
+========
+
+S13 ran through in one make process (exit 0) and gave::
+
+    PASS  frozen       4 of 4 items passed, 186 s
+    PASS  mutants      2 of 2 items passed, 2685 s
+    PASS  faults       21 of 21 items passed, 1705 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS d2d_adapter-r2: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+In the same make process ``make r2-spares``, ``make r2-flowcheck``, ``make r2-scripts`` (clock report,
+SLVT share, hold-buffer area and listing, scan shift through 16 chains and 12,797 flops, four-state
+reset, ``scan_en`` at SS, TT and FF, input-bit hold, worst paths, IR split), ``make handoff-check-r2``
+(5,188 arcs in the functional mode and 5,192 in the shift mode, 1,322 pins, at SS, TT and FF) and
+``make r2-port-reference`` (every ``lclk`` reference within 0.13 ps of the corner's mean, for the
+constraints and every hand-off file) passed. The 21 planted faults are the 17 of release 1.3 on the
+whole 2.0 sources and four on the guard: the guard not applied to link starts, the register not
+read by the receiver, a reset value of 0 (the rule of 1.3), and a register that a link reset clears.
+
+Hold buffers behind the input ports of 1.0
+==========================================
+
+The runs of this section were made on the signed-off layouts of release 1.0 and 1.3 built in
+sign-off run S12 (commit 7ca51d2), before the 2.0 layout. In the 2.0 layout of S13, with hold repair
+padding only the ends below the margin, 1,691 hold buffers stand behind the input ports (947 behind
+``phy_rx_flit``, 683 behind ``core_tx_data``) against 2,301 in 1.0, and the constraints and the clock
+tree were not changed for them.
+
 
 The routed netlist of release 1.0 holds 2,301 hold buffers on functional paths from input ports
 (``make hold-buffers``): 1,217 behind ``phy_rx_flit``, 992 behind ``core_tx_data``, 57 behind
@@ -94,12 +269,16 @@ release 1.3, which ``make model`` runs with one row to stay within five minutes:
 with 8 threads (``THREADS=8``, commit e19dc47). It reached the same state count as the 571 s run at
 four threads in the 1.3 record.
 
-Not started
-===========
+Not done
+========
 
-* The fix of E5: the options, the rule in the specification and the interface, the model runs with
-  it, and the bench run that reaches E5 on the 1.3 RTL.
-* The 2.0 sources as whole files, and how they stand beside the sources of 1.0 to 1.3.
-* The spare-cell plan, the 2.0 floorplan, layout and sign-off, and the hand-off views.
-* Whether the flow's other open items (the fast-corner library of the two-corner sessions, the global
-  routing overflow) change in a new layout was not looked at again.
+* Global routing of 2.0 does not end without overflow (section Congestion).
+* Releases 1.0 to 1.3 were judged again from commit 6cfcbf8 by ``make -j2 signoff-releases`` (run
+  S14) in the same session; its result is given in the release notes, Release 2.0.
+* The spare cells were not used by any ECO, so their reconnection was not exercised.
+* The M7-down share of the VDD drop is 1.48% in S13, within the 1.5% of the specification's split,
+  but was 1.89% in run L9 of the same settings.
+* The heat-map picture of the congestion and a picture with the spare islands marked were not made.
+* The far-end model of the bench keeps the rules of 1.3, so a pair of 2.0 ends and a far end whose
+  session returns are not run, and the model covers no mixed pair.
+

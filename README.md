@@ -10,7 +10,7 @@ data into sixteen per-channel queues held in sixteen two-port SRAMs, with lossle
 credits and an XON/XOFF calendar in the sideband. The block is flat in ASAP7, a hard macro with
 its PHY on the south edge and the switch core to the north.
 
-![routed layout](runs/d2d_adapter_routed.png)
+![routed layout of release 2.0](runs/d2d_adapter_r2.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst), the ports, formats and registers in
 [doc/interface.rst](doc/interface.rst), what chip integration needs to place, clock, power and
@@ -20,116 +20,84 @@ time the block in [doc/integration.rst](doc/integration.rst), the design review 
 
 ## Targets and results
 
-The table shows release 1.3, the ECO of the far stream number on the layout of release 1.2, which
-is itself an ECO on 1.1 and 1.0. Every figure comes from sign-off run S12, `make -j2 signoff
-SIGNOFF_FLAGS=--record` on a clean checkout of commit 7ca51d2 with an empty build folder, which
-rebuilt release 1.0 from the frozen RTL (commit 738376e) through synthesis and layout to GDS, ran the
-1.1, 1.2 and 1.3 ECO stages on it, and judged release 1.3 by the sign-off command and the project's
-scripts in one make process that ran through to the end with exit 0 (SIGNOFF PASS). Runs S9 and S10
-had rebuilt the same layout with the same figures but for power. Releases 1.0, 1.1 and 1.2 were judged again from commit 7fbfb40
-by run S7 (`make -j2 signoff-releases`), which gave SIGNOFF PASS for each with the same figures as
-S4 to S6. The sign-off figures are also in [runs/signoff.csv](runs/signoff.csv), and the runs are
-recorded in [runs/release_1_3.rst](runs/release_1_3.rst),
-[runs/release_1_3_layout.rst](runs/release_1_3_layout.rst), [runs/release_1_2.rst](runs/release_1_2.rst),
-[runs/release_1_1.rst](runs/release_1_1.rst) and [runs/closure.rst](runs/closure.rst).
+The table shows release 2.0, a new layout of every layer from the 1.3 design with the link guard,
+which closes design review E5, and with 32 islands of spare cells, inside the outline, ports, pins
+and pin order of releases 1.0 to 1.3. Every figure comes from sign-off run S13, `make -j2 signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of commit 6cfcbf8 with an empty build folder, which
+rebuilt release 1.0 and the 1.1 to 1.3 ECOs as the start of the frozen check, built the 2.0 layout
+from synthesis to GDS and judged it by the sign-off command and the project's scripts in one make
+process that ended with exit 0 (SIGNOFF PASS). The figures of 1.3 (run S12) stand in
+[runs/release_2_0.rst](runs/release_2_0.rst) beside those of 2.0, and the sign-off figures of every
+release in [runs/signoff.csv](runs/signoff.csv). The runs are recorded in runs/release_2_0.rst,
+[runs/release_2_0_layout.rst](runs/release_2_0_layout.rst) and
+[runs/release_2_0_bench.rst](runs/release_2_0_bench.rst).
 
-| Target | Limit | Release 1.3, run S12 |
+| Target | Limit | Release 2.0, run S13 |
 |---|---|---|
-| Setup slack, both modes, SS, TT and FF, extracted | not negative | +70.8 ps (functional, SS); shift +287.9 ps |
-| Hold slack, both modes, SS, TT and FF, extracted | not negative | +9.3 ps (FF) |
-| `scan_en` in the shift mode, every SE pin and clock-gate test enable | not negative | setup +2,480.1 ps (SS), hold +51.3 ps (FF) (`make link-scripts`); not timed in 1.0 |
-| Reset end after a register-domain reset or 255 link resets, its first LINK START lost and the far LINK START replayed | ignores the replay, every later segment once and in order (specification, Link start) | passes (bench `reuse`); on the 1.2 RTL the new stream never opens (`make link-bench-on-1.2`); the model's register configuration passes, with two queue rows too (`make model-register-rows`) |
-| Session after both resets released together, then a link-domain reset alone | steps to 2 (interface, Registers) | 2 (bench `sessions`); 1 in 1.0 and 1.1 |
-| `LINK_RESTARTS` after a clean bring-up | 0 | 0 (bench `restarts`, `sessions`, `reuse`); 2 or more in 1.0 |
-| Port budget reference, `lclk`, against the mean clock arrival at each corner | within 0.5 ps | within 0.05 ps at SS, TT and FF, stage and hand-off (`make port-reference-link`) |
+| Setup slack, both modes, SS, TT and FF, extracted | not negative | +107.0 ps (functional, SS); shift +330.2 ps |
+| Hold slack, both modes, SS, TT and FF, extracted | not negative | +7.4 ps (FF) |
+| `scan_en` in the shift mode, every SE pin and clock-gate test enable | not negative | setup +2,504.1 ps (SS), hold +44.7 ps (FF) (`make r2-scripts`) |
+| Design review E5: link resets within one round trip with the session returning | every later segment once and in order (specification, Link guard) | bench run `e5_reuse` passes on 2.0 and fails on the 1.3 RTL (`make r2-bench-on-1.3`); `make model` passes every configuration, wrap and residual included |
+| Link start, `lrst_n` rising to `core_tx_ready`, L = 48 | no slower than 1.3 | 221 cycles with `LINK_GUARD` = 2L, as 1.3; 477 at the reset value of 128 (design review E6) |
 | Link throughput, data-field words accepted in sequence | at least 285 Gb/s | 288.03 Gb/s (bench `workload`) |
 | Payload at the core receive port | at least 270 Gb/s | 272.43 Gb/s (bench `workload`) |
 | Replay loop, NAK at the receive pins to first replayed flit | at most 10 cycles | 8 cycles (bench `errors`) |
-| Clock insertion at SS, corner pin to any flop or SRAM clock pin | at most 350 ps | 335.5 ps (clock report) |
-| Clock skew at SS over lclk flops and SRAM clock pins | at most 80 ps | 65.6 ps (clock report) |
-| SRAM clock pins before the mean flop arrival at SS | 15 to 35 ps (specification) | 16.4 to 34.5 ps (clock report) |
-| SLVT share of cells | at most 28% | 2.62%, 1,398 of 53,408 (SLVT script) |
-| Hold buffers | at most 10% of standard-cell area | 4.75% (hold-area script) |
-| Static IR drop at TT, workload power | at most 3% per rail | VDD 2.30%, VSS 2.09% (split by `make ir-map`) (sign-off `ir`) |
-| Outline | die at most 28,954 um2, 2:1, long edges south and north | 240.64 x 120.32 um, 28,953.8 um2 (sign-off `goals`) |
-| Utilization at RTL freeze (cells, taps, macros over the core, after placement) | 53% | 53.3% after placement of 1.0 (`make flowcheck`); 58% after routing (sign-off `placement`) |
-| Cells | 50,000 planned | 39,603 at synthesis of the frozen RTL, 39,585 in the routed 1.0 netlist; the ECOs add one cell (1.1), two (1.2) and 47 (1.3) (sign-off `frozen`) |
-| Scan chains | 16, every flop, none ending on a synchronizer | 16 chains, 12,745 of 12,745 flops, chain 8 at 847 (scan shift script) |
+| Clock insertion at SS, corner pin to any flop or SRAM clock pin | at most 350 ps | 332.7 ps (clock report) |
+| Clock skew at SS over lclk flops and SRAM clock pins | at most 80 ps | 65.5 ps (clock report) |
+| SRAM clock pins before the mean flop arrival at SS | 15 to 35 ps (specification) | 22.6 to 32.7 ps (clock report) |
+| SLVT share of cells | at most 28% | 2.66%, 1,413 of 53,056 (SLVT script) |
+| Hold buffers | at most 10% of standard-cell area | 3.04%, 3,358 cells, 1,691 behind input ports (2,301 in 1.0) (hold-area script) |
+| Static IR drop at TT, workload power | at most 3% per rail | VDD 2.46%, VSS 2.09% (sign-off `ir`, `make ir-map` split) |
+| Outline, ports, pins and pin order | die at most 28,954 um2, 2:1; those of 1.0 to 1.3 | 240.64 x 120.32 um; 0 changes against the 1.3 layout (sign-off `frozen`) |
+| Utilization after placement | 53% at RTL freeze | 54.0% with the spare cells, 53.8% without (`make r2-spares`); 57.9% after routing |
+| Spare cells | islands over the standard-cell area (specification, Spare cells) | 480 in 32 islands, every kind within 36 um of every row (`make r2-spares`) |
+| Global-route overflow | none | 69 tracks on 69 edges over the queue macros of lanes 2 and 3 (not met) |
+| Scan chains | 16, every flop, none ending on a synchronizer | 16 chains, 12,797 of 12,797 flops with the 32 spare flops (scan shift script) |
 | Control outputs known after reset (four-state) | all | all (four-state reset script) |
 | Coverage of lines and branches | at least 90% | 98.6% lines, 96.9% branches (sign-off `coverage`) |
-| Mutants | sign-off bars | 30 of 30 and 20 of 20 in control logic caught on the 1.3 RTL (sign-off `mutants`); 17 planted faults in the changed logic, each caught (sign-off `faults`) |
-| Equivalence of the routed netlist | proved | 1.3 netlist with the resynthesized 1.3 RTL, all points; with the 1.3 RTL, all but 287 of 41,600 compare points (CRC terms) proved and those by random runs (sign-off `equiv`, `rtl`) |
-| Frozen against the 1.2 layout | ports, placement, pins, pin order, outline, clock tree | 0 changes but the new sinks `fetch_start` and `replay_start_word`; 47 cells added, 0 moved, removed or resized, 100 nets rerouted (sign-off `frozen`) |
+| Mutants | sign-off bars | 100% and 100% in control logic (sign-off `mutants`); 21 planted faults, 4 of them on the guard, each caught (sign-off `faults`) |
+| Equivalence of the routed netlist | proved | with the 2.0 netlist and the 2.0 RTL (sign-off `equiv`, `rtl`) |
 | DRC and LVS | no marker beyond a stock block's | pass, 0 router markers (sign-off `drc`, `lvs`, `routing`) |
-| Power at TT on the workload | | 213.1 mW, of which SRAMs 172.8 mW (sign-off `power`) |
-
-The project's scripts named in the table ran in the same make process (`make link-scripts`, `make
-handoff-check-link`, `make port-reference-link`).
+| Port budget reference, `lclk`, against the mean clock arrival at each corner | within 0.5 ps | within 0.13 ps, constraints and hand-off files (`make r2-port-reference`) |
+| Power at TT on the workload | | 212.5 mW, of which SRAMs 172.8 mW (sign-off `power`) |
 
 The SRAM timing and power views are typical only, so slack, power and IR figures that touch the
 macros are estimates. The design is flat, so no flat-timing script across a hierarchy is needed.
 
 ## Status
 
-Release 1.3 is signed off. Sign-off run S12, `make -j2 signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit 7ca51d2
-with an empty build folder, ran through to the end in one make process (exit 0, about 73 minutes)
-and gave
+Release 2.0 is signed off by the sign-off command, with one item of the release not met (below).
+Sign-off run S13, `make -j2 signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit 6cfcbf8
+with an empty build folder, ran through in one make process (exit 0) and gave
 
-    SIGNOFF PASS d2d_adapter-link: 30 passed; not applicable: antenna, rebuilt, levels, record
+    SIGNOFF PASS d2d_adapter-r2: 30 passed; not applicable: antenna, rebuilt, levels, record
 
-with the record check writing its 16 figures. The frozen check applied against the finished 1.2
-layout of the same build (47 cells added, 0 moved, removed or resized, 100 nets rerouted), and
-equivalence, gate-level simulation (24 of 24), mutants (30 of 30 and 20 of 20 in control logic) and
-the 17 planted faults passed. In the same make process the project's scripts, `make
-handoff-check-link` and `make port-reference-link` passed on the 1.3 layout. With the release bars,
-`signoff run signoff/d2d_adapter_link.toml --release` on the same build, with the figures of S12
-committed to runs/signoff.csv (commit 1212d7a), gave
+The frozen check applied against the finished 1.3 layout of the same build and found the ports, pin
+shapes, pin order and outline unchanged. Equivalence, gate-level simulation, mutants, coverage and
+the 21 planted faults passed. In the same make process the spare listing, the flow checks, the
+project's scripts, `make handoff-check-r2` and `make r2-port-reference` passed on the 2.0 layout.
+@REL@
 
-    SIGNOFF PASS d2d_adapter-link: 31 passed; not applicable: antenna, rebuilt, levels
-
-in which the record check found the 16 recorded figures of S12 within their bounds.
-
-Before S12 the bench was changed so that every counter check holds the far end's acknowledgments
-and NAKs, and any counter read that an event at the pins overlaps fails on its own message. `make
-link-bench-seeds` passed the four 1.3 runs that read the counters on seeds 1 to 24 (96 of 96) and,
-with `LINK_SEEDS` of 25 to 524, 2,000 of 2,000, and `make link-bench-unheld` failed as it must. The
-power figure moved from 213.2 to 213.1 mW with the bench's changed activity. Run S11, the sign-off
-command alone on the build of run S10 at commit 1d2e031, was ended with its session while the faults
-check ran, after every earlier check had passed, and gave no verdict. Runs S8 to S10, which failed
-on the parasitics of bracketed cell names, on a counter read of the bench and on stale rows of
-signoff/pending, are recorded in the release notes. Releases 1.0, 1.1 and 1.2 stay signed off by
-runs S4 to S6 and were judged again, all three from commit 7fbfb40, by run S7 (`make -j2
-signoff-releases`, SIGNOFF PASS for each, with their scripts, hand-off checks and port reference,
-exit 0). `make signoff` judges release 1.3, and `make -j2 signoff-releases` judges 1.0 to 1.2 again.
-CI (`.ci/run` with an empty HOME) passed at commits 7ca51d2 and e50b561. The first runs toward
-release 2.0, a new layout with the fix of design review E5 and spare cells, are recorded in
-[runs/release_2_0.rst](runs/release_2_0.rst); the release itself is not started.
+The 2.0 RTL is frozen at commit 187b546 (the link guard), the first RTL of the full pass of S13; a
+later RTL change needs a reason from a report, a review or a failing test. @S14@ CI (`.ci/run` with
+an empty HOME) passed at commit 246967c. Release 1.3 stays signed off by run S12 and releases 1.0
+to 1.2 by runs S4 to S6.
 
 These remain open or unchecked and are listed in the release notes:
 
-* Two or more link resets of one end within one round trip, with its session returning to an
-  earlier value through a register-domain reset or a wrap, can still open a far stream on an
-  acknowledgment made for an older one and lose its data at the next restart (design review E5).
-  `make model` fails on its wrap configuration and `make model-residual` on this path, as listed
-  misses. Closing it needs a LINK START that can be sent outside the sequence.
-* The bench did not reach the lost segment of E3 on the 1.2 RTL, only a stream that never opens
-  (`make link-bench-on-1.2`), and the far LINK STARTs of the second 1.3 rule are injected by the
-  far-end model. A pair of ends of different releases is not modelled.
-* The wrap stage of the bench run `reuse` needs a replay of the far LINK START to reach the dut while
-  it waits in START. With the counter check's wait changed in a trial build, that did not happen on
-  3 of 24 seeds, where the far end had stopped replaying before the wrap, and the run failed on it
-  as it should. Why the far LINK START counted as acknowledged there was not traced. The committed
-  bench passed on every seed run.
+* Global routing of 2.0 ends one track over the adjusted capacity on 69 edges over the queue macros
+  of lanes 2 and 3, where each lane's write data crosses the macros' pin columns; detailed routing
+  ends with no marker. The release asked for none (runs/release_2_0.rst, Congestion).
+* At the reset value of `LINK_GUARD` on a channel with L below 58 cycles, the bring-up after
+  power-on or a register-domain reset waits up to one `REPLAY_TIME` longer than in 1.3, and
+  `REPLAYS` reads 1 or more after a clean bring-up (design review E6). Writing `LINK_GUARD` = 2L
+  avoids both.
+* The bench's far-end model keeps the rules of 1.3, so a pair of 2.0 ends is not run, and no model
+  covers a pair of ends of different releases. A 1.x end reset within a round trip can still bind to
+  a stale LINK START of a 2.0 end.
+* The spare cells have not been used by an ECO, and the layout picture does not mark them.
 * The session tolerance holds exactly at the synchronizer outputs. Pins released two or three
   periods apart can go either way in silicon.
-* Global routing ends 24 tracks over its adjusted capacity, one track on each edge, with raw
-  tracks free; detailed routing ends with no marker (runs/closure.rst).
-* The flow's two-corner sessions of 1.0 pass by one timing group of the FF library's XOR2 and XNOR2
-  cells (STA-1122), optimistic for hold at FF by up to 5.8 ps on paths through them. No hold repair
-  or clock figure rested on it; the ECO stages time one corner a session.
-* The 1.0 flow and the 1.1 ECO stage chose the reference of the port budgets on unextracted wires,
-  5 to 14 ps before the mean, which only their own timing judgements used. Their stages are
-  unchanged; the 1.2 and 1.3 stages and every hand-off file use the corner's mean.
 * The sign-off's IR analysis adds the specification's 3 mW and 2 mW to each SRAM's Liberty power,
   so the SRAMs count for 172.8 mW, not the 58 mW that the specification's figures alone give. The
   IR figures above are therefore on the safe side.
@@ -140,10 +108,10 @@ These remain open or unchecked and are listed in the release notes:
 `build/handoff/`: the GDS, a LEF abstract, a timing model of each mode at SS, TT and FF, the
 netlist with and without supply pins, the parasitics, standalone constraints for each mode and
 corner, and the clock report. `make handoff-check` compares the abstract and the models with the
-flat block. For release 1.3, the layout to integrate, `make handoff-link` writes the same views of
-the 1.3 layout into `build/handoff_link/`, and `make handoff-check-link` and `make
-port-reference-link` judge them; `make handoff-session` and its checks do the same for 1.2. The integration notes describe each view, what it leaves out and what
-changed in each release.
+flat block. For release 2.0, the layout to integrate, `make handoff-r2` writes the same views of
+the 2.0 layout into `build/handoff_r2/`, and `make handoff-check-r2` and `make r2-port-reference`
+judge them; `make handoff-link` and `make handoff-session` and their checks do the same for 1.3 and
+1.2. The integration notes describe each view, what it leaves out and what changed in each release.
 
 ## Building
 
@@ -156,8 +124,10 @@ The flow is driven by make from the repository root. Build output goes to `build
 | `make r2-flowcheck`, `make r2-equivalence`, `make r2-early` | release 2.0: the flow checks on the placed layout, equivalence of its synthesized netlist with the r2/ RTL, and the sign-off command's early checks on the placed DEF |
 | `make r2-spares`, `make r2-spares-bad` | release 2.0: the spare cells with their places and state, utilization with and without them, and the largest distance from any row to the nearest free spare of each kind (at most 36 um); and the listing on a layout without spares and on a reach of 5 um, each of which must fail |
 | `make r2-signoff`, `make r2-scripts`, `make r2-port-reference`, `make r2-input-hold` | release 2.0: the whole sign-off of `signoff/d2d_adapter_r2.toml` with the spare listing, flow checks, the project's scripts and the port reference; the scripts alone (clock report, SLVT share, hold-buffer area and listing, scan shift with the spare flops, four-state reset, `scan_en` at SS, TT and FF, worst hold per input bit, worst paths, IR split); the port budget references at SS, TT and FF; the input-bit hold listing |
-| `make signoff` | release 1.3, after rebuilding 1.0 and the 1.1 and 1.2 ECOs as its start: the whole sign-off run of `signoff/d2d_adapter_link.toml`, the project's scripts on the 1.3 layout (clock report, SLVT share, hold-buffer area, scan shift with the 1.3 chain lengths, four-state reset, `scan_en` at SS, TT and FF, hold buffers by path, worst paths per mode, IR split), the hand-off views with their check, and the port reference check; `SIGNOFF_FLAGS=--record` writes the figures to runs/signoff.csv |
-| `make -j2 signoff-releases` | releases 1.0, 1.1 and 1.2 judged again, two at a time, each by the whole sign-off run and its scripts (run S7) |
+| `make signoff` | release 2.0, after rebuilding 1.0 and the 1.1 to 1.3 ECOs as the frozen check's start: the 2.0 layout from synthesis to GDS, the whole sign-off run of `signoff/d2d_adapter_r2.toml`, the spare listing, the flow checks, the project's scripts on the 2.0 layout, the hand-off views with their check, and the port reference check (`make r2-signoff`); `SIGNOFF_FLAGS=--record` writes the figures to runs/signoff.csv |
+| `make -j2 signoff-releases` | releases 1.0, 1.1, 1.2 and 1.3 judged again, two at a time, each by the whole sign-off run and its scripts (run S14) |
+| `make handoff-r2`, `make handoff-check-r2`, `make handoff-check-bad-r2`, `make picture-r2` | the hand-off views of the 2.0 layout in `build/handoff_r2` (after removing any view older than that layout), their boundary and constraint checks, the same on spoiled views, each of which must fail, and the picture of the 2.0 layout in runs/ |
+| `make r2-function`, `make r2-bench-on-1.3`, `make r2-bench-seeds`, `make r2-bench-lanes`, `make r2-bench-guard-bad`, `make r2-bench-registers-bad` | release 2.0: the lock, design and bench checks of its configuration; the bench run `e5_reuse` on the 1.3 sources, which must fail; the 2.0 bench on more seeds and on lanes of 48 to 150 cycles; and `e5_reuse` with a guard too short and the register checks on two spoiled copies of the RTL, each of which must fail |
 | `make link-src`, `make link-synth`, `make link-function` | release 1.3: the patches of 1.1, 1.2 and 1.3 applied in order to a copy of the sources in `build/eco_link/src`, that copy synthesized (the equivalence reference), and the lock, design and bench checks of its configuration |
 | `make link-layout` | release 1.3: the ECO stage on the finished 1.2 layout, the finished layout and GDS in `build/eco_link`, its timing and port references at SS, TT and FF one corner a session, and the start-cell check |
 | `make link-repair-setup`, `make link-repair-hold` | the 1.3 stage's setup and hold repair forced by a margin above the worst slack, each in a folder of its own |
@@ -199,7 +169,7 @@ The flow is driven by make from the repository root. Build output goes to `build
 | `make equivalence` | equivalence of the synthesized netlist with the RTL |
 | `make early` | the sign-off command's early checks on the placed DEF |
 | `make picture`, `make picture-routed` | the layout pictures in runs/ |
-| `make model`, `make model-bug`, `make model-reuse`, `make model-residual`, `make model-register-rows` | the Murphi protocol models (outside CI; needs the Debian package rumur), the same on planted faults, the session reuse under the rules of 1.0 to 1.2, and the path that 1.3 leaves open, each of those three expected to fail in the model, and the register configuration with two queue rows, which `make model` runs with one; the `wrap` configuration of `make model` fails as a listed miss (release notes, release 1.3) |
+| `make model`, `make model-bug`, `make model-reuse`, `make model-residual`, `make model-register-rows` | the Murphi protocol models (outside CI; needs the Debian package rumur) under the rule of release 2.0, every configuration expected to pass; the same on planted faults, two of them on the link guard; the session reuse under the rules of 1.0 to 1.2; the wrap and residual configurations under the rule of 1.3, which must fail on finding 13; and the register configuration with two queue rows, which `make model` runs with one |
 
 CI runs `.ci/run`, which calls `make ci`.
 
