@@ -27,7 +27,18 @@ The frozen check against the finished 1.3 layout found the ports, pins, pin orde
 unchanged. Equivalence, gate-level simulation, mutants and coverage passed, and the 21 planted
 faults (the 17 of 1.3 and four on the guard) were each caught. The spare listing, the flow checks,
 the project's scripts, ``make handoff-check-r2`` and ``make r2-port-reference`` passed in the same
-process. @REL@ @S14@ The figures of 1.3 and 2.0 side by side are in runs/release_2_0.rst.
+process.
+With the release bars, ``signoff run signoff/d2d_adapter_r2.toml --release`` on the same build, with
+the figures of S13 committed to runs/signoff.csv (commit 246967c), gave::
+
+    SIGNOFF PASS d2d_adapter-r2: 31 passed; not applicable: antenna, rebuilt, levels
+
+in which the record check found the recorded figures of S13 within their bounds (20 items).
+
+Releases 1.0 to 1.3 were judged again from the same commit 6cfcbf8 by run S14, ``make -j2
+signoff-releases SIGNOFF_CORES=4`` on a clean checkout with an empty build folder: SIGNOFF PASS for
+each, the record check finding each release's recorded figures within their bounds, with their
+scripts, hand-off checks and port references, exit 0. The figures of 1.3 and 2.0 side by side are in runs/release_2_0.rst.
 
 Closed in this release
 ----------------------

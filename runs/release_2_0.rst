@@ -176,6 +176,13 @@ constraints and every hand-off file) passed. The 21 planted faults are the 17 of
 whole 2.0 sources and four on the guard: the guard not applied to link starts, the register not
 read by the receiver, a reset value of 0 (the rule of 1.3), and a register that a link reset clears.
 
+With the release bars, ``signoff run signoff/d2d_adapter_r2.toml --release`` on the same build, with
+the figures of S13 committed to runs/signoff.csv (commit 246967c), gave::
+
+    PASS  faults       21 of 21 items passed, 1781 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS d2d_adapter-r2: 31 passed; not applicable: antenna, rebuilt, levels
+
 Hold buffers behind the input ports of 1.0
 ==========================================
 
@@ -269,12 +276,24 @@ release 1.3, which ``make model`` runs with one row to stay within five minutes:
 with 8 threads (``THREADS=8``, commit e19dc47). It reached the same state count as the 571 s run at
 four threads in the 1.3 record.
 
+Releases 1.0 to 1.3
+===================
+
+Run S14, ``make -j2 signoff-releases SIGNOFF_CORES=4`` on a clean checkout of commit 6cfcbf8 with an
+empty build folder, rebuilt 1.0 and the three ECOs with the shared stage scripts as 2.0 left them and
+judged each release (exit 0)::
+
+    SIGNOFF PASS d2d_adapter: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS d2d_adapter-eco: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS d2d_adapter-session: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS d2d_adapter-link: 31 passed; not applicable: antenna, rebuilt, levels
+
+Each record check found the release's recorded figures within their bounds (18 items each).
+
 Not done
 ========
 
 * Global routing of 2.0 does not end without overflow (section Congestion).
-* Releases 1.0 to 1.3 were judged again from commit 6cfcbf8 by ``make -j2 signoff-releases`` (run
-  S14) in the same session; its result is given in the release notes, Release 2.0.
 * The spare cells were not used by any ECO, so their reconnection was not exercised.
 * The M7-down share of the VDD drop is 1.48% in S13, within the 1.5% of the specification's split,
   but was 1.89% in run L9 of the same settings.

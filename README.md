@@ -76,10 +76,19 @@ The frozen check applied against the finished 1.3 layout of the same build and f
 shapes, pin order and outline unchanged. Equivalence, gate-level simulation, mutants, coverage and
 the 21 planted faults passed. In the same make process the spare listing, the flow checks, the
 project's scripts, `make handoff-check-r2` and `make r2-port-reference` passed on the 2.0 layout.
-@REL@
+With the release bars, `signoff run signoff/d2d_adapter_r2.toml --release` on the same build, with
+the figures of S13 committed to runs/signoff.csv (commit 246967c), gave
+
+    SIGNOFF PASS d2d_adapter-r2: 31 passed; not applicable: antenna, rebuilt, levels
+
+in which the record check found the recorded figures of S13 within their bounds (20 items).
 
 The 2.0 RTL is frozen at commit 187b546 (the link guard), the first RTL of the full pass of S13; a
-later RTL change needs a reason from a report, a review or a failing test. @S14@ CI (`.ci/run` with
+later RTL change needs a reason from a report, a review or a failing test. Releases 1.0 to 1.3 were judged again from the same commit 6cfcbf8 by run S14, `make -j2
+signoff-releases SIGNOFF_CORES=4` on a clean checkout with an empty build folder, which rebuilt 1.0
+and the three ECOs and gave SIGNOFF PASS for each (29 passed for 1.0, 31 for each of 1.1, 1.2 and
+1.3), with the record check finding each release's recorded figures within their bounds and with
+their scripts, hand-off checks and port references, exit 0. CI (`.ci/run` with
 an empty HOME) passed at commit 246967c. Release 1.3 stays signed off by run S12 and releases 1.0
 to 1.2 by runs S4 to S6.
 
@@ -125,7 +134,7 @@ The flow is driven by make from the repository root. Build output goes to `build
 | `make r2-spares`, `make r2-spares-bad` | release 2.0: the spare cells with their places and state, utilization with and without them, and the largest distance from any row to the nearest free spare of each kind (at most 36 um); and the listing on a layout without spares and on a reach of 5 um, each of which must fail |
 | `make r2-signoff`, `make r2-scripts`, `make r2-port-reference`, `make r2-input-hold` | release 2.0: the whole sign-off of `signoff/d2d_adapter_r2.toml` with the spare listing, flow checks, the project's scripts and the port reference; the scripts alone (clock report, SLVT share, hold-buffer area and listing, scan shift with the spare flops, four-state reset, `scan_en` at SS, TT and FF, worst hold per input bit, worst paths, IR split); the port budget references at SS, TT and FF; the input-bit hold listing |
 | `make signoff` | release 2.0, after rebuilding 1.0 and the 1.1 to 1.3 ECOs as the frozen check's start: the 2.0 layout from synthesis to GDS, the whole sign-off run of `signoff/d2d_adapter_r2.toml`, the spare listing, the flow checks, the project's scripts on the 2.0 layout, the hand-off views with their check, and the port reference check (`make r2-signoff`); `SIGNOFF_FLAGS=--record` writes the figures to runs/signoff.csv |
-| `make -j2 signoff-releases` | releases 1.0, 1.1, 1.2 and 1.3 judged again, two at a time, each by the whole sign-off run and its scripts (run S14) |
+| `make -j2 signoff-releases` | releases 1.0, 1.1, 1.2 and 1.3 judged again, two at a time, each by the whole sign-off run and its scripts (run S14, commit 6cfcbf8) |
 | `make handoff-r2`, `make handoff-check-r2`, `make handoff-check-bad-r2`, `make picture-r2` | the hand-off views of the 2.0 layout in `build/handoff_r2` (after removing any view older than that layout), their boundary and constraint checks, the same on spoiled views, each of which must fail, and the picture of the 2.0 layout in runs/ |
 | `make r2-function`, `make r2-bench-on-1.3`, `make r2-bench-seeds`, `make r2-bench-lanes`, `make r2-bench-guard-bad`, `make r2-bench-registers-bad` | release 2.0: the lock, design and bench checks of its configuration; the bench run `e5_reuse` on the 1.3 sources, which must fail; the 2.0 bench on more seeds and on lanes of 48 to 150 cycles; and `e5_reuse` with a guard too short and the register checks on two spoiled copies of the RTL, each of which must fail |
 | `make link-src`, `make link-synth`, `make link-function` | release 1.3: the patches of 1.1, 1.2 and 1.3 applied in order to a copy of the sources in `build/eco_link/src`, that copy synthesized (the equivalence reference), and the lock, design and bench checks of its configuration |
