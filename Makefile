@@ -60,10 +60,10 @@ $(BUILD)/$(1).odb: $(BUILD)/stamps/$(1)
 	NETLIST=$(BUILD)/synth/netlist.v $(LAYOUT) $(2) 2>&1 | tee $(BUILD)/logs/$(1).log
 endef
 
-$(eval $(call layout_stage,2_floorplan,flow/stages/floorplan.tcl,$(BUILD)/synth/netlist.v flow/$(BLOCK)/floorplan.tcl))
+$(eval $(call layout_stage,2_floorplan,flow/stages/floorplan.tcl,$(BUILD)/synth/netlist.v flow/$(BLOCK)/floorplan.tcl flow/stages/queue_pairs.tcl))
 $(eval $(call layout_stage,3_pdn,flow/stages/pdn.tcl,$(BUILD)/2_floorplan.odb))
 $(eval $(call layout_stage,4_scan_swap,flow/stages/scan_swap.tcl,$(BUILD)/3_pdn.odb))
-$(eval $(call layout_stage,5_global_place,flow/stages/global_place.tcl,$(BUILD)/4_scan_swap.odb flow/stages/spare_cells.tcl))
+$(eval $(call layout_stage,5_global_place,flow/stages/global_place.tcl,$(BUILD)/4_scan_swap.odb flow/stages/spare_cells.tcl flow/stages/queue_regions.tcl flow/stages/queue_pairs.tcl))
 $(eval $(call layout_stage,6_scan_stitch,flow/stages/scan_stitch.tcl,$(BUILD)/5_global_place.odb))
 $(eval $(call layout_stage,7_detail_place,flow/stages/detail_place.tcl,$(BUILD)/6_scan_stitch.odb))
 

@@ -686,9 +686,13 @@ channel of about 11 um, which holds the write fan-out, the bank mux for the pair
 buffers. The macros block M1 to M4, so the flit buses cross them on M5 to M7. Signals route on M1
 to M7, and M8 and M9 carry power.
 
-From release 2.0 banks 0 and 2, and banks 1 and 3, form the pairs. Synthesis builds each lane's bank
-mux from two-input stages over those banks, so the first stage takes both inputs within one channel
-and only its output crosses to the lane's other channel. The queue macros also stand upside down
+From release 2.0 the two banks that share a gate of the lane's bank mux form a pair. Synthesis
+builds each lane's bank mux from gates that each read two banks and chooses those two lane by lane
+(banks 0 and 2 in lanes 0 and 1, 0 and 3 in lane 2, 0 and 1 in lane 3 of the 2.0 netlist), so the
+floorplan takes the pairs from the netlist. Those gates then take both inputs within one channel,
+and only their outputs cross to the lane's other channel. Each lane's write registers stand in a
+band of 4.32 um under the lane's macros, so that the write wires reach the lane from below and
+cross no other lane's macros. The queue macros also stand upside down
 (R180 and MX), with the read data pins at the top of the pin column toward the core port and the
 write data below them, and the queue row starts at 49.7 um, which widens the routing gap above the
 replay row from 4.3 to 6.5 um. Flipped, the M4 pins land on their tracks with the row raised by

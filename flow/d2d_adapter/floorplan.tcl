@@ -73,11 +73,16 @@ set pair_pitch [expr {($core_right - $core_left) / 8.0}]
 set channel [expr {$pair_pitch - 2 * $queue_width - $queue_back_gap}]
 set queue_y [expr {[snap [expr {$core_bottom + $queue_band_bottom}] 2.16] + $queue_y_offset}]
 lassign $queue_orientations first_orientation second_orientation
+source flow/stages/queue_pairs.tcl
+foreach lane {0 1 2 3} {
+    set lane_pairs($lane) [queue_lane_pairs $lane]
+    puts "queue lane $lane: banks [join $lane_pairs($lane) { and }] share a channel"
+}
 foreach entry $queue {
     lassign $entry inst lane bank
-    foreach banks $queue_pairs {
+    foreach banks $lane_pairs($lane) {
         if {$bank in $banks} {
-            set pair [expr {2 * $lane + [lsearch $queue_pairs $banks]}]
+            set pair [expr {2 * $lane + [lsearch $lane_pairs($lane) $banks]}]
             set side [lsearch $banks $bank]
         }
     }

@@ -10,10 +10,12 @@ set shift_sdc r2/constraints/shift.sdc
 set fast_linked_libraries {asap7sc7p5t_SIMPLE_RVT_FF_*}
 
 # queue macros
-# Synthesis builds each lane's bank mux from two-input stages over banks 0 and 2 and over banks 1 and 3. With
-# those banks paired across one channel, the first stage takes both inputs from its own channel, and only its
-# output crosses the macros to the lane's other channel, on M6 where the global routing of 1.0 overflowed.
-set queue_pairs {{0 2} {1 3}}
+# Synthesis builds each lane's bank mux from gates that take the read data of two banks. With those banks paired
+# across one channel, the gates take both inputs from their own channel, and only their outputs cross the macros
+# to the lane's other channel, on M6 where the global routing of 1.0 overflowed. Synthesis chooses the two banks
+# lane by lane (in the 2.0 netlist 0 with 2 in lanes 0 and 1, 0 with 3 in lane 2, 0 with 1 in lane 3), so the
+# pairs are taken from the netlist.
+set queue_pairs mux
 
 # The write data of lane 2 reaches the channel of its first pair from the PHY band around the east end of replay
 # macro 2, which stands under that channel, and turned west in the rows above the macro. The queue row stands
@@ -25,6 +27,18 @@ set queue_band_bottom 49.0
 # comes in from the PHY side. Flipped, the pins fall half an M4 pitch off the tracks unless the row rises 0.024 um.
 set queue_orientations {R180 MX}
 set queue_y_offset 0.024
+
+# queue write registers
+# Placed by wire length alone, the write registers of every lane sat by the crossbar in the middle of the die, and
+# the write wires of lanes 0 and 3 crossed the macros of lanes 1 and 2 on M6. A region of this height under each
+# lane's macros holds its write registers.
+set queue_write_band 4.32
+
+# placement density
+# With the queue pairs and write registers set, the overflow left by global routing lay in single gcells where
+# global placement had packed cells to its target density of 0.62, in the core band and at the pin columns of the
+# queue macros. At 0.55 the first global route ends 4 tracks over the adjusted capacity where it ended 10 over.
+set place_density 0.55
 
 # sram clock hookup
 # Upside down, a queue macro has its clock pins at its south end, and the westmost macros of lanes 0 and 1

@@ -62,9 +62,12 @@ set replay_band_bottom 22.0
 set queue_pattern {lane\[(\d)\]\.bank\[(\d)\]\.store\.macro$}
 set queue_band_bottom 47.0
 set queue_back_gap 1.0
+# banks that face one channel in each lane, or mux to take them from the bank mux of the netlist
 set queue_pairs {{0 1} {2 3}}
 set queue_orientations {MY R0}
 set queue_y_offset 0.0
+# the height of a region under each lane's queue macros that holds the lane's write registers, none if 0
+set queue_write_band 0.0
 
 # placement
 set place_density 0.62

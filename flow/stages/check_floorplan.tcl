@@ -1,4 +1,5 @@
 source flow/stages/load.tcl
+source flow/stages/queue_pairs.tcl
 read_db $build/$::env(CHECK_STAGE).odb
 if {[info exists ::env(CHECK_SETTINGS)]} {
     source $::env(CHECK_SETTINGS)
@@ -192,7 +193,7 @@ foreach inst $macros {
         }
     } elseif {[regexp $queue_pattern $name -> lane bank]} {
         incr queue_count
-        foreach banks $queue_pairs {
+        foreach banks [queue_lane_pairs $lane] {
             if {$bank in $banks} {
                 set facing [expr {[lsearch $banks $bank] ? "west" : "east"}]
             }
