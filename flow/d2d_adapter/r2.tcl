@@ -34,6 +34,19 @@ set queue_y_offset 0.024
 # lane's macros holds its write registers.
 set queue_write_band 4.32
 
+# Each write wire still reached both channels of its lane, and its route crossed the two macros between them at the
+# height of the write pins. A buffer for each channel, at the channel's foot, takes the split under the macros.
+set queue_write_split 1
+
+# The bank mux gates of a pair that stood in the lane's other channel brought two read wires over the macros in
+# place of one output. The gates stand in their pair's channel, within this height of the macro tops, where the
+# read pins are.
+set queue_read_height 9.72
+
+# The repair after placement gave each of the 1,024 write-mask pins a tie cell of its own, 128 at the foot of each
+# channel beside the write buffers. One tie cell a macro serves them.
+set queue_mask_tie 1
+
 # placement density
 # With the queue pairs and write registers set, the overflow left by global routing lay in single gcells where
 # global placement had packed cells to its target density of 0.62, in the core band and at the pin columns of the

@@ -66,8 +66,14 @@ set queue_back_gap 1.0
 set queue_pairs {{0 1} {2 3}}
 set queue_orientations {MY R0}
 set queue_y_offset 0.0
-# the height of a region under each lane's queue macros that holds the lane's write registers, none if 0
+# queue regions, none if the write band is 0: the height of a region under each lane's queue macros for its write
+# registers; a buffer of this cell for each channel on each write wire; the height of a region beside the read pins
+# in each channel for the bank mux gates of the channel's banks, none if 0; one tie cell for each macro's write mask
 set queue_write_band 0.0
+set queue_write_split 0
+set queue_split_buffer BUFx2_ASAP7_75t_R
+set queue_read_height 0.0
+set queue_mask_tie 0
 
 # placement
 set place_density 0.62

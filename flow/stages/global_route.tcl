@@ -19,10 +19,24 @@ repair_timing -setup -setup_margin 5.0
 repair_timing -hold -hold_margin 8.0 -max_buffer_percent 15 {*}$hold_repair_options
 
 # legalize what repair moved and route it again
+# The final report holds the markers of the last route that stored any, so those of the first route are dropped,
+# and a final route without overflow leaves none.
 global_route -start_incremental
 detailed_placement
 check_placement
-global_route -end_incremental -congestion_report_file $build/reports/9_global_route_congestion_final.rpt
+set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$markers ne "NULL"} {
+    odb::dbMarkerCategory_destroy $markers
+}
+set final_report $build/reports/9_global_route_congestion_final.rpt
+file delete $final_report
+global_route -end_incremental -congestion_report_file $final_report
+# The router writes no report when the route stored no marker.
+if {![file exists $final_report]} {
+    set channel [open $final_report w]
+    puts $channel "no congestion markers: the final global route stored none"
+    close $channel
+}
 
 estimate_parasitics -global_routing
 set report $build/reports/9_global_route_timing.txt
