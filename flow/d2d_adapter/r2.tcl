@@ -79,3 +79,9 @@ set constraints_on_wires 1
 # The repair pads only the ends below its margin, and legalizing and routing its changes moved a PHY input
 # that it had left at 5 ps to 0 ps, so the margin is wider than that of 1.0.
 set eco_hold_margin 10.0
+
+# output drivers
+# In the layout of commit 9ff30c4 the inverters that drive the 32 PHY outputs of lanes 16 and 17 stood 86 to
+# 94 um from their pins, and the hand-off's timing model of two of those ports came out 1.02 to 1.04 ps faster
+# than the flat block. The ECO stage puts a buffer at the pin of every output whose driver lies farther away.
+set port_driver_reach 20.0

@@ -85,6 +85,9 @@ set sram_reach 40.0
 
 # last hold repair on extracted wires
 set eco_hold_margin 5.0
+# an output port whose driving cell lies farther than this from the pin gets a buffer at the pin, none if 0
+set port_driver_reach 0.0
+set port_buffer_cell BUFx2_ASAP7_75t_R
 
 # scan
 set scan_chains_link 15
