@@ -20,13 +20,16 @@ if {$port_driver_reach > 0} {
         set box [$driver getBBox]
         set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)) / double($micron)}]
         if {$distance <= $port_driver_reach} continue
+        # The port keeps its net and name, and the driver and the other loads move to a new net into the buffer.
         set name port_far_[llength $far_buffers]
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer_cell] $name]
-        set output [odb::dbNet_create $block ${name}_out]
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $output
-        $bterm disconnect
-        $bterm connect $output
+        set input [odb::dbNet_create $block ${name}_in]
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $input
+        }
+        [$buffer findITerm A] connect $input
+        [$buffer findITerm Y] connect $net
         $buffer setLocation $pin_x $pin_y
         $buffer setPlacementStatus PLACED
         lappend far_buffers $name
