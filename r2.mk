@@ -155,12 +155,19 @@ r2-signoff: r2-gds $(LINK_BUILD)/18_finish.odb
 	$(MAKE) r2-port-reference || status=1; \
 	exit $$status
 
-# picture of the finished 2.0 layout in runs/
-R2_PICTURES := runs/$(BLOCK)_r2.png
+# pictures of the finished 2.0 layout and of the routing demand of its placement in runs/
+R2_PICTURES := runs/$(BLOCK)_r2.png runs/$(BLOCK)_r2_congestion.png
 .PHONY: picture-r2
 picture-r2: $(R2_PICTURES)
 
 runs/$(BLOCK)_r2.png: $(R2_BUILD)/12_finish.odb flow/stages/picture.tcl
 	PICTURE_DEF=$(R2_BUILD)/12_finish.def PICTURE_PNG=$@ PICTURE_WIDTH=900 $(PICTURE) flow/stages/picture.tcl \
 	    > $(R2_BUILD)/logs/picture_r2.log 2>&1
+	test -s $@
+
+# The viewer's routing heat map of the placement after the global-route stage, routed again by the open router
+# with the flow's capacities, from green (little of a gcell's capacity used) to dark red (all of it).
+runs/$(BLOCK)_r2_congestion.png: $(R2_BUILD)/9_global_route.odb flow/stages/congestion_picture.tcl
+	FLOW_BUILD=$(R2_BUILD) FLOW_SETTINGS=$(R2_SETTINGS) PICTURE_DEF=$(R2_BUILD)/9_global_route.def PICTURE_PNG=$@ PICTURE_WIDTH=1000 \
+	    $(VIEWER) flow/stages/congestion_picture.tcl > $(R2_BUILD)/logs/picture_r2_congestion.log 2>&1
 	test -s $@

@@ -20,13 +20,16 @@ Release 2.0
 
 Release 2.0 is a new layout of every layer. Nothing changes at the boundary: the outline (240.64 x
 120.32 um), the ports, the pin shapes and the pin order are those of 1.0 to 1.3, as the sign-off's
-frozen check against the 1.3 layout confirms (sign-off run S13), so the chiplet's floorplan, bumps
+frozen check against the 1.3 layout confirms (sign-off run S19), so the chiplet's floorplan, bumps
 and routing channel stay as they are. The placement, the clock tree and the hold buffers are new,
 so the timing models, netlists, parasitics and GDS must be taken afresh from ``make handoff-r2``,
-which ``make handoff-check-r2`` and ``make r2-port-reference`` judged in S13 (5,188 arcs in the
+which ``make handoff-check-r2`` and ``make r2-port-reference`` judged in S19 (5,188 arcs in the
 functional mode and 5,192 in the shift mode, 1,322 pins, at SS, TT and FF; ``lclk`` references
-within 0.13 ps of the mean). Insertion at SS is 332.7 ps and skew 65.5 ps, and the worst static IR
-drop is 2.46% on VDD and 2.09% on VSS.
+within 0.04 ps of the mean). Insertion at SS is 341.1 ps and skew 67.8 ps, and the worst static IR
+drop is 2.35% on VDD and 2.13% on VSS. 183 output ports whose driving cell stands more than 20 um
+from the pin (97 of ``core_rx_data``, 32 of ``phy_tx_flit``, 22 of ``reg_rdata``, 16 of
+``core_tx_xon``, 14 of ``scan_out``, ``core_tx_ready`` and ``reg_ack``) are driven by a
+``BUFx2_ASAP7_75t_R`` at the pin, as the timing models give.
 
 At the pins the link guard changes the bring-up. After a link exit the receiver ignores every flit
 for ``LINK_GUARD`` cycles (register 0x2C, reset value 128), which must be at least twice the one-way

@@ -689,10 +689,12 @@ to M7, and M8 and M9 carry power.
 From release 2.0 the two banks that share a gate of the lane's bank mux form a pair. Synthesis
 builds each lane's bank mux from gates that each read two banks and chooses those two lane by lane
 (banks 0 and 2 in lanes 0 and 1, 0 and 3 in lane 2, 0 and 1 in lane 3 of the 2.0 netlist), so the
-floorplan takes the pairs from the netlist. Those gates then take both inputs within one channel,
-and only their outputs cross to the lane's other channel. Each lane's write registers stand in a
-band of 4.32 um under the lane's macros, so that the write wires reach the lane from below and
-cross no other lane's macros. The queue macros also stand upside down
+floorplan takes the pairs from the netlist. Those gates stand in their pair's channel beside the
+read pins, so that only their outputs cross to the lane's other channel. Each lane's write
+registers stand in a band of 4.32 um under the lane's macros, and each write wire has one buffer at
+the foot of each of its lane's two channels, so that the write wires reach the lane from below and
+cross no macro. Each queue macro's 64 write-mask pins share one tie cell. Global placement aims at
+a density of 0.55. The queue macros also stand upside down
 (R180 and MX), with the read data pins at the top of the pin column toward the core port and the
 write data below them, and the queue row starts at 49.7 um, which widens the routing gap above the
 replay row from 4.3 to 6.5 um. Flipped, the M4 pins land on their tracks with the row raised by

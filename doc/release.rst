@@ -13,13 +13,13 @@ START made for an earlier use of a session that returned within one round trip i
 are whole files in r2/ with the patches of 1.1 to 1.3 folded in, and the layout runs the 1.0 flow's
 stages with the settings of flow/d2d_adapter/r2.tcl. The outline, ports, pin shapes and pin order are
 those of 1.0 to 1.3. The run records are Release 2.0, Release 2.0 layout and Release 2.0 bench run in
-runs/. Every figure comes from sign-off run S13, ``make -j2 signoff SIGNOFF_FLAGS=--record`` on a
-clean checkout of commit 6cfcbf8 with an empty build folder.
+runs/. Every figure comes from sign-off run S19, ``make -j2 signoff SIGNOFF_FLAGS=--record`` on a
+clean checkout of commit 541859e with an empty build folder.
 
 Status
 ------
 
-Sign-off run S13 ran through in one make process (exit 0) and gave::
+Sign-off run S19 ran through in one make process (exit 0) and gave::
 
     SIGNOFF PASS d2d_adapter-r2: 30 passed; not applicable: antenna, rebuilt, levels, record
 
@@ -27,18 +27,16 @@ The frozen check against the finished 1.3 layout found the ports, pins, pin orde
 unchanged. Equivalence, gate-level simulation, mutants and coverage passed, and the 21 planted
 faults (the 17 of 1.3 and four on the guard) were each caught. The spare listing, the flow checks,
 the project's scripts, ``make handoff-check-r2`` and ``make r2-port-reference`` passed in the same
-process.
-With the release bars, ``signoff run signoff/d2d_adapter_r2.toml --release`` on the same build, with
-the figures of S13 committed to runs/signoff.csv (commit 246967c), gave::
+process. Global routing ends without overflow. Setup slack is +97.5 ps (functional, SS), hold +5.4
+ps (FF), insertion 341.1 ps, skew 67.8 ps, IR drop 2.35% on VDD and 2.13% on VSS, power 214.2 mW.
+With the release bars, ``signoff run signoff/d2d_adapter_r2.toml --release`` on the S19 build was
+still running when this record was written.
 
-    SIGNOFF PASS d2d_adapter-r2: 31 passed; not applicable: antenna, rebuilt, levels
-
-in which the record check found the recorded figures of S13 within their bounds (20 items).
-
-Releases 1.0 to 1.3 were judged again from the same commit 6cfcbf8 by run S14, ``make -j2
-signoff-releases SIGNOFF_CORES=4`` on a clean checkout with an empty build folder: SIGNOFF PASS for
-each, the record check finding each release's recorded figures within their bounds, with their
-scripts, hand-off checks and port references, exit 0. The figures of 1.3 and 2.0 side by side are in runs/release_2_0.rst.
+Releases 1.0 to 1.3 were judged again by run S17, ``make -j2 signoff-releases SIGNOFF_CORES=4`` on a
+clean checkout of commit 9ff30c4 with an empty build folder: SIGNOFF PASS for each, the record check
+finding each release's recorded figures within their bounds, with their scripts, hand-off checks
+and port references, exit 0. The 1.0 to 1.3 layouts that S19 rebuilt at commit 541859e are those of
+S17 byte for byte. The figures of 1.3 and 2.0 side by side are in runs/release_2_0.rst.
 
 Closed in this release
 ----------------------
@@ -55,12 +53,17 @@ Closed in this release
   (STA-1122). The port budget reference is chosen on extracted wires. Hold repair pads only ends
   below the margin, which leaves 1,691 hold buffers behind the input ports against 2,301 in 1.0.
 * The lane latency of the bench is a run setting (``+lane=N``).
+* Global routing ends without overflow (69 tracks over in the first 2.0 layout, run S13): the queue
+  banks are paired as the netlist's bank mux reads them, each lane's write registers stand under
+  its macros with a buffer for each channel, the write masks share one tie cell a macro, and
+  placement aims at a density of 0.55. Output ports whose driver stands more than 20 um from the pin
+  have a buffer at the pin.
 
 Open
 ----
 
-* Global routing ends one track over capacity on 69 edges over the queue macros of lanes 2 and 3;
-  detailed routing ends with no marker. The release asked for no overflow.
+* Trials of the same flow with small changes ended global routing one to three tracks over: the
+  packer has no fixed place, so a change of the netlist or the settings can bring overflow back.
 * At the reset value of ``LINK_GUARD`` on a channel with L below 58 cycles, the bring-up waits up to
   one ``REPLAY_TIME`` longer than in 1.3 and ``REPLAYS`` reads 1 or more after it (design review
   E6).

@@ -34,6 +34,9 @@ figures, the diagnosis and the fix.
    "E3", "7ca51d2", "release 1.3: ECO on the rebuilt E2 layout from a clean checkout, sign-off run S12 (SIGNOFF PASS); runs S8 on commit bb9db1f (parasitics), S9 on 23e8491 (the bench run reuse in gatesim and mutants) and S10 on b8c3bb3 (stale rows of signoff/pending) failed on the same layout", "+65.9 / +280.8 (SS alone)", "0 / 0", "+9.8 / +9.8 (FF alone)", "", "0", "15,455.2 (sign-off, with macros)", "58%", ":doc:`release_1_3`, :doc:`release_1_3_layout`"
    "L1 to L9", "bc4cfc3 to 80cc96d", "release 2.0: new layouts of every layer from the r2/ sources, sign-off runs R2S1 and R2S2 (SIGNOFF PASS) on L9", "+45.8 to +99.0 / +194.3 to +222.8", "", "-0.0 to +10.1", "3 to 25", "0", "", "57.0%", ":doc:`release_2_0_layout`"
    "N1", "6cfcbf8", "release 2.0 from a clean checkout, sign-off run S13 (SIGNOFF PASS)", "+107.0 / +330.2", "0 / 0", "+7.4 / +7.4", "69", "0", "15,426.2 (sign-off, with macros)", "57.9%", ":doc:`release_2_0`, :doc:`release_2_0_bench`"
+   "T0 to T26", "6cfcbf8 to 541859e", "release 2.0: trials up to global routing on the netlist of S13 (Release 2.0 layout, section Global-route overflow closed); T17 is commit ccf041c, T25 commit 9ff30c4, T26 commit 541859e", "", "", "", "69 down to 0", "", "", "", ":doc:`release_2_0_layout`"
+   "N2", "9ff30c4", "release 2.0 from a clean checkout, sign-off run S16 (SIGNOFF PASS; hand-off check failed on two outputs)", "+97.6 / not read", "0 / 0", "+5.4 / +5.4", "0", "0", "", "58%", ":doc:`release_2_0`"
+   "N3", "541859e", "release 2.0 from a clean checkout, sign-off run S19 (SIGNOFF PASS), its scripts and hand-off checks passing", "+97.5 / +299.4", "0 / 0", "+5.4 / +5.4", "0", "0", "15,601 (flow, with macros)", "58%", ":doc:`release_2_0`, :doc:`release_2_0_layout`"
 
 The first synthesis of the full design, at commit 00ec603, gives these counts by unit (``make synth``,
 ``build/flow/synth/cells_by_unit.txt``):

@@ -5,10 +5,12 @@ Release 2.0
 Release 2.0 is a new layout of every layer from the 1.3 design with the fix of design review E5,
 the link guard, and with 32 islands of spare cells, inside the boundary of releases 1.0 to 1.3. The
 layout runs are recorded in Release 2.0 layout and the bench run for E5 in Release 2.0 bench run
-(both in runs/). Every figure of the 2.0 layout below comes from sign-off run S13, ``make -j2
-signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit 6cfcbf8 with an empty build folder,
+(both in runs/). Every figure of the 2.0 layout below comes from sign-off run S19, ``make -j2
+signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit 541859e with an empty build folder,
 which rebuilt release 1.0 and the 1.1 to 1.3 ECOs as the start of the frozen check, built the 2.0
-layout from synthesis to GDS and judged it in one make process that ended with exit 0.
+layout from synthesis to GDS and judged it in one make process that ended with exit 0. Sign-off run
+S13 (commit 6cfcbf8) judged the first 2.0 layout, whose global routing ended with overflow; its
+figures stand beside those of S19 in the table of targets.
 
 E5 and the link guard
 =====================
@@ -40,7 +42,7 @@ rule of use) are in the specification's table with their cost. The guard takes n
    "bench run ``e5_reuse`` (``+test=slots +then=e5_reuse``), ``make r2-function``", "2.0 RTL", "pass"
    "``make r2-bench-on-1.3``", "1.3 RTL", "the run fails, first on ``the far end opened its stream 65/2/5 on an acknowledgment that the dut sent in cycle 5385 while bound to far stream 65/1/4``"
    "``make r2-bench-seeds`` (seeds 1 to 124), ``make r2-bench-lanes`` (L = 48 to 150)", "2.0 RTL", "1,488 of 1,488 and 32 of 32"
-   "sign-off run S13, bench and gate-level simulation of the 2.0 netlist, 21 planted faults", "2.0", "pass, each fault caught"
+   "sign-off runs S13 and S19, bench and gate-level simulation of the 2.0 netlist, 21 planted faults", "2.0", "pass, each fault caught"
 
 The model shows that the guard does not replace the far stream number of 1.3: with the guard and
 without that number the register configuration fails on finding 11's path. The bench measures the
@@ -55,9 +57,9 @@ Spare cells
 2 NOR2x1, 2 XNOR2x1, 2 AO22x1, 2 AND2x2 and one AND4x1, OR2x2, NAND2x1, OA21x2, INVx1, BUFx2 and
 SDFHx1 behind one TIELOx1, 480 spare cells and 32 tie cells in all (specification, section Spare
 cells). The mix follows the cells that the three ECOs needed (below). The spare flops are on the scan
-chains, so an ECO that uses one keeps its scan. ``make r2-spares`` in run S13::
+chains, so an ECO that uses one keeps its scan. ``make r2-spares`` in run S19::
 
-    utilization 54.0% with the spares, 53.8% without (spares 59.7 um2 of 8203 um2 of cells)
+    utilization 53.8% with the spares, 53.6% without (spares 59.7 um2 of 8161 um2 of cells)
     kind       free   reach_um
     nor2         64       34.8
     xnor2        64       33.6
@@ -75,95 +77,113 @@ Floorplan
 =========
 
 The outline, ports, pin shapes and pin order are those of 1.0 to 1.3, and the sign-off's frozen
-check against the finished 1.3 layout passed on them in S13. Placement and the clock tree are new.
-The queue banks are paired 0 with 2 and 1 with 3, as the bank mux takes them, the queue macros stand
-upside down so that their read data leaves towards the core, and the queue row is 2.16 um higher,
-each to relieve the routing over the queue channels (Release 2.0 layout). The SRAM clock hookup
-reaches 60 um. The two-corner sessions link the FF simple cells first, the port budget reference
-is chosen on extracted wires, and hold repair pads only ends below the margin, which fixes three
-open items of the 1.0 flow at their cause.
+check against the finished 1.3 layout passed on them in S13 and S19. Placement and the clock tree are
+new. The queue macros stand upside down so that their read data leaves towards the core, and the
+queue row is 2.16 um higher (Release 2.0 layout, runs L5 and L6). From commit 9ff30c4 the queue
+banks are paired as the netlist's bank mux reads them, lane by lane, and its gates stand in their
+pair's channel; each lane's write registers stand under its macros with a buffer for each channel
+on each write wire; each macro's write mask takes one tie cell; and global placement aims at a
+density of 0.55 (section Congestion). From commit 541859e the ECO stage puts a buffer at the pin of
+each output port whose driver stands more than 20 um away, 183 ports. The SRAM clock hookup reaches
+60 um. The two-corner sessions link the FF simple cells first, the port budget reference is chosen
+on extracted wires, and hold repair pads only ends below the margin, which fixes three open items
+of the 1.0 flow at their cause.
 
 Targets, release 1.3 and release 2.0
 ====================================
 
 .. csv-table::
-   :header: "Target", "Limit", "Release 1.3 (run S12)", "Release 2.0 (run S13)"
-   :widths: 34, 18, 24, 24
+   :header: "Target", "Limit", "Release 1.3 (run S12)", "Release 2.0, first layout (run S13)", "Release 2.0 (run S19)"
+   :widths: 28, 16, 19, 19, 19
 
-   "setup slack, both modes, SS, TT and FF", "not negative", "+70.8 ps (func, SS); shift +287.9", "+107.0 ps (func, SS); shift +330.2"
-   "hold slack, both modes, SS, TT and FF", "not negative", "+9.3 ps (FF)", "+7.4 ps (FF)"
-   "``scan_en`` in shift", "not negative", "setup +2,480.1 ps, hold +51.3 ps", "setup +2,504.1 ps (SS), hold +44.7 ps (FF)"
-   "clock insertion at SS", "at most 350 ps", "335.5 ps", "332.7 ps"
-   "clock skew at SS", "at most 80 ps", "65.6 ps", "65.5 ps"
-   "SRAM clock pins before the flop mean at SS", "15 to 35 ps", "16.4 to 34.5 ps", "22.6 to 32.7 ps"
-   "SLVT share", "at most 28%", "2.62%", "2.66% (1,413 of 53,056)"
-   "hold buffers, share of standard-cell area", "at most 10%", "4.75%", "3.04% (3,358 cells, 1,691 behind input ports)"
-   "static IR drop per rail", "at most 3%", "VDD 2.30%, VSS 2.09%", "VDD 2.46%, VSS 2.09%"
-   "link and payload throughput", "285 and 270 Gb/s", "288.03, 272.43 Gb/s", "288.03, 272.43 Gb/s"
-   "replay loop", "at most 10 cycles", "8", "8"
-   "die", "28,954 um2, 2:1", "240.64 x 120.32 um", "240.64 x 120.32 um"
-   "scan chains", "16, every flop", "16, 12,745 flops", "16, 12,797 flops with the 32 spare flops"
-   "four-state reset", "all control outputs known", "pass", "pass"
-   "utilization after placement", "53% at RTL freeze", "53.3% (1.0)", "54.0%, 53.8% without spares"
-   "global-route overflow", "none (release 2.0)", "24 tracks", "69 tracks on 69 edges (not met)"
-   "DRC and LVS", "no marker beyond a stock block's", "pass, 0 router markers", "pass, 0 router markers"
-   "power at TT on the workload", "", "213.1 mW", "212.5 mW"
-   "port budget reference, ``lclk``", "within 0.5 ps of the mean", "within 0.05 ps", "within 0.13 ps"
+   "setup slack, both modes, SS, TT and FF", "not negative", "+70.8 ps (func, SS); shift +287.9", "+107.0 ps (func, SS); shift +330.2", "+97.5 ps (func, SS); shift +299.4"
+   "hold slack, both modes, SS, TT and FF", "not negative", "+9.3 ps (FF)", "+7.4 ps (FF)", "+5.4 ps (FF)"
+   "``scan_en`` in shift", "not negative", "setup +2,480.1 ps, hold +51.3 ps", "setup +2,504.1 ps (SS), hold +44.7 ps (FF)", "setup +2,685.4 ps (SS), hold +41.7 ps (FF)"
+   "clock insertion at SS", "at most 350 ps", "335.5 ps", "332.7 ps", "341.1 ps"
+   "clock skew at SS", "at most 80 ps", "65.6 ps", "65.5 ps", "67.8 ps"
+   "SRAM clock pins before the flop mean at SS", "15 to 35 ps", "16.4 to 34.5 ps", "22.6 to 32.7 ps", "17.4 to 30.5 ps"
+   "SLVT share", "at most 28%", "2.62%", "2.66% (1,413 of 53,056)", "2.95% (1,533 of 51,980)"
+   "hold buffers, share of standard-cell area", "at most 10%", "4.75%", "3.04% (3,358 cells, 1,691 behind input ports)", "2.54% (2,882 cells, 1,493 behind input ports)"
+   "static IR drop per rail", "at most 3%", "VDD 2.30%, VSS 2.09%", "VDD 2.46%, VSS 2.09%", "VDD 2.35%, VSS 2.13%"
+   "link and payload throughput", "285 and 270 Gb/s", "288.03, 272.43 Gb/s", "288.03, 272.43 Gb/s", "288.03, 272.43 Gb/s"
+   "replay loop", "at most 10 cycles", "8", "8", "8"
+   "die", "28,954 um2, 2:1", "240.64 x 120.32 um", "240.64 x 120.32 um", "240.64 x 120.32 um"
+   "scan chains", "16, every flop", "16, 12,745 flops", "16, 12,797 flops with the 32 spare flops", "16, 12,797 flops with the 32 spare flops"
+   "four-state reset", "all control outputs known", "pass", "pass", "pass"
+   "utilization after placement", "53% at RTL freeze", "53.3% (1.0)", "54.0%, 53.8% without spares", "53.8%, 53.6% without spares"
+   "global-route overflow", "none (release 2.0)", "24 tracks", "69 tracks on 69 edges (not met)", "none (first route 2 tracks on 2 edges)"
+   "DRC and LVS", "no marker beyond a stock block's", "pass, 0 router markers", "pass, 0 router markers", "pass, 0 router markers"
+   "power at TT on the workload", "", "213.1 mW", "212.5 mW", "214.2 mW"
+   "port budget reference, ``lclk``", "within 0.5 ps of the mean", "within 0.05 ps", "within 0.13 ps", "within 0.04 ps"
 
 Five worst paths per mode
 =========================
 
-From ``make r2-scripts`` in run S13 (build/r2/reports/worst_paths.txt), slack in ps::
+From ``make r2-scripts`` in run S19 (build/r2/reports/worst_paths.txt), slack in ps::
 
     func setup SS
-      u_rx_queues.ready[11]$_DFF_P_/QN u_rx_queues.lane[3].bank[3].store.macro/raddr_in[2] 107.0
-      u_rx_queues.ready[11]$_DFF_P_/QN u_rx_queues.lane[3].bank[3].store.macro/raddr_in[3] 109.3
-      u_reg_port.u_file.seq_event$_SDFF_PP0_/QN u_reg_port.u_file.u_seq_errors.count[4]$_SDFF_PP0_/D 110.1
-      u_reg_port.u_file.seq_event$_SDFF_PP0_/QN u_reg_port.u_file.u_seq_errors.count[8]$_SDFF_PP0_/D 111.2
-      u_rx_queues.ready[11]$_DFF_P_/QN u_rx_queues.lane[3].bank[1].store.macro/raddr_in[2] 112.6
+      u_rx_queues.ready[7]$_DFF_P_/QN u_rx_queues.lane[0].bank[0].store.macro/raddr_in[1] 97.5
+      u_rx_queues.ready[7]$_DFF_P_/QN u_rx_queues.lane[0].bank[2].store.macro/raddr_in[1] 104.9
+      u_rx_queues.ready[7]$_DFF_P_/QN u_rx_queues.lane[0].bank[3].store.macro/raddr_in[1] 106.3
+      u_rx_queues.ready[7]$_DFF_P_/QN u_rx_queues.lane[1].bank[1].store.macro/raddr_in[1] 108.9
+      u_rx_link.rcv_ack_seq[1]$_DFF_P_/QN u_tx_link.clockgate$_4/ENA 109.5
     func hold FF (shift hold FF is the same list)
-      u_rx_queues.write_enable[1]$_SDFF_PP0_/QN u_rx_queues.lane[0].bank[1].store.macro/wen_in 7.4
-      u_tx_link.head_flit[195]$_DFFE_PP_/QN u_tx_link.u_store.g_bank[3].u_sram.u_macro/wd_in[3] 8.0
-      core_tx_data[38] u_tx_packer.u_staging.in_data[38]$_DFF_P_/D 8.3
-      core_tx_data[34] u_tx_packer.u_staging.in_data[34]$_DFF_P_/D 8.5
-      u_rx_queues.write_data[2][14]$_DFF_P_/QN u_rx_queues.lane[2].bank[2].store.macro/wdata_in[14] 8.7
+      phy_rx_flit[20] u_rx_link.in_flit[20]$_DFF_P_/D 5.4
+      core_tx_data[167] u_tx_packer.u_staging.in_data[167]$_DFF_P_/D 6.9
+      core_tx_data[252] u_tx_packer.u_staging.in_data[252]$_DFF_P_/D 7.5
+      core_tx_data[228] u_tx_packer.u_staging.in_data[228]$_DFF_P_/D 7.7
+      u_tx_link.crc_flit[173]$_DFF_P_/QN u_tx_link.crc_flit[188]$_DFF_P_/SI 7.7
     shift setup SS
-      u_reg_port.held_addr[4]$_DFFE_PP_/QN u_reg_port.u_file.read_data[3]$_DFFE_PP_/D 330.2
-      u_reg_port.held_addr[3]$_DFFE_PP_/QN u_reg_port.u_file.read_data[13]$_DFFE_PP_/D 340.3
-      u_reg_port.held_addr[3]$_DFFE_PP_/QN u_reg_port.u_file.read_data[9]$_DFFE_PP_/D 352.9
-      u_reg_port.held_addr[3]$_DFFE_PP_/QN u_reg_port.u_file.read_data[8]$_DFFE_PP_/D 357.3
-      u_reg_port.held_addr[3]$_DFFE_PP_/QN u_reg_port.u_file.read_data[2]$_DFFE_PP_/D 358.1
+      u_reg_port.held_addr[5]$_DFFE_PP_/QN u_reg_port.u_file.read_data[1]$_DFFE_PP_/D 299.4
+      u_reg_port.held_addr[6]$_DFFE_PP_/QN u_reg_port.u_file.read_data[2]$_DFFE_PP_/D 304.3
+      u_reg_port.held_addr[5]$_DFFE_PP_/QN u_reg_port.u_file.read_data[3]$_DFFE_PP_/D 313.1
+      u_reg_port.held_addr[5]$_DFFE_PP_/QN u_reg_port.u_file.read_data[6]$_DFFE_PP_/D 315.5
+      u_reg_port.held_addr[5]$_DFFE_PP_/QN u_reg_port.u_file.read_data[8]$_DFFE_PP_/D 317.9
+
+The worst setup path is the read address of the queue macros from the arbiter's ready flags, as in
+S13. The worst hold ends are PHY and core input bits; the flow's own timing after the ECO stage read
++8.0 ps for the worst, 2.6 ps above sign-off.
 
 Congestion
 ==========
 
-Global routing of S13 ended one track over the adjusted capacity on 69 edges
-(build/r2/reports/9_global_route_congestion_final.rpt), all over the queue macros of lanes 2 and 3
-between x 140 and 170 um and y 60 and 90 um, where each lane's write data crosses the macros at the
-height of their write-data pins::
+Global routing of S19 ends without overflow: the first route of the global-route stage ends 2
+tracks over the adjusted capacity on 2 edges, and the final route, after repair and legalization,
+with none (``build/r2/logs/9_global_route.log``; the final report holds no marker). Detailed routing
+ended with no marker. S13 had ended one track over on 69 edges over the queue macros of lanes 2 and
+3 (x 140 to 170 um, y 60 to 90 um). The trials that found the causes and closed it are in Release
+2.0 layout, section Global-route overflow closed. The causes and the fixes, all in the floorplan and
+the placement, none in the RTL:
 
-    edges   x (um)    y (um)
-       26   150-160   70-80
-       11   150-160   60-70
-       10   150-160   80-90
-        9   140-150   80-90
-        8   140-150   70-80
+* Synthesis pairs the banks of each lane's bank mux lane by lane (banks 0 and 3 with 1 and 2 in lane
+  2, 0 and 1 with 2 and 3 in lane 3), while the floorplan had paired banks 0 and 2 and banks 1 and 3
+  in every lane, so every mux gate of lanes 2 and 3 read one bank in each channel. The floorplan
+  now takes the pairs from the netlist, and the mux gates of a pair stand in its channel beside the
+  read pins.
+* The write registers of all lanes stood by the crossbar in the middle of the die. Each lane's write
+  registers now stand in a region under its macros, and each write wire has a buffer at the foot of
+  each of the lane's two channels, so no write wire crosses a macro.
+* The repair after placement gave each of the 1,024 write-mask pins a tie cell of its own at the foot
+  of the channels; one tie cell a macro now serves them.
+* Global placement aims at a density of 0.55, not 0.62.
 
-Detailed routing ended with no marker. Run L9 of the same settings at other thread counts ended with
-11 such edges, so the figure moves with the placement. No run has ended global routing without
-overflow, so that item of release 2.0 is not met. A copy of each lane's write register per channel
-pair would take the write data off the macros' pin columns, which was not tried. The heat-map
-picture of the congestion could not be drawn: the viewer left its routing heat map unpopulated
-(GUI-0066) after the global route of the picture session, and the step was dropped.
+``make picture-r2`` also draws runs/d2d_adapter_r2_congestion.png, the viewer's routing heat map of
+the placement after the global-route stage, routed again by the open router with the flow's
+capacities, from green (little of a gcell's capacity used) to dark red (all of it). The viewer drew
+it once the map was rebuilt from that session's route (``gui::set_heatmap Routing rebuild``); without
+that it had stayed empty (GUI-0066) in S13.
 
 Sign-off
 ========
 
-S13 ran through in one make process (exit 0) and gave::
+S19 ran through in one make process (exit 0) and gave::
 
-    PASS  frozen       4 of 4 items passed, 186 s
-    PASS  mutants      2 of 2 items passed, 2685 s
-    PASS  faults       21 of 21 items passed, 1705 s
+    PASS  frozen       4 of 4 items passed, 177 s
+    PASS  routing      6 of 6 items passed, 1291 s
+    PASS  ir           2 of 2 items passed, 1822 s
+    PASS  gatesim      24 of 24 items passed, 2180 s
+    PASS  mutants      2 of 2 items passed, 2215 s
+    PASS  faults       21 of 21 items passed, 1305 s
     N/A   record       18 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS d2d_adapter-r2: 30 passed; not applicable: antenna, rebuilt, levels, record
 
@@ -171,26 +191,28 @@ In the same make process ``make r2-spares``, ``make r2-flowcheck``, ``make r2-sc
 SLVT share, hold-buffer area and listing, scan shift through 16 chains and 12,797 flops, four-state
 reset, ``scan_en`` at SS, TT and FF, input-bit hold, worst paths, IR split), ``make handoff-check-r2``
 (5,188 arcs in the functional mode and 5,192 in the shift mode, 1,322 pins, at SS, TT and FF) and
-``make r2-port-reference`` (every ``lclk`` reference within 0.13 ps of the corner's mean, for the
-constraints and every hand-off file) passed. The 21 planted faults are the 17 of release 1.3 on the
-whole 2.0 sources and four on the guard: the guard not applied to link starts, the register not
-read by the receiver, a reset value of 0 (the rule of 1.3), and a register that a link reset clears.
+``make r2-port-reference`` (every ``lclk`` reference within 0.04 ps of the corner's mean, for the constraints and every hand-off file) passed. The 21 planted faults are the 17 of release 1.3
+on the whole 2.0 sources and four on the guard: the guard not applied to link starts, the register
+not read by the receiver, a reset value of 0 (the rule of 1.3), and a register that a link reset
+clears.
 
-With the release bars, ``signoff run signoff/d2d_adapter_r2.toml --release`` on the same build, with
-the figures of S13 committed to runs/signoff.csv (commit 246967c), gave::
+With the release bars, ``signoff run signoff/d2d_adapter_r2.toml --release`` on the S19 build was
+still running when this record was written.
 
-    PASS  faults       21 of 21 items passed, 1781 s
-    PASS  record       20 of 20 items passed, 0 s
-    SIGNOFF PASS d2d_adapter-r2: 31 passed; not applicable: antenna, rebuilt, levels
+The runs between S13 and S19: S15 (commit ccf041c) was stopped part way; S16 (commit 9ff30c4) gave
+SIGNOFF PASS, but its hand-off check failed on two PHY outputs whose drivers stood 87 to 94 um from
+their pins; S18 (commit b5c2422) failed in gate-level simulation on a netlist in which the new pin
+buffers had left a port on a renamed net (Release 2.0 layout, end of section Global-route overflow
+closed).
 
 Hold buffers behind the input ports of 1.0
 ==========================================
 
 The runs of this section were made on the signed-off layouts of release 1.0 and 1.3 built in
-sign-off run S12 (commit 7ca51d2), before the 2.0 layout. In the 2.0 layout of S13, with hold repair
-padding only the ends below the margin, 1,691 hold buffers stand behind the input ports (947 behind
-``phy_rx_flit``, 683 behind ``core_tx_data``) against 2,301 in 1.0, and the constraints and the clock
-tree were not changed for them.
+sign-off run S12 (commit 7ca51d2), before the 2.0 layout. In the 2.0 layout of S19, with hold repair
+padding only the ends below the margin, 1,493 hold buffers stand behind the input ports (829 behind
+``phy_rx_flit``, 580 behind ``core_tx_data``) against 2,301 in 1.0 (1,691 in S13), and the
+constraints and the clock tree were not changed for them.
 
 
 The routed netlist of release 1.0 holds 2,301 hold buffers on functional paths from input ports
@@ -279,7 +301,7 @@ four threads in the 1.3 record.
 Releases 1.0 to 1.3
 ===================
 
-Run S14, ``make -j2 signoff-releases SIGNOFF_CORES=4`` on a clean checkout of commit 6cfcbf8 with an
+Run S17, ``make -j2 signoff-releases SIGNOFF_CORES=4`` on a clean checkout of commit 9ff30c4 with an
 empty build folder, rebuilt 1.0 and the three ECOs with the shared stage scripts as 2.0 left them and
 judged each release (exit 0)::
 
@@ -288,16 +310,19 @@ judged each release (exit 0)::
     SIGNOFF PASS d2d_adapter-session: 31 passed; not applicable: antenna, rebuilt, levels
     SIGNOFF PASS d2d_adapter-link: 31 passed; not applicable: antenna, rebuilt, levels
 
-Each record check found the release's recorded figures within their bounds (18 items each).
+Each record check found the release's recorded figures within their bounds (18 items each). From
+9ff30c4 to 541859e only the 2.0 settings and the ECO stage's hook changed, and the hook's new step is
+off for 1.0. The layouts of 1.0, 1.1, 1.2 and 1.3 that S19 rebuilt at 541859e for its frozen check
+are those of S17 byte for byte, in the DEF of every stage and the netlists (26 files). Run S14 had
+judged them the same way at commit 6cfcbf8.
 
 Not done
 ========
 
-* Global routing of 2.0 does not end without overflow (section Congestion).
 * The spare cells were not used by any ECO, so their reconnection was not exercised.
-* The M7-down share of the VDD drop is 1.48% in S13, within the 1.5% of the specification's split,
-  but was 1.89% in run L9 of the same settings.
-* The heat-map picture of the congestion and a picture with the spare islands marked were not made.
+* A picture with the spare islands marked was not made.
+* The global-route overflow is zero in S19, but trials of the same flow with small changes ended
+  with one to three tracks over (Release 2.0 layout): the packer, a fifth of the cells, has no fixed
+  place between the core ports and the transmit link.
 * The far-end model of the bench keeps the rules of 1.3, so a pair of 2.0 ends and a far end whose
   session returns are not run, and the model covers no mixed pair.
-

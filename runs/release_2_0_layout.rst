@@ -8,7 +8,9 @@ It keeps the outline, ports, pin shapes and pin order of releases 1.0 to 1.3, si
 script places the pins as before, and it carries 32 islands of spare cells. The runs below were
 made at 6 threads (the detailed router at 8). Runs L1 to L7 used working states of the flow
 between commits bc4cfc3 and 645a7ae. L8 is the layout of commit 645a7ae, rebuilt byte for byte at
-commit 0d98922, and L9 that of commit 80cc96d.
+commit 0d98922, and L9 that of commit 80cc96d. Sign-off run S13 judged the layout of commit 6cfcbf8.
+Trials T0 to T26 followed it and closed the global-route overflow; T26 is the layout of commit
+541859e, which sign-off run S19 judged.
 
 .. csv-table:: Runs of the 2.0 layout (flow figures, extracted wires after the ECO stage)
    :header: "Run", "What changed", "Stage reached", "Setup WNS SS (ps), func / shift", "Hold WNS FF (ps)", "Hold buffers (from input ports)", "Overflow, edges / tracks", "DRC"
@@ -134,10 +136,137 @@ lane's channels, on M6 over the macros. Moving the replay macros west off the qu
 gave 4 edges at other pin columns and was dropped. In L9 the new SRAM clock buffers (below) moved
 cells enough for 11 such single tracks at the same kind of pin column (x 140 and 215 um), which
 shows how close the demand of the write data sits to the adjusted capacity there. The router
-reports free raw tracks on every such edge, and detailed routing ends with no marker. Global
-routing of 2.0 therefore does not end with no overflow. A copy of each lane's write register in
-each of its two channels, fed from the south, would leave no write-data net to cross the macros; it
-was not tried.
+reports free raw tracks on every such edge, and detailed routing ends with no marker. Up to run
+S13 global routing of 2.0 did not end without overflow; the next section finds the causes and
+closes it without a change of the RTL.
+
+Global-route overflow closed: trials T0 to T26
+==============================================
+
+Sign-off run S13 (commit 6cfcbf8) ended global routing one track over on 69 edges, all over the
+queue macros of lanes 2 and 3. The trials below start from its synthesized netlist and run the 2.0
+flow at 6 threads up to global routing, each with one change of settings or stage scripts, judged by
+the first and the final global route of the stage (``GRT-9010`` in ``logs/9_global_route.log``:
+gcell edges over the adjusted capacity). The router is deterministic at a fixed thread count: T0,
+the settings of S13 again, gave 93 and 69 edges as S13 did; T17 rebuilt with the scripts of its
+commit gave the same edges, and T25 the same DEF of every stage byte for byte. Trials other than T17
+and T25 ran on working states of the stage scripts that were not kept; the settings that they name
+are not in the committed flow.
+
+What the routes crossed. A count of the global-route guides that cross a vertical line over a
+queue macro between y 52 and 86 um, on M6, the only horizontal routing layer over a macro, gave in
+S13 at x = 145 um (lane 2, bank 2) 298 segments: 95 of write-data nets, 79 of read-data nets, 61
+of the packer, 25 of other queue nets. Two causes stood out:
+
+* The bank mux pairs. The floorplan stage of T11, which reads the pairs from S13's netlist
+  (``queue lane N: banks ... share a channel`` in ``logs/2_floorplan.log``), shows that synthesis
+  builds each lane's bank mux from gates that each read two banks, and chooses the two lane by
+  lane: banks 0 and 2 with 1 and 3 in lanes 0 and 1, but 0 and 3 with 1 and 2 in lane 2, and 0 and
+  1 with 2 and 3 in lane 3. The
+  floorplan paired banks 0 and 2 and banks 1 and 3 in every lane (L4, above), so in lanes 2 and 3
+  each of the 128 mux gates of a lane read one bank from each channel, and its read wires crossed
+  the macros. The statement above that the bank mux takes banks 0 and 2 and banks 1 and 3 held only
+  for lanes 0 and 1.
+* The write registers. The 71 write registers of each lane (64 data, 7 address) stood by the
+  crossbar in the middle of the die: those of lane 0 at x 79 to 106 um, lane 1 at 102 to 118, lane
+  2 at 108 to 134 and lane 3 at 131 to 138, inside a channel of lane 2, 40 to 100 um from their own
+  macros, whose wires ran to them over the macros of lanes 1 and 2.
+
+.. csv-table:: Trials up to global routing (edges over the adjusted capacity, first route / final route of the stage)
+   :header: "Trial", "Change", "Edges", "Where the final route's edges lie"
+   :widths: 6, 56, 10, 28
+
+   "T0", "settings of S13 (commit 6cfcbf8)", "93 / 69", "over the queue macros of lanes 2 and 3"
+   "T1", "each lane's write registers and their inverters in a region 4.32 um high under the lane's macros", "19 / 2", "pin column of replay macro 1; pin column of lane 1, bank 1"
+   "T3", "T1, and a buffer for each channel on each write wire, at the channel's foot", "5 / 3", "lane 0 channel and core band"
+   "T2", "T3, and the first bank mux gates in a band over the lane's macros", "10 / 2", "PHY band; lane 1 channel"
+   "T5", "T1, global placement with its timing and routability aims (without -skip_io, which turns them off); the same with -routability_driven", "11 / 2", "pin column of lane 1, bank 1"
+   "T4", "T2 with the aims; the same with -routability_driven", "11 / 3", "lane 0 and lane 1 channels"
+   "T6", "settings of S13 with the aims", "47 / 25", ""
+   "T7a", "T4 and a blockage holding the queue channels to 50% cells", "", "detailed placement failed (DPL-0036): the legalizer took the partial blockage as full and could not place the channel buffers"
+   "T7c", "T9 with the aims and a soft blockage over the queue channels", "103 / 42", "cells moved out of the channels crowd elsewhere"
+   "T8c", "T1 with the aims and a soft blockage over the queue channels", "59 / 29", ""
+   "T9", "T1, and the first bank mux gates in a band over the lane's macros", "38 / 15", "PHY band, x 82 to 98 um: the packer moved south"
+   "T10", "T9 with the aims", "25 / 11", "PHY band"
+   "T11", "bank pairs taken from the netlist's bank mux, alone", "34 / 19", "over lane 2, bank 1"
+   "T12", "T11 and T1", "10 / 2", "core band, rows of queue descriptors; the ECO stage's port reference check failed (0.74 ps off at SS)"
+   "T13", "T12, a buffer for each channel and the first mux gates over the lane", "11 / 6", "PHY band and lane 1 channel"
+   "T14", "T12 with the aims and -routability_driven", "10 / 3", "over lane 1, bank 1"
+   "T15", "T12, and every bank mux cell in a band over the lane's macros", "28 / 15", "PHY band"
+   "T16", "T15 with the aims and -routability_driven", "26 / 14", "PHY band"
+   "T17", "T12 at a placement density of 0.55 (commit ccf041c)", "4 / 2", "pin column of lane 0, bank 1: mux gates of banks 1 and 3 placed in the other channel"
+   "T18", "T12 at a placement density of 0.50", "15 / 9", "lane 0 pin column"
+   "T19", "T17, and every bank mux cell over the lane", "52 / 31", "PHY band"
+   "T20", "T17 with the aims", "18 / 8", "lane 0 pin column"
+   "T21", "T17, and the bank mux gates of a pair in that pair's channel beside the read pins", "45 / 27", "PHY band: the packer moved south"
+   "T22", "T12 and T21's mux gates", "81 / 31", "PHY band"
+   "T23", "T17, and a buffer for each channel on each write wire", "4 / 2", "lane 0 pin column; core band"
+   "T24", "T23 and T21's mux gates", "3 / 1", "foot of lane 0's first channel, among 128 write-mask tie cells and the channel buffers"
+   "T25", "T24, and one tie cell for each macro's 64 write-mask pins (commit 9ff30c4)", "2 / 0", "none"
+
+Global routing of T12 again from its routed state, with 50 and with 150 rounds against congestion,
+ended 7 edges over both times, so more rounds do not clear the last edges: the placement has to
+leave room. Three findings shaped the last trials:
+
+* The packer, 10,204 cells, has no fixed place between the core ports on the north edge and the
+  transmit link on the south: it settled in the core band and the channels of lanes 0 and 1 in
+  T17, and in the PHY band under lane 1 in T21, where its output bus crowded the PHY band. The
+  PHY-band edges of T9, T10, T15, T16, T19 and T22 lie where those of T21 do. Changes that took
+  room over the macros or in the channels moved it south.
+* ``-skip_io`` in the global placement stage turns off the placer's timing and routability aims
+  (``help global_placement``), so the 1.0 flow placed without them. Turning them on (T5, T6, T14,
+  T20) did not lower the overflow, and ``-routability_driven`` changed nothing, so the stage keeps
+  its 1.0 form.
+* The repair after placement gives each load of a tie cell a tie cell of its own. Synthesis ties all
+  1,024 write-mask pins of the queue macros to one tie cell, so the repair put 64 tie cells at the
+  foot of each macro's pin column, two macros to a channel, where the channel's write buffers and the
+  packer's wires pass. One tie cell a macro, on a net the repair keeps whole, freed that (T25).
+
+T25 is the 2.0 layout of commit 9ff30c4: the queue pairs from the netlist (``queue_pairs mux``), the
+write registers under their lane (``queue_write_band 4.32``), a buffer for each channel on each
+write wire (``queue_write_split``), the bank mux gates of a pair in its channel within 9.72 um of
+the macro tops (``queue_read_height``), one write-mask tie cell a macro (``queue_mask_tie``) and a
+placement density of 0.55 (``flow/d2d_adapter/r2.tcl``, ``flow/stages/queue_regions.tcl``,
+``flow/stages/queue_pairs.tcl``). Its first global route ends 2 edges over (x 69 and 143 um, y 16
+and 46 um, in the PHY band and the gap above replay macro 2), and the final route, after repair and
+legalization, with none. The stage used to write the first route's markers into the final report
+when the final route stored none (GRT-1279); it now drops them before the final route and writes a
+line saying so. In T25 the flow's own timing after the ECO stage was +92.0 ps setup at SS and
++8.0 ps hold at FF, detailed routing ended with no marker, and ``signoff run ... --only
+slack,electrical`` on it passed (setup +97.6 ps, hold +5.4 ps). T17 had given +74.8 and +5.7 ps
+there.
+
+The 1.0 layout does not change: built with the stage scripts of commit 9ff30c4 its DEF of every
+stage and its netlist are byte for byte those of run S14's build, and its GDS differs only in the
+dates of its records.
+
+Sign-off run S15, on commit ccf041c (T17), was stopped part way once T25 had closed the overflow.
+Sign-off run S16 (``make -j2 signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit 9ff30c4)
+built T25 again and gave SIGNOFF PASS (30 passed), with the final global route ending without
+overflow, but ``make handoff-check-r2`` in the same make process failed: the timing models of
+``phy_tx_flit[278]`` and ``phy_tx_flit[282]`` in the functional mode at SS gave a clock-to-output
+time 1.02 to 1.04 ps shorter than the flat block, beyond the check's 1.0 ps. The inverters that
+drive the 32 PHY outputs of lanes 16 and 17 (bits 256 to 287) stood 86 to 94 um from their pins
+(33 um at most in S13), on wires that run along M2 to the pin. In T26 the ECO stage puts a buffer at
+the pin of every output port whose driving cell stands more than 20 um away
+(``port_driver_reach``), 183 ports in this layout (97 of ``core_rx_data``, 32 of ``phy_tx_flit``,
+22 of ``reg_rdata``, 16 of ``core_tx_xon``, 14 of ``scan_out``, ``core_tx_ready`` and
+``reg_ack``), so that the long wire lies between cells inside the block. The stages up to detailed
+routing are those of T25 byte for byte, the flow's timing after the ECO stage was +91.9 ps setup and
++8.0 ps hold with no router marker, and ``make handoff-check-r2`` passed on it (5,188 arcs in the
+functional mode and 5,192 in the shift mode, 1,322 pins, at SS, TT and FF).
+
+Sign-off run S18 on that layout (commit b5c2422) failed in gate-level simulation: every run of the
+routed netlist reported ``core_tx_ready is not low while the link domain is in reset`` from cycle 6.
+The ECO stage had moved each port to a new net behind its buffer and left the port's name on the net
+into the buffer, so the routed netlist held ``assign core_tx_ready = port_far_97_out`` beside a net
+``net_core_tx_ready``. The simulation's flattened netlist (``gatesim/final/flat.sv``) joined the two
+sides of each such buffer into one net with a second driver, ``assign n_so6 = n_so6;  //
+port_far_97``, which holds it unknown. The stage now keeps each port on its own net and name, moves
+the driver and the net's other loads to a new net into the buffer, and the routed netlist holds no
+such assignment; the flow's timing after the ECO stage is that of S18 (+91.9 ps setup, +8.0 ps
+hold), with no router marker. T26 is this layout, of commit 541859e, which sign-off run
+S19 judged. S18 was stopped once its failure was read.
 
 SRAM clock hookup
 =================

@@ -24,9 +24,12 @@ foreach net [[ord::get_db_block] getNets] {
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Instances/StdCells/*" visible false
 gui::set_heatmap Routing ShowNumbers 0
+# The map is drawn only once it is built from the route of this session (else GUI-0066).
+gui::set_heatmap Routing rebuild
 gui::set_display_controls "Heat Maps/Routing Congestion" visible true
 
 set die [[ord::get_db_block] getDieArea]
 set micron [[ord::get_db_block] getDbUnitsPerMicron]
 save_image -area [list 0 0 [expr {[$die xMax] / double($micron)}] [expr {[$die yMax] / double($micron)}]] \
-    -width 2000 $::env(PICTURE_PNG)
+    -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
+exit

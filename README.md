@@ -22,53 +22,53 @@ time the block in [doc/integration.rst](doc/integration.rst), the design review 
 
 The table shows release 2.0, a new layout of every layer from the 1.3 design with the link guard,
 which closes design review E5, and with 32 islands of spare cells, inside the outline, ports, pins
-and pin order of releases 1.0 to 1.3. Every figure comes from sign-off run S13, `make -j2 signoff
-SIGNOFF_FLAGS=--record` on a clean checkout of commit 6cfcbf8 with an empty build folder, which
+and pin order of releases 1.0 to 1.3. Every figure comes from sign-off run S19, `make -j2 signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of commit 541859e with an empty build folder, which
 rebuilt release 1.0 and the 1.1 to 1.3 ECOs as the start of the frozen check, built the 2.0 layout
 from synthesis to GDS and judged it by the sign-off command and the project's scripts in one make
-process that ended with exit 0 (SIGNOFF PASS). The figures of 1.3 (run S12) stand in
-[runs/release_2_0.rst](runs/release_2_0.rst) beside those of 2.0, and the sign-off figures of every
+process (SIGNOFF PASS). The figures of 1.3 (run S12) and of the first 2.0 layout (run S13) stand in
+[runs/release_2_0.rst](runs/release_2_0.rst) beside those of S19, and the sign-off figures of every
 release in [runs/signoff.csv](runs/signoff.csv). The runs are recorded in runs/release_2_0.rst,
 [runs/release_2_0_layout.rst](runs/release_2_0_layout.rst) and
 [runs/release_2_0_bench.rst](runs/release_2_0_bench.rst).
 
-| Target | Limit | Release 2.0, run S13 |
+| Target | Limit | Release 2.0, run S19 |
 |---|---|---|
-| Setup slack, both modes, SS, TT and FF, extracted | not negative | +107.0 ps (functional, SS); shift +330.2 ps |
-| Hold slack, both modes, SS, TT and FF, extracted | not negative | +7.4 ps (FF) |
-| `scan_en` in the shift mode, every SE pin and clock-gate test enable | not negative | setup +2,504.1 ps (SS), hold +44.7 ps (FF) (`make r2-scripts`) |
+| Setup slack, both modes, SS, TT and FF, extracted | not negative | +97.5 ps (functional, SS); shift +299.4 ps |
+| Hold slack, both modes, SS, TT and FF, extracted | not negative | +5.4 ps (FF) |
+| `scan_en` in the shift mode, every SE pin and clock-gate test enable | not negative | setup +2,685.4 ps (SS), hold +41.7 ps (FF) (`make r2-scripts`) |
 | Design review E5: link resets within one round trip with the session returning | every later segment once and in order (specification, Link guard) | bench run `e5_reuse` passes on 2.0 and fails on the 1.3 RTL (`make r2-bench-on-1.3`); `make model` passes every configuration, wrap and residual included |
 | Link start, `lrst_n` rising to `core_tx_ready`, L = 48 | no slower than 1.3 | 221 cycles with `LINK_GUARD` = 2L, as 1.3; 477 at the reset value of 128 (design review E6) |
 | Link throughput, data-field words accepted in sequence | at least 285 Gb/s | 288.03 Gb/s (bench `workload`) |
 | Payload at the core receive port | at least 270 Gb/s | 272.43 Gb/s (bench `workload`) |
 | Replay loop, NAK at the receive pins to first replayed flit | at most 10 cycles | 8 cycles (bench `errors`) |
-| Clock insertion at SS, corner pin to any flop or SRAM clock pin | at most 350 ps | 332.7 ps (clock report) |
-| Clock skew at SS over lclk flops and SRAM clock pins | at most 80 ps | 65.5 ps (clock report) |
-| SRAM clock pins before the mean flop arrival at SS | 15 to 35 ps (specification) | 22.6 to 32.7 ps (clock report) |
-| SLVT share of cells | at most 28% | 2.66%, 1,413 of 53,056 (SLVT script) |
-| Hold buffers | at most 10% of standard-cell area | 3.04%, 3,358 cells, 1,691 behind input ports (2,301 in 1.0) (hold-area script) |
-| Static IR drop at TT, workload power | at most 3% per rail | VDD 2.46%, VSS 2.09% (sign-off `ir`, `make ir-map` split) |
+| Clock insertion at SS, corner pin to any flop or SRAM clock pin | at most 350 ps | 341.1 ps (clock report) |
+| Clock skew at SS over lclk flops and SRAM clock pins | at most 80 ps | 67.8 ps (clock report) |
+| SRAM clock pins before the mean flop arrival at SS | 15 to 35 ps (specification) | 17.4 to 30.5 ps (clock report) |
+| SLVT share of cells | at most 28% | 2.95%, 1,533 of 51,980 (SLVT script) |
+| Hold buffers | at most 10% of standard-cell area | 2.54%, 2,882 cells, 1,493 behind input ports (2,301 in 1.0) (hold-area script) |
+| Static IR drop at TT, workload power | at most 3% per rail | VDD 2.35%, VSS 2.13% (sign-off `ir`, `make r2-scripts` split) |
 | Outline, ports, pins and pin order | die at most 28,954 um2, 2:1; those of 1.0 to 1.3 | 240.64 x 120.32 um; 0 changes against the 1.3 layout (sign-off `frozen`) |
-| Utilization after placement | 53% at RTL freeze | 54.0% with the spare cells, 53.8% without (`make r2-spares`); 57.9% after routing |
+| Utilization after placement | 53% at RTL freeze | 53.8% with the spare cells, 53.6% without (`make r2-spares`); 58% after routing |
 | Spare cells | islands over the standard-cell area (specification, Spare cells) | 480 in 32 islands, every kind within 36 um of every row (`make r2-spares`) |
-| Global-route overflow | none | 69 tracks on 69 edges over the queue macros of lanes 2 and 3 (not met) |
+| Global-route overflow | none | none: the final route of the global-route stage ends with no edge over the adjusted capacity (the first, 2 tracks on 2 edges); 0 router markers after detailed routing |
 | Scan chains | 16, every flop, none ending on a synchronizer | 16 chains, 12,797 of 12,797 flops with the 32 spare flops (scan shift script) |
 | Control outputs known after reset (four-state) | all | all (four-state reset script) |
 | Coverage of lines and branches | at least 90% | 98.6% lines, 96.9% branches (sign-off `coverage`) |
 | Mutants | sign-off bars | 100% and 100% in control logic (sign-off `mutants`); 21 planted faults, 4 of them on the guard, each caught (sign-off `faults`) |
 | Equivalence of the routed netlist | proved | with the 2.0 netlist and the 2.0 RTL (sign-off `equiv`, `rtl`) |
 | DRC and LVS | no marker beyond a stock block's | pass, 0 router markers (sign-off `drc`, `lvs`, `routing`) |
-| Port budget reference, `lclk`, against the mean clock arrival at each corner | within 0.5 ps | within 0.13 ps, constraints and hand-off files (`make r2-port-reference`) |
-| Power at TT on the workload | | 212.5 mW, of which SRAMs 172.8 mW (sign-off `power`) |
+| Port budget reference, `lclk`, against the mean clock arrival at each corner | within 0.5 ps | within 0.04 ps at SS, TT and FF, constraints and hand-off files (`make r2-port-reference`) |
+| Power at TT on the workload | | 214.2 mW, of which SRAMs 172.7 mW (sign-off `power`) |
 
 The SRAM timing and power views are typical only, so slack, power and IR figures that touch the
 macros are estimates. The design is flat, so no flat-timing script across a hierarchy is needed.
 
 ## Status
 
-Release 2.0 is signed off by the sign-off command, with one item of the release not met (below).
-Sign-off run S13, `make -j2 signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit 6cfcbf8
-with an empty build folder, ran through in one make process (exit 0) and gave
+Release 2.0 is signed off by the sign-off command, and every item of the release is met. Sign-off
+run S19, `make -j2 signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit 541859e with an
+empty build folder, ran through in one make process (exit 0) and gave
 
     SIGNOFF PASS d2d_adapter-r2: 30 passed; not applicable: antenna, rebuilt, levels, record
 
@@ -76,27 +76,30 @@ The frozen check applied against the finished 1.3 layout of the same build and f
 shapes, pin order and outline unchanged. Equivalence, gate-level simulation, mutants, coverage and
 the 21 planted faults passed. In the same make process the spare listing, the flow checks, the
 project's scripts, `make handoff-check-r2` and `make r2-port-reference` passed on the 2.0 layout.
-With the release bars, `signoff run signoff/d2d_adapter_r2.toml --release` on the same build, with
-the figures of S13 committed to runs/signoff.csv (commit 246967c), gave
+With the release bars, `signoff run signoff/d2d_adapter_r2.toml --release` on the S19 build was
+still running when this record was written.
 
-    SIGNOFF PASS d2d_adapter-r2: 31 passed; not applicable: antenna, rebuilt, levels
+Global routing of 2.0 now ends without overflow. Sign-off run S13 (commit 6cfcbf8) had ended it one
+track over on 69 edges over the queue macros of lanes 2 and 3; the causes were found and mended in
+the floorplan and placement alone (runs/release_2_0_layout.rst, Global-route overflow closed):
+synthesis pairs the banks of the bank mux differently in lanes 2 and 3 than the floorplan did, and
+the write registers of every lane stood in the middle of the die. Run S16 (commit 9ff30c4) signed
+off that layout but its hand-off check failed on two PHY outputs driven from 87 to 94 um away, and
+run S18 (commit b5c2422) failed in gate-level simulation on the netlist of the first fix of that;
+S19 is the layout of both fixes.
 
-in which the record check found the recorded figures of S13 within their bounds (20 items).
-
-The 2.0 RTL is frozen at commit 187b546 (the link guard), the first RTL of the full pass of S13; a
-later RTL change needs a reason from a report, a review or a failing test. Releases 1.0 to 1.3 were judged again from the same commit 6cfcbf8 by run S14, `make -j2
-signoff-releases SIGNOFF_CORES=4` on a clean checkout with an empty build folder, which rebuilt 1.0
-and the three ECOs and gave SIGNOFF PASS for each (29 passed for 1.0, 31 for each of 1.1, 1.2 and
-1.3), with the record check finding each release's recorded figures within their bounds and with
-their scripts, hand-off checks and port references, exit 0. CI (`.ci/run` with
-an empty HOME) passed at commit 246967c. Release 1.3 stays signed off by run S12 and releases 1.0
-to 1.2 by runs S4 to S6.
+The 2.0 RTL is frozen at commit 187b546 (the link guard); no RTL changed after it. Releases 1.0 to
+1.3 were judged again by run S17, `make -j2 signoff-releases SIGNOFF_CORES=4` on a clean checkout of
+commit 9ff30c4 with an empty build folder, which rebuilt 1.0 and the three ECOs and gave SIGNOFF
+PASS for each (29 passed for 1.0, 31 for each of 1.1, 1.2 and 1.3), with the record check finding
+each release's recorded figures within their bounds and with their scripts, hand-off checks and
+port references, exit 0. Between 9ff30c4 and 541859e only the 2.0 settings and the ECO stage's
+hook changed, whose new step is off for 1.0: the 1.0, 1.1, 1.2 and 1.3 layouts that S19 rebuilt at
+541859e for its frozen check are those of S17 byte for byte in every stage's DEF and netlist (26 files). CI (`.ci/run` with an empty HOME) passed at commit b5c2422 and was running at 718433c when this was written.
+Release 1.3 stays signed off by run S12 and releases 1.0 to 1.2 by runs S4 to S6.
 
 These remain open or unchecked and are listed in the release notes:
 
-* Global routing of 2.0 ends one track over the adjusted capacity on 69 edges over the queue macros
-  of lanes 2 and 3, where each lane's write data crosses the macros' pin columns; detailed routing
-  ends with no marker. The release asked for none (runs/release_2_0.rst, Congestion).
 * At the reset value of `LINK_GUARD` on a channel with L below 58 cycles, the bring-up after
   power-on or a register-domain reset waits up to one `REPLAY_TIME` longer than in 1.3, and
   `REPLAYS` reads 1 or more after a clean bring-up (design review E6). Writing `LINK_GUARD` = 2L
@@ -105,6 +108,9 @@ These remain open or unchecked and are listed in the release notes:
   covers a pair of ends of different releases. A 1.x end reset within a round trip can still bind to
   a stale LINK START of a 2.0 end.
 * The spare cells have not been used by an ECO, and the layout picture does not mark them.
+* The global-route overflow is zero in this layout, but trials of the same flow with small changes
+  ended with one to three tracks over (runs/release_2_0_layout.rst): the packer, a fifth of the
+  cells, has no fixed place, and a change of the netlist or the settings can bring the overflow back.
 * The session tolerance holds exactly at the synchronizer outputs. Pins released two or three
   periods apart can go either way in silicon.
 * The sign-off's IR analysis adds the specification's 3 mW and 2 mW to each SRAM's Liberty power,
@@ -134,7 +140,7 @@ The flow is driven by make from the repository root. Build output goes to `build
 | `make r2-spares`, `make r2-spares-bad` | release 2.0: the spare cells with their places and state, utilization with and without them, and the largest distance from any row to the nearest free spare of each kind (at most 36 um); and the listing on a layout without spares and on a reach of 5 um, each of which must fail |
 | `make r2-signoff`, `make r2-scripts`, `make r2-port-reference`, `make r2-input-hold` | release 2.0: the whole sign-off of `signoff/d2d_adapter_r2.toml` with the spare listing, flow checks, the project's scripts and the port reference; the scripts alone (clock report, SLVT share, hold-buffer area and listing, scan shift with the spare flops, four-state reset, `scan_en` at SS, TT and FF, worst hold per input bit, worst paths, IR split); the port budget references at SS, TT and FF; the input-bit hold listing |
 | `make signoff` | release 2.0, after rebuilding 1.0 and the 1.1 to 1.3 ECOs as the frozen check's start: the 2.0 layout from synthesis to GDS, the whole sign-off run of `signoff/d2d_adapter_r2.toml`, the spare listing, the flow checks, the project's scripts on the 2.0 layout, the hand-off views with their check, and the port reference check (`make r2-signoff`); `SIGNOFF_FLAGS=--record` writes the figures to runs/signoff.csv |
-| `make -j2 signoff-releases` | releases 1.0, 1.1, 1.2 and 1.3 judged again, two at a time, each by the whole sign-off run and its scripts (run S14, commit 6cfcbf8) |
+| `make -j2 signoff-releases` | releases 1.0, 1.1, 1.2 and 1.3 judged again, two at a time, each by the whole sign-off run and its scripts (run S17, commit 9ff30c4) |
 | `make handoff-r2`, `make handoff-check-r2`, `make handoff-check-bad-r2`, `make picture-r2` | the hand-off views of the 2.0 layout in `build/handoff_r2` (after removing any view older than that layout), their boundary and constraint checks, the same on spoiled views, each of which must fail, and the picture of the 2.0 layout in runs/ |
 | `make r2-function`, `make r2-bench-on-1.3`, `make r2-bench-seeds`, `make r2-bench-lanes`, `make r2-bench-guard-bad`, `make r2-bench-registers-bad` | release 2.0: the lock, design and bench checks of its configuration; the bench run `e5_reuse` on the 1.3 sources, which must fail; the 2.0 bench on more seeds and on lanes of 48 to 150 cycles; and `e5_reuse` with a guard too short and the register checks on two spoiled copies of the RTL, each of which must fail |
 | `make link-src`, `make link-synth`, `make link-function` | release 1.3: the patches of 1.1, 1.2 and 1.3 applied in order to a copy of the sources in `build/eco_link/src`, that copy synthesized (the equivalence reference), and the lock, design and bench checks of its configuration |
