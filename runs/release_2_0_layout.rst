@@ -146,12 +146,12 @@ Global-route overflow closed: trials T0 to T26
 Sign-off run S13 (commit 6cfcbf8) ended global routing one track over on 69 edges, all over the
 queue macros of lanes 2 and 3. The trials below start from its synthesized netlist and run the 2.0
 flow at 6 threads up to global routing, each with one change of settings or stage scripts, judged by
-the first and the final global route of the stage (``GRT-9010`` in ``logs/9_global_route.log``:
-gcell edges over the adjusted capacity). The router is deterministic at a fixed thread count: T0,
-the settings of S13 again, gave 93 and 69 edges as S13 did; T17 rebuilt with the scripts of its
-commit gave the same edges, and T25 the same DEF of every stage byte for byte. Trials other than T17
-and T25 ran on working states of the stage scripts that were not kept; the settings that they name
-are not in the committed flow.
+the first and the final global route of the stage (the router's overflow line in
+``logs/9_global_route.log``: gcell edges over the adjusted capacity). The router is deterministic at
+a fixed thread count: T0, the settings of S13 again, gave 93 and 69 edges as S13 did; T17 rebuilt
+with the scripts of its commit gave the same edges, and T25 the same DEF of every stage byte for
+byte. Trials other than T17 and T25 ran on working states of the stage scripts that were not kept;
+the settings that they name are not in the committed flow.
 
 What the routes crossed. A count of the global-route guides that cross a vertical line over a
 queue macro between y 52 and 86 um, on M6, the only horizontal routing layer over a macro, gave in
@@ -214,7 +214,7 @@ leave room. Three findings shaped the last trials:
   PHY-band edges of T9, T10, T15, T16, T19 and T22 lie where those of T21 do. Changes that took
   room over the macros or in the channels moved it south.
 * ``-skip_io`` in the global placement stage turns off the placer's timing and routability aims
-  (``help global_placement``), so the 1.0 flow placed without them. Turning them on (T5, T6, T14,
+  (the router's own help on the command), so the 1.0 flow placed without them. Turning them on (T5, T6, T14,
   T20) did not lower the overflow, and ``-routability_driven`` changed nothing, so the stage keeps
   its 1.0 form.
 * The repair after placement gives each load of a tie cell a tie cell of its own. Synthesis ties all
@@ -230,7 +230,7 @@ placement density of 0.55 (``flow/d2d_adapter/r2.tcl``, ``flow/stages/queue_regi
 ``flow/stages/queue_pairs.tcl``). Its first global route ends 2 edges over (x 69 and 143 um, y 16
 and 46 um, in the PHY band and the gap above replay macro 2), and the final route, after repair and
 legalization, with none. The stage used to write the first route's markers into the final report
-when the final route stored none (GRT-1279); it now drops them before the final route and writes a
+when the final route stored none (the router warns of it); it now drops them before the final route and writes a
 line saying so. In T25 the flow's own timing after the ECO stage was +92.0 ps setup at SS and
 +8.0 ps hold at FF, detailed routing ended with no marker, and ``signoff run ... --only
 slack,electrical`` on it passed (setup +97.6 ps, hold +5.4 ps). T17 had given +74.8 and +5.7 ps
