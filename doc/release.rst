@@ -29,8 +29,12 @@ faults (the 17 of 1.3 and four on the guard) were each caught. The spare listing
 the project's scripts, ``make handoff-check-r2`` and ``make r2-port-reference`` passed in the same
 process. Global routing ends without overflow. Setup slack is +97.5 ps (functional, SS), hold +5.4
 ps (FF), insertion 341.1 ps, skew 67.8 ps, IR drop 2.35% on VDD and 2.13% on VSS, power 214.2 mW.
-With the release bars, ``signoff run signoff/d2d_adapter_r2.toml --release`` on the S19 build was
-still running when this record was written.
+With the release bars, ``signoff run signoff/d2d_adapter_r2.toml --release`` on the same build, with
+the figures of S19 committed to runs/signoff.csv (commit 718433c), gave::
+
+    SIGNOFF PASS d2d_adapter-r2: 31 passed; not applicable: antenna, rebuilt, levels
+
+in which the record check found the recorded figures of S19 within their bounds (20 items).
 
 Releases 1.0 to 1.3 were judged again by run S17, ``make -j2 signoff-releases SIGNOFF_CORES=4`` on a
 clean checkout of commit 9ff30c4 with an empty build folder: SIGNOFF PASS for each, the record check

@@ -196,8 +196,12 @@ on the whole 2.0 sources and four on the guard: the guard not applied to link st
 not read by the receiver, a reset value of 0 (the rule of 1.3), and a register that a link reset
 clears.
 
-With the release bars, ``signoff run signoff/d2d_adapter_r2.toml --release`` on the S19 build was
-still running when this record was written.
+With the release bars, ``signoff run signoff/d2d_adapter_r2.toml --release`` on the same build, with
+the figures of S19 committed to runs/signoff.csv (commit 718433c), gave::
+
+    SIGNOFF PASS d2d_adapter-r2: 31 passed; not applicable: antenna, rebuilt, levels
+
+in which the record check found the recorded figures of S19 within their bounds (20 items).
 
 The runs between S13 and S19: S15 (commit ccf041c) was stopped part way; S16 (commit 9ff30c4) gave
 SIGNOFF PASS, but its hand-off check failed on two PHY outputs whose drivers stood 87 to 94 um from

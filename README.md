@@ -76,8 +76,12 @@ The frozen check applied against the finished 1.3 layout of the same build and f
 shapes, pin order and outline unchanged. Equivalence, gate-level simulation, mutants, coverage and
 the 21 planted faults passed. In the same make process the spare listing, the flow checks, the
 project's scripts, `make handoff-check-r2` and `make r2-port-reference` passed on the 2.0 layout.
-With the release bars, `signoff run signoff/d2d_adapter_r2.toml --release` on the S19 build was
-still running when this record was written.
+With the release bars, `signoff run signoff/d2d_adapter_r2.toml --release` on the same build, with
+the figures of S19 committed to runs/signoff.csv (commit 718433c), gave
+
+    SIGNOFF PASS d2d_adapter-r2: 31 passed; not applicable: antenna, rebuilt, levels
+
+in which the record check found the recorded figures of S19 within their bounds (20 items).
 
 Global routing of 2.0 now ends without overflow. Sign-off run S13 (commit 6cfcbf8) had ended it one
 track over on 69 edges over the queue macros of lanes 2 and 3; the causes were found and mended in
@@ -95,7 +99,7 @@ PASS for each (29 passed for 1.0, 31 for each of 1.1, 1.2 and 1.3), with the rec
 each release's recorded figures within their bounds and with their scripts, hand-off checks and
 port references, exit 0. Between 9ff30c4 and 541859e only the 2.0 settings and the ECO stage's
 hook changed, whose new step is off for 1.0: the 1.0, 1.1, 1.2 and 1.3 layouts that S19 rebuilt at
-541859e for its frozen check are those of S17 byte for byte in every stage's DEF and netlist (26 files). CI (`.ci/run` with an empty HOME) passed at commit b5c2422 and was running at 718433c when this was written.
+541859e for its frozen check are those of S17 byte for byte in every stage's DEF and netlist (26 files). CI (`.ci/run` with an empty HOME) passed at commit 718433c, the figures' commit.
 Release 1.3 stays signed off by run S12 and releases 1.0 to 1.2 by runs S4 to S6.
 
 These remain open or unchecked and are listed in the release notes:
