@@ -35,9 +35,14 @@ module fc_calendar #(
       else if (xon[c])
         next_xon[c] = level < xoff_thresh;
       else
-        next_xon[c] = level <= xon_thresh;
+        next_xon[c] = (level <= xon_thresh) && (level < xoff_thresh);
     end
   end
+
+  // the queues are empty after a clear, so every channel starts as xon, or as xoff
+  // when the xoff threshold is 0
+  localparam [16:0] PRESENT = (17'd1 << CHANNELS) - 17'd1;
+  wire [15:0] start_xon = PRESENT[15:0] & {16{xoff_thresh != 7'd0}};
 
   // group choice: lowest changed group, else rotate
   reg [3:0] changed;
@@ -79,11 +84,11 @@ module fc_calendar #(
 
   always @(posedge clk) begin
     if (clear) begin
-      xon <= 16'd0;
+      xon <= start_xon;
       changed <= 4'd0;
       rotation <= 2'd0;
       cal_group <= 2'd0;
-      cal_xon <= 4'd0;
+      cal_xon <= start_xon[3:0];
     end else begin
       xon <= next_xon;
       changed <= next_changed;
@@ -95,7 +100,6 @@ module fc_calendar #(
   end
 
   // far end calendar
-  localparam [16:0] PRESENT = (17'd1 << CHANNELS) - 17'd1;
   wire [15:0] far_mask = PRESENT[15:0];
 
   // cleared from reset_in and restart_rx directly, so the calendar of the

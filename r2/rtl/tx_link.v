@@ -218,6 +218,15 @@ module tx_link (
     end
   end
 
+  // an acknowledgment that overtakes the replay lifts the pointer to the new oldest flit.
+  // when that is next_seq, replay_more falls and the replay ends. the read already issued
+  // for a freed flit still goes out.
+  wire [7:0] ptr_from_oldest;
+  wire       ack_passes_ptr;
+
+  assign ptr_from_oldest = replay_ptr - oldest;
+  assign ack_passes_ptr = replaying & ack_progress & (ptr_from_oldest <= from_oldest);
+
   always @(posedge clk) begin
     if (nak_seen) begin
       if (nak_replay) begin
@@ -225,6 +234,8 @@ module tx_link (
       end
     end else if (timeout) begin
       replay_ptr <= oldest_next;
+    end else if (ack_passes_ptr) begin
+      replay_ptr <= ack_seq_next;
     end else if (replay_more) begin
       replay_ptr <= replay_ptr + 8'd1;
     end
@@ -232,8 +243,10 @@ module tx_link (
 
   // replay timer
   wire timer_clear;
+  wire [11:0] timer_limit;
 
   assign timer_clear = empty | progress | nak_replay | timeout;
+  assign timer_limit = (replay_time == 12'd0) ? 12'd1 : replay_time;
 
   always @(posedge clk) begin
     if (clear) begin
@@ -245,7 +258,7 @@ module tx_link (
       end else if (timer != 12'hFFF) begin
         timer <= timer + 12'd1;
       end
-      timer_expired <= ~timer_clear & (timer >= replay_time);
+      timer_expired <= ~timer_clear & (timer >= timer_limit);
     end
   end
 
