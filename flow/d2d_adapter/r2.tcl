@@ -53,6 +53,12 @@ set queue_mask_tie 1
 # queue macros. At 0.55 the first global route ends 4 tracks over the adjusted capacity where it ended 10 over.
 set place_density 0.55
 
+# packer padding
+# One free site on each side of every packer cell spreads the packer in global placement. Packed into the core band
+# above the lane 0 macros, its slot muxes and select trees crossed the bank mux outputs at the macro tops and took
+# global routing over capacity there.
+set packer_padding 1
+
 # sram clock hookup
 # Upside down, a queue macro has its clock pins at its south end, and the westmost macros of lanes 0 and 1
 # then had no buffered net within 40 um that could bring them 15 to 35 ps ahead of the flops.

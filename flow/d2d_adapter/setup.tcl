@@ -77,6 +77,8 @@ set queue_mask_tie 0
 
 # placement
 set place_density 0.62
+# free sites on each side of a packer cell in global placement
+set packer_padding 0
 set spare_island {}
 
 # sram clock hookup
