@@ -38,6 +38,11 @@ log_file: eqcheck.log
 endef
 export equivalence_job
 
+# A run that must fail passes this only when the report holds a difference, not a crash or an open answer
+# (exit 2), which the exit code alone would let through.
+equivalence_differs = python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); print(report["verdict"], report["why"]); \
+    sys.exit(report["verdict"] != "NOT-EQUIVALENT" or report["exit_code"] != 1)' $(1)/report.json
+
 # tools the checks call, all part of the machine's install
 TOOLS_NEEDED := $(GATESYN) $(LAYPNR) $(EQCHECK) poppy $(OPENROAD) signoff verilator yosys python3 tclsh
 .PHONY: tools-present
