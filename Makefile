@@ -24,7 +24,7 @@ space := $(subst ,, )
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan pdn place picture flowcheck flowcheck-bad equivalence equivalence-placed early function ci FORCE
+.PHONY: all synth floorplan pdn place picture flowcheck flowcheck-bad equivalence equivalence-placed equivalence-placed-bad early function ci FORCE
 all: place
 
 # stamps
@@ -121,21 +121,38 @@ flowcheck-bad: $(BUILD)/7_detail_place.odb
 # are left out of both sides and scan_en and scan_mode are held low.
 EQUIVALENCE_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))) $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
-define equivalence
+define equivalence_inputs
 	rm -rf $(BUILD)/$(1)
 	mkdir -p $(BUILD)/$(1)/in
-	$(3)
+	$(2)
 	cp -r $(BUILD)/synth/stages $(BUILD)/$(1)/in/stages
-	$(REFERENCE) $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) $(4) -o $(BUILD)/$(1)/in/reference.v $(RTL) 2>&1 | tee $(BUILD)/$(1)/reference.log
+	$(REFERENCE) $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) $(3) -o $(BUILD)/$(1)/in/reference.v $(RTL) 2>&1 | tee $(BUILD)/$(1)/reference.log
 	echo "$$equivalence_job" > $(BUILD)/$(1)/job.yaml
+endef
+
+define equivalence
+	$(call equivalence_inputs,$(1),$(2),$(3))
 	cd $(realpath $(BUILD))/$(1) && $(EQUIVALENCE) job.yaml 2>&1 | tee run.log
 endef
 
 equivalence: $(BUILD)/synth/netlist.v
-	$(call equivalence,equivalence,$<,cp $< $(BUILD)/equivalence/in/netlist.v,)
+	$(call equivalence,equivalence,cp $< $(BUILD)/equivalence/in/netlist.v,)
 
 equivalence-placed: $(BUILD)/7_detail_place.odb
-	$(call equivalence,equivalence_placed,$(BUILD)/7_detail_place.v,tclsh tools/remove_output.tcl scan_out $(BUILD)/7_detail_place.v $(BUILD)/equivalence_placed/in/netlist.v,$(WITHOUT_SCAN_OUT))
+	$(call equivalence,equivalence_placed,tclsh tools/remove_output.tcl scan_out $(BUILD)/7_detail_place.v $(BUILD)/equivalence_placed/in/netlist.v,$(WITHOUT_SCAN_OUT))
+
+# The proof of the placed netlist must find a difference in a copy with one connection swapped, by default the D
+# pins of the output registers of phy_tx_flit[256] and [257], two CRC bits that differ in reset. A swap deep in
+# the receive path (two write-data pins of a queue macro) ended with no answer after nine minutes, which fails the
+# proof as well but shows nothing here, so the swap stays near the transmit pins.
+SWAPPED_PINS ?= u_tx_link.phy_tx_flit[256]$$_SDFF_PP1_ D u_tx_link.phy_tx_flit[257]$$_SDFF_PP0_ D
+SWAPPED := $(BUILD)/equivalence_placed_bad
+equivalence-placed-bad: $(BUILD)/7_detail_place.odb
+	$(call equivalence_inputs,equivalence_placed_bad,python3 tests/cases/swap_pins.py $(BUILD)/7_detail_place.v $(SWAPPED)/swapped.v \
+	    $(foreach word,$(SWAPPED_PINS),'$(word)') && tclsh tools/remove_output.tcl scan_out $(SWAPPED)/swapped.v $(SWAPPED)/in/netlist.v,$(WITHOUT_SCAN_OUT))
+	cd $(realpath $(BUILD))/equivalence_placed_bad && ! $(EQUIVALENCE) job.yaml > run.log 2>&1
+	$(call equivalence_differs,$(SWAPPED))
+	@echo "the proof of the placed netlist failed on the swapped connection as expected"
 
 # early sign-off on the placed design
 SIGNOFF_CONFIG ?= signoff/$(BLOCK).toml
@@ -149,8 +166,10 @@ function:
 	signoff run signoff/$(BLOCK).toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/function
 
 # the checks of every landing, in the order of their cost
+# Mutants and coverage run on the 2.0 sources, which are still open to change. The 1.0 sources are frozen, so
+# their configuration keeps the lock, design and bench checks.
 ci: tools-present
-	$(MAKE) function
+	$(MAKE) function FUNCTION_CHECKS=lock,design,bench
 	$(MAKE) eco-function
 	$(MAKE) session-function
 	$(MAKE) link-function
@@ -158,13 +177,15 @@ ci: tools-present
 	$(MAKE) place
 	$(MAKE) flowcheck
 	$(MAKE) flowcheck-bad
-	$(MAKE) equivalence
+	$(MAKE) equivalence-placed
+	$(MAKE) equivalence-placed-bad
 	$(MAKE) early
 	$(MAKE) r2-place
 	$(MAKE) r2-flowcheck
 	$(MAKE) r2-spares
 	$(MAKE) r2-spares-bad
-	$(MAKE) r2-equivalence
+	$(MAKE) r2-equivalence-placed
+	$(MAKE) r2-equivalence-placed-bad
 	$(MAKE) r2-early
 
 # clock tree, routing, eco and finish

@@ -10,9 +10,10 @@ r2_make = $(MAKE) BUILD=$(R2_BUILD) DESIGN=r2/design.json FUNC_SDC=r2/constraint
     SHIFT_SDC=r2/constraints/shift.sdc FLOW_SETTINGS=$(R2_SETTINGS) SIGNOFF_CONFIG=signoff/$(BLOCK)_r2.toml \
     CHECKS=$(R2_BUILD)/checks HOLD_REPAIR_OPTIONS=$(LAYOUT_HOLD_OPTIONS)
 
-.PHONY: r2-function r2-synth r2-place r2-flowcheck r2-equivalence r2-early r2-cts r2-global-route r2-route r2-gds
+.PHONY: r2-function r2-synth r2-place r2-flowcheck r2-equivalence r2-equivalence-placed r2-equivalence-placed-bad r2-early r2-cts r2-global-route r2-route r2-gds
+R2_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 r2-function:
-	signoff run signoff/$(BLOCK)_r2.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/r2_function
+	signoff run signoff/$(BLOCK)_r2.toml --only $(R2_FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/r2_function
 
 r2-synth:
 	$(r2_make) synth
@@ -25,6 +26,12 @@ r2-flowcheck:
 
 r2-equivalence:
 	$(r2_make) equivalence
+
+r2-equivalence-placed:
+	$(r2_make) equivalence-placed
+
+r2-equivalence-placed-bad:
+	$(r2_make) equivalence-placed-bad
 
 r2-early:
 	$(r2_make) early
