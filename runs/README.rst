@@ -13,7 +13,7 @@ constraints after the parasitics, so its hold at FF counts from the corner's mea
 where E1's counted from a pin 10 ps early. Overflow counts the global
 router's tracks over its adjusted capacity at the end of the global-route stage; DRC counts the
 router's markers after detailed routing. The back-end bring-up on an earlier RTL is in
-:doc:`backend_bringup`. The records named in the last column give the paths, the sign-off
+:doc:`backend_bringup`, and the steps and times of the landing checks in :doc:`ci_checks`. The records named in the last column give the paths, the sign-off
 figures, the diagnosis and the fix.
 
 .. csv-table::

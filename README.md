@@ -138,15 +138,15 @@ The flow is driven by make from the repository root. Build output goes to `build
 
 | Command | What it does |
 |---|---|
-| `make ci` | the checks of every landing: sign-off function checks (lock, design, bench, mutants, coverage), the patched sources of releases 1.1, 1.2 and 1.3 with the lock, design and bench checks of their configurations, the flow through detailed placement, the flow checks and their failing inputs, equivalence, and the early sign-off run on the placed DEF, and for release 2.0 the flow through detailed placement, its flow checks, the spare listing and its failing input, equivalence and the early sign-off run |
+| `make ci` | the checks of every landing: the lock, design and bench checks of the configurations of releases 1.0, 1.1, 1.2 and 1.3 (the last three on their patched sources), and of release 2.0 with mutants and coverage too; then for release 1.0 and for release 2.0 each the flow through detailed placement, the flow checks, equivalence of the placed netlist with the RTL and the same proof on a placed netlist with one swapped connection, which must fail, and the early sign-off run on the placed DEF, with the flow checks on spoiled inputs for 1.0 and the spare listing and its failing input for 2.0 ([runs/ci_checks.rst](runs/ci_checks.rst) gives the time of each step) |
 | `make r2-synth`, `make r2-place`, `make r2-gds` | release 2.0: synthesis of the r2/ sources, the flow through detailed placement with the spare cells, and on to the finished layout and GDS, all in `build/r2` |
-| `make r2-flowcheck`, `make r2-equivalence`, `make r2-early` | release 2.0: the flow checks on the placed layout, equivalence of its synthesized netlist with the r2/ RTL, and the sign-off command's early checks on the placed DEF |
+| `make r2-flowcheck`, `make r2-equivalence`, `make r2-equivalence-placed`, `make r2-equivalence-placed-bad`, `make r2-early` | release 2.0: the flow checks on the placed layout, equivalence with the r2/ RTL of its synthesized netlist and of its placed netlist, with the scan chains, repair buffers, queue-region buffers and tie cells and the spare cells, the same proof on a placed netlist with one swapped connection, which must fail, and the sign-off command's early checks on the placed DEF |
 | `make r2-spares`, `make r2-spares-bad` | release 2.0: the spare cells with their places and state, utilization with and without them, and the largest distance from any row to the nearest free spare of each kind (at most 36 um); and the listing on a layout without spares and on a reach of 5 um, each of which must fail |
 | `make r2-signoff`, `make r2-scripts`, `make r2-port-reference`, `make r2-input-hold` | release 2.0: the whole sign-off of `signoff/d2d_adapter_r2.toml` with the spare listing, flow checks, the project's scripts and the port reference; the scripts alone (clock report, SLVT share, hold-buffer area and listing, scan shift with the spare flops, four-state reset, `scan_en` at SS, TT and FF, worst hold per input bit, worst paths, IR split); the port budget references at SS, TT and FF; the input-bit hold listing |
 | `make signoff` | release 2.0, after rebuilding 1.0 and the 1.1 to 1.3 ECOs as the frozen check's start: the 2.0 layout from synthesis to GDS, the whole sign-off run of `signoff/d2d_adapter_r2.toml`, the spare listing, the flow checks, the project's scripts on the 2.0 layout, the hand-off views with their check, and the port reference check (`make r2-signoff`); `SIGNOFF_FLAGS=--record` writes the figures to runs/signoff.csv |
 | `make -j2 signoff-releases` | releases 1.0, 1.1, 1.2 and 1.3 judged again, two at a time, each by the whole sign-off run and its scripts (run S17, commit 9ff30c4) |
 | `make handoff-r2`, `make handoff-check-r2`, `make handoff-check-bad-r2`, `make picture-r2` | the hand-off views of the 2.0 layout in `build/handoff_r2` (after removing any view older than that layout), their boundary and constraint checks, the same on spoiled views, each of which must fail, and the picture of the 2.0 layout in runs/ |
-| `make r2-function`, `make r2-bench-on-1.3`, `make r2-bench-seeds`, `make r2-bench-lanes`, `make r2-bench-guard-bad`, `make r2-bench-registers-bad` | release 2.0: the lock, design and bench checks of its configuration; the bench run `e5_reuse` on the 1.3 sources, which must fail; the 2.0 bench on more seeds and on lanes of 48 to 150 cycles; and `e5_reuse` with a guard too short and the register checks on two spoiled copies of the RTL, each of which must fail |
+| `make r2-function`, `make r2-bench-on-1.3`, `make r2-bench-seeds`, `make r2-bench-lanes`, `make r2-bench-guard-bad`, `make r2-bench-registers-bad` | release 2.0: the lock, design, bench, mutants and coverage checks of its configuration; the bench run `e5_reuse` on the 1.3 sources, which must fail; the 2.0 bench on more seeds and on lanes of 48 to 150 cycles; and `e5_reuse` with a guard too short and the register checks on two spoiled copies of the RTL, each of which must fail |
 | `make link-src`, `make link-synth`, `make link-function` | release 1.3: the patches of 1.1, 1.2 and 1.3 applied in order to a copy of the sources in `build/eco_link/src`, that copy synthesized (the equivalence reference), and the lock, design and bench checks of its configuration |
 | `make link-layout` | release 1.3: the ECO stage on the finished 1.2 layout, the finished layout and GDS in `build/eco_link`, its timing and port references at SS, TT and FF one corner a session, and the start-cell check |
 | `make link-repair-setup`, `make link-repair-hold` | the 1.3 stage's setup and hold repair forced by a margin above the worst slack, each in a folder of its own |
@@ -185,7 +185,7 @@ The flow is driven by make from the repository root. Build output goes to `build
 | `make synth` | synthesis, with cell counts by unit |
 | `make place` | floorplan, power grid, scan swap, global placement, scan stitch, detailed placement |
 | `make flowcheck`, `make flowcheck-bad` | unconstrained endpoints and unmatched constraints in both modes, macro legality, supplies, floorplan and scan targets, and the same checks on spoiled inputs, each of which must fail |
-| `make equivalence` | equivalence of the synthesized netlist with the RTL |
+| `make equivalence`, `make equivalence-placed`, `make equivalence-placed-bad` | equivalence with the RTL of the synthesized netlist and of the placed netlist, whose scan outputs are left out and whose `scan_en` and `scan_mode` are held low, and the proof of a placed netlist with the D pins of the output registers of `phy_tx_flit[256]` and `[257]` swapped, which must end in a difference found |
 | `make early` | the sign-off command's early checks on the placed DEF |
 | `make picture`, `make picture-routed` | the layout pictures in runs/ |
 | `make model`, `make model-bug`, `make model-reuse`, `make model-residual`, `make model-register-rows` | the Murphi protocol models (outside CI; needs the Debian package rumur) under the rule of release 2.0, every configuration expected to pass; the same on planted faults, two of them on the link guard; the session reuse under the rules of 1.0 to 1.2; the wrap and residual configurations under the rule of 1.3, which must fail on finding 13; and the register configuration with two queue rows, which `make model` runs with one |
