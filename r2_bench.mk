@@ -52,14 +52,15 @@ r2-bench-guard-bad: $(R2_BENCH_BUILD)/r2/obj/Vtb_top
 
 # The r2 bench on the 1.3 RTL, a copy of the sources with the patches of 1.1 to 1.3, told by +dut=1.3 that the dut
 # has the 1.3 ID and no guard. The run e5_reuse must fail there on an acknowledgment that one end made for another
-# stream of the other end.
+# stream of the other end. The 1.3 calendar also shows channels 0 to 3 XOFF in the first flit after every restart,
+# so that is not the first failure.
 R2_ON_1_3 := $(R2_BENCH_BUILD)/on_1_3
 R2_ON_1_3_LOG := $(R2_ON_1_3)/runs/seed1.test=slots,then=e5_reuse,dut=1.3.log
 r2-bench-on-1.3: link-src
 	$(call r2_bench_build,$(R2_ON_1_3),$(LINK_RTL))
 	! python3 tests/bench/seeds.py --bench $(R2_ON_1_3)/obj/Vtb_top --out $(R2_ON_1_3)/runs --jobs 1 --seeds 1 \
 	    --run "+test=slots +then=e5_reuse +dut=1.3"
-	grep -q '^BENCH FAIL: [0-9]* failed checks, first: the \(dut\|far end\) opened its stream [0-9/]* on an acknowledgment that the \(far end\|dut\) sent ' \
+	grep -q '^check failed at cycle [0-9]*: the \(dut\|far end\) opened its stream [0-9/]* on an acknowledgment that the \(far end\|dut\) sent ' \
 	    '$(R2_ON_1_3_LOG)'
 	grep -q '^check failed at cycle [0-9]*: .*: a restart put [0-9]* segments to the core receive port at risk after the stream that carries them opened$$' \
 	    '$(R2_ON_1_3_LOG)'

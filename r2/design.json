@@ -62,13 +62,13 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=errors",
-      "+test=r1_hold",
+      "+test=errors +then=timer_zero",
+      "+test=r1_hold +then=overlap_xon",
       "+test=r2_regreset",
       "+test=r11_pause +then=reuse",
       "+test=resets",
-      "+test=farreset",
-      "+test=wrap",
+      "+test=farreset +then=restart_xon",
+      "+test=wrap +then=replay_ack",
       "+test=restarts +then=bytes +far=1.2",
       "+test=credits",
       "+test=slots +then=e5_reuse",

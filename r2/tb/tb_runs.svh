@@ -31,6 +31,10 @@ task automatic run_test(string name);
     "slots": run_slots();
     "registers": run_registers();
     "channels": run_channels();
+    "replay_ack": run_replay_ack();
+    "timer_zero": run_timer_zero();
+    "restart_xon": run_restart_xon();
+    "overlap_xon": run_overlap_xon();
     default: fail($sformatf("unknown test %s", name));
   endcase
 endtask
@@ -1848,4 +1852,275 @@ task automatic run_e5_reuse();
   wait_drained(8000);
   check_counters("e5_reuse", 1);
   check_idle_state("e5_reuse");
+endtask
+
+// An acknowledgment that overtakes a replay. The far end holds its acknowledgments while the core fills the
+// window, and a replay starts on the replay timer or on a NAK. Once the far end holds every flit, an
+// acknowledgment frees all flits but the newest `keep` while the replay is still far behind them. Freed
+// flits may leave only within the replay loop of the acknowledgment, which every flit is checked against.
+// The others must be replayed before any new flit, and new flits must follow within the replay loop and
+// one cycle for each flit still replayed.
+task automatic replay_overtaken(bit by_nak, int keep);
+  string what;
+  bit [7:0] newest, acked;
+  int replays_before, waited, lag;
+  what = $sformatf("%s replay overtaken by an acknowledgment that leaves %0d flits", by_nak ? "a NAK's" : "a timed", keep);
+  wait_drained(6000);
+  reg_write_word(ADDR_REPLAY_TIME, by_nak ? 4000 : 88);
+  far.hold_acks = 1;
+  add_round_robin(core_source, 1, 384);
+  replays_before = t_replays_sent;
+  if (by_nak) begin
+    for (waited = 0; waited < 1000 && 8'(t_next - t_oldest) < 128; waited++)
+      @(posedge lclk);
+    send_nak(t_oldest + 8'd2);
+  end
+  for (waited = 0; waited < 1000 && t_replays_sent == replays_before; waited++)
+    @(posedge lclk);
+  if (t_replays_sent == replays_before) begin
+    fail($sformatf("%s: no replay started", what));
+    far.hold_acks = 0;
+    return;
+  end
+
+  // the far end acknowledges only flits that it has received
+  for (waited = 0; waited < 100 && far.expected != t_next; waited++)
+    @(posedge lclk);
+  newest = t_next - 8'd1;
+  acked = newest - 8'(keep);
+  replay_watch_seen = 0;
+  replay_watch_new_at = 0;
+  replay_watch = 1;
+  inject_ack_seq = acked;
+  inject_ack = 1;
+  for (waited = 0; waited < 400 && (replay_watch_new_at == 0 || t_oldest != acked + 8'd1); waited++)
+    @(posedge lclk);
+  replay_watch = 0;
+  inject_ack = 0;
+  if (t_oldest != acked + 8'd1)
+    fail($sformatf("%s: the acknowledgment of %0d did not reach the dut (oldest flit %0d)", what, acked, t_oldest));
+  else if (replay_watch_new_at == 0)
+    fail($sformatf("%s: no new flit left within 400 cycles of the acknowledgment of %0d, the newest flit being %0d", what,
+                   acked, newest));
+  else begin
+    lag = replay_watch_new_at - t_freed_at[acked];
+    $display("replay_ack: %s: acknowledgment of %0d with flit %0d the newest, first new flit %0d cycles later",
+             what, acked, newest, lag);
+    if (lag > REPLAY_LIMIT + keep)
+      fail($sformatf("%s: the first new flit left %0d cycles after the acknowledgment of %0d was at the receive pins, more than %0d",
+                     what, lag, acked, REPLAY_LIMIT + keep));
+    for (bit [7:0] n = acked + 8'd1; n != newest + 8'd1; n++)
+      if (!replay_watch_seen[n])
+        fail($sformatf("%s: flit %0d, still unacknowledged, was not replayed before the first new flit", what, n));
+  end
+  far.hold_acks = 0;
+  reg_write_word(ADDR_REPLAY_TIME, 256);
+endtask
+
+task automatic run_replay_ack();
+  min_segments = 600;
+  core_enable = 1;
+  replay_overtaken(0, 2);
+  replay_overtaken(0, 0);
+  replay_overtaken(1, 2);
+  replay_overtaken(1, 0);
+  wait_drained(8000);
+  $display("replay_ack: %0d acknowledgments injected, freed flits replayed up to %0d cycles after their acknowledgment",
+           acks_injected, freed_replay_worst);
+  if (acks_injected != 4)
+    fail($sformatf("%0d of 4 acknowledgments were injected", acks_injected));
+  check_counters("replay_ack", 1);
+  check_idle_state("replay_ack");
+endtask
+
+// Timer registers whose 0 acts as 1, by the spacing of what they repeat. The replay timer repeats the dut's
+// LINK START while the far end is held in reset, and the NAK timer repeats a NAK while the far end sends no
+// new flit and every NAK is lost on the way to it. Each step of the value moves the spacing by one cycle, and
+// 0 must give the spacing of 1.
+localparam int TIMER_VALUES = 5;
+
+function automatic void expect_spacing(string name, int values [TIMER_VALUES], int spacing [TIMER_VALUES]);
+  for (int i = 0; i < TIMER_VALUES; i++) begin
+    int acts_as;
+    acts_as = values[i] == 0 ? 1 : values[i];
+    if (spacing[i] - acts_as != spacing[0] - values[0])
+      fail($sformatf("%s %0d repeats every %0d cycles and %s %0d every %0d, so it acts as %0d, not %0d", name, values[i],
+                     spacing[i], name, values[0], spacing[0], spacing[i] - spacing[0] + values[0], acts_as));
+  end
+endfunction
+
+task automatic run_timer_zero();
+  int values [TIMER_VALUES] = '{1, 0, 2, 5, 0};
+  int spacing [TIMER_VALUES];
+  int waited, least, most;
+  min_segments = 90;
+  core_enable = 1;
+  wait_drained(4000);
+  far.hard_reset(1000000);
+  pulse_lrst(16);
+  for (waited = 0; waited < 100 && !t_started; waited++)
+    @(posedge lclk);
+  for (int i = 0; i < TIMER_VALUES; i++) begin
+    reg_write_word(ADDR_REPLAY_TIME, values[i]);
+    start_repeats.delete();
+    for (waited = 0; waited < 2000 && start_repeats.size() < 8; waited++)
+      @(posedge lclk);
+    spacing[i] = 0;
+    if (start_repeats.size() < 8) begin
+      fail($sformatf("REPLAY_TIME %0d: the link start was repeated %0d times in %0d cycles", values[i], start_repeats.size(),
+                     waited));
+      continue;
+    end
+
+    // the first repeat may still run on the value before the write
+    least = 1000;
+    most = 0;
+    for (int k = 1; k < 7; k++) begin
+      int gap;
+      gap = start_repeats[k + 1] - start_repeats[k];
+      if (gap < least)
+        least = gap;
+      if (gap > most)
+        most = gap;
+    end
+    spacing[i] = least;
+    $display("timer_zero: REPLAY_TIME %0d repeats the link start every %0d to %0d cycles", values[i], least, most);
+    if (least != most)
+      fail($sformatf("REPLAY_TIME %0d: the link start was repeated %0d to %0d cycles apart", values[i], least, most));
+  end
+  expect_spacing("REPLAY_TIME", values, spacing);
+  reg_write_word(ADDR_REPLAY_TIME, 256);
+  far.reset_left = 2;
+  wait_link_up("the far end leaving reset after the replay time steps");
+
+  // one bad flit makes the dut NAK-pending, and no flit in sequence follows until the far end sends again
+  hold_far_tx = 1;
+  far.replay_time = 4000;
+  drop_nak_permille = 1000;
+  wait_cycles(40);
+  corrupt_to_dut_permille = 1000;
+  wait_cycles(1);
+  corrupt_to_dut_permille = 0;
+  for (int i = 0; i < TIMER_VALUES; i++) begin
+    reg_write_word(ADDR_NAK_TIME, values[i]);
+    wait_cycles(12);
+    nak_repeats = 0;
+    nak_interval_min = 1000000;
+    nak_interval_max = 0;
+    wait_cycles(40);
+    spacing[i] = nak_interval_min;
+    $display("timer_zero: NAK_TIME %0d repeats the NAK every %0d to %0d cycles, %0d repeats", values[i], nak_interval_min,
+             nak_interval_max, nak_repeats);
+    if (nak_repeats < 4 || nak_interval_min != nak_interval_max)
+      fail($sformatf("NAK_TIME %0d: the NAK was repeated %0d times, %0d to %0d cycles apart", values[i], nak_repeats,
+                     nak_interval_min, nak_interval_max));
+  end
+  expect_spacing("NAK_TIME", values, spacing);
+  drop_nak_permille = 0;
+  hold_far_tx = 0;
+  far.replay_time = 256;
+  reg_write_word(ADDR_NAK_TIME, 96);
+  expect_traffic("timer_zero");
+  check_counters("timer_zero", 1);
+  check_idle_state("timer_zero");
+endtask
+
+// Receive restarts and link exits with every queue empty, with one queue held past XOFF_THRESH, which the
+// restart clears, and with XOFF_THRESH 0. The calendar check judges every flit; this run makes the restarts
+// and counts the flits that it judged just after them with every channel of their group settled.
+task automatic restart_calendar(string what, bit by_far_end);
+  int fresh_before;
+  fresh_before = cal_judged_fresh;
+  if (by_far_end) begin
+    board.mark_at_risk(TO_FAR);
+    far.hard_reset(8);
+  end else
+    pulse_lrst(16);
+  wait_link_up(what);
+  wait_cycles(60);
+  $display("restart_xon: %s: %0d calendar groups judged just after the restart", what, cal_judged_fresh - fresh_before);
+  if (cal_judged_fresh - fresh_before < 16)
+    fail($sformatf("%s: only %0d calendar groups were judged just after the restart", what, cal_judged_fresh - fresh_before));
+endtask
+
+task automatic run_restart_xon();
+  int held, waited;
+  min_segments = 90;
+  core_enable = 1;
+  held = 1;
+  for (int round = 0; round < 2; round++) begin
+    wait_drained(4000);
+    if (round == 1) begin
+      rx_hold[held] = 1;
+      far_source.add_packet(held, ROWS * 32);
+      for (waited = 0; waited < 2000 && far.dut_xon[held] !== 1'b0; waited++)
+        @(posedge lclk);
+      if (far.dut_xon[held] !== 1'b0)
+        fail($sformatf("channel %0d never showed XOFF with its queue held", held));
+    end
+    restart_calendar(round == 0 ? "far-end reset, queues empty" : "far-end reset, one queue past XOFF_THRESH", 1);
+    if (round == 1) begin
+      rx_hold[held] = 1;
+      far_source.add_packet(held, ROWS * 32);
+      for (waited = 0; waited < 2000 && far.dut_xon[held] !== 1'b0; waited++)
+        @(posedge lclk);
+    end
+    restart_calendar(round == 0 ? "link reset, queues empty" : "link reset, one queue past XOFF_THRESH", 0);
+    rx_hold[held] = 0;
+    far_source.clear();
+  end
+
+  // every channel XOFF from the start when XOFF_THRESH is 0
+  reg_write_word(ADDR_XOFF, 0);
+  wait_cycles(40);
+  restart_calendar("far-end reset, XOFF_THRESH 0", 1);
+  if (far.dut_xon != 0)
+    fail($sformatf("the dut calendar shows %h with XOFF_THRESH 0", far.dut_xon));
+  reg_write_word(ADDR_XOFF, 3 * ROWS / 4);
+  expect_traffic("restart_xon");
+  check_counters("restart_xon", 1);
+  check_idle_state("restart_xon");
+endtask
+
+// Overlapping thresholds, XOFF_THRESH 2 and XON_THRESH 74: one channel's core port is held while the far end
+// sends it one-segment packets, so its queue holds one row, then two, then three. One row is XON, and two or
+// more are XOFF in every flit, since XOFF wins. The calendar's states are then steady, so the groups take
+// their turns.
+task automatic run_overlap_xon();
+  int c, want;
+  min_segments = 90;
+  core_enable = 1;
+  c = CHANNELS - 2;
+  wait_drained(4000);
+  reg_write_word(ADDR_XOFF, 2);
+  reg_write_word(ADDR_XON, 74);
+  rx_hold[c] = 1;
+  for (int rows = 1; rows <= 3; rows++) begin
+    far_source.add_packet(c, 32);
+    wait_cycles(4 * channel_latency + 40);
+    cal_watch_channel = c;
+    cal_watch_flits = 0;
+    cal_watch_shown[0] = 0;
+    cal_watch_shown[1] = 0;
+    cal_watch_turns = 0;
+    cal_watch = 1;
+    wait_cycles(120);
+    cal_watch = 0;
+    want = rows < 2;
+    $display("overlap_xon: %0d rows on channel %0d: %0d flits, its group %0d times XON and %0d times XOFF, %0d out of turn",
+             rows, c, cal_watch_flits, cal_watch_shown[1], cal_watch_shown[0], cal_watch_turns);
+    if (cal_watch_shown[want] < 25 || cal_watch_shown[!want] != 0)
+      fail($sformatf("%0d rows on channel %0d with XOFF_THRESH 2 and XON_THRESH 74: its group showed it XON %0d times and XOFF %0d times in %0d flits, %s expected",
+                     rows, c, cal_watch_shown[1], cal_watch_shown[0], cal_watch_flits, xon_name(want)));
+    if (cal_watch_turns != 0)
+      fail($sformatf("%0d rows on channel %0d with steady calendar states: %0d of %0d flits carried a group out of turn",
+                     rows, c, cal_watch_turns, cal_watch_flits));
+  end
+  rx_hold[c] = 0;
+  wait_drained(4000);
+  reg_write_word(ADDR_XOFF, 3 * ROWS / 4);
+  reg_write_word(ADDR_XON, ROWS / 2);
+  expect_traffic("overlap_xon");
+  check_counters("overlap_xon", 1);
+  check_idle_state("overlap_xon");
 endtask

@@ -171,6 +171,9 @@ module tb_top;
   bit inject_nak;
   bit [7:0] inject_nak_seq;
   int naks_injected;
+  bit inject_ack;
+  bit [7:0] inject_ack_seq;
+  int acks_injected;
   int starts_to_lose;
   int zero_echo_starts_to_lose;
   bit lose_every_start;
@@ -286,6 +289,16 @@ module tb_top;
       inject_nak = 0;
       naks_injected++;
     end
+
+    // an acknowledgment that the far end's model did not make, whose point its window check then takes
+    if (inject_ack && far.rx_running && f_valid(to_dut) == 0 && !f_ack(to_dut)) begin
+      to_dut[304] = 1;
+      to_dut[313:306] = inject_ack_seq;
+      to_dut = seal_flit(to_dut);
+      far.ack_point = inject_ack_seq + 8'd1;
+      inject_ack = 0;
+      acks_injected++;
+    end
     if (drop_start_ack && m_running && t_started && !t_start_acked && f_ack(to_dut) && f_ack_seq(to_dut) == 0
         && !f_nak(to_dut)) begin
       to_dut = corrupt(to_dut);
@@ -396,6 +409,17 @@ module tb_top;
   int far_stream_lag_least;
   int far_stream_lag_most;
 
+  // flits freed by acknowledgments, by the cycle of the acknowledgment at the receive pins, and the
+  // flits replayed after a mark before the first new flit
+  longint t_freed_at [256];
+  int t_replays_sent;
+  int freed_replay_worst;
+  int late_replays;
+  longint start_repeats [$];
+  bit replay_watch;
+  bit [255:0] replay_watch_seen;
+  longint replay_watch_new_at;
+
   bit [7:0] last_nak_seq;
   longint last_nak_accepted;
   longint m_accepted;
@@ -432,6 +456,208 @@ module tb_top;
   longint before_start_at;
   int start_gap_least;
 
+  // Receive queue occupancy as the pins show it. A row is allocated by the first word of a segment in a
+  // flit that the receiver accepts and freed when its segment is at the core receive port. The calendar
+  // register, flit select and two CRC stages follow the queue count, so a flit at phy_tx_flit shows an
+  // allocation 8 to 10 cycles after its flit was at phy_rx_flit (10 being the interface's limit from a
+  // flit at the receive pins to the link fields it causes) and a read 3 to 5 cycles after its segment was
+  // at the core port, whose count falls a cycle before the segment gets there. Each channel is followed as
+  // the set of states that the hysteresis allows over those ranges, and every calendar group that leaves
+  // must show a state of that set.
+  localparam int CAL_IN_MIN = 8;
+  localparam int CAL_IN_MAX = 10;
+  localparam int CAL_OUT_MIN = 3;
+  localparam int CAL_OUT_MAX = 5;
+  localparam int CAL_RING = 64;
+
+  // A restart at the receive pins shows as cleared queues within the same 10 cycles, and a segment at the
+  // core port within CAL_STALE cycles of it was read before it, since a row of the new stream takes the
+  // whole receive path. The reset flit can still leave in the first CAL_WAKE cycles after lrst_n rises.
+  // A threshold takes effect by the acknowledge of its write and shows CAL_SETTLE cycles later.
+  localparam int CAL_CLEAR = 10;
+  localparam int CAL_STALE = 6;
+  localparam int CAL_WAKE = 4;
+  localparam int CAL_SETTLE = 8;
+
+  int q_allocated [16];
+  int q_delivered [16];
+  bit q_open;
+  int q_channel;
+  int q_words;
+  longint q_cleared_at;
+  int cal_in [CAL_RING][16];
+  int cal_out [CAL_RING][16];
+  bit cal_cleared [CAL_RING];
+  bit cal_flit [CAL_RING];
+  bit [1:0] cal_group [CAL_RING];
+  bit [3:0] cal_bits [CAL_RING];
+  int cal_off [CAL_RING];
+  int cal_on [CAL_RING];
+  bit cal_unsure [CAL_RING];
+  int cal_in_base [16];
+  int cal_out_base [16];
+  int cal_in_old [16];
+  int cal_out_old [16];
+  longint cal_clear_end;
+  bit [1:0] cal_state [16];
+  int xoff_now;
+  int xon_now;
+  bit thresholds_writing;
+  longint thresholds_settle;
+  int cal_judged;
+  int cal_judged_fresh;
+  int cal_failures;
+
+  // calendar groups at the transmit pins while a run watches one channel: flits of its group that show
+  // it XOFF and XON, and flits whose group does not follow the one before in rotation
+  bit cal_watch;
+  int cal_watch_channel;
+  int cal_watch_flits;
+  int cal_watch_shown [2];
+  int cal_watch_turns;
+  bit [1:0] cal_watch_last;
+
+  function automatic void queue_clear();
+    cal_cleared[cycle % CAL_RING] = 1;
+    q_cleared_at = cycle;
+    q_open = 0;
+    q_words = 0;
+  endfunction
+
+  function automatic void queue_arrivals(bit [319:0] f);
+    for (int s = 0; s < 4; s++) begin
+      bit [63:0] w;
+      if (!f[296 + s])
+        continue;
+      w = f[64*s +: 64];
+      if (f[300 + s]) begin
+        if (w[63:61] == TYPE_BOUNDARY) begin
+          q_open = w[53];
+          q_channel = w[51:48];
+          q_words = 0;
+        end
+      end else if (q_open) begin
+        if (q_words == 4)
+          q_words = 0;
+        if (q_words == 0 && q_channel < CHANNELS)
+          q_allocated[q_channel]++;
+        q_words++;
+      end
+    end
+  endfunction
+
+  function automatic void queue_delivered(int c);
+    if (lrst_n === 1'b1 && cycle - q_cleared_at > CAL_STALE)
+      q_delivered[c]++;
+  endfunction
+
+  function automatic void thresholds_reset();
+    xoff_now = 3 * ROWS / 4;
+    xon_now = ROWS / 2;
+    thresholds_writing = 0;
+  endfunction
+
+  function automatic string xon_name(bit on);
+    if (on)
+      return "XON";
+    return "XOFF";
+  endfunction
+
+  // bit 0: XON possible, bit 1: XOFF possible. An XOFF channel returns to XON at XON_THRESH only below
+  // XOFF_THRESH, since XOFF wins where the thresholds overlap.
+  function automatic bit [1:0] cal_step(bit [1:0] state, int lo, int hi, int off, int on);
+    bit [1:0] next;
+    int back;
+    next = 0;
+    back = on < off - 1 ? on : off - 1;
+    if (state[0] && lo < off)
+      next[0] = 1;
+    if (state[0] && hi >= off)
+      next[1] = 1;
+    if (state[1] && lo <= back)
+      next[0] = 1;
+    if (state[1] && hi > back)
+      next[1] = 1;
+    return next;
+  endfunction
+
+  always @(negedge lclk) begin
+    longint stamp;
+    int j, lo [16], hi [16];
+    stamp = cycle - 1;
+    if (stamp >= 0 && !finished) begin
+      j = stamp % CAL_RING;
+      for (int c = 0; c < 16; c++) begin
+        cal_in[j][c] = q_allocated[c];
+        cal_out[j][c] = q_delivered[c];
+      end
+      cal_off[j] = xoff_now;
+      cal_on[j] = xon_now;
+      cal_unsure[j] = thresholds_writing || stamp <= thresholds_settle;
+      if (stamp >= CAL_IN_MAX) begin
+        if (cal_cleared[j]) begin
+          if (stamp > cal_clear_end)
+            for (int c = 0; c < 16; c++) begin
+              cal_in_old[c] = cal_in_base[c];
+              cal_out_old[c] = cal_out_base[c];
+            end
+          for (int c = 0; c < 16; c++) begin
+            cal_in_base[c] = cal_in[j][c];
+            cal_out_base[c] = cal_out[j][c];
+          end
+          cal_clear_end = stamp + CAL_CLEAR;
+        end
+        for (int c = 0; c < 16; c++) begin
+          int in_least, in_most, out_least, out_most;
+          in_least = cal_in[(stamp - CAL_IN_MAX) % CAL_RING][c];
+          in_most = cal_in[(stamp - CAL_IN_MIN) % CAL_RING][c];
+          out_least = cal_out[(stamp - CAL_OUT_MAX) % CAL_RING][c];
+          out_most = cal_out[(stamp - CAL_OUT_MIN) % CAL_RING][c];
+          lo[c] = (in_least - cal_in_base[c]) - (out_most - cal_out_base[c]);
+          hi[c] = (in_most - cal_in_base[c]) - (out_least - cal_out_base[c]);
+          if (stamp <= cal_clear_end) begin
+            int old_hi;
+            old_hi = (in_most - cal_in_old[c]) - (out_least - cal_out_old[c]);
+            lo[c] = 0;
+            if (old_hi > hi[c])
+              hi[c] = old_hi;
+          end
+          if (lo[c] < 0)
+            lo[c] = 0;
+          if (hi[c] < lo[c])
+            hi[c] = lo[c];
+          if (c >= CHANNELS)
+            cal_state[c] = 2'b10;
+          else if (cal_unsure[j])
+            cal_state[c] = 2'b11;
+          else
+            cal_state[c] = cal_step(cal_state[c], lo[c], hi[c], cal_off[j], cal_on[j]);
+        end
+        if (cal_flit[j]) begin
+          cal_judged++;
+          if (stamp <= cal_clear_end + 32 && cal_state[4 * cal_group[j]] != 2'b11 && cal_state[4 * cal_group[j] + 1] != 2'b11
+              && cal_state[4 * cal_group[j] + 2] != 2'b11 && cal_state[4 * cal_group[j] + 3] != 2'b11)
+            cal_judged_fresh++;
+          for (int i = 0; i < 4; i++) begin
+            int c;
+            bit shown;
+            c = 4 * cal_group[j] + i;
+            shown = cal_bits[j][i];
+            if (shown ? !cal_state[c][0] : !cal_state[c][1]) begin
+              cal_failures++;
+              if (cal_failures <= 5)
+                fail($sformatf("calendar group %0d at phy_tx_flit in cycle %0d shows channel %0d %s, but with %0d to %0d rows in its queue, XOFF_THRESH %0d and XON_THRESH %0d it must be %s",
+                               cal_group[j], stamp, c, xon_name(shown), lo[c], hi[c], cal_off[j], cal_on[j],
+                               xon_name(!shown)));
+            end
+          end
+        end
+      end
+      cal_cleared[(stamp + 1) % CAL_RING] = 0;
+      cal_flit[(stamp + 1) % CAL_RING] = 0;
+    end
+  end
+
   function automatic void dut_tx_window(bit nak, bit [7:0] n);
     bit [7:0] previous;
     if (!t_started || t_restart_pending)
@@ -442,6 +668,8 @@ module tb_top;
     if (nak && 8'(n - t_oldest) <= 8'(t_next - t_oldest))
       t_oldest = n;
     if (t_oldest != previous) begin
+      for (bit [7:0] s = previous; s != t_oldest; s++)
+        t_freed_at[s] = cycle;
       ack_progress_at = cycle;
       if (!t_start_acked) begin
         dut_stream_opened();
@@ -504,6 +732,7 @@ module tb_top;
     end
     transmit_restart = s != m_tx_echo || ((e == 0 || r == 0) && t_start_acked && !t_restart_pending);
     m_restarts_all++;
+    queue_clear();
     for (int c = 0; c < CHANNELS; c++)
       far.freed_at[c].delete();
     if (m_running) begin
@@ -578,6 +807,9 @@ module tb_top;
     if (rrst_n !== 1'b1)
       guard_value = GUARD_RESET;
     if (lrst_n !== 1'b1) begin
+      if (lrst_low_cycles == 0)
+        queue_clear();
+      thresholds_reset();
       if (m_running)
         m_stopped_at = cycle;
       guard_armed = 0;
@@ -629,6 +861,7 @@ module tb_top;
             accept_at[m_expected] = cycle;
             m_expected++;
             m_accepted++;
+            queue_arrivals(f);
           end else if (8'(f_seq(f) - m_expected) < 128) begin
             m_seq_errors++;
             counted_at[ADDR_SEQ_ERRORS] = cycle;
@@ -743,6 +976,24 @@ module tb_top;
                      covered, n, waited, dut_ack_batch, dut_ack_time));
   endfunction
 
+  // An acknowledgment is taken at the stage that takes a NAK, so a flit that it freed can still leave as a
+  // replay only while the reads under way drain, within the replay loop's REPLAY_LIMIT cycles of the
+  // acknowledgment at the receive pins.
+  function automatic void check_freed_replay(bit [7:0] n);
+    int lag;
+    if (8'(n - t_oldest) < 8'(t_next - t_oldest) || t_freed_at[n] == 0)
+      return;
+    lag = cycle - t_freed_at[n];
+    if (lag > freed_replay_worst)
+      freed_replay_worst = lag;
+    if (lag > REPLAY_LIMIT) begin
+      late_replays++;
+      if (late_replays <= 5)
+        fail($sformatf("dut replayed flit %0d %0d cycles after the acknowledgment that freed it was at the receive pins, more than the replay loop's %0d",
+                       n, lag, REPLAY_LIMIT));
+    end
+  endfunction
+
   always @(posedge lclk) begin
     bit [319:0] f;
     f = phy_tx_flit;
@@ -760,6 +1011,19 @@ module tb_top;
       else if (link_held && lrst_low_cycles >= 8 && f != seal_flit(320'b0))
         fail("phy_tx_flit is not the idle reset flit during link reset");
     end else if (link_reset_seen) begin
+      if (flit_good(f) && !(lrst_high_cycles < CAL_WAKE && f == seal_flit(320'b0))) begin
+        cal_flit[cycle % CAL_RING] = 1;
+        cal_group[cycle % CAL_RING] = f_group(f);
+        cal_bits[cycle % CAL_RING] = f_xon(f);
+        if (cal_watch) begin
+          if (cal_watch_flits > 0 && f_group(f) != cal_watch_last + 2'd1)
+            cal_watch_turns++;
+          cal_watch_last = f_group(f);
+          cal_watch_flits++;
+          if (f_group(f) == cal_watch_channel / 4)
+            cal_watch_shown[f_xon(f)[cal_watch_channel % 4]]++;
+        end
+      end
       if ($isunknown(phy_tx_flit))
         fail("phy_tx_flit is unknown after reset");
       else if (!flit_good(f))
@@ -810,6 +1074,8 @@ module tb_top;
             measuring_replay = 0;
             board.mark_at_risk(TO_FAR);
             t_store[0] = {f[303:296], f[255:64], start_name(f[63:0])};
+            for (int i = 0; i < 256; i++)
+              t_freed_at[i] = 0;
             t_first_far_stream = start_far_stream(f);
             if (before_start_at > 0 && cycle - before_start_at < start_gap_least)
               start_gap_least = cycle - before_start_at;
@@ -821,6 +1087,8 @@ module tb_top;
             t_start_replays++;
             if (start_far_stream(f) != t_first_far_stream)
               t_refilled_replays++;
+            start_repeats.push_back(cycle);
+            check_freed_replay(f_seq(f));
           end
         end else if (f_valid(f) != 0) begin
           if (!t_started)
@@ -836,11 +1104,17 @@ module tb_top;
             t_store[f_seq(f)] = {f[303:296], f[255:0]};
             t_next++;
             t_new_flits++;
+            if (replay_watch && replay_watch_new_at == 0)
+              replay_watch_new_at = cycle;
           end else if (8'(t_next - f_seq(f)) <= 128) begin
             if (first_replay_at == 0)
               first_replay_at = cycle;
             if ({f[303:296], f[255:0]} != t_store[f_seq(f)])
               fail($sformatf("dut replayed flit %0d with other words or control bits", f_seq(f)));
+            t_replays_sent++;
+            if (replay_watch && replay_watch_new_at == 0)
+              replay_watch_seen[f_seq(f)] = 1;
+            check_freed_replay(f_seq(f));
           end else
             fail($sformatf("dut sent flit %0d while the next new one is %0d", f_seq(f), t_next));
         end else if (f_seq(f) != 0 || f[255:0] != 0)
@@ -988,6 +1262,7 @@ module tb_top;
           fail($sformatf("segment on channel %0d arrived more than two cycles after core_rx_ready fell", s.channel));
         board.check(TO_CORE, s);
         far.row_freed(s.channel);
+        queue_delivered(s.channel);
         rx_delivered[s.channel]++;
       end
       rx_bytes += count;
@@ -1040,6 +1315,8 @@ module tb_top;
     ok = 0;
     rdata = 0;
     @(posedge rclk);
+    if (write && (addr == ADDR_XOFF || addr == ADDR_XON))
+      thresholds_writing = 1;
     reg_req <= 1;
     reg_write <= write;
     reg_addr <= addr;
@@ -1067,8 +1344,14 @@ module tb_top;
         ADDR_CREDIT_BATCH: far.dut_credit_batch = wdata[2:0];
         ADDR_CREDIT_TIME: far.dut_credit_time = wdata[7:0];
         ADDR_LINK_GUARD: guard_value = wdata[9:0];
+        ADDR_XOFF: xoff_now = wdata[6:0];
+        ADDR_XON: xon_now = wdata[6:0];
         default: ;
       endcase
+    if (write && (addr == ADDR_XOFF || addr == ADDR_XON)) begin
+      thresholds_writing = 0;
+      thresholds_settle = cycle + CAL_SETTLE;
+    end
     if (!write && $isunknown(reg_rdata))
       fail($sformatf("register read of %h returned unknown bits", addr));
     repeat ($urandom_range(0, 3)) begin
@@ -1327,6 +1610,8 @@ module tb_top;
              reg_accesses, cycle);
     $display("%s: %0d acknowledgments checked against the batching rule (least wait %0d cycles), %0d credit words against the return rule (least age %0d cycles)",
              test_name, acks_checked, ack_least_wait, far.credit_words_checked, far.credit_word_least_age);
+    $display("%s: %0d flits judged against the calendar rule with %0d failures, %0d freed flits replayed too late",
+             test_name, cal_judged, cal_failures, late_replays);
   endfunction
 
   task automatic finish(string reason);
@@ -1399,6 +1684,57 @@ module tb_top;
     inject_nak = 0;
     inject_nak_seq = 0;
     naks_injected = 0;
+    inject_ack = 0;
+    inject_ack_seq = 0;
+    acks_injected = 0;
+    for (int i = 0; i < 256; i++)
+      t_freed_at[i] = 0;
+    t_replays_sent = 0;
+    freed_replay_worst = 0;
+    late_replays = 0;
+    start_repeats.delete();
+    replay_watch = 0;
+    replay_watch_seen = 0;
+    replay_watch_new_at = 0;
+    for (int c = 0; c < 16; c++) begin
+      q_allocated[c] = 0;
+      q_delivered[c] = 0;
+      cal_in_base[c] = 0;
+      cal_out_base[c] = 0;
+      cal_in_old[c] = 0;
+      cal_out_old[c] = 0;
+      cal_state[c] = 2'b11;
+    end
+    q_open = 0;
+    q_channel = 0;
+    q_words = 0;
+    q_cleared_at = 0;
+    for (int i = 0; i < CAL_RING; i++) begin
+      for (int c = 0; c < 16; c++) begin
+        cal_in[i][c] = 0;
+        cal_out[i][c] = 0;
+      end
+      cal_cleared[i] = 0;
+      cal_flit[i] = 0;
+      cal_group[i] = 0;
+      cal_bits[i] = 0;
+      cal_off[i] = 0;
+      cal_on[i] = 0;
+      cal_unsure[i] = 1;
+    end
+    cal_clear_end = 0;
+    thresholds_reset();
+    thresholds_settle = 0;
+    cal_judged = 0;
+    cal_judged_fresh = 0;
+    cal_failures = 0;
+    cal_watch = 0;
+    cal_watch_channel = 0;
+    cal_watch_flits = 0;
+    cal_watch_shown[0] = 0;
+    cal_watch_shown[1] = 0;
+    cal_watch_turns = 0;
+    cal_watch_last = 0;
     starts_to_lose = 0;
     zero_echo_starts_to_lose = 0;
     lose_every_start = 0;
