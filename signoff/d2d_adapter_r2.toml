@@ -363,3 +363,26 @@ fails = "bench:run/test=slots,then=e5_reuse"
 name = "link_guard_cleared_by_link_reset"
 build = "grep -qxF '    .clk(clk), .test_enable(test_enable), .reset(clear),' r2/rtl/reg_file.v && sed -i 's/^    .clk(clk), .test_enable(test_enable), .reset(clear),$/    .clk(clk), .test_enable(test_enable), .reset(reset),/' r2/rtl/reg_file.v && ! grep -qF '.reset(clear)' r2/rtl/reg_file.v"
 fails = "bench:run/test=registers,then=sessions"
+
+# The mends of release 2.1 taken back one at a time: an acknowledgment that leaves the replay pointer behind it, the
+# calendar cleared to XOFF on a restart or link reset, XON at XON_THRESH where the thresholds overlap, and REPLAY_TIME
+# 0 taken as 0.
+[[fault]]
+name = "replay_pointer_not_lifted"
+build = "grep -qxF '    end else if (ack_passes_ptr) begin' r2/rtl/tx_link.v && sed -i '/^    end else if (ack_passes_ptr) begin$/{N;/\\n      replay_ptr <= ack_seq_next;$/d}' r2/rtl/tx_link.v && ! grep -qF 'if (ack_passes_ptr)' r2/rtl/tx_link.v"
+fails = "bench:run/test=wrap,then=replay_ack"
+
+[[fault]]
+name = "calendar_cleared_to_xoff"
+build = "grep -qxF '      xon <= start_xon;' r2/rtl/fc_calendar.v && grep -qxF '      cal_xon <= start_xon[3:0];' r2/rtl/fc_calendar.v && sed -i 's/^      xon <= start_xon;$/      xon <= 16'\\''d0;/; s/^      cal_xon <= start_xon\\[3:0\\];$/      cal_xon <= 4'\\''d0;/' r2/rtl/fc_calendar.v && grep -qxF \"      xon <= 16'd0;\" r2/rtl/fc_calendar.v && grep -qxF \"      cal_xon <= 4'd0;\" r2/rtl/fc_calendar.v"
+fails = "bench:run/test=farreset,then=restart_xon"
+
+[[fault]]
+name = "overlap_swings_to_xon"
+build = "grep -qxF '        next_xon[c] = (level <= xon_thresh) && (level < xoff_thresh);' r2/rtl/fc_calendar.v && sed -i 's/^        next_xon\\[c\\] = (level <= xon_thresh) && (level < xoff_thresh);$/        next_xon[c] = level <= xon_thresh;/' r2/rtl/fc_calendar.v && grep -qxF '        next_xon[c] = level <= xon_thresh;' r2/rtl/fc_calendar.v"
+fails = "bench:run/test=r1_hold,then=overlap_xon"
+
+[[fault]]
+name = "replay_time_zero_not_one"
+build = "grep -qxF '      timer_expired <= ~timer_clear & (timer >= timer_limit);' r2/rtl/tx_link.v && sed -i 's/^      timer_expired <= ~timer_clear & (timer >= timer_limit);$/      timer_expired <= ~timer_clear \\& (timer >= replay_time);/' r2/rtl/tx_link.v && grep -qxF '      timer_expired <= ~timer_clear & (timer >= replay_time);' r2/rtl/tx_link.v"
+fails = "bench:run/test=errors,then=timer_zero"
