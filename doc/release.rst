@@ -55,7 +55,7 @@ Closed in this release
   chains (``make r2-spares``).
 * The two-corner sessions read the FF simple cells first, so no FF timing group is passed by
   (STA-1122). The port budget reference is chosen on extracted wires. Hold repair pads only ends
-  below the margin, which leaves 1,691 hold buffers behind the input ports against 2,301 in 1.0.
+  below the margin, which leaves 1,493 hold buffers behind the input ports against 2,301 in 1.0.
 * The lane latency of the bench is a run setting (``+lane=N``).
 * Global routing ends without overflow (69 tracks over in the first 2.0 layout, run S13): the queue
   banks are paired as the netlist's bank mux reads them, each lane's write registers stand under
