@@ -132,14 +132,22 @@ at segment boundaries. The adapter carries start and end as given and does not c
 core can change or withdraw an offer while ``core_tx_ready`` is low.
 
 ``core_tx_ready`` is low while the link domain is in reset, until the own current LINK START is
-acknowledged (STATUS bit 1), and while the packer is held. The time from a reset to the first
-segment taken is derived in the Bontebok-D2D specification, section Link start. The packer is held
-by a segment whose channel has no credit, by a replay, and by a full window of 128 flits. The core
-should offer a segment for channel c only while ``core_tx_xon[c]`` is high, and must stop offering
-channel c within two cycles after the bit falls. A segment offered without a credit is still taken,
-and it then holds every channel until a credit for its channel returns. A segment for a channel at
-or above ``CHANNELS`` is taken, dropped and counted as a protocol error. ``core_tx_xon`` is 0 for
-those channels, in reset, and after a restart until the far calendar shows XON.
+acknowledged (STATUS bit 1), and while the staging after the input register is full. The staging
+holds three segments, and the input register counts as one of them in every cycle after a cycle in
+which ``core_tx_ready`` was high, whether or not a segment was taken. With two segments staged and
+no offer, ``core_tx_ready`` therefore alternates between high and low. The time from a reset to the
+first segment taken is derived in the Bontebok-D2D specification, section Link start.
+
+The packer is held by a segment whose channel has no credit, by a replay, and by a full window of
+128 flits. A held packer stops emptying the staging, so segments can still be taken after the hold
+begins. A segment held for lack of credit stays at the head of the staging, and at most two more are
+taken behind it. During a replay or with the window full, the packer goes on taking segments until
+its flit buffers and then the staging are full. The core should offer a segment for channel c only
+while ``core_tx_xon[c]`` is high, and must stop offering channel c within two cycles after the bit
+falls. A segment offered without a credit is still taken, and it then holds every channel until a
+credit for its channel returns. A segment for a channel at or above ``CHANNELS`` is taken, dropped
+and counted as a protocol error. ``core_tx_xon`` is 0 for those channels, in reset, and after a
+restart until the far calendar shows XON.
 
 Core receive port
 =================

@@ -442,9 +442,9 @@ Credits
 
 The transmitter holds a credit count per channel in rows of the far queue, set to ``ROWS`` after a
 link reset or a transmit restart. The packer takes a segment only against a credit. A segment whose
-channel has no credit is held, which holds the packer, and ``core_tx_ready`` falls until a credit
-returns. A segment for a channel at or above ``CHANNELS`` is taken, dropped and counted as a
-protocol error.
+channel has no credit is held at the head of the staging, which holds the packer until a credit
+returns, and ``core_tx_ready`` falls once the segments behind it fill the staging. A segment for a
+channel at or above ``CHANNELS`` is taken, dropped and counted as a protocol error.
 
 The receive queues count the rows that reads free, per channel, and present every channel's
 pending count, capped at 7, in a register in every cycle. What is above the cap stays pending.
