@@ -182,9 +182,11 @@ the own first LINK START therefore waits for the far end's replay timer. The rep
    "``lrst_n`` rising", "LINK START at ``phy_tx_flit``", "32 cycles"
    "LINK START at ``phy_rx_flit`` that restarts the transmitter, outside the link guard", "new own LINK START at ``phy_tx_flit``", "32 cycles"
    "last segment before a pause taken from the core", "closing BOUNDARY at ``phy_tx_flit``", "8 cycles"
-   "flit at ``phy_rx_flit`` that completes a row", "segment on ``core_rx_valid``", "10 cycles, plus one per segment of another channel served first"
+   "flit at ``phy_rx_flit`` that completes a row", "segment on ``core_rx_valid``", "10 cycles, plus one per segment served first"
    "first unacknowledged flit at ``phy_rx_flit``", "acknowledgment at ``phy_tx_flit``", "``ACK_TIME`` + 10 cycles"
    "bad, early or duplicate flit at ``phy_rx_flit``", "the NAK or acknowledgment it causes at ``phy_tx_flit``", "10 cycles"
+
+A binding counts its LINK START flit as the first unacknowledged flit.
 
 Register port
 =============
@@ -193,7 +195,8 @@ The host drives ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_r
 them until ``reg_ack`` rises. It then lowers ``reg_req`` and can start the next access after
 ``reg_ack`` falls. ``reg_ack`` stays high until ``reg_req`` falls. ``reg_rdata`` is valid while
 ``reg_ack`` is high after a read. An access takes a few ``rclk`` cycles, for two synchronizers in
-each direction, and waits while the link domain is in reset.
+each direction, and waits while the link domain is in reset. A write is in force in the link domain
+before ``reg_ack`` rises.
 
 Addresses are byte addresses of 32-bit registers. An unmapped address, including one with bits 1:0
 not zero, reads 0 and ignores writes. Unused bits read 0, and a write stores only the listed bits.
@@ -224,11 +227,13 @@ A field reads back as written, and where the table says so, a value acts as anot
    "0x58", "LINK_RESTARTS", "RC", "0", "15:0"
 
 Division in the reset values rounds down (24 and 16 at 16 channels, 48 and 32 at 8). The counters
-are 16 bits, saturate at 0xFFFF, and clear on any write whatever its data. The registers and
-counters return to their reset values on a link-domain reset and keep them through either restart.
-``LINK_GUARD`` is the exception: it returns to its reset value on a register-domain reset only and
-keeps its value through link-domain resets, so that a value written once applies at every later
-link exit. ``LINK_GUARD`` must be at least twice the one-way PHY and channel latency (Bontebok-D2D
+(access RC) are 16 bits and saturate at 0xFFFF. A read returns the count and leaves it, and any
+write clears it, whatever its data. The registers and counters return to their reset values on a
+link-domain reset and keep them through either restart. ``LINK_GUARD`` is the exception: it returns
+to its reset value on a register-domain reset only and keeps its value through link-domain resets,
+so that a value written once applies at every later link exit. A guard runs for the ``LINK_GUARD``
+value in force when the link domain leaves reset. A later write applies from the next exit.
+``LINK_GUARD`` must be at least twice the one-way PHY and channel latency (Bontebok-D2D
 specification, section Link guard). At the reset value on a channel where 2L + 12 is below 128, the
 far end's answer to the first LINK START after an exit falls inside the guard. The link then starts
 on the far end's replay, and ``REPLAYS`` counts the repeats of the own LINK START meanwhile, so it
@@ -259,7 +264,7 @@ outcome can occur.
    "CRC_ERRORS", "a bad flit while the receiver is in RUN"
    "SEQ_ERRORS", "a good flit in RUN with words whose sequence number is 1 to 127 ahead of the expected one"
    "NAKS_SENT", "a transmitted flit with the NAK bit set, retries included"
-   "NAKS_RECEIVED", "a good flit in RUN with the NAK bit set, inside the window or not"
+   "NAKS_RECEIVED", "a good flit in RUN with bits 48 and 49 set, inside the window or not"
    "REPLAYS", "a replay start, by NAK or by the replay timer, a restarted replay included"
    "PROTOCOL_ERRORS", "(1) a segment taken for a channel at or above ``CHANNELS``, (2) a received acknowledgment or NAK outside the window, (3) a good flit in RUN with the NAK bit set and acknowledgment valid clear, (4) a flit accepted in sequence in which a word breaks a rule of the section Control words or the slot rule, or which starts a segment for a channel at or above ``CHANNELS`` or for a queue without a free row (the later words of a dropped segment count no further, so each dropped segment counts once)"
    "LINK_RESTARTS", "release 1.1: a receive restart of a receiver that was in RUN before the flit that caused it; release 1.0: every receive restart, caused by a good LINK START flit that is not a copy of the stream the receiver runs with"
@@ -316,7 +321,7 @@ Requests that meet
    "``core_rx_ready[c]`` falls with segments of c in flight", "Segments presented in the next two cycles must be taken (see Core receive port)."
    "two calendar groups change in one cycle", "The lower group is sent first and the other in a later flit."
    "a LINK START flit that carries an acknowledgment", "The acknowledgment is taken only when the receiver is in RUN after the flit and the flit did not restart the transmitter."
-   "acknowledgments or NAKs before the own LINK START has gone out", "They are ignored. From release 1.3 they count no protocol error."
+   "acknowledgments or NAKs before the own LINK START has gone out", "They are ignored. From release 1.3 they count no protocol error. Link fields at ``phy_rx_flit`` at least six cycles before the own LINK START is at ``phy_tx_flit`` count as arriving before it has gone out. ``NAKS_RECEIVED`` counts their NAKs like any other."
    "a LINK START flit with far stream number 0, not a copy of the stream the receiver runs with, while the local stream is open (release 1.3)", "The receive side restarts as for any new far stream, and the transmitter restarts too."
    "a LINK START flit whose far stream number is neither 0 nor the local stream number (release 1.3)", "It is ignored. Neither side restarts, ``LINK_RESTARTS`` does not count, and no error is counted."
    "any flit, a good LINK START included, within ``LINK_GUARD`` cycles after the link domain leaves reset (release 2.0)", "It is ignored as in START. Neither side restarts, no link field is taken and nothing is counted. The own LINK START is sent and replayed as usual."
