@@ -160,7 +160,8 @@ a corrupted idle flit). A NAK outside the window is ignored and counted as a pro
 
 The replay timer counts cycles while flits are outstanding and no acknowledgment makes progress.
 It restarts on progress and at every replay start. When it reaches ``REPLAY_TIME`` (256 at reset)
-the transmitter replays from ``oldest_unacked``. This covers a lost acknowledgment and a lost NAK,
+the transmitter replays from ``oldest_unacked``. Replays by the timer alone start
+``REPLAY_TIME`` + 2 cycles apart. This covers a lost acknowledgment and a lost NAK,
 together with NAK retry.
 
 A NAK or a timer expiry during a replay restarts the replay from its own point. An acknowledgment
@@ -205,12 +206,12 @@ The exit after that one steps. Pins released in one cycle usually leave their sy
 cycle, so this is the outcome of an ordinary power-on.
 
 The transmitter holds the echo, which is the far session its stream is made for, and the stream
-number N. A link reset sets both to 0, and N increments at every transmit restart. The LINK START
-word LS(S, echo, N) carries all three. After a link reset the transmitter sends idle flits with
-the acknowledgment fields clear and then a flit with sequence number 0 that holds only the LINK
-START in slot 0. That flit is stored and replayed like any other, so a lost LINK START is repeated
-by the replay timer. The stream is open (``link_open``) once its LINK START is acknowledged. Only
-then does ``core_tx_ready`` rise and are new flits taken, from sequence 1.
+number N. A link reset sets both to 0, and N increments at every transmit restart. N wraps from 255
+to 0. The LINK START word LS(S, echo, N) carries all three. After a link reset the transmitter sends
+idle flits with the acknowledgment fields clear and then a flit with sequence number 0 that holds
+only the LINK START in slot 0. That flit is stored and replayed like any other, so a lost LINK START
+is repeated by the replay timer. The stream is open (``link_open``) once its LINK START is
+acknowledged. Only then does ``core_tx_ready`` rise and are new flits taken, from sequence 1.
 
 A receiver in START ignores every flit except a good LINK START flit, which has sequence number 0
 and the LINK START alone in slot 0, and takes no link fields. Acknowledgments, NAKs, calendar
@@ -352,8 +353,9 @@ returns through a register-domain reset, a wrap or a reset of both domains.
 
 With a one-way PHY and channel latency of L cycles, from ``phy_tx_flit`` of one end to
 ``phy_rx_flit`` of the other, the last copy of a superseded far LINK START reaches the receiver's
-decision stage at most 2L - 7 cycles after the exit. The input register and the CRC stage take 2
-cycles at each receiver. The far end's restart register, flit select, CRC stage and output register
+decision stage at most 2L - 7 cycles after the exit. The exit is three cycles before the own first
+LINK START is at ``phy_tx_flit``, and a flit reaches the decision stage two cycles after it is at
+``phy_rx_flit``. The far end's restart register, flit select, CRC stage and output register
 put its new LINK START on its pins 5 cycles after its decision, and a flit that it had selected
 before can leave up to 4 cycles after that decision. The transmitter of this end sends nothing
 after the fourth cycle of its reset counted from the pin, and its receiver leaves reset at least 19
@@ -397,7 +399,8 @@ channel or belongs to another packet, and when no segment is ready at the moment
 place the next word after a finished segment. In the last case the BOUNDARY word that closes the
 burst and opens nothing goes out at once, to avoid the far end holding a finished row while the core
 pauses. Consecutive bursts share one BOUNDARY word, which closes the old burst and opens the new
-one.
+one. A burst that is open when ``BURST_LIMIT`` is written may run to the larger of the old and new
+limits.
 
 A data word's queue lane is its index within its segment (0 to 3), and no flit may carry two words
 for the same lane. The packer closes a flit early when the next data word would break this slot
@@ -473,9 +476,10 @@ thresholds are 7-bit fields. A channel goes XOFF when its occupancy reaches ``XO
 2, 16). When the thresholds overlap, XOFF wins. Each transmitted flit carries one calendar group of
 four channels. When a group holds a channel whose state changed since that group was last sent, the
 lowest such group is sent. Otherwise a rotation pointer names the group, and it advances each time
-it is used. Changes in the low groups can delay a high group for as long as they continue, which is
-a weakness only when the thresholds are set close together. At the reset values a channel changes
-state at most once per eight reads or arrivals.
+it is used. The rotation runs over all four groups at any ``CHANNELS``. Changes in the low groups
+can delay a high group for as long as they continue, which is a weakness only when the thresholds
+are set close together. At the reset values a channel changes state at most once per eight reads or
+arrivals.
 
 The far calendar is updated from every good flit in RUN and is all XOFF after a link reset or a
 receive restart. ``core_tx_xon[c]`` is high when the far calendar shows XON for c and the credit for
