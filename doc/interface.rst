@@ -181,7 +181,7 @@ the own first LINK START therefore waits for the far end's replay timer. The rep
 
    "``lrst_n`` rising", "LINK START at ``phy_tx_flit``", "32 cycles"
    "LINK START at ``phy_rx_flit`` that restarts the transmitter, outside the link guard", "new own LINK START at ``phy_tx_flit``", "32 cycles"
-   "last segment before a pause taken from the core", "closing BOUNDARY at ``phy_tx_flit``", "8 cycles"
+   "last segment before a pause taken from the core", "closing BOUNDARY at ``phy_tx_flit``", "12 cycles when the packer is empty and the core offers nothing more meanwhile, and 15 otherwise, behind segments already waiting in the packer too. Both need credit for every segment."
    "flit at ``phy_rx_flit`` that completes a row", "segment on ``core_rx_valid``", "10 cycles, plus one per segment served first"
    "first unacknowledged flit at ``phy_rx_flit``", "acknowledgment at ``phy_tx_flit``", "``ACK_TIME`` + 10 cycles"
    "bad, early or duplicate flit at ``phy_rx_flit``", "the NAK or acknowledgment it causes at ``phy_tx_flit``", "10 cycles"
