@@ -168,8 +168,10 @@ complete segment and their ready bit set, one segment per cycle is presented in 
 Latency
 =======
 
-The following limits hold while no replay runs and the window is not full. The testbench checks
-them. From release 2.0 a LINK START that reaches the receiver within ``LINK_GUARD`` cycles after a
+The following limits hold while no replay runs and the window is not full. The testbench checks the
+two LINK START rows as given, and the last row for a duplicate LINK START. It checks the rest only
+against wider bounds, in a few runs: segments delivered within L + 32 cycles across pauses, and
+flits acknowledged within 2L + 28 cycles. From release 2.0 a LINK START that reaches the receiver within ``LINK_GUARD`` cycles after a
 link exit is ignored and restarts nothing, so the second row applies only to a LINK START taken
 after the guard. At the reset value of ``LINK_GUARD`` and a short channel, the far end's answer to
 the own first LINK START therefore waits for the far end's replay timer. The replay loop, from a NAK at ``phy_rx_flit`` to the first replayed flit at
