@@ -975,7 +975,9 @@ Verification
 The testbench is written from this document and the interface document, independently of the
 RTL. It stands one adapter as ``dut`` with a far-end model that checks every flit, returns
 acknowledgments, credits and calendar, injects CRC errors and lost acknowledgments, resets out of
-step with the adapter, and stalls the core.
+step with the adapter, and stalls the core. In every run it judges each calendar group that leaves
+against the states that this document allows for the queue occupancy that it counts at the pins,
+and it fails any flit replayed more than the replay loop's 10 cycles after an acknowledgment freed it.
 
 .. csv-table::
    :header: "Run", "Purpose"
@@ -993,6 +995,10 @@ step with the adapter, and stalls the core.
    "credits", "CREDIT words inside segments, credit counts in BOUNDARY words, sends and returns in one cycle, single-channel rate against L, and a build at ``CHANNELS`` = 8 with traffic for channel 9"
    "slots", "short end segments that close flits early, control words in every slot, and far-end flits that break the slot rule"
    "e5_reuse", "design review E5 on lanes of 48 cycles (``+lane=N`` sets the lane of any run): the dut reset several times within one round trip while the far end repeats a LINK START made for an earlier use of the dut's session, which returns to that value through a register-domain reset and through the session wrap, with ``LINK_GUARD`` at 128 and at 2L. No stream may open on an acknowledgment made for another stream, every segment taken after the new streams open must arrive once and in order, and the error counters must be exact. It prints ``FIGURE link_start_cycles`` and ``FIGURE link_start_reset_guard_cycles``."
+   "replay_ack", "after ``wrap``: a replay by the timer and one by a NAK, each overtaken by an acknowledgment that frees every flit or all but two. The rest are replayed before any new flit, and new flits follow within 10 cycles and one a flit still replayed."
+   "restart_xon", "after ``farreset``: receive restarts and link resets with every queue empty, with one queue past ``XOFF_THRESH``, and with ``XOFF_THRESH`` 0"
+   "overlap_xon", "after ``r1_hold``: ``XOFF_THRESH`` 2 and ``XON_THRESH`` 74 with one held queue at 1, 2 and 3 rows, XOFF in every flit from 2 rows, the groups in turn"
+   "timer_zero", "after ``errors``: the spacing of LINK START repeats and NAK repeats at ``REPLAY_TIME`` and ``NAK_TIME`` of 1, 0, 2 and 5, 0 acting as 1"
 
 The project's own scripts cover the scan shift simulation through every chain, a four-state
 simulation in which no control output is unknown after reset, the SLVT share, insertion and skew
