@@ -64,6 +64,10 @@ set packer_padding 1
 # then had no buffered net within 40 um that could bring them 15 to 35 ps ahead of the flops.
 set sram_reach 60.0
 
+# The specification's window is 15 to 35 ps. A hookup is sped up below 20 ps, which leaves 5 ps for the rerouted
+# nets and the final extraction.
+set sram_lead_least 20.0
+
 # spare cells
 # Islands on a grid of eight columns over the core, in four rows of core y: the PHY band, the replay band
 # beside the macros, the queue channels and the core band. An island on a macro moves along x beside it. Each

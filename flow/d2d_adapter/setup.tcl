@@ -85,6 +85,11 @@ set spare_island {}
 # A macro's gate hangs on a buffered clock net whose nearest pin lies within this reach, in um.
 set sram_reach 40.0
 
+# least lead of a macro's clock pins before the mean flop arrival at the slow corner on extracted wires, below
+# which the ECO stage speeds up its hookup toward the aim, none if 0
+set sram_lead_least 0.0
+set sram_lead_aim 25.0
+
 # last hold repair on extracted wires
 set eco_hold_margin 5.0
 # an output port whose driving cell lies farther than this from the pin gets a buffer at the pin, none if 0
