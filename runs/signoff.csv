@@ -52,19 +52,19 @@ d2d_adapter-r2,bench_link_start_cycles,221
 d2d_adapter-r2,bench_link_start_reset_guard_cycles,477
 d2d_adapter-r2,bench_payload_gbps,272.43
 d2d_adapter-r2,bench_replay_cycles,8
-d2d_adapter-r2,cell_area_um2,9161.33
+d2d_adapter-r2,cell_area_um2,9435
 d2d_adapter-r2,core_area_um2,26870.7
 d2d_adapter-r2,die_area_um2,28953.8
 d2d_adapter-r2,excepted_endpoints,1054
 d2d_adapter-r2,exceptions,15
-d2d_adapter-r2,hold_slack_ns,0.005368
+d2d_adapter-r2,hold_slack_ns,0.006959
 d2d_adapter-r2,max_delays_ns,0.8888
 d2d_adapter-r2,period_ns,0.8888
-d2d_adapter-r2,power_mw,214.2
-d2d_adapter-r2,setup_slack_ns,0.097471
-d2d_adapter-r2,synth_cells,39897
-d2d_adapter-r2,timed_endpoints,71667
-d2d_adapter-r2,wire_length_um,453693
+d2d_adapter-r2,power_mw,216.583
+d2d_adapter-r2,setup_slack_ns,0.082459
+d2d_adapter-r2,synth_cells,39750
+d2d_adapter-r2,timed_endpoints,72279
+d2d_adapter-r2,wire_length_um,459645
 d2d_adapter-session,bench_link_gbps,288.03
 d2d_adapter-session,bench_payload_gbps,272.43
 d2d_adapter-session,bench_replay_cycles,8
