@@ -13,7 +13,36 @@ Bontebok-D2D specification.
 The views and figures in this document are those of run R2, the signed-off layout of release 1.0,
 built from a clean checkout of commit fbf0a58 and judged by sign-off run S4 (SIGNOFF PASS), except
 in sections Release 1.3, Release 1.2 and Release 1.1, which give what changed in the three ECOs and
-their figures, and in section Release 2.0. Release 2.0 is the layout to integrate.
+their figures, and in sections Release 2.1 and Release 2.0. Release 2.1 is the layout to integrate.
+
+Release 2.1
+===========
+
+Release 2.1 is a new layout of every layer with four faults of the 2.0 RTL mended. Nothing changes
+at the boundary: the outline, the ports, the pin shapes and the pin order are those of 1.0 to 2.0
+(frozen check of sign-off run S21), and the registers and the ID are those of 2.0. The placement,
+the clock tree and the hold buffers are new, so the timing models, netlists, parasitics and GDS
+must be taken afresh from ``make handoff-r2``, which ``make handoff-check-r2`` and ``make
+r2-port-reference`` judged in S21 (5,188 arcs in the functional mode and 5,192 in the shift mode,
+1,322 pins, at SS, TT and FF; ``lclk`` references within 0.07 ps of the mean). Insertion at SS is
+338.6 ps and skew 65.0 ps, and the worst static IR drop is 2.40% on VDD and 2.22% on VSS. Output
+ports whose driving cell stands more than 20 um from the pin, 141 in this layout (183 in 2.0), are
+driven by a ``BUFx2_ASAP7_75t_R`` at the pin, as in 2.0.
+
+At the pins a few things change for software and for the far end:
+
+* An acknowledgment that reaches the adapter during a replay ends the replay of the flits that it
+  frees within the replay loop, so new flits follow sooner after a replay that acknowledgments
+  overtake.
+* The first flits after a receive restart or a link exit carry the calendar of empty queues, XON
+  for every channel below ``CHANNELS`` (XOFF at ``XOFF_THRESH`` 0), where 2.0 sent channels 0 to 3
+  XOFF in the first flit.
+* With ``XOFF_THRESH`` at or below ``XON_THRESH`` a channel whose occupancy lies between them shows
+  XOFF steadily.
+* ``REPLAY_TIME`` 0 acts as 1.
+
+A 2.1 end links up with a far end of any release, as 2.0 does. For test, the scan chains hold
+12,797 flops as in 2.0, but the chain order follows the new placement, so test patterns change.
 
 Release 2.0
 ===========

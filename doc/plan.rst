@@ -644,7 +644,9 @@ Flops and SRAM clock pins share the tree. The 37 SRAM clock pins (one per single
 per two-port macro) are disconnected before tree synthesis and hung on it afterwards, at points
 that make them arrive about 25 ps before the mean flop arrival at SS. This gives the 218 ps access
 more of the cycle and covers part of the 50 ps SRAM hold. The offset shrinks at FF, which is why
-hold buffers remain at the SRAM inputs.
+hold buffers remain at the SRAM inputs. Routed wires can move a macro's arrival by up to 10 ps, so
+after routing a hookup whose macro leads by less than 20 ps takes the LVT or SLVT flavour of its
+clock gate, which has the same footprint and pins.
 
 .. csv-table:: Clock budget at SS
    :header: "Item", "Budget"

@@ -2,6 +2,70 @@
 Bontebok-D2D release notes
 ===========================
 
+Release 2.1
+===========
+
+Release 2.1 is a new layout of every layer from the 2.0 design with four faults of the RTL
+mended. None of them lost or doubled data; each broke a rule of the specification or the
+interface:
+
+* An acknowledgment during a replay now moves the replay pointer up to the new oldest flit when it
+  was behind it, and ends the replay when nothing remains to send (specification, NAK and replay).
+  In 2.0 the replay went on through every freed flit, and no new flit left until it ended.
+* After a receive restart or a link exit the calendar shows every present channel XON, since the
+  queues are empty (XOFF only at ``XOFF_THRESH`` 0). In 2.0 the first flit showed channels 0 to 3
+  XOFF, and a far end that bound to the LINK START just before it lowered its ``core_tx_xon[3:0]``
+  until the next group-0 flit.
+* With overlapping thresholds a channel at or above ``XOFF_THRESH`` stays XOFF (specification,
+  Flow-control calendar). In 2.0 it swung between XON and XOFF every cycle and its group took the
+  slot out of turn.
+* ``REPLAY_TIME`` 0 acts as 1 (interface, register map). In 2.0 it repeated the timer's replays a
+  cycle sooner.
+
+The boundary, the registers and the ID (0xD2DA0200 + ``CHANNELS``) are those of 2.0. The layout
+keeps the settings of 2.0 and adds one free site beside each packer cell in global placement and a
+step of the ECO stage that speeds up the clock hookup of any SRAM that leads the flops by less than
+20 ps. The run records are Release 2.1 and Landing checks in runs/. Every figure comes from sign-off
+run S21, ``make -j2 signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit c6bd572 with an
+empty build folder. Release 2.0 is the state of r2/ at commit 541859e.
+
+Status
+------
+
+Sign-off run S21 ran through in one make process (exit 0) and gave::
+
+    SIGNOFF PASS d2d_adapter-r2: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+The frozen check against the finished 1.3 layout found the ports, pins, pin order and outline
+unchanged. Equivalence, gate-level simulation, mutants (30 of 30) and coverage passed, and the 25
+planted faults (the 21 of 2.0 and each mend of 2.1 taken back) were each caught. The spare listing,
+the flow checks, the project's scripts, ``make handoff-check-r2`` and ``make r2-port-reference``
+passed in the same process. Global routing ends without overflow. Setup slack is +82.5 ps
+(functional, SS), hold +7.0 ps (FF), insertion 338.6 ps, skew 65.0 ps, the SRAM clock pins 20.5 to
+29.5 ps before the flops, IR drop 2.40% on VDD and 2.22% on VSS, power 216.6 mW. With the release
+bars, ``signoff run signoff/d2d_adapter_r2.toml --release`` on the same build, with the figures of
+S21 committed to runs/signoff.csv (commit 816b0f3), gave::
+
+    SIGNOFF PASS d2d_adapter-r2: 31 passed; not applicable: antenna, rebuilt, levels
+
+in which the record check found the recorded figures of S21 within their bounds (20 items).
+
+Sign-off run S20 (commit 52a097a) passed the sign-off command on the first 2.1 layout, but its
+clock report failed on three queue macros whose clock pins led the flops by 10.8 to 14.4 ps. CI
+now proves the placed netlists of 1.0 and 2.1 equal to the RTL and runs mutants and coverage on
+the 2.1 configuration. Releases 1.0 to 1.3 were not judged again; the 1.0 layout that S21 rebuilt
+is that of commit 2127c43 byte for byte.
+
+Open
+----
+
+* The releases 1.0 to 1.3 keep the four faults.
+* Another seed of the placer on the 2.1 netlist and settings ended global routing 2 tracks over, at
+  replay macro 0, so a change of the netlist can bring single edges back.
+* The bench does not check the latency bound of the closing BOUNDARY (interface, section Latency),
+  the order of changed calendar groups, or the calendar at 8 channels.
+* The items of 2.0 below (design review E6, mixed releases, spare cells) stand as they were.
+
 Release 2.0
 ===========
 

@@ -37,6 +37,9 @@ figures, the diagnosis and the fix.
    "T0 to T26", "6cfcbf8 to 541859e", "release 2.0: trials up to global routing on the netlist of S13 (Release 2.0 layout, section Global-route overflow closed); T17 is commit ccf041c, T25 commit 9ff30c4, T26 commit 541859e", "", "", "", "69 down to 0", "", "", "", ":doc:`release_2_0_layout`"
    "N2", "9ff30c4", "release 2.0 from a clean checkout, sign-off run S16 (SIGNOFF PASS; hand-off check failed on two outputs)", "+97.6 / not read", "0 / 0", "+5.4 / +5.4", "0", "0", "", "58%", ":doc:`release_2_0`"
    "N3", "541859e", "release 2.0 from a clean checkout, sign-off run S19 (SIGNOFF PASS), its scripts and hand-off checks passing", "+97.5 / +299.4", "0 / 0", "+5.4 / +5.4", "0", "0", "15,601 (flow, with macros)", "58%", ":doc:`release_2_0`, :doc:`release_2_0_layout`"
+   "T27 to T34", "c0e3b1a to c6bd572", "release 2.1: trials on the 2.1 netlist (Release 2.1, section Layout); T30 is commit d58caa2, T34 commit c6bd572", "+46.8 to +79.0 / +286.1", "0 / 0", "+9.6 to +10.1", "8 down to 0", "0", "", "58%", ":doc:`release_2_1`"
+   "N4", "52a097a", "release 2.1 from a clean checkout, sign-off run S20 (SIGNOFF PASS; clock report failed on three SRAM leads)", "+83.6 / not read", "0 / 0", "+7.0 / +7.0", "0", "0", "", "58%", ":doc:`release_2_1`"
+   "N5", "c6bd572", "release 2.1 from a clean checkout, sign-off run S21 (SIGNOFF PASS), its scripts and hand-off checks passing", "+82.5 / +294.9", "0 / 0", "+7.0 / +7.0", "0", "0", "15,588 (flow, with macros)", "58%", ":doc:`release_2_1`"
 
 The first synthesis of the full design, at commit 00ec603, gives these counts by unit (``make synth``,
 ``build/flow/synth/cells_by_unit.txt``):

@@ -25,8 +25,12 @@ the 1.0 configuration keeps lock, design and bench.
 Results
 -------
 
-The figures below come from ``make ci THREADS=4 SIGNOFF_CORES=4`` on an empty build folder at
-commit f6a16f6, which passed in 900 s, and from separate runs of single targets on the same build.
+The figures below come from ``make ci THREADS=4 SIGNOFF_CORES=4`` on an empty build folder with
+these changes on the 2.0 sources (before the mends of release 2.1), which passed in 900 s, and from
+separate runs of single targets on the same build. ``.ci/run`` with an empty HOME and the default
+six threads then passed at commit c6bd572, the sign-off commit of release 2.1, in 1,000 s, with
+the same proofs, the same differences found on the swapped netlists, and mutants (30 of 30) and
+coverage on the 2.1 configuration.
 
 .. csv-table::
    :header: "Proof", "Netlist", "Result", "Time in CI"
@@ -65,9 +69,8 @@ receive path can thus show up in CI as an open proof rather than as a failing tr
 Not checked
 -----------
 
-* ``.ci/run`` itself, with the default six threads, was not run. The times were taken with four
-  threads on a machine shared with other runs, at a load of 9 to 11.
+* The step times in the second table were taken with four threads on a machine shared with other
+  runs, at a load of 9 to 11, on the 2.0 sources; the run at c6bd572 gives only the total.
 * The before column is not a run of the old ``make ci``. It sums the steps of the run above that did
   not change with separate runs of the old steps on the same build: the 1.0 function checks with
   mutants and coverage, the 2.0 function checks without them, and the two synthesized-netlist proofs.
-* Bench runs being added to the 2.0 bench will lengthen its bench, mutant and coverage checks.

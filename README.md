@@ -10,7 +10,7 @@ data into sixteen per-channel queues held in sixteen two-port SRAMs, with lossle
 credits and an XON/XOFF calendar in the sideband. The block is flat in ASAP7, a hard macro with
 its PHY on the south edge and the switch core to the north.
 
-![routed layout of release 2.0](runs/d2d_adapter_r2.png)
+![routed layout of release 2.1](runs/d2d_adapter_r2.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst), the ports, formats and registers in
 [doc/interface.rst](doc/interface.rst), what chip integration needs to place, clock, power and
@@ -20,87 +20,86 @@ time the block in [doc/integration.rst](doc/integration.rst), the design review 
 
 ## Targets and results
 
-The table shows release 2.0, a new layout of every layer from the 1.3 design with the link guard,
-which closes design review E5, and with 32 islands of spare cells, inside the outline, ports, pins
-and pin order of releases 1.0 to 1.3. Every figure comes from sign-off run S19, `make -j2 signoff
-SIGNOFF_FLAGS=--record` on a clean checkout of commit 541859e with an empty build folder, which
-rebuilt release 1.0 and the 1.1 to 1.3 ECOs as the start of the frozen check, built the 2.0 layout
-from synthesis to GDS and judged it by the sign-off command and the project's scripts in one make
-process (SIGNOFF PASS). The figures of 1.3 (run S12) and of the first 2.0 layout (run S13) stand in
-[runs/release_2_0.rst](runs/release_2_0.rst) beside those of S19, and the sign-off figures of every
-release in [runs/signoff.csv](runs/signoff.csv). The runs are recorded in runs/release_2_0.rst,
-[runs/release_2_0_layout.rst](runs/release_2_0_layout.rst) and
-[runs/release_2_0_bench.rst](runs/release_2_0_bench.rst).
+The table shows release 2.1, a new layout of every layer from the 2.0 design with four faults of
+the RTL mended (an acknowledgment during a replay, the calendar after a restart, overlapping
+thresholds, `REPLAY_TIME` 0), inside the outline, ports, pins and pin order of releases 1.0 to 2.0.
+Every figure comes from sign-off run S21, `make -j2 signoff SIGNOFF_FLAGS=--record` on a clean
+checkout of commit c6bd572 with an empty build folder, which rebuilt release 1.0 and the 1.1 to 1.3
+ECOs as the start of the frozen check, built the 2.1 layout from synthesis to GDS and judged it by
+the sign-off command and the project's scripts in one make process (SIGNOFF PASS). The figures of
+release 2.0 (run S19, commit 541859e) stand in [runs/release_2_0.rst](runs/release_2_0.rst), those of
+2.0 and 2.1 side by side in [runs/release_2_1.rst](runs/release_2_1.rst), and the sign-off figures of
+every release in [runs/signoff.csv](runs/signoff.csv). The runs of 2.1 are recorded in
+runs/release_2_1.rst and [runs/ci_checks.rst](runs/ci_checks.rst).
 
-| Target | Limit | Release 2.0, run S19 |
+| Target | Limit | Release 2.1, run S21 |
 |---|---|---|
-| Setup slack, both modes, SS, TT and FF, extracted | not negative | +97.5 ps (functional, SS); shift +299.4 ps |
-| Hold slack, both modes, SS, TT and FF, extracted | not negative | +5.4 ps (FF) |
-| `scan_en` in the shift mode, every SE pin and clock-gate test enable | not negative | setup +2,685.4 ps (SS), hold +41.7 ps (FF) (`make r2-scripts`) |
-| Design review E5: link resets within one round trip with the session returning | every later segment once and in order (specification, Link guard) | bench run `e5_reuse` passes on 2.0 and fails on the 1.3 RTL (`make r2-bench-on-1.3`); `make model` passes every configuration, wrap and residual included |
+| Setup slack, both modes, SS, TT and FF, extracted | not negative | +82.5 ps (functional, SS); shift +294.9 ps |
+| Hold slack, both modes, SS, TT and FF, extracted | not negative | +7.0 ps (FF) |
+| `scan_en` in the shift mode, every SE pin and clock-gate test enable | not negative | setup +2,496.3 ps (SS), hold +48.7 ps (FF) (`make r2-scripts`) |
+| Design review E5: link resets within one round trip with the session returning | every later segment once and in order (specification, Link guard) | bench run `e5_reuse` passes on 2.1 and fails on the 1.3 RTL (`make r2-bench-on-1.3`); `make model` passes every configuration, wrap and residual included |
 | Link start, `lrst_n` rising to `core_tx_ready`, L = 48 | no slower than 1.3 | 221 cycles with `LINK_GUARD` = 2L, as 1.3; 477 at the reset value of 128 (design review E6) |
 | Link throughput, data-field words accepted in sequence | at least 285 Gb/s | 288.03 Gb/s (bench `workload`) |
 | Payload at the core receive port | at least 270 Gb/s | 272.43 Gb/s (bench `workload`) |
 | Replay loop, NAK at the receive pins to first replayed flit | at most 10 cycles | 8 cycles (bench `errors`) |
-| Clock insertion at SS, corner pin to any flop or SRAM clock pin | at most 350 ps | 341.1 ps (clock report) |
-| Clock skew at SS over lclk flops and SRAM clock pins | at most 80 ps | 67.8 ps (clock report) |
-| SRAM clock pins before the mean flop arrival at SS | 15 to 35 ps (specification) | 17.4 to 30.5 ps (clock report) |
-| SLVT share of cells | at most 28% | 2.95%, 1,533 of 51,980 (SLVT script) |
-| Hold buffers | at most 10% of standard-cell area | 2.54%, 2,882 cells, 1,493 behind input ports (2,301 in 1.0) (hold-area script) |
-| Static IR drop at TT, workload power | at most 3% per rail | VDD 2.35%, VSS 2.13% (sign-off `ir`, `make r2-scripts` split) |
-| Outline, ports, pins and pin order | die at most 28,954 um2, 2:1; those of 1.0 to 1.3 | 240.64 x 120.32 um; 0 changes against the 1.3 layout (sign-off `frozen`) |
+| The four faults of 2.0 (specification, NAK and replay and Flow-control calendar; interface, register map) | each rule kept | bench runs `replay_ack`, `restart_xon`, `overlap_xon` and `timer_zero` pass on 2.1 and fail on 2.0; every flit's calendar group and every freed flit judged in every run (sign-off `bench`); each mend taken back is caught (sign-off `faults`) |
+| Clock insertion at SS, corner pin to any flop or SRAM clock pin | at most 350 ps | 338.6 ps (clock report) |
+| Clock skew at SS over lclk flops and SRAM clock pins | at most 80 ps | 65.0 ps (clock report) |
+| SRAM clock pins before the mean flop arrival at SS | 15 to 35 ps (specification) | 20.5 to 29.5 ps (clock report), nine hookups sped up by the ECO stage |
+| SLVT share of cells | at most 28% | 3.32%, 1,799 of 54,164 (SLVT script) |
+| Hold buffers | at most 10% of standard-cell area | 2.82%, 3,286 cells, 1,552 behind input ports (2,301 in 1.0) (hold-area script) |
+| Static IR drop at TT, workload power | at most 3% per rail | VDD 2.40%, VSS 2.22% (sign-off `ir`, `make r2-scripts` split) |
+| Outline, ports, pins and pin order | die at most 28,954 um2, 2:1; those of 1.0 to 2.0 | 240.64 x 120.32 um; 0 changes against the 1.3 layout (sign-off `frozen`) |
 | Utilization after placement | 53% at RTL freeze | 53.8% with the spare cells, 53.6% without (`make r2-spares`); 58% after routing |
 | Spare cells | islands over the standard-cell area (specification, Spare cells) | 480 in 32 islands, every kind within 36 um of every row (`make r2-spares`) |
-| Global-route overflow | none | none: the final route of the global-route stage ends with no edge over the adjusted capacity (the first, 2 tracks on 2 edges); 0 router markers after detailed routing |
+| Global-route overflow | none | none: both routes of the global-route stage end with no edge over the adjusted capacity; 0 router markers after detailed routing |
 | Scan chains | 16, every flop, none ending on a synchronizer | 16 chains, 12,797 of 12,797 flops with the 32 spare flops (scan shift script) |
 | Control outputs known after reset (four-state) | all | all (four-state reset script) |
 | Coverage of lines and branches | at least 90% | 98.6% lines, 96.9% branches (sign-off `coverage`) |
-| Mutants | sign-off bars | 100% and 100% in control logic (sign-off `mutants`); 21 planted faults, 4 of them on the guard, each caught (sign-off `faults`) |
-| Equivalence of the routed netlist | proved | with the 2.0 netlist and the 2.0 RTL (sign-off `equiv`, `rtl`) |
+| Mutants | sign-off bars | 100% (30 of 30) and 100% in control logic (sign-off `mutants`); 25 planted faults, 4 on the guard and 4 on the mends of 2.1, each caught (sign-off `faults`) |
+| Equivalence of the routed netlist | proved | with the 2.1 netlist and the 2.1 RTL (sign-off `equiv`, `rtl`); the placed netlist in CI (`make r2-equivalence-placed`) |
 | DRC and LVS | no marker beyond a stock block's | pass, 0 router markers (sign-off `drc`, `lvs`, `routing`) |
-| Port budget reference, `lclk`, against the mean clock arrival at each corner | within 0.5 ps | within 0.04 ps at SS, TT and FF, constraints and hand-off files (`make r2-port-reference`) |
-| Power at TT on the workload | | 214.2 mW, of which SRAMs 172.7 mW (sign-off `power`) |
+| Port budget reference, `lclk`, against the mean clock arrival at each corner | within 0.5 ps | within 0.07 ps at SS, TT and FF, constraints and hand-off files (`make r2-port-reference`) |
+| Power at TT on the workload | | 216.6 mW, of which SRAMs 172.7 mW (sign-off `power`) |
 
 The SRAM timing and power views are typical only, so slack, power and IR figures that touch the
 macros are estimates. The design is flat, so no flat-timing script across a hierarchy is needed.
 
 ## Status
 
-Release 2.0 is signed off by the sign-off command, and every item of the release is met. Sign-off
-run S19, `make -j2 signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit 541859e with an
+Release 2.1 is signed off by the sign-off command, and every item of the release is met. Sign-off
+run S21, `make -j2 signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit c6bd572 with an
 empty build folder, ran through in one make process (exit 0) and gave
 
     SIGNOFF PASS d2d_adapter-r2: 30 passed; not applicable: antenna, rebuilt, levels, record
 
-The frozen check applied against the finished 1.3 layout of the same build and found the ports, pin
-shapes, pin order and outline unchanged. Equivalence, gate-level simulation, mutants, coverage and
-the 21 planted faults passed. In the same make process the spare listing, the flow checks, the
-project's scripts, `make handoff-check-r2` and `make r2-port-reference` passed on the 2.0 layout.
-With the release bars, `signoff run signoff/d2d_adapter_r2.toml --release` on the same build, with
-the figures of S19 committed to runs/signoff.csv (commit 718433c), gave
+The frozen check against the finished 1.3 layout of the same build found the ports, pin shapes, pin
+order and outline unchanged. Equivalence, gate-level simulation, mutants, coverage and the 25
+planted faults passed. In the same make process the spare listing, the flow checks, the project's
+scripts, `make handoff-check-r2` and `make r2-port-reference` passed on the 2.1 layout. With the
+release bars, `signoff run signoff/d2d_adapter_r2.toml --release` on the same build, with the
+figures of S21 committed to runs/signoff.csv (commit 816b0f3), gave
 
     SIGNOFF PASS d2d_adapter-r2: 31 passed; not applicable: antenna, rebuilt, levels
 
-in which the record check found the recorded figures of S19 within their bounds (20 items).
+in which the record check found the recorded figures of S21 within their bounds (20 items).
 
-Global routing of 2.0 now ends without overflow. Sign-off run S13 (commit 6cfcbf8) had ended it one
-track over on 69 edges over the queue macros of lanes 2 and 3; the causes were found and mended in
-the floorplan and placement alone (runs/release_2_0_layout.rst, Global-route overflow closed):
-synthesis pairs the banks of the bank mux differently in lanes 2 and 3 than the floorplan did, and
-the write registers of every lane stood in the middle of the die. Run S16 (commit 9ff30c4) signed
-off that layout but its hand-off check failed on two PHY outputs driven from 87 to 94 um away, and
-run S18 (commit b5c2422) failed in gate-level simulation on the netlist of the first fix of that;
-S19 is the layout of both fixes.
+The four faults of 2.0 are mended in r2/rtl (`tx_link`, `fc_calendar`), and each has a bench run
+that fails on the 2.0 RTL and passes on 2.1 (runs/release_2_1.rst). The new netlist brought the
+global-route overflow back (8 tracks on 8 edges over lane 0); one free site beside each packer cell
+in global placement closed it again. Sign-off run S20 (commit 52a097a) passed the sign-off command on
+that layout, but the clock report failed on three queue macros whose clock pins led the flops by
+10.8 to 14.4 ps; the ECO stage now speeds up any SRAM hookup that leads by less than 20 ps on
+extracted wires, and S21 is the layout of that stage. Release 2.0 is the state of r2/ at commit
+541859e, signed off by run S19; `make r2-*` now build 2.1. No ECO script or patch was written for
+2.1, so nothing of that kind stands outside the build.
 
-The 2.0 RTL is frozen at commit 187b546 (the link guard); no RTL changed after it. Releases 1.0 to
-1.3 were judged again by run S17, `make -j2 signoff-releases SIGNOFF_CORES=4` on a clean checkout of
-commit 9ff30c4 with an empty build folder, which rebuilt 1.0 and the three ECOs and gave SIGNOFF
-PASS for each (29 passed for 1.0, 31 for each of 1.1, 1.2 and 1.3), with the record check finding
-each release's recorded figures within their bounds and with their scripts, hand-off checks and
-port references, exit 0. Between 9ff30c4 and 541859e only the 2.0 settings and the ECO stage's
-hook changed, whose new step is off for 1.0: the 1.0, 1.1, 1.2 and 1.3 layouts that S19 rebuilt at
-541859e for its frozen check are those of S17 byte for byte in every stage's DEF and netlist (26 files). CI (`.ci/run` with an empty HOME) passed at commit 718433c, the figures' commit.
-Release 1.3 stays signed off by run S12 and releases 1.0 to 1.2 by runs S4 to S6.
+Releases 1.0 to 1.3 were not judged again. Their sources and scripts are unchanged, the stages of
+the 1.0 flow gained only steps that are off for 1.0, and the 1.0 layout that S20 rebuilt is that of
+commit 2127c43 byte for byte (the DEF of global and detailed placement and of the finished layout,
+and the routed netlist), so the ECOs of 1.1 to 1.3 start from the same layout. Release 1.3 stays
+signed off by run S12 and judged again by run S17, releases 1.0 to 1.2 by runs S4 to S6 and S17. CI
+(`.ci/run` with an empty HOME) passed at commit c6bd572, the sign-off commit, in 1,000 s.
 
 These remain open or unchecked and are listed in the release notes:
 
@@ -112,9 +111,13 @@ These remain open or unchecked and are listed in the release notes:
   covers a pair of ends of different releases. A 1.x end reset within a round trip can still bind to
   a stale LINK START of a 2.0 end.
 * The spare cells have not been used by an ECO, and the layout picture does not mark them.
-* The global-route overflow is zero in this layout, but trials of the same flow with small changes
-  ended with one to three tracks over (runs/release_2_0_layout.rst): the packer, a fifth of the
-  cells, has no fixed place, and a change of the netlist or the settings can bring the overflow back.
+* The global-route overflow is zero in this layout, but another seed of the placer on the same
+  netlist and settings ended 2 tracks over at replay macro 0 (runs/release_2_1.rst), so a change of
+  the netlist can bring single edges back.
+* The releases 1.0 to 1.3 in rtl/ and eco/ keep the four faults that 2.1 mends.
+* The bench does not check the latency bound of the closing BOUNDARY (interface, section Latency),
+  which was derived from the transmit pipeline, nor the order in which changed calendar groups go
+  out, nor the calendar at 8 channels.
 * The session tolerance holds exactly at the synchronizer outputs. Pins released two or three
   periods apart can go either way in silicon.
 * The sign-off's IR analysis adds the specification's 3 mW and 2 mW to each SRAM's Liberty power,
@@ -127,8 +130,8 @@ These remain open or unchecked and are listed in the release notes:
 `build/handoff/`: the GDS, a LEF abstract, a timing model of each mode at SS, TT and FF, the
 netlist with and without supply pins, the parasitics, standalone constraints for each mode and
 corner, and the clock report. `make handoff-check` compares the abstract and the models with the
-flat block. For release 2.0, the layout to integrate, `make handoff-r2` writes the same views of
-the 2.0 layout into `build/handoff_r2/`, and `make handoff-check-r2` and `make r2-port-reference`
+flat block. For release 2.1, the layout to integrate, `make handoff-r2` writes the same views of
+the 2.1 layout into `build/handoff_r2/`, and `make handoff-check-r2` and `make r2-port-reference`
 judge them; `make handoff-link` and `make handoff-session` and their checks do the same for 1.3 and
 1.2. The integration notes describe each view, what it leaves out and what changed in each release.
 
@@ -138,15 +141,15 @@ The flow is driven by make from the repository root. Build output goes to `build
 
 | Command | What it does |
 |---|---|
-| `make ci` | the checks of every landing: the lock, design and bench checks of the configurations of releases 1.0, 1.1, 1.2 and 1.3 (the last three on their patched sources), and of release 2.0 with mutants and coverage too; then for release 1.0 and for release 2.0 each the flow through detailed placement, the flow checks, equivalence of the placed netlist with the RTL and the same proof on a placed netlist with one swapped connection, which must fail, and the early sign-off run on the placed DEF, with the flow checks on spoiled inputs for 1.0 and the spare listing and its failing input for 2.0 ([runs/ci_checks.rst](runs/ci_checks.rst) gives the time of each step) |
-| `make r2-synth`, `make r2-place`, `make r2-gds` | release 2.0: synthesis of the r2/ sources, the flow through detailed placement with the spare cells, and on to the finished layout and GDS, all in `build/r2` |
-| `make r2-flowcheck`, `make r2-equivalence`, `make r2-equivalence-placed`, `make r2-equivalence-placed-bad`, `make r2-early` | release 2.0: the flow checks on the placed layout, equivalence with the r2/ RTL of its synthesized netlist and of its placed netlist, with the scan chains, repair buffers, queue-region buffers and tie cells and the spare cells, the same proof on a placed netlist with one swapped connection, which must fail, and the sign-off command's early checks on the placed DEF |
-| `make r2-spares`, `make r2-spares-bad` | release 2.0: the spare cells with their places and state, utilization with and without them, and the largest distance from any row to the nearest free spare of each kind (at most 36 um); and the listing on a layout without spares and on a reach of 5 um, each of which must fail |
-| `make r2-signoff`, `make r2-scripts`, `make r2-port-reference`, `make r2-input-hold` | release 2.0: the whole sign-off of `signoff/d2d_adapter_r2.toml` with the spare listing, flow checks, the project's scripts and the port reference; the scripts alone (clock report, SLVT share, hold-buffer area and listing, scan shift with the spare flops, four-state reset, `scan_en` at SS, TT and FF, worst hold per input bit, worst paths, IR split); the port budget references at SS, TT and FF; the input-bit hold listing |
-| `make signoff` | release 2.0, after rebuilding 1.0 and the 1.1 to 1.3 ECOs as the frozen check's start: the 2.0 layout from synthesis to GDS, the whole sign-off run of `signoff/d2d_adapter_r2.toml`, the spare listing, the flow checks, the project's scripts on the 2.0 layout, the hand-off views with their check, and the port reference check (`make r2-signoff`); `SIGNOFF_FLAGS=--record` writes the figures to runs/signoff.csv |
+| `make ci` | the checks of every landing: the lock, design and bench checks of the configurations of releases 1.0, 1.1, 1.2 and 1.3 (the last three on their patched sources), and of release 2.1 (the r2/ sources) with mutants and coverage too; then for release 1.0 and for release 2.1 each the flow through detailed placement, the flow checks, equivalence of the placed netlist with the RTL and the same proof on a placed netlist with one swapped connection, which must fail, and the early sign-off run on the placed DEF, with the flow checks on spoiled inputs for 1.0 and the spare listing and its failing input for 2.1 ([runs/ci_checks.rst](runs/ci_checks.rst) gives the time of each step) |
+| `make r2-synth`, `make r2-place`, `make r2-gds` | release 2.1 (the r2/ sources): synthesis of the r2/ sources, the flow through detailed placement with the spare cells, and on to the finished layout and GDS, all in `build/r2` |
+| `make r2-flowcheck`, `make r2-equivalence`, `make r2-equivalence-placed`, `make r2-equivalence-placed-bad`, `make r2-early` | release 2.1 (the r2/ sources): the flow checks on the placed layout, equivalence with the r2/ RTL of its synthesized netlist and of its placed netlist, with the scan chains, repair buffers, queue-region buffers and tie cells and the spare cells, the same proof on a placed netlist with one swapped connection, which must fail, and the sign-off command's early checks on the placed DEF |
+| `make r2-spares`, `make r2-spares-bad` | release 2.1 (the r2/ sources): the spare cells with their places and state, utilization with and without them, and the largest distance from any row to the nearest free spare of each kind (at most 36 um); and the listing on a layout without spares and on a reach of 5 um, each of which must fail |
+| `make r2-signoff`, `make r2-scripts`, `make r2-port-reference`, `make r2-input-hold` | release 2.1 (the r2/ sources): the whole sign-off of `signoff/d2d_adapter_r2.toml` with the spare listing, flow checks, the project's scripts and the port reference; the scripts alone (clock report, SLVT share, hold-buffer area and listing, scan shift with the spare flops, four-state reset, `scan_en` at SS, TT and FF, worst hold per input bit, worst paths, IR split); the port budget references at SS, TT and FF; the input-bit hold listing |
+| `make signoff` | release 2.1, after rebuilding 1.0 and the 1.1 to 1.3 ECOs as the frozen check's start: the 2.1 layout from synthesis to GDS, the whole sign-off run of `signoff/d2d_adapter_r2.toml`, the spare listing, the flow checks, the project's scripts on the 2.1 layout, the hand-off views with their check, and the port reference check (`make r2-signoff`); `SIGNOFF_FLAGS=--record` writes the figures to runs/signoff.csv |
 | `make -j2 signoff-releases` | releases 1.0, 1.1, 1.2 and 1.3 judged again, two at a time, each by the whole sign-off run and its scripts (run S17, commit 9ff30c4) |
-| `make handoff-r2`, `make handoff-check-r2`, `make handoff-check-bad-r2`, `make picture-r2` | the hand-off views of the 2.0 layout in `build/handoff_r2` (after removing any view older than that layout), their boundary and constraint checks, the same on spoiled views, each of which must fail, and the picture of the 2.0 layout in runs/ |
-| `make r2-function`, `make r2-bench-on-1.3`, `make r2-bench-seeds`, `make r2-bench-lanes`, `make r2-bench-guard-bad`, `make r2-bench-registers-bad` | release 2.0: the lock, design, bench, mutants and coverage checks of its configuration; the bench run `e5_reuse` on the 1.3 sources, which must fail; the 2.0 bench on more seeds and on lanes of 48 to 150 cycles; and `e5_reuse` with a guard too short and the register checks on two spoiled copies of the RTL, each of which must fail |
+| `make handoff-r2`, `make handoff-check-r2`, `make handoff-check-bad-r2`, `make picture-r2` | the hand-off views of the 2.1 layout in `build/handoff_r2` (after removing any view older than that layout), their boundary and constraint checks, the same on spoiled views, each of which must fail, and the picture of the 2.1 layout in runs/ |
+| `make r2-function`, `make r2-bench-on-1.3`, `make r2-bench-seeds`, `make r2-bench-lanes`, `make r2-bench-guard-bad`, `make r2-bench-registers-bad` | release 2.1 (the r2/ sources): the lock, design, bench, mutants and coverage checks of its configuration; the bench run `e5_reuse` on the 1.3 sources, which must fail; the 2.0 bench on more seeds and on lanes of 48 to 150 cycles; and `e5_reuse` with a guard too short and the register checks on two spoiled copies of the RTL, each of which must fail |
 | `make link-src`, `make link-synth`, `make link-function` | release 1.3: the patches of 1.1, 1.2 and 1.3 applied in order to a copy of the sources in `build/eco_link/src`, that copy synthesized (the equivalence reference), and the lock, design and bench checks of its configuration |
 | `make link-layout` | release 1.3: the ECO stage on the finished 1.2 layout, the finished layout and GDS in `build/eco_link`, its timing and port references at SS, TT and FF one corner a session, and the start-cell check |
 | `make link-repair-setup`, `make link-repair-hold` | the 1.3 stage's setup and hold repair forced by a margin above the worst slack, each in a folder of its own |
@@ -192,13 +195,14 @@ The flow is driven by make from the repository root. Build output goes to `build
 
 CI runs `.ci/run`, which calls `make ci`.
 
-Release 2.0 stands beside releases 1.0 to 1.3 in the same checkout. Its sources are whole files in
-r2/ (RTL, bench, constraints and `r2/design.json`), with the patches of 1.1 to 1.3 folded in, while
-rtl/, tb/, constraints/ and eco/ stay as they are, so that `make gds` still rebuilds 1.0 and the ECO
-targets rebuild 1.1 to 1.3 from their own sources. The 2.0 layout runs the same stage scripts as
-1.0 (the Makefile, flow/stages and flow/d2d_adapter) into `build/r2`: r2.mk calls them with the 2.0
-sources and constraints, the settings of flow/d2d_adapter/r2.tcl read after the block's own, and the
-hold repair option named in tools/. Every setting that 2.0 changes keeps its 1.0 value by default,
+Release 2.1 stands beside releases 1.0 to 1.3 in the same checkout. Its sources are whole files in
+r2/ (RTL, bench, constraints and `r2/design.json`), with the patches of 1.1 to 1.3 folded in, the
+changes of 2.0 and the mends of 2.1, while rtl/, tb/, constraints/ and eco/ stay as they are, so
+that `make gds` still rebuilds 1.0 and the ECO targets rebuild 1.1 to 1.3 from their own sources.
+Release 2.0 is r2/ at commit 541859e. The 2.1 layout runs the same stage scripts as 1.0 (the
+Makefile, flow/stages and flow/d2d_adapter) into `build/r2`: r2.mk calls them with the r2/ sources
+and constraints, the settings of flow/d2d_adapter/r2.tcl read after the block's own, and the hold
+repair option named in tools/. Every setting that 2.0 or 2.1 changes keeps its 1.0 value by default,
 so the 1.0 stages give the same layout as before.
 
 ## Tools
